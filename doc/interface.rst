@@ -1,0 +1,487 @@
+Archway-RCC interface
+=====================
+
+Archway-RCC takes completion records from four plane pipelines, puts each queue's
+completions back into message order, and posts them on one 80-bit valid/ready port.
+This note gives everything that is seen at the pins of ``rcc_top``: ports, record
+formats, handshakes, registers, resets, and the outcome wherever requests can meet on
+one queue, slot or register. A testbench can be written from it alone. All times are
+in cycles of the clock named in the row. "Cycle" without a clock means ``core_clk``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - 900 MHz core clock.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low. Resets the core and configuration logic.
+   * - ``plane_clkK``
+     - in
+     - 1
+     - 
+     - 781.25 MHz clock of plane K (K = 0 to 3), asynchronous to every other clock.
+   * - ``plane_rst_nK``
+     - in
+     - 1
+     - async
+     - Plane K reset, active low.
+   * - ``plane_validK``
+     - in
+     - 1
+     - ``plane_clkK``
+     - One record on ``plane_dataK`` in this cycle. Needs one credit.
+   * - ``plane_dataK``
+     - in
+     - 80
+     - ``plane_clkK``
+     - Completion record (see Record formats).
+   * - ``plane_creditK``
+     - out
+     - 1
+     - ``plane_clkK``
+     - One credit returned in this cycle.
+   * - ``plane_link_upK``
+     - out
+     - 1
+     - ``plane_clkK``
+     - Plane K may send. Low during and after any reset of either side of the plane link.
+   * - ``cpl_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - A posted completion is on ``cpl_data``.
+   * - ``cpl_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - The completion-queue writer takes ``cpl_data``.
+   * - ``cpl_data``
+     - out
+     - 80
+     - ``core_clk``
+     - Posted completion (see Record formats).
+   * - ``evt_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - A moderation event is on ``evt_queue`` and ``evt_cause``.
+   * - ``evt_ready``
+     - in
+     - 1
+     - ``core_clk``
+     - The event is taken.
+   * - ``evt_queue``
+     - out
+     - 7
+     - ``core_clk``
+     - Queue of the event.
+   * - ``evt_cause``
+     - out
+     - 1
+     - ``core_clk``
+     - 0 for the count threshold, 1 for timer expiry.
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     - 
+     - Forwarded 450 MHz configuration clock. Every AXI4-Lite signal is launched and
+       captured on its rising edge.
+   * - ``s_axi_*``
+     - 
+     - 
+     - ``cfg_clk_out``
+     - AXI4-Lite slave, 12-bit address, 32-bit data (see Register access).
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - Scan shift enable. 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - Test mode. 0 in functional mode. Selects ``core_clk`` as the configuration clock.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 52
+     - shift
+     - Scan chains. Chains 8K to 8K+7 belong to plane partition K, chains 32 to 51 to
+       the top. Chains 32 and 33 shift on the configuration clock.
+
+The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``,
+``s_axi_arready``, ``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``. There are no protection inputs.
+
+Functional mode holds ``scan_en`` and ``test_mode`` at 0. In shift mode both are 1, and
+every chain shifts on the rising edge of its own clock pin.
+
+Record formats
+--------------
+
+Completion record on ``plane_dataK``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 79:73
+     - queue
+     - Queue index, 0 to 127.
+   * - 72:57
+     - sequence
+     - Message sequence number of the queue, modulo 2^16.
+   * - 56:1
+     - summary
+     - Completion summary, carried unchanged.
+   * - 0
+     - parity
+     - Even parity: the XOR of all 80 bits is 0.
+
+Posted completion on ``cpl_data``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 79:73
+     - queue
+     - Queue index.
+   * - 72:57
+     - sequence
+     - Message sequence number.
+   * - 56:1
+     - summary
+     - The summary as received, after single-bit correction. Zero for a lost
+       completion.
+   * - 0
+     - error
+     - 1 when the stored summary had an uncorrectable error, or when the completion
+       was declared lost (see Lost completions). 0 otherwise.
+
+The queue index selects a bank: bank = queue[1:0], and the queue's place in the bank
+is queue[6:2]. Banks are visible only through ordering (see Ordering and collisions)
+and through the error injection register.
+
+Plane port
+----------
+
+Plane K sends on credits. While ``plane_link_upK`` is low the plane holds no credits,
+and any ``plane_validK`` is ignored. When ``plane_link_upK`` rises, the partition
+returns ``FIFO_DEPTH`` credits, one a cycle on ``plane_creditK`` starting in the cycle
+after the rise or later. ``FIFO_DEPTH`` is 16 in this build (legal range 12 to 24).
+
+- Each cycle with ``plane_validK`` high consumes one credit and delivers one record.
+- A credit is returned for every record that the core side has taken out of the plane
+  FIFO, including records with bad parity. At most one credit is returned a cycle.
+- A record sent without a credit is undefined. It is discarded if the FIFO is full.
+- When ``plane_link_upK`` falls, the plane must discard the credits it holds. Credits
+  still arriving in the cycle of the fall are void.
+- A record with bad parity is dropped and counted in ``STAT_PARITY_DROP``. Its credit
+  still returns. Nothing is posted for it, so its queue stalls at that sequence until
+  the lost-completion rule acts.
+
+Every record is taken in the plane cycle in which ``plane_validK`` is high. The port
+sustains one record every plane cycle.
+
+Completion port
+---------------
+
+``cpl_valid`` and ``cpl_ready`` follow the AXI4-Stream rules. Once ``cpl_valid`` is high
+it stays high, and ``cpl_data`` stays unchanged, until a cycle with ``cpl_ready`` high.
+``cpl_ready`` may be held low for any time, and may be high with ``cpl_valid`` low. The
+port sustains one completion a cycle.
+
+``evt_valid`` and ``evt_ready`` follow the same rules, with ``evt_queue`` and
+``evt_cause`` held while ``evt_valid`` is high.
+
+Posting rules
+-------------
+
+Each queue has a head, the next sequence to post. After a core reset every head is 0.
+
+- Completions of a queue are posted in sequence order, with no gap and no repeat: the
+  posted sequences of a queue are head, head+1, head+2 and so on, modulo 2^16.
+- A completion is posted once its sequence is the head and its record has arrived
+  with good parity. A run of such completions is posted back to back.
+- Posting order between queues is free, except that completions of one bank leave in
+  the order in which that bank made them ready.
+
+Interface rule. A queue has at most 16 messages whose completions have not yet left
+the east edge. For head h, that means every record sent for the queue has a sequence
+in h to h+15. The outcome of records outside that range is given below, and none of
+them can disturb a completion inside it.
+
+Ordering and collisions
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Records of one queue from several planes in one cycle, or in any order
+     - Each is posted once, in sequence order. Throughput is unchanged.
+   * - The same queue updated in consecutive cycles, from any planes
+     - Taken at full rate. The result equals applying the records one at a time.
+   * - Two records with the same sequence (a duplicate), both within the range of the
+       interface rule and arriving before the sequence is posted
+     - The sequence is posted once. Its summary is that of one of the copies: the later
+       one if both came through one plane, either one if they came through different
+       planes. ``STAT_DUPLICATE`` counts one.
+   * - A record whose sequence has already been posted (stale)
+     - Dropped. Counted in ``STAT_RING_DROP`` and in ``STAT_REFUSED``.
+   * - A record whose sequence is 16 or more ahead of the oldest sequence not yet
+       posted (out of window)
+     - Dropped. Counted in ``STAT_RING_DROP`` and in ``STAT_REFUSED``. A record that
+       arrives again later within the range is taken normally.
+   * - A duplicate that arrives while the first copy is being posted
+     - The first copy's summary is posted. The duplicate is dropped and counted in
+       ``STAT_DUPLICATE`` or ``STAT_RING_DROP``, depending on the cycle.
+   * - A record with bad parity
+     - Dropped and counted in ``STAT_PARITY_DROP``.
+   * - An event and the completions that it counts
+     - The event is issued only after the handshake of every completion that its
+       bank had made ready when the event was raised. So it never leaves before a
+       completion that it counts, even with ``cpl_ready`` held low.
+   * - Two events of one queue
+     - Issued in the order raised.
+   * - A register read and write in the same cycle to one register
+     - The read returns the value before the write.
+
+The counters give these exact figures only for the listed cases in isolation. A record
+that meets several cases at once counts in at least one of the named counters.
+
+Moderation
+----------
+
+Each queue has a count of completions posted since its last event (saturating at 127)
+and a timer in ticks. A tick is 512 cycles, and every queue is visited once a tick.
+
+- Count event: when a run of completions is made ready and the count, with the run
+  added, is at or above ``MOD_THRESHOLD``, an event with cause 0 is raised, and the
+  count and timer return to 0. A threshold of 0 disables count events.
+- Timer event: at each visit a queue with a nonzero count adds one to its timer. When
+  the timer reaches ``MOD_TIMER``, an event with cause 1 is raised, and the count and
+  timer return to 0. A queue with a count of 0 keeps its timer at 0. A setting of 0
+  disables timer events.
+- A timer event therefore comes between ``MOD_TIMER``-1 and ``MOD_TIMER`` ticks after
+  the first completion that it counts was made ready, on an idle or a saturated bank.
+- Error-flagged completions count like any other.
+
+Lost completions
+----------------
+
+A completion that never arrives (bad parity, or lost in a plane reset) would stop its
+queue. Two rules recover it.
+
+- Timeout: at each visit, a queue whose head has not arrived while a later sequence of
+  its 16-slot window has arrived adds one to its lost-completion count. Any other
+  visit clears the count. When the count reaches ``HOL_LIMIT``, the head sequence is
+  posted with the error flag and a zero summary, the head advances, and any run that
+  follows it is posted normally. ``STAT_LOST`` counts one. A limit of 0 disables it.
+- Stall rule: a visit made while the completion output or any plane link has been
+  stalled in the last 512 cycles clears the count instead of adding to it. A stall is a
+  cycle with ``cpl_valid`` high and ``cpl_ready`` low, or a cycle in which a plane's
+  records cannot move into the top because its banks are full. Back-pressure alone
+  therefore never declares a completion lost.
+- Forced post: writing ``FORCE_POST`` with a queue posts that queue's head with the
+  error flag at its next visit, whether or not a later sequence has arrived, and
+  advances the head. This is for software that has timed out on a queue with nothing
+  behind its lost message.
+- The real record, if it arrives after its sequence was declared lost, is stale and is
+  dropped.
+
+Register access
+---------------
+
+The slave takes one write and one read at a time. A write needs both the address and
+the data phase, in either order or together. Reads and writes are independent. Every
+register is 32 bits wide, at a word-aligned address. ``s_axi_wstrb`` enables bytes of
+a read-write register. An unmapped address, or a write to a read-only register, gives
+SLVERR (2'b10) with no effect, and an unmapped read returns zero data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x52434301
+     - Block identifier.
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 
+     - [0] state initialized after core reset. [7:4] ``plane_link_upK`` as seen in the
+       core clock.
+   * - 0x008
+     - ``MOD_THRESHOLD``
+     - RW
+     - 16
+     - [6:0] count threshold.
+   * - 0x00C
+     - ``MOD_TIMER``
+     - RW
+     - 4
+     - [6:0] timer limit in ticks.
+   * - 0x010
+     - ``HOL_LIMIT``
+     - RW
+     - 8
+     - [3:0] lost-completion limit in ticks.
+   * - 0x014
+     - ``FORCE_POST``
+     - RW
+     - 0
+     - [6:0] queue. Writing bit 31 as 1 starts a forced post. Bit 31 reads 1 until it is
+       done, within two ticks. A write with bit 31 set while it reads 1 gives SLVERR.
+   * - 0x018
+     - ``ECC_INJECT``
+     - RW
+     - 0
+     - [5:0] first bit, [6] flip it, [13:8] second bit, [14] flip it, [17:16] bank.
+       Writing bit 31 as 1 arms it. The next ring entry that the bank stores gets the
+       chosen codeword bits flipped, and bit 31 reads 0 again. Bits 0 to 55 of a
+       codeword are the summary and 56 to 63 its check bits.
+   * - 0x100
+     - ``STAT_POSTED``
+     - RO
+     - 0
+     - Completions handed over on the completion port.
+   * - 0x104
+     - ``STAT_EVENTS``
+     - RO
+     - 0
+     - Events handed over.
+   * - 0x108
+     - ``STAT_PARITY_DROP``
+     - RO
+     - 0
+     - Records dropped for bad parity, all planes.
+   * - 0x10C
+     - ``STAT_RING_DROP``
+     - RO
+     - 0
+     - Records refused at the bank's window check, or because their slot was being
+       read in that cycle.
+   * - 0x110
+     - ``STAT_DUPLICATE``
+     - RO
+     - 0
+     - Arrivals of a sequence that had already arrived and was not yet posted.
+   * - 0x114
+     - ``STAT_REFUSED``
+     - RO
+     - 0
+     - Arrivals refused because the sequence was outside the head's window or its
+       record had not been stored.
+   * - 0x118
+     - ``STAT_ECC_CORRECTED``
+     - RO
+     - 0
+     - Posted completions with one corrected bit.
+   * - 0x11C
+     - ``STAT_ECC_UNCORRECTABLE``
+     - RO
+     - 0
+     - Posted completions with an uncorrectable summary.
+   * - 0x120
+     - ``STAT_LOST``
+     - RO
+     - 0
+     - Completions posted as lost, by timeout or forced post.
+   * - 0x140 + 4K
+     - ``STAT_RECEIVED_K``
+     - RO
+     - 0
+     - Records taken from plane K, with good or bad parity.
+
+Counters wrap at 2^32 and clear on core reset. A counter is read as it stood at most
+four cycles before the read's address phase. Configuration writes act within eight
+cycles of the write response.
+
+An ECC single-bit flip gives a posted completion with the original summary, error 0,
+and ``STAT_ECC_CORRECTED`` plus one. Two flips give error 1 with the summary as stored
+(wrong in the flipped bits), and ``STAT_ECC_UNCORRECTABLE`` plus one.
+
+Resets
+------
+
+Both reset pins are asynchronous, active low, and may fall and rise at any time. Every
+clock keeps running during a reset. Each reset has a minimum length: a shorter pulse
+has an undefined outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low
+     - What it clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - All core and configuration logic, the core side of every plane link, the state
+       of every queue, every counter and register. ``cfg_clk_out`` stops low while the
+       reset is seen and starts again after it.
+   * - ``plane_rst_nK``
+     - 16 ``plane_clkK`` cycles
+     - The plane side of link K and the records in its plane FIFO.
+
+During a core reset:
+
+- No port accepts a transfer: ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` are low, ``cpl_valid``, ``evt_valid``, ``s_axi_bvalid`` and
+  ``s_axi_rvalid`` are low, and every ``plane_link_upK`` falls.
+- All outstanding completions, events and register accesses are discarded.
+- After the reset the block clears every queue's state before any
+  ``plane_link_upK`` rises. The NIC restarts every queue at sequence 0.
+- The first AXI4-Lite access may be presented in the first cycle after the reset; it
+  is taken once the ready signals rise, within 64 cycles of the reset's end.
+
+During a reset of plane K alone:
+
+- ``plane_link_upK`` falls within three ``plane_clkK`` cycles of the pin, no credit
+  returns, and records are ignored.
+- Records already in plane K's FIFO are discarded. Records that had left the FIFO are
+  posted normally. Completions from the other planes continue unaffected.
+- After the reset, ``plane_link_upK`` rises once both sides of the link are out of
+  reset, and ``FIFO_DEPTH`` credits return. The plane keeps its sequence numbers, so
+  the discarded records are recovered by the lost-completion rules.
+
+Resets together behave as a core reset with every plane reset. Neither reset ever
+posts a record twice or posts stale FIFO contents.
+
+Throughput and latency
+----------------------
+
+With every plane sending one record every three of its cycles to queues spread over
+the banks, and ``cpl_ready`` held high, the block posts at least 0.995 completions a
+cycle in steady state. Throughput is the same at any ``FIFO_DEPTH`` from 12 to 24.
+
+A record that arrives at the head of an idle queue is posted at most 16 cycles after
+it leaves the plane FIFO. From ``plane_validK`` to ``cpl_valid`` this adds the plane
+side (two ``plane_clkK`` cycles) and the crossing (at most four cycles).

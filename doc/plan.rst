@@ -1,0 +1,342 @@
+Archway-RCC plan
+================
+
+Archway-RCC is the receive completion coalescer of the multi-plane RDMA NIC. The NIC
+stripes each queue's messages across four plane pipelines, so completions reach the
+block out of order. The block writes each completion into a per-queue reorder ring,
+tracks arrivals in a per-queue bitmap, and posts completions in message order on one
+80-bit valid/ready port. The chip carries two copies, one per host interface.
+
+The block is built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C). It is
+one top, ``rcc_top``, with four copies of one hardened partition, ``rcc_plane``, and 20
+SRAM macros. What is seen at the pins is in the interface note. This note is the
+specification of how it is built.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Clock
+   * - Plane receive side: input register, parity, credits, link state
+     - ``rcc_plane_rx``
+     - partition
+     - ``plane_clk``
+   * - Plane FIFO, ``FIFO_DEPTH`` entries, Gray pointers
+     - ``rcc_plane_fifo``
+     - partition
+     - both
+   * - Merge window, 16 entries, SEC-DED encoder, output registers
+     - ``rcc_merge_window``
+     - partition
+     - ``core_clk``
+   * - Boundary skids and 4x4 crossbar
+     - ``rcc_xbar``
+     - top
+     - ``core_clk``
+   * - Bank: input registers, tail check, update loop, post engine, moderation
+     - ``rcc_bank``
+     - top
+     - ``core_clk``
+   * - Post arbiter and output skid
+     - ``rcc_post_arbiter``
+     - top
+     - ``core_clk``
+   * - Event arbiter with ticket release
+     - ``rcc_event_arbiter``
+     - top
+     - ``core_clk``
+   * - AXI4-Lite slave and register file
+     - ``rcc_axi_slave``, ``rcc_regfile``
+     - top
+     - ``cfg_clk``
+   * - Configuration clock divider, test mux, forwarded clock
+     - ``rcc_cfg_clock``
+     - top
+     - ``core_clk``
+
+Wrappers hold every cell that is not plain logic: ``rcc_ring_ram`` and
+``rcc_state_ram`` (the SRAM macros), ``rcc_clock_gate`` (ICG), ``rcc_clock_mux``,
+``rcc_sync`` and ``rcc_reset_sync``. ``rcc_secded_encode`` and ``rcc_secded_decode``
+hold the (64,56) code, whose columns are the 56 eight-bit values of weight three, with
+the check bits as unit columns.
+
+Uncontended latency, from a record at the plane FIFO's read port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - record at the FIFO read port, parity flag checked
+   * - 1
+     - window entry, SEC-DED encode
+   * - 2
+     - window emit into the partition's output registers
+   * - 3
+     - boundary skid at the top
+   * - 4
+     - bank input register
+   * - 5
+     - queue select and merge, state RAM read
+   * - 6
+     - update loop, state register, post job
+   * - 7
+     - ring RAM read
+   * - 8
+     - ring data registered, SEC-DED correct, bank output register
+   * - 9
+     - arbiter input buffer
+   * - 10
+     - output skid at the east pins
+
+That is 11 of the 16 cycles allowed. The five spare cycles are the retiming reserve
+for the ring read path, the state loop and the partition buses.
+
+Partition boundary
+------------------
+
+Every partition port is driven by a register and captured by a register, except
+clocks, resets and scan controls. The partition sends one stream to the top, in which
+each item is a ring write and may carry a state update:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``ring_valid``
+     - out
+     - 1
+     - One item in this cycle. A transfer, not a request.
+   * - ``ring_queue``, ``ring_seq``, ``ring_code``
+     - out
+     - 7, 16, 64
+     - Ring write: queue, full sequence, codeword.
+   * - ``upd_valid``
+     - out
+     - 1
+     - The item also carries a state update for ``ring_queue``.
+   * - ``upd_base``, ``upd_bitmap``
+     - out
+     - 16, 16
+     - The update: bit i of the bitmap marks the arrival of sequence base+i.
+   * - ``ring_ready``
+     - in
+     - 1
+     - From a register at the top. The partition registers it and sends only in
+       cycles after it has seen it high.
+   * - ``stat_received``, ``stat_parity_drop``
+     - out
+     - 1, 1
+     - One record taken from the FIFO, and one of those dropped for parity.
+   * - ``stat_link_up``
+     - out
+     - 1
+     - The link state, in the core clock.
+
+Because ``ring_ready`` is registered on both sides, up to two items arrive at the
+top after the top lowers it. The top's skid for each plane therefore asserts
+``ring_ready`` only while it has room for two more items than it holds.
+
+An update covers its own item's ring write and earlier ring writes of the same queue
+in the same stream. It is never sent ahead of a ring write it covers, and a bank
+applies it no earlier than the cycle in which it stores the item's ring write.
+
+Merge window
+------------
+
+The window holds 16 completions, each with its encoded codeword. Every cycle it sends
+its oldest entry as a ring write. If other entries of the same queue are present with
+a sequence 1 to 15 above the oldest one's, they form a group with it and are sent in
+the following cycles, the last one carrying the update ``{queue, base, bitmap}``
+with the oldest sequence as base. A completion with no mates carries its own update,
+so an uncontended completion passes straight through. The window never waits to
+merge. A second copy of a sequence is never folded, so the bank sees and counts it.
+
+Crossbar and bank input
+-----------------------
+
+The crossbar steers each plane's skid head to bank ``queue[1:0]``. Each bank has one
+input register per plane, registered at both ends of the vertical bus. The crossbar
+holds one credit for each plane and bank pair, spends it on a transfer, and gets it
+back from the bank's ``in_free`` pulse when that input register has emptied. A plane
+whose skid head waits for a credit stalls its stream, and that stall counts for the
+lost-completion stall rule.
+
+Bank
+----
+
+Each of the four banks owns 32 queues. Bank ports, all in ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``in_valid[p]``, ``in_queue[p]``, ``in_seq[p]``, ``in_code[p]``,
+       ``in_upd_valid[p]``, ``in_upd_base[p]``, ``in_upd_bitmap[p]``
+     - in
+     - One item from plane p into the bank's input register p, which the crossbar's
+       credit guarantees is free. ``in_queue`` is the local queue, queue[6:2].
+   * - ``in_free[p]``
+     - out
+     - Registered pulse: input register p has emptied.
+   * - ``cpl_valid``, ``cpl_queue``, ``cpl_seq``, ``cpl_summary``, ``cpl_error``
+     - out
+     - Registered. One completion to the post arbiter in this cycle.
+   * - ``cpl_credit``
+     - in
+     - Registered pulse from the arbiter: one entry of its buffer for this bank is
+       free. The bank starts with ``ARB_DEPTH`` credits.
+   * - ``evt_valid``, ``evt_queue``, ``evt_cause``, ``evt_ticket``
+     - out
+     - Registered. One event to the event arbiter in this cycle.
+   * - ``evt_credit``
+     - in
+     - As ``cpl_credit``, starting at ``EVT_DEPTH``.
+   * - ``cfg_threshold``, ``cfg_timer``, ``cfg_hol_limit``
+     - in
+     - Moderation and timeout settings.
+   * - ``force_valid``, ``force_queue``, ``force_done``
+     - in, in, out
+     - Forced post of a local queue at its next visit, and its completion pulse.
+   * - ``inject_valid``, ``inject_mask``, ``inject_done``
+     - in, in, out
+     - Arm error injection with a 64-bit flip mask for the next stored ring entry.
+   * - ``stall``
+     - in
+     - Registered: the output or a plane stream was stalled in the last cycle.
+   * - ``init_done``
+     - out
+     - Every state word has been cleared since the last reset.
+   * - ``stat_ring_drop``, ``stat_duplicate``, ``stat_refused``,
+       ``stat_ecc_corrected``, ``stat_ecc_uncorrectable``, ``stat_lost``
+     - out
+     - Registered counts of this cycle's events, 3, 7, 7, 1, 1 and 1 bits wide.
+
+A queue's state word is ``{timer[6:0], count[6:0], bitmap[15:0], head[15:0]}``, 46
+bits, in the 32x46 state RAM at the local queue's address. The bitmap is indexed by
+slot, slot = sequence mod 16, and covers sequences head to head+15. Each queue also has
+in flops a 16-bit tail, the oldest sequence that the post engine has not yet read, a
+16-bit live mask, one bit a slot holding a stored entry not yet read, and a 4-bit
+lost-completion count.
+
+- Ring write. The ring RAM is picked by slot[1:0] and addressed by ``{local queue,
+  slot[3:2]}``. A write is stored only when its sequence minus the tail (mod 2^16) is
+  below 16, and when the post engine is not reading the same queue and sequence in
+  that cycle. A stored write sets the live bit. Each RAM takes one write a cycle, so
+  input registers that meet on one RAM wait in turn. An armed injection mask is
+  XORed into the next stored codeword.
+- Queue select. Each cycle the bank picks one queue, round robin over the input
+  registers whose update is pending and whose ring write is stored, and ORs the
+  bitmaps of every input register that updates that queue. The state RAM is read.
+- Update loop, one cycle. The read word is bypassed from the last two write-backs.
+  Each plane's bitmap is shifted to slots, and a bit is kept only if its sequence
+  minus the bypassed head is below 16, its sequence minus the tail is below 16, and
+  its slot is live. The rest count as refused. Kept bits that are already set, or set
+  by two planes, count as duplicates. The kept bits are ORed in, the first clear slot
+  from the head is found, the run of set slots is cleared, the head advances past it,
+  and the word is written back. A nonempty run becomes a post job.
+- Post job ``{queue, first sequence, count, lost}``. A job FIFO feeds the post engine,
+  and the loop stalls while it is full. The bank assigns tickets at job creation.
+- Post engine. One ring read a cycle, with the sequence counted up from the job's
+  first. Each read clears its live bit and moves the tail past it. Read data is
+  registered, corrected, and registered again with the error flag. A read is issued
+  only while the arbiter has a credit for it and everything in flight.
+- Moderation. The loop adds the run to the count, saturating at 127, and raises a count
+  event at or above the threshold. The walker visits every queue once a tick (512
+  cycles) in the queue's own 16-cycle window, on an idle state-RAM cycle or on the
+  window's forced last cycle. It advances timers, raises timer events, applies the
+  lost-completion rule and carries out forced posts.
+- Events. ``evt_ticket`` is the number, modulo 1024, of completions that the bank has
+  put into jobs when the event is raised. The event arbiter releases the event once
+  that many of the bank's completions have been handed over at the east port.
+- Initialization. After reset the bank writes a zero word to each of the 32 state
+  addresses and then raises ``init_done``. The top holds every partition's core side
+  in reset until all four banks are done, so no plane link comes up before the state
+  is clear.
+
+The state RAM sees a read and a write of one address in one cycle whenever a queue is
+updated on consecutive cycles. The RAM returns X for that read, and the bypass
+replaces it. The ring RAMs never see that collision: a slot is read only after its
+bits have left the window of the tail check.
+
+Post and event arbiters
+-----------------------
+
+Each bank has an ``ARB_DEPTH`` buffer at the arbiter. The arbiter takes one
+completion a cycle, round robin over the banks, into a two-entry output skid at the
+east pins, so that ``cpl_ready`` reaches only that skid. It counts every handshake
+per bank. The event arbiter holds each bank's events in order and offers a bank's
+oldest event only when that bank's handshake count has reached the event's ticket. It
+picks round robin among the banks that may go.
+
+Configuration and statistics
+----------------------------
+
+The AXI4-Lite slave and register file run on ``cfg_clk``. Configuration leaves them on
+registered paths to the banks. Commands (forced post, injection) cross as toggles and
+come back as done toggles. Counters live in the core clock beside their sources and are
+read on registered paths. ``cfg_clk`` is synchronous to ``core_clk``, so none of these
+need synchronizers.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - ``core_clk``
+     - 1.1111 ns
+     - top pin, east edge at mid-height
+     - top, partition core sides, all SRAMs
+   * - ``cfg_clk``
+     - 2.2222 ns
+     - divide-by-two register on ``core_clk``, then the test clock mux
+     - AXI slave, register file, ``cfg_clk_out``
+   * - ``plane_clk0`` to ``plane_clk3``
+     - 1.28 ns
+     - top pins, west edge
+     - partition K's plane side
+   * - shift, all of the above
+     - 5.0 ns
+     - the same pins with ``test_mode`` = 1
+     - every scan flop
+
+- ``cfg_clk`` is generated on the mux output after the divider register. In shift
+  mode the mux passes ``core_clk``. The divider is not scanned. It is held at 0 while
+  the core reset is seen, so the core reset sets its phase.
+- The configuration domain's reset is the core reset stretched by eight core cycles
+  and synchronized on ``cfg_clk``, so that it sees reset edges after the divider starts.
+- Every domain has its own two-flop reset synchronizer, and every flop resets
+  synchronously. A partition's FIFO sides enter and leave reset together: each side
+  stops at its own reset or at the other side's reset synchronized into its clock, and
+  clears its pointer only once it sees the other side in reset.
+- The minimum reset lengths of the interface note cover the synchronizers (three
+  cycles of the clock), the round trip of the link reset handshake (about ten plane
+  cycles), and the divider restart.
+
+Modes and scan
+--------------
+
+- ``func``: ``test_mode`` = 0 and ``scan_en`` = 0.
+- ``shift``: ``test_mode`` = 1 and ``scan_en`` = 1, at 200 MHz.
+- Full scan with synchronous resets. Chains hold at most 500 flops, stay in one clock
+  domain, and never end on a synchronizer's first stage.
+- A partition has eight chains: 0 to 3 on ``plane_clk`` and 4 to 7 on ``core_clk``. The
+  top has 20 of its own: 32 and 33 on ``cfg_clk`` and 34 to 51 on ``core_clk``.
+- Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
+  and each partition has a gate on every FIFO entry and on every window entry.

@@ -1,0 +1,86 @@
+// Shared widths, counts and the SEC-DED code of the receive completion coalescer.
+package rcc_pkg;
+
+  // RECORD AND STREAM WIDTHS
+  localparam int QUEUE_W = 7;
+  localparam int LOCAL_QUEUE_W = 5;
+  localparam int SEQ_W = 16;
+  localparam int SUMMARY_W = 56;
+  localparam int CODE_W = 64;
+  localparam int CHECK_W = 8;
+  localparam int RECORD_W = 80;
+  localparam int SLOTS = 16;
+  localparam int SLOT_W = 4;
+
+  // ARRAY SIZES
+  localparam int PLANES = 4;
+  localparam int BANKS = 4;
+  localparam int LOCAL_QUEUES = 32;
+  localparam int MERGE_ENTRIES = 16;
+
+  // STATE WORD
+  localparam int STATE_W = 46;
+  localparam int COUNT_W = 7;
+  localparam int TIMER_W = 7;
+  localparam int HOL_W = 4;
+  localparam int TICKET_W = 10;
+
+  // MODERATION TICK
+  localparam int TICK_CYCLES = 512;
+  localparam int WALK_WINDOW = 16;
+
+  // CREDITED LINKS BETWEEN TILES
+  localparam int ARB_DEPTH = 4;
+  localparam int EVT_DEPTH = 2;
+
+  // SCAN
+  localparam int PLANE_SCAN_CHAINS = 8;
+  localparam int TOP_OWN_SCAN_CHAINS = 20;
+  localparam int TOP_SCAN_CHAINS = PLANES * PLANE_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
+
+  // SEC-DED (64,56) COLUMNS
+  // Data bit j has the j-th 8-bit value of weight three, in increasing order, as its column.
+  // Check bit i has the column with only bit i set, so every column has odd weight.
+  function automatic logic [CHECK_W-1:0] secded_column(input int index);
+    int found;
+    logic [CHECK_W-1:0] column;
+    found = 0;
+    column = '0;
+    for (int value = 0; value < 256; value++) begin
+      int weight;
+      weight = 0;
+      for (int position = 0; position < CHECK_W; position++) begin
+        weight += (value >> position) & 1;
+      end
+      if (weight == 3) begin
+        if (found == index) begin
+          column = CHECK_W'(value);
+        end
+        found++;
+      end
+    end
+    return column;
+  endfunction
+
+  function automatic logic [SUMMARY_W-1:0][CHECK_W-1:0] secded_columns();
+    logic [SUMMARY_W-1:0][CHECK_W-1:0] columns;
+    for (int bit_index = 0; bit_index < SUMMARY_W; bit_index++) begin
+      columns[bit_index] = secded_column(bit_index);
+    end
+    return columns;
+  endfunction
+
+  function automatic logic [CHECK_W-1:0][SUMMARY_W-1:0] secded_rows();
+    logic [CHECK_W-1:0][SUMMARY_W-1:0] rows;
+    for (int check = 0; check < CHECK_W; check++) begin
+      for (int bit_index = 0; bit_index < SUMMARY_W; bit_index++) begin
+        rows[check][bit_index] = secded_column(bit_index)[check];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [SUMMARY_W-1:0][CHECK_W-1:0] SECDED_COLUMNS = secded_columns();
+  localparam logic [CHECK_W-1:0][SUMMARY_W-1:0] SECDED_ROWS = secded_rows();
+
+endpackage
