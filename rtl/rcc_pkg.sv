@@ -41,46 +41,34 @@ package rcc_pkg;
   // SEC-DED (64,56) COLUMNS
   // Data bit j has the j-th 8-bit value of weight three, in increasing order, as its column.
   // Check bit i has the column with only bit i set, so every column has odd weight.
-  function automatic logic [CHECK_W-1:0] secded_column(input int index);
+  function automatic logic [SUMMARY_W-1:0][CHECK_W-1:0] secded_columns();
+    logic [SUMMARY_W-1:0][CHECK_W-1:0] columns;
     int found;
-    logic [CHECK_W-1:0] column;
+    columns = '0;
     found = 0;
-    column = '0;
     for (int value = 0; value < 256; value++) begin
-      int weight;
-      weight = 0;
-      for (int position = 0; position < CHECK_W; position++) begin
-        weight += (value >> position) & 1;
-      end
-      if (weight == 3) begin
-        if (found == index) begin
-          column = CHECK_W'(value);
-        end
+      logic [CHECK_W-1:0] candidate;
+      candidate = CHECK_W'(value);
+      if ((candidate[0] + candidate[1] + candidate[2] + candidate[3] + candidate[4] + candidate[5] + candidate[6] + candidate[7]) == 3) begin
+        columns[found] = candidate;
         found++;
       end
     end
-    return column;
-  endfunction
-
-  function automatic logic [SUMMARY_W-1:0][CHECK_W-1:0] secded_columns();
-    logic [SUMMARY_W-1:0][CHECK_W-1:0] columns;
-    for (int bit_index = 0; bit_index < SUMMARY_W; bit_index++) begin
-      columns[bit_index] = secded_column(bit_index);
-    end
     return columns;
   endfunction
+
+  localparam logic [SUMMARY_W-1:0][CHECK_W-1:0] SECDED_COLUMNS = secded_columns();
 
   function automatic logic [CHECK_W-1:0][SUMMARY_W-1:0] secded_rows();
     logic [CHECK_W-1:0][SUMMARY_W-1:0] rows;
     for (int check = 0; check < CHECK_W; check++) begin
       for (int bit_index = 0; bit_index < SUMMARY_W; bit_index++) begin
-        rows[check][bit_index] = secded_column(bit_index)[check];
+        rows[check][bit_index] = SECDED_COLUMNS[bit_index][check];
       end
     end
     return rows;
   endfunction
 
-  localparam logic [SUMMARY_W-1:0][CHECK_W-1:0] SECDED_COLUMNS = secded_columns();
   localparam logic [CHECK_W-1:0][SUMMARY_W-1:0] SECDED_ROWS = secded_rows();
 
 endpackage
