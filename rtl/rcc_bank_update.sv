@@ -1,0 +1,484 @@
+// Bank queue select, state memory and the one-cycle update loop with its write-back stage.
+module rcc_bank_update
+  import rcc_pkg::*;
+#(
+  parameter int JOB_INDEX_W = 3,
+  parameter int EVENT_INDEX_W = 2
+) (
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+
+  // SETTINGS
+  input  logic [COUNT_W-1:0]                          cfg_threshold,
+  input  logic [TIMER_W-1:0]                          cfg_timer,
+
+  // UPDATES FROM THE INPUT REGISTERS
+  input  logic [PLANES-1:0]                           upd_ready,
+  input  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0]        upd_queue,
+  input  logic [PLANES-1:0][SLOTS-1:0]                upd_slots,
+  input  logic [PLANES-1:0][SLOT_W:0]                 upd_arrivals,
+  input  logic [PLANES-1:0][SLOT_W-1:0]               upd_base_low,
+  input  logic [PLANES-1:0][SEQ_W-SLOT_W-1:0]         upd_base_high,
+  input  logic [PLANES-1:0][SEQ_W-SLOT_W-1:0]         upd_base_high_inc,
+  input  logic [PLANES-1:0][SEQ_W-SLOT_W-1:0]         upd_base_high_dec,
+  output logic [PLANES-1:0]                           upd_take,
+
+  // WALKER
+  input  logic                                        visit_request,
+  input  logic                                        visit_last,
+  input  logic [LOCAL_QUEUE_W-1:0]                    visit_queue,
+  input  logic                                        visit_lost,
+  input  logic                                        visit_force,
+  output logic                                        visit_taken,
+  output logic                                        visit_done,
+  output logic [LOCAL_QUEUE_W-1:0]                    visit_done_queue,
+  output logic                                        visit_waiting,
+  output logic                                        visit_posted,
+  output logic                                        visit_forced,
+
+  // JOBS AND EVENTS
+  input  logic [JOB_INDEX_W:0]                        job_level,
+  output logic                                        job_push,
+  output logic [LOCAL_QUEUE_W+SEQ_W+SLOT_W:0]         job_data,
+  input  logic [EVENT_INDEX_W:0]                      event_level,
+  output logic                                        event_push,
+  output logic [LOCAL_QUEUE_W+TICKET_W:0]             event_data,
+
+  // COUNTS
+  input  logic [2:0]                                  read_collision_count,
+  output logic [6:0]                                  stat_duplicate,
+  output logic [6:0]                                  stat_refused,
+
+  output logic                                        init_done
+);
+
+  localparam int HIGH_W = SEQ_W - SLOT_W;
+  localparam int JOB_DEPTH = 2 ** JOB_INDEX_W;
+  localparam int EVENT_DEPTH = 2 ** EVENT_INDEX_W;
+  localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
+  localparam logic [TIMER_W-1:0] TIMER_MAX = '1;
+
+  // INITIALIZATION
+  logic                                 init_active_q;
+  logic [LOCAL_QUEUE_W-1:0]             init_index_q;
+  logic                                 init_done_q;
+
+  // STATE MEMORY PORTS
+  logic                                 read_enable;
+  logic [LOCAL_QUEUE_W-1:0]             read_addr;
+  logic [STATE_W-1:0]                   read_data;
+  logic                                 write_enable;
+  logic [LOCAL_QUEUE_W-1:0]             write_addr;
+  logic [STATE_W-1:0]                   write_data;
+  logic [STATE_W-1:0]                   last_write_q;
+
+  // QUEUE SELECT
+  logic [1:0]                           lead_pointer_q;
+  logic [1:0]                           lead_index;
+  logic [LOCAL_QUEUE_W-1:0]             lead_queue;
+  logic [PLANES-1:0]                    same_queue;
+  logic [JOB_INDEX_W+1:0]               job_reserved;
+  logic [EVENT_INDEX_W+1:0]             event_reserved;
+  logic                                 update_room;
+  logic                                 visit_room;
+  logic                                 select_update;
+  logic                                 select_visit;
+
+  // SELECT STAGE REGISTERS
+  logic                                 sel_valid_q;
+  logic                                 sel_visit_q;
+  logic [LOCAL_QUEUE_W-1:0]             sel_queue_q;
+  logic                                 sel_bypass_loop_q;
+  logic                                 sel_bypass_write_q;
+  logic                                 sel_lost_q;
+  logic                                 sel_force_q;
+  logic [PLANES-1:0][SLOTS-1:0]         sel_slots_q;
+  logic [PLANES-1:0][SLOT_W:0]          sel_arrivals_q;
+  logic [PLANES-1:0][SLOT_W-1:0]        sel_base_low_q;
+  logic [PLANES-1:0][HIGH_W-1:0]        sel_base_high_q;
+  logic [PLANES-1:0][HIGH_W-1:0]        sel_base_high_inc_q;
+  logic [PLANES-1:0][HIGH_W-1:0]        sel_base_high_dec_q;
+
+  // UPDATE LOOP
+  logic [STATE_W-1:0]                   state_word;
+  logic [SEQ_W-1:0]                     head;
+  logic [SLOTS-1:0]                     bitmap;
+  logic [PLANES-1:0][SLOTS-1:0]         head_window;
+  logic [PLANES-1:0][SLOTS-1:0]         kept;
+  logic [SLOTS-1:0]                     merged;
+  logic [SLOTS-1:0]                     head_slot;
+  logic [SLOTS-1:0]                     below_head;
+  logic                                 waiting;
+  logic                                 lost_post;
+  logic [SLOTS-1:0]                     marked;
+  logic [SLOTS-1:0]                     open;
+  logic [SLOTS-1:0]                     prefix_open;
+  logic [SLOTS-1:0]                     prefix_marked;
+  logic [SLOTS-1:0]                     in_run;
+  logic [SLOTS-1:0]                     first_clear;
+  logic                                 ring_full;
+  logic [SLOT_W-1:0]                    first_clear_index;
+  logic [SLOT_W-1:0]                    new_low;
+  logic [HIGH_W-1:0]                    new_high;
+  logic [SLOTS-1:0]                     new_bitmap;
+
+  // LOOP REGISTERS
+  logic                                 loop_valid_q;
+  logic                                 loop_visit_q;
+  logic [LOCAL_QUEUE_W-1:0]             loop_queue_q;
+  logic [SEQ_W-1:0]                     loop_head_q;
+  logic [SLOTS-1:0]                     loop_bitmap_q;
+  logic [COUNT_W-1:0]                   loop_count_q;
+  logic [TIMER_W-1:0]                   loop_timer_q;
+  logic [SLOTS-1:0]                     loop_run_q;
+  logic [PLANES-1:0][SLOTS-1:0]         loop_kept_q;
+  logic [SLOTS-1:0]                     loop_new_q;
+  logic [PLANES-1:0][SLOT_W:0]          loop_arrivals_q;
+
+  // WRITE-BACK STAGE
+  logic [SLOT_W:0]                      run_length;
+  logic [COUNT_W:0]                     count_sum;
+  logic [COUNT_W-1:0]                   count_sat;
+  logic [TIMER_W-1:0]                   timer_step;
+  logic                                 count_event;
+  logic                                 timer_event;
+  logic [COUNT_W-1:0]                   final_count;
+  logic [TIMER_W-1:0]                   final_timer;
+  logic [STATE_W-1:0]                   writeback_word;
+  logic [TICKET_W-1:0]                  ticket_q;
+  logic [TICKET_W-1:0]                  ticket_next;
+  logic [6:0]                           kept_total;
+  logic [SLOT_W:0]                      new_total;
+  logic [6:0]                           arrivals_total;
+
+  // STATE MEMORY
+  rcc_state_ram u_state_ram (
+    .clk          (clk),
+    .read_enable  (read_enable),
+    .read_addr    (read_addr),
+    .read_data    (read_data),
+    .write_enable (write_enable),
+    .write_addr   (write_addr),
+    .write_data   (write_data)
+  );
+
+  // INITIALIZATION
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_active_q <= 1'b1;
+      init_index_q <= '0;
+      init_done_q <= 1'b0;
+    end else if (init_active_q) begin
+      init_index_q <= init_index_q + 1'b1;
+      if (init_index_q == LOCAL_QUEUE_W'(LOCAL_QUEUES - 1)) begin
+        init_active_q <= 1'b0;
+        init_done_q <= 1'b1;
+      end
+    end
+  end
+
+  assign init_done = init_done_q;
+
+  // ROOM FOR JOBS AND EVENTS
+  // Every selection in flight may still make one job and one event. Updates leave one entry of
+  // each buffer free, so that the walker's visit in the last cycle of its window always fits.
+  assign job_reserved = (JOB_INDEX_W+2)'(job_level) + (JOB_INDEX_W+2)'(sel_valid_q);
+  assign event_reserved = (EVENT_INDEX_W+2)'(event_level) + (EVENT_INDEX_W+2)'(sel_valid_q)
+                        + (EVENT_INDEX_W+2)'(loop_valid_q);
+  assign update_room = (job_reserved <= (JOB_INDEX_W+2)'(JOB_DEPTH - 2))
+                     & (event_reserved <= (EVENT_INDEX_W+2)'(EVENT_DEPTH - 2));
+  assign visit_room = (job_reserved <= (JOB_INDEX_W+2)'(JOB_DEPTH - 1))
+                    & (event_reserved <= (EVENT_INDEX_W+2)'(EVENT_DEPTH - 1));
+
+  // QUEUE SELECT
+  always_comb begin
+    lead_index = '0;
+    for (int offset = PLANES - 1; offset >= 0; offset--) begin
+      if (upd_ready[2'(lead_pointer_q + 2'(offset))]) begin
+        lead_index = 2'(lead_pointer_q + 2'(offset));
+      end
+    end
+  end
+
+  assign lead_queue = upd_queue[lead_index];
+  assign select_update = init_done_q & (|upd_ready) & ~visit_last & update_room;
+  assign select_visit = init_done_q & visit_request & ~select_update & visit_room;
+  assign visit_taken = select_visit;
+
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      same_queue[plane] = upd_ready[plane] & (upd_queue[plane] == lead_queue);
+      upd_take[plane] = select_update & same_queue[plane];
+    end
+  end
+
+  assign read_enable = select_update | select_visit;
+  assign read_addr = select_update ? lead_queue : visit_queue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lead_pointer_q <= '0;
+    end else if (select_update) begin
+      lead_pointer_q <= lead_index + 1'b1;
+    end
+  end
+
+  // SELECT STAGE REGISTERS
+  // The bypass choice is made here, a cycle ahead, so that the loop sees only a 3:1 mux. The loop
+  // stage's queue is written back next cycle, and the write-back stage's queue on this edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_valid_q <= 1'b0;
+      sel_visit_q <= 1'b0;
+      sel_queue_q <= '0;
+      sel_bypass_loop_q <= 1'b0;
+      sel_bypass_write_q <= 1'b0;
+      sel_lost_q <= 1'b0;
+      sel_force_q <= 1'b0;
+      sel_slots_q <= '0;
+      sel_arrivals_q <= '0;
+      sel_base_low_q <= '0;
+      sel_base_high_q <= '0;
+      sel_base_high_inc_q <= '0;
+      sel_base_high_dec_q <= '0;
+    end else begin
+      sel_valid_q <= read_enable;
+      sel_visit_q <= select_visit;
+      sel_queue_q <= read_addr;
+      sel_bypass_loop_q <= sel_valid_q & (sel_queue_q == read_addr);
+      sel_bypass_write_q <= write_enable & (write_addr == read_addr);
+      sel_lost_q <= select_visit & visit_lost;
+      sel_force_q <= select_visit & visit_force;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        sel_slots_q[plane] <= upd_take[plane] ? upd_slots[plane] : '0;
+        sel_arrivals_q[plane] <= upd_take[plane] ? upd_arrivals[plane] : '0;
+      end
+      sel_base_low_q <= upd_base_low;
+      sel_base_high_q <= upd_base_high;
+      sel_base_high_inc_q <= upd_base_high_inc;
+      sel_base_high_dec_q <= upd_base_high_dec;
+    end
+  end
+
+  // STATE BYPASS
+  // The memory returns an undefined word when the write-back stage wrote the same queue on the
+  // read's edge, and it has not yet seen the loop's own result, so both are taken from flops.
+  always_comb begin
+    if (sel_bypass_loop_q) begin
+      state_word = writeback_word;
+    end else if (sel_bypass_write_q) begin
+      state_word = last_write_q;
+    end else begin
+      state_word = read_data;
+    end
+  end
+
+  assign head = state_word[SEQ_W-1:0];
+  assign bitmap = state_word[SEQ_W+SLOTS-1:SEQ_W];
+
+  // HEAD WINDOW
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_head_window
+    rcc_bank_window u_head_window (
+      .base_low      (sel_base_low_q[plane]),
+      .base_high     (sel_base_high_q[plane]),
+      .base_high_inc (sel_base_high_inc_q[plane]),
+      .base_high_dec (sel_base_high_dec_q[plane]),
+      .reference     (head),
+      .in_window     (head_window[plane])
+    );
+  end
+
+  // MERGE
+  always_comb begin
+    merged = '0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      kept[plane] = sel_slots_q[plane] & head_window[plane];
+      merged = merged | kept[plane];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      head_slot[slot] = head[SLOT_W-1:0] == SLOT_W'(slot);
+      below_head[slot] = SLOT_W'(slot) < head[SLOT_W-1:0];
+    end
+  end
+
+  // LOST POST
+  // The head slot is always clear after a pass of the loop, so any set bit means a later arrival.
+  assign waiting = |bitmap;
+  assign lost_post = sel_visit_q & (sel_force_q | (sel_lost_q & waiting));
+  assign marked = bitmap | merged | (lost_post ? head_slot : '0);
+
+  // RUN FROM THE HEAD
+  // Slots below the head count as set for the straight prefix; slots that wrap past slot 15 also
+  // need every slot from the head upwards.
+  assign open = marked | below_head;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      prefix_open[slot] = 1'b1;
+      prefix_marked[slot] = 1'b1;
+      for (int lower = 0; lower <= slot; lower++) begin
+        prefix_open[slot] = prefix_open[slot] & open[lower];
+        prefix_marked[slot] = prefix_marked[slot] & marked[lower];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      in_run[slot] = below_head[slot] ? (prefix_open[SLOTS-1] & prefix_marked[slot]) : prefix_open[slot];
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_clear[slot] = ~in_run[slot] & (in_run[(slot + SLOTS - 1) % SLOTS] | head_slot[slot]);
+    end
+  end
+
+  always_comb begin
+    first_clear_index = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      first_clear_index = first_clear_index | (first_clear[slot] ? SLOT_W'(slot) : '0);
+    end
+  end
+
+  // NEW HEAD
+  // A run that contains slot 15 carries into the upper head bits.
+  assign ring_full = &marked;
+  assign new_low = ring_full ? head[SLOT_W-1:0] : first_clear_index;
+  assign new_high = head[SEQ_W-1:SLOT_W] + HIGH_W'(in_run[SLOTS-1]);
+  assign new_bitmap = marked & ~in_run;
+
+  // POST JOB
+  assign job_push = sel_valid_q & (|(marked & head_slot));
+  assign job_data = {sel_queue_q, head, new_low, lost_post};
+
+  // WALKER RESULT
+  assign visit_done = sel_valid_q & sel_visit_q;
+  assign visit_done_queue = sel_queue_q;
+  assign visit_waiting = waiting;
+  assign visit_posted = lost_post;
+  assign visit_forced = sel_force_q;
+
+  // LOOP REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_valid_q <= 1'b0;
+      loop_visit_q <= 1'b0;
+      loop_queue_q <= '0;
+      loop_head_q <= '0;
+      loop_bitmap_q <= '0;
+      loop_count_q <= '0;
+      loop_timer_q <= '0;
+      loop_run_q <= '0;
+      loop_kept_q <= '0;
+      loop_new_q <= '0;
+      loop_arrivals_q <= '0;
+    end else begin
+      loop_valid_q <= sel_valid_q;
+      loop_visit_q <= sel_visit_q;
+      loop_queue_q <= sel_queue_q;
+      loop_head_q <= {new_high, new_low};
+      loop_bitmap_q <= new_bitmap;
+      loop_count_q <= state_word[SEQ_W+SLOTS+COUNT_W-1:SEQ_W+SLOTS];
+      loop_timer_q <= state_word[STATE_W-1:SEQ_W+SLOTS+COUNT_W];
+      loop_run_q <= sel_valid_q ? in_run : '0;
+      loop_kept_q <= kept;
+      loop_new_q <= merged & ~bitmap;
+      loop_arrivals_q <= sel_arrivals_q;
+    end
+  end
+
+  // MODERATION COUNT
+  always_comb begin
+    run_length = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      run_length = run_length + (SLOT_W+1)'(loop_run_q[slot]);
+    end
+  end
+
+  assign count_sum = (COUNT_W+1)'(loop_count_q) + (COUNT_W+1)'(run_length);
+  assign count_sat = count_sum[COUNT_W] ? COUNT_MAX : count_sum[COUNT_W-1:0];
+  assign count_event = loop_valid_q & (run_length != '0) & (cfg_threshold != '0) & (count_sat >= cfg_threshold);
+
+  // MODERATION TIMER
+  // The timer saturates, and expiry is a compare at or above the limit, so that lowering the
+  // limit below a running timer still raises the event at the next visit.
+  assign timer_step = (loop_timer_q == TIMER_MAX) ? TIMER_MAX : loop_timer_q + 1'b1;
+  assign timer_event = loop_valid_q & loop_visit_q & ~count_event & (cfg_timer != '0)
+                     & (count_sat != '0) & (timer_step >= cfg_timer);
+
+  always_comb begin
+    if (count_event || timer_event) begin
+      final_count = '0;
+      final_timer = '0;
+    end else if (!loop_visit_q) begin
+      final_count = count_sat;
+      final_timer = loop_timer_q;
+    end else if (count_sat == '0) begin
+      final_count = '0;
+      final_timer = '0;
+    end else begin
+      final_count = count_sat;
+      final_timer = timer_step;
+    end
+  end
+
+  assign writeback_word = {final_timer, final_count, loop_bitmap_q, loop_head_q};
+
+  // TICKETS AND EVENTS
+  assign ticket_next = ticket_q + TICKET_W'(run_length);
+  assign event_push = count_event | timer_event;
+  assign event_data = {loop_queue_q, timer_event, ticket_next};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ticket_q <= '0;
+    end else if (loop_valid_q) begin
+      ticket_q <= ticket_next;
+    end
+  end
+
+  // STATE WRITE PORT
+  assign write_enable = init_active_q | loop_valid_q;
+  assign write_addr = init_active_q ? init_index_q : loop_queue_q;
+  assign write_data = init_active_q ? '0 : writeback_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_write_q <= '0;
+    end else begin
+      last_write_q <= write_data;
+    end
+  end
+
+  // COUNTS
+  always_comb begin
+    kept_total = '0;
+    arrivals_total = '0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      arrivals_total = arrivals_total + 7'(loop_arrivals_q[plane]);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        kept_total = kept_total + 7'(loop_kept_q[plane][slot]);
+      end
+    end
+    new_total = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      new_total = new_total + (SLOT_W+1)'(loop_new_q[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stat_duplicate <= '0;
+      stat_refused <= '0;
+    end else begin
+      stat_duplicate <= kept_total - 7'(new_total) + 7'(read_collision_count);
+      stat_refused <= arrivals_total - kept_total;
+    end
+  end
+
+endmodule
