@@ -188,7 +188,7 @@ Plane port
 Plane K sends on credits. While ``plane_link_upK`` is low the plane holds no credits,
 and any ``plane_validK`` is ignored. When ``plane_link_upK`` rises, the partition
 returns ``FIFO_DEPTH`` credits, one a cycle on ``plane_creditK`` starting in the cycle
-after the rise or later. ``FIFO_DEPTH`` is 16 in this build (legal range 12 to 24).
+after the rise or later. ``FIFO_DEPTH`` is 24 in this build (legal range 12 to 24).
 
 - Each cycle with ``plane_validK`` high consumes one credit and delivers one record.
 - A credit is returned for every record that the core side has taken out of the plane

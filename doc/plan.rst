@@ -340,3 +340,49 @@ Modes and scan
   top has 20 of its own: 32 and 33 on ``cfg_clk`` and 34 to 51 on ``core_clk``.
 - Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
   and each partition has a gate on every FIFO entry and on every window entry.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Per bank
+     - Contents
+     - Address
+     - Wrapper
+   * - ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 16
+     - 4
+     - reorder ring, one 64-bit codeword a slot
+     - RAM slot[1:0], word ``{local queue, slot[3:2]}``
+     - ``rcc_ring_ram``
+   * - ``fakeregfile_32x46`` (6.08 x 16.8 um)
+     - 4
+     - 1
+     - queue state ``{timer, count, bitmap, head}``
+     - word = local queue
+     - ``rcc_state_ram``
+
+Both macros have one read port (``rclk``) and one write port (``wclk``), and every pin
+is on M4 at the left edge. Clock to output is 218 ps, and setup and hold are 50 ps on
+every input. Their Liberty is typical only, so the constraints derate them by 10%, and
+every figure that rests on them is an estimate. The project's own simulation models
+(``model/sram/``) return X for a read of the word written on the same edge, and keep
+the read data while the read enable is low. The state RAM meets that case on
+back-to-back updates of one queue, and the bypass replaces the read data.
+
+Power
+-----
+
+The macros draw 1.5 mW per 128x64 and 0.5 mW per 32x46 at full activity, 26 mW in
+all, most of it in the bank columns of the top. The static IR-drop limit of 3% per
+rail is shared out as 1% inside a partition and 2% at the top, since the drops add.
+
+- Partition grid: M1 and M2 rails, M3 and M5 straps, supply pins on M5.
+- Top grid: rails, M5 straps over the macros' M4 supply stripes, M6 and M7 straps (M6
+  lands on the partitions' M5 pins), and an M8 and M9 mesh.
+- The feed is on M9 at bump points on a 50 um grid per rail, with VDD and VSS offset
+  by 25 um.

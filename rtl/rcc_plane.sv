@@ -2,7 +2,7 @@
 module rcc_plane
   import rcc_pkg::*;
 #(
-  parameter int FIFO_DEPTH = 16
+  parameter int FIFO_DEPTH = 24
 ) (
   // WEST EDGE, PLANE CLOCK
   input  logic                 plane_clk,
