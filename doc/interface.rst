@@ -445,8 +445,7 @@ has an undefined outcome.
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - All core and configuration logic, the core side of every plane link, the state
-       of every queue, every counter and register. ``cfg_clk_out`` stops low while the
-       reset is seen and starts again after it.
+       of every queue, every counter and register.
    * - ``plane_rst_nK``
      - 16 ``plane_clkK`` cycles
      - The plane side of link K and the records in its plane FIFO.
@@ -456,6 +455,11 @@ During a core reset:
 - No port accepts a transfer: ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` are low, ``cpl_valid``, ``evt_valid``, ``s_axi_bvalid`` and
   ``s_axi_rvalid`` are low, and every ``plane_link_upK`` falls.
+- ``cfg_clk_out`` stops low within 12 cycles of the fall of ``core_rst_n`` and
+  restarts within 12 cycles of its rise. The configuration logic is reset on the edges
+  before the stop and on those after the restart, so no AXI4-Lite transfer can happen
+  in between. The first core reset after power-up finds no earlier edges, so the AXI4-Lite
+  outputs are unknown until ``cfg_clk_out`` has restarted.
 - All outstanding completions, events and register accesses are discarded.
 - After the reset the block clears every queue's state before any
   ``plane_link_upK`` rises. The NIC restarts every queue at sequence 0.

@@ -317,10 +317,14 @@ Clocks and resets
      - every scan flop
 
 - ``cfg_clk`` is generated on the mux output after the divider register. In shift
-  mode the mux passes ``core_clk``. The divider is not scanned. It is held at 0 while
-  the core reset is seen, so the core reset sets its phase.
-- The configuration domain's reset is the core reset stretched by eight core cycles
-  and synchronized on ``cfg_clk``, so that it sees reset edges after the divider starts.
+  mode the mux passes ``core_clk``. The divider is not scanned. It is held at 0 from
+  eight cycles after the core reset is seen until eight cycles after it ends, so the
+  core reset sets its phase.
+- The configuration domain's reset is the core reset stretched by 16 core cycles and
+  synchronized on ``cfg_clk``. The synchronizer sees the reset on the edges before the
+  divider stops, and still holds it when the divider restarts. The AXI4-Lite outputs
+  therefore come from ``cfg_clk`` registers alone, with no core-clock path to the
+  north pins.
 - Every domain has its own two-flop reset synchronizer, and every flop resets
   synchronously. A partition's FIFO sides enter and leave reset together: each side
   stops at its own reset or at the other side's reset synchronized into its clock, and
@@ -340,6 +344,61 @@ Modes and scan
   top has 20 of its own: 32 and 33 on ``cfg_clk`` and 34 to 51 on ``core_clk``.
 - Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
   and each partition has a gate on every FIFO entry and on every window entry.
+
+Partition port budgets
+----------------------
+
+Every partition port other than the clocks, resets and scan controls is registered on
+both sides of the boundary, so each budget divides one cycle between the partition and
+the top. Budgets count from the mean clock arrival at the registers, and every minimum
+delay is 0, so each level repairs its own hold at the pins.
+
+On the east edge the pins face the top's skids across a channel of at most 10 um. At SS
+a register's clock to output is about 70 ps, a buffer into 3 fF about 37 ps and a setup
+about 30 ps. With a repeater, the channel wire and up to 100 ps of clock offset between
+the levels, either side needs about 200 ps. We give each side half of the core cycle,
+so the outside takes 555 ps in both directions and the partition keeps 523 ps after the
+uncertainty.
+
+On the west edge the pins face the die edge across the top's 4 um port strip. The plane
+has 450 ps at the top's pins, and the top's port buffer and the strip add at most
+50 ps, so the partition's west budget is 500 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+   * - ``plane_valid``, ``plane_data``
+     - ``plane_clk``
+     - 500
+     -
+   * - ``plane_credit``, ``plane_link_up``
+     - ``plane_clk``
+     -
+     - 500
+   * - ``ring_ready``, ``core_rst_n``
+     - ``core_clk``
+     - 555
+     -
+   * - ``ring_*``, ``upd_*``, ``stat_*``
+     - ``core_clk``
+     -
+     - 555
+   * - ``scan_in``, ``scan_out`` 0 to 3, and 4 to 7
+     - ``plane_clk``, and ``core_clk``
+     - 512, and 444
+     - 512, and 444
+   * - every port, shift mode
+     - its own clock
+     - 2000
+     - 2000
+
+Outputs are loaded with 3 fF and inputs are driven by BUFx4_ASAP7_75t_R. The plane
+reset is asynchronous and is bounded by a 1,280 ps maximum delay instead of a budget.
+In functional mode the scan ports keep the 40% of the period that shift gives them.
 
 Memories
 --------

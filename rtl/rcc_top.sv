@@ -80,7 +80,7 @@ module rcc_top
   output logic [TOP_SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int STRETCH_CYCLES = 8;
+  localparam int STRETCH_CYCLES = 16;
 
   // ======================================================================
   // RESETS AND CLOCKS
@@ -101,9 +101,8 @@ module rcc_top
   );
 
   // CONFIGURATION RESET
-  // The core reset is stretched so that the cfg synchronizer sees it after the divider restarts.
-  // The stretched copy also gates the synchronizer output, because the synchronizer is not
-  // clocked while cfg_clk is stopped and still holds its value from before the reset.
+  // The core reset is stretched past the restart of the divider, so the cfg synchronizer, which
+  // saw the reset before cfg_clk stopped, keeps the cfg logic in reset for its first edges.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       stretch_q <= '0;
@@ -126,7 +125,7 @@ module rcc_top
     .rst_n_sync  (cfg_rst_n_sync)
   );
 
-  assign cfg_rst_n = cfg_rst_n_sync & stretch_q[STRETCH_CYCLES-1];
+  assign cfg_rst_n = cfg_rst_n_sync;
 
   // PARTITION RESET
   // The partitions stay in reset until every bank has cleared its state RAM, so no plane

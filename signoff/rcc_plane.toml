@@ -27,3 +27,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# PORT BUDGETS
+# Derived in the plan: half a core cycle on each side of the east boundary, 500 ps on the
+# west edge for the plane's 450 ps plus the top's port strip.
+[[timing.port]]
+name = ["plane_valid", "plane_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["plane_credit", "plane_link_up"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ring_ready", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["ring_*", "upd_*", "stat_*"]
+modes = ["func"]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0

@@ -1,0 +1,114 @@
+# CLOCKS
+create_clock -name core_clk -period 1111.111 [get_ports core_clk]
+foreach plane {0 1 2 3} {
+    create_clock -name plane_clk$plane -period 1280 [get_ports plane_clk$plane]
+}
+
+# A flat netlist may join the levels of the hierarchy with a dot.
+set level /
+if {![llength [get_cells -quiet u_cfg_clock/u_mux/u_mux]]} { set level . }
+set cfg_root [get_pins u_cfg_clock${level}u_mux${level}u_mux/Y]
+set divider_clock [get_pins -of_objects [get_cells u_cfg_clock${level}divider_q*] -filter "is_register_clock == 1"]
+
+# The divided clock is defined on the mux output after the divider register, because
+# the clock tree builder fails on a clock generated on a register output.
+create_generated_clock -name cfg_clk -source $divider_clock -master_clock core_clk -divide_by 2 $cfg_root
+
+# The forwarded copy at its port is the reference of the AXI4-Lite budgets.
+create_generated_clock -name cfg_clk_out -source $cfg_root -master_clock cfg_clk -divide_by 1 [get_ports cfg_clk_out]
+
+set_clock_uncertainty -setup 33.333 [get_clocks core_clk]
+set_clock_uncertainty -setup 66.667 [get_clocks {cfg_clk cfg_clk_out}]
+set_clock_uncertainty -setup 38.4 [get_clocks plane_clk*]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode holds scan shift off, and the clock mux selects the divided clock.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register-file macros have a typical view only, so their delays carry 10%.
+set macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [get_ports {plane_credit* plane_link_up* scan_out*}]
+set_load 8 [get_ports {cpl_valid cpl_data* evt_valid evt_queue* evt_cause cfg_clk_out}]
+set_load 8 [get_ports -filter "direction == output" s_axi_*]
+
+# WEST EDGE, PLANE CLOCKS
+source /opt/signoff/sdc.tcl
+foreach plane {0 1 2 3} {
+    set outside [at_mean_arrival plane_clk$plane]
+    set inputs [get_ports "plane_valid$plane plane_data$plane*"]
+    set outputs [get_ports "plane_credit$plane plane_link_up$plane"]
+    set_input_delay {*}$outside -max 450 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 450 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+}
+
+# EAST EDGE, CORE CLOCK
+set core_outside [at_mean_arrival core_clk]
+set east_inputs [get_ports {cpl_ready evt_ready}]
+set east_outputs [get_ports {cpl_valid cpl_data* evt_valid evt_queue* evt_cause}]
+set_input_delay {*}$core_outside -max 500 $east_inputs
+set_input_delay {*}$core_outside -min 0 $east_inputs
+set_output_delay {*}$core_outside -max 440 $east_outputs
+set_output_delay {*}$core_outside -min 0 $east_outputs
+
+# NORTH EDGE, FORWARDED CONFIGURATION CLOCK
+set axi_outside [at_mean_arrival cfg_clk_out]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_outside -max 1200 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 1200 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# SCAN PORTS
+# Chains 8K to 8K+3 shift on plane clock K, chains 32 and 33 on cfg_clk and the rest on
+# core_clk. In functional mode their ports keep the share of the period that shift gives
+# them, 40%.
+foreach plane {0 1 2 3} {
+    set first [expr {8 * $plane}]
+    lappend chains(plane_clk$plane) $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]
+    lappend chains(core_clk) [expr {$first + 4}] [expr {$first + 5}] [expr {$first + 6}] [expr {$first + 7}]
+}
+set chains(cfg_clk) {32 33}
+for {set chain 34} {$chain < 52} {incr chain} { lappend chains(core_clk) $chain }
+
+foreach clock [array names chains] {
+    set outside [at_mean_arrival $clock]
+    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set scan_in [get_ports [lmap chain $chains($clock) { string cat "scan_in\[" $chain "\]" }]]
+    set scan_out [get_ports [lmap chain $chains($clock) { string cat "scan_out\[" $chain "\]" }]]
+    set_input_delay {*}$outside -max $budget $scan_in
+    set_input_delay {*}$outside -min 0 $scan_in
+    set_output_delay {*}$outside -max $budget $scan_out
+    set_output_delay {*}$outside -min 0 $scan_out
+}
+
+# RESETS
+# The core reset pin is asynchronous and reaches only its two-flop synchronizer.
+# It is bounded to one core cycle, and its hold check is cut. The zero input delay
+# only gives the bound a start point.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay 1111.111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# Each plane reset pin is asynchronous and goes straight to its partition, which
+# synchronizes it. The top part is bounded to one plane cycle, and hold is cut.
+foreach plane {0 1 2 3} {
+    set_input_delay -clock plane_clk$plane 0 [get_ports plane_rst_n$plane]
+    set_max_delay 1280 -ignore_clock_latency -from [get_ports plane_rst_n$plane]
+    set_false_path -hold -from [get_ports plane_rst_n$plane]
+}

@@ -1,0 +1,92 @@
+# CLOCKS
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+foreach plane {0 1 2 3} {
+    create_clock -name plane_clk$plane -period 5000 [get_ports plane_clk$plane]
+}
+
+# A flat netlist may join the levels of the hierarchy with a dot.
+set level /
+if {![llength [get_cells -quiet u_cfg_clock/u_mux/u_mux]]} { set level . }
+set cfg_root [get_pins u_cfg_clock${level}u_mux${level}u_mux/Y]
+
+# In shift the clock mux passes core_clk, so cfg_clk is an undivided copy on the mux output.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 $cfg_root
+
+# The forwarded copy at its port is the reference of the AXI4-Lite budgets.
+create_generated_clock -name cfg_clk_out -source $cfg_root -master_clock cfg_clk -divide_by 1 [get_ports cfg_clk_out]
+
+set_clock_uncertainty -setup 150 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift: the clock mux passes core_clk and every chain shifts.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register-file macros have a typical view only, so their delays carry 10%.
+set macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# SCAN CHAINS BY CLOCK
+# Chains 8K to 8K+3 shift on plane clock K, chains 32 and 33 on cfg_clk and the rest on core_clk.
+foreach plane {0 1 2 3} {
+    set first [expr {8 * $plane}]
+    lappend chains(plane_clk$plane) $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]
+    lappend chains(core_clk) [expr {$first + 4}] [expr {$first + 5}] [expr {$first + 6}] [expr {$first + 7}]
+}
+set chains(cfg_clk) {32 33}
+for {set chain 34} {$chain < 52} {incr chain} { lappend chains(core_clk) $chain }
+
+# WEST EDGE AND PLANE CHAINS, PLANE CLOCKS
+source /opt/signoff/sdc.tcl
+foreach plane {0 1 2 3} {
+    set outside [at_mean_arrival plane_clk$plane]
+    set scan_in [lmap chain $chains(plane_clk$plane) { string cat "scan_in\[" $chain "\]" }]
+    set scan_out [lmap chain $chains(plane_clk$plane) { string cat "scan_out\[" $chain "\]" }]
+    set inputs [get_ports "plane_rst_n$plane plane_valid$plane plane_data$plane* $scan_in"]
+    set outputs [get_ports "plane_credit$plane plane_link_up$plane $scan_out"]
+    set_input_delay {*}$outside -max 2000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 2000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+}
+
+# EAST EDGE AND CORE CHAINS, CORE CLOCK
+set core_outside [at_mean_arrival core_clk]
+set scan_in [lmap chain $chains(core_clk) { string cat "scan_in\[" $chain "\]" }]
+set scan_out [lmap chain $chains(core_clk) { string cat "scan_out\[" $chain "\]" }]
+set core_inputs [get_ports "core_rst_n cpl_ready evt_ready $scan_in"]
+set core_outputs [get_ports "cpl_valid cpl_data* evt_valid evt_queue* evt_cause $scan_out"]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# CONFIGURATION CHAINS, CFG_CLK
+set cfg_outside [at_mean_arrival cfg_clk]
+set cfg_inputs [get_ports {scan_in[32] scan_in[33]}]
+set cfg_outputs [get_ports {scan_out[32] scan_out[33]}]
+set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# NORTH EDGE, FORWARDED CONFIGURATION CLOCK
+set axi_outside [at_mean_arrival cfg_clk_out]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_outside -max 2000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 2000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
