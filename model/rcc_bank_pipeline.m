@@ -1,0 +1,719 @@
+-- SIZES
+const
+  PLANES : 2;
+  QUEUES : 2;
+  SLOTS : 2;
+  SEQS : 8;
+  START : 6;                -- first sequence, so the run wraps
+  MESSAGES : 2;             -- queue 0
+  MESSAGES_SECOND : 1;      -- queue 1
+  DUPLICATES : 1;
+  JOB_DEPTH : 1;
+  ARB_DEPTH : 1;
+
+-- RULE SWITCHES
+const
+  BYPASS_DEPTH : 2;
+  MASK_UPDATE : true;
+  DROP_ON_READ : true;
+
+-- INPUT CHOICES PER PLANE
+const
+  IDLE : 0;
+  SEND_Q0 : 1;              -- new record, or the closing member of an open group
+  SEND_Q1 : 2;
+  GROUP_Q0 : 3;             -- first member of a group, no update
+  GROUP_Q1 : 4;
+  DUP_STALE : 5;            -- queue 0, sequence before the oldest unposted one
+  DUP_OLDEST : 6;
+  DUP_NEXT : 7;
+  DROP_Q0 : 8;              -- queue 0 record lost before the bank
+  CHOICES : 8;
+
+-- WALKER CHOICES
+const
+  NO_VISIT : 0;
+  FORCE_Q0 : 3;
+
+-- TYPES
+type
+  plane_t : 0..PLANES-1;
+  queue_t : 0..QUEUES-1;
+  seq_t : 0..SEQS-1;
+  slot_t : 0..SLOTS-1;
+
+  word_t : record
+    head : seq_t;
+    bits : array [slot_t] of boolean;
+    timer : 0..1;
+  end;
+
+  item_t : record
+    queue : queue_t;
+    seq : seq_t;
+    copy : 0..1;
+    upd : boolean;
+    base : seq_t;
+    bits : array [slot_t] of boolean;
+  end;
+
+  entry_t : record
+    seq : seq_t;
+    copy : 0..1;
+  end;
+
+  job_t : record
+    queue : queue_t;
+    first : seq_t;
+    count : 1..SLOTS;
+    lost : boolean;
+  end;
+
+  completion_t : record
+    queue : queue_t;
+    seq : seq_t;
+    lost : boolean;
+    garbage : boolean;
+    data : entry_t;
+  end;
+
+-- STATE
+var
+  -- NIC side
+  issued : array [queue_t] of seq_t;
+  sent : array [queue_t] of 0..MESSAGES;
+  duplicates : 0..DUPLICATES;
+  dropped : seq_t;
+  dropped_valid : boolean;
+  forced : boolean;
+  east : array [queue_t] of seq_t;
+  group_open : array [plane_t] of boolean;
+  group_queue : array [plane_t] of queue_t;
+  group_base : array [plane_t] of seq_t;
+
+  -- input registers
+  input : array [plane_t] of item_t;
+  input_full : array [plane_t] of boolean;
+  input_stored : array [plane_t] of boolean;
+  ring_turn : array [slot_t] of plane_t;
+  select_turn : plane_t;
+
+  -- select stage, state RAM read in flight
+  sel_valid : boolean;
+  sel_queue : queue_t;
+  sel_walker : boolean;
+  sel_force : boolean;
+  sel_has : array [plane_t] of boolean;
+  sel_item : array [plane_t] of item_t;
+  ram_data : word_t;
+  ram_x : boolean;
+
+  -- state RAM and write-backs
+  state_ram : array [queue_t] of word_t;
+  wb1_valid : boolean;
+  wb1_queue : queue_t;
+  wb1 : word_t;
+  wb2_valid : boolean;
+  wb2_queue : queue_t;
+  wb2 : word_t;
+  shadow : array [queue_t] of word_t;
+
+  -- tails, live bits, ring
+  tail : array [queue_t] of seq_t;
+  live : array [queue_t] of array [slot_t] of boolean;
+  ring : array [queue_t] of array [slot_t] of entry_t;
+
+  -- post path
+  jobs : array [0..JOB_DEPTH-1] of job_t;
+  job_count : 0..JOB_DEPTH;
+  job_done : 0..SLOTS;
+  read_valid : boolean;
+  read_out : completion_t;
+  cpl_credits : 0..ARB_DEPTH;
+  arb : array [0..ARB_DEPTH-1] of completion_t;
+  arb_count : 0..ARB_DEPTH;
+
+-- HELPERS
+function budget(q : queue_t) : 0..MESSAGES;
+begin
+  if q = 0 then return MESSAGES; end;
+  return MESSAGES_SECOND;
+end;
+
+function distance(a : seq_t; b : seq_t) : seq_t;
+begin
+  return (a + SEQS - b) % SEQS;
+end;
+
+function slot_of(s : seq_t) : slot_t;
+begin
+  return s % SLOTS;
+end;
+
+function next_seq(s : seq_t; n : 0..2*SEQS) : seq_t;
+begin
+  return (s + n) % SEQS;
+end;
+
+-- Sequence of a duplicate choice, counted back from the oldest unposted one.
+function dup_seq(choice : 0..CHOICES) : seq_t;
+begin
+  return next_seq(east[0], SEQS - 1 + choice - DUP_STALE);
+end;
+
+function dup_allowed(choice : 0..CHOICES) : boolean;
+begin
+  return duplicates < DUPLICATES
+         & distance(dup_seq(choice), START) < distance(issued[0], START);
+end;
+
+-- Whether plane p may take this choice in the current cycle.
+-- New sequences that a choice takes from queue q.
+function takes(p : plane_t; choice : 0..CHOICES; q : queue_t) : 0..2;
+begin
+  if group_open[p] then
+    return 0;
+  end;
+  if (q = 0 & (choice = SEND_Q0 | choice = DROP_Q0)) | (q = 1 & choice = SEND_Q1) then
+    return 1;
+  end;
+  if (q = 0 & choice = GROUP_Q0) | (q = 1 & choice = GROUP_Q1) then
+    return 2;
+  end;
+  return 0;
+end;
+
+function is_duplicate(choice : 0..CHOICES) : boolean;
+begin
+  return choice >= DUP_STALE & choice <= DUP_NEXT;
+end;
+
+function choices_fit(a0 : 0..CHOICES; a1 : 0..CHOICES) : boolean;
+begin
+  for q : queue_t do
+    if sent[q] + takes(0, a0, q) + takes(1, a1, q) > budget(q)
+       | distance(issued[q], east[q]) + takes(0, a0, q) + takes(1, a1, q) > SLOTS then
+      return false;
+    end;
+  end;
+  return !(is_duplicate(a0) & is_duplicate(a1));
+end;
+
+function choice_allowed(p : plane_t; choice : 0..CHOICES) : boolean;
+var q : queue_t;
+begin
+  if choice = IDLE then
+    return true;
+  end;
+  if input_full[p] then
+    return false;
+  end;
+  if group_open[p] then
+    -- only the closing member may follow an open group
+    return (choice = SEND_Q0 & group_queue[p] = 0) | (choice = SEND_Q1 & group_queue[p] = 1);
+  end;
+  if choice = SEND_Q0 | choice = SEND_Q1 | choice = GROUP_Q0 | choice = GROUP_Q1 then
+    if choice = SEND_Q0 | choice = GROUP_Q0 then q := 0; else q := 1; end;
+    if choice = GROUP_Q0 | choice = GROUP_Q1 then
+      return sent[q] + 2 <= budget(q) & distance(issued[q], east[q]) + 2 <= SLOTS;
+    end;
+    return sent[q] < budget(q) & distance(issued[q], east[q]) < SLOTS;
+  end;
+  if choice = DROP_Q0 then
+    return p = 0 & !dropped_valid & sent[0] < budget(0) & distance(issued[0], east[0]) < SLOTS;
+  end;
+  return dup_allowed(choice);
+end;
+
+procedure clear_item(var it : item_t);
+begin
+  for i : slot_t do
+    it.bits[i] := false;
+  end;
+end;
+
+-- Run of set slots from the head, cleared and passed.
+procedure take_run(var w : word_t; var n : 0..SLOTS);
+begin
+  n := 0;
+  while n < SLOTS & w.bits[slot_of(next_seq(w.head, n))] do
+    n := n + 1;
+  end;
+  for i := 0 to SLOTS-1 do
+    if i < n then
+      w.bits[slot_of(next_seq(w.head, i))] := false;
+    end;
+  end;
+  w.head := next_seq(w.head, n);
+end;
+
+-- START STATE
+startstate "reset"
+begin
+  for q : queue_t do
+    issued[q] := START;
+    sent[q] := 0;
+    east[q] := START;
+    tail[q] := START;
+    state_ram[q].head := START;
+    state_ram[q].timer := 0;
+    for i : slot_t do
+      state_ram[q].bits[i] := false;
+      live[q][i] := false;
+    end;
+    shadow[q] := state_ram[q];
+  end;
+  undefine ring;
+  duplicates := 0;
+  undefine dropped;
+  dropped_valid := false;
+  forced := false;
+
+  for p : plane_t do
+    group_open[p] := false;
+    undefine group_queue[p];
+    undefine group_base[p];
+    undefine input[p];
+    input_full[p] := false;
+    input_stored[p] := false;
+  end;
+  for i : slot_t do
+    ring_turn[i] := 0;
+  end;
+  select_turn := 0;
+
+  sel_valid := false;
+  undefine sel_queue;
+  undefine sel_walker;
+  undefine sel_force;
+  undefine sel_has;
+  undefine sel_item;
+  undefine ram_data;
+  ram_x := false;
+
+  wb1_valid := false;
+  undefine wb1_queue;
+  undefine wb1;
+  wb2_valid := false;
+  undefine wb2_queue;
+  undefine wb2;
+
+  undefine jobs;
+  job_count := 0;
+  job_done := 0;
+  read_valid := false;
+  undefine read_out;
+  cpl_credits := ARB_DEPTH;
+  undefine arb;
+  arb_count := 0;
+end;
+
+-- CLOCK
+-- Every stage works on the values at the start of the cycle, so the stages run from
+-- the output back to the inputs.
+ruleset a0 : 0..CHOICES; a1 : 0..CHOICES; walk : 0..3; ready : boolean do
+rule "core clock"
+  choice_allowed(0, a0) & choice_allowed(1, a1) & choices_fit(a0, a1)
+  & (walk = NO_VISIT | job_count + (sel_valid ? 1 : 0) < JOB_DEPTH)
+  & (walk != FORCE_Q0 | (!forced & dropped_valid & shadow[0].head = dropped))
+==>
+var choice : array [plane_t] of 0..CHOICES;
+var old_tail : array [queue_t] of seq_t;
+var old_live : array [queue_t] of array [slot_t] of boolean;
+var reading : boolean;
+var read_queue : queue_t;
+var read_seq : seq_t;
+var read_next : completion_t;
+var write_queue : array [slot_t] of queue_t;
+var write_seq : array [slot_t] of seq_t;
+var write_valid : array [slot_t] of boolean;
+var winner : array [slot_t] of plane_t;
+var word : word_t;
+var n : 0..SLOTS;
+var s : seq_t;
+var keep : boolean;
+var lost_post : boolean;
+var loop_valid : boolean;
+var loop_queue : queue_t;
+var loop_word : word_t;
+var pick : plane_t;
+var found : boolean;
+var it : item_t;
+var q : queue_t;
+var duplicate : array [plane_t] of seq_t;
+begin
+  choice[0] := a0;
+  choice[1] := a1;
+  for p : plane_t do
+    if is_duplicate(choice[p]) then
+      duplicate[p] := dup_seq(choice[p]);
+    else
+      undefine duplicate[p];
+    end;
+  end;
+  for q2 : queue_t do
+    old_tail[q2] := tail[q2];
+    old_live[q2] := live[q2];
+  end;
+
+  -- COMPLETION PORT
+  if ready & arb_count > 0 then
+    assert arb[0].seq = east[arb[0].queue] "posted sequence out of order";
+    if !arb[0].lost then
+      assert !arb[0].garbage "posted summary is not from a stored record";
+      assert arb[0].data.seq = arb[0].seq "posted summary belongs to another sequence";
+    end;
+    east[arb[0].queue] := next_seq(east[arb[0].queue], 1);
+    for i := 0 to ARB_DEPTH-1 do
+      if i + 1 < ARB_DEPTH then
+        arb[i] := arb[i+1];
+      end;
+    end;
+    undefine arb[ARB_DEPTH-1];
+    arb_count := arb_count - 1;
+    cpl_credits := cpl_credits + 1;
+  end;
+
+  -- RING DATA TO THE ARBITER
+  if read_valid then
+    if arb_count = ARB_DEPTH then
+      error "completion into a full arbiter buffer";
+    end;
+    arb[arb_count] := read_out;
+    arb_count := arb_count + 1;
+    read_valid := false;
+    undefine read_out;
+  end;
+
+  -- POST ENGINE READ
+  reading := false;
+  undefine read_queue;
+  undefine read_seq;
+  if job_count > 0 & cpl_credits > 0 then
+    reading := true;
+    read_queue := jobs[0].queue;
+    read_seq := next_seq(jobs[0].first, job_done);
+    assert read_seq = old_tail[read_queue] "post engine read out of tail order";
+    read_next.queue := read_queue;
+    read_next.seq := read_seq;
+    read_next.lost := jobs[0].lost & job_done = 0;
+    if read_next.lost then
+      read_next.garbage := false;
+      undefine read_next.data;
+    elsif isundefined(ring[read_queue][slot_of(read_seq)].seq) then
+      read_next.garbage := true;
+      undefine read_next.data;
+    else
+      read_next.garbage := false;
+      read_next.data := ring[read_queue][slot_of(read_seq)];
+    end;
+    cpl_credits := cpl_credits - 1;
+    tail[read_queue] := next_seq(read_seq, 1);
+    live[read_queue][slot_of(read_seq)] := false;
+    undefine ring[read_queue][slot_of(read_seq)];
+    job_done := job_done + 1;
+    if job_done = jobs[0].count then
+      for i := 0 to JOB_DEPTH-1 do
+        if i + 1 < JOB_DEPTH then
+          jobs[i] := jobs[i+1];
+        end;
+      end;
+      undefine jobs[JOB_DEPTH-1];
+      job_count := job_count - 1;
+      job_done := 0;
+    end;
+  end;
+
+  -- UPDATE LOOP
+  loop_valid := false;
+  undefine loop_queue;
+  undefine loop_word;
+  if sel_valid then
+    q := sel_queue;
+    if wb1_valid & wb1_queue = q then
+      word := wb1;
+    elsif BYPASS_DEPTH >= 2 & wb2_valid & wb2_queue = q then
+      word := wb2;
+    else
+      assert !ram_x "state RAM X reached the update loop";
+      word := ram_data;
+    end;
+    assert word = shadow[q] "bypassed state word differs from a sequential read";
+
+    lost_post := false;
+    if sel_walker then
+      word.timer := 1 - word.timer;
+      if sel_force then
+        -- a forced post that finds the head already passed takes the next number
+        lost_post := true;
+        word.bits[slot_of(word.head)] := true;
+        if word.head = issued[q] then
+          issued[q] := next_seq(issued[q], 1);
+        end;
+      else
+        keep := false;
+        for i : slot_t do
+          if i != slot_of(word.head) & word.bits[i] then
+            keep := true;
+          end;
+        end;
+        -- lost-completion rule with a limit of one visit
+        if keep & !word.bits[slot_of(word.head)] then
+          word.bits[slot_of(word.head)] := true;
+          lost_post := true;
+        end;
+      end;
+    else
+      for p : plane_t do
+        if sel_has[p] then
+          for i : slot_t do
+            if sel_item[p].bits[i] then
+              s := next_seq(sel_item[p].base, i);
+              keep := distance(s, word.head) < SLOTS & distance(s, old_tail[q]) < SLOTS
+                      & old_live[q][slot_of(s)];
+              if keep | !MASK_UPDATE then
+                word.bits[slot_of(s)] := true;
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    s := word.head;
+    take_run(word, n);
+    if n > 0 then
+      if job_count = JOB_DEPTH then
+        error "post job into a full job FIFO";
+      end;
+      jobs[job_count].queue := q;
+      jobs[job_count].first := s;
+      jobs[job_count].count := n;
+      jobs[job_count].lost := lost_post;
+      job_count := job_count + 1;
+    end;
+    shadow[q] := word;
+    loop_valid := true;
+    loop_queue := q;
+    loop_word := word;
+  end;
+
+  -- STATE RAM WRITE PORT AND WRITE-BACK REGISTERS
+  -- The read below samples on the same edge as this write.
+  wb2_valid := wb1_valid;
+  if wb1_valid then
+    wb2_queue := wb1_queue;
+    wb2 := wb1;
+  else
+    undefine wb2_queue;
+    undefine wb2;
+  end;
+  wb1_valid := loop_valid;
+  if loop_valid then
+    wb1_queue := loop_queue;
+    wb1 := loop_word;
+  else
+    undefine wb1_queue;
+    undefine wb1;
+  end;
+
+  -- QUEUE SELECT AND STATE RAM READ
+  found := false;
+  undefine pick;
+  if walk != NO_VISIT then
+    -- walker slot, the select waits this cycle
+    sel_valid := true;
+    sel_walker := true;
+    sel_force := walk = FORCE_Q0;
+    if sel_force then
+      forced := true;
+    end;
+    if walk = FORCE_Q0 then sel_queue := 0; else sel_queue := walk - 1; end;
+    undefine sel_has;
+    undefine sel_item;
+  elsif job_count < JOB_DEPTH then
+    for k := 0 to PLANES-1 do
+      if !found then
+        pick := (select_turn + k) % PLANES;
+        if input_full[pick] & input_stored[pick] & input[pick].upd then
+          found := true;
+        end;
+      end;
+    end;
+  end;
+
+  if walk = NO_VISIT then
+    if found then
+      sel_valid := true;
+      sel_walker := false;
+      sel_force := false;
+      sel_queue := input[pick].queue;
+      select_turn := (pick + 1) % PLANES;
+      for p : plane_t do
+        if input_full[p] & input_stored[p] & input[p].upd & input[p].queue = sel_queue then
+          sel_has[p] := true;
+          sel_item[p] := input[p];
+          input_full[p] := false;
+          input_stored[p] := false;
+          undefine input[p];
+        else
+          sel_has[p] := false;
+          undefine sel_item[p];
+        end;
+      end;
+    else
+      sel_valid := false;
+      undefine sel_queue;
+      undefine sel_walker;
+      undefine sel_force;
+      undefine sel_has;
+      undefine sel_item;
+    end;
+  end;
+
+  if sel_valid then
+    if wb2_valid & wb2_queue = sel_queue then
+      ram_x := true;
+      undefine ram_data;
+    else
+      ram_x := false;
+      ram_data := state_ram[sel_queue];
+    end;
+  else
+    ram_x := false;
+    undefine ram_data;
+  end;
+  if wb2_valid then
+    state_ram[wb2_queue] := wb2;
+  end;
+
+  -- RING WRITE ARBITRATION AND TAIL CHECK
+  for i : slot_t do
+    write_valid[i] := false;
+    undefine write_queue[i];
+    undefine write_seq[i];
+    undefine winner[i];
+    for k := 0 to PLANES-1 do
+      if !write_valid[i] then
+        pick := (ring_turn[i] + k) % PLANES;
+        if input_full[pick] & !input_stored[pick] & slot_of(input[pick].seq) = i then
+          write_valid[i] := true;
+          winner[i] := pick;
+        end;
+      end;
+    end;
+    if write_valid[i] then
+      pick := winner[i];
+      ring_turn[i] := (pick + 1) % PLANES;
+      it := input[pick];
+      keep := distance(it.seq, old_tail[it.queue]) < SLOTS;
+      if DROP_ON_READ & reading then
+        if read_queue = it.queue & read_seq = it.seq then
+          keep := false;
+        end;
+      end;
+      if keep then
+        -- the slot may already be cleared by this cycle's read
+        if old_live[it.queue][i] & !isundefined(ring[it.queue][i].seq) then
+          assert ring[it.queue][i].seq = it.seq "ring slot overwritten by another sequence";
+        end;
+        if reading then
+          if read_queue = it.queue & slot_of(read_seq) = i then
+            read_next.garbage := true;
+            undefine read_next.data;
+          end;
+        end;
+        ring[it.queue][i].seq := it.seq;
+        ring[it.queue][i].copy := it.copy;
+        live[it.queue][i] := true;
+      end;
+      if it.upd then
+        input_stored[pick] := true;
+      else
+        input_full[pick] := false;
+        input_stored[pick] := false;
+        undefine input[pick];
+      end;
+    end;
+  end;
+
+  if reading then
+    read_valid := true;
+    read_out := read_next;
+  end;
+
+  -- NEW ITEMS INTO FREE INPUT REGISTERS
+  for p : plane_t do
+    if choice[p] != IDLE & choice[p] != DROP_Q0 then
+      clear_item(it);
+      if group_open[p] then
+        q := group_queue[p];
+        it.queue := q;
+        it.seq := next_seq(group_base[p], 1);
+        it.copy := 0;
+        it.upd := true;
+        it.base := group_base[p];
+        it.bits[0] := true;
+        it.bits[1] := true;
+        group_open[p] := false;
+        undefine group_queue[p];
+        undefine group_base[p];
+      elsif choice[p] <= GROUP_Q1 then
+        if choice[p] = SEND_Q0 | choice[p] = GROUP_Q0 then q := 0; else q := 1; end;
+        it.queue := q;
+        it.seq := issued[q];
+        it.copy := 0;
+        issued[q] := next_seq(issued[q], 1);
+        sent[q] := sent[q] + 1;
+        if choice[p] = GROUP_Q0 | choice[p] = GROUP_Q1 then
+          -- the closing member is counted as sent now
+          it.upd := false;
+          undefine it.base;
+          undefine it.bits;
+          group_open[p] := true;
+          group_queue[p] := q;
+          group_base[p] := it.seq;
+          issued[q] := next_seq(issued[q], 1);
+          sent[q] := sent[q] + 1;
+        else
+          it.upd := true;
+          it.base := it.seq;
+          it.bits[0] := true;
+        end;
+      else
+        it.queue := 0;
+        it.seq := duplicate[p];
+        it.copy := 1;
+        it.upd := true;
+        it.base := it.seq;
+        it.bits[0] := true;
+        duplicates := duplicates + 1;
+      end;
+      if input_full[p] then
+        error "item into an occupied bank input register";
+      end;
+      input[p] := it;
+      input_full[p] := true;
+      input_stored[p] := false;
+    elsif choice[p] = DROP_Q0 then
+      dropped := issued[0];
+      dropped_valid := true;
+      issued[0] := next_seq(issued[0], 1);
+      sent[0] := sent[0] + 1;
+    end;
+  end;
+end;
+end;
+
+-- PROPERTIES
+invariant "queue pointers in order"
+  forall q : queue_t do
+    distance(tail[q], east[q]) <= distance(shadow[q].head, east[q])
+    & distance(shadow[q].head, east[q]) <= distance(issued[q], east[q])
+    & distance(issued[q], east[q]) <= SLOTS + 1
+  end;
+
+liveness "every message is posted"
+  (forall q : queue_t do east[q] = issued[q] & sent[q] = budget(q) end)
+  & (forall p : plane_t do !input_full[p] & !group_open[p] end)
+  & !sel_valid & job_count = 0 & !read_valid & arb_count = 0;
