@@ -1,0 +1,16 @@
+# SYNTHESIS
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+
+# PLACE AND ROUTE
+PNR           := laypnr -threads 8 -no_splash -no_init -exit
+PNR_VERSION   := $(shell laypnr -version 2>/dev/null)
+
+# EQUIVALENCE
+EQ_SCRIPT     := tools/eqcheck.sh
+EQ_VERSION    := $(shell eqcheck --version 2>/dev/null)
+EQ_WALL_S     := 900
+
+# SIMULATION
+SIM           := poppy
