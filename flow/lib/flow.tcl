@@ -1,0 +1,191 @@
+proc flow_setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "flow setting $name is not given"
+  }
+  return $::env($name)
+}
+
+set flow_level [flow_setting FLOW_LEVEL]
+set flow_platform [flow_setting FLOW_PLATFORM]
+set flow_reports [flow_setting FLOW_REPORTS]
+file mkdir $flow_reports
+set_thread_count [flow_setting FLOW_THREADS]
+
+# LIBRARIES
+proc read_libraries {} {
+  foreach lib [flow_setting FLOW_LIBS] {
+    read_liberty $lib
+  }
+}
+
+proc read_physical_libraries {} {
+  foreach lef [flow_setting FLOW_LEFS] {
+    read_lef $lef
+  }
+}
+
+# Every warning of the constraints is an error, so a name that matches nothing stops the flow.
+proc read_constraints {sdc} {
+  with_output_to_variable output { read_sdc $sdc }
+  puts -nonewline $output
+  set misses [regexp -all -line -inline {^.*(?:not found|matched no|no match|STA-[0-9]+).*$} $output]
+  if {[llength $misses] > 0} {
+    error "constraints in $sdc name objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+proc set_wire_values {} {
+  source $::flow_platform/setRC.tcl
+}
+
+# STAGES
+proc load_netlist {} {
+  read_physical_libraries
+  read_libraries
+  read_verilog [flow_setting FLOW_NETLIST]
+  link_design $::flow_level
+  read_constraints [flow_setting FLOW_SDC]
+  set_wire_values
+}
+
+proc load_stage {} {
+  read_libraries
+  read_db [flow_setting FLOW_IN]
+  read_constraints [flow_setting FLOW_SDC]
+  set_wire_values
+}
+
+proc save_stage {} {
+  set out [flow_setting FLOW_OUT]
+  write_db $out
+  if {[info exists ::env(FLOW_DEF)] && $::env(FLOW_DEF) ne ""} {
+    write_def $::env(FLOW_DEF)
+  }
+}
+
+proc write_report {name text} {
+  set file [open $::flow_reports/$name w]
+  puts -nonewline $file $text
+  close $file
+  puts -nonewline $text
+}
+
+# QUERIES
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc instances_of_master {pattern} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc sort_by_name {insts} {
+  set keyed [lmap inst $insts {list [$inst getName] $inst}]
+  return [lmap entry [lsort -dictionary -index 0 $keyed] {lindex $entry 1}]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc macro_instances {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
+proc standard_cell_area {} {
+  set area 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+      continue
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Patterns match a port's name, or for a bus bit the name of its bus.
+proc port_names {patterns} {
+  set names {}
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    regsub {\[[0-9]+\]$} $name {} bus
+    foreach pattern $patterns {
+      if {[string match $pattern $name] || [string match $pattern $bus]} {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Each entry is a region of the die edge and the ports that go there; a port in no entry stops the flow.
+proc place_pins_by_side {sides} {
+  set placed {}
+  foreach {region patterns} $sides {
+    set names [port_names $patterns]
+    if {[llength $names] == 0} {
+      error "no port matches $patterns"
+    }
+    set_io_pin_constraint -pin_names $names -region $region
+    lappend placed {*}$names
+  }
+  set sideless {}
+  foreach name [port_names *] {
+    if {$name ni $placed} {
+      lappend sideless $name
+    }
+  }
+  if {[llength $sideless] > 0} {
+    error "ports with no edge: $sideless"
+  }
+  place_pins -hor_layers M4 -ver_layers M5
+}
+
+proc site_size {name} {
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $name]
+    if {$site ne "NULL" && $site ne ""} {
+      return [list [microns [$site getWidth]] [microns [$site getHeight]]]
+    }
+  }
+  error "site $name is in no library"
+}

@@ -1,0 +1,26 @@
+source flow/lib/flow.tcl
+source flow/lib/checks.tcl
+source flow/rcc_plane/setup.tcl
+
+load_stage
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# GRID
+# M1 and M2 follow the rows. M3 straps tie the rails together, and every other one carries an M5 strap on top of it, which is the supply pin that the top lands on.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.198 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.168 -pitch 10.8 -offset 1.335
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M5}
+pdngen
+
+check_supplies
+save_stage

@@ -1,0 +1,34 @@
+# FLOORPLAN
+set core_utilization 0.60
+set core_aspect [expr {76.0 / 66.0}]
+set core_margin 0.54
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+# The plane link enters on the west edge, and the core side leaves on the east edge towards the banks.
+proc place_level_pins {} {
+  place_pins_by_side {
+    left:*  {plane_*}
+    right:* {core_* ring_* upd_* stat_* scan_* test_mode}
+  }
+}
+
+# ROUTING
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# PLACEMENT
+set place_density 0.70
+
+# SCAN
+# Chains per clock root, as the scan_in and scan_out bits that they use.
+set scan_enable scan_en
+set scan_exclude {}
+set scan_chains {
+  plane_clk {0 1 2 3}
+  core_clk  {4 5 6 7}
+}
+set scan_chain_limit 500
+set scan_port_edge right

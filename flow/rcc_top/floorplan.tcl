@@ -1,0 +1,140 @@
+source flow/lib/flow.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/lib/scan.tcl
+source flow/rcc_top/setup.tcl
+
+load_netlist
+tee -quiet -file $flow_reports/netlist_cells.txt report_cell_summary
+
+# OUTLINE
+# The top's own cells, as the scan netlist, and its macros fill 52% of the die less the partitions.
+lassign [site_size $site_name] site_width row_height
+set partitions [sort_by_name [instances_of_master rcc_plane]]
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [microns [$partition_master getWidth]]
+set partition_height [microns [$partition_master getHeight]]
+set macro_area 0.0
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] ne "rcc_plane"} {
+    set macro_area [expr {$macro_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+  }
+}
+set cell_area [expr {[standard_cell_area] + [scan_area_increase]}]
+set partition_area [expr {[llength $partitions] * $partition_width * $partition_height}]
+
+# Places snap to 2.16 um, where the rows and the M4 tracks of both levels line up, so the partitions' pins sit on the top's tracks.
+set pitch_grid 2.16
+set partition_pitch [snap [expr {$partition_height + $partition_channel}] $pitch_grid]
+set column_height [expr {4 * $partition_height + 3 * ($partition_pitch - $partition_height)}]
+set die_height [snap [expr {$column_height + $north_strip + $south_strip}] $pitch_grid]
+set die_area [expr {($cell_area + $macro_area) / $top_utilization + $partition_area}]
+set die_width [snap [expr {$die_area / $die_height}] 0.432]
+set margin_x [snap $core_margin 0.432]
+set margin_y [snap $core_margin [expr {2 * $row_height}]]
+initialize_floorplan -site $site_name \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+source $flow_platform/openRoad/make_tracks.tcl
+write_report outline.txt [format "top scan cell area %.1f um2, macros %.1f um2, partitions %.1f um2\ndie %.3f x %.3f um, partition channel %.2f um\n" \
+  $cell_area $macro_area $partition_area $die_width $die_height [expr {$partition_pitch - $partition_height}]]
+
+# PARTITIONS
+# One column at the west edge, plane 0 at the north, below the AXI slave's strip.
+set column_top [expr {floor(($die_height - $north_strip) / $pitch_grid) * $pitch_grid}]
+foreach inst $partitions {
+  regexp {([0-9]+)$} [$inst getName] -> plane
+  set y [expr {$column_top - $partition_height - $plane * $partition_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $port_strip $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# BANKS
+# Bank k lies beside partition k. Its ring RAMs stand in two columns facing each other across the bank logic,
+# the west column mirrored so that its pins face east, and the state RAM sits in the middle beside the update loop.
+set strip_left [expr {$port_strip + $partition_width + $skid_lane}]
+set ring_master [[ord::get_db] findMaster fakeregfile_128x64]
+set ring_width [microns [$ring_master getWidth]]
+set ring_height [microns [$ring_master getHeight]]
+set state_master [[ord::get_db] findMaster fakeregfile_32x46]
+set state_width [microns [$state_master getWidth]]
+set state_height [microns [$state_master getHeight]]
+set west_column [snap $strip_left 0.432]
+set east_column [snap [expr {$die_width - $east_lane - $ring_width}] 0.432]
+foreach inst [sort_by_name [instances_of_master fakeregfile_128x64]] {
+  regexp {u_bank([0-9]+)\..*g_ring\\?\[([0-9]+)\\?\]} [$inst getName] -> bank ring
+  set partition [lindex $partitions $bank]
+  set middle [expr {[microns [[$partition getBBox] yMin]] + $partition_height / 2}]
+  set y [expr {$ring % 2 == 0 ? $middle : $middle - $ring_height}]
+  if {$ring < 2} {
+    place_macro -macro_name [$inst getName] -location [list $west_column $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $east_column $y] -orientation R0 -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+foreach inst [instances_of_master fakeregfile_32x46] {
+  regexp {u_bank([0-9]+)\.} [$inst getName] -> bank
+  set partition [lindex $partitions $bank]
+  set middle [expr {[microns [[$partition getBBox] yMin]] + $partition_height / 2}]
+  set x [snap [expr {($west_column + $ring_width + $east_column - $state_width) / 2}] 0.432]
+  set y [snap [expr {$middle - $state_height / 2}] 0.432]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# BANK FENCES
+# Each bank's update loop and post engine stay between its own RAM columns, next to the state and ring RAMs
+# that they read, so the state loop and the ring read keep their wires short. The input registers stay free
+# towards the crossbar.
+set block [block]
+foreach inst [instances_of_master fakeregfile_32x46] {
+  regexp {^(u_bank[0-9]+)\.} [$inst getName] -> bank
+  set middle [microns [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
+  set fence [odb::dbRegion_create $block ${bank}_core]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence [dbu [expr {$west_column + $ring_width + $ram_hold_room}]] [dbu [expr {$middle - $ring_height}]] \
+    [dbu [expr {$east_column - $ram_hold_room}]] [dbu [expr {$middle + $ring_height}]]
+  set area 0.0
+  foreach member [$block getInsts] {
+    if {![[$member getMaster] isBlock] && [matches_any [$member getName] [lmap unit $bank_fenced_units {string cat $bank . $unit .*}]]} {
+      $fence addInst $member
+      set area [expr {$area + [microns [[$member getMaster] getWidth]] * [microns [[$member getMaster] getHeight]]}]
+    }
+  }
+  puts [format "fence %s: %.1f um2 of cells" [$fence getName] $area]
+}
+
+# KEEP-OUTS
+# Channels between partitions and the port strip hold only routing and repeaters: soft blockages keep
+# placement out and leave room for buffers. A strip at each SRAM's pin edge is kept for hold buffers.
+set die [$block getDieArea]
+odb::dbBlockage_create $block [$die xMin] [$die yMin] [dbu $port_strip] [$die yMax]
+for {set plane 0} {$plane < [llength $partitions] - 1} {incr plane} {
+  set upper [[lindex $partitions $plane] getBBox]
+  set lower [[lindex $partitions [expr {$plane + 1}]] getBBox]
+  odb::dbBlockage_create $block [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]
+}
+foreach inst [macro_instances] {
+  if {[[$inst getMaster] getName] eq "rcc_plane"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + [dbu $ram_hold_room]}] [$box yMax]
+  } else {
+    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $ram_hold_room]}] [$box yMin] [$box xMin] [$box yMax]
+  }
+}
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
+
+# PINS
+place_level_pins
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master -halo_width_x 0.432 -halo_width_y 0.27
+
+check_macros
+save_stage

@@ -1,0 +1,55 @@
+# FLOORPLAN
+# The die is as tall as the partition column with a strip for the AXI slave at the north end and one for the
+# scan ports at the south end, and as wide as 52% utilization of the top's own cells and macros asks.
+# A die of 1:3 (356 um tall) left each bank too little room beside its partition, and the banks spread.
+set north_strip 21.6
+set south_strip 6.48
+set top_utilization 0.52
+set core_margin 0.54
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PARTITIONS AND BANKS
+set port_strip 4.32
+set partition_channel 8.0
+set skid_lane 12.96
+set east_lane 16.2
+set ram_hold_room 2.16
+set bank_fenced_units {u_update u_post}
+
+# PINS
+# Each plane's pins face its own partition; the completion port and core clock sit at mid-height on the east edge.
+proc place_level_pins {} {
+  set sides {}
+  foreach inst [instances_of_master rcc_plane] {
+    regexp {([0-9]+)$} [$inst getName] -> plane
+    set box [$inst getBBox]
+    lappend sides left:[microns [$box yMin]]-[microns [$box yMax]] plane_*$plane
+  }
+  set die [[block] getDieArea]
+  set middle [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
+  lappend sides right:[expr {$middle - 45}]-[expr {$middle + 45}] {core_clk cpl_* evt_*}
+  lappend sides top:* {cfg_clk_out core_rst_n s_axi_*}
+  lappend sides bottom:* {scan_* test_mode}
+  place_pins_by_side $sides
+}
+
+# ROUTING
+# M6 and M7 pass over the partitions; M8 and M9 carry only the supply mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+# The configuration clock divider is not scanned, so the core reset alone sets its phase.
+set scan_enable scan_en
+set scan_exclude {u_cfg_clock.*}
+set scan_chains {
+  u_cfg_clock.* {32 33}
+  core_clk {34 35 36 37 38 39 40 41 42 43 44 45 46 47 48 49 50 51}
+}
+set scan_chain_limit 500
+set scan_port_edge bottom

@@ -1,0 +1,10 @@
+source flow/lib/flow.tcl
+source flow/$flow_level/setup.tcl
+
+# The views are written at one corner per session, from constraints without the driving cells,
+# because a driving cell would be counted into every arc of the timing model.
+load_stage
+estimate_parasitics -placement
+
+write_abstract_lef -bloat_occupied_layers [flow_setting FLOW_LEF]
+write_timing_model -library_name ${flow_level}_slow [flow_setting FLOW_OUT]

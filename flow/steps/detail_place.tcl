@@ -1,0 +1,26 @@
+source flow/lib/flow.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/$flow_level/setup.tcl
+
+load_stage
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# RESULTS
+check_constrained
+check_macros
+check_supplies
+estimate_parasitics -placement
+report_stage_timing 7_place
+tee -quiet -file $flow_reports/place_cells.txt report_cell_summary
+tee -quiet -append -file $flow_reports/place_cells.txt report_utilization
+save_stage
