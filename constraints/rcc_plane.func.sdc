@@ -40,17 +40,17 @@ set_output_delay {*}$core_outside -max 555 $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
 
 # SCAN PORTS
-# Chains 0 to 3 shift on plane_clk and 4 to 7 on core_clk. In functional mode their
+# Chains 0 to 4 shift on plane_clk and 5 to 9 on core_clk. In functional mode their
 # ports keep the share of the period that shift gives them, 40%.
-set plane_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set plane_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set plane_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set plane_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$plane_outside -max 512 $plane_scan_in
 set_input_delay {*}$plane_outside -min 0 $plane_scan_in
 set_output_delay {*}$plane_outside -max 512 $plane_scan_out
 set_output_delay {*}$plane_outside -min 0 $plane_scan_out
 
-set core_scan_in [get_ports {scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_scan_in [get_ports {scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_scan_out [get_ports {scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core_outside -max 444.444 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 444.444 $core_scan_out

@@ -22,8 +22,8 @@ set_load 3 [all_outputs]
 # WEST EDGE AND PLANE CHAINS, PLANE CLOCK
 source /opt/signoff/sdc.tcl
 set plane_outside [at_mean_arrival plane_clk]
-set plane_inputs [get_ports {plane_rst_n plane_valid plane_data* scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set plane_outputs [get_ports {plane_credit plane_link_up scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set plane_inputs [get_ports {plane_rst_n plane_valid plane_data* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set plane_outputs [get_ports {plane_credit plane_link_up scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$plane_outside -max 2000 $plane_inputs
 set_input_delay {*}$plane_outside -min 0 $plane_inputs
 set_output_delay {*}$plane_outside -max 2000 $plane_outputs
@@ -31,8 +31,8 @@ set_output_delay {*}$plane_outside -min 0 $plane_outputs
 
 # EAST EDGE AND CORE CHAINS, CORE CLOCK
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {core_rst_n ring_ready scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_outputs [get_ports {ring_valid ring_queue* ring_seq* ring_code* upd_* stat_* scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set core_inputs [get_ports {core_rst_n ring_ready scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_outputs [get_ports {ring_valid ring_queue* ring_seq* ring_code* upd_* stat_* scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 2000 $core_outputs

@@ -75,16 +75,17 @@ set_output_delay {*}$axi_outside -max 1200 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # SCAN PORTS
-# Chains 8K to 8K+3 shift on plane clock K, chains 32 and 33 on cfg_clk and the rest on
+# Chains 10K to 10K+4 shift on plane clock K, chains 40 and 41 on cfg_clk and the rest on
 # core_clk. In functional mode their ports keep the share of the period that shift gives
 # them, 40%.
 foreach plane {0 1 2 3} {
-    set first [expr {8 * $plane}]
-    lappend chains(plane_clk$plane) $first [expr {$first + 1}] [expr {$first + 2}] [expr {$first + 3}]
-    lappend chains(core_clk) [expr {$first + 4}] [expr {$first + 5}] [expr {$first + 6}] [expr {$first + 7}]
+    for {set chain 0} {$chain < 5} {incr chain} {
+        lappend chains(plane_clk$plane) [expr {10 * $plane + $chain}]
+        lappend chains(core_clk) [expr {10 * $plane + 5 + $chain}]
+    }
 }
-set chains(cfg_clk) {32 33}
-for {set chain 34} {$chain < 52} {incr chain} { lappend chains(core_clk) $chain }
+set chains(cfg_clk) {40 41}
+for {set chain 42} {$chain < 72} {incr chain} { lappend chains(core_clk) $chain }
 
 foreach clock [array names chains] {
     set outside [at_mean_arrival $clock]

@@ -117,10 +117,10 @@ Ports
      - Test mode. 0 in functional mode. Selects ``core_clk`` as the configuration clock.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 52
+     - 72
      - shift
-     - Scan chains. Chains 8K to 8K+7 belong to plane partition K, chains 32 to 51 to
-       the top. Chains 32 and 33 shift on the configuration clock.
+     - Scan chains. Chains 10K to 10K+9 belong to plane partition K, chains 40 to 71 to
+       the top. Chains 40 and 41 shift on the configuration clock.
 
 The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
 ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,

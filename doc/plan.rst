@@ -143,8 +143,9 @@ each item is a ring write and may carry a state update:
      - The link state, in the core clock.
 
 Because ``ring_ready`` is registered on both sides, up to two items arrive at the
-top after the top lowers it. The top's skid for each plane therefore asserts
-``ring_ready`` only while it has room for two more items than it holds.
+top after the top lowers it, on top of the one it is taking in that cycle. The top's
+skid holds four items and registers ``ring_ready`` high only while three entries will
+be free after the cycle.
 
 An update covers its own item's ring write and earlier ring writes of the same queue
 in the same stream. It is never sent ahead of a ring write it covers, and a bank
@@ -159,7 +160,16 @@ a sequence 1 to 15 above the oldest one's, they form a group with it and are sen
 the following cycles, the last one carrying the update ``{queue, base, bitmap}``
 with the oldest sequence as base. A completion with no mates carries its own update,
 so an uncontended completion passes straight through. The window never waits to
-merge. A second copy of a sequence is never folded, so the bank sees and counts it.
+merge.
+
+- Entries are kept oldest first and close up as one leaves. A group is fixed in the
+  cycle its oldest entry leaves, and later arrivals do not join it.
+- A record with the same queue and sequence as an entry present on its arrival is
+  flagged as a second copy. A flagged entry is never folded into a group, so the bank
+  sees it and counts it, but it can lead a group of its own.
+- A record is read from the FIFO only while the last window entry is free.
+- Records with bad parity are dropped as they are read, and still count as taken for
+  the credit return.
 
 Crossbar and bank input
 -----------------------
@@ -169,7 +179,10 @@ input register per plane, registered at both ends of the vertical bus. The cross
 holds one credit for each plane and bank pair, spends it on a transfer, and gets it
 back from the bank's ``in_free`` pulse when that input register has emptied. A plane
 whose skid head waits for a credit stalls its stream, and that stall counts for the
-lost-completion stall rule.
+lost-completion stall rule. The bank inputs are driven from the skid head through the
+steering mux with no register between, and the credit flop captures ``in_free``
+directly. ``stall`` is the registered OR of every plane whose head waits for a credit
+and of ``cpl_valid`` with ``cpl_ready`` low.
 
 Bank
 ----
@@ -340,8 +353,8 @@ Modes and scan
 - ``shift``: ``test_mode`` = 1 and ``scan_en`` = 1, at 200 MHz.
 - Full scan with synchronous resets. Chains hold at most 500 flops, stay in one clock
   domain, and never end on a synchronizer's first stage.
-- A partition has eight chains: 0 to 3 on ``plane_clk`` and 4 to 7 on ``core_clk``. The
-  top has 20 of its own: 32 and 33 on ``cfg_clk`` and 34 to 51 on ``core_clk``.
+- A partition has ten chains: 0 to 4 on ``plane_clk`` and 5 to 9 on ``core_clk``. The
+  top has 32 of its own: 40 and 41 on ``cfg_clk`` and 42 to 71 on ``core_clk``.
 - Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
   and each partition has a gate on every FIFO entry and on every window entry.
 
@@ -387,7 +400,7 @@ has 450 ps at the top's pins, and the top's port buffer and the strip add at mos
      - ``core_clk``
      -
      - 555
-   * - ``scan_in``, ``scan_out`` 0 to 3, and 4 to 7
+   * - ``scan_in``, ``scan_out`` 0 to 4, and 5 to 9
      - ``plane_clk``, and ``core_clk``
      - 512, and 444
      - 512, and 444

@@ -34,8 +34,8 @@ package rcc_pkg;
   localparam int EVT_DEPTH = 2;
 
   // SCAN
-  localparam int PLANE_SCAN_CHAINS = 8;
-  localparam int TOP_OWN_SCAN_CHAINS = 20;
+  localparam int PLANE_SCAN_CHAINS = 10;
+  localparam int TOP_OWN_SCAN_CHAINS = 32;
   localparam int TOP_SCAN_CHAINS = PLANES * PLANE_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
   // SEC-DED (64,56) COLUMNS

@@ -176,8 +176,8 @@ module rcc_top
     .stat_link_up     (plane_link_up_core[0]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[7:0]),
-    .scan_out         (scan_out[7:0])
+    .scan_in          (scan_in[0*PLANE_SCAN_CHAINS +: PLANE_SCAN_CHAINS]),
+    .scan_out         (scan_out[0*PLANE_SCAN_CHAINS +: PLANE_SCAN_CHAINS])
   );
 
   rcc_plane u_plane1 (
@@ -202,8 +202,8 @@ module rcc_top
     .stat_link_up     (plane_link_up_core[1]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[15:8]),
-    .scan_out         (scan_out[15:8])
+    .scan_in          (scan_in[1*PLANE_SCAN_CHAINS +: PLANE_SCAN_CHAINS]),
+    .scan_out         (scan_out[1*PLANE_SCAN_CHAINS +: PLANE_SCAN_CHAINS])
   );
 
   rcc_plane u_plane2 (
@@ -228,8 +228,8 @@ module rcc_top
     .stat_link_up     (plane_link_up_core[2]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[23:16]),
-    .scan_out         (scan_out[23:16])
+    .scan_in          (scan_in[2*PLANE_SCAN_CHAINS +: PLANE_SCAN_CHAINS]),
+    .scan_out         (scan_out[2*PLANE_SCAN_CHAINS +: PLANE_SCAN_CHAINS])
   );
 
   rcc_plane u_plane3 (
@@ -254,8 +254,8 @@ module rcc_top
     .stat_link_up     (plane_link_up_core[3]),
     .scan_en          (scan_en),
     .test_mode        (test_mode),
-    .scan_in          (scan_in[31:24]),
-    .scan_out         (scan_out[31:24])
+    .scan_in          (scan_in[3*PLANE_SCAN_CHAINS +: PLANE_SCAN_CHAINS]),
+    .scan_out         (scan_out[3*PLANE_SCAN_CHAINS +: PLANE_SCAN_CHAINS])
   );
 
   assign scan_out[TOP_SCAN_CHAINS-1:PLANES*PLANE_SCAN_CHAINS] = '0;

@@ -1,7 +1,7 @@
 # TARGETS
 set targets {
-  rcc_plane {utilization 0.60 top_layer M5 supply_layer M5 chains 8}
-  rcc_top   {utilization 0.52 top_layer M7 supply_layer M9 chains 20}
+  rcc_plane {utilization 0.60 top_layer M5 supply_layer M5 chains 10}
+  rcc_top   {utilization 0.52 top_layer M7 supply_layer M9 chains 32}
 }
 set utilization_below 0.02   ;# the outline snaps to the row and track grid
 set utilization_above 0.05   ;# taps, ties and placement repair before the clock tree

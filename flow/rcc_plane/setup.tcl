@@ -27,8 +27,8 @@ set place_density 0.70
 set scan_enable scan_en
 set scan_exclude {}
 set scan_chains {
-  plane_clk {0 1 2 3}
-  core_clk  {4 5 6 7}
+  plane_clk {0 1 2 3 4}
+  core_clk  {5 6 7 8 9}
 }
 set scan_chain_limit 500
 set scan_port_edge right
