@@ -53,7 +53,7 @@ module rcc_bank
   output logic                                   stat_lost
 );
 
-  localparam int JOB_INDEX_W = 3;
+  localparam int JOB_INDEX_W = 2;
   localparam int EVENT_INDEX_W = 2;
   localparam int HIGH_W = SEQ_W - SLOT_W;
   localparam int JOB_W = LOCAL_QUEUE_W + SEQ_W + SLOT_W + 1;
@@ -61,11 +61,12 @@ module rcc_bank
 
   // RING ACCESS
   logic [3:0]                           ring_write_enable;
-  logic [3:0][6:0]                      ring_write_addr;
-  logic [3:0][CODE_W-1:0]               ring_write_data;
+  logic [6:0]                           ring_write_addr;
+  logic [CODE_W-1:0]                    ring_write_data;
   logic                                 read_valid;
   logic [LOCAL_QUEUE_W-1:0]             read_queue;
   logic [SEQ_W-1:0]                     read_seq;
+  logic [SEQ_W-1:0]                     read_seq_next;
 
   // UPDATES
   logic [PLANES-1:0]                    upd_ready;
@@ -74,10 +75,9 @@ module rcc_bank
   logic [PLANES-1:0][SLOT_W:0]          upd_arrivals;
   logic [PLANES-1:0][SLOT_W-1:0]        upd_base_low;
   logic [PLANES-1:0][HIGH_W-1:0]        upd_base_high;
-  logic [PLANES-1:0][HIGH_W-1:0]        upd_base_high_inc;
-  logic [PLANES-1:0][HIGH_W-1:0]        upd_base_high_dec;
   logic [PLANES-1:0]                    upd_take;
-  logic [2:0]                           read_collision_count;
+  logic                                 ring_drop;
+  logic                                 read_collision;
 
   // WALKER
   logic                                 visit_request;
@@ -99,6 +99,8 @@ module rcc_bank
   logic [EVENT_INDEX_W:0]               event_level;
   logic                                 event_push;
   logic [EVENT_W-1:0]                   event_data;
+  logic                                 held_valid;
+  logic [TICKET_W-1:0]                  held_ticket;
 
   rcc_bank_input u_input (
     .clk                 (core_clk),
@@ -115,6 +117,7 @@ module rcc_bank
     .read_valid          (read_valid),
     .read_queue          (read_queue),
     .read_seq            (read_seq),
+    .read_seq_next       (read_seq_next),
     .inject_valid        (inject_valid),
     .inject_mask         (inject_mask),
     .inject_done         (inject_done),
@@ -127,12 +130,12 @@ module rcc_bank
     .upd_arrivals        (upd_arrivals),
     .upd_base_low        (upd_base_low),
     .upd_base_high       (upd_base_high),
-    .upd_base_high_inc   (upd_base_high_inc),
-    .upd_base_high_dec   (upd_base_high_dec),
     .upd_take            (upd_take),
-    .stat_ring_drop      (stat_ring_drop),
-    .stat_read_collision (read_collision_count)
+    .stat_ring_drop      (ring_drop),
+    .stat_read_collision (read_collision)
   );
+
+  assign stat_ring_drop = 3'(ring_drop);
 
   rcc_bank_update #(
     .JOB_INDEX_W   (JOB_INDEX_W),
@@ -148,8 +151,6 @@ module rcc_bank
     .upd_arrivals         (upd_arrivals),
     .upd_base_low         (upd_base_low),
     .upd_base_high        (upd_base_high),
-    .upd_base_high_inc    (upd_base_high_inc),
-    .upd_base_high_dec    (upd_base_high_dec),
     .upd_take             (upd_take),
     .visit_request        (visit_request),
     .visit_last           (visit_last),
@@ -168,7 +169,9 @@ module rcc_bank
     .event_level          (event_level),
     .event_push           (event_push),
     .event_data           (event_data),
-    .read_collision_count (read_collision_count),
+    .held_valid           (held_valid),
+    .held_ticket          (held_ticket),
+    .read_collision_count (read_collision),
     .stat_duplicate       (stat_duplicate),
     .stat_refused         (stat_refused),
     .init_done            (init_done)
@@ -212,6 +215,7 @@ module rcc_bank
     .read_valid             (read_valid),
     .read_queue             (read_queue),
     .read_seq               (read_seq),
+    .read_seq_next          (read_seq_next),
     .cpl_valid              (cpl_valid),
     .cpl_queue              (cpl_queue),
     .cpl_seq                (cpl_seq),
@@ -232,6 +236,8 @@ module rcc_bank
     .event_push  (event_push),
     .event_data  (event_data),
     .event_level (event_level),
+    .held_valid  (held_valid),
+    .held_ticket (held_ticket),
     .evt_valid   (evt_valid),
     .evt_queue   (evt_queue),
     .evt_cause   (evt_cause),

@@ -10,6 +10,8 @@ module rcc_bank_events
   input  logic                             event_push,
   input  logic [LOCAL_QUEUE_W+TICKET_W:0]  event_data,
   output logic [EVENT_INDEX_W:0]           event_level,
+  output logic                             held_valid,
+  output logic [TICKET_W-1:0]              held_ticket,
   output logic                             evt_valid,
   output logic [LOCAL_QUEUE_W-1:0]         evt_queue,
   output logic                             evt_cause,
@@ -41,6 +43,10 @@ module rcc_bank_events
   );
 
   assign event_pop = event_ready & (credit_q != '0);
+
+  // OLDEST UNSENT EVENT
+  assign held_valid = event_ready;
+  assign held_ticket = event_head[TICKET_W-1:0];
 
   // CREDITS
   always_ff @(posedge clk) begin

@@ -2,7 +2,7 @@
 module rcc_bank_post
   import rcc_pkg::*;
 #(
-  parameter int JOB_INDEX_W = 3
+  parameter int JOB_INDEX_W = 2
 ) (
   input  logic                                  clk,
   input  logic                                  rst_n,
@@ -13,15 +13,16 @@ module rcc_bank_post
   input  logic [LOCAL_QUEUE_W+SEQ_W+SLOT_W:0]   job_data,
   output logic [JOB_INDEX_W:0]                  job_level,
 
-  // RING WRITE PORTS
+  // RING WRITE PORT
   input  logic [3:0]                            ring_write_enable,
-  input  logic [3:0][6:0]                       ring_write_addr,
-  input  logic [3:0][CODE_W-1:0]                ring_write_data,
+  input  logic [6:0]                            ring_write_addr,
+  input  logic [CODE_W-1:0]                     ring_write_data,
 
   // RING READ OF THIS CYCLE
   output logic                                  read_valid,
   output logic [LOCAL_QUEUE_W-1:0]              read_queue,
   output logic [SEQ_W-1:0]                      read_seq,
+  output logic [SEQ_W-1:0]                      read_seq_next,
 
   // COMPLETIONS
   output logic                                  cpl_valid,
@@ -41,23 +42,24 @@ module rcc_bank_post
   localparam int CREDIT_W = 3;
 
   // JOB BUFFER
-  logic [JOB_W-1:0]              job_head;
-  logic                          job_ready;
-  logic                          job_pop;
-  logic [LOCAL_QUEUE_W-1:0]      job_queue;
-  logic [SEQ_W-1:0]              job_first;
-  logic [SLOT_W-1:0]             job_end_low;
-  logic                          job_lost;
-  logic [SLOT_W-1:0]             job_left;
+  logic                          job_direct;
+  logic                          fifo_push;
+  logic [JOB_W-1:0]              fifo_head;
+  logic                          fifo_ready;
+  logic                          fifo_pop;
+  logic [JOB_INDEX_W:0]          fifo_level;
 
   // ENGINE
-  logic                          engine_active_q;
-  logic [LOCAL_QUEUE_W-1:0]      engine_queue_q;
-  logic [SEQ_W-1:0]              engine_seq_q;
-  logic [SLOT_W-1:0]             engine_left_q;      // reads still to issue after the current one
+  logic                          current_valid_q;
+  logic [LOCAL_QUEUE_W-1:0]      current_queue_q;
+  logic [SEQ_W-1:0]              current_seq_q;
+  logic [SLOT_W-1:0]             current_end_q;      // low bits of the sequence after the job
+  logic                          current_lost_q;
+  logic                          current_last;
+  logic                          current_free;
   logic [CREDIT_W-1:0]           credit_q;
   logic                          issue;
-  logic                          issue_lost;
+  logic [JOB_W-1:0]              next_job;
 
   // READ PIPELINE
   logic [3:0]                    ring_read_enable;
@@ -83,50 +85,51 @@ module rcc_bank_post
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (job_push),
+    .push      (fifo_push),
     .push_data (job_data),
-    .pop       (job_pop),
-    .head_data (job_head),
-    .not_empty (job_ready),
-    .level     (job_level)
+    .pop       (fifo_pop),
+    .head_data (fifo_head),
+    .not_empty (fifo_ready),
+    .level     (fifo_level)
   );
 
-  assign job_queue = job_head[JOB_W-1:SEQ_W+SLOT_W+1];
-  assign job_first = job_head[SEQ_W+SLOT_W:SLOT_W+1];
-  assign job_end_low = job_head[SLOT_W:1];
-  assign job_lost = job_head[0];
-
-  // A job of sixteen has its end equal to its first slot, and the 4-bit difference wraps to 15.
-  assign job_left = job_end_low - job_first[SLOT_W-1:0] - 1'b1;
+  assign job_level = fifo_level;
 
   // ISSUE
-  // The first read of a job goes straight from the buffer head; the engine holds the rest.
-  assign issue = (credit_q != '0) & (engine_active_q | job_ready);
-  assign job_pop = issue & ~engine_active_q;
+  // The engine register holds the job being read and serves as the head of the buffer: a job
+  // that finds the engine free and the buffer empty goes straight in, so every read address
+  // comes from a flop.
+  assign issue = (credit_q != '0) & current_valid_q;
+  assign current_last = (current_seq_q[SLOT_W-1:0] + 1'b1) == current_end_q;
+  assign current_free = ~current_valid_q | (issue & current_last);
+  assign job_direct = job_push & current_free & ~fifo_ready;
+  assign fifo_push = job_push & ~job_direct;
+  assign fifo_pop = current_free & fifo_ready;
+  assign next_job = fifo_ready ? fifo_head : job_data;
+
   assign read_valid = issue;
-  assign read_queue = engine_active_q ? engine_queue_q : job_queue;
-  assign read_seq = engine_active_q ? engine_seq_q : job_first;
-  assign issue_lost = ~engine_active_q & job_lost;
+  assign read_queue = current_queue_q;
+  assign read_seq = current_seq_q;
+  assign read_seq_next = current_seq_q + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_active_q <= 1'b0;
-      engine_queue_q <= '0;
-      engine_seq_q <= '0;
-      engine_left_q <= '0;
-    end else if (issue) begin
-      if (engine_active_q) begin
-        engine_seq_q <= engine_seq_q + 1'b1;
-        engine_left_q <= engine_left_q - 1'b1;
-        if (engine_left_q == SLOT_W'(1)) begin
-          engine_active_q <= 1'b0;
-        end
-      end else if (job_left != '0) begin
-        engine_active_q <= 1'b1;
-        engine_queue_q <= job_queue;
-        engine_seq_q <= job_first + 1'b1;
-        engine_left_q <= job_left;
+      current_valid_q <= 1'b0;
+      current_queue_q <= '0;
+      current_seq_q <= '0;
+      current_end_q <= '0;
+      current_lost_q <= 1'b0;
+    end else if (current_free) begin
+      current_valid_q <= fifo_ready | job_push;
+      if (fifo_ready || job_push) begin
+        current_queue_q <= next_job[JOB_W-1:SEQ_W+SLOT_W+1];
+        current_seq_q <= next_job[SEQ_W+SLOT_W:SLOT_W+1];
+        current_end_q <= next_job[SLOT_W:1];
+        current_lost_q <= next_job[0];
       end
+    end else if (issue) begin
+      current_seq_q <= read_seq_next;
+      current_lost_q <= 1'b0;
     end
   end
 
@@ -151,8 +154,8 @@ module rcc_bank_post
       .read_addr    (ring_read_addr),
       .read_data    (ring_read_data[ram]),
       .write_enable (ring_write_enable[ram]),
-      .write_addr   (ring_write_addr[ram]),
-      .write_data   (ring_write_data[ram])
+      .write_addr   (ring_write_addr),
+      .write_data   (ring_write_data)
     );
   end
 
@@ -172,7 +175,7 @@ module rcc_bank_post
       fetch_valid_q <= issue;
       fetch_queue_q <= read_queue;
       fetch_seq_q <= read_seq;
-      fetch_lost_q <= issue_lost;
+      fetch_lost_q <= current_lost_q;
       data_valid_q <= fetch_valid_q;
       data_queue_q <= fetch_queue_q;
       data_seq_q <= fetch_seq_q;

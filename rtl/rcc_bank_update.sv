@@ -2,7 +2,7 @@
 module rcc_bank_update
   import rcc_pkg::*;
 #(
-  parameter int JOB_INDEX_W = 3,
+  parameter int JOB_INDEX_W = 2,
   parameter int EVENT_INDEX_W = 2
 ) (
   input  logic                                        clk,
@@ -19,8 +19,6 @@ module rcc_bank_update
   input  logic [PLANES-1:0][SLOT_W:0]                 upd_arrivals,
   input  logic [PLANES-1:0][SLOT_W-1:0]               upd_base_low,
   input  logic [PLANES-1:0][SEQ_W-SLOT_W-1:0]         upd_base_high,
-  input  logic [PLANES-1:0][SEQ_W-SLOT_W-1:0]         upd_base_high_inc,
-  input  logic [PLANES-1:0][SEQ_W-SLOT_W-1:0]         upd_base_high_dec,
   output logic [PLANES-1:0]                           upd_take,
 
   // WALKER
@@ -43,9 +41,11 @@ module rcc_bank_update
   input  logic [EVENT_INDEX_W:0]                      event_level,
   output logic                                        event_push,
   output logic [LOCAL_QUEUE_W+TICKET_W:0]             event_data,
+  input  logic                                        held_valid,
+  input  logic [TICKET_W-1:0]                         held_ticket,
 
   // COUNTS
-  input  logic [2:0]                                  read_collision_count,
+  input  logic                                        read_collision_count,
   output logic [6:0]                                  stat_duplicate,
   output logic [6:0]                                  stat_refused,
 
@@ -57,6 +57,7 @@ module rcc_bank_update
   localparam int EVENT_DEPTH = 2 ** EVENT_INDEX_W;
   localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
   localparam logic [TIMER_W-1:0] TIMER_MAX = '1;
+  localparam logic [TICKET_W-1:0] HOLD_DISTANCE = TICKET_W'(208);
 
   // INITIALIZATION
   logic                                 init_active_q;
@@ -77,19 +78,25 @@ module rcc_bank_update
   logic [1:0]                           lead_index;
   logic [LOCAL_QUEUE_W-1:0]             lead_queue;
   logic [PLANES-1:0]                    same_queue;
+  logic [PLANES-1:0]                    loop_match;
+  logic [PLANES-1:0]                    write_match;
+  logic                                 bypass_loop_next;
+  logic                                 bypass_write_next;
   logic [JOB_INDEX_W+1:0]               job_reserved;
   logic [EVENT_INDEX_W+1:0]             event_reserved;
   logic                                 update_room;
   logic                                 visit_room;
   logic                                 select_update;
   logic                                 select_visit;
+  logic                                 ticket_hold_q;
+  logic [TICKET_W-1:0]                  held_distance;
 
   // SELECT STAGE REGISTERS
   logic                                 sel_valid_q;
   logic                                 sel_visit_q;
   logic [LOCAL_QUEUE_W-1:0]             sel_queue_q;
   logic                                 sel_bypass_loop_q;
-  logic                                 sel_bypass_write_q;
+  logic                                 sel_bypass_q;
   logic                                 sel_lost_q;
   logic                                 sel_force_q;
   logic [PLANES-1:0][SLOTS-1:0]         sel_slots_q;
@@ -100,20 +107,21 @@ module rcc_bank_update
   logic [PLANES-1:0][HIGH_W-1:0]        sel_base_high_dec_q;
 
   // UPDATE LOOP
+  logic [STATE_W-1:0]                   bypass_word;
   logic [STATE_W-1:0]                   state_word;
   logic [SEQ_W-1:0]                     head;
   logic [SLOTS-1:0]                     bitmap;
+  logic [PLANES-1:0][SLOTS-1:0]         memory_window;
+  logic [PLANES-1:0][SLOTS-1:0]         bypass_window;
   logic [PLANES-1:0][SLOTS-1:0]         head_window;
   logic [PLANES-1:0][SLOTS-1:0]         kept;
   logic [SLOTS-1:0]                     merged;
   logic [SLOTS-1:0]                     head_slot;
-  logic [SLOTS-1:0]                     below_head;
+  logic [SLOTS-1:0]                     from_head;
   logic                                 waiting;
   logic                                 lost_post;
   logic [SLOTS-1:0]                     marked;
-  logic [SLOTS-1:0]                     open;
-  logic [SLOTS-1:0]                     prefix_open;
-  logic [SLOTS-1:0]                     prefix_marked;
+  logic [SLOTS-1:0]                     run_before;
   logic [SLOTS-1:0]                     in_run;
   logic [SLOTS-1:0]                     first_clear;
   logic                                 ring_full;
@@ -130,7 +138,8 @@ module rcc_bank_update
   logic [SLOTS-1:0]                     loop_bitmap_q;
   logic [COUNT_W-1:0]                   loop_count_q;
   logic [TIMER_W-1:0]                   loop_timer_q;
-  logic [SLOTS-1:0]                     loop_run_q;
+  logic [SLOT_W-1:0]                    loop_start_low_q;
+  logic                                 loop_full_q;
   logic [PLANES-1:0][SLOTS-1:0]         loop_kept_q;
   logic [SLOTS-1:0]                     loop_new_q;
   logic [PLANES-1:0][SLOT_W:0]          loop_arrivals_q;
@@ -139,7 +148,12 @@ module rcc_bank_update
   logic [SLOT_W:0]                      run_length;
   logic [COUNT_W:0]                     count_sum;
   logic [COUNT_W-1:0]                   count_sat;
+  logic [COUNT_W:0]                     count_need;
+  logic                                 count_reached;
   logic [TIMER_W-1:0]                   timer_step;
+  logic [TIMER_W:0]                     timer_limit;
+  logic                                 timer_due;
+  logic                                 count_nonzero;
   logic                                 count_event;
   logic                                 timer_event;
   logic [COUNT_W-1:0]                   final_count;
@@ -201,8 +215,9 @@ module rcc_bank_update
   end
 
   assign lead_queue = upd_queue[lead_index];
-  assign select_update = init_done_q & (|upd_ready) & ~visit_last & update_room;
-  assign select_visit = init_done_q & visit_request & ~select_update & visit_room;
+  assign select_update = init_done_q & (|upd_ready) & ~visit_last & update_room & ~ticket_hold_q;
+  assign select_visit = init_done_q & visit_request & ~select_update & visit_room
+                      & ~(ticket_hold_q & (visit_lost | visit_force));
   assign visit_taken = select_visit;
 
   always_comb begin
@@ -223,16 +238,44 @@ module rcc_bank_update
     end
   end
 
+  // TICKET HOLD
+  // The event arbiter compares tickets modulo 1024, so an unsent event must never fall far behind
+  // the completions made after it. Selections that can post stop once 208 completions have passed
+  // the oldest unsent event; with up to three passes of 16 in flight, no more than 256 pass it.
+  assign held_distance = ticket_next - held_ticket;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ticket_hold_q <= 1'b0;
+    end else begin
+      ticket_hold_q <= held_valid & (held_distance >= HOLD_DISTANCE);
+    end
+  end
+
+  // BYPASS CHOICE
+  // The bypass choice is made here, a cycle ahead, so that the loop sees only a 2:1 mux. The loop
+  // stage's queue is written back next cycle, and the write-back stage's queue on this edge. Each
+  // candidate queue is compared before the select picks one, to keep the compare off the select.
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      loop_match[plane] = upd_queue[plane] == sel_queue_q;
+      write_match[plane] = upd_queue[plane] == write_addr;
+    end
+  end
+
+  assign bypass_loop_next = sel_valid_q
+                          & (select_update ? loop_match[lead_index] : (visit_queue == sel_queue_q));
+  assign bypass_write_next = write_enable
+                           & (select_update ? write_match[lead_index] : (visit_queue == write_addr));
+
   // SELECT STAGE REGISTERS
-  // The bypass choice is made here, a cycle ahead, so that the loop sees only a 3:1 mux. The loop
-  // stage's queue is written back next cycle, and the write-back stage's queue on this edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sel_valid_q <= 1'b0;
       sel_visit_q <= 1'b0;
       sel_queue_q <= '0;
       sel_bypass_loop_q <= 1'b0;
-      sel_bypass_write_q <= 1'b0;
+      sel_bypass_q <= 1'b0;
       sel_lost_q <= 1'b0;
       sel_force_q <= 1'b0;
       sel_slots_q <= '0;
@@ -245,8 +288,8 @@ module rcc_bank_update
       sel_valid_q <= read_enable;
       sel_visit_q <= select_visit;
       sel_queue_q <= read_addr;
-      sel_bypass_loop_q <= sel_valid_q & (sel_queue_q == read_addr);
-      sel_bypass_write_q <= write_enable & (write_addr == read_addr);
+      sel_bypass_loop_q <= bypass_loop_next;
+      sel_bypass_q <= bypass_loop_next | bypass_write_next;
       sel_lost_q <= select_visit & visit_lost;
       sel_force_q <= select_visit & visit_force;
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -254,38 +297,45 @@ module rcc_bank_update
         sel_arrivals_q[plane] <= upd_take[plane] ? upd_arrivals[plane] : '0;
       end
       sel_base_low_q <= upd_base_low;
-      sel_base_high_q <= upd_base_high;
-      sel_base_high_inc_q <= upd_base_high_inc;
-      sel_base_high_dec_q <= upd_base_high_dec;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        sel_base_high_q[plane] <= upd_base_high[plane];
+        sel_base_high_inc_q[plane] <= upd_base_high[plane] + 1'b1;
+        sel_base_high_dec_q[plane] <= upd_base_high[plane] - 1'b1;
+      end
     end
   end
 
   // STATE BYPASS
   // The memory returns an undefined word when the write-back stage wrote the same queue on the
   // read's edge, and it has not yet seen the loop's own result, so both are taken from flops.
-  always_comb begin
-    if (sel_bypass_loop_q) begin
-      state_word = writeback_word;
-    end else if (sel_bypass_write_q) begin
-      state_word = last_write_q;
-    end else begin
-      state_word = read_data;
-    end
-  end
-
+  assign bypass_word = sel_bypass_loop_q ? writeback_word : last_write_q;
+  assign state_word = sel_bypass_q ? bypass_word : read_data;
   assign head = state_word[SEQ_W-1:0];
   assign bitmap = state_word[SEQ_W+SLOTS-1:SEQ_W];
 
   // HEAD WINDOW
+  // The window is found for the memory's head and for the bypassed head side by side, so that the
+  // memory's read data meets only the final select.
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_head_window
-    rcc_bank_window u_head_window (
+    rcc_bank_window u_memory_window (
       .base_low      (sel_base_low_q[plane]),
       .base_high     (sel_base_high_q[plane]),
       .base_high_inc (sel_base_high_inc_q[plane]),
       .base_high_dec (sel_base_high_dec_q[plane]),
-      .reference     (head),
-      .in_window     (head_window[plane])
+      .reference     (read_data[SEQ_W-1:0]),
+      .in_window     (memory_window[plane])
     );
+
+    rcc_bank_window u_bypass_window (
+      .base_low      (sel_base_low_q[plane]),
+      .base_high     (sel_base_high_q[plane]),
+      .base_high_inc (sel_base_high_inc_q[plane]),
+      .base_high_dec (sel_base_high_dec_q[plane]),
+      .reference     (bypass_word[SEQ_W-1:0]),
+      .in_window     (bypass_window[plane])
+    );
+
+    assign head_window[plane] = sel_bypass_q ? bypass_window[plane] : memory_window[plane];
   end
 
   // MERGE
@@ -300,7 +350,7 @@ module rcc_bank_update
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       head_slot[slot] = head[SLOT_W-1:0] == SLOT_W'(slot);
-      below_head[slot] = SLOT_W'(slot) < head[SLOT_W-1:0];
+      from_head[slot] = head[SLOT_W-1:0] <= SLOT_W'(slot);
     end
   end
 
@@ -311,32 +361,23 @@ module rcc_bank_update
   assign marked = bitmap | merged | (lost_post ? head_slot : '0);
 
   // RUN FROM THE HEAD
-  // Slots below the head count as set for the straight prefix; slots that wrap past slot 15 also
-  // need every slot from the head upwards.
-  assign open = marked | below_head;
-
+  // run_before[s] says that every slot from the head up to s, wrapping past slot 15, is marked.
+  // Which slots lie in that span depends on the head alone, so the marks meet one wide AND.
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      prefix_open[slot] = 1'b1;
-      prefix_marked[slot] = 1'b1;
-      for (int lower = 0; lower <= slot; lower++) begin
-        prefix_open[slot] = prefix_open[slot] & open[lower];
-        prefix_marked[slot] = prefix_marked[slot] & marked[lower];
+    for (int last = 0; last < SLOTS; last++) begin
+      run_before[last] = 1'b1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot < last) begin
+          run_before[last] = run_before[last] & (marked[slot] | ~(from_head[slot] | ~from_head[last]));
+        end else if (slot > last) begin
+          run_before[last] = run_before[last] & (marked[slot] | ~(from_head[slot] & ~from_head[last]));
+        end
       end
     end
   end
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      in_run[slot] = below_head[slot] ? (prefix_open[SLOTS-1] & prefix_marked[slot]) : prefix_open[slot];
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      first_clear[slot] = ~in_run[slot] & (in_run[(slot + SLOTS - 1) % SLOTS] | head_slot[slot]);
-    end
-  end
+  assign in_run = run_before & marked;
+  assign first_clear = run_before & ~marked;
 
   always_comb begin
     first_clear_index = '0;
@@ -350,7 +391,7 @@ module rcc_bank_update
   assign ring_full = &marked;
   assign new_low = ring_full ? head[SLOT_W-1:0] : first_clear_index;
   assign new_high = head[SEQ_W-1:SLOT_W] + HIGH_W'(in_run[SLOTS-1]);
-  assign new_bitmap = marked & ~in_run;
+  assign new_bitmap = marked & ~run_before;
 
   // POST JOB
   assign job_push = sel_valid_q & (|(marked & head_slot));
@@ -373,7 +414,8 @@ module rcc_bank_update
       loop_bitmap_q <= '0;
       loop_count_q <= '0;
       loop_timer_q <= '0;
-      loop_run_q <= '0;
+      loop_start_low_q <= '0;
+      loop_full_q <= 1'b0;
       loop_kept_q <= '0;
       loop_new_q <= '0;
       loop_arrivals_q <= '0;
@@ -385,7 +427,8 @@ module rcc_bank_update
       loop_bitmap_q <= new_bitmap;
       loop_count_q <= state_word[SEQ_W+SLOTS+COUNT_W-1:SEQ_W+SLOTS];
       loop_timer_q <= state_word[STATE_W-1:SEQ_W+SLOTS+COUNT_W];
-      loop_run_q <= sel_valid_q ? in_run : '0;
+      loop_start_low_q <= head[SLOT_W-1:0];
+      loop_full_q <= ring_full;
       loop_kept_q <= kept;
       loop_new_q <= merged & ~bitmap;
       loop_arrivals_q <= sel_arrivals_q;
@@ -393,23 +436,35 @@ module rcc_bank_update
   end
 
   // MODERATION COUNT
+  // The run is the distance the head moved. The event compares the run with what the count still
+  // needs to reach the threshold, which does not wait for the sum.
   always_comb begin
-    run_length = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      run_length = run_length + (SLOT_W+1)'(loop_run_q[slot]);
+    if (!loop_valid_q) begin
+      run_length = '0;
+    end else if (loop_full_q) begin
+      run_length = (SLOT_W+1)'(SLOTS);
+    end else begin
+      run_length = {1'b0, loop_head_q[SLOT_W-1:0] - loop_start_low_q};
     end
   end
 
   assign count_sum = (COUNT_W+1)'(loop_count_q) + (COUNT_W+1)'(run_length);
   assign count_sat = count_sum[COUNT_W] ? COUNT_MAX : count_sum[COUNT_W-1:0];
-  assign count_event = loop_valid_q & (run_length != '0) & (cfg_threshold != '0) & (count_sat >= cfg_threshold);
+  assign count_need = (COUNT_W+1)'(cfg_threshold) - (COUNT_W+1)'(loop_count_q);
+  assign count_reached = count_need[COUNT_W]
+                       | ((count_need[COUNT_W-1:SLOT_W+1] == '0) & (run_length >= count_need[SLOT_W:0]));
+  assign count_event = (run_length != '0) & (cfg_threshold != '0) & count_reached;
 
   // MODERATION TIMER
   // The timer saturates, and expiry is a compare at or above the limit, so that lowering the
-  // limit below a running timer still raises the event at the next visit.
+  // limit below a running timer still raises the event at the next visit. The old timer is
+  // compared with the limit less one, to keep the increment off the event path.
   assign timer_step = (loop_timer_q == TIMER_MAX) ? TIMER_MAX : loop_timer_q + 1'b1;
+  assign timer_limit = (TIMER_W+1)'(cfg_timer) - 1'b1;
+  assign timer_due = (TIMER_W+1)'(loop_timer_q) >= timer_limit;
+  assign count_nonzero = (loop_count_q != '0) | (run_length != '0);
   assign timer_event = loop_valid_q & loop_visit_q & ~count_event & (cfg_timer != '0)
-                     & (count_sat != '0) & (timer_step >= cfg_timer);
+                     & count_nonzero & timer_due;
 
   always_comb begin
     if (count_event || timer_event) begin
@@ -418,7 +473,7 @@ module rcc_bank_update
     end else if (!loop_visit_q) begin
       final_count = count_sat;
       final_timer = loop_timer_q;
-    end else if (count_sat == '0) begin
+    end else if (!count_nonzero) begin
       final_count = '0;
       final_timer = '0;
     end else begin
