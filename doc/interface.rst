@@ -244,19 +244,22 @@ Ordering and collisions
    * - The same queue updated in consecutive cycles, from any planes
      - Taken at full rate. The result equals applying the records one at a time.
    * - Two records with the same sequence (a duplicate), both within the range of the
-       interface rule and arriving before the sequence is posted
+       interface rule
      - The sequence is posted once. Its summary is that of one of the copies: the later
-       one if both came through one plane, either one if they came through different
-       planes. ``STAT_DUPLICATE`` counts one.
+       one if both came through one plane and the second arrived before the first was
+       posted, either one if they came through different planes. The second copy is
+       counted once, in ``STAT_DUPLICATE`` if it reached the bank before its slot was
+       read for posting, else in ``STAT_RING_DROP``. Which of the two applies is a race
+       between the planes, and is free.
+   * - A copy that meets the read of its slot in the same cycle
+     - Dropped. The posted summary is the first copy's. Counted in ``STAT_DUPLICATE``
+       and in ``STAT_REFUSED``.
    * - A record whose sequence has already been posted (stale)
      - Dropped. Counted in ``STAT_RING_DROP`` and in ``STAT_REFUSED``.
    * - A record whose sequence is 16 or more ahead of the oldest sequence not yet
        posted (out of window)
      - Dropped. Counted in ``STAT_RING_DROP`` and in ``STAT_REFUSED``. A record that
        arrives again later within the range is taken normally.
-   * - A duplicate that arrives while the first copy is being posted
-     - The first copy's summary is posted. The duplicate is dropped and counted in
-       ``STAT_DUPLICATE`` or ``STAT_RING_DROP``, depending on the cycle.
    * - A record with bad parity
      - Dropped and counted in ``STAT_PARITY_DROP``.
    * - An event and the completions that it counts
@@ -387,19 +390,20 @@ SLVERR (2'b10) with no effect, and an unmapped read returns zero data.
      - ``STAT_RING_DROP``
      - RO
      - 0
-     - Records refused at the bank's window check, or because their slot was being
-       read in that cycle.
+     - Records refused at the bank's window check: 16 or more ahead of, or behind, the
+       oldest sequence of the queue not yet read for posting.
    * - 0x110
      - ``STAT_DUPLICATE``
      - RO
      - 0
-     - Arrivals of a sequence that had already arrived and was not yet posted.
+     - Second copies of a sequence whose record was stored and not yet read for
+       posting, and copies dropped because they met the read of their slot.
    * - 0x114
      - ``STAT_REFUSED``
      - RO
      - 0
-     - Arrivals refused because the sequence was outside the head's window or its
-       record had not been stored.
+     - Arrivals whose record was not stored in the ring (refused at the window check,
+       or met the read of its slot).
    * - 0x118
      - ``STAT_ECC_CORRECTED``
      - RO
@@ -419,7 +423,8 @@ SLVERR (2'b10) with no effect, and an unmapped read returns zero data.
      - ``STAT_RECEIVED_K``
      - RO
      - 0
-     - Records taken from plane K, with good or bad parity.
+     - Records that the core side has taken out of plane K's FIFO, with good or bad
+       parity. Records discarded by a plane reset are not counted.
 
 Counters wrap at 2^32 and clear on core reset. A counter is read as it stood at most
 four cycles before the read's address phase. Configuration writes act within eight

@@ -239,40 +239,62 @@ Each of the four banks owns 32 queues. Bank ports, all in ``core_clk``:
 A queue's state word is ``{timer[6:0], count[6:0], bitmap[15:0], head[15:0]}``, 46
 bits, in the 32x46 state RAM at the local queue's address. The bitmap is indexed by
 slot, slot = sequence mod 16, and covers sequences head to head+15. Each queue also has
-in flops a 16-bit tail, the oldest sequence that the post engine has not yet read, a
-16-bit live mask, one bit a slot holding a stored entry not yet read, and a 4-bit
-lost-completion count.
+in flops a 16-bit tail, the oldest sequence that the post engine has not yet read, and
+a 4-bit lost-completion count. Each plane input has a 16-bit acceptance mask of the
+ring writes of its open group that were stored.
 
-- Ring write. The ring RAM is picked by slot[1:0] and addressed by ``{local queue,
-  slot[3:2]}``. A write is stored only when its sequence minus the tail (mod 2^16) is
-  below 16, and when the post engine is not reading the same queue and sequence in
-  that cycle. A stored write sets the live bit. Each RAM takes one write a cycle, so
-  input registers that meet on one RAM wait in turn. An armed injection mask is
-  XORed into the next stored codeword.
+- Ring write. A bank posts at most one completion a cycle, so it also stores at most
+  one ring write a cycle. The write is picked a cycle ahead, round robin over the input
+  registers that hold one, and its queue, sequence and tail are registered. The ring
+  RAM is picked by slot[1:0] and addressed by ``{local queue, slot[3:2]}``. A write is
+  stored only when its sequence minus the tail (mod 2^16) is below 16, and when the
+  post engine is not reading the same queue and sequence in that cycle. An armed
+  injection mask is XORed into the next stored codeword.
+- Acceptance mask. Between two updates from one plane, every ring write of that plane
+  belongs to the next update's group: the same queue, with sequences from the update's
+  base to base+15, and the update rides on the group's last item. The merge window
+  guarantees this. The first write after an update opens a new mask, and a stored
+  write sets its slot's bit.
 - Queue select. Each cycle the bank picks one queue, round robin over the input
-  registers whose update is pending and whose ring write is stored, and ORs the
-  bitmaps of every input register that updates that queue. The state RAM is read.
-- Update loop, one cycle. The read word is bypassed from the last two write-backs.
-  Each plane's bitmap is shifted to slots, and a bit is kept only if its sequence
-  minus the bypassed head is below 16, its sequence minus the tail is below 16, and
-  its slot is live. The rest count as refused. Kept bits that are already set, or set
-  by two planes, count as duplicates. The kept bits are ORed in, the first clear slot
-  from the head is found, the run of set slots is cleared, the head advances past it,
-  and the word is written back. A nonempty run becomes a post job.
-- Post job ``{queue, first sequence, count, lost}``. A job FIFO feeds the post engine,
-  and the loop stalls while it is full. The bank assigns tickets at job creation.
+  registers whose update is pending and whose ring write is done, and takes the
+  updates of every input register that updates that queue. The state RAM is read.
+- Update loop, one cycle. The read word is bypassed from the last two write-backs, with
+  the bypass select computed in the select cycle. Each plane's bitmap is ANDed with its
+  acceptance mask and with the head window (sequence minus the bypassed head below 16).
+  The kept bits are ORed in, the first clear slot from the head is found, the run of
+  set slots is cleared, the head advances past it, and a nonempty run becomes a post
+  job. A write-back stage then updates the count and timer, raises events and writes
+  the RAM.
+- Counts. An arrival whose ring write was not stored counts as refused. A stored
+  arrival that sets no new bit, because its bit was set or its sequence had already
+  been made ready, counts as a duplicate.
+- Post job ``{queue, first sequence, count, lost}``. A job FIFO of four feeds the post
+  engine, which holds the job it reads in its own register. An update is selected only
+  while the job and event FIFOs, counting everything in flight, keep one entry free.
+  The bank assigns tickets at job creation.
 - Post engine. One ring read a cycle, with the sequence counted up from the job's
-  first. Each read clears its live bit and moves the tail past it. Read data is
-  registered, corrected, and registered again with the error flag. A read is issued
-  only while the arbiter has a credit for it and everything in flight.
-- Moderation. The loop adds the run to the count, saturating at 127, and raises a count
-  event at or above the threshold. The walker visits every queue once a tick (512
-  cycles) in the queue's own 16-cycle window, on an idle state-RAM cycle or on the
-  window's forced last cycle. It advances timers, raises timer events, applies the
-  lost-completion rule and carries out forced posts.
+  first. Each read moves the tail past it. A lost completion is read too, and posted
+  with the error flag and a zero summary. Read data is registered, corrected, and
+  registered again with the error flag. A read is issued only while the arbiter has a
+  credit for it and everything in flight.
+- Moderation. The run is the distance the head moved. It is added to the count,
+  saturating at 127, and a count event is raised at or above the threshold. The walker
+  visits every queue once a tick (512 cycles) in the queue's own 16-cycle window, on an
+  idle state-RAM cycle or on the window's forced last cycle. It advances timers
+  (saturating at 127, firing at or above the limit), raises timer events, applies the
+  lost-completion rule (the count saturates at 15 and fires at or above the limit) and
+  carries out forced posts. A lost or forced post adds to the count like any run. A
+  visit raises at most one event, the count event first. A visit that finds no room
+  in its window's last cycle is skipped for that tick.
+- Stall rule. A counter is reloaded to 511 on each ``stall``. A visit while it is
+  nonzero clears the lost-completion count instead of adding to it.
 - Events. ``evt_ticket`` is the number, modulo 1024, of completions that the bank has
   put into jobs when the event is raised. The event arbiter releases the event once
   that many of the bank's completions have been handed over at the east port.
+- Ticket hold. While an event waits in the bank for an event credit, the bank puts at
+  most 256 completions into jobs past that event's ticket: selection stops once the
+  oldest held event is 208 behind the ticket count, which leaves room for three passes
+  of 16 in flight. This keeps the arbiter's modular compare from wrapping.
 - Initialization. After reset the bank writes a zero word to each of the 32 state
   addresses and then raises ``init_done``. The top holds every partition's core side
   in reset until all four banks are done, so no plane link comes up before the state
@@ -281,7 +303,8 @@ lost-completion count.
 The state RAM sees a read and a write of one address in one cycle whenever a queue is
 updated on consecutive cycles. The RAM returns X for that read, and the bypass
 replaces it. The ring RAMs never see that collision: a slot is read only after its
-bits have left the window of the tail check.
+bits have left the window of the tail check, and a write that meets the read of the
+same sequence is dropped.
 
 Post and event arbiters
 -----------------------

@@ -140,7 +140,7 @@ module rcc_bank_update
   logic [TIMER_W-1:0]                   loop_timer_q;
   logic [SLOT_W-1:0]                    loop_start_low_q;
   logic                                 loop_full_q;
-  logic [PLANES-1:0][SLOTS-1:0]         loop_kept_q;
+  logic [PLANES-1:0][SLOTS-1:0]         loop_stored_q;
   logic [SLOTS-1:0]                     loop_new_q;
   logic [PLANES-1:0][SLOT_W:0]          loop_arrivals_q;
 
@@ -161,7 +161,7 @@ module rcc_bank_update
   logic [STATE_W-1:0]                   writeback_word;
   logic [TICKET_W-1:0]                  ticket_q;
   logic [TICKET_W-1:0]                  ticket_next;
-  logic [6:0]                           kept_total;
+  logic [6:0]                           stored_total;
   logic [SLOT_W:0]                      new_total;
   logic [6:0]                           arrivals_total;
 
@@ -416,7 +416,7 @@ module rcc_bank_update
       loop_timer_q <= '0;
       loop_start_low_q <= '0;
       loop_full_q <= 1'b0;
-      loop_kept_q <= '0;
+      loop_stored_q <= '0;
       loop_new_q <= '0;
       loop_arrivals_q <= '0;
     end else begin
@@ -429,7 +429,7 @@ module rcc_bank_update
       loop_timer_q <= state_word[STATE_W-1:SEQ_W+SLOTS+COUNT_W];
       loop_start_low_q <= head[SLOT_W-1:0];
       loop_full_q <= ring_full;
-      loop_kept_q <= kept;
+      loop_stored_q <= sel_slots_q;
       loop_new_q <= merged & ~bitmap;
       loop_arrivals_q <= sel_arrivals_q;
     end
@@ -511,13 +511,15 @@ module rcc_bank_update
   end
 
   // COUNTS
+  // A stored arrival that sets no new bit is a second copy, whether its bit was still set or its
+  // sequence had already been made ready. An arrival whose ring write was not stored is refused.
   always_comb begin
-    kept_total = '0;
+    stored_total = '0;
     arrivals_total = '0;
     for (int plane = 0; plane < PLANES; plane++) begin
       arrivals_total = arrivals_total + 7'(loop_arrivals_q[plane]);
       for (int slot = 0; slot < SLOTS; slot++) begin
-        kept_total = kept_total + 7'(loop_kept_q[plane][slot]);
+        stored_total = stored_total + 7'(loop_stored_q[plane][slot]);
       end
     end
     new_total = '0;
@@ -531,8 +533,8 @@ module rcc_bank_update
       stat_duplicate <= '0;
       stat_refused <= '0;
     end else begin
-      stat_duplicate <= kept_total - 7'(new_total) + 7'(read_collision_count);
-      stat_refused <= arrivals_total - kept_total;
+      stat_duplicate <= stored_total - 7'(new_total) + 7'(read_collision_count);
+      stat_refused <= arrivals_total - stored_total;
     end
   end
 
