@@ -65,7 +65,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=basic +seed=2",
+      "+test=window +seed=3",
+      "+test=ecc_parity +seed=4",
+      "+test=moderation +seed=5",
+      "+test=lost +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_plane +seed=8",
+      "+test=wrap +seed=9",
+      "+test=random +seed=10",
+      "+test=random +seed=11",
+      "+test=reset_plane +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_plane0"
