@@ -2,7 +2,7 @@ module rcc_tb;
 
   import rcc_ref_model_pkg::*;
 
-  localparam int FIFO_DEPTH = 24;
+  localparam int FIFO_DEPTH = 24;               // this build; +fifo_depth=N for a copy built at another depth
   localparam int CORE_RESET_CYCLES = 16;
   localparam int PLANE_RESET_CYCLES = 16;
   localparam real PLANE_HALF_NS = 0.64;
@@ -17,6 +17,7 @@ module rcc_tb;
   logic [3:0] plane_clk = 4'b0;
   logic [3:0] plane_rst_n = 4'b0;
   logic start_plane_resets = 1'b0;
+  int fifo_depth = FIFO_DEPTH;
   logic [3:0] plane_valid_drive = 4'b0;
   logic [3:0] plane_hold = 4'b1111;
   logic [79:0] plane_data [4];
@@ -284,8 +285,8 @@ module rcc_tb;
         credits[k] = 0;
       end else if (plane_credit[k]) begin
         credits[k]++;
-        if (credits[k] > FIFO_DEPTH)
-          fail($sformatf("plane %0d holds %0d credits after link-up, FIFO_DEPTH is %0d", k, credits[k], FIFO_DEPTH));
+        if (credits[k] > fifo_depth)
+          fail($sformatf("plane %0d holds %0d credits after link-up, fifo_depth is %0d", k, credits[k], fifo_depth));
       end
 
       // Next record
@@ -684,8 +685,8 @@ module rcc_tb;
   task automatic check_credits_idle();
     wait_cycles(60);
     for (int k = 0; k < 4; k++)
-      if (plane_link_up[k] && credits[k] != FIFO_DEPTH)
-        fail($sformatf("plane %0d holds %0d credits while idle, expected %0d", k, credits[k], FIFO_DEPTH));
+      if (plane_link_up[k] && credits[k] != fifo_depth)
+        fail($sformatf("plane %0d holds %0d credits while idle, expected %0d", k, credits[k], fifo_depth));
   endtask
 
   // LOST COMPLETIONS AND DRAINING
@@ -1652,6 +1653,7 @@ module rcc_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("fifo_depth=%d", fifo_depth));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(seed);
     for (int i = 0; i < 8; i++)

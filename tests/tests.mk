@@ -1,0 +1,23 @@
+# OWN CHECKS
+# The uncontended latency from a partition's FIFO read port to the east pins, and the
+# workload at the smallest and largest legal plane FIFO depths.
+SIM_CELLS := $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+             $(PLATFORM)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+             $(PLATFORM)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+LATENCY_LIMIT := 16
+
+.PHONY: latency throughput
+
+latency: $(BUILD)/latency/files.f
+	$(SIM_RUN) -f $< --top rcc_latency_tb --seed 1 +limit=$(LATENCY_LIMIT) > $(BUILD)/latency/latency.log 2>&1 \
+	  || { tail -20 $(BUILD)/latency/latency.log; exit 1; }
+	grep '^latency ' $(BUILD)/latency/latency.log
+
+$(BUILD)/latency/files.f: design.json FORCE
+	@mkdir -p $(@D)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	ls model/sram/*.sv >> $@
+	printf '%s\n' tests/latency/rcc_latency_tb.sv $(SIM_CELLS) >> $@
+
+throughput:
+	SIM_RUN="$(SIM_RUN)" SIM_CELLS="$(SIM_CELLS)" DEPTHS="12 24" WORK=$(BUILD)/throughput tests/throughput_depths.sh
