@@ -147,6 +147,9 @@ top after the top lowers it, on top of the one it is taking in that cycle. The t
 skid holds four items and registers ``ring_ready`` high only while three entries will
 be free after the cycle.
 
+The ring and update fields are 0 after reset and change only in a cycle with
+``ring_valid`` high; between items they hold the last item's values.
+
 An update covers its own item's ring write and earlier ring writes of the same queue
 in the same stream. It is never sent ahead of a ring write it covers, and a bank
 applies it no earlier than the cycle in which it stores the item's ring write.

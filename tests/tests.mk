@@ -20,4 +20,4 @@ $(BUILD)/latency/files.f: design.json FORCE
 	printf '%s\n' tests/latency/rcc_latency_tb.sv $(SIM_CELLS) >> $@
 
 throughput:
-	SIM_RUN="$(SIM_RUN)" SIM_CELLS="$(SIM_CELLS)" DEPTHS="12 24" WORK=$(BUILD)/throughput tests/throughput_depths.sh
+	SIM_RUN="$(SIM_RUN)" SIM_CELLS="$(SIM_CELLS)" DEPTHS="12 16 20 24" WORK=$(BUILD)/throughput tests/throughput_depths.sh

@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by engineers who had no part in
+writing it, working concrete cases through it. Each row gives the failing case as
+found, its severity, the fix now in the plan, and the test or run that covers it.
+Rows R1 to R13 come from the first review and S1 to S5 from a second reading of the
+plan. Test names are the bench runs (``+test=NAME``) and the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At ``FIFO_DEPTH`` 12 the pointers counted 0 to 23, and the Gray step from 23
+       to 0 changes three bits. A sample taken mid-change reads a wrong count, so stale
+       entries are read or extra credits go out. The same holds at 20 and 24.
+     - serious
+     - The crossing pointers are free-running 5-bit Gray counters at every depth.
+       Each side keeps its own storage index modulo ``FIFO_DEPTH``.
+     - ``make throughput`` (workload at depths 12, 16, 20 and 24); ``reset_plane`` and ``random`` (credits never above the depth, no stale or extra record, plane phases vary with the seed)
+   * - R2
+     - A plane reset alone cleared the plane side's pointer while the core side went
+       on reading stale entries until the reset reached it.
+     - serious
+     - Each side stops at its own or the other side's synchronized reset, and clears
+       its pointer only once it sees the other side in reset. The link drops first.
+     - ``reset_plane`` (each plane alone, mid-traffic, reset edge swept across the crossing), ``reset_core``, ``random``; the scoreboard rejects any stale or repeated record
+   * - R3
+     - The bank kept only the slot, so a completion 16 or more ahead was posted under
+       the wrong sequence, a stale copy under a new one, and a write 16 ahead
+       overwrote a slot not yet read.
+     - serious
+     - Ring writes and updates carry full sequences. A 16-bit tail per queue admits
+       only writes within 16 of it. Duplicates are counted.
+     - ``window`` (out-of-window, stale, duplicates through one and two planes, two planes in one cycle, ``cpl_ready`` low), ``wrap``
+   * - R4
+     - An event overtook the completions that it counted while they waited for
+       ``cpl_ready``, and timer events had no completion to wait for.
+     - serious
+     - Per-bank tickets. The event arbiter releases an event after the handshake of
+       every completion that its bank had made ready when it was raised.
+     - ``moderation`` (count and timer events held back with ``cpl_ready`` low); every run checks each event against the completions it counts
+   * - R5
+     - A completion dropped for parity left its queue blocked for good.
+     - serious
+     - Head-of-line timeout in the walker posts the head as lost and moves on.
+     - ``ecc_parity`` (parity error at a queue's head), ``reset_plane``, ``lost``
+   * - R6
+     - The post job carried a 4-bit slot, so the posted sequence had no source for
+       its upper 12 bits.
+     - serious
+     - The job carries the 16-bit first sequence, and the post engine counts up.
+     - ``wrap`` (queue 7 through 65535); every run checks each posted sequence
+   * - R7
+     - The crossbar's storage alone needed over 4,500 flops, so the top missed its
+       utilization.
+     - serious
+     - One skid per plane at the boundary and one input register per plane at each
+       bank. The top area is derived from the first synthesis.
+     - Cell and flop counts at first synthesis (run record trial netlist); utilization from ``tests/check_floorplan.tcl`` at every placement
+   * - R8
+     - The AXI ports were timed to ``cfg_clk`` with no pin giving its phase, so a
+       master on the other core edge saw a one-cycle response twice.
+     - serious
+     - ``cfg_clk_out`` is forwarded as a generated clock, and the AXI budgets count
+       from it.
+     - Every run drives AXI4-Lite from ``cfg_clk_out``; ``basic`` checks its rate; the AXI port items of the early sign-off. Slack at the routed layout is not run yet
+   * - R9
+     - The divider and mux sit in series on ``cfg_clk``, so balancing it to a 450 ps
+       core tree breaks its 420 ps insertion limit.
+     - minor
+     - The core tree is planned at 400 ps, with ``cfg_clk`` balanced to it within
+       20 ps.
+     - Not run yet: needs the clock trees
+   * - R10
+     - An SRAM clock 150 ps early and a loop register 150 ps late together failed
+       hold on a bypass-only read bit.
+     - minor
+     - The two offsets on any path add up to at most 150 ps, and short read bits
+       get hold buffers.
+     - Not run yet: needs the clock trees and the skew schedule
+   * - R11
+     - Back-to-back updates of one queue read and write one state-RAM word in one
+       cycle, which the plan said never happened.
+     - minor
+     - Stated in the plan. The RAM model returns X on the collision, so the bench
+       exercises the bypass.
+     - ``wrap`` (one queue from four planes at full rate), ``basic``, ``random``
+   * - R12
+     - Count 115 plus a run of 16 wrapped the 7-bit count to 3, so threshold 120
+       never fired.
+     - minor
+     - The count saturates at 127, and the compare is at or above.
+     - ``moderation`` (thresholds 120 and 127 with runs of 16)
+   * - R13
+     - The walker's visit rate followed the load, so the timer ran 32 to 512 times
+       its setting.
+     - minor
+     - A fixed 512-cycle tick, every queue visited once a tick, with a forced slot.
+     - ``moderation`` (timer expiry on an idle and on a saturated bank, within the specified window)
+   * - S1
+     - The update of a dropped duplicate still set its slot's bit, so a later
+       sequence posted early with old ring data.
+     - serious
+     - An arrival bit is kept only if its sequence is within 16 of the bypassed head
+       and of the tail, and its slot holds a stored entry not yet read.
+     - ``window`` (stale duplicate after posting, tail 5 and head 6), ``ecc_parity`` (real record after its head was declared lost); Murphi message and pipeline models with the mask turned off fail
+   * - S2
+     - With ``cpl_ready`` held low, the lost-completion timeout declared lost a
+       completion that was only held up behind the back-pressure.
+     - serious
+     - A visit within 512 cycles of a stall clears the lost-completion count.
+     - ``lost`` (back-pressure alone declares nothing lost); Murphi message model with the stall rule turned off fails
+   * - S3
+     - After a core reset alone the tails cleared while the heads in the state RAM
+       kept old values, so every later write was refused.
+     - serious
+     - The banks clear every state word before any link rises, and the NIC restarts
+       every queue at sequence 0 after a core reset.
+     - ``reset_core`` (queue 0 near sequence 500 and a queue with later slots set, then a core reset and a restart at 0)
+   * - S4
+     - A duplicate could be written into the slot that the post engine read on the
+       same edge, and a mixed word could be miscorrected.
+     - serious
+     - A ring write that matches the post engine's read of that cycle is dropped and
+       counted.
+     - ``window`` (duplicate swept across the ring read of its first copy, 40 steps); Murphi models with the drop turned off fail
+   * - S5
+     - A lost completion with nothing behind it was never recovered, since the
+       timeout needs a later arrival.
+     - serious
+     - ``FORCE_POST`` posts a queue's head as lost at its next visit.
+     - ``lost`` (one lost message with nothing behind it, and all 16 permitted messages lost, then forced posts); Murphi message model without the forced post fails liveness
