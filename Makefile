@@ -13,11 +13,14 @@ BUILD     := build
 THREADS   := 8
 
 # LIBRARIES
-# Slow corner, RVT first; the SRAM views come last because the first file sets the units.
-FLAVOURS   := RVT LVT SLVT
-SLOW_LIBS  := $(foreach vt,$(FLAVOURS),$(BUILD)/lib/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib \
-                $(BUILD)/lib/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib $(BUILD)/lib/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib \
-                $(BUILD)/lib/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# RVT comes first, and the SRAM views last, because the first file sets the units.
+FLAVOURS    := RVT LVT SLVT
+corner_libs  = $(foreach vt,$(FLAVOURS),$(BUILD)/lib/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
+                 $(BUILD)/lib/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib $(BUILD)/lib/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
+                 $(BUILD)/lib/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS   := $(call corner_libs,SS)
+FAST_LIBS   := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
 SRAM_LIBS  := $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_32x46.lib
 CELL_LEFS  := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -46,6 +49,10 @@ TOP_SDC   ?= constraints/rcc_top.func.sdc
 SCAN_CHAIN_LIMIT ?=
 top_SCAN_CHAIN_LIMIT = $(SCAN_CHAIN_LIMIT)
 
+# PICTURES
+PICTURE := openroad -no_splash -no_init -exit
+PALETTE := klayout -zz
+
 # CONTENT STAMPS
 # A stage runs again only when the sum over its inputs and settings changes; the stamp keeps its date otherwise.
 define stamp
@@ -57,7 +64,8 @@ endef
 FORCE:
 
 .PHONY: all synth place plane-synth plane-floorplan plane-pdn plane-scan plane-gpl plane-stitch plane-place \
-        plane-abstract plane-equivalence top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place clean
+        plane-abstract plane-equivalence plane-early top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
+        top-early early floorplan-check clean
 
 all: place
 synth: plane-synth top-synth
@@ -71,7 +79,7 @@ $(2)_LIBS    = $(SLOW_LIBS) $(SRAM_LIBS) $(5)
 $(2)_LEFS    = $(CELL_LEFS) $(SRAM_LEFS) $(6)
 $(2)_FLOW    = $(wildcard flow/lib/*.tcl) flow/$(1)/setup.tcl
 $(2)_ENV     = FLOW_LEVEL=$(1) FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) \
-               FLOW_LIBS="$$($(2)_LIBS)" FLOW_LEFS="$$($(2)_LEFS)" FLOW_SDC=$(3) \
+               FLOW_LIBS="$$($(2)_LIBS)" FLOW_LEFS="$$($(2)_LEFS)" FLOW_DONT_USE="$(DONT_USE)" FLOW_SDC=$(3) \
                FLOW_REPORTS=$$($(2)_DIR)/reports FLOW_SCAN_CHAIN_LIMIT=$$($(2)_SCAN_CHAIN_LIMIT)
 
 $$($(2)_DIR)/synth.sum: FORCE $(RTL_FILES) $(3) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(SRAM_LIBS)
@@ -115,18 +123,20 @@ $$($(2)_DIR)/place.sum: FORCE $$($(2)_DIR)/6_stitch.odb $$($(2)_FLOW) flow/steps
 $$($(2)_DIR)/7_place.odb: $$($(2)_DIR)/place.sum
 	$$(call pnr,$(2),flow/steps/detail_place.tcl,6_stitch,7_place,FLOW_DEF=$$($(2)_DIR)/7_place.def)
 
-$$($(2)_DIR)/image.sum: FORCE $$($(2)_DIR)/7_place.odb flow/steps/image.tcl
-	$$(call stamp,$$($(2)_DIR)/7_place.def flow/steps/image.tcl,)
+$$($(2)_DIR)/image.sum: FORCE $$($(2)_DIR)/7_place.odb flow/steps/image.tcl flow/steps/image_palette.py
+	$$(call stamp,$$($(2)_DIR)/7_place.def flow/steps/image.tcl flow/steps/image_palette.py,)
 $$($(2)_DIR)/$(1).png: $$($(2)_DIR)/image.sum
-	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$($(2)_LEFS)" FLOW_DEF=$$($(2)_DIR)/7_place.def FLOW_IMAGE=$$@ \
-	  openroad -no_splash -no_init -exit flow/steps/image.tcl > $$($(2)_DIR)/logs/image.log 2>&1 \
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$($(2)_LEFS)" FLOW_DEF=$$($(2)_DIR)/7_place.def FLOW_IMAGE=$$($(2)_DIR)/$(1)_full.png \
+	  $(PICTURE) flow/steps/image.tcl > $$($(2)_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $$($(2)_DIR)/logs/image.log; exit 1; }
+	@QT_QPA_PLATFORM=offscreen $(PALETTE) -rd source=$$($(2)_DIR)/$(1)_full.png -rd target=$$@ \
+	  -r flow/steps/image_palette.py >> $$($(2)_DIR)/logs/image.log 2>&1 || { tail -20 $$($(2)_DIR)/logs/image.log; exit 1; }
 
 $(2)-synth: $$($(2)_DIR)/1_synth.v
 $(2)-floorplan: $$($(2)_DIR)/2_floorplan.odb
 $(2)-pdn: $$($(2)_DIR)/3_pdn.odb
 $(2)-scan: $$($(2)_DIR)/4_scan.odb
-$(2)-gpl: $$($(2)_DIR)/6_stitch.odb
+$(2)-gpl: $$($(2)_DIR)/5_gpl.odb
 $(2)-stitch: $$($(2)_DIR)/6_stitch.odb
 $(2)-place: $$($(2)_DIR)/7_place.odb $$($(2)_DIR)/$(1).png
 endef
@@ -146,25 +156,37 @@ pnr = $(call run_stage,$(1),$(4),$($(1)_ENV) FLOW_IN=$(if $(3),$($(1)_DIR)/$(3).
 # The top sees each partition through the views of the placed partition. The banks keep their hierarchy,
 # so their cells can be fenced beside their RAMs.
 top_KEEP_MODULES := rcc_bank_update rcc_bank_post
-PLANE_VIEWS := $(BUILD)/rcc_plane/rcc_plane_slow.lib
-PLANE_LEF   := $(BUILD)/rcc_plane/rcc_plane.lef
+PLANE_VIEW_DIR := $(BUILD)/rcc_plane/views
+PLANE_VIEWS    := $(PLANE_VIEW_DIR)/rcc_plane_SS.lib
+PLANE_LEF      := $(PLANE_VIEW_DIR)/rcc_plane.lef
+PLANE_CORNERS  := $(PLANE_VIEWS) $(PLANE_VIEW_DIR)/rcc_plane_FF.lib $(PLANE_VIEW_DIR)/rcc_plane_TT.lib
 
 $(eval $(call level_rules,rcc_plane,plane,$(PLANE_SDC),,,))
 $(eval $(call level_rules,rcc_top,top,$(TOP_SDC),rcc_plane,$(PLANE_VIEWS),$(PLANE_LEF)))
 
 # PARTITION VIEWS
+# Each corner's timing view is written in a session of its own, since a session with several corners gives
+# every view the slow clock to output.
 $(BUILD)/rcc_plane/abstract.sdc: $(PLANE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(BUILD)/rcc_plane/abstract.sum: FORCE $(BUILD)/rcc_plane/7_place.odb $(BUILD)/rcc_plane/abstract.sdc flow/steps/abstract.tcl $(plane_FLOW)
+$(BUILD)/rcc_plane/abstract.sum: FORCE $(BUILD)/rcc_plane/7_place.odb $(BUILD)/rcc_plane/abstract.sdc flow/steps/abstract.tcl \
+    $(plane_FLOW) $(FAST_LIBS) $(TYPICAL_LIBS)
 	$(call stamp,$(filter-out FORCE,$^),$(PNR_VERSION))
 
-$(PLANE_VIEWS) $(PLANE_LEF) &: $(BUILD)/rcc_plane/abstract.sum
-	$(call run_stage,plane,8_abstract,$(plane_ENV) FLOW_SDC=$(BUILD)/rcc_plane/abstract.sdc \
-	  FLOW_IN=$(BUILD)/rcc_plane/7_place.odb FLOW_OUT=$(PLANE_VIEWS) FLOW_LEF=$(PLANE_LEF) $(PNR) flow/steps/abstract.tcl)
+# $(1) corner, $(2) its libraries
+abstract = $(call run_stage,plane,8_abstract_$(1),$(plane_ENV) FLOW_LIBS="$(2) $(SRAM_LIBS)" \
+  FLOW_SDC=$(BUILD)/rcc_plane/abstract.sdc FLOW_IN=$(BUILD)/rcc_plane/7_place.odb FLOW_CORNER=$(1) \
+  FLOW_OUT=$(PLANE_VIEW_DIR)/rcc_plane_$(1).lib FLOW_LEF=$(if $(filter SS,$(1)),$(PLANE_LEF)) $(PNR) flow/steps/abstract.tcl)
 
-plane-abstract: $(PLANE_VIEWS) $(PLANE_LEF)
+$(PLANE_CORNERS) $(PLANE_LEF) &: $(BUILD)/rcc_plane/abstract.sum
+	@mkdir -p $(PLANE_VIEW_DIR)
+	$(call abstract,SS,$(SLOW_LIBS))
+	$(call abstract,FF,$(FAST_LIBS))
+	$(call abstract,TT,$(TYPICAL_LIBS))
+
+plane-abstract: $(PLANE_CORNERS) $(PLANE_LEF)
 
 # EQUIVALENCE
 # The stitched netlist of the partition against its RTL, in functional mode, without the scan outputs.
@@ -185,5 +207,33 @@ $(BUILD)/rcc_plane/equivalence.pass: $(BUILD)/rcc_plane/equivalence.sum
 
 plane-equivalence: $(BUILD)/rcc_plane/equivalence.pass
 
+# EARLY SIGN-OFF
+# The constraints and taps of each placed level, in every mode and corner. The top reads the partition
+# through its placed views.
+$(BUILD)/signoff/rcc_plane.early/passed: $(BUILD)/rcc_plane/7_place.odb signoff/rcc_plane.toml $(PLANE_SDC) constraints/rcc_plane.shift.sdc
+	$(call early,rcc_plane)
+
+$(BUILD)/signoff/rcc_top.early/passed: $(BUILD)/rcc_top/7_place.odb $(PLANE_CORNERS) $(PLANE_LEF) signoff/rcc_top.toml $(TOP_SDC) constraints/rcc_top.shift.sdc
+	$(call early,rcc_top)
+
+# SIGNOFF PARTIAL is the best verdict of an early run, and anything else fails.
+define early
+	@rm -rf $(@D)
+	signoff run signoff/$(1).toml -j $(THREADS) --early $(BUILD)/$(1)/7_place.def --out $(@D) 2>&1 | tee $(BUILD)/$(1)/logs/early.log
+	@grep -q '^SIGNOFF PARTIAL' $(BUILD)/$(1)/logs/early.log
+	@touch $@
+endef
+
+plane-early: $(BUILD)/signoff/rcc_plane.early/passed
+top-early: $(BUILD)/signoff/rcc_top.early/passed
+early: plane-early top-early
+
+# FLOORPLAN TARGETS
+floorplan-check: $(BUILD)/rcc_plane/7_place.odb $(BUILD)/rcc_top/7_place.odb $(PLANE_LEF)
+	CHECK_LEVEL=rcc_plane CHECK_LAYOUT=$(BUILD)/rcc_plane/7_place.def $(PNR) tests/check_floorplan.tcl | tee $(BUILD)/rcc_plane/logs/floorplan_check.log
+	CHECK_LEVEL=rcc_top CHECK_LAYOUT=$(BUILD)/rcc_top/7_place.def CHECK_LEFS="$(top_LEFS)" $(PNR) tests/check_floorplan.tcl \
+	  | tee $(BUILD)/rcc_top/logs/floorplan_check.log
+	@! grep -q '^FAIL' $(BUILD)/rcc_plane/logs/floorplan_check.log $(BUILD)/rcc_top/logs/floorplan_check.log
+
 clean:
-	rm -rf $(BUILD)/rcc_plane $(BUILD)/rcc_top $(BUILD)/lib
+	rm -rf $(BUILD)/rcc_plane $(BUILD)/rcc_top $(BUILD)/lib $(BUILD)/signoff/rcc_plane.early $(BUILD)/signoff/rcc_top.early

@@ -87,9 +87,11 @@ foreach plane {0 1 2 3} {
 set chains(cfg_clk) {40 41}
 for {set chain 42} {$chain < 72} {incr chain} { lappend chains(core_clk) $chain }
 
+# The periods are written out, because a generated clock has no period yet while the file is read.
+array set periods {core_clk 1111.111 cfg_clk 2222.222 plane_clk0 1280 plane_clk1 1280 plane_clk2 1280 plane_clk3 1280}
 foreach clock [array names chains] {
     set outside [at_mean_arrival $clock]
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set budget [expr {0.4 * $periods($clock)}]
     set scan_in [get_ports [lmap chain $chains($clock) { string cat "scan_in\[" $chain "\]" }]]
     set scan_out [get_ports [lmap chain $chains($clock) { string cat "scan_out\[" $chain "\]" }]]
     set_input_delay {*}$outside -max $budget $scan_in

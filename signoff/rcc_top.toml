@@ -2,7 +2,7 @@ include = "signoff/rcc_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/rcc_top/synth/rcc_top.v"
+synth = "build/rcc_top/1_synth.v"
 def = "build/rcc_top/route/rcc_top.def"
 gds = "build/rcc_top/gds/rcc_top.gds"
 

@@ -64,7 +64,7 @@ set kit_lef /opt/orfs/flow/platforms/asap7/lef
 set lefs [list $kit_lef/asap7_tech_1x_201209.lef $kit_lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $kit_lef/asap7sc7p5t_28_L_1x_220121a.lef $kit_lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 if {$level eq "rcc_top"} {
-  lappend lefs $kit_lef/fakeregfile_128x64.lef $kit_lef/fakeregfile_32x46.lef build/rcc_plane/rcc_plane.lef
+  lappend lefs $kit_lef/fakeregfile_128x64.lef $kit_lef/fakeregfile_32x46.lef build/rcc_plane/views/rcc_plane.lef
 }
 set lefs [input CHECK_LEFS $lefs]
 
@@ -452,7 +452,7 @@ proc chain_step {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop $inst]} {
         lappend found [list flop $inst]
-      } elseif {[[$inst getMaster] isBlock]} {
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
         lappend found [list block [$inst getName]]
       } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         foreach other [$inst getITerms] {

@@ -12,10 +12,12 @@ file mkdir $flow_reports
 set_thread_count [flow_setting FLOW_THREADS]
 
 # LIBRARIES
+# Repair keeps to the cells that synthesis may use, so the slow hold buffers never serve as repeaters.
 proc read_libraries {} {
   foreach lib [flow_setting FLOW_LIBS] {
     read_liberty $lib
   }
+  set_dont_use [flow_setting FLOW_DONT_USE]
 }
 
 proc read_physical_libraries {} {
@@ -189,3 +191,31 @@ proc site_size {name} {
   }
   error "site $name is in no library"
 }
+
+# Rows are cut out of a box in database units, so that no cell, tap or end cap can be placed there.
+proc cut_rows_in {x_min y_min x_max y_max} {
+  set block [block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y_min || [$box yMin] >= $y_max || [$box xMax] <= $x_min || [$box xMin] >= $x_max} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    set end_x [$box xMax]
+    odb::dbRow_destroy $row
+    set left [expr {($x_min - $origin_x) / $step}]
+    if {$left > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left $step
+    }
+    set start [expr {$origin_x + int(ceil(double($x_max - $origin_x) / $step)) * $step}]
+    set right [expr {($end_x - $start) / $step}]
+    if {$right > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $origin_y $orient HORIZONTAL $right $step
+    }
+  }
+}
+

@@ -96,8 +96,8 @@ proc flop_center {inst} {
 }
 
 # ORDER
-# The flops of one root are cut into one strip per chain, running away from the edge that holds the scan ports.
-# Each chain climbs one half of its strip and comes back down the other, so it starts and ends next to its ports.
+# The flops of one root are cut into one strip per chain, running away from the walk's edge. Each chain goes
+# out along one half of its strip and comes back along the other, so it starts and ends at that edge.
 proc chain_walks {flops count edge} {
   set keyed {}
   foreach inst $flops {
@@ -202,7 +202,7 @@ proc drive_port {name net} {
 }
 
 # STITCH
-proc stitch_scan_chains {chains limit edge} {
+proc stitch_scan_chains {chains limit edge walk_edge} {
   set block [block]
   set roots [dict create]
   foreach inst [$block getInsts] {
@@ -228,7 +228,7 @@ proc stitch_scan_chains {chains limit edge} {
     if {$length > $limit} {
       error "clock root $root needs chains of $length flops, over the limit of $limit"
     }
-    foreach index [chains_by_port $indexes $edge] walk [chain_walks $flops $count $edge] {
+    foreach index [chains_by_port $indexes $edge] walk [chain_walks $flops $count $walk_edge] {
       set chain [fix_chain_end $walk]
       set previous [port_net scan_in\[$index\]]
       foreach inst $chain {

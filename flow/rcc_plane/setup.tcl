@@ -32,3 +32,4 @@ set scan_chains {
 }
 set scan_chain_limit 500
 set scan_port_edge right
+set scan_walk_edge right

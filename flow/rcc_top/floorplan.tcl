@@ -8,7 +8,8 @@ load_netlist
 tee -quiet -file $flow_reports/netlist_cells.txt report_cell_summary
 
 # OUTLINE
-# The top's own cells, as the scan netlist, and its macros fill 52% of the die less the partitions.
+# The top's own cells, as the scan netlist with an allowance for repair, and its macros fill 52% of the die
+# less the partitions.
 lassign [site_size $site_name] site_width row_height
 set partitions [sort_by_name [instances_of_master rcc_plane]]
 set partition_master [[lindex $partitions 0] getMaster]
@@ -25,10 +26,8 @@ set partition_area [expr {[llength $partitions] * $partition_width * $partition_
 
 # Places snap to 2.16 um, where the rows and the M4 tracks of both levels line up, so the partitions' pins sit on the top's tracks.
 set pitch_grid 2.16
-set partition_pitch [snap [expr {$partition_height + $partition_channel}] $pitch_grid]
-set column_height [expr {4 * $partition_height + 3 * ($partition_pitch - $partition_height)}]
-set die_height [snap [expr {$column_height + $north_strip + $south_strip}] $pitch_grid]
-set die_area [expr {($cell_area + $macro_area) / $top_utilization + $partition_area}]
+set die_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $top_utilization + $partition_area}]
+set die_height [snap [expr {sqrt($die_area * $top_aspect)}] $pitch_grid]
 set die_width [snap [expr {$die_area / $die_height}] 0.432]
 set margin_x [snap $core_margin 0.432]
 set margin_y [snap $core_margin [expr {2 * $row_height}]]
@@ -36,22 +35,41 @@ initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 source $flow_platform/openRoad/make_tracks.tcl
-write_report outline.txt [format "top scan cell area %.1f um2, macros %.1f um2, partitions %.1f um2\ndie %.3f x %.3f um, partition channel %.2f um\n" \
-  $cell_area $macro_area $partition_area $die_width $die_height [expr {$partition_pitch - $partition_height}]]
 
 # PARTITIONS
-# One column at the west edge, plane 0 at the north, below the AXI slave's strip.
-set column_top [expr {floor(($die_height - $north_strip) / $pitch_grid) * $pitch_grid}]
+# One column at the west edge, plane 0 at the north. The channels stay at their least, because the crossbar
+# spans the column from plane 0 to bank 3, and the column is centred on the height, so the post arbiter at
+# mid-height sits equally far from every bank. The height left above and below it goes to the banks.
+set partition_pitch [snap [expr {$partition_height + $partition_channel}] $pitch_grid]
+set column_height [expr {4 * $partition_height + 3 * ($partition_pitch - $partition_height)}]
+if {$column_height > $die_height} {
+  error [format "the partition column (%.2f um) is taller than the die (%.2f um)" $column_height $die_height]
+}
+set north_strip [snap [expr {($die_height - $column_height) * $north_share}] $pitch_grid]
+set column_top [expr {$die_height - $north_strip}]
 foreach inst $partitions {
   regexp {([0-9]+)$} [$inst getName] -> plane
   set y [expr {$column_top - $partition_height - $plane * $partition_pitch}]
   place_macro -macro_name [$inst getName] -location [list $port_strip $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
+write_report outline.txt [format "top scan cell area %.1f um2, macros %.1f um2, partitions %.1f um2\ndie %.3f x %.3f um (1:%.2f), partition %.3f x %.3f um, channel %.2f um, north strip %.2f um, south strip %.2f um\n" \
+  $cell_area $macro_area $partition_area $die_width $die_height [expr {$die_height / $die_width}] $partition_width $partition_height \
+  [expr {$partition_pitch - $partition_height}] $north_strip [expr {$column_top - $column_height}]]
 
 # BANKS
 # Bank k lies beside partition k. Its ring RAMs stand in two columns facing each other across the bank logic,
 # the west column mirrored so that its pins face east, and the state RAM sits in the middle beside the update loop.
+# At 1:3 the strip east of the column is too narrow to hold a bank beside its partition, so the banks share
+# the height between a strip for the AXI slave and register file in the north and one for the scan ports in
+# the south, in four equal rows. Bank 0 and bank 3 reach into the end strips, and each bank stays beside its
+# partition. The gaps between the rows hold the bank inputs and, at mid-height, the post arbiter.
+set row_top [expr {$die_height - $axi_strip}]
+set bank_row [expr {($row_top - $scan_strip) / [llength $partitions]}]
+set bank_middles {}
+for {set bank 0} {$bank < [llength $partitions]} {incr bank} {
+  lappend bank_middles [snap [expr {$row_top - ($bank + 0.5) * $bank_row}] $pitch_grid]
+}
 set strip_left [expr {$port_strip + $partition_width + $skid_lane}]
 set ring_master [[ord::get_db] findMaster fakeregfile_128x64]
 set ring_width [microns [$ring_master getWidth]]
@@ -61,10 +79,13 @@ set state_width [microns [$state_master getWidth]]
 set state_height [microns [$state_master getHeight]]
 set west_column [snap $strip_left 0.432]
 set east_column [snap [expr {$die_width - $east_lane - $ring_width}] 0.432]
+set fence_width [expr {$east_column - $west_column - $ring_width - 2 * $ram_hold_room}]
+if {$fence_width < 2 * $state_width} {
+  error [format "the bank logic between the RAM columns is %.2f um wide, too narrow for the state RAM and its loop" $fence_width]
+}
 foreach inst [sort_by_name [instances_of_master fakeregfile_128x64]] {
   regexp {u_bank([0-9]+)\..*g_ring\\?\[([0-9]+)\\?\]} [$inst getName] -> bank ring
-  set partition [lindex $partitions $bank]
-  set middle [expr {[microns [[$partition getBBox] yMin]] + $partition_height / 2}]
+  set middle [lindex $bank_middles $bank]
   set y [expr {$ring % 2 == 0 ? $middle : $middle - $ring_height}]
   if {$ring < 2} {
     place_macro -macro_name [$inst getName] -location [list $west_column $y] -orientation MY -exact
@@ -75,8 +96,7 @@ foreach inst [sort_by_name [instances_of_master fakeregfile_128x64]] {
 }
 foreach inst [instances_of_master fakeregfile_32x46] {
   regexp {u_bank([0-9]+)\.} [$inst getName] -> bank
-  set partition [lindex $partitions $bank]
-  set middle [expr {[microns [[$partition getBBox] yMin]] + $partition_height / 2}]
+  set middle [lindex $bank_middles $bank]
   set x [snap [expr {($west_column + $ring_width + $east_column - $state_width) / 2}] 0.432]
   set y [snap [expr {$middle - $state_height / 2}] 0.432]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
@@ -106,14 +126,14 @@ foreach inst [instances_of_master fakeregfile_32x46] {
 }
 
 # KEEP-OUTS
-# Channels between partitions and the port strip hold only routing and repeaters: soft blockages keep
-# placement out and leave room for buffers. A strip at each SRAM's pin edge is kept for hold buffers.
+# The channels between partitions, the port strip and a strip at each SRAM's pin edge have no rows. Blockages
+# kept only global placement out, and repair and legalizing then put logic into them.
 set die [$block getDieArea]
-odb::dbBlockage_create $block [$die xMin] [$die yMin] [dbu $port_strip] [$die yMax]
+cut_rows_in [$die xMin] [$die yMin] [dbu $port_strip] [$die yMax]
 for {set plane 0} {$plane < [llength $partitions] - 1} {incr plane} {
   set upper [[lindex $partitions $plane] getBBox]
   set lower [[lindex $partitions [expr {$plane + 1}]] getBBox]
-  odb::dbBlockage_create $block [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]
+  cut_rows_in [$upper xMin] [$lower yMax] [$upper xMax] [$upper yMin]
 }
 foreach inst [macro_instances] {
   if {[[$inst getMaster] getName] eq "rcc_plane"} {
@@ -121,13 +141,10 @@ foreach inst [macro_instances] {
   }
   set box [$inst getBBox]
   if {[$inst getOrient] eq "MY"} {
-    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + [dbu $ram_hold_room]}] [$box yMax]
+    cut_rows_in [$box xMax] [$box yMin] [expr {[$box xMax] + [dbu $ram_hold_room]}] [$box yMax]
   } else {
-    odb::dbBlockage_create $block [expr {[$box xMin] - [dbu $ram_hold_room]}] [$box yMin] [$box xMin] [$box yMax]
+    cut_rows_in [expr {[$box xMin] - [dbu $ram_hold_room]}] [$box yMin] [$box xMin] [$box yMax]
   }
-}
-foreach blockage [$block getBlockages] {
-  $blockage setSoft
 }
 
 # PINS

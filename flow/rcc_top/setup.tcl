@@ -1,10 +1,13 @@
 # FLOORPLAN
-# The die is as tall as the partition column with a strip for the AXI slave at the north end and one for the
-# scan ports at the south end, and as wide as 52% utilization of the top's own cells and macros asks.
-# A die of 1:3 (356 um tall) left each bank too little room beside its partition, and the banks spread.
-set north_strip 21.6
-set south_strip 6.48
+# The die is sized from area at one wide by three tall, which makes it taller than the partition column.
+# Placement repair adds about a fifth to the top's cell area, mostly buffers for slew and timing on the long
+# nets of the tall die. The outline counts half of that, so the placed top lands inside its planned share.
 set top_utilization 0.52
+set placement_growth 0.10
+set top_aspect 3.0
+set north_share 0.5
+set axi_strip 10.8
+set scan_strip 4.32
 set core_margin 0.54
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -13,8 +16,8 @@ set tap_distance 25
 # PARTITIONS AND BANKS
 set port_strip 4.32
 set partition_channel 8.0
-set skid_lane 12.96
-set east_lane 16.2
+set skid_lane 8.64
+set east_lane 4.32
 set ram_hold_room 2.16
 set bank_fenced_units {u_update u_post}
 
@@ -53,3 +56,6 @@ set scan_chains {
 }
 set scan_chain_limit 500
 set scan_port_edge bottom
+# Chains run in bands across the width, out from the east side and back. Strips up the height would jump
+# from the south strip to the north strip over the partition column.
+set scan_walk_edge right

@@ -6,5 +6,7 @@ source flow/$flow_level/setup.tcl
 load_stage
 estimate_parasitics -placement
 
-write_abstract_lef -bloat_occupied_layers [flow_setting FLOW_LEF]
-write_timing_model -library_name ${flow_level}_slow [flow_setting FLOW_OUT]
+if {[info exists ::env(FLOW_LEF)] && $::env(FLOW_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
+}
+write_timing_model -library_name ${flow_level}_[flow_setting FLOW_CORNER] [flow_setting FLOW_OUT]

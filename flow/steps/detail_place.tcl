@@ -9,6 +9,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 # LEGALIZE
 detailed_placement

@@ -7,10 +7,12 @@ load_stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PLACEMENT
-# A first pass without the pins lets the pins follow the cells, and the second pass is timing driven.
+# A first pass without the pins lets the pins follow the cells.
 global_placement -skip_io -density $place_density
 place_level_pins
-global_placement -timing_driven -density $place_density
+# The timing-driven pass keeps none of its trial buffers and sizes, so the repair after stitching starts from the
+# scan netlist that the outline was sized for.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # CHECKS
 check_constrained 0

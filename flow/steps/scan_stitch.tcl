@@ -11,7 +11,7 @@ if {[info exists ::env(FLOW_SCAN_CHAIN_LIMIT)] && $::env(FLOW_SCAN_CHAIN_LIMIT) 
   set scan_chain_limit $::env(FLOW_SCAN_CHAIN_LIMIT)
 }
 
-write_report scan_chains.txt [stitch_scan_chains $scan_chains $scan_chain_limit $scan_port_edge]
+write_report scan_chains.txt [stitch_scan_chains $scan_chains $scan_chain_limit $scan_port_edge $scan_walk_edge]
 check_constrained
 
 save_stage
