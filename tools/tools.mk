@@ -14,3 +14,5 @@ EQ_WALL_S     := 900
 
 # SIMULATION
 SIM           := poppy
+# Four-state simulation; the bench sets no time unit of its own, so the unit comes from here.
+SIM_RUN       := $(SIM) sim --timescale 1ns/1ps
