@@ -237,3 +237,7 @@ floorplan-check: $(BUILD)/rcc_plane/7_place.odb $(BUILD)/rcc_top/7_place.odb $(P
 
 clean:
 	rm -rf $(BUILD)/rcc_plane $(BUILD)/rcc_top $(BUILD)/lib $(BUILD)/signoff/rcc_plane.early $(BUILD)/signoff/rcc_top.early
+
+# OWN CHECKS AND LANDING CHECKS
+include tests/tests.mk
+include ci.mk
