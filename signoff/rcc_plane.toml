@@ -2,7 +2,7 @@ include = "signoff/rcc_plane.limits.toml"
 design = "designs/rcc_plane.json"
 
 [files]
-synth = "build/rcc_plane/synth/rcc_plane.v"
+synth = "build/rcc_plane/1_synth.v"
 def = "build/rcc_plane/route/rcc_plane.def"
 gds = "build/rcc_plane/gds/rcc_plane.gds"
 
@@ -70,3 +70,10 @@ input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
+
+# PARTITION BENCH
+[[extra_bench]]
+top = "rcc_plane_tb"
+files = ["tests/plane/rcc_plane_tb.sv"]
+plusargs = ["+test=stream +seed=1", "+test=window +seed=2", "+test=reset +seed=3", "+test=window +seed=4"]
+timescale = "1ns/1ps"
