@@ -4,6 +4,7 @@ module rcc_regfile
 (
   input  logic                           cfg_clk,
   input  logic                           cfg_rst_n,
+  input  logic                           copy_rst_n,        // core-side copies of the configuration
   input  logic                           core_clk,
   input  logic                           core_rst_n,
 
@@ -288,7 +289,7 @@ module rcc_regfile
   end
 
   always_ff @(posedge core_clk) begin
-    if (!cfg_rst_n) begin
+    if (!copy_rst_n) begin
       threshold_core_q <= COUNT_W'(16);
       timer_core_q <= TIMER_W'(4);
       hol_limit_core_q <= HOL_W'(8);

@@ -91,6 +91,7 @@ module rcc_top
   logic                      cfg_clk;
   logic                      cfg_rst_n_sync;
   logic                      cfg_rst_n;
+  logic                      cfg_copy_rst_n;
   logic                      plane_core_rst_n_q;
   logic [BANKS-1:0]          init_done;
 
@@ -126,6 +127,10 @@ module rcc_top
   );
 
   assign cfg_rst_n = cfg_rst_n_sync;
+
+  // The cfg synchronizer reads X after power-up until the divider has run, so the core-side copies
+  // of the configuration also wait for the stretched reset, which is known from the first cycles.
+  assign cfg_copy_rst_n = cfg_rst_n & stretch_q[STRETCH_CYCLES-1];
 
   // PARTITION RESET
   // The partitions stay in reset until every bank has cleared its state RAM, so no plane
@@ -587,6 +592,7 @@ module rcc_top
   rcc_regfile u_regfile (
     .cfg_clk                (cfg_clk),
     .cfg_rst_n              (cfg_rst_n),
+    .copy_rst_n             (cfg_copy_rst_n),
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n_sync),
     .write_valid            (write_valid),
