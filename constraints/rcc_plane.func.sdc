@@ -27,7 +27,10 @@ set plane_inputs [get_ports {plane_valid plane_data*}]
 set plane_outputs [get_ports {plane_credit plane_link_up}]
 set_input_delay {*}$plane_outside -max 500 $plane_inputs
 set_input_delay {*}$plane_outside -min 0 $plane_inputs
-set_output_delay {*}$plane_outside -max 500 $plane_outputs
+# The top's 450 ps counts from the plane clock pin, while this budget counts from the
+# partition's own registers, which the plane clock reaches about 250 ps later (the plan's
+# insertion). The output budget takes that offset as well as the 50 ps strip.
+set_output_delay {*}$plane_outside -max 750 $plane_outputs
 set_output_delay {*}$plane_outside -min 0 $plane_outputs
 
 # EAST EDGE, CORE CLOCK

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements by engineers who had no part in
 writing it, working concrete cases through it. Each row gives the failing case as
 found, its severity, the fix now in the plan, and the test or run that covers it.
-Rows R1 to R13 come from the first review and S1 to S5 from a second reading of the
-plan. Test names are the bench runs (``+test=NAME``) and the project's own scripts.
+Rows R1 to R13 come from the first review, S1 to S5 from a second reading of the
+plan, and V1 to V11 from the review of the changes made since (one ring write a cycle
+per bank, acceptance masks, duplicate counting, the ticket hold, the configuration
+clock restart, the scan chain counts and the partition port budgets). Test names are the bench runs (``+test=NAME``) and the project's own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +139,58 @@ plan. Test names are the bench runs (``+test=NAME``) and the project's own scrip
      - serious
      - ``FORCE_POST`` posts a queue's head as lost at its next visit.
      - ``lost`` (one lost message with nothing behind it, and all 16 permitted messages lost, then forced posts); Murphi message model without the forced post fails liveness
+   * - V1
+     - An event already in the arbiter, or one held while the walker posts lost or forced completions, can fall far enough behind for the 10-bit ticket compare to wrap.
+     - serious
+     - Walker posts stop under the same hold as selection, and each arbiter entry latches that its ticket was reached. Both were in the RTL; the plan now says so.
+     - ``moderation`` (events held back with ``evt_ready`` low); Murphi message model with the latch turned off fails liveness
+   * - V2
+     - The plan and the interface gave different counters for a copy that meets the read of its slot, and for a real record that arrives after its sequence was declared lost.
+     - serious
+     - One rule for each case, written the same way in the plan and the interface.
+     - ``window`` (40-step duplicate sweep: every copy counted once in ``STAT_DUPLICATE`` or ``STAT_RING_DROP``), ``ecc_parity``
+   * - V3
+     - A late duplicate also counts as refused, and two copies taken in one pass were counted as none.
+     - minor
+     - Duplicates per pass are the stored arrivals less the bits newly set; both counters are named.
+     - ``window``
+   * - V4
+     - "Posted" meant made ready, read for posting and handed over in different rows, so a row promised a summary that the bank does not post.
+     - minor
+     - "Posted" is the handover. The read for posting is defined, and the race on it is declared free.
+     - ``window``
+   * - V5
+     - After power-up the core-side copies of the configuration were reset by a synchronizer that reads X until the divider has run, so X command toggles reached the banks.
+     - serious
+     - The copies are also held in the stretched core reset, which is known from the first cycles.
+     - Four-state simulation of all twelve bench runs with the kit cell models
+   * - V6
+     - For the first cycles of a core reset the AXI4-Lite slave and the completion port can still complete a transfer.
+     - minor
+     - The interface bounds it: quiet from 12 cycles after the pin falls.
+     - ``reset_core`` (ports checked quiet from cycle 8, ``cfg_clk_out`` stopped from cycle 12)
+   * - V7
+     - The west output budget counted from the partition registers, while the top pin counts from the clock pin, so ``plane_credit`` missed by the clock insertion.
+     - serious
+     - The west output budget is 750 ps: the top's 450, the strip's 50 and the planned 250 of insertion.
+     - Early sign-off of the partition (sdc items); flat timing after routing, not run yet
+   * - V8
+     - The select wording took a same-queue update whose ring write was not yet stored, which would lose its bit.
+     - minor
+     - The wording now says what the RTL does: only updates whose ring write is done are taken.
+     - ``random``, ``wrap``
+   * - V9
+     - The interface never stated that a held event stops the bank and then every plane stream.
+     - minor
+     - Stated, with its bound of 256 completions.
+     - Not tested at the pins yet
+   * - V10
+     - A lost completion reads a ring word that may never have been written, and its X could reach the ECC counters.
+     - minor
+     - The counters were already gated by the lost flag; the plan now says so.
+     - ``ecc_parity``, ``lost`` (counters compared exactly)
+   * - V11
+     - At the required load the plane streams wait in most ticks, so the lost-completion timeout never acts.
+     - minor
+     - No change. Exempting short waits let the timeout discard records queued in the plane FIFOs (seen in ``wrap`` and ``random``). ``FORCE_POST`` recovers a queue under load.
+     - ``lost``; the rejected variant failed ``wrap`` and ``random``

@@ -218,6 +218,8 @@ Posting rules
 -------------
 
 Each queue has a head, the next sequence to post. After a core reset every head is 0.
+A completion is "read for posting" when the bank reads its ring entry, a few cycles
+before it is handed over at the completion port. "Posted" means handed over.
 
 - Completions of a queue are posted in sequence order, with no gap and no repeat: the
   posted sequences of a queue are head, head+1, head+2 and so on, modulo 2^16.
@@ -245,12 +247,11 @@ Ordering and collisions
      - Taken at full rate. The result equals applying the records one at a time.
    * - Two records with the same sequence (a duplicate), both within the range of the
        interface rule
-     - The sequence is posted once. Its summary is that of one of the copies: the later
-       one if both came through one plane and the second arrived before the first was
-       posted, either one if they came through different planes. The second copy is
-       counted once, in ``STAT_DUPLICATE`` if it reached the bank before its slot was
-       read for posting, else in ``STAT_RING_DROP``. Which of the two applies is a race
-       between the planes, and is free.
+     - The sequence is posted once. Its summary is that of one of the copies, and which
+       one is free. The second copy counts once in ``STAT_DUPLICATE`` if it reached the
+       bank before its slot was read for posting, else once in ``STAT_RING_DROP`` and
+       once in ``STAT_REFUSED``. The cycle of that read is not visible at the pins, so
+       which of the two applies is free.
    * - A copy that meets the read of its slot in the same cycle
      - Dropped. The posted summary is the first copy's. Counted in ``STAT_DUPLICATE``
        and in ``STAT_REFUSED``.
@@ -311,8 +312,9 @@ queue. Two rules recover it.
   error flag at its next visit, whether or not a later sequence has arrived, and
   advances the head. This is for software that has timed out on a queue with nothing
   behind its lost message.
-- The real record, if it arrives after its sequence was declared lost, is stale and is
-  dropped.
+- The real record, if it arrives after its sequence was declared lost, is not posted.
+  It counts as a duplicate if it arrives before the lost sequence is read for posting,
+  else as a ring drop and a refused arrival.
 
 Register access
 ---------------
@@ -455,7 +457,8 @@ has an undefined outcome.
      - 16 ``plane_clkK`` cycles
      - The plane side of link K and the records in its plane FIFO.
 
-During a core reset:
+During a core reset, from 12 cycles after the fall of ``core_rst_n`` (the pin is
+synchronized first, and the AXI4-Lite outputs change only on ``cfg_clk_out`` edges):
 
 - No port accepts a transfer: ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` are low, ``cpl_valid``, ``evt_valid``, ``s_axi_bvalid`` and
@@ -489,7 +492,11 @@ Throughput and latency
 
 With every plane sending one record every three of its cycles to queues spread over
 the banks, and ``cpl_ready`` held high, the block posts at least 0.995 completions a
-cycle in steady state. Throughput is the same at any ``FIFO_DEPTH`` from 12 to 24.
+cycle in steady state.
+
+While ``evt_ready`` is held low, each bank makes at most 256 completions ready past the
+oldest event it cannot hand on, and then stops taking records. The plane streams, and
+then the completion port, stop with it until ``evt_ready`` rises. Throughput is the same at any ``FIFO_DEPTH`` from 12 to 24.
 
 A record that arrives at the head of an idle queue is posted at most 16 cycles after
 it leaves the plane FIFO. From ``plane_validK`` to ``cpl_valid`` this adds the plane

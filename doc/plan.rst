@@ -260,7 +260,8 @@ ring writes of its open group that were stored.
   write sets its slot's bit.
 - Queue select. Each cycle the bank picks one queue, round robin over the input
   registers whose update is pending and whose ring write is done, and takes the
-  updates of every input register that updates that queue. The state RAM is read.
+  updates of every such register of that queue. An update whose ring write is still
+  waiting is left for a later pass. The state RAM is read.
 - Update loop, one cycle. The read word is bypassed from the last two write-backs, with
   the bypass select computed in the select cycle. Each plane's bitmap is ANDed with its
   acceptance mask and with the head window (sequence minus the bypassed head below 16).
@@ -268,16 +269,20 @@ ring writes of its open group that were stored.
   set slots is cleared, the head advances past it, and a nonempty run becomes a post
   job. A write-back stage then updates the count and timer, raises events and writes
   the RAM.
-- Counts. An arrival whose ring write was not stored counts as refused. A stored
-  arrival that sets no new bit, because its bit was set or its sequence had already
-  been made ready, counts as a duplicate.
+- Counts. An arrival whose ring write was not stored counts as refused. In each pass,
+  the stored arrivals less the bits newly set count as duplicates, whether a bit was
+  set already, set by two planes, or its sequence had already been made ready. A ring
+  write that meets the read of its slot also counts as a duplicate when it is dropped,
+  and its arrival bit then counts as refused. A ring write refused at the window check
+  counts as a ring drop, and its arrival bit as refused.
 - Post job ``{queue, first sequence, count, lost}``. A job FIFO of four feeds the post
   engine, which holds the job it reads in its own register. An update is selected only
   while the job and event FIFOs, counting everything in flight, keep one entry free.
   The bank assigns tickets at job creation.
 - Post engine. One ring read a cycle, with the sequence counted up from the job's
   first. Each read moves the tail past it. A lost completion is read too, and posted
-  with the error flag and a zero summary. Read data is registered, corrected, and
+  with the error flag and a zero summary. Its word, which may never have been written,
+  is ignored and never counts as an ECC event. Read data is registered, corrected, and
   registered again with the error flag. A read is issued only while the arbiter has a
   credit for it and everything in flight.
 - Moderation. The run is the distance the head moved. It is added to the count,
@@ -290,14 +295,24 @@ ring writes of its open group that were stored.
   visit raises at most one event, the count event first. A visit that finds no room
   in its window's last cycle is skipped for that tick.
 - Stall rule. A counter is reloaded to 511 on each ``stall``. A visit while it is
-  nonzero clears the lost-completion count instead of adding to it.
+  nonzero clears the lost-completion count instead of adding to it. Under sustained
+  overload (four planes at full rate offer 1.16 records a cycle) plane streams wait in
+  most ticks, so the timeout does not act until the load eases. A plane stream that
+  waits only briefly is not exempted, because records then queue in the plane FIFOs
+  for longer than a tick and a timeout would discard them. ``FORCE_POST`` recovers a
+  queue under load.
 - Events. ``evt_ticket`` is the number, modulo 1024, of completions that the bank has
   put into jobs when the event is raised. The event arbiter releases the event once
   that many of the bank's completions have been handed over at the east port.
 - Ticket hold. While an event waits in the bank for an event credit, the bank puts at
-  most 256 completions into jobs past that event's ticket: selection stops once the
-  oldest held event is 208 behind the ticket count, which leaves room for three passes
-  of 16 in flight. This keeps the arbiter's modular compare from wrapping.
+  most 256 completions into jobs past that event's ticket: selection, and any walker
+  visit that would post a lost or forced completion, stops once the oldest held event
+  is 208 behind the ticket count, which leaves room for three passes of 16 in flight.
+  This keeps the arbiter's modular compare from wrapping for an event still in the
+  bank. Events already in the arbiter's buffer are covered there: each entry latches
+  that its ticket has been reached in the first cycle it is, so a later wrap of the
+  compare cannot hold it back. With ``evt_ready`` held low the hold stops the bank,
+  and through its full input registers every plane stream.
 - Initialization. After reset the bank writes a zero word to each of the 32 state
   addresses and then raises ``init_done``. The top holds every partition's core side
   in reset until all four banks are done, so no plane link comes up before the state
@@ -360,7 +375,9 @@ Clocks and resets
   eight cycles after the core reset is seen until eight cycles after it ends, so the
   core reset sets its phase.
 - The configuration domain's reset is the core reset stretched by 16 core cycles and
-  synchronized on ``cfg_clk``. The synchronizer sees the reset on the edges before the
+  synchronized on ``cfg_clk``. The core-side copies of the configuration and the command
+  receivers are held in reset by both this reset and the stretched core reset, since
+  the synchronizer reads X after power-up until the divider has run. The synchronizer sees the reset on the edges before the
   divider stops, and still holds it when the divider restarts. The AXI4-Lite outputs
   therefore come from ``cfg_clk`` registers alone, with no core-clock path to the
   north pins.
@@ -401,7 +418,11 @@ uncertainty.
 
 On the west edge the pins face the die edge across the top's 4 um port strip. The plane
 has 450 ps at the top's pins, and the top's port buffer and the strip add at most
-50 ps, so the partition's west budget is 500 ps.
+50 ps, so the partition's west input budget is 500 ps. The top's output budget counts
+from the plane clock pin, while the partition's counts from its own registers, which
+the clock reaches about 250 ps (the planned insertion) later. The west output budget
+therefore takes that offset too, 750 ps, which leaves the partition 492 ps from its
+register to the pin.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +438,7 @@ has 450 ps at the top's pins, and the top's port buffer and the strip add at mos
    * - ``plane_credit``, ``plane_link_up``
      - ``plane_clk``
      -
-     - 500
+     - 750
    * - ``ring_ready``, ``core_rst_n``
      - ``core_clk``
      - 555

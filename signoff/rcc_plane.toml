@@ -29,8 +29,8 @@ stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
 # PORT BUDGETS
-# Derived in the plan: half a core cycle on each side of the east boundary, 500 ps on the
-# west edge for the plane's 450 ps plus the top's port strip.
+# Derived in the plan: half a core cycle on each side of the east boundary; on the west edge
+# the plane's 450 ps plus the top's port strip, and for outputs the planned plane-clock insertion.
 [[timing.port]]
 name = ["plane_valid", "plane_data*"]
 modes = ["func"]
@@ -39,7 +39,7 @@ input_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["plane_credit", "plane_link_up"]
 modes = ["func"]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.75]
 
 [[timing.port]]
 name = ["ring_ready", "core_rst_n"]
