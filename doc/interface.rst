@@ -311,7 +311,8 @@ queue. Two rules recover it.
 - Forced post: writing ``FORCE_POST`` with a queue posts that queue's head with the
   error flag at its next visit, whether or not a later sequence has arrived, and
   advances the head. This is for software that has timed out on a queue with nothing
-  behind its lost message.
+  behind its lost message. It acts on whatever sequence is at the head at that visit, so a
+  forced post of a queue that has recovered meanwhile posts its next message as lost.
 - The real record, if it arrives after its sequence was declared lost, is not posted.
   It counts as a duplicate if it arrives before the lost sequence is read for posting,
   else as a ring drop and a refused arrival.

@@ -70,33 +70,26 @@ Uncontended latency, from a record at the plane FIFO's read port:
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
+   * - Cycles
      - Stage
-   * - 0
-     - record at the FIFO read port, parity flag checked
-   * - 1
-     - window entry, SEC-DED encode
    * - 2
-     - window emit into the partition's output registers
-   * - 3
+     - window entry with SEC-DED encode, then the partition's output registers
+   * - 1
      - boundary skid at the top
-   * - 4
+   * - 1
      - bank input register
-   * - 5
-     - queue select and merge, state RAM read
    * - 6
-     - update loop, state register, post job
-   * - 7
-     - ring RAM read
-   * - 8
-     - ring data registered, SEC-DED correct, bank output register
-   * - 9
-     - arbiter input buffer
-   * - 10
+     - ring write picked and stored, queue select and state RAM read, update loop and
+       post job, ring read, read data registered, SEC-DED correction into the bank's
+       output register
+   * - 1
+     - arbiter buffer
+   * - 1
      - output skid at the east pins
 
-That is 11 of the 16 cycles allowed. The five spare cycles are the retiming reserve
-for the ring read path, the state loop and the partition buses.
+That is 12 of the 16 cycles allowed, as ``make latency`` measures for one queue of
+every bank through every plane. The four spare cycles are the retiming reserve for the
+ring read path, the state loop and the partition buses.
 
 Partition boundary
 ------------------
@@ -400,6 +393,73 @@ Modes and scan
   top has 32 of its own: 40 and 41 on ``cfg_clk`` and 42 to 71 on ``core_clk``.
 - Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
   and each partition has a gate on every FIFO entry and on every window entry.
+
+Floorplan
+---------
+
+The outline comes from the first synthesis, with every flop counted as its scan flop.
+These figures are from the trial-2 run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Basis
+   * - Partition cell area
+     - 2,089.5 um2
+     - 10,841 cells and 3,666 scan flops, synthesized
+   * - Partition outline
+     - 57.024 x 64.800 um
+     - 60% utilization, snapped to rows and tracks
+   * - Top cell area
+     - 8,574.2 um2
+     - 50,703 cells and 13,586 scan flops, plus 10% for placement repair
+   * - Top macro area
+     - 4,902.9 um2
+     - 16 x 280.9 + 4 x 102.1
+   * - Die
+     - 118.368 x 358.560 um
+     - top cells and macros at 52% of the die less the four partitions, at 1:3
+
+- The partitions sit in one column along the west edge, all in R0, plane 0 at the
+  north, with 8.64 um channels that hold only routing and repeaters and a 4.32 um strip
+  at the die edge for the top's port buffers. The column is centred on the height.
+- East of the column the four banks sit on four equal rows. Each bank has its two
+  columns of ring RAMs facing each other across the bank logic, the west column
+  mirrored so that its pins face east, and the state RAM at the centre next to the
+  update loop, whose cells are fenced between the RAM columns.
+- The gaps between the bank rows hold the bank input registers and, at mid-height,
+  the post arbiter, the output skid and the ``core_clk`` root beside the east pins.
+  The AXI slave and register file sit in a strip at the north end, and the scan ports
+  on the south edge.
+- Each plane's pins face its own partition on the west edge. The completion and event
+  pins and ``core_clk`` are at mid-height on the east edge, the AXI pins on the north
+  edge.
+- The partitions route on M1 to M5 and the top on M1 to M7, with M6 and M7 over the
+  partitions. M8 and M9 carry only the supply mesh.
+- Rows are left out of the channels, the west strip and a 2.16 um strip at each
+  RAM's pin edge, so that no logic lands there. The RAM strips must regain rows for
+  hold buffers before hold repair.
+
+Timing plan
+-----------
+
+- Paths across the partition boundary are register to register, one cycle each way,
+  with the budgets of the previous section.
+- The vertical bus from a partition to the farthest bank is about 260 um. The skid at
+  the top's side of the boundary and the bank input register bound it at both ends.
+- The ring read path is SRAM clock to output (240 ps derated), a register, SEC-DED
+  correction, a register, the arbiter buffer and the output skid, each in its own
+  cycle. At placement the worst top path is the correction into the error flag and
+  counters (+5.4 ps).
+- The state loop is the SRAM data, the bypass mux, the acceptance and head windows,
+  the OR, the rotating find-first-zero and the clear, about 700 ps at SS before the
+  planned early SRAM clock and late loop register.
+- Synthesis uses RVT first, with LVT and SLVT allowed. At placement SLVT is 0.4% of
+  the partition's cells and 10.3% of the top's, against 28%.
+- The uncontended latency from a FIFO read port to the east pins is 12 cycles, against
+  16.
 
 Partition port budgets
 ----------------------
