@@ -398,7 +398,9 @@ Floorplan
 ---------
 
 The outline comes from the first synthesis, with every flop counted as its scan flop.
-These figures are from the trial-2 run.
+These figures are from the trial-3 run. Placement grew the top's cells by 18%, not
+the 10% allowed, so the top placed at 55.1%; the outline is derived again at RTL
+freeze.
 
 .. list-table::
    :header-rows: 1
@@ -413,13 +415,13 @@ These figures are from the trial-2 run.
      - 57.024 x 64.800 um
      - 60% utilization, snapped to rows and tracks
    * - Top cell area
-     - 8,574.2 um2
-     - 50,703 cells and 13,586 scan flops, plus 10% for placement repair
+     - 8,359.0 um2
+     - 48,009 cells and 13,586 scan flops, plus 10% for placement repair
    * - Top macro area
      - 4,902.9 um2
      - 16 x 280.9 + 4 x 102.1
    * - Die
-     - 118.368 x 358.560 um
+     - 117.936 x 356.400 um
      - top cells and macros at 52% of the die less the four partitions, at 1:3
 
 - The partitions sit in one column along the west edge, all in R0, plane 0 at the
@@ -451,13 +453,14 @@ Timing plan
   the top's side of the boundary and the bank input register bound it at both ends.
 - The ring read path is SRAM clock to output (240 ps derated), a register, SEC-DED
   correction, a register, the arbiter buffer and the output skid, each in its own
-  cycle. At placement the worst top path is the correction into the error flag and
-  counters (+5.4 ps).
+  cycle.
+- At placement the worst top path is the count of the update loop's refused arrivals
+  (+6.7 ps, 22 levels), which can take a pipeline stage if routing needs it.
 - The state loop is the SRAM data, the bypass mux, the acceptance and head windows,
   the OR, the rotating find-first-zero and the clear, about 700 ps at SS before the
   planned early SRAM clock and late loop register.
 - Synthesis uses RVT first, with LVT and SLVT allowed. At placement SLVT is 0.4% of
-  the partition's cells and 10.3% of the top's, against 28%.
+  the partition's cells and 8.4% of the top's, against 28%.
 - The uncontended latency from a FIFO read port to the east pins is 12 cycles, against
   16.
 

@@ -111,8 +111,6 @@ module rcc_bank_update
   logic [STATE_W-1:0]                   state_word;
   logic [SEQ_W-1:0]                     head;
   logic [SLOTS-1:0]                     bitmap;
-  logic [PLANES-1:0][SLOTS-1:0]         memory_window;
-  logic [PLANES-1:0][SLOTS-1:0]         bypass_window;
   logic [PLANES-1:0][SLOTS-1:0]         head_window;
   logic [PLANES-1:0][SLOTS-1:0]         kept;
   logic [SLOTS-1:0]                     merged;
@@ -314,28 +312,15 @@ module rcc_bank_update
   assign bitmap = state_word[SEQ_W+SLOTS-1:SEQ_W];
 
   // HEAD WINDOW
-  // The window is found for the memory's head and for the bypassed head side by side, so that the
-  // memory's read data meets only the final select.
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_head_window
-    rcc_bank_window u_memory_window (
+    rcc_bank_window u_head_window (
       .base_low      (sel_base_low_q[plane]),
       .base_high     (sel_base_high_q[plane]),
       .base_high_inc (sel_base_high_inc_q[plane]),
       .base_high_dec (sel_base_high_dec_q[plane]),
-      .reference     (read_data[SEQ_W-1:0]),
-      .in_window     (memory_window[plane])
+      .reference     (state_word[SEQ_W-1:0]),
+      .in_window     (head_window[plane])
     );
-
-    rcc_bank_window u_bypass_window (
-      .base_low      (sel_base_low_q[plane]),
-      .base_high     (sel_base_high_q[plane]),
-      .base_high_inc (sel_base_high_inc_q[plane]),
-      .base_high_dec (sel_base_high_dec_q[plane]),
-      .reference     (bypass_word[SEQ_W-1:0]),
-      .in_window     (bypass_window[plane])
-    );
-
-    assign head_window[plane] = sel_bypass_q ? bypass_window[plane] : memory_window[plane];
   end
 
   // MERGE

@@ -54,6 +54,15 @@ measured yet. Area is standard-cell area.
      - not run
      - not run
      - 10,171.5
+   * - trial-3, one head window per plane in the bank loop, die 117.9 x 356.4 um
+     - rcc_top
+     - detailed placement
+     - +6.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 9,872.7
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them.

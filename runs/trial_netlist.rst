@@ -58,11 +58,22 @@ gave way to one acceptance mask per plane (plan, Bank).
      - 2,285
      - 2,504
 
-The top now synthesizes to 50,703 cells (50,633 without buffers and ties) and 13,586
-flops, against the plan's 16,000 cells and 7,100 flops. The sign-off size bar is
-48,000 (1.5 times the locked 32,000), so the top is 5.5% over it. A synthesis run
-aimed at area gave 50,323 cells and 115 ps of negative slack, so the remaining cut has
-to come from the RTL. This miss is listed in signoff/pending.
+After that the top synthesized to 50,703 cells (50,633 without buffers and ties),
+5.5% over the sign-off size bar of 48,000 (1.5 times the locked 32,000). A synthesis
+run aimed at area gave 50,323 cells and 115 ps of negative slack, so the cut had to
+come from the RTL. The update loop computed each plane's head window twice, for the
+RAM's head and for the bypassed head, and selected after. Computing it once on the
+selected head (trial-3) took the top to 48,009 cells (47,919 without buffers and
+ties), which passes the bar by 81 cells, and core_clk went from +5.4 to +6.7 ps.
+
+.. code-block:: text
+
+   pass cells: 47919 cells (at most 48000), buffers and ties aside; 32000 planned
+   figures: synth_cells=47985 logic_cells=47919 registers=13586
+
+The top is still three times the plan's 16,000 cells and twice its 7,100 flops. The
+flops are mostly the architecture's own (2,048 tails, 1,920 in the boundary skids,
+1,248 in the arbiter buffers, about 2,000 in the bank input and select registers).
 
 Timing fixes before trial-2
 ---------------------------
@@ -115,7 +126,7 @@ Verification
   depth 2 (0.906). ``make latency`` measures 12 cycles from each partition's FIFO read
   port to ``cpl_valid``, and fails with a limit of 10.
 - Mutants: the top passes both bars (survivors: a lost-count bit of bank 2's queue
-  31, the read-collision drop of bank 3, a clock-gate enable in reset in the post
+  31, one bit of a head window stuck at 1, the read-collision drop of bank 3, a clock-gate enable in reset in the post
   arbiter, and the plane side's halt on its own reset). The partition caught 22 of 30
   with the top bench alone, and 29 of 30 and 20 of 20 with the partition bench. Its
   last survivor clears the read pointer with the link still seen up, which no legal

@@ -20,22 +20,22 @@ run are the next stage; signoff/pending lists what stands open.
 
 ## Targets and results
 
-Figures are from the run recorded in runs/trial_netlist.rst (commit of this README),
+Figures are from run trial-3, recorded in runs/trial_netlist.rst,
 slow corner, after detailed placement with scan flops, clock gates, 5% OCV and the
 3% uncertainty, ideal clocks.
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
-| Cells (estimate) | about 20,000 / 16,000 | 10,841 synthesized | 50,703 synthesized, own | synthesis report |
-| Setup WNS, core_clk, placed | about -56 ps at placement | +42.4 ps | +5.4 ps | 7_place_clocks |
-| Setup WNS, plane clocks, placed | about -64 ps | +447.1 ps | +132.2 ps worst | 7_place_clocks |
-| Setup WNS, cfg_clk, placed | about -111 ps | | +504.3 ps | 7_place_clocks |
-| Utilization | 60% / 52% | 61.5% | 55.3% | tests/check_floorplan.tcl |
-| SLVT share of cells | at most 28% | 0.4% | 10.3% | place_cells |
+| Cells (estimate) | about 20,000 / 16,000 | 10,841 synthesized | 48,009 synthesized, own (47,919 without buffers and ties; sign-off bar 48,000) | synthesis report |
+| Setup WNS, core_clk, placed | about -56 ps at placement | +42.4 ps | +6.7 ps | 7_place_clocks |
+| Setup WNS, plane clocks, placed | about -64 ps | +447.1 ps | +203.5 ps worst | 7_place_clocks |
+| Setup WNS, cfg_clk, placed | about -111 ps | | +608.0 ps | 7_place_clocks |
+| Utilization | 60% / 52% | 61.4% | 55.1% (over; see signoff/pending) | tests/check_floorplan.tcl |
+| SLVT share of cells | at most 28% | 0.4% | 8.4% | place_cells |
 | Posted completions a cycle | at least 0.995 | | 1.000 | bench `+test=workload` |
 | Throughput across FIFO_DEPTH 12 to 24 | unchanged | 1.000 at 12, 16, 20, 24 | | `make throughput` |
 | Latency, FIFO read port to east pins | at most 16 cycles | | 12 cycles | `make latency` |
-| Outline | about 1 wide by 3 tall | 57.0 x 64.8 um | 118.4 x 358.6 um | outline report |
+| Outline | about 1 wide by 3 tall | 57.0 x 64.8 um | 117.9 x 356.4 um | outline report |
 | Setup and hold, both modes, SS and FF | met | not run | not run | needs routing |
 | Skew, insertion, scheduled offsets | 100 / 600 / 420 / 150 ps | not run | not run | needs clock trees |
 | Hold-buffer share | 8% / 10% | not run | not run | needs hold repair |
