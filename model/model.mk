@@ -15,6 +15,7 @@ model: $(MODEL_DIR)/rcc_messages.log $(MODEL_DIR)/rcc_bank_pipeline.log
 
 $(MODEL_DIR)/%.c: model/%.m
 	mkdir -p $(MODEL_DIR)
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
 	rumur $(MODEL_RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
