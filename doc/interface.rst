@@ -306,7 +306,7 @@ queue. Two rules recover it.
 - Stall rule: a visit made while the completion output or any plane link has been
   stalled in the last 512 cycles clears the count instead of adding to it. A stall is a
   cycle with ``cpl_valid`` high and ``cpl_ready`` low, or a cycle in which a plane's
-  records cannot move into the top because its banks are full. Back-pressure alone
+  next record waits at the top for its bank to take it, however briefly. Back-pressure alone
   therefore never declares a completion lost.
 - Forced post: writing ``FORCE_POST`` with a queue posts that queue's head with the
   error flag at its next visit, whether or not a later sequence has arrived, and

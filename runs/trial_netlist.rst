@@ -125,9 +125,12 @@ Verification
   a cycle. ``make throughput`` gives 1.000 at depths 12, 16, 20 and 24, and fails at
   depth 2 (0.906). ``make latency`` measures 12 cycles from each partition's FIFO read
   port to ``cpl_valid``, and fails with a limit of 10.
-- Mutants: the top passes both bars (survivors: a lost-count bit of bank 2's queue
-  31, one bit of a head window stuck at 1, the read-collision drop of bank 3, a clock-gate enable in reset in the post
-  arbiter, and the plane side's halt on its own reset). The partition caught 22 of 30
+- Mutants: the top passes both bars. Three survivors (a lost-count bit of bank 2's
+  queue 31, one bit of a head window stuck at 1, the read-collision drop of bank 3)
+  got better tests in ``lost`` and ``window``, which then caught 30 of 30 and 18 of
+  20. Two survive: the reset term of a clock-gate enable in the post arbiter, and
+  plane 1's receive side halting on its own reset. Neither shows at the pins as far
+  as we can tell (not proved). The partition caught 22 of 30
   with the top bench alone, and 29 of 30 and 20 of 20 with the partition bench. Its
   last survivor clears the read pointer with the link still seen up, which no legal
   reset order reaches as far as we can tell (not proved).

@@ -10,6 +10,9 @@ module rcc_tb;
   localparam int RESET_QUIET_CYCLES = 8;      // core outputs are judged quiet from this cycle of a reset on
   localparam int SLOW_QUIET_CYCLES = 12;      // the links and the forwarded clock stop through crossings
   localparam int AXI_TIMEOUT_CYCLES = 400;
+  localparam int LOST_LATE_CYCLES = 64;       // crossing, visit window and posting after the last visit
+  localparam int SWEEP_STEPS = 96;
+  localparam int SWEEP_DELAYS = 6;            // copy delays of 0 to 5 plane cycles reach the first copy's read
 
   // PINS
   logic core_clk = 1'b0;
@@ -161,6 +164,7 @@ module rcc_tb;
   int queue_events [128][2];
   longint queue_last_event_cycle [128];
   longint queue_last_completion_cycle [128];
+  bit [55:0] queue_last_summary [128];
   bit held_cpl_valid = 1'b0;
   bit held_cpl_ready = 1'b0;
   bit [79:0] held_cpl_data = 80'h0;
@@ -400,6 +404,7 @@ module rcc_tb;
       if (cpl_valid && cpl_ready) begin
         completions_seen++;
         queue_last_completion_cycle[cpl_data[79:73]] = cycle;
+        queue_last_summary[cpl_data[79:73]] = cpl_data[56:1];
         why = model.completion_taken(cpl_data, cycle);
         if (why != "")
           fail(why);
@@ -1061,13 +1066,42 @@ module rcc_tb;
     finish_test();
   endtask
 
+  // REFUSAL COUNTERS
+  task automatic read_refusals(output bit [31:0] ring_drop, output bit [31:0] duplicate, output bit [31:0] refused);
+    reg_read(ADDR_STAT_RING_DROP, ring_drop);
+    reg_read(ADDR_STAT_DUPLICATE, duplicate);
+    reg_read(ADDR_STAT_REFUSED, refused);
+  endtask
+
+  // A second copy is a duplicate or a ring drop, and is refused as a ring drop or when it meets the read of its slot.
+  task automatic check_copies(string what, int copies, bit [31:0] ring_drop, bit [31:0] duplicate, bit [31:0] refused);
+    if (ring_drop + duplicate != copies || refused < ring_drop || refused > ring_drop + duplicate)
+      fail($sformatf("%s: %0d copies counted as %0d ring drops, %0d duplicates and %0d refused", what, copies, ring_drop,
+                     duplicate, refused));
+  endtask
+
+  // Which counter takes a copy depends on the cycle of the ring read, so the model follows the block.
+  function automatic void follow_refusals(bit [31:0] ring_drop, bit [31:0] duplicate, bit [31:0] refused);
+    model.ring_drop = ring_drop;
+    model.duplicate = duplicate;
+    model.refused = refused;
+  endfunction
+
   // Out-of-window, stale and duplicate records, with cpl_ready low so that unread slots stay live.
   task automatic test_window();
     bit [15:0] sequence_number;
     bit [15:0] head;
     bit [55:0] summary;
-    longint unsigned drops;
-    longint unsigned duplicates;
+    bit [15:0] last_slot [16];
+    bit [31:0] drop_before;
+    bit [31:0] duplicate_before;
+    bit [31:0] refused_before;
+    bit [31:0] drop_after;
+    bit [31:0] duplicate_after;
+    bit [31:0] refused_after;
+    int slot_queues [16];
+    int after_read;
+    int collisions [4];
     int queue;
     configure(0, 0, 0);
 
@@ -1168,45 +1202,126 @@ module rcc_tb;
     wait_cycles(100);
     check_counters(1);
 
-    // A duplicate swept across the ring read of its first copy
-    begin
-      bit [31:0] value;
-      reg_read(ADDR_STAT_RING_DROP, value);
-      drops = value;
-      reg_read(ADDR_STAT_DUPLICATE, value);
-      duplicates = value;
-    end
-    for (int step = 0; step < 40; step++) begin
-      queue = 16 + step % 32;
-      cpl_ready_mode = 0;
-      send_next(step % 4, queue, sequence_number);
-      fork
-        begin
-          repeat (step / 2) @(posedge plane_clk[(step + 1) % 4]);
-          #(0.137 * (step % 7));
-          send((step + 1) % 4, queue, sequence_number, random_summary(), 0);
-        end
-      join
+    // Copies made ready and not yet read, through every plane of every bank
+    // Each round holds one whole run per bank behind cpl_ready, so that most of it is made ready and not yet read.
+    // A bank may stop taking records meanwhile, so the copies are counted after cpl_ready returns.
+    read_refusals(drop_after, duplicate_after, refused_after);
+    for (int plane = 0; plane < 4; plane++) begin
+      cpl_ready_mode = 3;
+      for (int bank = 0; bank < 4; bank++) begin
+        int i;
+        i = 4 * plane + bank;
+        slot_queues[i] = 64 + i;
+        head = model.issued[slot_queues[i]];
+        last_slot[i] = head + 16'(15 - head[3:0]);
+        for (int j = 0; j < 16; j++)
+          void'(model.take_sequence(slot_queues[i]));
+        for (int j = 1; j < 16; j++)
+          send(j % 4, slot_queues[i], head + 16'(j), random_summary(), 0);
+        send(bank, slot_queues[i], head, random_summary(), 0);
+      end
       wait_sent();
       wait_cycles(60);
+      drop_before = drop_after;
+      duplicate_before = duplicate_after;
+      refused_before = refused_after;
+      for (int bank = 0; bank < 4; bank++)
+        for (int j = 4; j < 16; j++)
+          send(plane, slot_queues[4 * plane + bank], last_slot[4 * plane + bank] - 16'(15 - j), random_summary(), 0);
+      wait_cycles(80);
+      cpl_ready_mode = 0;
+      wait_sent();
+      wait_cycles(100);
+      read_refusals(drop_after, duplicate_after, refused_after);
+      check_copies($sformatf("copies behind the head, plane %0d", plane), 48, drop_after - drop_before,
+                   duplicate_after - duplicate_before, refused_after - refused_before);
     end
-    wait_cycles(100);
-    begin
-      bit [31:0] drop_count;
-      bit [31:0] duplicate_count;
-      bit [31:0] refused_count;
-      reg_read(ADDR_STAT_RING_DROP, drop_count);
-      reg_read(ADDR_STAT_DUPLICATE, duplicate_count);
-      reg_read(ADDR_STAT_REFUSED, refused_count);
-      if ((drop_count - drops[31:0]) + (duplicate_count - duplicates[31:0]) != 40)
-        fail($sformatf("40 duplicates counted as %0d ring drops and %0d duplicates", drop_count - drops[31:0],
-                       duplicate_count - duplicates[31:0]));
+    follow_refusals(drop_after, duplicate_after, refused_after);
 
-      // Which counter takes each duplicate depends on the cycle, so the model follows the block from here.
-      model.ring_drop = drop_count;
-      model.duplicate = duplicate_count;
-      model.refused = refused_count;
+    // The next lap of slot 15 waits for its own record
+    for (int i = 0; i < 16; i++)
+      while (model.issued[slot_queues[i]] != last_slot[i] + 16'd16)
+        send_next(int'(model.issued[slot_queues[i]][1:0]), slot_queues[i], sequence_number);
+    wait_sent();
+    wait_cycles(200);
+    for (int i = 0; i < 16; i++) begin
+      if (model.head[slot_queues[i]] != last_slot[i] + 16'd16)
+        fail($sformatf("queue %0d head %0d, expected %0d while sequence %0d is missing", slot_queues[i],
+                       model.head[slot_queues[i]], last_slot[i] + 16'd16, last_slot[i] + 16'd16));
+      send_next(i / 4, slot_queues[i], sequence_number);
     end
+    wait_sent();
+    wait_cycles(60);
+
+    // Stale and out-of-window records in slot 15, through every plane of every bank
+    for (int i = 0; i < 16; i++) begin
+      bit [15:0] stale;
+      head = model.head[slot_queues[i]];
+      stale = head - 16'd1 - 16'(head[3:0]);
+      send(i / 4, slot_queues[i], stale, random_summary(), 0);
+      send(i / 4, slot_queues[i], stale - 16'h0100, random_summary(), 0);
+      send(i / 4, slot_queues[i], stale + 16'd32, random_summary(), 0);
+      send(i / 4, slot_queues[i], stale + 16'h7F20, random_summary(), 0);
+    end
+    wait_sent();
+    wait_cycles(60);
+    check_counters(1);
+
+    // A duplicate swept across the ring read of its first copy, on every bank
+    read_refusals(drop_before, duplicate_before, refused_before);
+    drop_after = drop_before;
+    duplicate_after = duplicate_before;
+    refused_after = refused_before;
+    after_read = 0;
+    for (int bank = 0; bank < 4; bank++)
+      collisions[bank] = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      int bank;
+      int delay;
+      int first_plane;
+      int copy_plane;
+      bit [55:0] first_summary;
+      bit [31:0] duplicate_step;
+      bit [31:0] refused_step;
+      bank = step % 4;
+      delay = step / 4 % SWEEP_DELAYS;
+      queue = 16 + 4 * (step / 4 % 8) + bank;
+      first_plane = (bank + step / 4) % 4;
+      copy_plane = (bank + step / (4 * SWEEP_DELAYS) + 1) % 4;
+      first_summary = random_summary();
+      sequence_number = model.take_sequence(queue);
+      send(first_plane, queue, sequence_number, first_summary, 0);
+      repeat (delay) @(posedge plane_clk[copy_plane]);
+      send(copy_plane, queue, sequence_number, random_summary(), 0);
+      wait_sent();
+      wait_cycles(30);
+      if (model.head[queue] != sequence_number + 16'd1)
+        fail($sformatf("queue %0d sequence %0d not posted after its duplicate", queue, sequence_number));
+      duplicate_step = duplicate_after;
+      refused_step = refused_after;
+      reg_read(ADDR_STAT_DUPLICATE, duplicate_after);
+      reg_read(ADDR_STAT_REFUSED, refused_after);
+      duplicate_step = duplicate_after - duplicate_step;
+      refused_step = refused_after - refused_step;
+      if (duplicate_step == 0 && refused_step == 1) begin
+        after_read++;
+      end else if (duplicate_step == 1 && refused_step == 1) begin
+        collisions[bank]++;
+        if (queue_last_summary[queue] != first_summary)
+          fail($sformatf("queue %0d sequence %0d posted summary %h, but its copy met the read and the first copy is %h",
+                         queue, sequence_number, queue_last_summary[queue], first_summary));
+      end else if (!(duplicate_step == 1 && refused_step == 0)) begin
+        fail($sformatf("duplicate %0d plane cycles after its first copy on queue %0d counted %0d in STAT_DUPLICATE and %0d in STAT_REFUSED",
+                       delay, queue, duplicate_step, refused_step));
+      end
+    end
+    reg_read(ADDR_STAT_RING_DROP, drop_after);
+    if (drop_after - drop_before != after_read)
+      fail($sformatf("%0d duplicates after the read of their slot, but STAT_RING_DROP rose by %0d", after_read,
+                     drop_after - drop_before));
+    $display("duplicate sweep: %0d after the read, copies meeting the read per bank %0d %0d %0d %0d", after_read,
+             collisions[0], collisions[1], collisions[2], collisions[3]);
+    follow_refusals(drop_after, duplicate_after, refused_after);
     finish_test();
   endtask
 
@@ -1391,6 +1506,12 @@ module rcc_tb;
     bit [1:0] response;
     longint unsigned lost_before;
     int queue;
+    int limits [5];
+    int timeout_queues [8];
+    bit [15:0] missing [8];
+    longint arrival [8];
+    longint deadline;
+    bit waiting;
     configure(16, 4, 2);
 
     // Back-pressure alone never declares a completion lost
@@ -1463,6 +1584,43 @@ module rcc_tb;
       send_next(i, queue, sequence_number);
     wait_sent();
     wait_cycles(100);
+
+    // Timeout at limits that set each bit of the count, on local queues 15 and 31 of every bank
+    limits = '{1, 2, 4, 8, 15};
+    cpl_ready_mode = 0;
+    for (int l = 0; l < 5; l++) begin
+      reg_write(ADDR_HOL_LIMIT, limits[l]);
+      for (int i = 0; i < 8; i++) begin
+        timeout_queues[i] = (i < 4 ? 60 : 124) + i % 4;
+        if (model.outstanding(timeout_queues[i]) != 0)
+          fail($sformatf("queue %0d has %0d outstanding before its timeout", timeout_queues[i],
+                         model.outstanding(timeout_queues[i])));
+        missing[i] = model.take_sequence(timeout_queues[i]);
+
+        // No plane sends twice to one bank, since a record waiting for its bank is a stall and clears the counts.
+        send_next((i + i / 4 + l) % 4, timeout_queues[i], sequence_number);
+      end
+      wait_sent();
+      for (int i = 0; i < 8; i++)
+        arrival[i] = model.later_arrival(timeout_queues[i]);
+      deadline = cycle + longint'(limits[l]) * TICK_CYCLES + LOST_LATE_CYCLES;
+      waiting = 1;
+      while (waiting && cycle < deadline) begin
+        wait_cycles(16);
+        waiting = 0;
+        for (int i = 0; i < 8; i++)
+          if (model.head[timeout_queues[i]] != missing[i] + 16'd2)
+            waiting = 1;
+      end
+      for (int i = 0; i < 8; i++) begin
+        if (model.head[timeout_queues[i]] != missing[i] + 16'd2)
+          fail($sformatf("HOL_LIMIT %0d: queue %0d head %0d %0d cycles after a later arrival, expected %0d", limits[l],
+                         timeout_queues[i], model.head[timeout_queues[i]], cycle - arrival[i], missing[i] + 16'd2));
+        if (queue_last_completion_cycle[timeout_queues[i]] - arrival[i] > longint'(limits[l]) * TICK_CYCLES + LOST_LATE_CYCLES)
+          fail($sformatf("HOL_LIMIT %0d: queue %0d posted its lost head %0d cycles after a later arrival", limits[l],
+                         timeout_queues[i], queue_last_completion_cycle[timeout_queues[i]] - arrival[i]));
+      end
+    end
     check_counters(1, 0);
     finish_test();
   endtask
@@ -1649,6 +1807,7 @@ module rcc_tb;
       queue_events[q][1] = 0;
       queue_last_event_cycle[q] = 0;
       queue_last_completion_cycle[q] = 0;
+      queue_last_summary[q] = 0;
     end
 
     void'($value$plusargs("test=%s", test_name));
