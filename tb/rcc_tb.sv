@@ -13,6 +13,9 @@ module rcc_tb;
   localparam int LOST_LATE_CYCLES = 64;       // crossing, visit window and posting after the last visit
   localparam int SWEEP_STEPS = 96;
   localparam int SWEEP_DELAYS = 6;            // copy delays of 0 to 5 plane cycles reach the first copy's read
+  localparam int TIMER_CEILING = 127;
+  localparam int LOST_COUNT_CEILING = 15;
+  localparam int CONFIG_LATE_CYCLES = 8;
 
   // PINS
   logic core_clk = 1'b0;
@@ -24,7 +27,9 @@ module rcc_tb;
   logic [3:0] plane_valid_drive = 4'b0;
   logic [3:0] plane_hold = 4'b1111;
   logic [79:0] plane_data [4];
-  wire [3:0] plane_valid = plane_valid_drive & ~plane_hold;
+  logic [3:0] plane_offer_down = 4'b0;         // a record offered while the link is down
+  logic [79:0] offer_record [4];
+  wire [3:0] plane_valid = (plane_valid_drive & ~plane_hold) | plane_offer_down;
   wire [3:0] plane_credit;
   wire [3:0] plane_link_up;
 
@@ -75,10 +80,10 @@ module rcc_tb;
     .plane_valid1   (plane_valid[1]),
     .plane_valid2   (plane_valid[2]),
     .plane_valid3   (plane_valid[3]),
-    .plane_data0    (plane_data[0]),
-    .plane_data1    (plane_data[1]),
-    .plane_data2    (plane_data[2]),
-    .plane_data3    (plane_data[3]),
+    .plane_data0    (plane_offer_down[0] ? offer_record[0] : plane_data[0]),
+    .plane_data1    (plane_offer_down[1] ? offer_record[1] : plane_data[1]),
+    .plane_data2    (plane_offer_down[2] ? offer_record[2] : plane_data[2]),
+    .plane_data3    (plane_offer_down[3] ? offer_record[3] : plane_data[3]),
     .plane_credit0  (plane_credit[0]),
     .plane_credit1  (plane_credit[1]),
     .plane_credit2  (plane_credit[2]),
@@ -836,6 +841,19 @@ module rcc_tb;
     wait_cycles(40);
   endtask
 
+  // A record held on the pins from the fall of the link to its rise, which the block must ignore
+  task automatic offer_while_down(int plane);
+    int queue;
+    queue = random_range(0, QUEUES - 1);
+    wait (!plane_link_up[plane]);
+    @(posedge plane_clk[plane]);
+    #0.1;
+    offer_record[plane] = make_record(queue, model.issued[queue], random_summary(), 1'b0);
+    plane_offer_down[plane] = 1'b1;
+    @(posedge plane_link_up[plane]);
+    plane_offer_down[plane] = 1'b0;
+  endtask
+
   // Checks the link and credits of one plane through its reset.
   task automatic plane_reset_pulse(int plane, int length, real offset_ns);
     bit [31:0] data;
@@ -845,6 +863,9 @@ module rcc_tb;
     plane_hold[plane] = 1'b1;
     plane_rst_n[plane] = 1'b0;
     model.plane_reset(plane);
+    fork
+      offer_while_down(plane);
+    join_none
     fork
       for (int i = 0; i < length; i++) begin
         @(posedge plane_clk[plane]);
@@ -934,8 +955,12 @@ module rcc_tb;
     reg_check(ADDR_ECC_INJECT);
     reg_write(ADDR_ECC_INJECT, 32'h0000_0000, 4'b0100, 1);
     reg_check(ADDR_ECC_INJECT);
+    reg_write(ADDR_ECC_INJECT, 32'h7FFA_5A5A, 4'b1011, 2);
+    reg_check(ADDR_ECC_INJECT);
     reg_write(ADDR_ECC_INJECT, 32'h0, 4'hF, 2);
     reg_write(ADDR_FORCE_POST, 32'h0000_0055, 4'h1, 0);
+    reg_check(ADDR_FORCE_POST);
+    reg_write(ADDR_FORCE_POST, 32'h7FFF_FF2A, 4'b1110, 1);
     reg_check(ADDR_FORCE_POST);
     reg_write(ADDR_FORCE_POST, 32'h0, 4'hF, 0);
 
@@ -975,6 +1000,16 @@ module rcc_tb;
     reg_write(ADDR_MOD_THRESHOLD, 16);
     reg_write(ADDR_MOD_TIMER, 4);
     reg_write(ADDR_HOL_LIMIT, 8);
+
+    // A start written through the top byte alone posts the queue already held
+    reg_write(ADDR_FORCE_POST, 32'h0000_0055, 4'hF, 0);
+    reg_write(ADDR_FORCE_POST, 32'h8000_0000, 4'b1000, 0);
+    do
+      reg_read(ADDR_FORCE_POST, data);
+    while (data[31] && cycle - b_cycle < 2 * TICK_CYCLES + 64);
+    wait_cycles(LOST_LATE_CYCLES);
+    if (data[31] || model.head[8'h55] != 16'd1)
+      fail($sformatf("forced post started through byte 3 alone: busy %b, queue 0x55 head %0d", data[31], model.head[8'h55]));
   endtask
 
   // Cycles from the first core edge after the sampling edge to cpl_valid, on an idle queue with no contention.
@@ -1235,6 +1270,36 @@ module rcc_tb;
       read_refusals(drop_after, duplicate_after, refused_after);
       check_copies($sformatf("copies behind the head, plane %0d", plane), 48, drop_after - drop_before,
                    duplicate_after - duplicate_before, refused_after - refused_before);
+    end
+    follow_refusals(drop_after, duplicate_after, refused_after);
+
+    // Copies that reach a plane's merge window behind their original while the stream is stalled
+    // The copies share the original's summary, since any of the three may be the one posted.
+    for (int plane = 0; plane < 4; plane++) begin
+      longint deadline;
+      read_refusals(drop_before, duplicate_before, refused_before);
+      cpl_ready_mode = 3;
+      for (int j = 0; j < 48; j++)
+        send_next(plane, 80 + plane + 4 * (j % 12), sequence_number);
+      queue = 48 + plane;
+      head = model.take_sequence(queue);
+      void'(model.take_sequence(queue));
+      summary = random_summary();
+      send(plane, queue, head, random_summary(), 0);
+      for (int copy = 0; copy < 3; copy++)
+        send(plane, queue, head + 16'd1, summary, 0);
+      wait_cycles(300);
+      cpl_ready_mode = 0;
+      wait_sent();
+      deadline = cycle + 2000;
+      while (model.head[queue] != head + 16'd2 && cycle < deadline)
+        wait_cycles(16);
+      wait_cycles(60);
+      read_refusals(drop_after, duplicate_after, refused_after);
+      check_copies($sformatf("copies in the stalled stream of plane %0d", plane), 2, drop_after - drop_before,
+                   duplicate_after - duplicate_before, refused_after - refused_before);
+      if (model.head[queue] != head + 16'd2)
+        fail($sformatf("queue %0d head %0d after its copies, expected %0d", queue, model.head[queue], head + 16'd2));
     end
     follow_refusals(drop_after, duplicate_after, refused_after);
 
@@ -1621,6 +1686,36 @@ module rcc_tb;
                          timeout_queues[i], queue_last_completion_cycle[timeout_queues[i]] - arrival[i]));
       end
     end
+
+    // Counts that reached their ceiling under a limit of 0 act at the first visit after the limit is set
+    reg_write(ADDR_HOL_LIMIT, 0);
+    for (int i = 0; i < 4; i++) begin
+      timeout_queues[i] = 92 + i;
+      if (model.outstanding(timeout_queues[i]) != 0)
+        fail($sformatf("queue %0d has %0d outstanding before its timeout", timeout_queues[i],
+                       model.outstanding(timeout_queues[i])));
+      missing[i] = model.take_sequence(timeout_queues[i]);
+      send_next(i, timeout_queues[i], sequence_number);
+    end
+    wait_sent();
+    wait_ticks(LOST_COUNT_CEILING + 3);
+    for (int i = 0; i < 4; i++)
+      if (model.head[timeout_queues[i]] != missing[i])
+        fail($sformatf("queue %0d posted its missing head with HOL_LIMIT 0", timeout_queues[i]));
+    reg_write(ADDR_HOL_LIMIT, LOST_COUNT_CEILING);
+    deadline = b_cycle + CONFIG_LATE_CYCLES + TICK_CYCLES + LOST_LATE_CYCLES;
+    waiting = 1;
+    while (waiting && cycle < deadline) begin
+      wait_cycles(16);
+      waiting = 0;
+      for (int i = 0; i < 4; i++)
+        if (model.head[timeout_queues[i]] != missing[i] + 16'd2)
+          waiting = 1;
+    end
+    for (int i = 0; i < 4; i++)
+      if (model.head[timeout_queues[i]] != missing[i] + 16'd2)
+        fail($sformatf("queue %0d head %0d one visit after HOL_LIMIT rose to %0d over a saturated count, expected %0d",
+                       timeout_queues[i], model.head[timeout_queues[i]], LOST_COUNT_CEILING, missing[i] + 16'd2));
     check_counters(1, 0);
     finish_test();
   endtask
@@ -1719,7 +1814,23 @@ module rcc_tb;
     bit [15:0] sequence_number;
     bit [15:0] head;
     int queue;
-    configure(16, 2, 2);
+    int quiet_queues [4];
+    int quiet_events [4];
+    longint quiet_cycle;
+    longint deadline;
+    bit waiting;
+    configure(16, 0, 2);
+
+    // A few completions on a quiet queue of every bank, whose timers reach their ceiling during the wrap
+    for (int i = 0; i < 4; i++) begin
+      quiet_queues[i] = 100 + i;
+      for (int j = 0; j < 3; j++)
+        send_next(j, quiet_queues[i], sequence_number);
+    end
+    wait_sent();
+    wait_cycles(100);
+    quiet_cycle = cycle;
+
     queue = 7;
     cpl_ready_mode = 0;
     traffic_start(1, queue, 1, 1, 16);
@@ -1732,6 +1843,28 @@ module rcc_tb;
     send_in_order(queue, 16'hFFF8 - model.issued[queue], 16);
     wait_sent();
     wait_cycles(100);
+
+    // Timers held at their ceiling with MOD_TIMER 0 expire at the first visit after any limit is set
+    while (cycle < quiet_cycle + longint'(TIMER_CEILING + 2) * TICK_CYCLES)
+      wait_cycles(64);
+    for (int i = 0; i < 4; i++)
+      quiet_events[i] = queue_events[quiet_queues[i]][1];
+    reg_write(ADDR_MOD_TIMER, TIMER_CEILING);
+    deadline = b_cycle + CONFIG_LATE_CYCLES + TICK_CYCLES + TIMER_LATE_CYCLES;
+    waiting = 1;
+    while (waiting && cycle < deadline) begin
+      wait_cycles(16);
+      waiting = 0;
+      for (int i = 0; i < 4; i++)
+        if (queue_events[quiet_queues[i]][1] == quiet_events[i])
+          waiting = 1;
+    end
+    for (int i = 0; i < 4; i++)
+      if (queue_events[quiet_queues[i]][1] != quiet_events[i] + 1 || queue_events[quiet_queues[i]][0] != 0)
+        fail($sformatf("queue %0d gave %0d timer and %0d count events one visit after MOD_TIMER rose to %0d, expected one timer event",
+                       quiet_queues[i], queue_events[quiet_queues[i]][1] - quiet_events[i],
+                       queue_events[quiet_queues[i]][0], TIMER_CEILING));
+    reg_write(ADDR_MOD_TIMER, 2);
 
     // Windows across the wrap, in shuffled order, with stale and out-of-window copies
     for (int round = 0; round < 3; round++) begin
@@ -1791,6 +1924,7 @@ module rcc_tb;
     plane_hold = 4'b1111;
     for (int k = 0; k < 4; k++) begin
       plane_data[k] = 80'h0;
+      offer_record[k] = 80'h0;
       credits[k] = 0;
       records_pushed[k] = 0;
       records_done[k] = 0;
