@@ -285,9 +285,10 @@ and a timer in ticks. A tick is 512 cycles, and every queue is visited once a ti
   added, is at or above ``MOD_THRESHOLD``, an event with cause 0 is raised, and the
   count and timer return to 0. A threshold of 0 disables count events.
 - Timer event: at each visit a queue with a nonzero count adds one to its timer. When
-  the timer reaches ``MOD_TIMER``, an event with cause 1 is raised, and the count and
-  timer return to 0. A queue with a count of 0 keeps its timer at 0. A setting of 0
-  disables timer events.
+  the timer is at or above ``MOD_TIMER``, an event with cause 1 is raised, and the count
+  and timer return to 0. A queue with a count of 0 keeps its timer at 0. A setting of 0
+  disables timer events, while the timer keeps counting up to 127, so a limit raised
+  later acts at the next visit.
 - A timer event therefore comes between ``MOD_TIMER``-1 and ``MOD_TIMER`` ticks after
   the first completion that it counts was made ready, on an idle or a saturated bank.
 - Error-flagged completions count like any other.
@@ -300,9 +301,10 @@ queue. Two rules recover it.
 
 - Timeout: at each visit, a queue whose head has not arrived while a later sequence of
   its 16-slot window has arrived adds one to its lost-completion count. Any other
-  visit clears the count. When the count reaches ``HOL_LIMIT``, the head sequence is
-  posted with the error flag and a zero summary, the head advances, and any run that
-  follows it is posted normally. ``STAT_LOST`` counts one. A limit of 0 disables it.
+  visit clears the count. When the count is at or above ``HOL_LIMIT``, the head sequence
+  is posted with the error flag and a zero summary, the head advances, and any run that
+  follows it is posted normally. ``STAT_LOST`` counts one. A limit of 0 disables it,
+  while the count keeps counting up to 15, so a limit raised later acts at the next visit.
 - Stall rule: a visit made while the completion output or any plane link has been
   stalled in the last 512 cycles clears the count instead of adding to it. A stall is a
   cycle with ``cpl_valid`` high and ``cpl_ready`` low, or a cycle in which a plane's
@@ -365,7 +367,8 @@ SLVERR (2'b10) with no effect, and an unmapped read returns zero data.
      - RW
      - 0
      - [6:0] queue. Writing bit 31 as 1 starts a forced post. Bit 31 reads 1 until it is
-       done, within two ticks. A write with bit 31 set while it reads 1 gives SLVERR.
+       done, within two ticks. A write with bit 31 set while it reads 1 gives SLVERR. A
+       start written through byte 3 alone acts on the queue already held.
    * - 0x018
      - ``ECC_INJECT``
      - RW
