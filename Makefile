@@ -49,9 +49,11 @@ TOP_SDC   ?= constraints/rcc_top.func.sdc
 SCAN_CHAIN_LIMIT ?=
 top_SCAN_CHAIN_LIMIT = $(SCAN_CHAIN_LIMIT)
 
-# PICTURES
+# PICTURES AND GDS
 PICTURE := openroad -no_splash -no_init -exit
 PALETTE := klayout -zz
+LAYOUT_PYTHON := python3
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # CONTENT STAMPS
 # A stage runs again only when the sum over its inputs and settings changes; the stamp keeps its date otherwise.
@@ -63,24 +65,27 @@ endef
 
 FORCE:
 
-.PHONY: all synth place plane-synth plane-floorplan plane-pdn plane-scan plane-gpl plane-stitch plane-place \
+.PHONY: all signoff views gds synth place plane-synth plane-floorplan plane-pdn plane-scan plane-gpl plane-stitch plane-place \
         plane-abstract plane-equivalence plane-early top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
         top-early early floorplan-check clean
 
-all: place
+all: gds
 synth: plane-synth top-synth
 place: plane-place top-place
+gds: plane-gds top-gds
 
 # LAYOUT STAGES
 # $(1) level, $(2) short name, $(3) SDC, $(4) black boxes, $(5) and $(6) Liberty and LEF of its partitions
 define level_rules
 $(2)_DIR    := $(BUILD)/$(1)
 $(2)_LIBS    = $(SLOW_LIBS) $(SRAM_LIBS) $(5)
+$(2)_FAST_LIBS = $(FAST_LIBS) $(SRAM_LIBS) $(7)
 $(2)_LEFS    = $(CELL_LEFS) $(SRAM_LEFS) $(6)
-$(2)_FLOW    = $(wildcard flow/lib/*.tcl) flow/$(1)/setup.tcl
+$(2)_FLOW    = $(wildcard flow/lib/*.tcl) flow/$(1)/setup.tcl $(wildcard flow/$(1)/*.tsv) $(PNR_HOOKS) $(FAST_LIBS)
 $(2)_ENV     = FLOW_LEVEL=$(1) FLOW_PLATFORM=$(PLATFORM) FLOW_THREADS=$(THREADS) \
                FLOW_LIBS="$$($(2)_LIBS)" FLOW_LEFS="$$($(2)_LEFS)" FLOW_DONT_USE="$(DONT_USE)" FLOW_SDC=$(3) \
-               FLOW_REPORTS=$$($(2)_DIR)/reports FLOW_SCAN_CHAIN_LIMIT=$$($(2)_SCAN_CHAIN_LIMIT)
+               FLOW_REPORTS=$$($(2)_DIR)/reports FLOW_SCAN_CHAIN_LIMIT=$$($(2)_SCAN_CHAIN_LIMIT) \
+               FLOW_FAST_LIBS="$$($(2)_FAST_LIBS)" FLOW_HOOKS=$(PNR_HOOKS)
 
 $$($(2)_DIR)/synth.sum: FORCE $(RTL_FILES) $(3) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(SRAM_LIBS)
 	$$(call stamp,$(RTL_FILES) $(3) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(SRAM_LIBS),$(SYNTH_VERSION) $(DONT_USE) $(THREADS) FIFO_DEPTH=$(FIFO_DEPTH) $(4) $($(2)_KEEP_MODULES))
@@ -123,14 +128,52 @@ $$($(2)_DIR)/place.sum: FORCE $$($(2)_DIR)/6_stitch.odb $$($(2)_FLOW) flow/steps
 $$($(2)_DIR)/7_place.odb: $$($(2)_DIR)/place.sum
 	$$(call pnr,$(2),flow/steps/detail_place.tcl,6_stitch,7_place,FLOW_DEF=$$($(2)_DIR)/7_place.def)
 
-$$($(2)_DIR)/image.sum: FORCE $$($(2)_DIR)/7_place.odb flow/steps/image.tcl flow/steps/image_palette.py
-	$$(call stamp,$$($(2)_DIR)/7_place.def flow/steps/image.tcl flow/steps/image_palette.py,)
+$$($(2)_DIR)/image.sum: FORCE $$($(2)_DIR)/route/$(1).def flow/steps/image.tcl flow/steps/image_palette.py
+	$$(call stamp,$$($(2)_DIR)/route/$(1).def flow/steps/image.tcl flow/steps/image_palette.py,)
 $$($(2)_DIR)/$(1).png: $$($(2)_DIR)/image.sum
-	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$($(2)_LEFS)" FLOW_DEF=$$($(2)_DIR)/7_place.def FLOW_IMAGE=$$($(2)_DIR)/$(1)_full.png \
+	@QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$($(2)_LEFS)" FLOW_DEF=$$($(2)_DIR)/route/$(1).def FLOW_IMAGE=$$($(2)_DIR)/$(1)_full.png \
 	  $(PICTURE) flow/steps/image.tcl > $$($(2)_DIR)/logs/image.log 2>&1 \
 	  || { tail -20 $$($(2)_DIR)/logs/image.log; exit 1; }
 	@QT_QPA_PLATFORM=offscreen $(PALETTE) -rd source=$$($(2)_DIR)/$(1)_full.png -rd target=$$@ \
 	  -r flow/steps/image_palette.py >> $$($(2)_DIR)/logs/image.log 2>&1 || { tail -20 $$($(2)_DIR)/logs/image.log; exit 1; }
+
+$$($(2)_DIR)/cts.sum: FORCE $$($(2)_DIR)/7_place.odb $$($(2)_FLOW) flow/steps/clock_tree.tcl $(3)
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(THREADS))
+$$($(2)_DIR)/8_cts.odb: $$($(2)_DIR)/cts.sum
+	$$(call pnr,$(2),flow/steps/clock_tree.tcl,7_place,8_cts)
+
+$$($(2)_DIR)/grt.sum: FORCE $$($(2)_DIR)/8_cts.odb $$($(2)_FLOW) flow/steps/global_route.tcl $(3)
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(THREADS))
+$$($(2)_DIR)/9_grt.odb: $$($(2)_DIR)/grt.sum
+	$$(call pnr,$(2),flow/steps/global_route.tcl,8_cts,9_grt)
+	@test -s $$($(2)_DIR)/9_grt.guide
+
+$$($(2)_DIR)/route.sum: FORCE $$($(2)_DIR)/9_grt.odb $$($(2)_FLOW) flow/steps/detail_route.tcl $(3)
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(THREADS))
+$$($(2)_DIR)/10_route.odb: $$($(2)_DIR)/route.sum
+	$$(call pnr,$(2),flow/steps/detail_route.tcl,9_grt,10_route)
+
+# The last misses are repaired on the routed database, with only the changed nets routed again.
+$$($(2)_DIR)/eco.sum: FORCE $$($(2)_DIR)/10_route.odb $$($(2)_FLOW) flow/steps/eco.tcl $(3)
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(THREADS))
+$$($(2)_DIR)/11_eco.odb: $$($(2)_DIR)/eco.sum
+	$$(call pnr,$(2),flow/steps/eco.tcl,10_route,11_eco)
+
+# The hand-off files of the level: routed DEF, netlist, SPEF and the constraints as the flow read them.
+$$($(2)_DIR)/final.sum: FORCE $$($(2)_DIR)/11_eco.odb $$($(2)_FLOW) flow/steps/finish.tcl $(3)
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+$$($(2)_DIR)/12_final.odb $$($(2)_DIR)/route/$(1).def $$($(2)_DIR)/route/$(1).v $$($(2)_DIR)/route/$(1).spef &: $$($(2)_DIR)/final.sum
+	$$(call pnr,$(2),flow/steps/finish.tcl,11_eco,12_final,FLOW_OUT=$$($(2)_DIR)/12_final.odb FLOW_OUT_DIR=$$($(2)_DIR)/route)
+
+# GDS
+# The technology file's LEF paths count from the DEF's folder, so it is written beside the DEF.
+$$($(2)_DIR)/gds/$(1).gds: $$($(2)_DIR)/route/$(1).def $(8)
+	@mkdir -p $$(@D)
+	$(LAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $$($(2)_DIR)/route/$(1).lyt --reference-dir $$($(2)_DIR)/route --lef-files $$($(2)_LEFS)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(PALETTE) -rd design_name=$(1) -rd in_def=$$($(2)_DIR)/route/$(1).def \
+	  -rd in_files="$(CELL_GDS) $(8)" -rd seal_file= -rd out_file=$$@ -rd tech_file=$$($(2)_DIR)/route/$(1).lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$($(2)_DIR)/logs/gds.log 2>&1 || { tail -20 $$($(2)_DIR)/logs/gds.log; rm -f $$@; exit 1; }
 
 $(2)-synth: $$($(2)_DIR)/1_synth.v
 $(2)-floorplan: $$($(2)_DIR)/2_floorplan.odb
@@ -138,7 +181,13 @@ $(2)-pdn: $$($(2)_DIR)/3_pdn.odb
 $(2)-scan: $$($(2)_DIR)/4_scan.odb
 $(2)-gpl: $$($(2)_DIR)/5_gpl.odb
 $(2)-stitch: $$($(2)_DIR)/6_stitch.odb
-$(2)-place: $$($(2)_DIR)/7_place.odb $$($(2)_DIR)/$(1).png
+$(2)-place: $$($(2)_DIR)/7_place.odb
+$(2)-cts: $$($(2)_DIR)/8_cts.odb
+$(2)-grt: $$($(2)_DIR)/9_grt.odb
+$(2)-route: $$($(2)_DIR)/10_route.odb
+$(2)-eco: $$($(2)_DIR)/11_eco.odb
+$(2)-final: $$($(2)_DIR)/12_final.odb
+$(2)-gds: $$($(2)_DIR)/gds/$(1).gds $$($(2)_DIR)/$(1).png
 endef
 
 # $(1) short name, $(2) stage, $(3) command; the log and the run time go to logs/
@@ -161,32 +210,77 @@ PLANE_VIEWS    := $(PLANE_VIEW_DIR)/rcc_plane_SS.lib
 PLANE_LEF      := $(PLANE_VIEW_DIR)/rcc_plane.lef
 PLANE_CORNERS  := $(PLANE_VIEWS) $(PLANE_VIEW_DIR)/rcc_plane_FF.lib $(PLANE_VIEW_DIR)/rcc_plane_TT.lib
 
-$(eval $(call level_rules,rcc_plane,plane,$(PLANE_SDC),,,))
-$(eval $(call level_rules,rcc_top,top,$(TOP_SDC),rcc_plane,$(PLANE_VIEWS),$(PLANE_LEF)))
+$(eval $(call level_rules,rcc_plane,plane,$(PLANE_SDC),,,,,))
+$(eval $(call level_rules,rcc_top,top,$(TOP_SDC),rcc_plane,$(PLANE_VIEWS),$(PLANE_LEF),$(PLANE_VIEW_DIR)/rcc_plane_FF.lib,$(BUILD)/rcc_plane/gds/rcc_plane.gds))
 
-# PARTITION VIEWS
+# TIMING AND LAYOUT VIEWS
 # Each corner's timing view is written in a session of its own, since a session with several corners gives
-# every view the slow clock to output.
-$(BUILD)/rcc_plane/abstract.sdc: $(PLANE_SDC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+# every view the slow clock to output. The constraints leave out the driving cells, which would otherwise be
+# counted into every arc.
+# $(1) level, $(2) short name, $(3) SDC, $(4) views of its partitions without the corner and suffix
+define level_views
+$(2)_VIEW_DIR := $(BUILD)/$(1)/views
+$(2)_VIEW_LIBS := $$($(2)_VIEW_DIR)/$(1)_SS.lib $$($(2)_VIEW_DIR)/$(1)_FF.lib $$($(2)_VIEW_DIR)/$(1)_TT.lib
+$(2)_VIEW_LEF := $$($(2)_VIEW_DIR)/$(1).lef
 
-$(BUILD)/rcc_plane/abstract.sum: FORCE $(BUILD)/rcc_plane/7_place.odb $(BUILD)/rcc_plane/abstract.sdc flow/steps/abstract.tcl \
-    $(plane_FLOW) $(FAST_LIBS) $(TYPICAL_LIBS)
-	$(call stamp,$(filter-out FORCE,$^),$(PNR_VERSION))
+$(BUILD)/$(1)/abstract.sdc: $(3)
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
 
-# $(1) corner, $(2) its libraries
-abstract = $(call run_stage,plane,8_abstract_$(1),$(plane_ENV) FLOW_LIBS="$(2) $(SRAM_LIBS)" \
-  FLOW_SDC=$(BUILD)/rcc_plane/abstract.sdc FLOW_IN=$(BUILD)/rcc_plane/7_place.odb FLOW_CORNER=$(1) \
-  FLOW_OUT=$(PLANE_VIEW_DIR)/rcc_plane_$(1).lib FLOW_LEF=$(if $(filter SS,$(1)),$(PLANE_LEF)) $(PNR) flow/steps/abstract.tcl)
+$(BUILD)/$(1)/abstract.sum: FORCE $(BUILD)/$(1)/12_final.odb $(BUILD)/$(1)/route/$(1).spef \
+    $(BUILD)/$(1)/abstract.sdc flow/steps/abstract.tcl $$($(2)_FLOW) $(FAST_LIBS) $(TYPICAL_LIBS) $(if $(4),$(4)_FF.lib $(4)_TT.lib)
+	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION))
 
-$(PLANE_CORNERS) $(PLANE_LEF) &: $(BUILD)/rcc_plane/abstract.sum
-	@mkdir -p $(PLANE_VIEW_DIR)
-	$(call abstract,SS,$(SLOW_LIBS))
-	$(call abstract,FF,$(FAST_LIBS))
-	$(call abstract,TT,$(TYPICAL_LIBS))
+$$($(2)_VIEW_LIBS) $$($(2)_VIEW_LEF) &: $(BUILD)/$(1)/abstract.sum
+	@mkdir -p $$($(2)_VIEW_DIR)
+	$$(call abstract,$(1),$(2),SS,$(SLOW_LIBS) $(if $(4),$(4)_SS.lib))
+	$$(call abstract,$(1),$(2),FF,$(FAST_LIBS) $(if $(4),$(4)_FF.lib))
+	$$(call abstract,$(1),$(2),TT,$(TYPICAL_LIBS) $(if $(4),$(4)_TT.lib))
 
-plane-abstract: $(PLANE_CORNERS) $(PLANE_LEF)
+$(2)-abstract: $$($(2)_VIEW_LIBS) $$($(2)_VIEW_LEF)
+endef
+
+# $(1) level, $(2) short name, $(3) corner, $(4) its libraries
+abstract = $(call run_stage,$(2),13_abstract_$(3),$($(2)_ENV) FLOW_LIBS="$(4) $(SRAM_LIBS)" FLOW_FAST_LIBS= \
+  FLOW_SDC=$(BUILD)/$(1)/abstract.sdc FLOW_IN=$(BUILD)/$(1)/12_final.odb FLOW_CORNER=$(3) \
+  FLOW_SPEF=$(BUILD)/$(1)/route/$(1).spef FLOW_OUT=$($(2)_VIEW_DIR)/$(1)_$(3).lib \
+  FLOW_LEF=$(if $(filter SS,$(3)),$($(2)_VIEW_LEF)) $(PNR) flow/steps/abstract.tcl)
+
+$(eval $(call level_views,rcc_plane,plane,$(PLANE_SDC),))
+$(eval $(call level_views,rcc_top,top,$(TOP_SDC),$(PLANE_VIEW_DIR)/rcc_plane))
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and the constraints of each mode as the timer resolved them
+# on the routed layout, for each level.
+# $(1) level, $(2) short name
+define level_handoff
+$(BUILD)/views/$(1)/$(1).%.sdc: $(BUILD)/$(1)/12_final.odb $(BUILD)/$(1)/route/$(1).spef constraints/$(1).%.sdc flow/steps/mode_sdc.tcl
+	$$(call run_stage,$(2),14_sdc_$$*,$($(2)_ENV) FLOW_FAST_LIBS= FLOW_SDC=constraints/$(1).$$*.sdc \
+	  FLOW_IN=$(BUILD)/$(1)/12_final.odb FLOW_SPEF=$(BUILD)/$(1)/route/$(1).spef FLOW_OUT=$$@ $(PNR) flow/steps/mode_sdc.tcl)
+
+$(2)_HANDOFF := $(addprefix $(BUILD)/views/$(1)/,$(1).gds $(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc)
+
+$(BUILD)/views/$(1)/$(1).gds: $(BUILD)/$(1)/gds/$(1).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(BUILD)/views/$(1)/$(1).lef: $$($(2)_VIEW_LEF)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(BUILD)/views/$(1)/$(1)_%.lib: $$($(2)_VIEW_DIR)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(BUILD)/views/$(1)/$(1).v: $(BUILD)/$(1)/route/$(1).v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(BUILD)/views/$(1)/$(1).spef: $(BUILD)/$(1)/route/$(1).spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call level_handoff,rcc_plane,plane))
+$(eval $(call level_handoff,rcc_top,top))
+
+views: $(plane_HANDOFF) $(top_HANDOFF)
 
 # EQUIVALENCE
 # The stitched netlist of the partition against its RTL, in functional mode, without the scan outputs.
@@ -209,7 +303,7 @@ plane-equivalence: $(BUILD)/rcc_plane/equivalence.pass
 
 # EARLY SIGN-OFF
 # The constraints and taps of each placed level, in every mode and corner. The top reads the partition
-# through its placed views.
+# through the views of the routed partition.
 $(BUILD)/signoff/rcc_plane.early/passed: $(BUILD)/rcc_plane/7_place.odb signoff/rcc_plane.toml $(PLANE_SDC) constraints/rcc_plane.shift.sdc
 	$(call early,rcc_plane)
 
@@ -223,6 +317,27 @@ define early
 	@grep -q '^SIGNOFF PARTIAL' $(BUILD)/$(1)/logs/early.log
 	@touch $@
 endef
+
+# WHOLE SIGN-OFF
+# Every level from its RTL to GDS and its views, then the sign-off command on the partition and on the top,
+# one at a time, and the project's own checks. Each step runs even when an earlier one failed, and the
+# target fails at the end if any did. The command records each run's figures in runs/signoff.csv.
+SIGNOFF_RUN_JOBS := 8
+OWN_CHECKS := targets-rcc_plane targets-rcc_top flat-timing scan-shift reset-x latency
+
+signoff: plane-gds top-gds views
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	for level in rcc_plane rcc_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) --record --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
+	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 plane-early: $(BUILD)/signoff/rcc_plane.early/passed
 top-early: $(BUILD)/signoff/rcc_top.early/passed
@@ -240,4 +355,6 @@ clean:
 
 # OWN CHECKS AND LANDING CHECKS
 include tests/tests.mk
+include tests/netlist.mk
+-include tests/targets.mk
 include ci.mk

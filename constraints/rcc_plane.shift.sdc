@@ -22,7 +22,7 @@ set_load 3 [all_outputs]
 # WEST EDGE AND PLANE CHAINS, PLANE CLOCK
 source /opt/signoff/sdc.tcl
 set plane_outside [at_mean_arrival plane_clk]
-set plane_inputs [get_ports {plane_rst_n plane_valid plane_data* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set plane_inputs [get_ports {plane_valid plane_data* scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
 set plane_outputs [get_ports {plane_credit plane_link_up scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
 set_input_delay {*}$plane_outside -max 2000 $plane_inputs
 set_input_delay {*}$plane_outside -min 0 $plane_inputs
@@ -37,6 +37,13 @@ set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 2000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# PLANE RESET
+# As in functional mode, the asynchronous reset pin reaches only its synchronizer. It is bounded
+# to one functional plane cycle, and its hold check is cut.
+set_input_delay -clock plane_clk 0 [get_ports plane_rst_n]
+set_max_delay 1280 -ignore_clock_latency -from [get_ports plane_rst_n]
+set_false_path -hold -from [get_ports plane_rst_n]
 
 # FIFO CROSSING, PLANE TO CORE
 # Gray write pointer, plane reset and link state into their synchronizers in the core

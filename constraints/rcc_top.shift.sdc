@@ -55,7 +55,7 @@ foreach plane {0 1 2 3} {
     set outside [at_mean_arrival plane_clk$plane]
     set scan_in [lmap chain $chains(plane_clk$plane) { string cat "scan_in\[" $chain "\]" }]
     set scan_out [lmap chain $chains(plane_clk$plane) { string cat "scan_out\[" $chain "\]" }]
-    set inputs [get_ports "plane_rst_n$plane plane_valid$plane plane_data$plane* $scan_in"]
+    set inputs [get_ports "plane_valid$plane plane_data$plane* $scan_in"]
     set outputs [get_ports "plane_credit$plane plane_link_up$plane $scan_out"]
     set_input_delay {*}$outside -max 2000 $inputs
     set_input_delay {*}$outside -min 0 $inputs
@@ -67,7 +67,7 @@ foreach plane {0 1 2 3} {
 set core_outside [at_mean_arrival core_clk]
 set scan_in [lmap chain $chains(core_clk) { string cat "scan_in\[" $chain "\]" }]
 set scan_out [lmap chain $chains(core_clk) { string cat "scan_out\[" $chain "\]" }]
-set core_inputs [get_ports "core_rst_n cpl_ready evt_ready $scan_in"]
+set core_inputs [get_ports "cpl_ready evt_ready $scan_in"]
 set core_outputs [get_ports "cpl_valid cpl_data* evt_valid evt_queue* evt_cause $scan_out"]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -91,3 +91,16 @@ set_input_delay {*}$axi_outside -max 2000 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 2000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# RESETS
+# As in functional mode, each asynchronous reset pin reaches only its synchronizers. It is bounded
+# to one functional cycle of the clock that it resets, and its hold check is cut. The zero input
+# delay only gives the bound a start point.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay 1111.111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+foreach plane {0 1 2 3} {
+    set_input_delay -clock plane_clk$plane 0 [get_ports plane_rst_n$plane]
+    set_max_delay 1280 -ignore_clock_latency -from [get_ports plane_rst_n$plane]
+    set_false_path -hold -from [get_ports plane_rst_n$plane]
+}

@@ -382,6 +382,52 @@ Clocks and resets
   cycles of the clock), the round trip of the link reset handshake (about ten plane
   cycles), and the divider restart.
 
+Clock trees and skew schedule
+-----------------------------
+
+Each level builds its trees after detailed placement, from LVT buffers (``BUFx4``,
+``BUFx8`` and ``BUFx12f``), with the tree's own skew bounded to 40 ps. The constraints
+are then read again, so the port budgets count from the mean arrival at the registers,
+and setup and hold are repaired at the slow and fast corners together.
+
+- In a partition, ``core_clk`` enters on the east edge and ``plane_clk`` on the west
+  edge. Each tree reaches its registers after about 170 ps. The Liberty views carry
+  that insertion as the clock tree path of each clock pin.
+- At the top, ``core_clk`` enters on the east edge at mid-height. The tree builder reads
+  the partitions' clock tree paths, so each partition's ``core_clk`` pin is reached early
+  by the partition's own insertion and its registers land with the top's.
+- The divider register of ``cfg_clk`` is clocked 240 ps ahead of the balanced tree.
+  That is about the divider's clock to output, the test mux and the ``cfg_clk`` tree, so
+  the ``cfg_clk`` sinks land with the ``core_clk`` sinks, as the single-cycle paths
+  between them need.
+- Each plane clock drives only its partition's pin at the top, through one buffer.
+
+The scheduled sinks are the clock pins of the 20 SRAMs and the bank update-loop
+registers. Their planned offsets stand in flow/rcc_top/skew_schedule.tsv, which the
+clock tree step builds as pin latencies and the target check reads back after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Count
+     - Planned offset
+     - Reason
+   * - ``rclk`` and ``wclk`` of the 16 ring RAMs and 4 state RAMs
+     - 40
+     - -60 ps
+     - more time for the ring read into SEC-DED and the state read into the loop,
+       and hold margin at the SRAM inputs, which need 50 ps
+   * - bank update-loop registers (``u_bank*.u_update.loop_*``)
+     - 632
+     - 0 ps
+     - their outputs start the refused and duplicate counts, the top's worst
+       paths at placement, so a late offset would cost more than it gains
+
+The SRAM offset and a loop register's offset add up on the read side's hold check, and
+their sum stays at 60 ps, under the 150 ps bound. The write ports pay the 60 ps from
+their setup slack. Routed offsets and their measurement are in the run records.
+
 Modes and scan
 --------------
 

@@ -71,6 +71,34 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3.0
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock mux or test-only logic; the pin keeps its test control set equal to the top's, and the shift constraints hold it"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "FIFO pointers cross in Gray code through two-flop synchronizers, so one bit changes at a time"
+
+[[crossing]]
+scheme = "reset"
+from = ["plane_rst_n"]
+to = ["u_plane_reset.stage1_q"]
+reason = "the plane reset pin is asynchronous and reaches only its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.core_halt_q", "u_plane_reset.stage2_q", "u_rx.link_up_q"]
+reason = "level signals that each side holds for many cycles: the core halt, the synchronized plane reset and the link state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].entry_q"]
+reason = "FIFO words are written before the write pointer that covers them, and the core side reads an entry only once the synchronized write pointer has passed it"
+
 # PARTITION BENCH
 [[extra_bench]]
 top = "rcc_plane_tb"

@@ -3,8 +3,8 @@ set targets {
   rcc_plane {utilization 0.60 top_layer M5 supply_layer M5 chains 10}
   rcc_top   {utilization 0.52 top_layer M7 supply_layer M9 chains 32}
 }
-set utilization_below 0.02   ;# the outline snaps to the row and track grid
-set utilization_above 0.05   ;# taps, ties and placement repair before the clock tree
+set utilization_below 0.03   ;# the outline snaps to the row and track grid
+set utilization_above 0.02   ;# the placed design may not reach the target before the tree and repair
 set chain_limit 500
 set channel_limit 10.0
 set strip_least 4.0
@@ -196,8 +196,16 @@ if {$room <= 0} {
   result utilization 0 "the layout has no rows or no room outside the partitions"
   finish
 }
+# The outline leaves room for the growth that the tree, hold buffers and repair bring after placement,
+# so the placed design lies below the target by about that share. The routed utilization is held to
+# the target itself by the level's own target check.
+set growth [flow_value placement_growth]
+if {$growth eq ""} {
+  result utilization/growth 0 "the flow gives no placement_growth"
+  set growth 0
+}
 set utilization [expr {$used / $room}]
-set low [expr {$planned - $utilization_below}]
+set low [expr {$planned / (1 + $growth) - $utilization_below}]
 set high [expr {$planned + $utilization_above}]
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% %s, for %.0f%% (%.0f to %.0f%% allowed)" [expr {100 * $utilization}] $basis \

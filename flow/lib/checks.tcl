@@ -73,7 +73,7 @@ proc check_constrained {{stitched 1}} {
   set clock_ports 0
   foreach line [split $text \n] {
     set item [string trim $line]
-    if {$item eq ""} {
+    if {$item eq "" || [string match *STA-1122* $item]} {
       continue
     }
     if {[string match Warning:* $item]} {

@@ -13,9 +13,20 @@ set_thread_count [flow_setting FLOW_THREADS]
 
 # LIBRARIES
 # Repair keeps to the cells that synthesis may use, so the slow hold buffers never serve as repeaters.
+# With fast libraries given, the session has a slow and a fast corner, so that hold is repaired where it binds.
 proc read_libraries {} {
-  foreach lib [flow_setting FLOW_LIBS] {
-    read_liberty $lib
+  if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+    define_corners slow fast
+    foreach lib [flow_setting FLOW_LIBS] {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FLOW_FAST_LIBS) {
+      read_liberty -corner fast $lib
+    }
+  } else {
+    foreach lib [flow_setting FLOW_LIBS] {
+      read_liberty $lib
+    }
   }
   set_dont_use [flow_setting FLOW_DONT_USE]
 }
@@ -30,7 +41,13 @@ proc read_physical_libraries {} {
 proc read_constraints {sdc} {
   with_output_to_variable output { read_sdc $sdc }
   puts -nonewline $output
-  set misses [regexp -all -line -inline {^.*(?:not found|matched no|no match|STA-[0-9]+).*$} $output]
+  set misses {}
+  foreach line [regexp -all -line -inline {^.*(?:not found|matched no|no match|STA-[0-9]+).*$} $output] {
+    # The fast library lacks a few arcs of the slow one; that is told when the constraints first time the design.
+    if {![string match *STA-1122* $line]} {
+      lappend misses $line
+    }
+  }
   if {[llength $misses] > 0} {
     error "constraints in $sdc name objects that do not exist:\n[join $misses \n]"
   }
@@ -55,6 +72,40 @@ proc load_stage {} {
   read_db [flow_setting FLOW_IN]
   read_constraints [flow_setting FLOW_SDC]
   set_wire_values
+}
+
+# Behind the tree the constraints are read again, so that the port budgets count from the mean arrival
+# at the registers.
+proc load_clocked_stage {} {
+  read_libraries
+  read_db [flow_setting FLOW_IN]
+  set_wire_values
+  set ::clock_tree_built 1
+  read_constraints [flow_setting FLOW_SDC]
+  set_propagated_clock [all_clocks]
+}
+
+# The extracted wires reach the timer through a SPEF, once for each corner.
+proc extract_wires {spef} {
+  extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+  write_spef $spef
+  if {[info exists ::env(FLOW_FAST_LIBS)] && $::env(FLOW_FAST_LIBS) ne ""} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  } else {
+    read_spef $spef
+  }
+}
+
+# Tool settings that have no OpenROAD command are kept apart, as lists of further options by step.
+proc tool_options {step} {
+  if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne "" && ![info exists ::tool_settings]} {
+    source $::env(FLOW_HOOKS)
+  }
+  if {[info exists ::tool_settings] && [dict exists $::tool_settings $step]} {
+    return [dict get $::tool_settings $step]
+  }
+  return {}
 }
 
 proc save_stage {} {
@@ -219,3 +270,24 @@ proc cut_rows_in {x_min y_min x_max y_max} {
   }
 }
 
+
+# CLOCK TREE
+# The platform's clock wire values are those of the lower layers; the tree is routed on the upper ones.
+proc set_clock_wires {} {
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# A level with scheduled sinks redefines these two.
+proc prepare_clock_tree {} {}
+proc finish_clock_tree {} {}
+
+# FILL
+proc filler_cells {flavours} {
+  set masters {}
+  foreach flavour $flavours {
+    foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend masters ${size}_ASAP7_75t_$flavour
+    }
+  }
+  return $masters
+}

@@ -1,10 +1,16 @@
 # CELLS
+# Fillers and decaps fill the rows after routing and count neither as cells nor as used area.
+proc is_filler {master} {
+  return [expr {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]}]
+}
+
 proc report_cell_summary {} {
   set cells 0
   set registers 0
   set gates 0
   set macros 0
   set taps 0
+  set fillers 0
   set area 0.0
   set flavours [dict create R 0 L 0 SL 0]
   foreach inst [[block] getInsts] {
@@ -16,6 +22,10 @@ proc report_cell_summary {} {
     }
     if {[$master getType] eq "CORE_WELLTAP"} {
       incr taps
+      continue
+    }
+    if {[is_filler $master]} {
+      incr fillers
       continue
     }
     incr cells
@@ -35,6 +45,7 @@ proc report_cell_summary {} {
   puts [format "clock_gates      %d" $gates]
   puts [format "macros           %d" $macros]
   puts [format "taps             %d" $taps]
+  puts [format "fillers          %d" $fillers]
   puts [format "cell_area_um2    %.1f" $area]
   foreach flavour {R L SL} {
     set count [dict get $flavours $flavour]
@@ -53,6 +64,9 @@ proc report_utilization {} {
   set used 0.0
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
+    if {[is_filler $master]} {
+      continue
+    }
     set box [$inst getBBox]
     set used [expr {$used + [microns [$box dx]] * [microns [$box dy]]}]
   }
@@ -74,16 +88,27 @@ proc clock_slack {clock} {
   return [list $worst $total $count]
 }
 
+proc hold_slack {clock} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -path_group $clock -group_path_count 1] {
+    set worst [get_property $path slack]
+  }
+  set count 0
+  foreach path [find_timing_paths -path_delay min -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    incr count
+  }
+  return [list $worst $count]
+}
+
 proc report_clock_slack {} {
-  puts [format "%-14s %10s %12s %10s" clock wns_ps tns_ps failing]
+  puts [format "%-14s %10s %12s %10s %10s %10s" clock wns_ps tns_ps failing hold_ps failing]
   foreach clock [all_clocks] {
     set name [get_full_name $clock]
     lassign [clock_slack $name] worst total count
-    if {$worst eq ""} {
-      puts [format "%-14s %10s %12.1f %10d" $name none $total $count]
-    } else {
-      puts [format "%-14s %10.1f %12.1f %10d" $name $worst $total $count]
-    }
+    lassign [hold_slack $name] hold hold_count
+    set worst [expr {$worst eq "" ? "none" : [format %.1f $worst]}]
+    set hold [expr {$hold eq "" ? "none" : [format %.1f $hold]}]
+    puts [format "%-14s %10s %12.1f %10d %10s %10d" $name $worst $total $count $hold $hold_count]
   }
 }
 
@@ -136,4 +161,25 @@ proc report_stage_timing {name} {
   tee -quiet -file $::flow_reports/${name}_worst.txt [list report_worst_paths 10]
   tee -quiet -file $::flow_reports/${name}_paths.txt [list report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout input_pin} -digits 1]
   puts [exec cat $::flow_reports/${name}_clocks.txt]
+}
+
+# CLOCK TREE
+proc report_clock_tree {name} {
+  tee -quiet -file $::flow_reports/${name}_clock_tree.txt report_clock_latency
+  tee -quiet -append -file $::flow_reports/${name}_clock_tree.txt report_clock_skew
+}
+
+# The router's markers left at the end of detailed routing; the count goes to the stage's report.
+proc check_route_markers {file {report route_markers.txt}} {
+  set count 0
+  if {[file exists $file]} {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set count [regexp -all -line {^\s*violation type:} $text]
+    if {$count == 0 && [string trim $text] ne ""} {
+      error "the router's marker file $file has lines that are not read"
+    }
+  }
+  write_report $report "router markers $count\n"
 }

@@ -11,15 +11,15 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # GRID
-# M1 and M2 follow the rows. M3 straps tie the rails together, and every other one carries an M5 strap on top of it, which is the supply pin that the top lands on.
+# M1 and M2 follow the rows and come up to M5 straps through stacked vias. The M5 straps are the supply pins
+# that the top lands on. M3 straps under the M5 straps are left out, because a via array along two parallel
+# straps draws one long M4 shape, which breaks the M4 width rule.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M3 -width 0.090 -spacing 0.198 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.168 -pitch 10.8 -offset 1.335
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.168 -pitch 5.4 -offset 1.335
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M3}
-add_pdn_connect -grid core -layers {M3 M5}
+add_pdn_connect -grid core -layers {M2 M5}
 pdngen
 
 check_supplies

@@ -1,5 +1,8 @@
 # FLOORPLAN
+# The tree, port buffers and hold and timing repair add about a twelfth to the scan cell area,
+# and the outline counts it, so the routed partition lands at its planned utilization.
 set core_utilization 0.60
+set placement_growth 0.09
 set core_aspect [expr {76.0 / 66.0}]
 set core_margin 0.54
 set site_name asap7sc7p5t
@@ -33,3 +36,18 @@ set scan_chains {
 set scan_chain_limit 500
 set scan_port_edge right
 set scan_walk_edge right
+
+# CLOCK TREE
+# LVT buffers keep the insertion and its share of the derates low.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+
+# REPAIR
+set hold_margin 10
+
+# ROUTING
+set route_adjustment 0.25
+
+# FILL
+set filler_masters [filler_cells {R L SL}]

@@ -26,6 +26,9 @@ set partition_area [expr {[llength $partitions] * $partition_width * $partition_
 
 # Places snap to 2.16 um, where the rows and the M4 tracks of both levels line up, so the partitions' pins sit on the top's tracks.
 set pitch_grid 2.16
+if {abs($partition_height / $pitch_grid - round($partition_height / $pitch_grid)) > 1e-6} {
+  error [format "the partition height %.3f um is not a multiple of %.2f um, so its pins would miss the top's tracks" $partition_height $pitch_grid]
+}
 set die_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $top_utilization + $partition_area}]
 set die_height [snap [expr {sqrt($die_area * $top_aspect)}] $pitch_grid]
 set die_width [snap [expr {$die_area / $die_height}] 0.432]
@@ -78,7 +81,16 @@ set state_master [[ord::get_db] findMaster fakeregfile_32x46]
 set state_width [microns [$state_master getWidth]]
 set state_height [microns [$state_master getHeight]]
 set west_column [snap $strip_left 0.432]
-set east_column [snap [expr {$die_width - $east_lane - $ring_width}] 0.432]
+# The west column's pins, mirrored onto its east edge, fall between the M3 and M5 tracks, and the router
+# reaches them along M4. In R0 on the 0.432 um grid the east column's pins fell on an M5 track, and their
+# vias crowded the RAM's obstruction (3,624 router markers). The east column therefore takes the west
+# column's pin phase in the 0.144 um period of those tracks.
+set track_period 0.144
+set pin_box [[$ring_master findMTerm {wdata_in[0]}] getBBox]
+set pin_width [microns [expr {[$pin_box xMax] - [$pin_box xMin]}]]
+set pin_phase [expr {fmod($west_column + $ring_width - $pin_width, $track_period)}]
+set east_column [expr {floor(($die_width - $east_lane - $ring_width - $pin_phase) / $track_period) * $track_period + $pin_phase}]
+set east_column [expr {round($east_column * 1000) / 1000.0}]
 set fence_width [expr {$east_column - $west_column - $ring_width - 2 * $ram_hold_room}]
 if {$fence_width < 2 * $state_width} {
   error [format "the bank logic between the RAM columns is %.2f um wide, too narrow for the state RAM and its loop" $fence_width]

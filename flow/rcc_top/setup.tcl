@@ -1,10 +1,11 @@
 # FLOORPLAN
-# The die is sized from area at one wide by three tall, which makes it taller than the partition column.
-# Placement repair adds about a fifth to the top's cell area, mostly buffers for slew and timing on the long
-# nets of the tall die. The outline counts half of that, so the placed top lands inside its planned share.
+# The die is sized from area at about one wide by three tall, which makes it taller than the partition column.
+# Repair, the clock tree and hold buffers add about a third to the top's scan cell area, mostly buffers on the
+# long nets of the tall die, and the outline counts all of it, so the routed top lands at its planned share.
+# The die is a little wider than 1:3, because the lane beside the partitions carries the crossbar.
 set top_utilization 0.52
-set placement_growth 0.10
-set top_aspect 3.0
+set placement_growth 0.35
+set top_aspect 2.85
 set north_share 0.5
 set axi_strip 10.8
 set scan_strip 4.32
@@ -16,7 +17,9 @@ set tap_distance 25
 # PARTITIONS AND BANKS
 set port_strip 4.32
 set partition_channel 8.0
-set skid_lane 8.64
+# The crossbar's skids and the bank inputs sit in the lane between the partitions and the west RAM column,
+# and every plane's bus runs down it to all four banks. At 8.64 um the lane overflowed in global routing.
+set skid_lane 17.28
 set east_lane 4.32
 set ram_hold_room 2.16
 set bank_fenced_units {u_update u_post}
@@ -59,3 +62,61 @@ set scan_port_edge bottom
 # Chains run in bands across the width, out from the east side and back. Strips up the height would jump
 # from the south strip to the north strip over the partition column.
 set scan_walk_edge right
+
+# CLOCK TREE
+# The scheduled sinks get their planned offsets as pin latencies, which the tree builds as skew.
+# The divider register is clocked early by about its own clock to output, the test mux and the
+# configuration tree, so that the cfg_clk sinks meet the core_clk sinks.
+set skew_schedule flow/rcc_top/skew_schedule.tsv
+set divider_register u_cfg_clock.divider_q*
+set divider_offset -240
+
+proc read_skew_schedule {file} {
+  set rows {}
+  set handle [open $file]
+  gets $handle header
+  if {$header ne "sinks\tclock\toffset_ps"} {
+    error "$file does not start with the header sinks, clock, offset_ps"
+  }
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line \t] sinks clock offset
+    if {![string is double -strict $offset]} {
+      error "$file: no offset in '$line'"
+    }
+    lappend rows $sinks $clock $offset
+  }
+  close $handle
+  return $rows
+}
+
+proc prepare_clock_tree {} {
+  foreach {sinks clock offset} [read_skew_schedule $::skew_schedule] {
+    set pins [get_pins $sinks]
+    if {[llength $pins] == 0} {
+      error "the scheduled sinks $sinks match no pin"
+    }
+    if {$offset != 0} {
+      set_clock_latency -clock $clock $offset $pins
+    }
+  }
+  set divider_pins [get_pins -of_objects [get_cells $::divider_register] -filter "is_register_clock == 1"]
+  set_clock_latency -clock core_clk $::divider_offset $divider_pins
+}
+
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+
+# REPAIR
+set hold_margin 10
+
+# ROUTING
+# The lane beside the partitions carries the crossbar and overflowed at the usual 0.25, while 0.15 routes
+# with some local crowding that the detailed router can take.
+set route_adjustment 0.15
+
+# FILL
+set filler_masters [filler_cells {R L SL}]

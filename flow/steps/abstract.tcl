@@ -3,8 +3,8 @@ source flow/$flow_level/setup.tcl
 
 # The views are written at one corner per session, from constraints without the driving cells,
 # because a driving cell would be counted into every arc of the timing model.
-load_stage
-estimate_parasitics -placement
+load_clocked_stage
+read_spef [flow_setting FLOW_SPEF]
 
 if {[info exists ::env(FLOW_LEF)] && $::env(FLOW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)

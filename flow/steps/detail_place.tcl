@@ -6,6 +6,10 @@ source flow/$flow_level/setup.tcl
 load_stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# PORTS
+# Each switching port gets a buffer of its own, so the load and drive outside do not reach into the logic.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
