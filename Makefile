@@ -356,5 +356,5 @@ clean:
 # OWN CHECKS AND LANDING CHECKS
 include tests/tests.mk
 include tests/netlist.mk
--include tests/targets.mk
+include tests/targets.mk
 include ci.mk

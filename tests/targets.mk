@@ -1,0 +1,105 @@
+# OWN TARGETS
+# The clock tree, hold-buffer, SLVT and utilization targets of each routed level, and flat timing across the
+# hierarchy. Each timer session reads one corner, because the fast Liberty lacks some arcs of the slow one.
+TARGETS_STA      := sta -no_init -no_splash -threads 1 -exit
+TARGETS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+SKEW_SCHEDULE    ?= flow/rcc_top/skew_schedule.tsv
+TARGETS_OUT      ?= $(BUILD)
+
+rcc_plane_DEF      ?= $(BUILD)/rcc_plane/route/rcc_plane.def
+rcc_plane_NETLIST  ?= $(BUILD)/rcc_plane/route/rcc_plane.v
+rcc_plane_SPEF     ?= $(BUILD)/rcc_plane/route/rcc_plane.spef
+rcc_plane_LOGS     ?= $(BUILD)/rcc_plane/logs/*.log
+rcc_top_DEF        ?= $(BUILD)/rcc_top/route/rcc_top.def
+rcc_top_NETLIST    ?= $(BUILD)/rcc_top/route/rcc_top.v
+rcc_top_SPEF       ?= $(BUILD)/rcc_top/route/rcc_top.spef
+rcc_top_LOGS       ?= $(BUILD)/rcc_top/logs/*.log
+
+rcc_plane_NETLISTS  = $(rcc_plane_NETLIST)
+rcc_top_NETLISTS    = $(rcc_top_NETLIST) $(rcc_plane_NETLIST)
+rcc_plane_LAYOUT_LEFS = $(CELL_LEFS)
+rcc_top_LAYOUT_LEFS   = $(CELL_LEFS) $(SRAM_LEFS) $(PLANE_LEF)
+
+.PHONY: targets-rcc_plane targets-rcc_top flat-timing targets-bad targets-bad-rcc_plane targets-bad-rcc_top
+
+# $(1) folder, $(2) step, $(3) command; each step leaves its log, and its status and seconds in steps.txt
+target_step = { start=$$(date +%s); $(3) > $(1)/$(2).log 2>&1; echo "$(2) $$? $$(( $$(date +%s) - start ))" >> $(1)/steps.txt; }
+
+# $(1) level, $(2) corner, $(3) Liberty, $(4) mode, $(5) SPEF of the level (the partition's goes in TARGETS_PLANE_SPEF)
+timer_inputs = TARGETS_LEVEL=$(1) TARGETS_CORNER=$(2) TARGETS_LIBS="$(3) $(SRAM_LIBS)" TARGETS_NETLISTS="$($(1)_NETLISTS)" \
+  TARGETS_SPEF=$(5) TARGETS_SDC=constraints/$(1).$(4).sdc
+
+# LEVEL TARGETS
+# $(1) level, $(2) folder, $(3) DEF, $(4) SPEF, $(5) flow logs, $(6) skew schedule (top only), $(7) expected failures
+define level_targets
+	@rm -rf $(2) && mkdir -p $(2)
+	@echo "$(1) targets in $(2)"
+	@$(call target_step,$(2),arrivals_SS,$(call timer_inputs,$(1),SS,$(SLOW_LIBS),func,$(4)) \
+	  TARGETS_PLANE_SPEF=$(rcc_plane_SPEF) TARGETS_OUT=$(2)/arrivals_SS.tsv $(TARGETS_STA) tests/targets/clock_arrivals.tcl) & \
+	 $(call target_step,$(2),arrivals_FF,$(call timer_inputs,$(1),FF,$(FAST_LIBS),func,$(4)) \
+	  TARGETS_PLANE_SPEF=$(rcc_plane_SPEF) TARGETS_OUT=$(2)/arrivals_FF.tsv $(TARGETS_STA) tests/targets/clock_arrivals.tcl) & \
+	 $(call target_step,$(2),cells,TARGETS_LEVEL=$(1) TARGETS_DEF=$(3) TARGETS_LEFS="$($(1)_LAYOUT_LEFS)" \
+	  TARGETS_LOGS="$(5)" $(TARGETS_OPENROAD) tests/targets/cell_shares.tcl) & \
+	 wait
+	@$(call target_step,$(2),clocks,python3 tests/targets/clock_targets.py --level $(1) \
+	  --arrivals SS $(2)/arrivals_SS.tsv --arrivals FF $(2)/arrivals_FF.tsv $(if $(6),--schedule $(6) --table $(2)/skew_schedule.tsv))
+	@python3 tests/targets/verdict.py --folder $(2) --title "$(1) targets from $(3) and $(4)" \
+	  --steps arrivals_SS arrivals_FF clocks cells \
+	  --items inputs parasitics sinks skew insertion offsets hold_buffers/naming hold_buffers/share slvt_share utilization \
+	  $(if $(6),--tables $(2)/skew_schedule.tsv) $(if $(7),--expect $(7))
+endef
+
+targets-rcc_plane:
+	$(call level_targets,rcc_plane,$(TARGETS_OUT)/rcc_plane/targets,$(rcc_plane_DEF),$(rcc_plane_SPEF),$(rcc_plane_LOGS),,)
+
+targets-rcc_top:
+	$(call level_targets,rcc_top,$(TARGETS_OUT)/rcc_top/targets,$(rcc_top_DEF),$(rcc_top_SPEF),$(rcc_top_LOGS),$(SKEW_SCHEDULE),)
+
+# FLAT TIMING
+# $(1) level, $(2) folder, $(3) SPEF of the level, $(4) SPEF of the partition, $(5) expected failures
+define flat_timing
+	@rm -rf $(2) && mkdir -p $(2)
+	@echo "flat timing of $(1) in $(2)"
+	@$(foreach scene,func_SS func_FF shift_SS shift_FF,$(call target_step,$(2),$(scene),$(call timer_inputs,$(1),$(word 2,$(subst _, ,$(scene))),$(if $(findstring SS,$(scene)),$(SLOW_LIBS),$(FAST_LIBS)),$(word 1,$(subst _, ,$(scene))),$(3)) \
+	  TARGETS_PLANE_SPEF=$(4) TARGETS_MODE=$(word 1,$(subst _, ,$(scene))) TARGETS_TABLE=$(2)/$(scene)_clocks.txt $(TARGETS_STA) tests/targets/flat_timing.tcl) & ) wait
+	@python3 tests/targets/verdict.py --folder $(2) --title "flat timing of $(1) from $($(1)_NETLISTS), $(3)$(if $(filter rcc_top,$(1)), and $(4))" \
+	  --steps func_SS func_FF shift_SS shift_FF --items parasitics setup hold \
+	  --tables $(foreach scene,func_SS func_FF shift_SS shift_FF,$(2)/$(scene)_clocks.txt) $(if $(5),--expect $(5))
+endef
+
+flat-timing:
+	$(call flat_timing,rcc_top,$(TARGETS_OUT)/flat,$(rcc_top_SPEF),$(rcc_plane_SPEF),)
+
+# BAD INPUTS
+# Each check is seen to fail on a damaged copy of the routed layout, or on a wrong schedule. A bad run passes only
+# when every failure it expects is reported.
+TARGETS_BAD := $(TARGETS_OUT)/targets_bad
+
+$(TARGETS_BAD)/late_clock.spef: $(rcc_plane_SPEF) tests/cases/spef_edit.py tests/targets.mk
+	@mkdir -p $(@D)
+	python3 tests/cases/spef_edit.py $< $@ --scale core_clk 20 --scale 'u_rx.link_up_q$$_SDFF_PP0_/CLK' 40
+
+$(TARGETS_BAD)/open_nets.spef: $(rcc_plane_SPEF) tests/cases/spef_edit.py tests/targets.mk
+	@mkdir -p $(@D)
+	python3 tests/cases/spef_edit.py $< $@ --drop 50
+
+$(TARGETS_BAD)/crowded.def $(TARGETS_BAD)/crowded.log &: $(rcc_plane_DEF) tests/cases/crowd_layout.py tests/targets.mk
+	@mkdir -p $(@D)
+	python3 tests/cases/crowd_layout.py $< $(TARGETS_BAD)/crowded.def --log $(TARGETS_BAD)/crowded.log --hold-buffers 1500 --slvt-every 3
+
+targets-bad-rcc_plane: $(TARGETS_BAD)/late_clock.spef $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/crowded.def
+	$(call level_targets,rcc_plane,$(TARGETS_BAD)/late_clock,$(rcc_plane_DEF),$(TARGETS_BAD)/late_clock.spef,$(rcc_plane_LOGS),, \
+	  skew/plane_clk/SS insertion/core_clk/SS)
+	$(call level_targets,rcc_plane,$(TARGETS_BAD)/crowded,$(TARGETS_BAD)/crowded.def,$(TARGETS_BAD)/open_nets.spef,$(rcc_plane_LOGS) $(TARGETS_BAD)/crowded.log,, \
+	  parasitics/SS parasitics/FF hold_buffers/share slvt_share utilization)
+	$(call level_targets,rcc_plane,$(TARGETS_BAD)/no_hold_repair,$(rcc_plane_DEF),$(TARGETS_BAD)/missing.spef,tests/cases/flow_without_hold_repair.log,, \
+	  inputs hold_buffers/naming)
+	$(call flat_timing,rcc_plane,$(TARGETS_BAD)/flat_late_clock,$(TARGETS_BAD)/late_clock.spef,,setup/func/SS hold/func/SS)
+	$(call flat_timing,rcc_plane,$(TARGETS_BAD)/flat_open_nets,$(TARGETS_BAD)/open_nets.spef,,parasitics/func/SS parasitics/shift/FF)
+
+targets-bad-rcc_top: $(TARGETS_BAD)/open_nets.spef
+	$(call level_targets,rcc_top,$(TARGETS_BAD)/wrong_schedule,$(rcc_top_DEF),$(rcc_top_SPEF),$(rcc_top_LOGS),tests/cases/skew_schedule_bad.tsv, \
+	  offsets/coverage offsets/plan offsets/routed/SS offsets/paths)
+	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_open_nets_top,$(rcc_top_SPEF),$(TARGETS_BAD)/open_nets.spef,parasitics/func/SS parasitics/shift/FF)
+
+targets-bad: targets-bad-rcc_plane targets-bad-rcc_top

@@ -1,0 +1,88 @@
+source [file join [file dirname [info script]] load_flat.tcl]
+
+set output [setting TARGETS_OUT]
+set file [open $output w]
+puts $file "# $target_level $target_corner [file tail $target_sdc]"
+
+# PARASITICS
+lassign [unannotated_nets] count examples
+puts $file [join [list annotation $count [join $examples { }]] \t]
+
+# SINKS
+proc arrival {pin side} {
+  set value [get_property $pin arrival_${side}_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return [format %.2f $value]
+}
+
+proc write_sink {kind pin} {
+  set clocks [lsort [lmap clock [get_property $pin clocks] { get_full_name $clock }]]
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  puts $::file [join [list sink $kind [get_full_name $pin] $cell [join $clocks ,] [arrival $pin min] [arrival $pin max]] \t]
+}
+
+set falling [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock_pins -fall_clock [get_full_name $clock]] {
+    dict set falling [get_full_name $pin] 1
+  }
+}
+
+# A register that generates a clock, such as the configuration clock divider, belongs to the tree.
+set generators [dict create]
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    foreach cell [get_fanin -to $source -flat -only_cells -startpoints_only] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"] {
+        dict set generators [get_full_name $pin] 1
+      }
+    }
+  }
+}
+
+set rams [get_cells -hierarchical -quiet -filter "ref_name =~ fakeregfile_*" *]
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell] || [string match fakeregfile_* $cell]} {
+    continue
+  }
+  if {[dict exists $generators [get_full_name $pin]]} {
+    write_sink divider $pin
+  } elseif {[dict exists $falling [get_full_name $pin]]} {
+    write_sink falling $pin
+  } else {
+    write_sink register $pin
+  }
+}
+foreach ram $rams {
+  foreach port {rclk wclk} {
+    write_sink sram [get_pins [get_full_name $ram]/$port]
+  }
+}
+
+# SRAM TO LOOP PATHS
+set loops [get_cells -hierarchical -quiet u_bank*.u_update.loop_*]
+if {[llength $loops] > 0} {
+  foreach ram $rams {
+    set read_clock [get_pins [get_full_name $ram]/rclk]
+    set captures {}
+    foreach path [find_timing_paths -path_delay max -from $read_clock -to $loops -group_path_count 100000 -endpoint_path_count 1] {
+      set endpoint [get_property $path endpoint]
+      set register [get_cells -of_objects $endpoint]
+      foreach clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"] {
+        lappend captures [get_full_name $clock_pin]
+      }
+    }
+    foreach capture [lsort -unique $captures] {
+      puts $file [join [list path [get_full_name $read_clock] $capture] \t]
+    }
+  }
+}
+puts $file "end"
+close $file
+exit 0
