@@ -34,6 +34,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY (00) or SLVERR (10), so bit 0 of each response is 0 by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[7]", "s_axi_wdata[15]",
+         "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]",
+         "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+         "s_axi_wdata[30]"]
+reason = "registers are word aligned, so the two low address bits are not decoded, and no register field of the interface's map holds these data bits"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1_q"]
+reason = "the core reset pin is asynchronous and reaches only its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["plane_rst_n*"]
+to = ["u_plane*.plane_rst_n"]
+reason = "each plane reset pin goes straight to its partition's pin; the partition's own sign-off checks it into the partition's reset synchronizer"
+
 # SCAN PORTS, FUNCTIONAL
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
