@@ -291,3 +291,13 @@ proc filler_cells {flavours} {
   }
   return $masters
 }
+
+# HELD NETS
+# The functional constraints hold scan enable and test mode by case analysis, and repair leaves such nets
+# alone. Shift mode drives them, so their slew and load are repaired with the case analysis lifted.
+proc repair_held_nets {} {
+  set held [get_ports {scan_en test_mode}]
+  unset_case_analysis $held
+  repair_design
+  set_case_analysis 0 $held
+}

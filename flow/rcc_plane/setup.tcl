@@ -50,4 +50,4 @@ set hold_margin 10
 set route_adjustment 0.25
 
 # FILL
-set filler_masters [filler_cells {R L SL}]
+set filler_flavours {R L SL}

@@ -98,9 +98,8 @@ proc prepare_clock_tree {} {
     if {[llength $pins] == 0} {
       error "the scheduled sinks $sinks match no pin"
     }
-    if {$offset != 0} {
-      set_clock_latency -clock $clock $offset $pins
-    }
+    # A row planned at 0 is set too, so that the tree aims at those pins as exactly as at the others.
+    set_clock_latency -clock $clock $offset $pins
   }
   set divider_pins [get_pins -of_objects [get_cells $::divider_register] -filter "is_register_clock == 1"]
   set_clock_latency -clock core_clk $::divider_offset $divider_pins
@@ -119,4 +118,4 @@ set hold_margin 10
 set route_adjustment 0.15
 
 # FILL
-set filler_masters [filler_cells {R L SL}]
+set filler_flavours {R L SL}

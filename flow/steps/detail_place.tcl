@@ -12,6 +12,7 @@ buffer_ports -inputs -outputs
 
 # REPAIR
 estimate_parasitics -placement
+repair_held_nets
 repair_design
 repair_timing -setup
 

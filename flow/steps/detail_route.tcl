@@ -15,7 +15,7 @@ detailed_route -output_drc $flow_reports/route_drc.rpt \
 check_route_markers $flow_reports/route_drc.rpt
 
 # FILL
-filler_placement $filler_masters
+filler_placement [filler_cells $filler_flavours]
 global_connect
 check_placement -verbose
 check_supplies

@@ -23,7 +23,7 @@ detailed_route -output_drc $flow_reports/eco_drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
   {*}[tool_options detail_route]
 check_route_markers $flow_reports/eco_drc.rpt eco_markers.txt
-filler_placement $filler_masters
+filler_placement [filler_cells $filler_flavours]
 global_connect
 check_placement -verbose
 check_supplies

@@ -11,7 +11,7 @@ extract_wires $out_dir/$flow_level.spef
 # HAND-OFF FILES
 # The netlist leaves out taps and fillers, which have no function and no pins but supplies.
 write_def $out_dir/$flow_level.def
-write_verilog -remove_cells [concat $tap_master $filler_masters] $out_dir/$flow_level.v
+write_verilog -remove_cells [concat $tap_master [filler_cells $filler_flavours]] $out_dir/$flow_level.v
 write_sdc -no_timestamp $out_dir/$flow_level.sdc
 
 # RESULTS

@@ -16,6 +16,7 @@ report_stage_timing 9_grt_first
 # REPAIR
 # The repair moves and adds cells, and the incremental route follows them.
 global_route -start_incremental
+repair_held_nets
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
