@@ -45,7 +45,7 @@ define level_targets
 	  --arrivals SS $(2)/arrivals_SS.tsv --arrivals FF $(2)/arrivals_FF.tsv $(if $(6),--schedule $(6) --table $(2)/skew_schedule.tsv))
 	@python3 tests/targets/verdict.py --folder $(2) --title "$(1) targets from $(3) and $(4)" \
 	  --steps arrivals_SS arrivals_FF clocks cells \
-	  --items inputs parasitics sinks skew insertion offsets hold_buffers/naming hold_buffers/share slvt_share utilization \
+	  --items inputs parasitics sinks skew insertion $(if $(6),balance) offsets hold_buffers/naming hold_buffers/share slvt_share utilization \
 	  $(if $(6),--tables $(2)/skew_schedule.tsv) $(if $(7),--expect $(7))
 endef
 
@@ -79,6 +79,11 @@ $(TARGETS_BAD)/late_clock.spef: $(rcc_plane_SPEF) tests/cases/spef_edit.py tests
 	@mkdir -p $(@D)
 	python3 tests/cases/spef_edit.py $< $@ --scale core_clk 20 --scale 'u_rx.link_up_q$$_SDFF_PP0_/CLK' 40
 
+# The configuration clock's root net made far slower, so that its sinks lag the core clock's.
+$(TARGETS_BAD)/late_cfg.spef: $(rcc_top_SPEF) tests/cases/spef_edit.py tests/targets.mk
+	@mkdir -p $(@D)
+	python3 tests/cases/spef_edit.py $< $@ --scale 'u_cfg_clock.u_mux.u_mux/Y' 200
+
 $(TARGETS_BAD)/open_nets.spef: $(rcc_plane_SPEF) tests/cases/spef_edit.py tests/targets.mk
 	@mkdir -p $(@D)
 	python3 tests/cases/spef_edit.py $< $@ --drop 50
@@ -97,9 +102,10 @@ targets-bad-rcc_plane: $(TARGETS_BAD)/late_clock.spef $(TARGETS_BAD)/open_nets.s
 	$(call flat_timing,rcc_plane,$(TARGETS_BAD)/flat_late_clock,$(TARGETS_BAD)/late_clock.spef,,setup/func/SS hold/func/SS)
 	$(call flat_timing,rcc_plane,$(TARGETS_BAD)/flat_open_nets,$(TARGETS_BAD)/open_nets.spef,,parasitics/func/SS parasitics/shift/FF)
 
-targets-bad-rcc_top: $(TARGETS_BAD)/open_nets.spef
+targets-bad-rcc_top: $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/late_cfg.spef
 	$(call level_targets,rcc_top,$(TARGETS_BAD)/wrong_schedule,$(rcc_top_DEF),$(rcc_top_SPEF),$(rcc_top_LOGS),tests/cases/skew_schedule_bad.tsv, \
 	  offsets/coverage offsets/plan offsets/routed/SS offsets/paths)
+	$(call level_targets,rcc_top,$(TARGETS_BAD)/late_cfg,$(rcc_top_DEF),$(TARGETS_BAD)/late_cfg.spef,$(rcc_top_LOGS),$(SKEW_SCHEDULE),balance/SS)
 	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_open_nets_top,$(rcc_top_SPEF),$(TARGETS_BAD)/open_nets.spef,parasitics/func/SS parasitics/shift/FF)
 
 targets-bad: targets-bad-rcc_plane targets-bad-rcc_top

@@ -294,10 +294,40 @@ proc filler_cells {flavours} {
 
 # HELD NETS
 # The functional constraints hold scan enable and test mode by case analysis, and repair leaves such nets
-# alone. Shift mode drives them, so their slew and load are repaired with the case analysis lifted.
+# alone: test_mode kept no buffer at all, and its mux pin saw 600 ps of slew at sign-off. Shift mode drives
+# them, so they get port buffers and a repair with the case analysis lifted, with some slew margin, and
+# their buffer trees are kept from later repairs, which would take buffers off nets they see as constant.
+proc held_tree_nets {ports} {
+  set nets {}
+  set queue [lmap name $ports {[[block] findBTerm $name] getNet}]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [$net getName] in $nets} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc repair_held_nets {} {
-  set held [get_ports {scan_en test_mode}]
+  set ports {scan_en test_mode}
+  set held [get_ports $ports]
+  unset_dont_touch [get_nets [held_tree_nets $ports]]
   unset_case_analysis $held
-  repair_design
+  buffer_ports -inputs
+  repair_design -slew_margin 10
+  set_dont_touch [get_nets [held_tree_nets $ports]]
   set_case_analysis 0 $held
+  puts "held nets: [llength [held_tree_nets $ports]] nets below scan_en and test_mode kept as repaired"
 }

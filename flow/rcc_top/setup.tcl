@@ -66,10 +66,11 @@ set scan_walk_edge right
 # CLOCK TREE
 # The scheduled sinks get their planned offsets as pin latencies, which the tree builds as skew.
 # The divider register is clocked early by about its own clock to output, the test mux and the
-# configuration tree, so that the cfg_clk sinks meet the core_clk sinks.
+# configuration tree, so that the cfg_clk sinks meet the core_clk sinks. At 240 ps the cfg_clk sinks
+# landed 45 ps before the mean core_clk sink (route-t6), so the offset is 195 ps.
 set skew_schedule flow/rcc_top/skew_schedule.tsv
 set divider_register u_cfg_clock.divider_q*
-set divider_offset -240
+set divider_offset -195
 
 proc read_skew_schedule {file} {
   set rows {}

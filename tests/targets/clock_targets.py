@@ -12,6 +12,8 @@ INSERTION_DEFAULT_PS = 600.0
 SKEW_PS = 100.0
 OFFSET_PS = 150.0
 PLAN_TOLERANCE_PS = 20.0
+BALANCE_PS = 20.0
+BALANCED = ("core_clk", "cfg_clk")
 PLAN_CORNER = "SS"
 LOOP_REGISTERS = "u_bank*.u_update.loop_*"
 SCHEDULE_HEADER = ["sinks", "clock", "offset_ps"]
@@ -203,6 +205,13 @@ def main():
             insertion = sinks[latest]["late"]
             result(f"insertion/{clock}/{corner}", insertion <= limit,
                    f"{insertion:.1f} ps (limit {limit:.0f}) at {latest}, mean {means[corner, clock]:.1f} ps")
+
+    # The core and configuration sinks exchange data on single-cycle paths, so their mean arrivals are held together.
+    if all(clock in domains for clock in BALANCED):
+        for corner in corners:
+            gap = means[corner, BALANCED[1]] - means[corner, BALANCED[0]]
+            result(f"balance/{corner}", abs(gap) <= BALANCE_PS,
+                   f"{BALANCED[1]} sinks {gap:+.1f} ps from the {BALANCED[0]} sinks on average (limit {BALANCE_PS:.0f})")
 
     # SCHEDULED OFFSETS
     # Offsets count from the mean arrival of the clock's unscheduled sinks. The plan is held at the slow corner.
