@@ -5,9 +5,10 @@ The plan was reviewed against the requirements by engineers who had no part in
 writing it, working concrete cases through it. Each row gives the failing case as
 found, its severity, the fix now in the plan, and the test or run that covers it.
 Rows R1 to R13 come from the first review, S1 to S5 from a second reading of the
-plan, and V1 to V11 from the review of the changes made since (one ring write a cycle
+plan, V1 to V11 from the review of the changes made since (one ring write a cycle
 per bank, acceptance masks, duplicate counting, the ticket hold, the configuration
-clock restart, the scan chain counts and the partition port budgets). Test names are the bench runs (``+test=NAME``) and the project's own scripts.
+clock restart, the scan chain counts and the partition port budgets), and L1 to L9
+from the review of the routed floorplan, clock trees, skew schedule and power grid. Test names are the bench runs (``+test=NAME``) and the project's own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,49 @@ clock restart, the scan chain counts and the partition port budgets). Test names
      - minor
      - No change. Exempting short waits let the timeout discard records queued in the plane FIFOs (seen in ``wrap`` and ``random``). ``FORCE_POST`` recovers a queue under load.
      - ``lost``; the rejected variant failed ``wrap`` and ``random``
+   * - L1
+     - Bank loop registers planned at 0 ps routed from -12 to +24.5 ps, so 14 of them missed the 20 ps tolerance.
+     - serious
+     - The pins planned at 0 ps now get that latency too, so the tree aims at them as at the SRAM pins. The read-side hold sum is held to 150 ps by the target check, on the routed offsets as well as the plan.
+     - ``make targets-rcc_top`` (offsets/routed, offsets/paths)
+   * - L2
+     - The ``cfg_clk`` sinks arrived 45 ps before the mean ``core_clk`` sink, against the plan's 20 ps, because the divider ran 240 ps early where 195 ps was needed.
+     - moderate
+     - The divider offset is 195 ps, and the target check holds the two means within 20 ps at SS and FF.
+     - ``make targets-rcc_top`` (balance)
+   * - L3
+     - The divider register is clocked 195 ps off the balanced tree but stood in no schedule table.
+     - serious
+     - The plan's skew schedule lists it as a clock source with its planned and routed offset. It launches only ``cfg_clk``, so it is no data sink of the skew and offset limits.
+     - ``make targets-rcc_top`` (sinks: the divider is reported as left out)
+   * - L4
+     - The plan bounds each tree's skew to 40 ps, while the top reads 54 ps flat.
+     - minor
+     - The plan now says that 40 ps binds the tree builder at each level, and 100 ps the flat skew at unscheduled sinks.
+     - ``make targets-rcc_top`` (skew)
+   * - L5
+     - The top's static drop read 2.37% (VDD) and 2.73% (VSS) against 2%, peaking at the state RAMs.
+     - serious
+     - M5 straps at 1.08 um over the SRAMs and an M8 and M9 mesh at 10.8 um. The result stands in the run records and, if it still misses, in the pending list.
+     - sign-off ``ir``
+   * - L6
+     - The plan fed the grid from bumps on a 50 um grid that the layout's M9 straps do not sit on.
+     - minor
+     - The plan and the integration notes state the sign-off's feed: every M9 strap, as an ideal source.
+     - sign-off ``ir``
+   * - L7
+     - Port budgets count from the mean register arrival inside the block, which a chip that counts from its pins cannot use without the block's insertion.
+     - moderate
+     - The integration notes give the mean register arrival behind each clock pin, at SS and FF.
+     - ``make targets-rcc_top`` (insertion, with the means)
+   * - L8
+     - The west strip and the channels have no rows, so the plane ports' buffers stand in the north and south strips, up to about 100 um from their partition.
+     - moderate
+     - Open. The plane ports meet their budgets at the top with this placement. Rows in the strip, fenced for port buffers, are the fix for the next pass.
+     - sign-off ``slack``; flat timing
+   * - L9
+     - The partition routed at 58.2% against 60% with no stated tolerance or basis.
+     - minor
+     - The plan gives the basis (standard cells, no taps or fill, over the core) and the band of 2 points under and 5 over.
+     - ``make targets-rcc_plane`` (utilization)
+

@@ -386,7 +386,9 @@ Clock trees and skew schedule
 -----------------------------
 
 Each level builds its trees after detailed placement, from LVT buffers (``BUFx4``,
-``BUFx8`` and ``BUFx12f``), with the tree's own skew bounded to 40 ps. The constraints
+``BUFx8`` and ``BUFx12f``), with the tree builder's own skew bounded to 40 ps at each
+level. The target is 100 ps of skew at the unscheduled sinks of a domain, read flat
+across the levels after routing. The constraints
 are then read again, so the port budgets count from the mean arrival at the registers,
 and setup and hold are repaired at the slow and fast corners together.
 
@@ -396,10 +398,10 @@ and setup and hold are repaired at the slow and fast corners together.
 - At the top, ``core_clk`` enters on the east edge at mid-height. The tree builder reads
   the partitions' clock tree paths, so each partition's ``core_clk`` pin is reached early
   by the partition's own insertion and its registers land with the top's.
-- The divider register of ``cfg_clk`` is clocked 240 ps ahead of the balanced tree.
+- The divider register of ``cfg_clk`` is clocked 195 ps ahead of the balanced tree.
   That is about the divider's clock to output, the test mux and the ``cfg_clk`` tree, so
-  the ``cfg_clk`` sinks land with the ``core_clk`` sinks, as the single-cycle paths
-  between them need.
+  the mean ``cfg_clk`` sink lands within 20 ps of the mean ``core_clk`` sink, as the
+  single-cycle paths between them need. At 240 ps it landed 45 ps early (route-t6).
 - Each plane clock drives only its partition's pin at the top, through one buffer.
 
 The scheduled sinks are the clock pins of the 20 SRAMs and the bank update-loop
@@ -423,6 +425,10 @@ clock tree step builds as pin latencies and the target check reads back after ro
      - 0 ps
      - their outputs start the refused and duplicate counts, the top's worst
        paths at placement, so a late offset would cost more than it gains
+   * - ``u_cfg_clock.divider_q``, the ``cfg_clk`` source
+     - 1
+     - -195 ps
+     - launches only ``cfg_clk``, so it is no data sink of the skew and offset limits
 
 The SRAM offset and a loop register's offset add up on the read side's hold check, and
 their sum stays at 60 ps, under the 150 ps bound. The write ports pay the 60 ps from
@@ -443,10 +449,10 @@ Modes and scan
 Floorplan
 ---------
 
-The outline comes from the first synthesis, with every flop counted as its scan flop.
-These figures are from the trial-3 run. Placement grew the top's cells by 18%, not
-the 10% allowed, so the top placed at 55.1%; the outline is derived again at RTL
-freeze.
+The outline comes from the synthesized cell area, with every flop counted as its scan
+flop, grown by the share that the tree, port buffers, hold buffers and repair add up to
+the routed layout. The growth figures are measured on runs route-p3 and route-t6 (see
+the run records), and the outline is fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -454,22 +460,36 @@ freeze.
    * - Item
      - Figure
      - Basis
-   * - Partition cell area
-     - 2,089.5 um2
-     - 10,841 cells and 3,666 scan flops, synthesized
+   * - Partition scan cell area
+     - 2,090.6 um2
+     - 10,777 cells and 3,666 scan flops, synthesized
+   * - Partition routed cell area
+     - 2,284.7 um2
+     - 9% over the scan netlist (route-p3)
    * - Partition outline
-     - 57.024 x 64.800 um
-     - 60% utilization, snapped to rows and tracks
-   * - Top cell area
+     - 59.184 x 69.120 um
+     - routed cells at 60% of the core, the height on the 2.16 um grid (58.4% as
+       routed)
+   * - Top scan cell area
      - 8,359.0 um2
-     - 48,009 cells and 13,586 scan flops, plus 10% for placement repair
+     - 47,985 cells and 13,586 scan flops, synthesized
+   * - Top routed cell area
+     - 11,235.5 um2
+     - 34% over the scan netlist (route-t6); the outline allows 35%
    * - Top macro area
      - 4,902.9 um2
      - 16 x 280.9 + 4 x 102.1
    * - Die
-     - 117.936 x 356.400 um
-     - top cells and macros at 52% of the die less the four partitions, at 1:3
+     - 128.736 x 369.360 um
+     - routed cells and macros at 52% of the die less the four partitions, at 1:2.87
+       (51.7% as routed)
 
+- Utilization counts standard cells without taps and fill, over the core in a
+  partition, and with the SRAMs over the die less the partitions at the top. It may lie
+  2 points under its target and 5 over.
+- The die is a little wider than 1:3. The lane between the partition column and the
+  west RAM column carries the crossbar skids, the bank inputs and every plane's bus to
+  all four banks, and it overflowed global routing at 8.64 um. At 17.28 um it routes.
 - The partitions sit in one column along the west edge, all in R0, plane 0 at the
   north, with 8.64 um channels that hold only routing and repeaters and a 4.32 um strip
   at the die edge for the top's port buffers. The column is centred on the height.
@@ -487,8 +507,10 @@ freeze.
 - The partitions route on M1 to M5 and the top on M1 to M7, with M6 and M7 over the
   partitions. M8 and M9 carry only the supply mesh.
 - Rows are left out of the channels, the west strip and a 2.16 um strip at each
-  RAM's pin edge, so that no logic lands there. The RAM strips must regain rows for
-  hold buffers before hold repair.
+  RAM's pin edge, so that no logic lands there. The SRAM clocks run 60 ps early, so
+  the 50 ps hold at their inputs is met without buffers in those strips.
+- The east RAM column sits on the west column's pin phase in the 0.144 um period of the
+  M3 and M5 tracks, so its pins lie between tracks and are reached along M4.
 
 Timing plan
 -----------
@@ -500,13 +522,16 @@ Timing plan
 - The ring read path is SRAM clock to output (240 ps derated), a register, SEC-DED
   correction, a register, the arbiter buffer and the output skid, each in its own
   cycle.
-- At placement the worst top path is the count of the update loop's refused arrivals
-  (+6.7 ps, 22 levels), which can take a pipeline stage if routing needs it.
+- After routing the worst top paths are in the banks: the update's selection from the
+  input registers, the write-back into the loop head, and the count of the loop's
+  refused arrivals, at 16 to 19 levels. The refused count can take a pipeline stage if
+  a later run needs it (latency 12 of 16 cycles).
 - The state loop is the SRAM data, the bypass mux, the acceptance and head windows,
-  the OR, the rotating find-first-zero and the clear, about 700 ps at SS before the
-  planned early SRAM clock and late loop register.
-- Synthesis uses RVT first, with LVT and SLVT allowed. At placement SLVT is 0.4% of
-  the partition's cells and 8.4% of the top's, against 28%.
+  the OR, the rotating find-first-zero and the clear, about 700 ps at SS. The SRAM
+  clock's 60 ps early offset is its margin. The loop registers stay on the balanced
+  tree.
+- Synthesis uses RVT first, with LVT and SLVT allowed, and the repair adds LVT and SLVT
+  where it needs speed. SLVT is under 9% of the cells at either level, against 28%.
 - The uncontended latency from a FIFO read port to the east pins is 12 cycles, against
   16.
 
@@ -609,8 +634,10 @@ The macros draw 1.5 mW per 128x64 and 0.5 mW per 32x46 at full activity, 26 mW i
 all, most of it in the bank columns of the top. The static IR-drop limit of 3% per
 rail is shared out as 1% inside a partition and 2% at the top, since the drops add.
 
-- Partition grid: M1 and M2 rails, M3 and M5 straps, supply pins on M5.
-- Top grid: rails, M5 straps over the macros' M4 supply stripes, M6 and M7 straps (M6
-  lands on the partitions' M5 pins), and an M8 and M9 mesh.
-- The feed is on M9 at bump points on a 50 um grid per rail, with VDD and VSS offset
-  by 25 um.
+- Partition grid: M1 and M2 rails come up to M5 straps at a 5.4 um pitch through
+  stacked vias. The M5 straps are the supply pins.
+- Top grid: rails up to M5 straps at 5.4 um, M5 straps at 1.08 um over the SRAMs' M4
+  supply stripes, M6 straps at 5.4 um (landing on the partitions' M5 pins), M7 at
+  10.8 um, and an M8 and M9 mesh at 21.6 um whose M9 straps are the supply pins.
+- The sign-off reads the drop with every M9 strap of the block fed as an ideal source.
+  The integration notes give that as a condition on the chip's supply.
