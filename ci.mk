@@ -1,10 +1,12 @@
 # LANDING CHECKS
-# The bench, its mutants and the design checks at both levels, then the partition through
+# The bench, its mutants, coverage and the design checks at both levels, then the partition through
 # global placement with its equivalence proof, the early sign-off of both levels and the
-# floorplan-target check. Each sign-off run gets its own folder, since a run empties it.
+# floorplan-target check. The top is placed on the routed partition's views, so the partition
+# is routed on the way. Each sign-off run gets its own folder, since a run empties it.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 12
-CI_CHECKS    := lock,design,bench,mutants
+# Coverage joined at RTL freeze.
+CI_CHECKS    := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout
 
