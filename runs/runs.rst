@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run that decided something, newest last. Figures are at the slow corner after
-detailed placement, with scan flops, clock gates, 5% OCV and the 3% uncertainty, and
-ideal clocks. No run has reached the clock tree, so hold, overflow and DRC are not
-measured yet. Area is standard-cell area.
+Every run that decided something, newest last. Trial runs stop after detailed
+placement, with ideal clocks; route runs go to GDS. Figures are at the slow corner (hold
+at the worst corner) on the flow's own extraction, with scan flops, clock gates, 5% OCV
+and the 3% uncertainty. Overflow is the global router's share of the die over its
+capacity, DRC the router's markers. Area is standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -64,5 +65,114 @@ measured yet. Area is standard-cell area.
      - not run
      - 9,872.7
 
+   * - route-p1, first route
+     - rcc_plane
+     - GDS; sign-off FAIL on 5 checks
+     - +43.0
+     - 0
+     - +17.0
+     - none
+     - 0
+     - 2,231.3
+   * - route-p2, port buffers, M5-only grid, outline with 9% growth
+     - rcc_plane
+     - GDS; SIGNOFF PASS
+     - +37.5
+     - 0
+     - +12.5
+     - none
+     - 0
+     - 2,275.3
+   * - route-p3, held nets repaired
+     - rcc_plane
+     - GDS; SIGNOFF PASS
+     - +38.8
+     - 0
+     - +11.0
+     - none
+     - 0
+     - 2,284.7
+   * - route-t1, lane 8.64 um
+     - rcc_top
+     - global route overflow
+     - -
+     - -
+     - -
+     - 2,267 nets over 1,727 tracks
+     - -
+     - -
+   * - route-t2, tree settings missing
+     - rcc_top
+     - global route, 427% peak
+     - -48.9
+     - -105.7
+     - +10.0
+     - 26%
+     - -
+     - -
+   * - route-t3, partition height off grid
+     - rcc_top
+     - detailed route stopped (DRT-0073)
+     - -20.8 (global)
+     - -85.6
+     - +3.1
+     - 7%
+     - -
+     - -
+   * - route-t4, adjustment 0.25
+     - rcc_top
+     - global route overflow
+     - -
+     - -
+     - -
+     - 6%, 1 edge short
+     - -
+     - -
+   * - route-t5, east RAM pins on M5 tracks
+     - rcc_top
+     - detailed route, not closed
+     - -
+     - -
+     - -
+     - 10%
+     - 3,624
+     - -
+   * - route-t6, first clean route
+     - rcc_top
+     - GDS; sign-off FAIL on 5 checks
+     - +16.8
+     - 0
+     - +10.3
+     - 11%
+     - 0
+     - 11,235.5
+   * - route-t7, trial of denser M5 grid on route-p2
+     - rcc_top
+     - GDS; ir and electrical only
+     - +9.0
+     - 0
+     - +10.2
+     - 12%
+     - 0
+     - -
+   * - route-t8, held nets, M8 and M9 at 10.8 um, divider 195 ps
+     - rcc_top
+     - GDS; whole sign-off
+     - +4.2
+     - 0
+     - +10.8
+     - 12%
+     - 0
+     - 11,020.0
+   * - route-t9, trial: SRAM straps back at 2.16 um, 20% slew margin at global route
+     - rcc_top
+     - GDS; electrical, slack and own targets only
+     - +40.1
+     - 0
+     - +10.0
+     - 12%
+     - 0
+     - -
+
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
-came between them.
+came between them. first_pass.rst covers the route runs.

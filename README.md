@@ -7,47 +7,65 @@ per-queue bitmap, and posts them in message order on one 80-bit valid/ready port
 is one top, `rcc_top`, with four copies of the hardened partition `rcc_plane` and 20
 SRAM macros, built on ASAP7 for 900 MHz at the slow corner (SS, 0.63 V, 100 C).
 
-<img src="doc/rcc_top.png" alt="placed rcc_top" height="400">
+<img src="doc/rcc_top.png" alt="routed rcc_top" height="400">
 
-The picture shows the placed top: the partitions in the west column, and east of them
-the four banks with their ring-RAM columns facing the bank logic. It is written by
-`make place` (flow/steps/image.tcl) and copied here from build/, as is
-doc/rcc_plane.png of the placed partition.
+The picture shows the routed top without its wires and fillers: the partitions in the
+west column, the crossbar lane beside them, and the four banks with their ring-RAM
+columns facing the fenced bank logic. `make gds` writes it (flow/steps/image.tcl), and
+doc/rcc_plane.png of the routed partition, into build/, from where they are copied.
 
-The design is **not signed off**. This is the trial netlist: full RTL, testbench,
-constraints and both levels placed. Clock trees, routing, GDS and the whole sign-off
-run are the next stage; signoff/pending lists what stands open.
+## Status
+
+The RTL is frozen as it stands since commit `3bb5be8`. Both levels are routed to GDS,
+and the figures below come from runs route-p3 (partition) and route-t8 (top), recorded
+in runs/first_pass.rst, made by the flow of commit `22e0f6a`, which later commits leave
+unchanged.
+
+- The partition passes its whole sign-off: **SIGNOFF PASS** on route-p3.
+- The top is **not signed off**: its whole sign-off on route-t8 passed 28 checks and
+  failed `electrical` on 49 pins over the slew limit at SS. Seven of its 672 scheduled
+  clock sinks also lie more than 20 ps off plan (the project's own check). Both are open.
+- signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
-Figures are from run trial-3, recorded in runs/trial_netlist.rst,
-slow corner, after detailed placement with scan flops, clock gates, 5% OCV and the
-3% uncertainty, ideal clocks.
-
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
-| Cells (estimate) | about 20,000 / 16,000 | 10,841 synthesized | 48,009 synthesized, own (47,919 without buffers and ties; sign-off bar 48,000) | synthesis report |
-| Setup WNS, core_clk, placed | about -56 ps at placement | +42.4 ps | +6.7 ps | 7_place_clocks |
-| Setup WNS, plane clocks, placed | about -64 ps | +447.1 ps | +203.5 ps worst | 7_place_clocks |
-| Setup WNS, cfg_clk, placed | about -111 ps | | +608.0 ps | 7_place_clocks |
-| Utilization | 60% / 52% | 61.4% | 55.1% (over; see signoff/pending) | tests/check_floorplan.tcl |
-| SLVT share of cells | at most 28% | 0.4% | 8.4% | place_cells |
+| Cells (estimate) | about 20,000 / 16,000 | 10,777 synthesized | 47,985 synthesized, own | synthesis report |
+| Setup, both modes, SS and FF | met | +54.2 ps (func SS) | +13.4 ps (func SS) | sign-off `slack` |
+| Hold, both modes, SS and FF | met | +10.0 ps (func FF) | +8.9 ps (func FF) | sign-off `slack` |
+| Flat timing across the levels | met | | setup +5.7 ps, hold +10.8 ps | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 55.4 ps (core_clk, flat) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 406.6 ps core, 390.3 ps cfg_clk, 225.5 ps plane | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | +7.5 ps (SS), -14.3 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | 665 of 672 sinks; 7 off, worst 53 ps (open) | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.35% | 8.29% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.51% | 10.67% | `make targets-*` |
+| Utilization | 60% / 52% | 58.4% | 51.1% | `make targets-*` |
+| Static IR drop | 1% / 2% (3% in all) | 0.13% | passes | sign-off `ir` |
+| Slew, capacitance, fanout | within limits | met | 49 pins over 320 ps at SS (open) | sign-off `electrical` |
+| Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
+| Scan chains | at most 500 flops | 10 chains, 408 at most | 72 chains, 449 at most | `make scan-shift` |
+| Control outputs known after reset | yes | from the release | from the release, AXI4-Lite from cycle 16 | `make reset-x` |
 | Posted completions a cycle | at least 0.995 | | 1.000 | bench `+test=workload` |
-| Throughput across FIFO_DEPTH 12 to 24 | unchanged | 1.000 at 12, 16, 20, 24 | | `make throughput` |
 | Latency, FIFO read port to east pins | at most 16 cycles | | 12 cycles | `make latency` |
-| Outline | about 1 wide by 3 tall | 57.0 x 64.8 um | 117.9 x 356.4 um | outline report |
-| Setup and hold, both modes, SS and FF | met | not run | not run | needs routing |
-| Skew, insertion, scheduled offsets | 100 / 600 / 420 / 150 ps | not run | not run | needs clock trees |
-| Hold-buffer share | 8% / 10% | not run | not run | needs hold repair |
-| Static IR drop | 1% / 2% | not run | not run | needs routing |
+| Coverage, lines and branches | at least 90% | 100%, 100% | 99.9%, 99.7% | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 29, 20 | 30, 19 | sign-off `mutants` |
+| Outline | about 1 wide by 3 tall | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | floorplan report |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, mutants and design checks at both levels, the partition through global placement with its equivalence proof, early sign-off of both levels, the floorplan-target check |
-| `make place` | both levels through detailed placement, with pictures |
-| `make latency`, `make throughput` | the project's latency and FIFO-depth checks |
+| `make ci` | the test command: design, bench, coverage and mutants at both levels, the partition through global placement with its equivalence proof, the early sign-off of both levels (the top on the routed partition's views), the floorplan-target check |
+| `make gds` | both levels from RTL to GDS, with pictures |
+| `make views` | the hand-off views of both levels in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF, and each mode's constraints |
+| `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on the partition and then the top, and the project's own checks; fails if any of them fails |
+| `make targets-rcc_plane`, `make targets-rcc_top` | clock skew, insertion and scheduled offsets, core and cfg_clk balance, hold-buffer share, SLVT share and utilization of the routed levels |
+| `make flat-timing` | setup and hold across the hierarchy, both modes, SS and FF |
+| `make scan-shift`, `make reset-x` | scan shift through every chain, and the four-state reset, on the routed netlists |
+| `make targets-bad`, `make scan-shift-bad`, `make reset-x-bad` | the project's own checks run on broken inputs, passing only when each check fails |
+| `make latency`, `make throughput` | the latency and FIFO-depth checks on the RTL |
 | `make model` | the Murphi models of the protocol and the bank pipeline (needs the Debian package rumur) |
 
 The sign-off tool is `signoff` (installed), configured in signoff/ for each level. The
@@ -57,7 +75,8 @@ never committed.
 
 ## Documents
 
-- doc/plan.rst: the specification, with the floorplan, clocking and budgets.
+- doc/plan.rst: the specification, with the floorplan, clocking, skew schedule and budgets.
 - doc/interface.rst: ports, registers, formats and handshakes, as the bench checks them.
+- doc/integration.rst: what chip integration needs: views, outline, pins, clocks, budgets.
 - doc/design_review.rst: the review findings and the test or run that covers each.
 - runs/: the run table and a record of each run that decided something.
