@@ -432,7 +432,10 @@ clock tree step builds as pin latencies and the target check reads back after ro
 
 The SRAM offset and a loop register's offset add up on the read side's hold check, and
 their sum stays at 60 ps, under the 150 ps bound. The write ports pay the 60 ps from
-their setup slack. Routed offsets and their measurement are in the run records.
+their setup slack. Every scheduled sink with its planned and routed offset, at SS and FF, stands in
+doc/skew_schedule_route-t8.tsv, as ``make targets-rcc_top`` wrote it on run route-t8.
+There the SRAM pins lie at -70.0 to -7.0 ps and the loop registers at -5.9 to +20.5 ps;
+seven sinks miss the 20 ps tolerance, which stays open.
 
 Modes and scan
 --------------
