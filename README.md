@@ -26,6 +26,8 @@ unchanged.
   failed `electrical` on 49 pins over the slew limit at SS. Seven of its 672 scheduled
   clock sinks also lie more than 20 ps off plan (the project's own check). Both are open.
 - signoff/pending lists every open item with its figure.
+- `make signoff` has not yet been run as one command; in this pass its steps (both
+  levels to GDS and views, each sign-off, the own checks) were run one by one.
 
 ## Targets and results
 
