@@ -137,7 +137,7 @@ $$($(2)_DIR)/$(1).png: $$($(2)_DIR)/image.sum
 	@QT_QPA_PLATFORM=offscreen $(PALETTE) -rd source=$$($(2)_DIR)/$(1)_full.png -rd target=$$@ \
 	  -r flow/steps/image_palette.py >> $$($(2)_DIR)/logs/image.log 2>&1 || { tail -20 $$($(2)_DIR)/logs/image.log; exit 1; }
 
-$$($(2)_DIR)/cts.sum: FORCE $$($(2)_DIR)/7_place.odb $$($(2)_FLOW) flow/steps/clock_tree.tcl $(3)
+$$($(2)_DIR)/cts.sum: FORCE $$($(2)_DIR)/7_place.odb $$($(2)_FLOW) flow/steps/clock_tree.tcl flow/$(1)/clock.tcl $(3)
 	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(THREADS))
 $$($(2)_DIR)/8_cts.odb: $$($(2)_DIR)/cts.sum
 	$$(call pnr,$(2),flow/steps/clock_tree.tcl,7_place,8_cts)
@@ -154,10 +154,10 @@ $$($(2)_DIR)/10_route.odb: $$($(2)_DIR)/route.sum
 	$$(call pnr,$(2),flow/steps/detail_route.tcl,9_grt,10_route)
 
 # The last misses are repaired on the routed database, with only the changed nets routed again.
-$$($(2)_DIR)/eco.sum: FORCE $$($(2)_DIR)/10_route.odb $$($(2)_FLOW) flow/steps/eco.tcl $(3)
+$$($(2)_DIR)/eco.sum: FORCE $$($(2)_DIR)/10_route.odb $$($(2)_FLOW) flow/$(1)/eco.tcl flow/$(1)/clock.tcl $(3)
 	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(THREADS))
 $$($(2)_DIR)/11_eco.odb: $$($(2)_DIR)/eco.sum
-	$$(call pnr,$(2),flow/steps/eco.tcl,10_route,11_eco)
+	$$(call pnr,$(2),flow/$(1)/eco.tcl,10_route,11_eco)
 
 # The hand-off files of the level: routed DEF, netlist, SPEF and the constraints as the flow read them.
 $$($(2)_DIR)/final.sum: FORCE $$($(2)_DIR)/11_eco.odb $$($(2)_FLOW) flow/steps/finish.tcl $(3)

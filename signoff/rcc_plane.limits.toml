@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 22000                  # ceiling, twice the planned 11,000 cells
 
 [limits]
 ir_drop_pct = 1.0
@@ -28,3 +28,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+min = 4090.0
+max = 4091.5

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 96000                  # ceiling, twice the planned 48,000 own cells
 
 [limits]
 ir_drop_pct = 2.0
@@ -102,3 +102,9 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_posted_per_cycle"
 min = 0.995
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"
+min = 47549.0
+max = 47551.0

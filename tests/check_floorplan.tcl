@@ -1,7 +1,7 @@
 # TARGETS
 set targets {
-  rcc_plane {utilization 0.60 top_layer M5 supply_layer M5 chains 10}
-  rcc_top   {utilization 0.52 top_layer M7 supply_layer M9 chains 32}
+  rcc_plane {utilization 0.60 growth 0.09 top_layer M5 supply_layer M5 chains 10}
+  rcc_top   {utilization 0.52 growth 0.35 top_layer M7 supply_layer M9 chains 32}
 }
 set utilization_below 0.03   ;# the outline snaps to the row and track grid
 set utilization_above 0.02   ;# the placed design may not reach the target before the tree and repair
@@ -178,7 +178,6 @@ set planned [dict get $target utilization]
 if {$level eq "rcc_plane"} {
   set used $cell_area
   set room [box_area $core]
-  set setting [flow_value core_utilization]
   set basis "of the core"
 } else {
   set used $cell_area
@@ -189,29 +188,22 @@ if {$level eq "rcc_plane"} {
   foreach inst $partitions {
     set room [expr {$room - [box_area [$inst getBBox]]}]
   }
-  set setting [flow_value top_utilization]
   set basis "of the die less the partitions"
 }
 if {$room <= 0} {
   result utilization 0 "the layout has no rows or no room outside the partitions"
   finish
 }
-# The outline leaves room for the growth that the tree, hold buffers and repair bring after placement,
-# so the placed design lies below the target by about that share. The routed utilization is held to
-# the target itself by the level's own target check.
-set growth [flow_value placement_growth]
-if {$growth eq ""} {
-  result utilization/growth 0 "the flow gives no placement_growth"
-  set growth 0
-}
+# The outline was sized with room for the growth that the tree, hold buffers and repair bring after
+# placement, so the placed design lies below the target by about that share. The routed utilization is held
+# to the target itself by the level's own target check.
+set growth [dict get $target growth]
 set utilization [expr {$used / $room}]
 set low [expr {$planned / (1 + $growth) - $utilization_below}]
 set high [expr {$planned + $utilization_above}]
 result utilization [expr {$utilization >= $low && $utilization <= $high}] \
   [format "%.1f%% %s, for %.0f%% (%.0f to %.0f%% allowed)" [expr {100 * $utilization}] $basis \
     [expr {100 * $planned}] [expr {100 * $low}] [expr {100 * $high}]]
-result utilization/setting [expr {$setting ne "" && abs($setting - $planned) < 0.001}] \
-  "the flow plans [expr {$setting eq "" ? "no figure" : $setting}], for $planned"
 
 # KEEP-OUTS
 if {$level eq "rcc_top"} {

@@ -210,9 +210,9 @@ proc port_names {patterns} {
   return $names
 }
 
-# Each entry is a region of the die edge and the ports that go there; a port in no entry stops the flow.
-proc place_pins_by_side {sides} {
-  set placed {}
+# Each entry is a region of the die edge and the ports that go there; a port in no entry and not placed
+# already stops the flow.
+proc place_pins_by_side {sides {placed {}}} {
   foreach {region patterns} $sides {
     set names [port_names $patterns]
     if {[llength $names] == 0} {
@@ -281,6 +281,11 @@ proc set_clock_wires {} {
 proc prepare_clock_tree {} {}
 proc finish_clock_tree {} {}
 
+# FENCES
+# A level with fences redefines this, so that the cells that repair and the tree add inside a fence join it
+# before legalizing, which would otherwise move them out.
+proc settle_fences {} {}
+
 # FILL
 proc filler_cells {flavours} {
   set masters {}
@@ -290,6 +295,30 @@ proc filler_cells {flavours} {
     }
   }
   return $masters
+}
+
+# ROUTED REPAIR
+# A repair on the routed database moves and adds few cells, and only the nets whose cells or pins change are
+# routed again.
+proc begin_routed_repair {} {
+  remove_fillers
+  set_global_routing_layer_adjustment $::signal_layers $::route_adjustment
+  global_route
+  global_route -start_incremental
+}
+
+proc end_routed_repair {} {
+  settle_fences
+  detailed_placement
+  global_route -end_incremental
+  lassign [split $::signal_layers -] bottom top
+  detailed_route -output_drc $::flow_reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
+    {*}[tool_options detail_route]
+  check_route_markers $::flow_reports/eco_drc.rpt eco_markers.txt
+  filler_placement [filler_cells $::filler_flavours]
+  global_connect
+  check_placement -verbose
+  check_supplies
 }
 
 # HELD NETS

@@ -26,8 +26,13 @@ proc swap_scan_flops {enable_port exclude} {
     foreach pin {CLK D QN} {
       dict set nets $pin [[$inst findITerm $pin] getNet]
     }
+    # The new flop joins the fence of the old one, which would otherwise be placed outside it.
+    set region [$inst getRegion]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $scan_master $name]
+    if {$region ne "NULL"} {
+      $region addInst $scan_flop
+    }
     dict for {pin net} $nets {
       if {$net ne "NULL"} {
         [$scan_flop findITerm $pin] connect $net
@@ -41,20 +46,6 @@ proc swap_scan_flops {enable_port exclude} {
     error "$left flops have no scan twin"
   }
   puts "scan: $swapped flops swapped for scan flops, $kept kept off the chains"
-}
-
-# The area that the swap will add, so the floorplan can be sized for the scan netlist.
-proc scan_area_increase {} {
-  set increase 0.0
-  foreach inst [[block] getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavour]} {
-      continue
-    }
-    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_${flavour}]
-    set increase [expr {$increase + [microns [expr {[$scan_master getWidth] - [$master getWidth]}]] * [microns [$master getHeight]]}]
-  }
-  return $increase
 }
 
 # CLOCK ROOTS

@@ -1,9 +1,7 @@
 # FLOORPLAN
-# The tree, port buffers and hold and timing repair add about a twelfth to the scan cell area,
-# and the outline counts it, so the routed partition lands at its planned utilization.
-set core_utilization 0.60
-set placement_growth 0.09
-set core_aspect [expr {76.0 / 66.0}]
+# The outline is fixed at RTL freeze.
+set die_width 59.184
+set die_height 69.120
 set core_margin 0.54
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
@@ -21,6 +19,7 @@ proc place_level_pins {} {
 # ROUTING
 set signal_layers M2-M5
 set clock_layers M4-M5
+set clock_wire_layer M5
 
 # PLACEMENT
 set place_density 0.70
@@ -36,12 +35,6 @@ set scan_chains {
 set scan_chain_limit 500
 set scan_port_edge right
 set scan_walk_edge right
-
-# CLOCK TREE
-# LVT buffers keep the insertion and its share of the derates low.
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_wire_layer M5
 
 # REPAIR
 set hold_margin 10

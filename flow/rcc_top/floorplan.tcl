@@ -8,30 +8,17 @@ load_netlist
 tee -quiet -file $flow_reports/netlist_cells.txt report_cell_summary
 
 # OUTLINE
-# The top's own cells, as the scan netlist with an allowance for repair, and its macros fill 52% of the die
-# less the partitions.
 lassign [site_size $site_name] site_width row_height
 set partitions [sort_by_name [instances_of_master rcc_plane]]
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [microns [$partition_master getWidth]]
 set partition_height [microns [$partition_master getHeight]]
-set macro_area 0.0
-foreach inst [macro_instances] {
-  if {[[$inst getMaster] getName] ne "rcc_plane"} {
-    set macro_area [expr {$macro_area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
-  }
-}
-set cell_area [expr {[standard_cell_area] + [scan_area_increase]}]
-set partition_area [expr {[llength $partitions] * $partition_width * $partition_height}]
 
 # Places snap to 2.16 um, where the rows and the M4 tracks of both levels line up, so the partitions' pins sit on the top's tracks.
 set pitch_grid 2.16
 if {abs($partition_height / $pitch_grid - round($partition_height / $pitch_grid)) > 1e-6} {
   error [format "the partition height %.3f um is not a multiple of %.2f um, so its pins would miss the top's tracks" $partition_height $pitch_grid]
 }
-set die_area [expr {($cell_area * (1 + $placement_growth) + $macro_area) / $top_utilization + $partition_area}]
-set die_height [snap [expr {sqrt($die_area * $top_aspect)}] $pitch_grid]
-set die_width [snap [expr {$die_area / $die_height}] 0.432]
 set margin_x [snap $core_margin 0.432]
 set margin_y [snap $core_margin [expr {2 * $row_height}]]
 initialize_floorplan -site $site_name \
@@ -56,8 +43,8 @@ foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $port_strip $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
 }
-write_report outline.txt [format "top scan cell area %.1f um2, macros %.1f um2, partitions %.1f um2\ndie %.3f x %.3f um (1:%.2f), partition %.3f x %.3f um, channel %.2f um, north strip %.2f um, south strip %.2f um\n" \
-  $cell_area $macro_area $partition_area $die_width $die_height [expr {$die_height / $die_width}] $partition_width $partition_height \
+write_report outline.txt [format "die %.3f x %.3f um (1:%.2f), partition %.3f x %.3f um, channel %.2f um, north strip %.2f um, south strip %.2f um\n" \
+  $die_width $die_height [expr {$die_height / $die_width}] $partition_width $partition_height \
   [expr {$partition_pitch - $partition_height}] $north_strip [expr {$column_top - $column_height}]]
 
 # BANKS
@@ -137,11 +124,17 @@ foreach inst [instances_of_master fakeregfile_32x46] {
   puts [format "fence %s: %.1f um2 of cells" [$fence getName] $area]
 }
 
-# KEEP-OUTS
-# The channels between partitions, the port strip and a strip at each SRAM's pin edge have no rows. Blockages
-# kept only global placement out, and repair and legalizing then put logic into them.
+# WEST STRIP
+# The strip between the die edge and the partitions holds only the plane ports' buffers. It is an empty fence,
+# which keeps the placer's logic out, and the port buffers join it where they stand.
 set die [$block getDieArea]
-cut_rows_in [$die xMin] [$die yMin] [dbu $port_strip] [$die yMax]
+set west_strip [odb::dbRegion_create $block west_strip]
+$west_strip setRegionType EXCLUSIVE
+odb::dbBox_create $west_strip [$die xMin] [$die yMin] [dbu $port_strip] [$die yMax]
+
+# KEEP-OUTS
+# The channels between partitions and a strip at each SRAM's pin edge have no rows. Blockages kept only
+# global placement out, and repair and legalizing then put logic into them.
 for {set plane 0} {$plane < [llength $partitions] - 1} {incr plane} {
   set upper [[lindex $partitions $plane] getBBox]
   set lower [[lindex $partitions [expr {$plane + 1}]] getBBox]

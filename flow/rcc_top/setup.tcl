@@ -1,11 +1,8 @@
 # FLOORPLAN
-# The die is sized from area at about one wide by three tall, which makes it taller than the partition column.
-# Repair, the clock tree and hold buffers add about a third to the top's scan cell area, mostly buffers on the
-# long nets of the tall die, and the outline counts all of it, so the routed top lands at its planned share.
-# The die is a little wider than 1:3, because the lane beside the partitions carries the crossbar.
-set top_utilization 0.52
-set placement_growth 0.35
-set top_aspect 2.85
+# The outline is fixed at RTL freeze, a little wider than 1:3 because the lane beside the partitions carries
+# the crossbar.
+set die_width 128.736
+set die_height 369.360
 set north_share 0.5
 set axi_strip 10.8
 set scan_strip 4.32
@@ -25,29 +22,79 @@ set ram_hold_room 2.16
 set bank_fenced_units {u_update u_post}
 
 # PINS
-# Each plane's pins face its own partition; the completion port and core clock sit at mid-height on the east edge.
+# Each plane port stands straight across from its partition pin, so that its buffer in the west strip sits
+# between the two. The completion port and core clock sit at mid-height on the east edge.
 proc place_level_pins {} {
-  set sides {}
+  set placed {}
   foreach inst [instances_of_master rcc_plane] {
-    regexp {([0-9]+)$} [$inst getName] -> plane
-    set box [$inst getBBox]
-    lappend sides left:[microns [$box yMin]]-[microns [$box yMax]] plane_*$plane
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![string match plane_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$iterm getBBox]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        place_pin -pin_name [$bterm getName] -layer M4 -location [list 0 $y] -pin_size {0.084 0.024} -force_to_die_boundary
+        lappend placed [$bterm getName]
+      }
+    }
   }
   set die [[block] getDieArea]
   set middle [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
-  lappend sides right:[expr {$middle - 45}]-[expr {$middle + 45}] {core_clk cpl_* evt_*}
-  lappend sides top:* {cfg_clk_out core_rst_n s_axi_*}
-  lappend sides bottom:* {scan_* test_mode}
-  place_pins_by_side $sides
+  place_pins_by_side [list \
+    right:[expr {$middle - 45}]-[expr {$middle + 45}] {core_clk cpl_* evt_*} \
+    top:* {cfg_clk_out core_rst_n s_axi_*} \
+    bottom:* {scan_* test_mode}] $placed
 }
 
 # ROUTING
-# M6 and M7 pass over the partitions; M8 and M9 carry only the supply mesh.
+# M6 and M7 pass over the partitions; M8 and M9 carry only the supply mesh. The tree is estimated on M5.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set clock_wire_layer M5
 
 # PLACEMENT
 set place_density 0.62
+
+# The fences are exclusive, so a buffer that repair or the tree puts inside one would be legalized out of it,
+# across a RAM column. Such cells join the fence that they stand in. A fenced unit's register outside its fence
+# stops the flow.
+proc settle_fences {} {
+  set block [block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] ne "NULL"} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[is_register $inst] && [regexp {^(u_bank[0-9]+)\.(u_[a-z]+)\.} $name -> bank unit] && $unit in $::bank_fenced_units} {
+      error "register $name of a fenced unit is in no fence"
+    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach boundary [$region getBoundaries] {
+        if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+          $region addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getRegion] ne "NULL"} {
+        break
+      }
+    }
+  }
+  puts "fences: $joined added cells joined the fence that they stand in"
+}
 
 # SCAN
 # The configuration clock divider is not scanned, so the core reset alone sets its phase.
@@ -62,53 +109,6 @@ set scan_port_edge bottom
 # Chains run in bands across the width, out from the east side and back. Strips up the height would jump
 # from the south strip to the north strip over the partition column.
 set scan_walk_edge right
-
-# CLOCK TREE
-# The scheduled sinks get their planned offsets as pin latencies, which the tree builds as skew.
-# The divider register is clocked early by about its own clock to output, the test mux and the
-# configuration tree, so that the cfg_clk sinks meet the core_clk sinks. At 240 ps the cfg_clk sinks
-# landed 45 ps before the mean core_clk sink (route-t6), so the offset is 195 ps.
-set skew_schedule flow/rcc_top/skew_schedule.tsv
-set divider_register u_cfg_clock.divider_q*
-set divider_offset -195
-
-proc read_skew_schedule {file} {
-  set rows {}
-  set handle [open $file]
-  gets $handle header
-  if {$header ne "sinks\tclock\toffset_ps"} {
-    error "$file does not start with the header sinks, clock, offset_ps"
-  }
-  while {[gets $handle line] >= 0} {
-    if {[string trim $line] eq ""} {
-      continue
-    }
-    lassign [split $line \t] sinks clock offset
-    if {![string is double -strict $offset]} {
-      error "$file: no offset in '$line'"
-    }
-    lappend rows $sinks $clock $offset
-  }
-  close $handle
-  return $rows
-}
-
-proc prepare_clock_tree {} {
-  foreach {sinks clock offset} [read_skew_schedule $::skew_schedule] {
-    set pins [get_pins $sinks]
-    if {[llength $pins] == 0} {
-      error "the scheduled sinks $sinks match no pin"
-    }
-    # A row planned at 0 is set too, so that the tree aims at those pins as exactly as at the others.
-    set_clock_latency -clock $clock $offset $pins
-  }
-  set divider_pins [get_pins -of_objects [get_cells $::divider_register] -filter "is_register_clock == 1"]
-  set_clock_latency -clock core_clk $::divider_offset $divider_pins
-}
-
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_wire_layer M5
 
 # REPAIR
 set hold_margin 10

@@ -2,6 +2,7 @@ source flow/lib/flow.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 source flow/$flow_level/setup.tcl
+source flow/$flow_level/clock.tcl
 
 load_stage
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,6 +22,7 @@ estimate_parasitics -placement
 report_stage_timing 8_cts_tree
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+settle_fences
 detailed_placement
 check_placement -verbose
 

@@ -17,6 +17,7 @@ repair_design
 repair_timing -setup
 
 # LEGALIZE
+settle_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,6 +20,7 @@ repair_held_nets
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+settle_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_reports/congestion_repaired.rpt
 check_placement -verbose

@@ -248,17 +248,19 @@ def main():
         for pin in scheduled:
             clock = data["sinks"][pin]["clocks"][0]
             measured[corner, pin] = data["sinks"][pin]["mid"] - means[corner, clock]
-    findings = []
-    worst = 0.0
-    for pin, row in planned.items():
-        miss = measured[PLAN_CORNER, pin] - row["offset"]
-        worst = max(worst, abs(miss))
-        if abs(miss) > PLAN_TOLERANCE_PS:
-            findings.append(f"{pin} at {measured[PLAN_CORNER, pin]:+.1f} ps for {row['offset']:+.0f}")
-    if len(planned) < len(scheduled):
-        findings.append(f"{len(scheduled) - len(planned)} scheduled sinks have no plan")
-    result(f"offsets/routed/{PLAN_CORNER}", not findings, some(findings) if findings else
-           f"{len(planned)} sinks within {worst:.1f} ps of plan (limit {PLAN_TOLERANCE_PS:.0f})")
+    # Every scheduled sink keeps to its plan at each corner, not only at the one the schedule was planned at.
+    for corner in corners:
+        findings = []
+        worst = 0.0
+        for pin, row in planned.items():
+            miss = measured[corner, pin] - row["offset"]
+            worst = max(worst, abs(miss))
+            if abs(miss) > PLAN_TOLERANCE_PS:
+                findings.append(f"{pin} at {measured[corner, pin]:+.1f} ps for {row['offset']:+.0f}")
+        if len(planned) < len(scheduled):
+            findings.append(f"{len(scheduled) - len(planned)} scheduled sinks have no plan")
+        result(f"offsets/routed/{corner}", not findings, some(findings) if findings else
+               f"{len(planned)} sinks within {worst:.1f} ps of plan (limit {PLAN_TOLERANCE_PS:.0f})")
     for corner in corners:
         findings = [f"{pin} at {measured[corner, pin]:+.1f} ps" for pin in scheduled if abs(measured[corner, pin]) > OFFSET_PS]
         result(f"offsets/range/{corner}", not findings, some(findings) if findings else

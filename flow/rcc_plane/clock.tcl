@@ -1,0 +1,4 @@
+# CLOCK TREE
+# LVT buffers keep the insertion and its share of the derates low.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,0 +1,22 @@
+source flow/lib/flow.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/rcc_plane/setup.tcl
+
+load_clocked_stage
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_wires [file rootname [flow_setting FLOW_OUT]]_before.spef
+report_stage_timing 11_eco_before
+
+# ROUTED REPAIR
+# The last setup and hold misses on the extracted wires are repaired in place.
+begin_routed_repair
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+end_routed_repair
+
+# RESULTS
+extract_wires [file rootname [flow_setting FLOW_OUT]].spef
+report_stage_timing 11_eco
+tee -quiet -file $flow_reports/eco_cells.txt report_cell_summary
+save_stage
