@@ -505,3 +505,20 @@ then the completion port, stop with it until ``evt_ready`` rises. Throughput is 
 A record that arrives at the head of an idle queue is posted at most 16 cycles after
 it leaves the plane FIFO. From ``plane_validK`` to ``cpl_valid`` this adds the plane
 side (two ``plane_clkK`` cycles) and the crossing (at most four cycles).
+
+Two figures measure this latency over different spans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Span, in ``core_clk`` cycles
+     - Limit
+   * - ``make latency``
+     - from the cycle in which the partition's FIFO read port gives the record to
+       ``cpl_valid`` at the east pins, the span of the 16-cycle requirement
+     - 16
+   * - ``head_latency_cycles`` of the testbench
+     - from the first core edge after the plane port samples ``plane_validK`` to
+       ``cpl_valid``, so it includes the plane side and the crossing
+     - 23 (16, four for the crossing and two plane cycles rounded up)

@@ -398,11 +398,13 @@ and setup and hold are repaired at the slow and fast corners together.
 - At the top, ``core_clk`` enters on the east edge at mid-height. The tree builder reads
   the partitions' clock tree paths, so each partition's ``core_clk`` pin is reached early
   by the partition's own insertion and its registers land with the top's.
-- The divider register of ``cfg_clk`` is clocked 195 ps ahead of the balanced tree.
+- The divider register of ``cfg_clk`` is clocked 225 ps ahead of the balanced tree.
   That is about the divider's clock to output, the test mux and the ``cfg_clk`` tree, so
-  the mean ``cfg_clk`` sink lands within 20 ps of the mean ``core_clk`` sink, as the
-  single-cycle paths between them need. At 240 ps it landed 45 ps early (route-t6).
-- Each plane clock drives only its partition's pin at the top, through one buffer.
+  the mean ``cfg_clk`` sink lands within 20 ps of the mean ``core_clk`` sink at SS and
+  FF, as the single-cycle paths between them need. On route-t13 it landed 3.3 ps early
+  at SS and 13.0 ps early at FF.
+- Each plane clock drives only its partition's pin at the top, through one buffer in
+  the west strip, straight across from the port.
 
 The scheduled sinks are the clock pins of the 20 SRAMs and the bank update-loop
 registers. Their planned offsets stand in flow/rcc_top/skew_schedule.tsv, which the
@@ -427,15 +429,17 @@ clock tree step builds as pin latencies and the target check reads back after ro
        paths at placement, so a late offset would cost more than it gains
    * - ``u_cfg_clock.divider_q``, the ``cfg_clk`` source
      - 1
-     - -195 ps
+     - -225 ps
      - launches only ``cfg_clk``, so it is no data sink of the skew and offset limits
 
 The SRAM offset and a loop register's offset add up on the read side's hold check, and
 their sum stays at 60 ps, under the 150 ps bound. The write ports pay the 60 ps from
-their setup slack. Every scheduled sink with its planned and routed offset, at SS and FF, stands in
-doc/skew_schedule_route-t8.tsv, as ``make targets-rcc_top`` wrote it on run route-t8.
-There the SRAM pins lie at -70.0 to -7.0 ps and the loop registers at -5.9 to +20.5 ps;
-seven sinks miss the 20 ps tolerance, which stays open.
+their setup slack. Every scheduled sink with its planned and routed offset, at SS and
+FF, stands in doc/skew_schedule.tsv, which ``make doc-skew-schedule`` writes from the
+last ``make targets-rcc_top``. The offsets are built from fewer tree buffers on the
+early branches, so they shrink with the cell delays: on route-t13 every sink is within
+18.9 ps of plan at SS, but the SRAM pins lie at -24 to -43 ps at FF, and 38 of them miss
+the 20 ps tolerance there, which stays open (see the run records).
 
 Modes and scan
 --------------
@@ -452,10 +456,19 @@ Modes and scan
 Floorplan
 ---------
 
-The outline comes from the synthesized cell area, with every flop counted as its scan
-flop, grown by the share that the tree, port buffers, hold buffers and repair add up to
-the routed layout. The growth figures are measured on runs route-p3 and route-t6 (see
-the run records), and the outline is fixed at RTL freeze.
+The first synthesis put the partition at 10,777 cells at ``FIFO_DEPTH`` 24, the
+largest legal depth, and the top at 47,985 cells of its own with 13,586 flops: the bank
+tails (2,048 flops), the boundary skids (1,920), the arbiter buffers (1,248) and the bank
+input and select registers (about 2,000) hold most of them. The block is about 91,000
+synthesized cells in all, near the planned total, but split otherwise than planned. The
+planned sizes are therefore about 11,000 cells per partition and 48,000 own cells at
+the top, and the ``cells`` ceilings of sign-off are twice these (22,000 and 96,000).
+Neither level is padded or cut.
+
+The outline is fixed at RTL freeze, and the floorplan scripts state it as numbers. We
+derived it from the synthesized cell area, with every flop counted as its scan flop,
+grown by the share that the tree, port buffers, hold buffers and repair add up to the
+routed layout (measured on runs route-p3 and route-t6), at the planned utilization:
 
 .. list-table::
    :header-rows: 1
@@ -496,10 +509,14 @@ the run records), and the outline is fixed at RTL freeze.
 - The partitions sit in one column along the west edge, all in R0, plane 0 at the
   north, with 8.64 um channels that hold only routing and repeaters and a 4.32 um strip
   at the die edge for the top's port buffers. The column is centred on the height.
+- The west strip has rows inside an empty fence, so the placer keeps its logic out,
+  and only the plane port buffers and the plane clock root buffers join it. Each plane
+  port stands straight across from its partition pin, with its buffer between them.
 - East of the column the four banks sit on four equal rows. Each bank has its two
   columns of ring RAMs facing each other across the bank logic, the west column
   mirrored so that its pins face east, and the state RAM at the centre next to the
-  update loop, whose cells are fenced between the RAM columns.
+  update loop, whose cells are fenced between the RAM columns. The fences also hold
+  their units' scan flops and the buffers that repair and the tree add inside them.
 - The gaps between the bank rows hold the bank input registers and, at mid-height,
   the post arbiter, the output skid and the ``core_clk`` root beside the east pins.
   The AXI slave and register file sit in a strip at the north end, and the scan ports
@@ -509,8 +526,8 @@ the run records), and the outline is fixed at RTL freeze.
   edge.
 - The partitions route on M1 to M5 and the top on M1 to M7, with M6 and M7 over the
   partitions. M8 and M9 carry only the supply mesh.
-- Rows are left out of the channels, the west strip and a 2.16 um strip at each
-  RAM's pin edge, so that no logic lands there. The SRAM clocks run 60 ps early, so
+- Rows are left out of the channels and a 2.16 um strip at each RAM's pin edge, so
+  that no logic lands there. The SRAM clocks run 60 ps early, so
   the 50 ps hold at their inputs is met without buffers in those strips.
 - The east RAM column sits on the west column's pin phase in the 0.144 um period of the
   M3 and M5 tracks, so its pins lie between tracks and are reached along M4.

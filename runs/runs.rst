@@ -173,6 +173,43 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - 12%
      - 0
      - -
+   * - route-t10, fenced registers kept in their fences, west strip rows, divider 195 ps
+     - rcc_top
+     - GDS; slack, electrical and own targets
+     - +28.1
+     - 0
+     - +10.8
+     - 59 edges
+     - 0
+     - 11,178.3
+   * - route-t11, trial: offsets built at 1.28 times the plan, divider 215 ps
+     - rcc_top
+     - routed; own targets
+     - +18.2
+     - 0
+     - +11.4
+     - -
+     - 0
+     - 11,104.8
+   * - route-t12, offsets as planned, divider 215 ps
+     - rcc_top
+     - routed; own targets
+     - +25.1
+     - 0
+     - +11.1
+     - -
+     - 0
+     - 11,141.9
+   * - route-t13, divider 225 ps
+     - rcc_top
+     - GDS; slack, electrical and own targets
+     - +12.8
+     - 0
+     - +10.9
+     - 118 edges
+     - 0
+     - 11,094.1
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
-came between them. first_pass.rst covers the route runs.
+came between them. first_pass.rst covers the route runs, and closure.rst the runs
+from route-t10 on.

@@ -1,0 +1,121 @@
+Closure: slew, scheduled offsets and the west strip
+===================================================
+
+The first pass left the top failing on slew (49 pins over 320 ps at SS on route-t8),
+seven scheduled clock sinks off plan, and the plane port buffers in the north and
+south strips. These runs start from route-t8's flow with the partition of route-p3,
+whose outline is now stated as numbers (59.184 x 69.120 um) and which routes as
+before.
+
+Slew at the top
+---------------
+
+We tabulated every pin over the limit on the routed database (route-t9, whose misses
+were of the same kind), with the driver, fanout, routed length by layer, and the
+extracted load against the load that the flow's layer values give for the same wires.
+A few rows:
+
+.. code-block:: text
+
+   pin                                                  slew  driver            loads  wire+pin fF  layer est.  routed um  pin span um
+   u_bank2.u_update.sel_base_high_dec_q[17]/D           444.6 AO32x1_R          1      26.8+0.4     23.3        132.7      14.3
+   u_bank2.u_update.sel_base_high_inc_q[6]/D            321.4 OA21x2_R          1      34.2+0.4     34.7        208.9      14.1
+   u_bank1.u_update.sel_base_high_q[40]/QN              402.7 SDFHx1_R          2      24.3+1.1     24.0        149.0      18.3
+   u_bank1.u_post.cpl_seq[14]/D                         403.6 NOR2x1_R          1      24.7+0.4     23.2        140.0      14.5
+
+- The layer values agree with the extraction to within 15%, so the estimate's RC is
+  not the cause.
+- Every net over the limit was routed 7 to 15 times its pin span, mostly on M6 and M7.
+  The guide of ``u_bank2.u_update._2332_`` runs from y = 135 um down to 95 um and back.
+- Its driver stood in the bank fence at x = 92.2 um, and its load, an update register,
+  at x = 77.1 um in the lane, west of the RAM column (80.8 to 89.1 um). The net had to
+  cross the column over its full 67 um height.
+- Every flop of the fenced units stood outside its fence. The scan swap rebuilds each
+  flop as a new instance, and the new instance belonged to no fence. The fence then
+  kept the flops out, so they filled the lane and the crossbar's routes with them.
+  Global route had 2,365 gcell edges over capacity on route-t9, mostly at both edges of
+  the lane.
+
+Fix (route-t10): the scan flop joins the fence of the flop that it replaces, and before
+each legalization the cells that repair and the tree add inside a fence join it. The
+top's step now stops on a fenced register outside its fence. No ECO on the routed
+database was needed.
+
+Scheduled offsets
+-----------------
+
+With the registers back in their fences, every scheduled sink lies within 16.2 ps of
+plan at SS (route-t10), where route-t8 had seven off. The own check now also holds the
+sinks to plan at FF, and there 38 of the 40 SRAM clock pins miss: they sit at -24 to
+-43 ps for -60. An early offset is built from fewer tree buffers, so it shrinks with the
+cell delays, and we measured 0.52 to 0.62 of the slow offset at FF. Within 20 ps of -60
+at both corners, an SRAM's slow offset must lie between about -80 and -71 ps, and the
+tree spreads the 40 SRAM pins over 25 ps at SS.
+
+Route-t11 built the tree at 1.28 times the plan, to centre the two corners. It left 9
+pins off at SS (to -82.8 ps) and 20 at FF, so route-t12 went back to the plan. The
+offsets therefore stay in signoff/pending with route-t13's figures. The three attempts
+were the SRAM straps of route-t9, the fences of route-t10 and the scaled build of
+route-t11.
+
+The shorter core tree moved the configuration clock. At a divider offset of 195 ps its
+sinks landed 35 ps after the core sinks at SS (limit 20), and at 215 ps 22 ps after. At
+225 ps (route-t13) they land 3.3 ps before at SS and 13.0 ps before at FF.
+
+West strip
+----------
+
+The strip between the die edge and the partitions now has rows in an empty fence,
+which keeps the placer's logic out. Each plane port stands straight across from its
+partition pin, and its buffer joins the strip's fence where repair put it. On route-t10
+all 340 plane port buffers lie within 10 um of their port and partition pin. The four
+plane clock root buffers stood 43 to 65 um away, beside the partition outline where the
+tree builder put them, and from route-t11 on they move into the strip across from their
+ports. The west budgets are unchanged, and plane-clock setup slack at the top is 60 ps
+or more on route-t13.
+
+Before and after
+----------------
+
+Figures at SS from the flow's extraction unless marked; sign-off figures from
+``signoff run --only slack,electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-t8
+     - route-t13
+   * - Setup slack, sign-off (ps)
+     - +13.4
+     - +23.1
+   * - Hold slack, sign-off (ps)
+     - +8.9
+     - +10.0
+   * - Pins over 320 ps slew, sign-off
+     - 49
+     - 0
+   * - Global route, gcell edges over capacity after repair
+     - 2,365 (route-t9)
+     - 118
+   * - Detailed route time (s)
+     - 355 to 382
+     - 50
+   * - core_clk insertion, mean (ps)
+     - 406.6 (largest)
+     - 329.1 (396.4 largest)
+   * - Scheduled sinks off plan, SS and FF
+     - 7 at SS
+     - 0 at SS, 38 at FF
+   * - Hold buffers, share of cell area
+     - 8.29%
+     - 6.64%
+   * - SLVT share of cells
+     - 10.67%
+     - 4.72%
+   * - Utilization (die less partitions)
+     - 51.1%
+     - 51.3%
+
+Not run on these trials: the whole sign-off, which runs from a clean checkout with
+``make signoff`` (recorded in release.rst).
