@@ -357,4 +357,5 @@ clean:
 include tests/tests.mk
 include tests/netlist.mk
 include tests/targets.mk
+include tests/mutants/mutants.mk
 include ci.mk

@@ -119,3 +119,34 @@ Figures at SS from the flow's extraction unless marked; sign-off figures from
 
 Not run on these trials: the whole sign-off, which runs from a clean checkout with
 ``make signoff`` (recorded in release.rst).
+
+Surviving mutants
+-----------------
+
+The mutant check of the sign-off command left three survivors on the first pass. We
+answered each from the interface note.
+
+- The post arbiter's buffer-entry gate without its reset term (top #91) keeps a stale
+  entry that is never read before it is written again. ``make mutant-proofs`` proves
+  the mutated arbiter equal to the RTL at every output after reset, from any power-up
+  value of that entry, and finds the output-skid gate without its reset term different,
+  so the proof can fail. The equivalence checker ended undecided on this unit, so the
+  proof uses the open tools.
+- Plane 1's receive side without its own reset in ``halt`` (top #109) returns a credit
+  in the cycle its link falls. The reset_plane test now resets each plane again while
+  the link-up credits are still returning, and catches it on 16 of 16 seeds (5 of 16
+  before).
+- The FIFO read-pointer clear with the link state inverted (plane #2) differs only from
+  an unknown power-up state. ``make mutant-four-state`` catches it in the four-state
+  simulator on all four partition runs, while the sign-off's two-state runs still let
+  it survive. It stays a listed miss of the sign-off's mutant check.
+
+.. code-block:: text
+
+   rcc_plane  PASS  mutants  all 29 of 30 caught (96.7%), control 20 of 20
+   rcc_top    PASS  mutants  all 30 of 30 caught, control 19 of 20 (2 more proved equivalent)
+
+The partition bench no longer judges outputs before the first reset reaches them,
+which four-state runs need. At a release run only the design's own bench counts, and
+for the partition that is 76.7% of the drawn mutants against the 85% bar, which stays
+open. The gate-level runs were not repeated with the new reset_plane phase.

@@ -1810,6 +1810,18 @@ module rcc_tb;
       drain();
       check_counters(0, 0);
     end
+
+    // Reset again while the first FIFO_DEPTH credits after the link rise are still returning
+    for (int plane = 0; plane < 4; plane++) begin
+      random_traffic(150);
+      plane_reset_pulse(plane, PLANE_RESET_CYCLES, 0.05 + 0.3 * plane);
+      wait (plane_link_up[plane]);
+      repeat (2 + 2 * plane) @(posedge plane_clk[plane]);
+      plane_reset_pulse(plane, PLANE_RESET_CYCLES, 0.9 - 0.2 * plane);
+      wait_cycles(300);
+      drain();
+      check_counters(0, 0);
+    end
     finish_test();
   endtask
 

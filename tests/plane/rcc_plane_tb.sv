@@ -166,13 +166,16 @@ module rcc_plane_tb;
   record_t rogue_record;
   logic rogue_sent = 1'b0;
 
+  // The plane side is judged once the first plane reset has acted, whatever state it powered up in.
+  logic plane_side_live = 1'b0;
+
   always @(posedge plane_clk) begin
     if ($isunknown({plane_credit, plane_link_up}) && plane_reset_edges > LINK_FALL_CYCLES) begin
       fail("plane_credit or plane_link_up unknown after a plane reset");
     end
 
     // credits and link state
-    if (plane_credit === 1'b1 && link_before !== 1'b1) fail("credit returned while the link was down");
+    if (plane_credit === 1'b1 && link_before !== 1'b1 && plane_side_live) fail("credit returned while the link was down");
     if (plane_link_up === 1'b1 && link_before !== 1'b1) begin
       link_rises++;
       credits = 0;
@@ -189,6 +192,7 @@ module rcc_plane_tb;
     // resets
     if (!plane_rst_n) plane_reset_edges++;
     else plane_reset_edges = 0;
+    if (plane_reset_edges > LINK_FALL_CYCLES) plane_side_live = 1'b1;
     if (plane_reset_edges > LINK_FALL_CYCLES && (plane_link_up !== 1'b0 || plane_credit !== 1'b0)) begin
       fail("link up or credit more than three plane cycles into a plane reset");
     end
@@ -253,9 +257,10 @@ module rcc_plane_tb;
   end
 
   // REFERENCE MODEL OF THE CORE SIDE
-  // Core reset through a two-flop synchronizer, as the design sees it.
-  logic sync_first = 1'b0;
-  logic sync_second = 1'b0;
+  // Core reset through a two-flop synchronizer, as the design sees it. Both stages start
+  // released, so nothing is judged until the design has seen the first core reset.
+  logic sync_first = 1'b1;
+  logic sync_second = 1'b1;
   logic model_live = 1'b0;
   logic reset_before = 1'b0;
   logic ready_seen = 1'b0;
