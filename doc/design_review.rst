@@ -7,8 +7,9 @@ found, its severity, the fix now in the plan, and the test or run that covers it
 Rows R1 to R13 come from the first review, S1 to S5 from a second reading of the
 plan, V1 to V11 from the review of the changes made since (one ring write a cycle
 per bank, acceptance masks, duplicate counting, the ticket hold, the configuration
-clock restart, the scan chain counts and the partition port budgets), and L1 to L9
-from the review of the routed floorplan, clock trees, skew schedule and power grid. Test names are the bench runs (``+test=NAME``) and the project's own scripts.
+clock restart, the scan chain counts and the partition port budgets), L1 to L9
+from the review of the routed floorplan, clock trees, skew schedule and power grid, and
+L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``) and the project's own scripts.
 
 .. list-table::
    :header-rows: 1
@@ -233,11 +234,20 @@ from the review of the routed floorplan, clock trees, skew schedule and power gr
    * - L8
      - The west strip and the channels have no rows, so the plane ports' buffers stand in the north and south strips, up to about 100 um from their partition.
      - moderate
-     - Open. The plane ports meet their budgets at the top with this placement. Rows in the strip, fenced for port buffers, are the fix for the next pass.
-     - sign-off ``slack``; flat timing
+     - The west strip has rows in an empty fence that only the plane port buffers and the plane clock root buffers join, and each plane port stands straight across from its partition pin. On route-t10 all 340 plane port buffers lie within 10 um of their port and partition pin (runs/closure.rst).
+     - floorplan check ``keepouts/west_strip``; sign-off ``slack``
    * - L9
      - The partition routed at 58.2% against 60% with no stated tolerance or basis.
      - minor
      - The plan gives the basis (standard cells, no taps or fill, over the core) and the band of 2 points under and 5 over.
      - ``make targets-rcc_plane`` (utilization)
-
+   * - L10
+     - The scan swap rebuilt each flop as a new instance outside its bank fence, so the fenced units' registers were placed in the lane, and their nets crossed the RAM columns (the slew misses of route-t8).
+     - major
+     - The scan flop joins the fence of the flop that it replaces, and cells added inside a fence join it before each legalization; the top's flow stops on a fenced register outside its fence (runs/closure.rst).
+     - sign-off ``electrical``; the flow's fence check
+   * - L11
+     - Three mutants survived the first pass: the post arbiter's entry gate without its reset term, plane 1's receive side without its own reset, and the plane FIFO's read clear with the link state inverted.
+     - moderate
+     - A new reset_plane phase catches the second. ``make mutant-proofs`` proves the first invisible at every port after reset. ``make mutant-four-state`` catches the third in four-state runs, which the sign-off's two-state runs cannot; it stays a listed survivor there.
+     - sign-off ``mutants``; ``make mutant-proofs``; ``make mutant-four-state``
