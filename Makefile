@@ -358,4 +358,5 @@ include tests/tests.mk
 include tests/netlist.mk
 include tests/targets.mk
 include tests/mutants/mutants.mk
+include handoff.mk
 include ci.mk
