@@ -80,8 +80,9 @@ Clocks
 - The block needs no clock from the chip's tree beyond these pins.
 - The port budgets count from the mean clock arrival at the block's registers, as the
   sign-off does. That mean lies behind each clock pin by the block's own insertion,
-  which the chip's tree must allow for when it times the block's ports. Measured on
-  run route-t8 by ``make targets-rcc_top``, flat into the partitions:
+  which the chip's tree must allow for when it times the block's ports. Measured by
+  ``make targets-rcc_top`` in the ``make signoff`` run of commit ``d451a88``, flat into
+  the partitions:
 
   .. list-table::
      :header-rows: 1
@@ -91,19 +92,22 @@ Clocks
        - Mean register arrival, FF
        - Latest, SS
      * - ``core_clk``
-       - 352.6 ps
-       - 208.5 ps
-       - 406.6 ps
+       - 329.1 ps
+       - 192.0 ps
+       - 396.4 ps
      * - ``cfg_clk`` (behind ``core_clk``)
-       - 360.2 ps
-       - 194.2 ps
-       - 390.3 ps
+       - 325.7 ps
+       - 179.0 ps
+       - 353.5 ps
      * - ``plane_clk0`` to ``plane_clk3``
-       - 184.3 to 202.8 ps
-       - 105.2 to 116.0 ps
-       - 225.5 ps
+       - 192.1 to 201.3 ps
+       - 109.9 to 115.2 ps
+       - 223.9 ps
 - The SRAM clock pins are scheduled 60 ps ahead of the balanced tree, as the plan's
-  skew schedule gives. Nothing of this reaches the pins.
+  skew schedule gives. doc/skew_schedule.tsv lists every scheduled sink with its planned
+  and routed offset at SS and FF. Nothing of this reaches the pins.
+- The hold-buffer share of standard-cell area is 2.35% in the partition and 6.64% at the
+  top, and the SLVT share of cells 0.51% and 4.72% (same run).
 - In shift mode (``test_mode`` = 1) every chain shifts on ``core_clk`` or its plane
   clock at 200 MHz, and ``cfg_clk`` follows ``core_clk`` through the test mux.
 

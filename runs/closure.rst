@@ -118,7 +118,7 @@ Figures at SS from the flow's extraction unless marked; sign-off figures from
      - 51.3%
 
 Not run on these trials: the whole sign-off, which runs from a clean checkout with
-``make signoff`` (recorded in release.rst).
+``make signoff`` (recorded in signoff_run.rst).
 
 Surviving mutants
 -----------------
