@@ -16,44 +16,51 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-The RTL is frozen as it stands since commit `3bb5be8`. Both levels are routed to GDS,
-and the figures below come from runs route-p3 (partition) and route-t8 (top), recorded
-in runs/first_pass.rst, made by the flow of commit `22e0f6a`, which later commits leave
-unchanged.
+The RTL is frozen as it stands since commit `3bb5be8`. The figures below come from one
+`make signoff` run from a clean checkout of commit `d451a88` with an empty build folder,
+recorded in runs/signoff_run.rst. Later commits change the bench and the records, not
+the layout.
 
-- The partition passes its whole sign-off: **SIGNOFF PASS** on route-p3.
-- The top is **not signed off**: its whole sign-off on route-t8 passed 28 checks and
-  failed `electrical` on 49 pins over the slew limit at SS. Seven of its 672 scheduled
-  clock sinks also lie more than 20 ps off plan (the project's own check). Both are open.
-- signoff/pending lists every open item with its figure.
-- `make signoff` has not yet been run as one command; in this pass its steps (both
-  levels to GDS and views, each sign-off, the own checks) were run one by one.
+- **SIGNOFF PASS** at both levels: `rcc_plane` (26 checks) and `rcc_top` (28 checks).
+- The project's own checks: the partition's targets, scan shift through all 72 chains
+  (longest 449 flops), the four-state reset and the latency (12 cycles)
+  pass. Two fail: the top's targets on the scheduled offsets at FF, and flat timing,
+  which misses setup at SS in func mode by 81.0 ps on 11 plane input paths of planes 0
+  and 3 that the top's hold repair lengthened (runs/signoff_run.rst). The design is therefore **not
+  yet signed off** as a whole, and both stand in signoff/pending.
+- Open: flat timing (above). 38 of the 40 SRAM clock pins lie more than 20 ps off their planned -60 ps at
+  FF (every scheduled sink is within 18.9 ps of plan at SS). This stays in
+  signoff/pending with its cause, after three attempts (runs/closure.rst).
+- The hand-off package and its acceptance (`make handoff`, `make accept`) are written
+  but acceptance does not pass yet: shift-mode timing, the top at FF, the Liberty models
+  at the ports and the two-copy hold check still differ (see below). Release 1.0 is not
+  marked.
 
 ## Targets and results
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
-| Cells (estimate) | about 20,000 / 16,000 | 10,777 synthesized | 47,985 synthesized, own | synthesis report |
-| Setup, both modes, SS and FF | met | +54.2 ps (func SS) | +13.4 ps (func SS) | sign-off `slack` |
-| Hold, both modes, SS and FF | met | +10.0 ps (func FF) | +8.9 ps (func FF) | sign-off `slack` |
-| Flat timing across the levels | met | | setup +5.7 ps, hold +10.8 ps | `make flat-timing` |
-| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 55.4 ps (core_clk, flat) | `make targets-*` |
-| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 406.6 ps core, 390.3 ps cfg_clk, 225.5 ps plane | `make targets-*` |
-| core_clk and cfg_clk sinks balanced | within 20 ps | | +7.5 ps (SS), -14.3 ps (FF) | `make targets-rcc_top` |
-| Scheduled offsets, routed against plan | within 20 ps | none scheduled | 665 of 672 sinks; 7 off, worst 53 ps (open) | `make targets-rcc_top` |
-| Hold-buffer share of cell area | 8% / 10% | 2.35% | 8.29% | `make targets-*` |
-| SLVT share of cells | at most 28% | 0.51% | 10.67% | `make targets-*` |
-| Utilization | 60% / 52% | 58.4% | 51.1% | `make targets-*` |
-| Static IR drop | 1% / 2% (3% in all) | 0.13% | passes | sign-off `ir` |
-| Slew, capacitance, fanout | within limits | met | 49 pins over 320 ps at SS (open) | sign-off `electrical` |
+| Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 47,985 synthesized, own | sign-off `size` |
+| Setup, both modes, SS and FF | met | +54.2 ps | +23.1 ps | sign-off `slack` |
+| Hold, both modes, SS and FF | met | +10.0 ps | +10.0 ps | sign-off `slack` |
+| Flat timing across the levels | met | | setup -81.0 ps at SS on 11 plane input paths (open); hold +10.9 ps | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 59.4 ps (core_clk, SS) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 396.4 ps core, 353.5 ps cfg_clk, 223.9 ps plane | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | -3.3 ps (SS), -13.0 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | all 672 at SS (18.9 ps); 38 SRAM pins off at FF, -24 to -43 ps for -60 (open) | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.35% | 6.64% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.51% | 4.72% | `make targets-*` |
+| Utilization | 60% / 52% | 58.4% | 51.3% | `make targets-*` |
+| Static IR drop | 1% / 2% (3% in all) | 0.13% | 1.45% VDD, 1.53% VSS | sign-off `ir` |
+| Slew, capacitance, fanout | within limits | met | met, worst slew 110 ps of 320 | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
 | Scan chains | at most 500 flops | 10 chains, 408 at most | 72 chains, 449 at most | `make scan-shift` |
 | Control outputs known after reset | yes | from the release | from the release, AXI4-Lite from cycle 16 | `make reset-x` |
 | Posted completions a cycle | at least 0.995 | | 1.000 | bench `+test=workload` |
 | Latency, FIFO read port to east pins | at most 16 cycles | | 12 cycles | `make latency` |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.9%, 99.7% | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 29, 20 | 30, 19 | sign-off `mutants` |
-| Outline | about 1 wide by 3 tall | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | floorplan report |
+| Mutants caught (all, control) | 85%, 70% | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Outline | fixed at RTL freeze | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | sign-off `goals` |
 
 ## Using the repository
 
@@ -68,12 +75,33 @@ unchanged.
 | `make scan-shift`, `make reset-x` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make targets-bad`, `make scan-shift-bad`, `make reset-x-bad` | the project's own checks run on broken inputs, passing only when each check fails |
 | `make latency`, `make throughput` | the latency and FIFO-depth checks on the RTL |
+| `make mutant-proofs`, `make mutant-four-state` | the proof that the post-arbiter survivor is invisible at every port, and the four-state partition runs that catch the FIFO read-clear survivor |
+| `make doc-skew-schedule` | writes doc/skew_schedule.tsv from the last `make targets-rcc_top` |
+| `make handoff RUN_NAME=...`, `make accept`, `make accept-bad` | the hand-off package from a whole sign-off run, its acceptance from the package alone, and acceptance on broken copies (first version, acceptance does not pass yet) |
 | `make model` | the Murphi models of the protocol and the bank pipeline (needs the Debian package rumur) |
 
 The sign-off tool is `signoff` (installed), configured in signoff/ for each level. The
 synthesis, layout, simulation and equivalence tools are named only in tools/, whose
 README gives their versions and which step each runs. build/ holds every result and is
 never committed.
+
+## Hand-off
+
+`make handoff RUN_NAME=...` collects the views of one whole sign-off run into
+build/handoff/ with a manifest, and `make accept` checks that package alone, as chip
+integration would. On a development package (not the run above) the port lists of LEF,
+Liberty, netlist and GDS agree, every pin is on its planned edge and layer, and
+functional timing at SS matches sign-off within 2 ps. These still fail, so the
+package has not been accepted:
+
+- Shift mode: a plain timer session drops the scan flops' data checks under the held
+  scan enable, which sign-off times, so the shift figures differ.
+- The top at FF: the hand-off SDC names the reference register chosen at SS, and
+  sign-off picks one for each corner (8.6 ps apart).
+- The Liberty models differ from the netlist at the partition's outputs by about 11 to
+  15 ps in clock to output.
+- The two-copy harness misses hold, because the top's Liberty has no arc for
+  `cfg_clk_out`, which the AXI4-Lite budgets count from.
 
 ## Documents
 
