@@ -94,6 +94,84 @@ proc settle_fences {} {
     }
   }
   puts "fences: $joined added cells joined the fence that they stand in"
+  settle_west_chains
+}
+
+# Hold repair of the plane inputs adds about seven buffers a bit. Placed at the partition pin, which lies on the
+# strip's east edge, they fell outside the strip and were legalized to the nearest rows, in the channels above
+# and below the partition or beside its east edge, 30 to 60 um away; the repairs that followed then added
+# repeaters on the long wires, and flat timing missed setup by 81 ps on such paths. Every buffer on the chain
+# between a plane port and its partition pin therefore joins the strip, straight across from that pin.
+proc west_chain_cells {} {
+  set chains {}
+  foreach partition [instances_of_master rcc_plane] {
+    foreach pin [$partition getITerms] {
+      set name [[$pin getMTerm] getName]
+      set net [$pin getNet]
+      if {$net eq "NULL" || ![string match plane_* $name] || [string match plane_clk* $name]} {
+        continue
+      }
+      set y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+      set seen {}
+      set queue [list $net]
+      while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[$net getName] in $seen} {
+          continue
+        }
+        lappend seen [$net getName]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock] || [dict exists $chains [$inst getName]]} {
+            continue
+          }
+          set signals {}
+          foreach term [$inst getITerms] {
+            if {[$term isInputSignal]} {
+              lappend signals in
+            } elseif {[$term isOutputSignal]} {
+              lappend signals out
+            }
+          }
+          if {[lsort $signals] ne {in out} || [is_register $inst]} {
+            continue
+          }
+          dict set chains [$inst getName] [list $inst $y]
+          foreach term [$inst getITerms] {
+            if {($term ne $iterm) && ([$term isInputSignal] || [$term isOutputSignal]) && [$term getNet] ne "NULL"} {
+              lappend queue [$term getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $chains
+}
+
+proc settle_west_chains {} {
+  set strip [[block] findRegion west_strip]
+  set moved 0
+  set chains [west_chain_cells]
+  dict for {name entry} $chains {
+    lassign $entry inst y
+    set region [$inst getRegion]
+    if {$region ne "NULL" && [$region getName] eq "west_strip"} {
+      continue
+    }
+    if {$region ne "NULL"} {
+      error "west chain cell $name stands in fence [$region getName]"
+    }
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      continue
+    }
+    $inst setLocation [dbu 1.0] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    $strip addInst $inst
+    incr moved
+  }
+  puts "west strip: $moved of [dict size $chains] cells between plane ports and partition pins moved into the strip"
 }
 
 # SCAN
