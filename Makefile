@@ -254,8 +254,9 @@ $(eval $(call level_views,rcc_top,top,$(TOP_SDC),$(PLANE_VIEW_DIR)/rcc_plane))
 # on the routed layout, for each level.
 # $(1) level, $(2) short name
 define level_handoff
-$(BUILD)/views/$(1)/$(1).%.sdc: $(BUILD)/$(1)/12_final.odb $(BUILD)/$(1)/route/$(1).spef constraints/$(1).%.sdc flow/steps/mode_sdc.tcl
-	$$(call run_stage,$(2),14_sdc_$$*,$($(2)_ENV) FLOW_FAST_LIBS= FLOW_SDC=constraints/$(1).$$*.sdc \
+$(BUILD)/views/$(1)/$(1).%.sdc: $(BUILD)/$(1)/12_final.odb $(BUILD)/$(1)/route/$(1).spef constraints/$(1).%.sdc flow/steps/mode_sdc.tcl \
+  $$($(2)_LIBS) $$($(2)_FAST_LIBS)
+	$$(call run_stage,$(2),14_sdc_$$*,$($(2)_ENV) FLOW_SDC=constraints/$(1).$$*.sdc \
 	  FLOW_IN=$(BUILD)/$(1)/12_final.odb FLOW_SPEF=$(BUILD)/$(1)/route/$(1).spef FLOW_OUT=$$@ $(PNR) flow/steps/mode_sdc.tcl)
 
 $(2)_HANDOFF := $(addprefix $(BUILD)/views/$(1)/,$(1).gds $(1).lef $(1)_SS.lib $(1)_FF.lib $(1)_TT.lib $(1).v $(1).spef $(1).func.sdc $(1).shift.sdc)
