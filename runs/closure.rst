@@ -120,6 +120,84 @@ Figures at SS from the flow's extraction unless marked; sign-off figures from
 Not run on these trials: the whole sign-off, which runs from a clean checkout with
 ``make signoff`` (recorded in signoff_run.rst).
 
+Flat timing at the plane inputs
+-------------------------------
+
+The clean ``make signoff`` run of d451a88 passed sign-off at both levels, but flat
+timing missed setup in func mode at SS on 11 plane input paths of planes 0 and 3:
+
+.. code-block:: text
+
+   Startpoint: plane_data3[35] (input port clocked by plane_clk3)
+   Endpoint: u_plane3/u_rx.data_q[35]$_SDFF_PP0_
+    209.7  209.7   clock network delay (propagated)
+    450.0  659.7 v input external delay
+     41.0  702.2 v hold72803/Y (BUFx4_ASAP7_75t_R)          5 hold buffers, port buffer
+     57.8  962.8 v load_slew74012/Y (BUFx2_ASAP7_75t_R)     at y = 47.5 um
+     40.4 1003.1 v hold73716/Y (BUFx2_ASAP7_75t_R)          at y = 29.2 um
+      ...                                                   13 repeaters at y = 29 to 32 um
+     41.5 1442.3 v u_plane3/input2579/Y (BUFx4_ASAP7_75t_R)
+           1474.2   data arrival time
+           1393.2   data required time
+            -81.0   slack (VIOLATED)
+
+- The port (y = 86.35 um) and the partition pin (x = 4.32 um, same y) stand straight
+  across the west strip from each other, yet the path ran 55 um south to the channel
+  under partition 3 and back.
+- The hold buffers caused it. The hierarchical timing of the top has no plane-clock
+  register of its own, so its plane budgets count from the clock's edge, and the
+  partition's view asks for its own insertion as hold time. Hold repair therefore
+  added about seven buffers to each plane input bit (2,284 in all). In the flat
+  timing the same budgets count from the partition registers' mean arrival (209.7 ps
+  at SS), where those buffers are not needed and their delay costs setup.
+- Repair put each hold buffer at the partition pin, on the strip's east edge. Being
+  outside the exclusive strip, it was legalized to the nearest free rows, in the
+  channels above and below the partition or beside its east edge, 30 to 60 um away.
+  Of the 2,624 cells between the plane ports and the partition pins after the tree,
+  2,176 stood outside the strip. Repair at global route then added repeaters on the
+  long wires.
+
+Fix (route-t14): before each legalization, every single-input buffer on a chain
+between a plane port and its partition pin joins the west strip, placed straight
+across from that pin. The hold buffers stay, because the sign-off's hierarchical
+timing needs them. The flow log of the tree stage reads ``west strip: 2176 of 2624
+cells between plane ports and partition pins moved into the strip``, and global
+route adds 79 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - d451a88 clean run
+     - route-t14
+   * - Flat setup, func SS, plane_clk0 / plane_clk3
+     - -40.2 / -81.0 ps
+     - +23.0 / +276.1 ps
+   * - Flat setup, func SS, all clocks
+     - -81.0 ps (11 endpoints)
+     - +18.6 ps
+   * - Flat hold, func SS / FF
+     - +30.6 / +10.9 ps
+     - +30.6 / +10.1 ps
+   * - Sign-off setup / hold (slack, SS / FF)
+     - +23.1 / +10.0 ps
+     - +27.9 / +10.1 ps
+   * - Hold-buffer share, top
+     - 6.64%
+     - 6.92%
+   * - Scheduled offsets, SS
+     - all within 18.9 ps
+     - 4 loop registers of bank 3 at -20.8 ps for 0
+   * - Scheduled offsets, FF (SRAM pins off plan)
+     - 38 of 40
+     - 39 of 40
+
+The flat figures are from ``make flat-timing`` and the sign-off figures from
+``signoff run --only timing,electrical`` on route-t14, whose groups all passed. The
+tree of route-t14 is built as before, but its routes differ, and four loop registers
+of bank 3 now read 0.8 ps beyond the 20 ps window at SS. That stays with the FF
+offsets in the pending list.
+
 Surviving mutants
 -----------------
 

@@ -209,6 +209,15 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - 118 edges
      - 0
      - 11,094.1
+   * - route-t14, buffers between the plane ports and partition pins kept in the west strip
+     - rcc_top
+     - GDS; slack, electrical, flat timing and own targets
+     - +17.9
+     - 0
+     - +10.2
+     - 135 edges
+     - 0
+     - 11,037.5
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them. first_pass.rst covers the route runs, and closure.rst the runs

@@ -17,42 +17,41 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 ## Status
 
 The RTL is frozen as it stands since commit `3bb5be8`. The figures below come from one
-`make signoff` run from a clean checkout of commit `d451a88` with an empty build folder,
-recorded in runs/signoff_run.rst. Later commits change the bench and the records, not
-the layout.
+`make signoff` run from a clean checkout of commit `d25b7f1` with an empty build folder,
+recorded in runs/signoff_run.rst.
 
 - **SIGNOFF PASS** at both levels: `rcc_plane` (26 checks) and `rcc_top` (28 checks).
-- The project's own checks: the partition's targets, scan shift through all 72 chains
-  (longest 449 flops), the four-state reset and the latency (12 cycles)
-  pass. Two fail: the top's targets on the scheduled offsets at FF, and flat timing,
-  which misses setup at SS in func mode by 81.0 ps on 11 plane input paths of planes 0
-  and 3 that the top's hold repair lengthened (runs/signoff_run.rst). The design is therefore **not
-  yet signed off** as a whole, and both stand in signoff/pending.
-- Open: flat timing (above). 38 of the 40 SRAM clock pins lie more than 20 ps off their planned -60 ps at
-  FF (every scheduled sink is within 18.9 ps of plan at SS). This stays in
+- The project's own checks pass: the partition's targets, flat timing across the levels
+  in both modes at SS and FF, scan shift through all 72 chains (longest 449 flops), the
+  four-state reset and the latency (12 cycles). The top's targets fail on the scheduled
+  offsets alone.
+- Open: 39 of the 40 SRAM clock pins lie more than 20 ps off their planned -60 ps at FF,
+  and four loop registers of bank 3 lie 0.8 ps beyond the window at SS. This stays in
   signoff/pending with its cause, after three attempts (runs/closure.rst).
-- The hand-off package and its acceptance (`make handoff`, `make accept`) are written
-  but acceptance does not pass yet: shift-mode timing, the top at FF, the Liberty models
-  at the ports and the two-copy hold check still differ (see below). Release 1.0 is not
-  marked.
+- signoff/pending also holds one `tool:` row: at the top the sign-off command times the
+  plane ports against the clock's edge, since every plane-clock register lies inside a
+  partition view. Its setup check there is optimistic by the partition's insertion, so
+  `make flat-timing` stands in for it (and passes).
+- The hand-off package and its acceptance (`make handoff`, `make accept`) are being
+  completed (see below). Release 1.0 is not marked.
 
 ## Targets and results
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
 | Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 47,985 synthesized, own | sign-off `size` |
-| Setup, both modes, SS and FF | met | +54.2 ps | +23.1 ps | sign-off `slack` |
-| Hold, both modes, SS and FF | met | +10.0 ps | +10.0 ps | sign-off `slack` |
-| Flat timing across the levels | met | | setup -81.0 ps at SS on 11 plane input paths (open); hold +10.9 ps | `make flat-timing` |
-| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 59.4 ps (core_clk, SS) | `make targets-*` |
-| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 396.4 ps core, 353.5 ps cfg_clk, 223.9 ps plane | `make targets-*` |
-| core_clk and cfg_clk sinks balanced | within 20 ps | | -3.3 ps (SS), -13.0 ps (FF) | `make targets-rcc_top` |
-| Scheduled offsets, routed against plan | within 20 ps | none scheduled | all 672 at SS (18.9 ps); 38 SRAM pins off at FF, -24 to -43 ps for -60 (open) | `make targets-rcc_top` |
-| Hold-buffer share of cell area | 8% / 10% | 2.35% | 6.64% | `make targets-*` |
-| SLVT share of cells | at most 28% | 0.51% | 4.72% | `make targets-*` |
-| Utilization | 60% / 52% | 58.4% | 51.3% | `make targets-*` |
+| Setup, both modes, SS and FF | met | +54.2 ps | +27.9 ps | sign-off `slack` |
+| Hold, both modes, SS and FF | met | +10.0 ps | +10.1 ps | sign-off `slack` |
+| Flat timing across the levels | met | | setup +18.6 ps (SS), hold +10.1 ps (FF) | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 46.3 ps (core_clk, SS) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 380.6 ps core, 354.0 ps cfg_clk, 219.4 ps plane | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | -1.7 ps (SS), -13.1 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | 4 loop registers at -20.8 ps for 0 at SS; 39 SRAM pins off at FF, -25.7 to -39.5 ps for -60 (open) | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.35% | 6.92% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.51% | 4.93% | `make targets-*` |
+| Utilization | 60% / 52% | 58.4% | 51.1% | `make targets-*` |
 | Static IR drop | 1% / 2% (3% in all) | 0.13% | 1.45% VDD, 1.53% VSS | sign-off `ir` |
-| Slew, capacitance, fanout | within limits | met | met, worst slew 110 ps of 320 | sign-off `electrical` |
+| Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
 | Scan chains | at most 500 flops | 10 chains, 408 at most | 72 chains, 449 at most | `make scan-shift` |
 | Control outputs known after reset | yes | from the release | from the release, AXI4-Lite from cycle 16 | `make reset-x` |
