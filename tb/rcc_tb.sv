@@ -857,10 +857,22 @@ module rcc_tb;
     plane_offer_down[plane] = 1'b0;
   endtask
 
-  // Checks the link and credits of one plane through its reset.
-  task automatic plane_reset_pulse(int plane, int length, real offset_ns);
+  // Core cycle of the last rise of each plane_link_up
+  longint link_rise_cycle [4] = '{0, 0, 0, 0};
+  bit [3:0] link_up_before = 4'b0;
+  always @(posedge core_clk) begin
+    for (int k = 0; k < 4; k++)
+      if (plane_link_up[k] && !link_up_before[k])
+        link_rise_cycle[k] = cycle;
+    link_up_before = plane_link_up;
+  end
+
+  // Checks the link and credits of one plane through its reset. With a status delay, STATUS is
+  // read that many cycles after the release instead of ID in the first cycle.
+  task automatic plane_reset_pulse(int plane, int length, real offset_ns, int status_delay = -1);
     bit [31:0] data;
     bit [1:0] response;
+    longint release_cycle;
     @(posedge plane_clk[plane]);
     #(offset_ns);
     plane_hold[plane] = 1'b1;
@@ -886,17 +898,36 @@ module rcc_tb;
     join
     #(offset_ns);
     plane_rst_n[plane] = 1'b1;
+    release_cycle = cycle;
 
     // An access in the first cycle after the reset
+    if (status_delay < 0) begin
+      fork
+        axi_read(ADDR_ID, data, response, 1);
+        begin
+          @(posedge core_clk);
+          plane_hold[plane] = 1'b0;
+        end
+      join
+      if (data != ID_VALUE || response != 0)
+        fail($sformatf("ID read after the reset of plane %0d gave 0x%08h response %b", plane, data, response));
+      return;
+    end
+
+    // The link bit of STATUS may only follow a rise of plane_link_up
     fork
-      axi_read(ADDR_ID, data, response, 1);
+      begin
+        repeat (status_delay) @(posedge core_clk);
+        axi_read(ADDR_STATUS, data, response);
+      end
       begin
         @(posedge core_clk);
         plane_hold[plane] = 1'b0;
       end
     join
-    if (data != ID_VALUE || response != 0)
-      fail($sformatf("ID read after the reset of plane %0d gave 0x%08h response %b", plane, data, response));
+    if (response != 0 || (data[4 + plane] && (link_rise_cycle[plane] < release_cycle || link_rise_cycle[plane] > ar_cycle)))
+      fail($sformatf("STATUS read %0d cycles after the reset of plane %0d gave 0x%08h response %b, link up %0d cycles after the release",
+                     ar_cycle - release_cycle, plane, data, response, link_rise_cycle[plane] - release_cycle));
   endtask
 
   // Both resets at their minimum length from the start state, the core side checked quiet.
@@ -1125,6 +1156,73 @@ module rcc_tb;
     model.refused = refused;
   endfunction
 
+  // STALLED STREAMS
+  // Fillers go to six queues of three banks in random order, so that some share the window with a
+  // mate and their sequences drift apart. A plug goes to the seven queues of bank 3 in turn, one
+  // record and one post job each, so that bank 3 stops first while cpl_ready is low.
+  int filler_queues [6] = '{0, 1, 2, 10, 12, 13};
+  int plug_queues [7] = '{3, 7, 11, 15, 55, 59, 63};
+  int plug_turn = 0;
+
+  task automatic send_fillers(int plane, int count, bit plug = 0);
+    bit [15:0] sequence_number;
+    int queue;
+    for (int i = 0; i < count; i++) begin
+      if (plug) begin
+        queue = plug_queues[plug_turn];
+        plug_turn = (plug_turn + 1) % 7;
+      end else begin
+        do
+          queue = filler_queues[random_range(0, 5)];
+        while (model.outstanding(queue) >= 16);
+      end
+      send_next(plane, queue, sequence_number);
+    end
+  endtask
+
+  // A head and its next sequence on one queue, with copies of the next sequence a gap behind it,
+  // in a stream held back by cpl_ready. Every copy counts once, and nothing else counts.
+  task automatic stalled_copies(int plane, int queue, int lead, int gap, int copies);
+    bit [15:0] head;
+    bit [55:0] summary;
+    bit [31:0] drop_before;
+    bit [31:0] duplicate_before;
+    bit [31:0] refused_before;
+    bit [31:0] drop_after;
+    bit [31:0] duplicate_after;
+    bit [31:0] refused_after;
+    longint deadline;
+    read_refusals(drop_before, duplicate_before, refused_before);
+    cpl_ready_mode = 3;
+    send_fillers(plane, lead, 1);
+    wait_sent();
+    wait_cycles(60);
+    head = model.take_sequence(queue);
+    void'(model.take_sequence(queue));
+    summary = random_summary();
+    send(plane, queue, head, random_summary(), 0);
+    send(plane, queue, head + 16'd1, summary, 0);
+    send_fillers(plane, gap);
+    for (int copy = 0; copy < copies; copy++)
+      send(plane, queue, head + 16'd1, summary, 0);
+    send_fillers(plane, 16);
+    wait_cycles(200);
+    cpl_ready_mode = 0;
+    wait_sent();
+    deadline = cycle + 2000;
+    while (model.total_outstanding() > 0 && cycle < deadline)
+      wait_cycles(16);
+    wait_cycles(60);
+    if (model.head[queue] != head + 16'd2)
+      fail($sformatf("queue %0d head %0d after its copies in a stalled stream, expected %0d", queue, model.head[queue],
+                     head + 16'd2));
+    read_refusals(drop_after, duplicate_after, refused_after);
+    check_copies($sformatf("%0d copies %0d records behind their original in the stalled stream of plane %0d", copies, gap,
+                           plane), copies, drop_after - drop_before, duplicate_after - duplicate_before,
+                 refused_after - refused_before);
+    follow_refusals(drop_after, duplicate_after, refused_after);
+  endtask
+
   // Out-of-window, stale and duplicate records, with cpl_ready low so that unread slots stay live.
   task automatic test_window();
     bit [15:0] sequence_number;
@@ -1305,6 +1403,21 @@ module rcc_tb;
         fail($sformatf("queue %0d head %0d after its copies, expected %0d", queue, model.head[queue], head + 16'd2));
     end
     follow_refusals(drop_after, duplicate_after, refused_after);
+
+    // Copies at every distance behind their original in a stalled stream
+    // The copied queue is first brought past sequence 256, beyond every other sequence in the stream,
+    // so that only a match of both queue and sequence marks a copy.
+    queue = 52;
+    send_in_order(queue, 256, 16);
+    wait_sent();
+    wait_cycles(60);
+    for (int plane = 0; plane < 2; plane++)
+      stalled_copies(plane, queue, 44, 4, 0);
+    for (int gap = 0; gap < 15; gap++)
+      stalled_copies(gap % 4, queue, 44, gap, 2);
+    for (int lead = 8; lead < 27; lead++)
+      stalled_copies(lead % 4, queue, lead, 0, 1);
+    check_counters(1);
 
     // The next lap of slot 15 waits for its own record
     for (int i = 0; i < 16; i++)
@@ -1821,6 +1934,13 @@ module rcc_tb;
       wait_cycles(300);
       drain();
       check_counters(0, 0);
+    end
+
+    // STATUS read at swept delays after the release, before and across the rise of the link
+    for (int step = 0; step < 16; step++) begin
+      plane_reset_pulse(step % 4, PLANE_RESET_CYCLES, 0.07 * step, step / 2 + step % 2 * 8);
+      wait (plane_link_up[step % 4]);
+      wait_cycles(60);
     end
     finish_test();
   endtask
