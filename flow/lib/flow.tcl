@@ -281,6 +281,21 @@ proc set_clock_wires {} {
 proc prepare_clock_tree {} {}
 proc finish_clock_tree {} {}
 
+# HOLD REPAIR
+# A level may keep more hold slack in hand between two clocks during repair (hold_pair_uncertainty: from, to,
+# hold uncertainty in ps), for paths whose timing model loses the credit of a clock path that they share.
+set hold_pair_uncertainty {}
+
+proc repair_hold {} {
+  foreach {from to uncertainty} $::hold_pair_uncertainty {
+    set_clock_uncertainty -hold $uncertainty -from [get_clocks $from] -to [get_clocks $to]
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  foreach {from to uncertainty} $::hold_pair_uncertainty {
+    unset_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+
 # FENCES
 # A level with fences redefines this, so that the cells that repair and the tree add inside a fence join it
 # before legalizing, which would otherwise move them out.

@@ -12,7 +12,7 @@ report_stage_timing 11_eco_before
 # The last setup and hold misses on the extracted wires are repaired in place.
 begin_routed_repair
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 end_routed_repair
 
 # RESULTS

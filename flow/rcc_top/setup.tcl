@@ -190,6 +190,10 @@ set scan_walk_edge right
 
 # REPAIR
 set hold_margin 10
+# The AXI4-Lite inputs are captured on cfg_clk, whose path the forwarded cfg_clk_out shares up to the clock
+# mux. The netlist credits that shared path (25.5 ps at FF), while a chip that times the block from its
+# timing model cannot, and read 6.8 ps of hold miss at FF. Repair keeps 30 ps more in hand on those paths.
+set hold_pair_uncertainty {cfg_clk_out cfg_clk 38}
 
 # ROUTING
 # The lane beside the partitions carries the crossbar and overflowed at the usual 0.25, while 0.15 routes

@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 8_cts_tree
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 settle_fences
 detailed_placement
 check_placement -verbose

@@ -19,7 +19,7 @@ global_route -start_incremental
 repair_held_nets
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 settle_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_reports/congestion_repaired.rpt
