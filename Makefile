@@ -217,6 +217,12 @@ $(eval $(call level_rules,rcc_top,top,$(TOP_SDC),rcc_plane,$(PLANE_VIEWS),$(PLAN
 # Each corner's timing view is written in a session of its own, since a session with several corners gives
 # every view the slow clock to output. The constraints leave out the driving cells, which would otherwise be
 # counted into every arc.
+# The top's views are written from the sign-off's parasitics, which the hand-off package carries beside the
+# netlist, so they can only follow the top's sign-off run. The partition's stay on the flow's extraction,
+# because the top's layout and sign-off read them.
+# $(1) level, $(2) corner
+view_spef = $(if $(filter rcc_top,$(1)),$(BUILD)/signoff/rcc_top/parasitics/$(2).spef,$(BUILD)/$(1)/route/$(1).spef)
+
 # $(1) level, $(2) short name, $(3) SDC, $(4) views of its partitions without the corner and suffix
 define level_views
 $(2)_VIEW_DIR := $(BUILD)/$(1)/views
@@ -227,7 +233,7 @@ $(BUILD)/$(1)/abstract.sdc: $(3)
 	@mkdir -p $$(@D)
 	grep -v set_driving_cell $$< > $$@
 
-$(BUILD)/$(1)/abstract.sum: FORCE $(BUILD)/$(1)/12_final.odb $(BUILD)/$(1)/route/$(1).spef \
+$(BUILD)/$(1)/abstract.sum: FORCE $(BUILD)/$(1)/12_final.odb $(sort $(foreach corner,SS FF TT,$(call view_spef,$(1),$(corner)))) \
     $(BUILD)/$(1)/abstract.sdc flow/steps/abstract.tcl $$($(2)_FLOW) $(FAST_LIBS) $(TYPICAL_LIBS) $(if $(4),$(4)_FF.lib $(4)_TT.lib)
 	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION))
 
@@ -243,7 +249,7 @@ endef
 # $(1) level, $(2) short name, $(3) corner, $(4) its libraries
 abstract = $(call run_stage,$(2),13_abstract_$(3),$($(2)_ENV) FLOW_LIBS="$(4) $(SRAM_LIBS)" FLOW_FAST_LIBS= \
   FLOW_SDC=$(BUILD)/$(1)/abstract.sdc FLOW_IN=$(BUILD)/$(1)/12_final.odb FLOW_CORNER=$(3) \
-  FLOW_SPEF=$(BUILD)/$(1)/route/$(1).spef FLOW_OUT=$($(2)_VIEW_DIR)/$(1)_$(3).lib \
+  FLOW_SPEF=$(call view_spef,$(1),$(3)) FLOW_OUT=$($(2)_VIEW_DIR)/$(1)_$(3).lib \
   FLOW_LEF=$(if $(filter SS,$(3)),$($(2)_VIEW_LEF)) $(PNR) flow/steps/abstract.tcl)
 
 $(eval $(call level_views,rcc_plane,plane,$(PLANE_SDC),))
@@ -326,7 +332,7 @@ endef
 SIGNOFF_RUN_JOBS := 8
 OWN_CHECKS := targets-rcc_plane targets-rcc_top flat-timing scan-shift reset-x latency
 
-signoff: plane-gds top-gds views
+signoff: plane-gds top-gds $(plane_HANDOFF) $(filter-out %.lib %.lef,$(top_HANDOFF))
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	for level in rcc_plane rcc_top; do \
@@ -334,6 +340,8 @@ signoff: plane-gds top-gds views
 	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed $$level"; \
 	  echo "$$level: $$(tail -1 $(BUILD)/signoff/$$level.log)"; \
 	done; \
+	$(MAKE) --no-print-directory views > $(BUILD)/signoff/views.log 2>&1 || failed="$$failed views"; \
+	echo "views: $$(tail -1 $(BUILD)/signoff/views.log)"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(tail -1 $(BUILD)/signoff/$$check.log)"; \

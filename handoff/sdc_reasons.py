@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Hand-off SDC: the timer's written constraints with the source's reason above each exception."""
+"""Hand-off SDC: the timer's written constraints with the source's reason above each exception, or the
+flow's own above an exception that the flow added."""
 
 import argparse
 import re
@@ -231,15 +232,24 @@ def commands(text, tcl):
         if not pending:
             start = number_
         pending.append(line)
-        joined = "\n".join(pending)
         if line.endswith("\\"):
             continue
+        joined = "\n".join(pending)
         if joined.lstrip().startswith("#") or tcl.call("info", "complete", joined) in (1, "1", True):
             result.append((start, joined))
             pending = []
     if pending:
         result.append((start, "\n".join(pending)))
     return result
+
+
+def own_reason(comments):
+    """The flow's reason in the comment lines directly above a written call, below any banner of write_sdc."""
+    banners = [at for at, line in enumerate(comments) if re.fullmatch(r"#+", line)]
+    if banners:
+        comments = comments[banners[-1] + 1:]
+    text = " ".join(line.lstrip("#").strip() for line in comments if re.search(r"[a-z]", line))
+    return text if "write_sdc" not in text else ""
 
 
 def token_text(token):
@@ -347,6 +357,7 @@ def run(source, written, out, title):
     written_text = open(arguments.written).read()
     problems = []
     output = [comment(arguments.title)]
+    above = []
     for start, text in commands(written_text, tkinter.Tcl()):
         stripped = text.strip()
         if stripped.startswith("# generated-by") or stripped.startswith("# libraries"):
@@ -355,7 +366,15 @@ def run(source, written, out, title):
         word = stripped.split(None, 1)[0] if stripped else ""
         if word not in EXCEPTIONS:
             output.append(text)
+            above = above + [stripped] if stripped.startswith("#") else []
             continue
+
+        # An exception that the flow added itself carries its reason directly above it in the written file.
+        if own_reason(above):
+            output.append(text)
+            above = []
+            continue
+        above = []
         words_tcl.call("eval", stripped)
         written = calls(words_tcl)[0]
         command, _, words = written

@@ -368,6 +368,15 @@ def check_timing(package, work, arguments, pool):
             delta = ours - signed[key]
             passed &= abs(delta) <= SLACK_TOLERANCE_PS
             texts.append(f"{check} {ours:.2f} ps against sign-off {signed[key]:.2f} ps ({delta:+.2f}) at {figures[check][1]}")
+        count, exempt, examples = (figures.get("unconstrained", []) + [None, None, ""])[:3]
+        if count is None or exempt is None:
+            passed = False
+            texts.append("no count of unconstrained endpoints")
+        elif int(count):
+            passed = False
+            texts.append(f"{count} endpoints unconstrained, among them {examples}")
+        else:
+            texts.append("every endpoint constrained" + (f" but {exempt} clock-gate test pins and clock ports" if int(exempt) else ""))
         record(label, passed, "; ".join(texts))
 
 
@@ -383,24 +392,55 @@ def sdc_commands(path):
         pending = ""
 
 
+def generated_clocks(sdc):
+    """Each generated clock's master, and the port that it stands on, if any."""
+    masters = {}
+    for command in sdc_commands(sdc):
+        match = re.match(r"create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\].*\[get_(ports|pins) \{(\S+)\}\]\s*$", command)
+        if match:
+            masters[match.group(1)] = (match.group(2), match.group(4) if match.group(3) == "ports" else None)
+    return masters
+
+
+def root_clock(clock, masters):
+    while clock in masters:
+        clock = masters[clock][0]
+    return clock
+
+
 def port_clocks(sdc):
-    """Each data port's clock in the mode's SDC, with the divided and forwarded clocks counted from core_clk."""
+    """Each data port's clock in the mode's SDC, with the divided and forwarded clocks counted from their root clock."""
+    masters = generated_clocks(sdc)
     clocks = {}
     for command in sdc_commands(sdc):
         match = re.match(r"set_(input|output)_delay\s.*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]\s*$", command)
         if match:
-            clock = match.group(2)
-            clocks[match.group(3)] = "core_clk" if clock.startswith("cfg_clk") else clock
+            clocks[match.group(3)] = root_clock(match.group(2), masters)
+    for clock, (_, port) in masters.items():
+        if port:
+            clocks[port] = root_clock(clock, masters)
     return clocks
 
 
+def forwarded_ports(sdc):
+    return {port for _, port in generated_clocks(sdc).values() if port}
+
+
 def characterization_sdc(sdc, target, ports, clocks, with_netlist):
-    # The model was written from the derated layout, so only the netlist side takes the derates.
+    # The model's checks carry the block's derates, while its delay arcs are written underated and take
+    # the derates of the session that reads them, as a cell's do. The model side therefore keeps the
+    # design-wide derates and drops those of the block's own cells.
     kept = ["create_clock", "set_propagated_clock", "set_case_analysis", "set_load"]
     if with_netlist:
         kept += ["create_generated_clock", "set_timing_derate"]
     lines = [command for command in sdc_commands(sdc) if command.split(" ", 1)[0] in kept]
+    if not with_netlist:
+        lines += [command for command in sdc_commands(sdc)
+                  if command.startswith("set_timing_derate") and "[get_" not in command]
     for port, direction in ports:
+        # On the netlist side a forwarded clock's port carries its generated clock, whose arrival is read there.
+        if direction == "forwarded" and with_netlist:
+            continue
         kind = "input" if direction == "input" else "output"
         lines.append(f"set_{kind}_delay 0 -clock [get_clocks {{{clocks[port]}}}] [get_ports {{{port}}}]")
     with open(target, "w") as handle:
@@ -437,8 +477,10 @@ def model_job(package, work, level, corner, netlist, arguments):
     sdc = os.path.join(package, level, f"{level}.func.sdc")
     clocks = port_clocks(sdc)
     netlist_ports, _ = netlist_pins(os.path.join(package, level, f"{level}.v"), level)
-    ports = sorted((name, direction) for name, direction in netlist_ports.items()
-                   if any(fnmatch.fnmatchcase(name, p) for p in MODEL_PORTS[level]) and name in clocks)
+    # A forwarded clock's port is compared as an output of its root clock.
+    forwarded = forwarded_ports(sdc)
+    ports = sorted((name, "forwarded" if name in forwarded else direction) for name, direction in netlist_ports.items()
+                   if (any(fnmatch.fnmatchcase(name, p) for p in MODEL_PORTS[level]) or name in forwarded) and name in clocks)
     port_list = os.path.join(folder, f"{level}.ports")
     with open(port_list, "w") as handle:
         handle.writelines(f"{name}\t{direction}\n" for name, direction in ports)
@@ -479,8 +521,12 @@ def check_model(package, work, arguments, pool):
             if error_netlist or error_model:
                 record(label, False, f"the session failed: {error_netlist or error_model}")
                 continue
-            problems, worst = [], (0.0, "")
+            problems, worst, untimed = [], (0.0, ""), []
             for key, value in sorted(netlist.items()):
+                # A pin that the netlist times nowhere (an unread input or a constant output) must have no arc in the model either.
+                if value == "unconstrained" and model.get(key) == "unconstrained":
+                    untimed.append(key[0])
+                    continue
                 if value == "unconstrained" or model.get(key) in (None, "unconstrained"):
                     problems.append(f"{key[0]} {key[1]}: netlist {value}, model {model.get(key)}")
                     continue
@@ -490,7 +536,9 @@ def check_model(package, work, arguments, pool):
                     worst = (delta, f"{key[0]} {key[1]} (netlist {float(value):.1f} ps, model {float(model[key]):.1f} ps)")
                 if abs(delta) > limit:
                     problems.append(f"{key[0]} {key[1]}: netlist {float(value):.1f} ps, model {float(model[key]):.1f} ps")
-            summary = f"{len(netlist)} port figures, largest difference {worst[0]:+.1f} ps at {worst[1]}"
+            summary = f"{len(netlist) - len(untimed)} port figures, largest difference {worst[0]:+.1f} ps at {worst[1]}"
+            if untimed:
+                summary += f"; untimed in both: {', '.join(untimed)}"
             record(label, not problems, f"{len(problems)} outside {MODEL_TOLERANCE_PS:.0f} ps or 3%: " + "; ".join(problems[:12])
                    + f"; {summary}" if problems else summary)
             with open(os.path.join(work, "model", f"{level}.{corner}.compare.tsv"), "w") as handle:
@@ -519,11 +567,13 @@ def check_two_copies(package, work, arguments, pool):
     if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
         problems.append("the copies overlap")
 
-    # Chip netlist: each copy's pins on ports of their own, supplies left to the mesh.
+    # Chip netlist: each copy's pins on ports of their own, and both copies on the chip's supplies. The
+    # timer takes no supply pin as a net pin, so the shared nets that it counts are signal nets alone.
     groups = bus_groups(netlist_ports)
-    ports, declarations, instances = [], [], []
+    supplies = sorted(name for name in lef if name in ("VDD", "VSS"))
+    ports, declarations, instances = [], [f"  supply1 {name};" if name == "VDD" else f"  supply0 {name};" for name in supplies], []
     for index, instance in enumerate(places):
-        connections = []
+        connections = [f"    .{name}({name})" for name in supplies]
         for base, (direction, bits) in sorted(groups.items()):
             port = f"h{index}_{base}"
             ports.append(port)
@@ -538,70 +588,119 @@ def check_two_copies(package, work, arguments, pool):
         handle.write(f"chip\t0\t0\t{chip[0]:.3f}\t{chip[1]:.3f}\n")
         handle.writelines(f"{name}\t{x0:.3f}\t{y0:.3f}\t{x1:.3f}\t{y1:.3f}\n" for name, (x0, y0, x1, y1) in boxes.items())
 
+    # Every data pin takes a budget, and a pin may go untimed only where the model has no arc on it.
+    data = [name for name in netlist_ports if any(fnmatch.fnmatchcase(name, p) for p in MODEL_PORTS["rcc_top"])]
+    budgets = read_table(os.path.join(HERE, "budgets.tsv"))
+    for name in sorted(data):
+        if not any(row["direction"] == netlist_ports[name] and any(fnmatch.fnmatchcase(name, p) for p in row["pins"].split())
+                   for row in budgets):
+            problems.append(f"{name} has no budget")
+
     jobs = [pool.submit(chip_job, package, folder, netlist, corner, arguments) for corner in CORNERS]
     for job in jobs:
         corner, error, figures = job.result()
         if error:
             problems.append(f"{corner}: the session failed: {error}")
             continue
-        shared = int(figures["shared_nets"][0])
+        shared = int(figures["shared_nets"][0][0])
         if shared:
-            problems.append(f"{corner}: {shared} nets join pins of both copies")
+            names = [row[0] for row in figures.get("shared_net", [])]
+            problems.append(f"{corner}: {shared} nets join pins of both copies: {', '.join(names[:10])}")
+        clocks = {row[0]: row[1] for row in figures.get("clock", [])}
+        for index, instance in enumerate(places):
+            if clocks.get(f"h{index}_cfg_clk_out") != f"{instance}/cfg_clk_out":
+                problems.append(f"{corner}: no forwarded clock on {instance}/cfg_clk_out")
+        without_arc = model_pins_without_arcs(os.path.join(package, "rcc_top", f"rcc_top_{corner}.lib"))
+        for port in sorted(forwarded_ports(os.path.join(package, "rcc_top", "rcc_top.func.sdc")) & without_arc):
+            problems.append(f"{corner}: the model has no arc on the forwarded clock {port}")
+        untimed = sorted({row[0] for row in figures.get("unconstrained", [])})
+        missed = [name for name in untimed if name.split("_", 1)[1] not in without_arc]
+        if missed:
+            problems.append(f"{corner}: {len(missed)} data pins of the copies untimed although the model has arcs on them: "
+                            + ", ".join(missed[:10]))
         for check in ("setup", "hold"):
-            slacks = [float(figures[f"{check}_{index}"][0]) for index in (0, 1)]
+            slacks = [float(figures[f"{check}_{index}"][0][0]) for index in (0, 1)]
             if min(slacks) < 0:
-                problems.append(f"{corner} {check} slack {min(slacks):.1f} ps at the budgets")
+                problems.append(f"{corner} {check} slack {min(slacks):.1f} ps at the budgets, at {figures[f'{check}_0'][0][1]}")
             if abs(slacks[0] - slacks[1]) > 0.01:
                 problems.append(f"{corner} {check}: the copies differ ({slacks[0]:.2f} and {slacks[1]:.2f} ps)")
-        unconstrained = int(figures["unconstrained"][0])
-        if unconstrained:
-            problems.append(f"{corner}: {unconstrained} data pins of the copies unconstrained")
-        print(f"     two copies at {corner}: setup {figures['setup_0'][0]} and {figures['setup_1'][0]} ps, "
-              f"hold {figures['hold_0'][0]} and {figures['hold_1'][0]} ps, {shared} shared nets", flush=True)
+        print(f"     two copies at {corner}: setup {figures['setup_0'][0][0]} and {figures['setup_1'][0][0]} ps "
+              f"at {figures['setup_0'][0][1]}, hold {figures['hold_0'][0][0]} and {figures['hold_1'][0][0]} ps at "
+              f"{figures['hold_0'][0][1]}, {shared} shared nets, {len(untimed)} pins without an arc in the model: "
+              f"{', '.join(untimed)}", flush=True)
     record("two_copies", not problems, "; ".join(problems) if problems else
-           f"two copies in a {chip[0]:.1f} x {chip[1]:.1f} um outline, no shared signal net, budgets met at SS and FF")
+           f"two copies in a {chip[0]:.1f} x {chip[1]:.1f} um outline, sharing {' and '.join(supplies)} and no signal net, "
+           f"every data pin budgeted, AXI4-Lite against each copy's cfg_clk_out, budgets met at SS and FF")
+
+
+def model_pins_without_arcs(path):
+    text = open(path).read()
+    pins = set()
+    for match in re.finditer(r'\n\s*pin\("([^"]+)"\)\s*\{', text):
+        depth, at = 1, match.end()
+        while depth:
+            at = min(index for index in (text.find("{", at), text.find("}", at)) if index >= 0)
+            depth += 1 if text[at] == "{" else -1
+            at += 1
+        if "related_pin" not in text[match.end():at]:
+            pins.add(match.group(1))
+    return pins
 
 
 def chip_job(package, folder, netlist, corner, arguments):
-    insertion = {row["clock"]: float(row[f"{corner}_ps"]) for row in read_table(os.path.join(HERE, "insertion.tsv"))}
+    insertion = {row["clock"]: (float(row[f"{corner}_early_ps"]), float(row[f"{corner}_late_ps"]))
+                 for row in read_table(os.path.join(HERE, "insertion.tsv"))}
     budgets = read_table(os.path.join(HERE, "budgets.tsv"))
     sdc = os.path.join(package, "rcc_top", "rcc_top.func.sdc")
-    periods = {}
+    periods, uncertainties, derates = {}, [], []
     for command in sdc_commands(sdc):
         match = re.match(r"create_clock -name (\S+) -period ([\d.]+)", command)
         if match:
             periods[match.group(1)] = float(match.group(2))
+        match = re.match(r"set_clock_uncertainty (-setup|-hold) ([\d.]+) (\S+)$", command)
+        if match:
+            uncertainties.append(match.groups())
+        if command.startswith("set_timing_derate") and "[get_" not in command:
+            derates.append(command)
     netlist_ports, _ = netlist_pins(os.path.join(package, "rcc_top", "rcc_top.v"), "rcc_top")
-    lines = []
-    for index in (0, 1):
+    lines = list(derates)
+    for index, instance in enumerate(("u_host0", "u_host1")):
         prefix = f"h{index}_"
         for clock, period in periods.items():
             lines.append(f"create_clock -name {prefix}{clock} -period {period} [get_ports {prefix}{clock}]")
+        # The forwarded clock follows the model's arc from core_clk.
+        lines.append(f"create_generated_clock -name {prefix}cfg_clk_out -source [get_ports {prefix}core_clk] -divide_by 2 "
+                     f"[get_pins {instance}/cfg_clk_out]")
+        lines.append(f"set_propagated_clock [get_clocks {prefix}*]")
+        for side, value, clock in uncertainties:
+            if clock in periods or clock == "cfg_clk_out":
+                lines.append(f"set_clock_uncertainty {side} {value} [get_clocks {prefix}{clock}]")
         lines.append(f"set_case_analysis 0 [get_ports {{{prefix}test_mode {prefix}scan_en}}]")
-        # The model relates the AXI4-Lite pins to core_clk, and cfg_clk is core_clk divided by two,
-        # so their paths get two core cycles for setup and keep the same edge for hold.
-        axi_in = f'[get_ports -filter "direction == input" {prefix}s_axi_*]'
-        axi_out = f'[get_ports -filter "direction == output" {prefix}s_axi_*]'
-        lines.append(f"set_multicycle_path -setup 2 -from {axi_in} -to [get_clocks {prefix}core_clk]")
-        lines.append(f"set_multicycle_path -hold 1 -from {axi_in} -to [get_clocks {prefix}core_clk]")
-        lines.append(f"set_multicycle_path -setup 2 -from [get_clocks {prefix}core_clk] -to {axi_out}")
-        lines.append(f"set_multicycle_path -hold 1 -from [get_clocks {prefix}core_clk] -to {axi_out}")
+        # The model checks and launches the AXI4-Lite pins on core_clk, every other edge of which is a
+        # cfg_clk edge. These multicycles keep the cfg_clk_out edges: setup on the next cfg_clk edge, hold
+        # on the same one. Each hold multiplier names its clock, because a hold multiplier counts launch
+        # periods unless told otherwise.
+        lines.append(f"set_multicycle_path -setup 2 -from [get_clocks {prefix}cfg_clk_out] -to [get_clocks {prefix}core_clk]")
+        lines.append(f"set_multicycle_path -hold -end 1 -from [get_clocks {prefix}cfg_clk_out] -to [get_clocks {prefix}core_clk]")
+        lines.append(f"set_multicycle_path -setup -start 2 -from [get_clocks {prefix}core_clk] -to [get_clocks {prefix}cfg_clk_out]")
+        lines.append(f"set_multicycle_path -hold -start 1 -from [get_clocks {prefix}core_clk] -to [get_clocks {prefix}cfg_clk_out]")
         for row in budgets:
             for name, direction in sorted(netlist_ports.items()):
                 if direction != row["direction"] or not any(fnmatch.fnmatchcase(name, p) for p in row["pins"].split()):
                     continue
                 port = prefix + name
                 plane = re.match(r"plane_\w+?(\d)", name)
-                clock = f"plane_clk{plane.group(1)}" if row["clock"] == "plane_clk" else "core_clk"
-                offset = insertion[row["clock"]]
+                clock = f"plane_clk{plane.group(1)}" if row["clock"] == "plane_clk" else row["clock"]
                 kind = "input" if direction == "input" else "output"
-                # Budgets count from the mean register arrival, which lies behind the pin by the insertion.
+                # A budget with a reference register counts from that register's clock arrival, late for the
+                # maximum and early for the minimum. The others count from the clock at the pin.
+                early, late = insertion.get(row["clock"], (0.0, 0.0))
                 if kind == "input":
-                    late, early = offset + float(row["max_ps"]), offset + float(row["min_ps"])
+                    high, low = late + float(row["max_ps"]), early + float(row["min_ps"])
                 else:
-                    late, early = float(row["max_ps"]) - offset, float(row["min_ps"]) - offset
-                lines.append(f"set_{kind}_delay -max {late:.3f} -clock {prefix}{clock} [get_ports {{{port}}}]")
-                lines.append(f"set_{kind}_delay -min {early:.3f} -clock {prefix}{clock} [get_ports {{{port}}}]")
+                    high, low = float(row["max_ps"]) - early, float(row["min_ps"]) - late
+                lines.append(f"set_{kind}_delay -max {high:.3f} -clock {prefix}{clock} [get_ports {{{port}}}]")
+                lines.append(f"set_{kind}_delay -min {low:.3f} -clock {prefix}{clock} [get_ports {{{port}}}]")
     constraints = os.path.join(folder, f"chip.{corner}.sdc")
     with open(constraints, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -615,7 +714,7 @@ def chip_job(package, folder, netlist, corner, arguments):
     figures = {}
     for line in open(result):
         fields = line.rstrip("\n").split("\t")
-        figures[fields[0]] = fields[1:]
+        figures.setdefault(fields[0], []).append(fields[1:])
     return corner, None, figures
 
 

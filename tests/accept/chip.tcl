@@ -15,27 +15,42 @@ foreach net [get_nets *] {
   foreach pin [get_pins -quiet -of_objects $net] {
     lappend owners [lindex [split [get_full_name $pin] /] 0]
   }
-  if {[llength [lsort -unique $owners]] > 1} { incr shared }
+  if {[llength [lsort -unique $owners]] > 1} {
+    incr shared
+    puts $result "shared_net\t[get_full_name $net]"
+  }
 }
 puts $result "shared_nets\t$shared"
 
+# CLOCKS OF EACH COPY
+foreach clock [all_clocks] {
+  puts $result "clock\t[get_name $clock]\t[lmap source [get_property $clock sources] {get_full_name $source}]"
+}
+
 # WORST SLACK OF EACH COPY AT ITS DATA PORTS
 set data {_(plane_valid|plane_data|plane_credit|plane_link_up|cpl_|evt_|s_axi_)}
-set unconstrained 0
 foreach index {0 1} {
   set worst(max) 1.0
   set worst(min) 1.0
+  set where(max) ""
+  set where(min) ""
   foreach port [get_ports h${index}_*] {
-    if {![regexp $data [get_full_name $port]]} continue
+    set name [get_full_name $port]
+    if {![regexp $data $name]} continue
     set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     foreach delay {max min} {
       set end [lindex [find_timing_paths -path_delay $delay $side $port] 0]
-      if {$end eq ""} { incr unconstrained; continue }
-      set worst($delay) [expr {min($worst($delay), [$end slack])}]
+      if {$end eq ""} {
+        puts $result "unconstrained\t$name\t$delay"
+        continue
+      }
+      if {[$end slack] < $worst($delay)} {
+        set worst($delay) [$end slack]
+        set where($delay) $name
+      }
     }
   }
-  puts $result "setup_$index\t[ps $worst(max)]"
-  puts $result "hold_$index\t[ps $worst(min)]"
+  puts $result "setup_$index\t[ps $worst(max)]\t$where(max)"
+  puts $result "hold_$index\t[ps $worst(min)]\t$where(min)"
 }
-puts $result "unconstrained\t$unconstrained"
 close $result

@@ -12,19 +12,43 @@ if {$env(ACCEPT_SPEF) ne ""} { read_spef $env(ACCEPT_SPEF) }
 proc ps {seconds} { format %.3f [expr {$seconds * 1e12}] }
 
 # Each search frees the path ends of the one before, so every figure is read at once.
-# Inputs: arrival at the register against its clock insertion less its setup, or plus its hold.
+# Inputs: delay from the pin to the register against its clock insertion less its setup, or plus its hold.
+# Arrivals are read on the path, counted from its launch edge. The path end adds that edge's time: a core_clk
+# input caught on the divided cfg_clk launches at the core edge one period before the cfg_clk edge, and that
+# period would land in the figure.
 proc input_figure {port side} {
   set end [lindex [find_timing_paths -path_delay $side -from [get_ports $port]] 0]
   if {$end eq ""} { return "" }
+  set path [$end path]
+  set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
   if {$side eq "max"} {
-    return [ps [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]]
+    return [ps [expr {$delay - [$end target_clk_delay] + [$end margin]}]]
   }
-  return [ps [expr {[$end target_clk_delay] + [$end margin] - [$end data_arrival_time]}]]
+  return [ps [expr {[$end target_clk_delay] + [$end margin] - $delay}]]
 }
 proc output_figure {port side} {
   set end [lindex [find_timing_paths -path_delay $side -to [get_ports $port]] 0]
   if {$end eq ""} { return "" }
-  return [ps [$end data_arrival_time]]
+  return [ps [[$end path] arrival]]
+}
+
+# A forwarded clock at its port, in the netlist: early and late arrival from the root clock's edge, over
+# both edges. Its fall comes from the root edge at half its period. Empty where no clock stands on the port.
+proc forwarded_figures {port} {
+  foreach clock [all_clocks] {
+    if {$port ni [lmap source [get_property $clock sources] {get_full_name $source}]} continue
+    set name [get_name $clock]
+    with_output_to_variable text [list report_arrival -digits 3 [get_ports $port]]
+    if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> rise_early rise_late]
+        || ![regexp "\\($name v\\) r \\S+ f (\\S+):(\\S+)" $text -> fall_early fall_late]} {
+      return ""
+    }
+    set half [expr {[get_property $clock period] / 2.0}]
+    set early [expr {min($rise_early, $fall_early - $half)}]
+    set late [expr {max($rise_late, $fall_late - $half)}]
+    return [list [format %.3f $early] [format %.3f $late]]
+  }
+  return ""
 }
 
 set result [open $env(ACCEPT_RESULT) w]
@@ -40,6 +64,9 @@ while {[gets $handle line] >= 0} {
   } else {
     set late [output_figure $port max]
     set early [output_figure $port min]
+    if {$direction eq "forwarded" && $late eq ""} {
+      lassign [forwarded_figures $port] early late
+    }
     if {$late eq "" || $early eq ""} { puts $result "$port\toutput\tunconstrained"; continue }
     puts $result "$port\tclock_to_output_max\t$late"
     puts $result "$port\tclock_to_output_min\t$early"
