@@ -1,15 +1,18 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by engineers who had no part in
-writing it, working concrete cases through it. Each row gives the failing case as
-found, its severity, the fix now in the plan, and the test or run that covers it.
-Rows R1 to R13 come from the first review, S1 to S5 from a second reading of the
-plan, V1 to V11 from the review of the changes made since (one ring write a cycle
-per bank, acceptance masks, duplicate counting, the ticket hold, the configuration
-clock restart, the scan chain counts and the partition port budgets), L1 to L9
-from the review of the routed floorplan, clock trees, skew schedule and power grid, and
-L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``) and the project's own scripts.
+The plan was read against the requirements by working concrete cases through it.
+Each row gives the failing case as found, its severity, the fix now in the plan or the
+flow, and the test or run that covers it. Rows R1 to R13 come from the first reading,
+S1 to S5 from a second one, V1 to V11 from the reading of the changes made since (one
+ring write a cycle per bank, acceptance masks, duplicate counting, the ticket hold, the
+configuration clock restart, the scan chain counts and the partition port budgets), L1
+to L9 from the reading of the routed floorplan, clock trees, skew schedule and power
+grid, and L10 to L14 from the closure runs and the hand-off.
+
+Test names are the bench runs (``+test=NAME``), the make targets of the project's own
+checks and the groups of the sign-off. Results quoted in a row are from the make
+signoff run of d25b7f1 unless the row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -67,28 +70,29 @@ L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``
      - serious
      - One skid per plane at the boundary and one input register per plane at each
        bank. The top area is derived from the first synthesis.
-     - Cell and flop counts at first synthesis (run record trial netlist); utilization from ``tests/check_floorplan.tcl`` at every placement
+     - Cell and flop counts at first synthesis (Trial netlist record, section Size at first synthesis); sign-off ``size``; ``make floorplan-check`` (utilization at placement); ``make targets-rcc_top`` (utilization as routed)
    * - R8
      - The AXI ports were timed to ``cfg_clk`` with no pin giving its phase, so a
        master on the other core edge saw a one-cycle response twice.
      - serious
      - ``cfg_clk_out`` is forwarded as a generated clock, and the AXI budgets count
        from it.
-     - Every run drives AXI4-Lite from ``cfg_clk_out``; ``basic`` checks its rate; the AXI port items of the early sign-off. Slack at the routed layout is not run yet
+     - Every run drives AXI4-Lite from ``cfg_clk_out``; ``basic`` checks its rate; sign-off ``slack`` times the AXI4-Lite ports from ``cfg_clk_out`` on the routed top
    * - R9
      - The divider and mux sit in series on ``cfg_clk``, so balancing it to a 450 ps
        core tree breaks its 420 ps insertion limit.
      - minor
-     - The core tree is planned at 400 ps, with ``cfg_clk`` balanced to it within
-       20 ps.
-     - Not run yet: needs the clock trees
+     - The divider register is clocked 225 ps ahead of the balanced tree, so the
+       ``cfg_clk`` sinks land within 20 ps of the ``core_clk`` sinks and ``cfg_clk``
+       stays under its 420 ps insertion limit.
+     - ``make targets-rcc_top`` (insertion, with the 420 ps limit for ``cfg_clk``, and balance): the ``core_clk`` insertion is 380.6 ps and the ``cfg_clk`` insertion 354.0 ps at SS, and the ``cfg_clk`` sinks land 1.7 ps early at SS and 13.1 ps early at FF
    * - R10
      - An SRAM clock 150 ps early and a loop register 150 ps late together failed
        hold on a bypass-only read bit.
      - minor
      - The two offsets on any path add up to at most 150 ps, and short read bits
        get hold buffers.
-     - Not run yet: needs the clock trees and the skew schedule
+     - ``make targets-rcc_top`` (offsets/paths, the planned and the routed sum on every SRAM to loop register pair, widest 72.7 ps routed over 268 pairs); sign-off ``slack`` (hold)
    * - R11
      - Back-to-back updates of one queue read and write one state-RAM word in one
        cycle, which the plan said never happened.
@@ -114,13 +118,13 @@ L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``
      - serious
      - An arrival bit is kept only if its sequence is within 16 of the bypassed head
        and of the tail, and its slot holds a stored entry not yet read.
-     - ``window`` (stale duplicate after posting, tail 5 and head 6), ``ecc_parity`` (real record after its head was declared lost); Murphi message and pipeline models with the mask turned off fail
+     - ``window`` (stale duplicate after posting, tail 5 and head 6), ``ecc_parity`` (real record after its head was declared lost); ``make model-mutants`` (MASK_UPDATE off fails in the message and the pipeline model)
    * - S2
      - With ``cpl_ready`` held low, the lost-completion timeout declared lost a
        completion that was only held up behind the back-pressure.
      - serious
      - A visit within 512 cycles of a stall clears the lost-completion count.
-     - ``lost`` (back-pressure alone declares nothing lost); Murphi message model with the stall rule turned off fails
+     - ``lost`` (back-pressure alone declares nothing lost); ``make model-mutants`` (STALL_RULE off fails in the message model)
    * - S3
      - After a core reset alone the tails cleared while the heads in the state RAM
        kept old values, so every later write was refused.
@@ -134,18 +138,18 @@ L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``
      - serious
      - A ring write that matches the post engine's read of that cycle is dropped and
        counted.
-     - ``window`` (duplicate swept across the ring read of its first copy, 40 steps); Murphi models with the drop turned off fail
+     - ``window`` (duplicate swept across the ring read of its first copy, 40 steps); ``make model-mutants`` (DROP_ON_READ off fails in both models)
    * - S5
      - A lost completion with nothing behind it was never recovered, since the
        timeout needs a later arrival.
      - serious
      - ``FORCE_POST`` posts a queue's head as lost at its next visit.
-     - ``lost`` (one lost message with nothing behind it, and all 16 permitted messages lost, then forced posts); Murphi message model without the forced post fails liveness
+     - ``lost`` (one lost message with nothing behind it, and all 16 permitted messages lost, then forced posts); ``make model-mutants`` (FORCED_POST off fails liveness in the message model)
    * - V1
      - An event already in the arbiter, or one held while the walker posts lost or forced completions, can fall far enough behind for the 10-bit ticket compare to wrap.
      - serious
      - Walker posts stop under the same hold as selection, and each arbiter entry latches that its ticket was reached. Both were in the RTL; the plan now says so.
-     - ``moderation`` (events held back with ``evt_ready`` low); Murphi message model with the latch turned off fails liveness
+     - ``moderation`` (events held back with ``evt_ready`` low); ``make model-mutants`` (STICKY_TICKET off fails liveness in the message model)
    * - V2
      - The plan and the interface gave different counters for a copy that meets the read of its slot, and for a real record that arrives after its sequence was declared lost.
      - serious
@@ -165,7 +169,7 @@ L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``
      - After power-up the core-side copies of the configuration were reset by a synchronizer that reads X until the divider has run, so X command toggles reached the banks.
      - serious
      - The copies are also held in the stretched core reset, which is known from the first cycles.
-     - Four-state simulation of all twelve bench runs with the kit cell models
+     - Sign-off ``gatesim`` (all twelve bench runs on the synthesized and the routed netlists, each from three random start states and from all ones); ``make reset-x`` (four-state reset of the routed netlists from an unknown start)
    * - V6
      - For the first cycles of a core reset the AXI4-Lite slave and the completion port can still complete a transfer.
      - minor
@@ -175,7 +179,7 @@ L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``
      - The west output budget counted from the partition registers, while the top pin counts from the clock pin, so ``plane_credit`` missed by the clock insertion.
      - serious
      - The west output budget is 750 ps: the top's 450, the strip's 50 and the planned 250 of insertion.
-     - Early sign-off of the partition (sdc items); flat timing after routing, not run yet
+     - Early sign-off of the partition (sdc items); ``make flat-timing`` (the plane outputs timed across both levels)
    * - V8
      - The select wording took a same-queue update whose ring write was not yet stored, which would lose its bit.
      - minor
@@ -185,7 +189,7 @@ L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``
      - The interface never stated that a held event stops the bank and then every plane stream.
      - minor
      - Stated, with its bound of 256 completions.
-     - Not tested at the pins yet
+     - Not tested at the pins: no bench run checks that the bank and the plane streams stop, or counts the completions made past a held event
    * - V10
      - A lost completion reads a ring word that may never have been written, and its X could reach the ECC counters.
      - minor
@@ -200,27 +204,27 @@ L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``
      - Bank loop registers planned at 0 ps routed from -12 to +24.5 ps, so 14 of them missed the 20 ps tolerance.
      - serious
      - The pins planned at 0 ps now get that latency too, so the tree aims at them as at the SRAM pins. The read-side hold sum is held to 150 ps by the target check, on the routed offsets as well as the plan.
-     - ``make targets-rcc_top`` (offsets/routed, offsets/paths)
+     - ``make targets-rcc_top`` (offsets/routed, offsets/paths): four loop registers of bank 3 lie at -20.9 to -20.8 ps at SS, just past the 20 ps tolerance, which stays open with the SRAM offsets at FF
    * - L2
      - The ``cfg_clk`` sinks arrived 45 ps before the mean ``core_clk`` sink, against the plan's 20 ps, because the divider ran 240 ps early where 195 ps was needed.
      - moderate
-     - The divider offset is 195 ps, and the target check holds the two means within 20 ps at SS and FF.
-     - ``make targets-rcc_top`` (balance)
+     - The divider offset was set to 195 ps, and to 225 ps once the fenced bank registers had shortened the core tree (route-t12). The target check holds the two means within 20 ps at SS and FF.
+     - ``make targets-rcc_top`` (balance): the ``cfg_clk`` sinks land 1.7 ps early at SS and 13.1 ps early at FF
    * - L3
-     - The divider register is clocked 195 ps off the balanced tree but stood in no schedule table.
+     - The divider register is clocked off the balanced tree but stood in no schedule table.
      - serious
-     - The plan's skew schedule lists it as a clock source with its planned and routed offset. It launches only ``cfg_clk``, so it is no data sink of the skew and offset limits.
+     - The plan's skew schedule lists it as a clock source with its planned offset, and the plan gives where its sinks land. It launches only ``cfg_clk``, so it is no data sink of the skew and offset limits.
      - ``make targets-rcc_top`` (sinks: the divider is reported as left out)
    * - L4
      - The plan bounds each tree's skew to 40 ps, while the top reads 54 ps flat.
      - minor
      - The plan now says that 40 ps binds the tree builder at each level, and 100 ps the flat skew at unscheduled sinks.
-     - ``make targets-rcc_top`` (skew)
+     - ``make targets-rcc_top`` (skew): 46.3 ps on ``core_clk`` at SS, the widest domain
    * - L5
      - The top's static drop read 2.37% (VDD) and 2.73% (VSS) against 2%, peaking at the state RAMs.
      - serious
-     - M5 straps at 1.08 um over the SRAMs and an M8 and M9 mesh at 10.8 um. The result stands in the run records and, if it still misses, in the pending list.
-     - sign-off ``ir``
+     - M5 straps at 1.08 um over the SRAMs and an M8 and M9 mesh at 10.8 um.
+     - sign-off ``ir`` (1.45% on VDD and 1.53% on VSS, at the state RAMs of banks 2 and 1)
    * - L6
      - The plan fed the grid from bumps on a 50 um grid that the layout's M9 straps do not sit on.
      - minor
@@ -234,20 +238,35 @@ L10 and L11 from the closure runs. Test names are the bench runs (``+test=NAME``
    * - L8
      - The west strip and the channels have no rows, so the plane ports' buffers stand in the north and south strips, up to about 100 um from their partition.
      - moderate
-     - The west strip has rows in an empty fence that only the plane port buffers and the plane clock root buffers join, and each plane port stands straight across from its partition pin. On route-t10 all 340 plane port buffers lie within 10 um of their port and partition pin (runs/closure.rst).
-     - floorplan check ``keepouts/west_strip``; sign-off ``slack``
+     - The west strip has rows in an empty fence, which keeps the placer's logic out, and each plane port stands straight across from its partition pin. The plane port buffers, the plane clock root buffers and every other buffer between a plane port and its partition pin (L12) are placed in it.
+     - ``make floorplan-check`` (keepouts/west_strip, at placement); the flow's west strip step (it moved 2,176 of the 2,624 cells between the plane ports and the partition pins into the strip after the tree, and 79 more after global route); sign-off ``slack``
    * - L9
      - The partition routed at 58.2% against 60% with no stated tolerance or basis.
      - minor
      - The plan gives the basis (standard cells, no taps or fill, over the core) and the band of 2 points under and 5 over.
-     - ``make targets-rcc_plane`` (utilization)
+     - ``make targets-rcc_plane`` (utilization): 58.4%, within 58 to 65%
    * - L10
      - The scan swap rebuilt each flop as a new instance outside its bank fence, so the fenced units' registers were placed in the lane, and their nets crossed the RAM columns (the slew misses of route-t8).
      - major
-     - The scan flop joins the fence of the flop that it replaces, and cells added inside a fence join it before each legalization; the top's flow stops on a fenced register outside its fence (runs/closure.rst).
-     - sign-off ``electrical``; the flow's fence check
+     - The scan flop joins the fence of the flop that it replaces, and cells added inside a fence join it before each legalization; the top's flow stops on a fenced register outside its fence (closure runs record, section Slew at the top).
+     - sign-off ``electrical`` (no pin over the slew limit in either mode at any corner); the flow's fence check
    * - L11
      - Three mutants survived the first pass: the post arbiter's entry gate without its reset term, plane 1's receive side without its own reset, and the plane FIFO's read clear with the link state inverted.
      - moderate
      - A new reset_plane phase catches the second. ``make mutant-proofs`` proves the first invisible at every port after reset. ``make mutant-four-state`` catches the third in four-state runs, which the sign-off's two-state runs cannot; it stays a listed survivor there.
-     - sign-off ``mutants``; ``make mutant-proofs``; ``make mutant-four-state``
+     - sign-off ``mutants`` (at the top 30 of 30, and 19 of 20 control mutants with the entry gate as the survivor; in the partition 29 of 30, with the read clear as the survivor); ``make mutant-proofs`` and ``make mutant-four-state``, which ``make signoff`` does not run
+   * - L12
+     - The hierarchical timing of the top has no plane-clock register of its own, so the sign-off counts the top's plane budgets from the clock's edge, while flat timing counts them from the partition registers' mean arrival, which in the clean run of d451a88 lay about 210 ps later at SS. The top therefore needs about seven hold buffers on each plane input bit (2,284 in all) that flat timing does not need. In that run these buffers were legalized 30 to 60 um away, outside the exclusive west strip, and flat timing missed setup by 81.0 ps.
+     - major
+     - Before each legalization the flow moves every buffer between a plane port and its partition pin into the west strip, straight across from the pin (``settle_west_chains`` in flow/rcc_top/setup.tcl; closure runs record, section Flat timing at the plane inputs). The hold buffers stay, because the hierarchical sign-off needs them. With the top's other hold buffers they take 6.92% of its standard-cell area, against a limit of 10% (``make targets-rcc_top``, hold_buffers/share).
+     - ``make flat-timing`` (every item passes: func setup at SS +18.6 ps in all and +23.0 ps on ``plane_clk0``, the worst plane clock, and hold +10.1 ps at FF); sign-off ``slack`` (setup +27.9 ps, hold +10.1 ps at the top)
+   * - L13
+     - Timed from the top's Liberty in the two-copy harness of the acceptance, the AXI4-Lite inputs missed hold by 6.8 ps at FF (development package of the d451a88 run). The registers that capture them run on ``cfg_clk``, whose path the forwarded ``cfg_clk_out`` shares up to the clock mux, and the block's own netlist timing credits that shared path (25.5 ps at FF), which a timing model cannot carry.
+     - moderate
+     - Hold repair keeps 30 ps more in hand on the paths from ``cfg_clk_out`` to ``cfg_clk`` (``hold_pair_uncertainty`` in flow/rcc_top/setup.tcl). The timing model also gets the arc of ``cfg_clk_out`` that the model writer leaves out, measured on the routed layout (flow/steps/abstract.tcl).
+     - ``make accept`` (two_copies, model/rcc_top)
+   * - L14
+     - The window run's check of copies behind the head fails on 16 of 29 seeds with the design unchanged (seed 3, the listed one, passes), for example ``48 copies counted as 42 ring drops, 0 duplicates and 48 refused``. Either the design counts a refused copy only as a refusal, or the check expects a count that the interface does not state.
+     - moderate
+     - Open. Not yet decided whether the design or the check is wrong. The listed seed stays as it is, and the other seeds are not in the sign-off's runs.
+     - ``+test=window`` with seeds 2, 4, 7 to 12, 15, 16, 22, 23 and 26 to 29 (fail)

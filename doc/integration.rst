@@ -1,58 +1,207 @@
 Archway-RCC integration notes
 =============================
 
-The NIC places ``rcc_top`` as one hardened block, twice, once for each host
-interface. This note gives what chip integration needs to place, supply, clock,
-constrain and test it. Ports, formats and handshakes are in the interface
-specification, and the floorplan and clocking in the plan.
+The NIC places two copies of ``rcc_top``, one for each host interface. Each copy is
+one hardened block that holds four ``rcc_plane`` partitions and 20 SRAM macros, and
+chip integration takes its views as they are. Ports, formats and handshakes are in the
+interface note, and the floorplan, clocking and grid in the plan.
 
-Hand-off views
---------------
+Every figure below comes from the ``make signoff`` run of commit ``d25b7f1``, from a
+clean checkout with an empty build folder, unless its row names another source.
 
-``make views`` writes every view into ``build/views/rcc_top/``, and the same set for
-the partition into ``build/views/rcc_plane/``, from the routed databases.
+Outline and orientation
+-----------------------
+
+- The block is 128.736 x 369.360 um (47,549.9 um2), with its origin at the south-west
+  corner. The core is inset by 0.864 um at the west and east edges and by 0.54 um at
+  the north and south edges.
+- The views were made and checked in R0, with north up. The LEF states no symmetry.
+  We have not checked a mirrored or rotated copy, which would also move the plane
+  ports off the west edge.
+- In the top, the partitions are placed on a 2.16 um grid, where the rows and the M4
+  tracks of both levels line up. The chip should place each copy on the same grid.
+- The LEF obstructs M1 to M9 over the whole outline, so no chip wire crosses the
+  block. The chip reaches it only through its pins.
 
 .. list-table::
    :header-rows: 1
 
-   * - File
-     - Contents
-   * - ``rcc_top.gds``
-     - the layout, with the partitions and standard cells merged; the 20 SRAMs are
-       referenced by name and have no layout of their own in the kit
-   * - ``rcc_top.lef``
-     - abstract: outline, pins, supply pins on M9, every routing layer obstructed
-       over the die
-   * - ``rcc_top_SS.lib``, ``rcc_top_FF.lib``, ``rcc_top_TT.lib``
-     - timing models, each written in a session with one corner loaded, from
-       constraints without driving cells
-   * - ``rcc_top.v``
-     - the routed netlist, without taps and fillers, with the partitions as
-       ``rcc_plane`` instances
-   * - ``rcc_top.spef``
-     - extracted parasitics of the top; the partition's are in its own SPEF
-   * - ``rcc_top.func.sdc``, ``rcc_top.shift.sdc``
-     - the constraints of each mode as the timer resolved them on the routed layout,
-       with the port budgets fixed to the registers' mean clock arrival
+   * - Figure
+     - ``rcc_plane``
+     - ``rcc_top``
+     - Limit
+     - Source
+   * - Outline
+     - 59.184 x 69.120 um
+     - 128.736 x 369.360 um
+     - fixed at RTL freeze
+     - sign-off ``placement``
+   * - Standard cells, without taps and fill
+     - 12,465
+     - 77,087
+     -
+     - ``make targets-*``
+   * - Standard-cell area
+     - 2,284.7 um2
+     - 11,037.5 um2
+     -
+     - ``make targets-*``
+   * - Utilization
+     - 58.4%
+     - 51.1%
+     - 60% and 52%
+     - ``make targets-*``
+   * - Hold-buffer share of standard-cell area
+     - 2.35% (732 buffers)
+     - 6.92% (9,293 buffers)
+     - 8% and 10%
+     - ``make targets-*``
+   * - SLVT share of cells
+     - 0.51% (64 cells)
+     - 4.93% (3,803 cells)
+     - 28%
+     - ``make targets-*``
 
-The sources of the constraints are ``constraints/rcc_top.func.sdc`` and
-``constraints/rcc_top.shift.sdc``. They read the layout's mean clock arrival through
-the sign-off command's SDC helper, so a flow without that helper takes the resolved
-files above.
+The top's figures leave out the cells inside the partitions.
 
-Outline and pins
-----------------
+Pins
+----
 
-- The die is 128.736 x 369.360 um. The core is inset by 0.54 um on every side.
-- Signals route on M2 to M7. M8 and M9 carry only the supply mesh, and ``VDD`` and
-  ``VSS`` are pins on the M9 straps, 1.6 um wide, each rail at a 10.8 um pitch. The
-  chip's mesh lands on them from above.
-- The plane ports of plane K are on the west edge beside partition K, in plane order
-  from plane 0 at the north.
-- ``core_clk``, the completion port and the event port are on the east edge within
-  45 um of mid-height.
-- AXI4-Lite, ``cfg_clk_out`` and ``core_rst_n`` are on the north edge.
-- The scan ports and ``test_mode`` are on the south edge.
+Signal pins are 0.084 x 0.024 um on M4 at the west and east edges and 0.024 x
+0.084 um on M5 at the north and south edges. The block routes its signals on M2 to
+M7 (the partitions on M2 to M5), and M8 and M9 carry only its supply mesh. Each pin's
+place is in the LEF. The spans below are pin centres, from the LEF of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Span (um)
+     - Ports
+   * - west
+     - M4
+     - 85 for each plane
+     - y 274.140 to 322.332 (plane 0), 196.380 to 244.572 (plane 1),
+       118.620 to 166.812 (plane 2), 40.860 to 89.052 (plane 3)
+     - ``plane_clkK``, ``plane_rst_nK``, ``plane_validK``, ``plane_dataK``,
+       ``plane_creditK``, ``plane_link_upK``
+   * - east
+     - M4
+     - 93
+     - y 139.692 to 229.644, within 45 um of mid-height
+     - ``core_clk``, ``cpl_valid``, ``cpl_ready``, ``cpl_data``, ``evt_valid``,
+       ``evt_ready``, ``evt_queue``, ``evt_cause``
+   * - north
+     - M5
+     - 108
+     - x 0.780 to 127.884
+     - ``cfg_clk_out``, ``core_rst_n``, ``s_axi_*``
+   * - south
+     - M5
+     - 146
+     - x 0.780 to 127.884
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+   * - supply
+     - M9
+     - 12 straps for each net
+     - full height (see Supply)
+     - ``VDD``, ``VSS``
+
+Each plane's pins face its partition, plane 0 at the north, and each plane port
+stands straight across the 4.32 um west strip from its partition pin, with its port
+buffer between them.
+
+Supply
+------
+
+The block has one supply, ``VDD`` at 0.7 V nominal (0.63 V at SS, 0.77 V at FF), and
+ground ``VSS``. It has no second domain, power switch or level shifter.
+
+The supply pins are the block's M9 straps. Each net has 12 vertical straps, 1.6 um
+wide, from y 0.531 to 368.829 um, at a pitch of 10.8 um. The ``VSS`` straps start at
+x 4.064 um and the ``VDD`` straps at x 6.664 um (left edges), so a ``VDD`` strap lies
+2.6 um east of its ``VSS`` strap, centre to centre. The chip's bumps or mesh must land
+on each strap, at the 10.8 um strap pitch.
+
+Below the pins, the block's grid is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - Role
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - row
+     - rails along the rows
+   * - M5
+     - vertical
+     - 0.120
+     - 10.8, and 1.08 over the SRAMs
+     - straps over the core, and over each SRAM's M4 supply stripes
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps that also land on each partition's M5 supply pins
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - mesh and supply pins
+
+Inside a partition, the M1 and M2 rails come up to M5 straps at a 5.4 um pitch, which
+are the partition's supply pins.
+
+The static IR-drop limit of 3% on each rail is shared out as 1% inside a partition
+and 2% at the top, because the two drops add. The sign-off reads the drop at the
+power of the workload (see Power), at TT, with each supply pin of the level fed as
+an ideal source along its length. The chip must therefore feed each M9 strap along
+its length, and the chip's drop down to the straps adds to the block's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - ``VDD``
+     - ``VSS``
+     - Worst place
+   * - ``rcc_plane``
+     - 1%
+     - 0.100% (0.70 mV)
+     - 0.125% (0.88 mV)
+     - a logic cell and a plane clock buffer
+   * - ``rcc_top``
+     - 2%
+     - 1.453% (10.2 mV)
+     - 1.533% (10.7 mV)
+     - the state RAMs of banks 2 and 1
+   * - Both, added
+     - 3%
+     - 1.553%
+     - 1.658%
+     -
+
+The sum is an upper bound, since the worst places of the two levels differ. These
+drops are estimates, because the SRAM currents rest on their typical-only Liberty and
+on the requirement's figures. Dynamic drop and current density were not judged.
 
 Clocks
 ------
@@ -65,104 +214,438 @@ Clocks
      - Period
      - Note
    * - ``core_clk``
-     - east edge
-     - 1.1111 ns
-     - one tree from the pin, into the partitions and SRAMs
+     - east edge, input
+     - 1.1111 ns (900 MHz)
+     - one tree from the pin into the partitions' core sides and the SRAMs
    * - ``plane_clk0`` to ``plane_clk3``
-     - west edge
-     - 1.28 ns
-     - each drives only its partition
+     - west edge, inputs
+     - 1.28 ns (781.25 MHz)
+     - asynchronous to each other and to ``core_clk``, each driving only its
+       partition's plane side
    * - ``cfg_clk_out``
-     - north edge
-     - 2.2222 ns
-     - forwarded ``cfg_clk``; the AXI4-Lite budgets count from this pin
+     - north edge, output
+     - 2.2222 ns (450 MHz)
+     - ``core_clk`` divided by two inside the block and forwarded
+   * - shift mode, every clock
+     - the same pins
+     - 5.0 ns (200 MHz)
+     - ``test_mode`` = 1, and ``cfg_clk`` is ``core_clk`` through the test mux
 
-- The block needs no clock from the chip's tree beyond these pins.
-- The port budgets count from the mean clock arrival at the block's registers, as the
-  sign-off does. That mean lies behind each clock pin by the block's own insertion,
-  which the chip's tree must allow for when it times the block's ports. Measured by
-  ``make targets-rcc_top`` in the ``make signoff`` run of commit ``d451a88``, flat into
-  the partitions:
+The block needs no clock from the chip beyond these pins. It signs off with a setup
+uncertainty of 33.3 ps on ``core_clk``, 66.7 ps on ``cfg_clk`` and 38.4 ps on the
+plane clocks (150 ps in shift), a hold uncertainty of 8 ps, and 5% early and late
+derates (10% on the SRAMs). Jitter and skew that the chip adds at the clock pins
+must fit in these.
 
-  .. list-table::
-     :header-rows: 1
+Insertion
+^^^^^^^^^
 
-     * - Clock
-       - Mean register arrival, SS
-       - Mean register arrival, FF
-       - Latest, SS
-     * - ``core_clk``
-       - 329.1 ps
-       - 192.0 ps
-       - 396.4 ps
-     * - ``cfg_clk`` (behind ``core_clk``)
-       - 325.7 ps
-       - 179.0 ps
-       - 353.5 ps
-     * - ``plane_clk0`` to ``plane_clk3``
-       - 192.1 to 201.3 ps
-       - 109.9 to 115.2 ps
-       - 223.9 ps
-- The SRAM clock pins are scheduled 60 ps ahead of the balanced tree, as the plan's
-  skew schedule gives. doc/skew_schedule.tsv lists every scheduled sink with its planned
-  and routed offset at SS and FF. Nothing of this reaches the pins.
-- The hold-buffer share of standard-cell area is 2.35% in the partition and 6.64% at the
-  top, and the SLVT share of cells 0.51% and 4.72% (same run).
-- In shift mode (``test_mode`` = 1) every chain shifts on ``core_clk`` or its plane
-  clock at 200 MHz, and ``cfg_clk`` follows ``core_clk`` through the test mux.
+The port budgets count from the mean clock arrival at the block's registers, which
+lies behind each clock pin by the block's insertion. Measured by
+``make targets-rcc_top`` flat into the partitions, over the unscheduled register
+sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival, SS
+     - Mean arrival, FF
+     - Latest, SS
+     - Skew, SS
+   * - ``core_clk``
+     - 327.8 ps
+     - 190.6 ps
+     - 380.6 ps
+     - 46.3 ps
+   * - ``cfg_clk`` (from the ``core_clk`` pin)
+     - 326.1 ps
+     - 177.5 ps
+     - 354.0 ps
+     - 3.1 ps
+   * - ``plane_clk0`` to ``plane_clk3``
+     - 187.3 to 200.7 ps
+     - 107.5 to 115.0 ps
+     - 223.3 ps
+     - 8.6 ps
+
+The mean ``cfg_clk`` sink lies 1.7 ps (SS) and 13.1 ps (FF) ahead of the mean
+``core_clk`` sink, within the 20 ps that the paths between them need.
+
+The clock pins of the 20 SRAMs are scheduled 60 ps ahead of the balanced tree, as the
+plan's skew schedule gives, and the bank update-loop registers are aimed at 0 ps.
+``make doc-skew-schedule`` writes each scheduled sink with its planned and routed
+offset at SS and FF into ``doc/skew_schedule.tsv``. None of this reaches the pins.
+
+Forwarded configuration clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``cfg_clk_out`` is ``cfg_clk`` taken from the clock mux through the ``cfg_clk`` tree to
+its pin. It rises on every second rising edge of ``core_clk``, late by the block's
+insertion. Which ``core_clk`` edge it follows is set at each core reset, because the
+divider is held at 0 from eight cycles after the reset is seen until eight cycles
+after it ends. The sign-off's timing reports give its edge at the pin after the
+``core_clk`` edge at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Without derates
+     - Early and late, with the 5% derates
+   * - SS
+     - 355.1 ps
+     - 327.2 ps, 383.1 ps
+   * - TT
+     - 252.7 ps
+     -
+   * - FF
+     - 195.7 ps
+     - 181.3 ps, 210.2 ps
+
+The AXI4-Lite budgets count from the edge at the ``cfg_clk_out`` pin itself, so the
+chip's master launches and captures on ``cfg_clk_out`` as it arrives there. The model
+writer leaves out the arc of an output that carries only a generated clock, so the
+flow adds a rising-edge arc from ``core_clk`` to ``cfg_clk_out`` to each corner's
+Liberty, measured on the routed layout at that corner (a comment in the Liberty says
+so). A chip timer that reads the Liberty view defines ``cfg_clk_out`` as a clock
+generated from ``core_clk``, divided by two, at the block's pin.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and may fall and rise at any time. All
+clocks must keep running during a reset. A pulse shorter than the minimum has an
+undefined outcome, so the chip's reset must be free of short glitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low
+     - What it clears
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - the core and configuration logic, the core side of each plane link, the state
+       of each queue, all counters and registers
+   * - ``plane_rst_nK``
+     - 16 ``plane_clkK`` cycles
+     - the plane side of link K and the records in its plane FIFO
+
+At power-up we expect this sequence:
+
+1. Start ``core_clk`` and the four plane clocks with ``core_rst_n`` and every
+   ``plane_rst_nK`` low.
+2. Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and each plane reset for
+   at least 16 cycles of its clock. The AXI4-Lite outputs are unknown until
+   ``cfg_clk_out`` first runs after the release, since the first reset after power-up
+   finds no earlier ``cfg_clk`` edges.
+3. Release the resets in any order. ``cfg_clk_out`` restarts within 12 cycles of the
+   core release. The block clears the state of all queues, and only then may any
+   ``plane_link_upK`` rise, once both sides of that link are out of reset. The link
+   then returns 24 credits (``FIFO_DEPTH``).
+4. An AXI4-Lite access may be presented from the first cycle after the core release.
+   It is taken once the ready signals rise, within 64 cycles.
+
+During a later core reset, from 12 cycles after the fall of ``core_rst_n``, no port
+accepts a transfer, every ``plane_link_upK`` falls, and ``cfg_clk_out`` stops low. A
+reset of plane K alone drops ``plane_link_upK`` within three ``plane_clkK`` cycles
+and leaves the other planes running. The interface note, section Resets, gives the
+full behaviour.
+
+``make reset-x`` runs both levels' routed netlists in four-state simulation from
+power-up. In the run, the top's control outputs were known from the release, the
+AXI4-Lite outputs from 16 core cycles after it, and the plane outputs from the release.
+
+Inside the block each reset pin reaches only its two-flop synchronizers. The
+constraints bound the pin's path to one cycle of the clock that it resets (1,111 ps
+for ``core_rst_n``, 1,280 ps for ``plane_rst_nK``) and cut its hold check, so the chip
+needs no timing on the reset pins beyond the minimum length.
 
 Port budgets
 ------------
 
-The budgets are those of the requirements, counted from the mean clock arrival at
-the block's registers. They stand in the mode constraints.
+A budget is the time that the chip may take outside the block. An input's budget is
+its latest arrival at the pin, and an output's is the time after the pin that the
+chip needs before its capturing edge. Both count from the mean clock arrival at the
+block's registers of the port's clock (see Insertion), except the AXI4-Lite budgets,
+which count from the ``cfg_clk_out`` pin. The minimum delays are 0 against the same
+reference, so the block repairs its hold inside. The chip therefore times the ports
+from a clock edge that is late by the insertion, not from the edge at the pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Edge
      - Clock
-     - Budget outside the block
-   * - plane records and credits, west edge
+     - Input
+     - Output
+   * - ``plane_validK``, ``plane_dataK``
+     - west
      - ``plane_clkK``
-     - 450 ps in, 450 ps out
-   * - completions and events, east edge
+     - 450 ps
+     -
+   * - ``plane_creditK``, ``plane_link_upK``
+     - west
+     - ``plane_clkK``
+     -
+     - 450 ps, 3 fF
+   * - ``cpl_ready``, ``evt_ready``
+     - east
      - ``core_clk``
-     - 440 ps out, 500 ps on the ready inputs
-   * - AXI4-Lite, north edge
+     - 500 ps
+     -
+   * - ``cpl_valid``, ``cpl_data``, ``evt_valid``, ``evt_queue``, ``evt_cause``
+     - east
+     - ``core_clk``
+     -
+     - 440 ps, 8 fF
+   * - ``s_axi_*``
+     - north
      - ``cfg_clk_out``
-     - 1,200 ps in and out
+     - 1,200 ps
+     - 1,200 ps, 8 fF
+   * - ``scan_in[N]``, ``scan_out[N]``, functional mode
+     - south
+     - the clock of chain N
+     - 40% of its period
+     - 40% of its period, 3 fF
+   * - all ports, shift mode
+     -
+     - the port's clock
+     - 2,000 ps
+     - 2,000 ps, 8 fF
    * - ``core_rst_n``, ``plane_rst_nK``
+     - north, west
      - none
-     - asynchronous; each reaches only its synchronizer, bounded to one cycle
+     - asynchronous (see Resets)
+     -
 
-Resets and scan
----------------
+The constraints drive each input with ``BUFx4_ASAP7_75t_R``. The chip's driver
+should be no weaker, and its load on an output no larger than the figure in the table.
 
-- Both resets are asynchronous and active low. Their minimum lengths are in the
-  interface specification. After the first core reset, the AXI4-Lite outputs are
-  known once ``cfg_clk_out`` has restarted.
-- Scan is full, with 72 chains of at most 500 flops: chains 0 to 39 go through the
-  partitions (partition K has 10K to 10K+9, the first five on its plane clock), 40 and
-  41 shift on ``cfg_clk``, and 42 to 71 on ``core_clk``. ``scan_in[N]`` and
-  ``scan_out[N]`` are the two ends of chain N. A chain's output is inverted where the
-  stitch report says so (``build/rcc_top/reports/scan_chains.txt``).
-- ``make scan-shift`` shifts a pattern through every chain of the routed netlists.
+Scan
+----
 
-Supply
-------
+Scan is full, with synchronous resets. Functional mode holds ``scan_en`` and
+``test_mode`` at 0. In shift mode both are 1, and each chain shifts on the rising edge
+of its clock pin at 200 MHz. ``scan_in[N]`` and ``scan_out[N]`` are the two ends of
+chain N, and the clock gates take ``scan_en`` on their test enable. The
+``cfg_clk`` divider register is not scanned.
 
-The block has one supply, ``VDD`` at 0.7 V nominal, and ground ``VSS``. The drop figures
-assume that the chip's mesh feeds every M9 strap of the block along its length; a sparser
-feed adds its own drop to the block's. The sign-off's
-power and static drop figures come from the workload at 900 MHz and are listed in the
-run records. The SRAM power is the requirement's assumption (1.5 mW for each 128x64
-and 0.5 mW for each 32x46 at full activity), since their Liberty is typical only.
+.. list-table::
+   :header-rows: 1
 
-Caveats
--------
+   * - Chains
+     - Shift clock
+     - Logic
+     - Flops in each chain
+   * - 10K to 10K+4
+     - ``plane_clkK``
+     - partition K, plane side
+     - 406 to 408
+   * - 10K+5 to 10K+9
+     - ``core_clk``
+     - partition K, core side
+     - 324 to 326
+   * - 40, 41
+     - ``cfg_clk``, which is ``core_clk`` in shift
+     - AXI4-Lite slave and register file
+     - 63, 62
+   * - 42 to 71
+     - ``core_clk``
+     - the rest of the top
+     - 449 (chain 71: 431)
 
-- The SRAMs have typical-only Liberty, derated by 10% at the other corners, so every
-  figure on a path through an SRAM is an estimate.
-- The design is not signed off. ``signoff/pending`` lists what stands open, with its
-  figure.
+The 72 chains hold 28,241 flops, the longest 449 against the limit of 500. The scan
+trace of ``make scan-shift`` reads the polarity of each chain from the routed
+netlists. In the run, ``scan_out`` is inverted from ``scan_in`` on chains 40 and 42 to
+71, and true on the others. ``make scan-shift`` then shifted a pattern through all 72
+chains of the routed netlists (601 shift cycles).
+
+Only the functional and shift modes are constrained and signed off. No capture mode
+is timed, and no fault coverage was run.
+
+Power
+-----
+
+The sign-off reads the power of each level on the routed netlist and its extraction,
+at TT, in functional mode, with the activity of the bench's workload run
+(``+test=workload``, seed 1, 10,883.9 ns with ``core_clk`` at 1.1111 ns and the plane
+clocks at 1.28 ns). The activity comes from a run without cell delays, so glitch power
+is left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``rcc_plane``
+     - ``rcc_top``, one copy
+   * - Standard cells
+     - 1.583 mW
+     - 14.3 mW
+   * - of which the clock trees
+     - 0.493 mW
+     - 4.72 mW
+   * - Four partitions, at the partition's figure
+     -
+     - 6.33 mW
+   * - 20 SRAMs (estimate)
+     -
+     - 125.5 mW
+   * - Total
+     - 1.583 mW
+     - 146.2 mW (estimate)
+
+The SRAM figure is the sum of what their typical-only Liberty gives at the workload's
+activity (79.6 mW for the sixteen 128x64 and 19.9 mW for the four 32x46, from the
+sign-off's instance table) and the requirement's assumption of 1.5 mW for each 128x64
+and 0.5 mW for each 32x46 (26.0 mW). It is therefore an estimate, and so is the total.
+The two copies draw twice the top's figure, 292.3 mW.
+
+Views and acceptance
+--------------------
+
+``make views`` writes the views of each level into ``build/views/<level>/`` from the
+routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Made at
+     - Contents
+   * - layout
+     - ``rcc_top.gds``
+     - the routed top
+     - the top merged with the partitions and standard cells. The SRAMs are
+       referenced by name and have no layout of their own in the kit.
+   * - abstract
+     - ``rcc_top.lef``
+     - the SS session of the timing views
+     - outline, pins, ``VDD`` and ``VSS`` on M9, M1 to M9 obstructed over the die
+   * - timing
+     - ``rcc_top_SS.lib``, ``rcc_top_TT.lib``, ``rcc_top_FF.lib``
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), one session for
+       each, in functional mode on the sign-off's extraction
+     - models of the ports, without driving cells, reading the partitions through
+       their models, with the measured arc of ``cfg_clk_out``. Shift mode is not
+       modelled.
+   * - netlist
+     - ``rcc_top.v``
+     - the routed top
+     - without taps and fill, with the partitions as ``rcc_plane`` instances
+   * - parasitics
+     - ``rcc_top.spef``
+     - the flow's extraction, with one set of RC rules for all corners
+     - the top's wires, with the partition's in its own SPEF
+   * - constraints
+     - ``rcc_top.func.sdc``, ``rcc_top.shift.sdc``
+     - functional and shift mode, on the routed layout
+     - each mode as the timer resolved it, with the port budgets fixed to a
+       register near the mean clock arrival
+
+The same set stands in ``build/views/rcc_plane/`` for the partition. The sources of
+the constraints are ``constraints/rcc_top.func.sdc`` and
+``constraints/rcc_top.shift.sdc``. They read the mean clock arrival through the
+sign-off command's SDC helper, so a chip flow without that helper takes the resolved
+files.
+
+``make handoff RUN_NAME=...`` collects a package into ``build/handoff/`` from one whole
+sign-off run. It stops if the sign-off left checks out or its verdict is partial, if a layout
+file changed after the sign-off read it, or if a packaged view is not the one that the
+sign-off read. The package holds, for both levels, the GDS, LEF, netlist, Liberty at
+SS, TT and FF, the sign-off's extraction at SS and FF
+(``<level>_SS.spef``, ``<level>_FF.spef``) and the SDC of each mode with the reason
+for each exception written above it. It also holds the sign-off's worst setup and
+hold for each level, mode and corner (``signoff_figures.tsv``), the routed skew
+schedule, and a manifest with the size, hash, run and commit of each file.
+
+``make accept`` checks a copy of the package alone, with the kit's libraries, as the
+chip would receive it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it requires
+   * - ``manifest``, ``contents``
+     - each file is listed with its size and hash, all come from one run and commit,
+       and each view, corner and mode is present
+   * - ``sdc``
+     - each SDC reads without the sign-off helper and names no build path, each
+       budget is a number, and each exception has its reason above it
+   * - ``ports``
+     - LEF, Liberty at SS, TT and FF, netlist and GDS labels have the same signal bits
+       and directions, each pin's GDS label stands on its LEF shape, and the LEF has
+       ``VDD`` and ``VSS``
+   * - ``pin_plan``
+     - each pin lies on its planned edge and layer, and each plane's pins and the
+       east pins within the span of their partition or of mid-height
+   * - ``timing``
+     - a plain timer session of each level, mode and corner (SS, FF) on the netlist,
+       SPEF and SDC gives the sign-off's worst setup and hold within 2 ps
+   * - ``model``
+     - at the data ports, the Liberty model gives the netlist's setup, hold and clock
+       to output within 5 ps or 3%
+   * - ``two_copies``
+     - two copies side by side, each on separate ports and timed through its
+       Liberty against the budgets above, offset by the insertion, share no net,
+       leave no data pin unconstrained, meet setup and hold at SS and FF, and agree
+       within 0.01 ps
+
+``make accept-bad`` runs acceptance on broken copies of the package (a renamed pin, a
+missing corner, a shifted figure, an exception without its reason, a build path), each
+of which must fail. The results of acceptance on the package of this run are not part
+of this note.
+
+What was run and what was not
+-----------------------------
+
+The ``make signoff`` run of ``d25b7f1`` rebuilt both levels from RTL to GDS and their
+views, ran the sign-off command on the partition and then the top, and then the
+project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - sign-off, ``rcc_plane``
+     - SIGNOFF PASS, 26 checks. Setup +54.2 ps at SS, hold +10.0 ps at FF.
+   * - sign-off, ``rcc_top``
+     - SIGNOFF PASS, 28 checks. Setup +27.9 ps at SS on a path from a state RAM's
+       read data (estimate), hold +10.1 ps at FF.
+   * - ``make targets-rcc_plane``
+     - passed
+   * - ``make targets-rcc_top``
+     - fails on the scheduled offsets. At FF, 39 of the 40 SRAM clock pins lie at
+       -25.7 to -40.4 ps for their planned -60 ps, and at SS four loop registers of
+       bank 3 lie at -20.8 to -20.9 ps for 0 ps, against a tolerance of 20 ps.
+       The other items pass.
+   * - ``make flat-timing``
+     - passed, with setup +18.6 ps at SS and hold +10.1 ps at FF in functional mode
+   * - ``make scan-shift``
+     - passed, 72 chains in 601 shift cycles
+   * - ``make reset-x``
+     - passed
+   * - ``make latency``
+     - 12 cycles, against 16
+
+The offset miss stays open in ``signoff/pending``, so the block is not signed off as a
+whole. It does not reach the pins.
+
+These were not part of the run, or were not judged:
+
+- the hand-off package and its acceptance, and the mutant proofs
+- a mirrored or rotated placement of the block
+- dynamic IR drop and current density, and the chip's drop to the M9 straps
+- LVS with devices, since the kit has no LVS deck (the sign-off traces the GDS metal
+  to the cells' pins, with the SRAMs as their LEF pins), and antenna, since the kit
+  has no rules
+- a capture mode and fault coverage
+
+Figures on any path through an SRAM, the SRAM power and both IR drops rest on the
+SRAMs' typical-only Liberty, derated by 10% at SS and FF, so they are estimates.

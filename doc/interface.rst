@@ -496,11 +496,11 @@ Throughput and latency
 
 With every plane sending one record every three of its cycles to queues spread over
 the banks, and ``cpl_ready`` held high, the block posts at least 0.995 completions a
-cycle in steady state.
+cycle in steady state, at any ``FIFO_DEPTH`` from 12 to 24.
 
 While ``evt_ready`` is held low, each bank makes at most 256 completions ready past the
 oldest event it cannot hand on, and then stops taking records. The plane streams, and
-then the completion port, stop with it until ``evt_ready`` rises. Throughput is the same at any ``FIFO_DEPTH`` from 12 to 24.
+then the completion port, stop with it until ``evt_ready`` rises.
 
 A record that arrives at the head of an idle queue is posted at most 16 cycles after
 it leaves the plane FIFO. From ``plane_validK`` to ``cpl_valid`` this adds the plane

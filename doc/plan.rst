@@ -87,9 +87,10 @@ Uncontended latency, from a record at the plane FIFO's read port:
    * - 1
      - output skid at the east pins
 
-That is 12 of the 16 cycles allowed, as ``make latency`` measures for one queue of
-every bank through every plane. The four spare cycles are the retiming reserve for the
-ring read path, the state loop and the partition buses.
+That is 12 of the 16 cycles allowed. ``make latency`` measures it for one queue of
+every bank through every plane, and read 12 cycles in the make signoff run of d25b7f1.
+The four spare cycles are the retiming reserve for the ring read path, the state loop
+and the partition buses.
 
 Partition boundary
 ------------------
@@ -393,16 +394,17 @@ are then read again, so the port budgets count from the mean arrival at the regi
 and setup and hold are repaired at the slow and fast corners together.
 
 - In a partition, ``core_clk`` enters on the east edge and ``plane_clk`` on the west
-  edge. Each tree reaches its registers after about 170 ps. The Liberty views carry
-  that insertion as the clock tree path of each clock pin.
+  edge. In the make signoff run of d25b7f1 the trees reach the registers after 159.0 ps
+  (``core_clk``) and 155.6 ps (``plane_clk``) on average at SS. The Liberty views
+  carry that insertion as the clock tree path of each clock pin.
 - At the top, ``core_clk`` enters on the east edge at mid-height. The tree builder reads
   the partitions' clock tree paths, so each partition's ``core_clk`` pin is reached early
   by the partition's own insertion and its registers land with the top's.
 - The divider register of ``cfg_clk`` is clocked 225 ps ahead of the balanced tree.
   That is about the divider's clock to output, the test mux and the ``cfg_clk`` tree, so
   the mean ``cfg_clk`` sink lands within 20 ps of the mean ``core_clk`` sink at SS and
-  FF, as the single-cycle paths between them need. On route-t13 it landed 3.3 ps early
-  at SS and 13.0 ps early at FF.
+  FF, as the single-cycle paths between them need. In the make signoff run of d25b7f1
+  it landed 1.7 ps early at SS and 13.1 ps early at FF.
 - Each plane clock drives only its partition's pin at the top, through one buffer in
   the west strip, straight across from the port.
 
@@ -434,12 +436,14 @@ clock tree step builds as pin latencies and the target check reads back after ro
 
 The SRAM offset and a loop register's offset add up on the read side's hold check, and
 their sum stays at 60 ps, under the 150 ps bound. The write ports pay the 60 ps from
-their setup slack. Every scheduled sink with its planned and routed offset, at SS and
-FF, stands in doc/skew_schedule.tsv, which ``make doc-skew-schedule`` writes from the
-last ``make targets-rcc_top``. The offsets are built from fewer tree buffers on the
-early branches, so they shrink with the cell delays: on route-t13 every sink is within
-18.9 ps of plan at SS, but the SRAM pins lie at -24 to -43 ps at FF, and 38 of them miss
-the 20 ps tolerance there, which stays open (see the run records).
+their setup slack. Every scheduled sink must land within 20 ps of its plan at SS and at
+FF. Every scheduled sink with its planned and routed offset, at SS and FF, stands in
+doc/skew_schedule.tsv, which ``make doc-skew-schedule`` writes from the last
+``make targets-rcc_top``. The offsets are built from fewer tree buffers on the early
+branches, so they shrink with the cell delays. In the make signoff run of d25b7f1 the
+SRAM pins lie at -70.0 to -51.3 ps at SS but at -40.4 to -25.7 ps at FF, where 39 of the
+40 miss the tolerance. Four loop registers of bank 3 lie at -20.9 to -20.8 ps at SS,
+just past it. Both misses stay open (see the run records).
 
 Modes and scan
 --------------
@@ -484,8 +488,8 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
      - 9% over the scan netlist (route-p3)
    * - Partition outline
      - 59.184 x 69.120 um
-     - routed cells at 60% of the core, the height on the 2.16 um grid (58.4% as
-       routed)
+     - routed cells at 60% of the core, the height on the 2.16 um grid (58.4% in the
+       make signoff run of d25b7f1)
    * - Top scan cell area
      - 8,359.0 um2
      - 47,985 cells and 13,586 scan flops, synthesized
@@ -498,7 +502,7 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
    * - Die
      - 128.736 x 369.360 um
      - routed cells and macros at 52% of the die less the four partitions, at 1:2.87
-       (51.7% as routed)
+       (51.1% in the make signoff run of d25b7f1)
 
 - Utilization counts standard cells without taps and fill, over the core in a
   partition, and with the SRAMs over the die less the partitions at the top. It may lie
@@ -509,9 +513,13 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
 - The partitions sit in one column along the west edge, all in R0, plane 0 at the
   north, with 8.64 um channels that hold only routing and repeaters and a 4.32 um strip
   at the die edge for the top's port buffers. The column is centred on the height.
-- The west strip has rows inside an empty fence, so the placer keeps its logic out,
-  and only the plane port buffers and the plane clock root buffers join it. Each plane
-  port stands straight across from its partition pin, with its buffer between them.
+- The west strip has rows inside an empty fence, so the placer keeps its logic out.
+  Each plane port stands straight across from its partition pin. The port buffer, the
+  plane clock root buffer and every other buffer between a plane port and its
+  partition pin are placed in the strip between the two, straight across from the pin,
+  before each legalization. Hold repair puts the plane inputs' buffers at the partition
+  pin, just outside the strip, and legalizing alone would move them 30 to 60 um away
+  into the channels.
 - East of the column the four banks sit on four equal rows. Each bank has its two
   columns of ring RAMs facing each other across the bank logic, the west column
   mirrored so that its pins face east, and the state RAM at the centre next to the
@@ -524,8 +532,8 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
 - Each plane's pins face its own partition on the west edge. The completion and event
   pins and ``core_clk`` are at mid-height on the east edge, the AXI pins on the north
   edge.
-- The partitions route on M1 to M5 and the top on M1 to M7, with M6 and M7 over the
-  partitions. M8 and M9 carry only the supply mesh.
+- Signals route on M2 to M5 in the partitions and on M2 to M7 at the top, with M6 and
+  M7 over the partitions. M8 and M9 carry only the supply mesh.
 - Rows are left out of the channels and a 2.16 um strip at each RAM's pin edge, so
   that no logic lands there. The SRAM clocks run 60 ps early, so
   the 50 ps hold at their inputs is met without buffers in those strips.
@@ -542,18 +550,18 @@ Timing plan
 - The ring read path is SRAM clock to output (240 ps derated), a register, SEC-DED
   correction, a register, the arbiter buffer and the output skid, each in its own
   cycle.
-- After routing the worst top paths are in the banks: the update's selection from the
-  input registers, the write-back into the loop head, and the count of the loop's
-  refused arrivals, at 16 to 19 levels. The refused count can take a pipeline stage if
-  a later run needs it (latency 12 of 16 cycles).
+- After routing the worst top paths are in the banks. In the make signoff run of
+  d25b7f1, by the flow's own extraction, they are the count of the loop's refused
+  arrivals and the state RAM read into the loop head and the job FIFO, at 20 and 21
+  levels with 17.9 to 20.0 ps of slack at SS. The refused count can take a pipeline
+  stage if a later run needs it (latency 12 of 16 cycles).
 - The state loop is the SRAM data, the bypass mux, the acceptance and head windows,
   the OR, the rotating find-first-zero and the clear, about 700 ps at SS. The SRAM
   clock's 60 ps early offset is its margin. The loop registers stay on the balanced
   tree.
 - Synthesis uses RVT first, with LVT and SLVT allowed, and the repair adds LVT and SLVT
-  where it needs speed. SLVT is under 9% of the cells at either level, against 28%.
-- The uncontended latency from a FIFO read port to the east pins is 12 cycles, against
-  16.
+  where it needs speed. SLVT may be at most 28% of the cells at either level. In the
+  make signoff run of d25b7f1 it is 4.93% at the top and 0.51% in the partition.
 
 Partition port budgets
 ----------------------
@@ -614,6 +622,14 @@ Outputs are loaded with 3 fF and inputs are driven by BUFx4_ASAP7_75t_R. The pla
 reset is asynchronous and is bounded by a 1,280 ps maximum delay instead of a budget.
 In functional mode the scan ports keep the 40% of the period that shift gives them.
 
+The top's hierarchical timing has no plane-clock register of its own, so at the top the
+plane budgets count from the clock's edge, while flat timing counts them from the
+partition registers' mean arrival, 187 to 201 ps later at SS in the make signoff run of
+d25b7f1. The top's hold repair therefore adds about seven buffers to each plane input
+bit, which the hierarchical sign-off needs and flat timing does not. Hold buffers may
+take at most 10% of the top's standard-cell area and 8% of a partition's. In the same
+run they take 6.92% at the top (9,293 buffers) and 2.35% in the partition.
+
 Memories
 --------
 
@@ -656,8 +672,8 @@ rail is shared out as 1% inside a partition and 2% at the top, since the drops a
 
 - Partition grid: M1 and M2 rails come up to M5 straps at a 5.4 um pitch through
   stacked vias. The M5 straps are the supply pins.
-- Top grid: rails up to M5 straps at 5.4 um, M5 straps at 1.08 um over the SRAMs' M4
+- Top grid: rails up to M5 straps at 10.8 um, M5 straps at 1.08 um over the SRAMs' M4
   supply stripes, M6 straps at 5.4 um (landing on the partitions' M5 pins), M7 at
-  10.8 um, and an M8 and M9 mesh at 21.6 um whose M9 straps are the supply pins.
+  10.8 um, and an M8 and M9 mesh at 10.8 um whose M9 straps are the supply pins.
 - The sign-off reads the drop with every M9 strap of the block fed as an ideal source.
   The integration notes give that as a condition on the chip's supply.
