@@ -647,11 +647,53 @@ def model_pins_without_arcs(path):
     return pins
 
 
+def reference_arrivals(package, folder, sdc, corner, arguments):
+    """Early and late clock arrival in ps at the reference register of each clock in the hand-off constraints."""
+    references = {}
+    for command in sdc_commands(sdc):
+        pin = re.search(r"-reference_pin \[get_pins (?:\{([^}]+)\}|([^\s\]]+))\]", command)
+        if not pin:
+            continue
+        name = pin.group(1) or pin.group(2)
+        clock = re.search(r"-clock \[get_clocks \{?([^}\]\s]+)\}?\]", command)
+        if not clock:
+            raise ValueError(f"a reference pin without its clock: {command[:120]}")
+        references.setdefault(clock.group(1), set()).add(name)
+    for clock, pins in references.items():
+        if len(pins) != 1:
+            raise ValueError(f"{clock} has {len(pins)} reference pins, for one")
+    if not references:
+        raise ValueError("the hand-off constraints name no reference pin")
+    libraries = kit_libraries(arguments.platform, corner, folder) + [os.path.join(package, "rcc_plane", f"rcc_plane_{corner}.lib")]
+    # The model's arcs count from its clock pin without a driving cell, so the arrivals are taken so too.
+    undriven = os.path.join(folder, f"references.{corner}.sdc")
+    with open(undriven, "w") as handle:
+        handle.writelines(line for line in open(sdc) if not line.startswith("set_driving_cell"))
+    result = os.path.join(folder, f"references.{corner}.tsv")
+    error = run_sta("insertion.tcl", {
+        "ACCEPT_LIBS": " ".join(libraries), "ACCEPT_TOP": "rcc_top",
+        "ACCEPT_NETLIST": os.path.join(package, "rcc_top", "rcc_top.v"), "ACCEPT_SDC": undriven,
+        "ACCEPT_SPEF": os.path.join(package, "rcc_top", f"rcc_top_{corner}.spef"),
+        "ACCEPT_REFERENCES": " ".join(f"{clock} {{{next(iter(pins))}}}" for clock, pins in sorted(references.items())),
+        "ACCEPT_RESULT": result}, os.path.join(folder, f"references.{corner}.log"), arguments.timer, arguments.timeout)
+    if error:
+        raise ValueError(f"the reference arrivals at {corner} failed: {error}")
+    arrivals = {}
+    for line in open(result):
+        clock, _, early, late = line.rstrip("\n").split("\t")
+        arrivals[clock] = (float(early), float(late))
+    if set(arrivals) != set(references):
+        raise ValueError(f"reference arrivals found for {sorted(arrivals)}, for {sorted(references)}")
+    return arrivals
+
+
 def chip_job(package, folder, netlist, corner, arguments):
-    insertion = {row["clock"]: (float(row[f"{corner}_early_ps"]), float(row[f"{corner}_late_ps"]))
-                 for row in read_table(os.path.join(HERE, "insertion.tsv"))}
     budgets = read_table(os.path.join(HERE, "budgets.tsv"))
     sdc = os.path.join(package, "rcc_top", "rcc_top.func.sdc")
+    try:
+        insertion = reference_arrivals(package, folder, sdc, corner, arguments)
+    except ValueError as problem:
+        return corner, str(problem), None
     periods, uncertainties, derates = {}, [], []
     for command in sdc_commands(sdc):
         match = re.match(r"create_clock -name (\S+) -period ([\d.]+)", command)
