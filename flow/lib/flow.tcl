@@ -281,6 +281,10 @@ proc set_clock_wires {} {
 proc prepare_clock_tree {} {}
 proc finish_clock_tree {} {}
 
+# A level redefines this where the constraints, read at this level alone, count a budget from an edge that
+# flat timing places elsewhere; setup repair then works to the flat budget.
+proc flat_budgets {} {}
+
 # HOLD REPAIR
 # A level may keep more hold slack in hand between two clocks during repair (hold_pair_uncertainty: from, to,
 # hold uncertainty in ps), for paths whose timing model loses the credit of a clock path that they share.

@@ -5,6 +5,7 @@ source flow/rcc_top/setup.tcl
 source flow/rcc_top/clock.tcl
 
 load_clocked_stage
+flat_budgets
 set_routing_layers -signal $signal_layers -clock $clock_layers
 extract_wires [file rootname [flow_setting FLOW_OUT]]_before.spef
 report_stage_timing 11_eco_before

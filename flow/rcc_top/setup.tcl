@@ -189,6 +189,20 @@ set scan_port_edge bottom
 set scan_walk_edge right
 
 # REPAIR
+# At this level every plane-clock register lies inside a partition's view, so the constraints count the plane
+# inputs' budgets, the scan inputs of the plane chains too, from the clock's edge. Flat timing counts them from
+# the partition registers' mean arrival, 187 to 215 ps later at SS, and missed setup by 41.6 ps on scan_in[0],
+# which runs from the south edge to partition 0. Setup repair therefore takes those inputs 220 ps later. Hold
+# keeps the constraints' edge, which the sign-off reads.
+set plane_insertion 220
+proc flat_budgets {} {
+  foreach plane {0 1 2 3} {
+    set clock [get_clocks plane_clk$plane]
+    set_input_delay -max [expr {450 + $::plane_insertion}] -clock $clock [get_ports "plane_valid$plane plane_data$plane*"]
+    set chains [lmap chain {0 1 2 3 4} { string cat "scan_in\[" [expr {10 * $plane + $chain}] "\]" }]
+    set_input_delay -max [expr {0.4 * 1280 + $::plane_insertion}] -clock $clock [get_ports $chains]
+  }
+}
 set hold_margin 10
 # The AXI4-Lite inputs are captured on cfg_clk, whose path the forwarded cfg_clk_out shares up to the clock
 # mux. The netlist credits that shared path (25.5 ps at FF), while a chip that times the block from its

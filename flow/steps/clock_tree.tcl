@@ -18,6 +18,7 @@ finish_clock_tree
 set ::clock_tree_built 1
 read_constraints [flow_setting FLOW_SDC]
 set_propagated_clock [all_clocks]
+flat_budgets
 estimate_parasitics -placement
 report_stage_timing 8_cts_tree
 repair_timing -setup

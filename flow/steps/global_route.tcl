@@ -4,6 +4,7 @@ source flow/lib/reports.tcl
 source flow/$flow_level/setup.tcl
 
 load_clocked_stage
+flat_budgets
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_clock_wires
 
