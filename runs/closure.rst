@@ -226,5 +226,51 @@ answered each from the interface note.
 
 The partition bench no longer judges outputs before the first reset reaches them,
 which four-state runs need. At a release run only the design's own bench counts, and
-for the partition that is 76.7% of the drawn mutants against the 85% bar, which stays
-open. The gate-level runs were not repeated with the new reset_plane phase.
+for the partition that was 76.7% of the drawn mutants against the 85% bar. The window
+run now sends copies of one sequence at every distance behind the original while
+``cpl_ready`` is low, and the reset_plane run reads the link bit of STATUS after each
+plane reset. With these the design's own bench alone catches 26 of 30 and 20 of 20 of
+the partition's draw (sign-off, with the extra bench left out of a copy of the
+configuration), exactly at the bar, and the top keeps 30 of 30 and 19 of 20. Of the
+partition survivors, #13 and #23 change nothing that reaches the top's pins as far as
+the RTL shows (not proved), and #21 changes only when arrival updates are sent.
+
+While adding these, the window run's existing check of copies behind the head was seen
+to fail on 16 of 29 seeds with the design unchanged (``48 copies counted as 42 ring
+drops, 0 duplicates and 48 refused``). The listed seed passes. Whether the design or
+the check is wrong is not decided; it stays open (design review L14, signoff/pending).
+
+Hand-off acceptance
+-------------------
+
+``make accept`` on a package from the d451a88 run failed in four places. Each was run
+down on that package, and the fixes are in the flow and in the acceptance scripts.
+
+- Shift mode. Held at 1 by case analysis, scan enable reached the clock gates' test
+  pins, where the kit's Liberty passes no rising edge, so a plain timer session left
+  3,338 partition endpoints and 8,802 top endpoints unclocked (shift setup 893.1 ps
+  against the sign-off's 318.0 ps). The hand-off SDC now holds the enable on its other
+  loads and leaves the gates' test pins free. Acceptance also fails any unconstrained
+  endpoint other than those test pins and clock sources.
+- The top at FF. The hand-off SDC was written with SS alone loaded, so its reference
+  registers were the SS choice (8.6 ps off at FF). It is now written with both corners
+  loaded and the parasitics read first.
+- Models against the netlist. The model writer leaves the derates out of clock-to-
+  output arcs, which the reading session applies; acceptance dropped them on the model
+  side. The top's views were also written from the flow's extraction while the package
+  carries the sign-off's; they now follow the top's sign-off. The AXI setup rows were
+  measured from the wrong launch edge.
+- Two copies. The top's model had no arc on ``cfg_clk_out``, which the model writer
+  leaves out for an output that carries only a generated clock. The abstract stage now
+  adds one from ``core_clk``, measured on the routed layout. With it, the AXI inputs
+  missed hold by 6.8 ps at FF, since a model cannot carry the credit of the clock path
+  that ``cfg_clk_out`` shares with the capturing registers (25.5 ps in the netlist).
+  Hold repair now keeps 30 ps more in hand between ``cfg_clk_out`` and ``cfg_clk``; on
+  the trial layout the worst AXI input hold at FF without that credit is +28.5 ps. The
+  harness also measured its budget offsets once, on an older layout; it now times the
+  reference registers' arrivals from the package itself.
+
+Each new check was seen to fail on a bad input during this work (a missing flow reason,
+unconstrained endpoints, a package without the ``cfg_clk_out`` arc); ``make
+accept-bad`` keeps its five broken copies. The result on the release package is in
+signoff_run.rst.
