@@ -198,6 +198,39 @@ tree of route-t14 is built as before, but its routes differ, and four loop regis
 of bank 3 now read 0.8 ps beyond the 20 ps window at SS. That stays with the FF
 offsets in the pending list.
 
+Flat budgets in setup repair
+----------------------------
+
+The ``make signoff`` run of 2e11f54 (the AXI hold margin of the next section added)
+gave SIGNOFF PASS at both levels, and every own check passed but the FF offsets and
+flat timing, which missed setup by 41.6 ps on one path:
+
+.. code-block:: text
+
+   Startpoint: scan_in[0] (input port clocked by plane_clk0)
+   Endpoint: u_plane0/u_fifo.g_entry[14].entry_q[57]$_SDFF_PP0_
+    214.9  214.9   clock network delay (propagated)
+    512.0  726.9 ^ input external delay
+     40.8  769.1 ^ input51646/Y (BUFx2_ASAP7_75t_R)
+     52.3  821.4 ^ load_slew53505/Y (BUFx2_ASAP7_75t_R)
+      ...                                        ten more slew repeaters
+     65.4 1364.9 ^ u_plane0/input2634/Y (BUFx4_ASAP7_75t_R)
+           1438.4   data arrival time
+           1396.7   data required time
+            -41.6   slack (VIOLATED)
+
+Chain 0 runs from the south edge to partition 0 at the north, about 330 um. Its
+budget, like the plane inputs', counts from the clock's edge at the top and from the
+partition registers' mean arrival (214.9 ps here) in flat timing, so setup repair saw
+some 250 ps of slack and never looked at the twelve small repeaters that slew repair
+had left. The d25b7f1 layout passed the same path by chance.
+
+Fix (route-t15): after the tree, the flow takes the plane inputs and the plane chains'
+scan inputs 220 ps later for setup repair (``flat_budgets`` in flow/rcc_top/setup.tcl),
+which covers the flat mean of 187 to 215 ps at SS. Hold keeps the constraints' edge,
+which the sign-off reads. On the trial layout flat setup at SS is +114.9 ps on
+``plane_clk0`` (-41.6 ps before) and +13.9 ps in all.
+
 Surviving mutants
 -----------------
 
