@@ -40,8 +40,11 @@ def need(path):
 
 def commit(repository):
     head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=repository, capture_output=True, text=True, check=True).stdout.strip()
-    dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=repository,
-                           capture_output=True, text=True, check=True).stdout.strip()
+    status = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], cwd=repository,
+                            capture_output=True, text=True, check=True).stdout
+    # The sign-off command rewrites its figures in runs/signoff.csv on every recorded run, so that file
+    # alone leaves the checkout clean.
+    dirty = [line for line in status.splitlines() if line[3:] != "runs/signoff.csv"]
     return head + ("-dirty" if dirty else "")
 
 
