@@ -11,8 +11,9 @@ to L9 from the reading of the routed floorplan, clock trees, skew schedule and p
 grid, and L10 to L14 from the closure runs and the hand-off.
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
-checks and the groups of the sign-off. Results quoted in a row are from the make
-signoff run of d25b7f1 unless the row names another run.
+checks and the groups of the sign-off. Results quoted for a fix or its coverage are
+from the make signoff run of dd9ba68 unless the row names another run. A failing case
+is given as it was found, in an earlier run.
 
 .. list-table::
    :header-rows: 1
@@ -85,14 +86,14 @@ signoff run of d25b7f1 unless the row names another run.
      - The divider register is clocked 225 ps ahead of the balanced tree, so the
        ``cfg_clk`` sinks land within 20 ps of the ``core_clk`` sinks and ``cfg_clk``
        stays under its 420 ps insertion limit.
-     - ``make targets-rcc_top`` (insertion, with the 420 ps limit for ``cfg_clk``, and balance): the ``core_clk`` insertion is 380.6 ps and the ``cfg_clk`` insertion 354.0 ps at SS, and the ``cfg_clk`` sinks land 1.7 ps early at SS and 13.1 ps early at FF
+     - ``make targets-rcc_top`` (insertion, with the 420 ps limit for ``cfg_clk``, and balance): the ``core_clk`` insertion is 382.2 ps and the ``cfg_clk`` insertion 342.4 ps at SS, and the ``cfg_clk`` sinks land 9.6 ps early at SS and 17.4 ps early at FF
    * - R10
      - An SRAM clock 150 ps early and a loop register 150 ps late together failed
        hold on a bypass-only read bit.
      - minor
      - The two offsets on any path add up to at most 150 ps, and short read bits
        get hold buffers.
-     - ``make targets-rcc_top`` (offsets/paths, the planned and the routed sum on every SRAM to loop register pair, widest 72.7 ps routed over 268 pairs); sign-off ``slack`` (hold)
+     - ``make targets-rcc_top`` (offsets/paths, the planned and the routed sum on every SRAM to loop register pair, widest 72.8 ps routed over 268 pairs); sign-off ``slack`` (hold)
    * - R11
      - Back-to-back updates of one queue read and write one state-RAM word in one
        cycle, which the plan said never happened.
@@ -204,12 +205,12 @@ signoff run of d25b7f1 unless the row names another run.
      - Bank loop registers planned at 0 ps routed from -12 to +24.5 ps, so 14 of them missed the 20 ps tolerance.
      - serious
      - The pins planned at 0 ps now get that latency too, so the tree aims at them as at the SRAM pins. The read-side hold sum is held to 150 ps by the target check, on the routed offsets as well as the plan.
-     - ``make targets-rcc_top`` (offsets/routed, offsets/paths): four loop registers of bank 3 lie at -20.9 to -20.8 ps at SS, just past the 20 ps tolerance, which stays open with the SRAM offsets at FF
+     - ``make targets-rcc_top`` (offsets/routed, offsets/paths): every loop register lies within the 20 ps tolerance at SS and FF, and every scheduled sink within 17.7 ps at SS. The SRAM offsets at FF stay open.
    * - L2
      - The ``cfg_clk`` sinks arrived 45 ps before the mean ``core_clk`` sink, against the plan's 20 ps, because the divider ran 240 ps early where 195 ps was needed.
      - moderate
      - The divider offset was set to 195 ps, and to 225 ps once the fenced bank registers had shortened the core tree (route-t12). The target check holds the two means within 20 ps at SS and FF.
-     - ``make targets-rcc_top`` (balance): the ``cfg_clk`` sinks land 1.7 ps early at SS and 13.1 ps early at FF
+     - ``make targets-rcc_top`` (balance): the ``cfg_clk`` sinks land 9.6 ps early at SS and 17.4 ps early at FF
    * - L3
      - The divider register is clocked off the balanced tree but stood in no schedule table.
      - serious
@@ -219,7 +220,7 @@ signoff run of d25b7f1 unless the row names another run.
      - The plan bounds each tree's skew to 40 ps, while the top reads 54 ps flat.
      - minor
      - The plan now says that 40 ps binds the tree builder at each level, and 100 ps the flat skew at unscheduled sinks.
-     - ``make targets-rcc_top`` (skew): 46.3 ps on ``core_clk`` at SS, the widest domain
+     - ``make targets-rcc_top`` (skew): 48.4 ps on ``core_clk`` at SS, the widest domain
    * - L5
      - The top's static drop read 2.37% (VDD) and 2.73% (VSS) against 2%, peaking at the state RAMs.
      - serious
@@ -239,7 +240,7 @@ signoff run of d25b7f1 unless the row names another run.
      - The west strip and the channels have no rows, so the plane ports' buffers stand in the north and south strips, up to about 100 um from their partition.
      - moderate
      - The west strip has rows in an empty fence, which keeps the placer's logic out, and each plane port stands straight across from its partition pin. The plane port buffers, the plane clock root buffers and every other buffer between a plane port and its partition pin (L12) are placed in it.
-     - ``make floorplan-check`` (keepouts/west_strip, at placement); the flow's west strip step (it moved 2,176 of the 2,624 cells between the plane ports and the partition pins into the strip after the tree, and 79 more after global route); sign-off ``slack``
+     - ``make floorplan-check`` (keepouts/west_strip, at placement); the flow's west strip step (it moved 2,176 of the 2,624 cells between the plane ports and the partition pins into the strip after the tree, and 66 more after global route); sign-off ``slack``
    * - L9
      - The partition routed at 58.2% against 60% with no stated tolerance or basis.
      - minor
@@ -258,13 +259,13 @@ signoff run of d25b7f1 unless the row names another run.
    * - L12
      - The hierarchical timing of the top has no plane-clock register of its own, so the sign-off counts the top's plane budgets from the clock's edge, while flat timing counts them from the partition registers' mean arrival, which in the clean run of d451a88 lay about 210 ps later at SS. The top therefore needs about seven hold buffers on each plane input bit (2,284 in all) that flat timing does not need. In that run these buffers were legalized 30 to 60 um away, outside the exclusive west strip, and flat timing missed setup by 81.0 ps.
      - major
-     - Before each legalization the flow moves every buffer between a plane port and its partition pin into the west strip, straight across from the pin (``settle_west_chains`` in flow/rcc_top/setup.tcl; closure runs record, section Flat timing at the plane inputs). The hold buffers stay, because the hierarchical sign-off needs them. With the top's other hold buffers they take 6.92% of its standard-cell area, against a limit of 10% (``make targets-rcc_top``, hold_buffers/share).
-     - ``make flat-timing`` (every item passes: func setup at SS +18.6 ps in all and +23.0 ps on ``plane_clk0``, the worst plane clock, and hold +10.1 ps at FF); sign-off ``slack`` (setup +27.9 ps, hold +10.1 ps at the top)
+     - Before each legalization the flow moves every buffer between a plane port and its partition pin into the west strip, straight across from the pin (``settle_west_chains`` in flow/rcc_top/setup.tcl; closure runs record, section Flat timing at the plane inputs). The hold buffers stay, because the hierarchical sign-off needs them. With the top's other hold buffers they take 7.00% of its standard-cell area, against a limit of 10% (``make targets-rcc_top``, hold_buffers/share).
+     - ``make flat-timing`` (every item passes: func setup at SS +13.9 ps in all and +114.9 ps on ``plane_clk0``, the worst plane clock, and hold +10.3 ps at FF); sign-off ``slack`` (setup +29.5 ps, hold +10.1 ps at the top)
    * - L13
      - Timed from the top's Liberty in the two-copy harness of the acceptance, the AXI4-Lite inputs missed hold by 6.8 ps at FF (development package of the d451a88 run). The registers that capture them run on ``cfg_clk``, whose path the forwarded ``cfg_clk_out`` shares up to the clock mux, and the block's own netlist timing credits that shared path (25.5 ps at FF), which a timing model cannot carry.
      - moderate
      - Hold repair keeps 30 ps more in hand on the paths from ``cfg_clk_out`` to ``cfg_clk`` (``hold_pair_uncertainty`` in flow/rcc_top/setup.tcl). The timing model also gets the arc of ``cfg_clk_out`` that the model writer leaves out, measured on the routed layout (flow/steps/abstract.tcl).
-     - ``make accept`` (two_copies, model/rcc_top)
+     - ``make accept`` (two_copies, model/rcc_top). On the package of the make signoff run of dd9ba68, two_copies passes (hold 11.9 ps at FF), and model/rcc_top passes at FF but fails at SS, where the model's setup of ``s_axi_arvalid`` and ``s_axi_awvalid`` lies 6.9 ps above the netlist's, against 5 ps or 3%.
    * - L14
      - The window run's check of copies behind the head fails on 16 of 29 seeds with the design unchanged (seed 3, the listed one, passes), for example ``48 copies counted as 42 ring drops, 0 duplicates and 48 refused``. Either the design counts a refused copy only as a refusal, or the check expects a count that the interface does not state.
      - moderate

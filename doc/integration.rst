@@ -6,7 +6,7 @@ one hardened block that holds four ``rcc_plane`` partitions and 20 SRAM macros, 
 chip integration takes its views as they are. Ports, formats and handshakes are in the
 interface note, and the floorplan, clocking and grid in the plan.
 
-Every figure below comes from the ``make signoff`` run of commit ``d25b7f1``, from a
+Every figure below comes from the ``make signoff`` run of commit ``dd9ba68``, from a
 clean checkout with an empty build folder, unless its row names another source.
 
 Outline and orientation
@@ -38,27 +38,27 @@ Outline and orientation
      - sign-off ``placement``
    * - Standard cells, without taps and fill
      - 12,465
-     - 77,087
+     - 77,430
      -
      - ``make targets-*``
    * - Standard-cell area
      - 2,284.7 um2
-     - 11,037.5 um2
+     - 11,063.6 um2
      -
      - ``make targets-*``
    * - Utilization
      - 58.4%
-     - 51.1%
+     - 51.2%
      - 60% and 52%
      - ``make targets-*``
    * - Hold-buffer share of standard-cell area
      - 2.35% (732 buffers)
-     - 6.92% (9,293 buffers)
+     - 7.00% (9,418 buffers)
      - 8% and 10%
      - ``make targets-*``
    * - SLVT share of cells
      - 0.51% (64 cells)
-     - 4.93% (3,803 cells)
+     - 5.29% (4,093 cells)
      - 28%
      - ``make targets-*``
 
@@ -254,22 +254,22 @@ sinks:
      - Latest, SS
      - Skew, SS
    * - ``core_clk``
-     - 327.8 ps
-     - 190.6 ps
-     - 380.6 ps
-     - 46.3 ps
+     - 324.5 ps
+     - 187.9 ps
+     - 382.2 ps
+     - 48.4 ps
    * - ``cfg_clk`` (from the ``core_clk`` pin)
-     - 326.1 ps
-     - 177.5 ps
-     - 354.0 ps
+     - 314.9 ps
+     - 170.5 ps
+     - 342.4 ps
      - 3.1 ps
    * - ``plane_clk0`` to ``plane_clk3``
-     - 187.3 to 200.7 ps
-     - 107.5 to 115.0 ps
+     - 187.0 to 200.7 ps
+     - 107.3 to 114.9 ps
      - 223.3 ps
      - 8.6 ps
 
-The mean ``cfg_clk`` sink lies 1.7 ps (SS) and 13.1 ps (FF) ahead of the mean
+The mean ``cfg_clk`` sink lies 9.6 ps (SS) and 17.4 ps (FF) ahead of the mean
 ``core_clk`` sink, within the 20 ps that the paths between them need.
 
 The clock pins of the 20 SRAMs are scheduled 60 ps ahead of the balanced tree, as the
@@ -294,14 +294,14 @@ after it ends. The sign-off's timing reports give its edge at the pin after the
      - Without derates
      - Early and late, with the 5% derates
    * - SS
-     - 355.1 ps
-     - 327.2 ps, 383.1 ps
+     - 342.3 ps
+     - 314.9 ps, 369.7 ps
    * - TT
-     - 252.7 ps
+     - 241.9 ps
      -
    * - FF
-     - 195.7 ps
-     - 181.3 ps, 210.2 ps
+     - 186.5 ps
+     - 172.5 ps, 200.5 ps
 
 The AXI4-Lite budgets count from the edge at the ``cfg_clk_out`` pin itself, so the
 chip's master launches and captures on ``cfg_clk_out`` as it arrives there. The model
@@ -502,7 +502,7 @@ The SRAM figure is the sum of what their typical-only Liberty gives at the workl
 activity (79.6 mW for the sixteen 128x64 and 19.9 mW for the four 32x46, from the
 sign-off's instance table) and the requirement's assumption of 1.5 mW for each 128x64
 and 0.5 mW for each 32x46 (26.0 mW). It is therefore an estimate, and so is the total.
-The two copies draw twice the top's figure, 292.3 mW.
+The two copies draw twice the top's figure, 292.4 mW.
 
 Views and acceptance
 --------------------
@@ -598,13 +598,101 @@ chip would receive it:
 
 ``make accept-bad`` runs acceptance on broken copies of the package (a renamed pin, a
 missing corner, a shifted figure, an exception without its reason, a build path), each
-of which must fail. The results of acceptance on the package of this run are not part
-of this note.
+of which must fail.
+
+Acceptance of the package
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+After the ``make signoff`` run of ``dd9ba68``, ``make handoff RUN_NAME=signoff-dd9ba68``
+collected its package, with the routed skew schedule of that run's
+``make targets-rcc_top``, and ``make accept`` and ``make accept-bad`` ran on it. The
+acceptance gave 22 passes and one failure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Level
+     - Mode, corner
+     - Result
+     - Figure
+   * - ``manifest``, ``contents``
+     - both
+     -
+     - pass
+     - 22 files from run ``signoff-dd9ba68``, every view, corner and mode present
+   * - ``sdc``
+     - both
+     - func, shift
+     - pass
+     -
+   * - ``ports``
+     - ``rcc_plane``, ``rcc_top``
+     -
+     - pass
+     - 234 and 687 signal bits agree
+   * - ``pin_plan``
+     - ``rcc_plane``, ``rcc_top``
+     -
+     - pass
+     - 236 and 689 pins on their planned edges and layers
+   * - ``timing``
+     - ``rcc_plane``
+     - func and shift, SS and FF
+     - pass
+     - within 0.01 ps of the sign-off
+   * - ``timing``
+     - ``rcc_top``
+     - func and shift, SS and FF
+     - pass
+     - within 0.01 ps of the sign-off, except setup at func FF, 306.28 ps against
+       307.40 ps (-1.12 ps)
+   * - ``model``
+     - ``rcc_plane``
+     - func, SS and FF
+     - pass
+     - largest difference +7.2 ps at SS (``ring_code[13]`` clock to output, 361.3 ps
+       netlist, 368.6 ps model) and +2.8 ps at FF
+   * - ``model``
+     - ``rcc_top``
+     - func, SS
+     - **fail**
+     - setup of ``s_axi_arvalid`` 2.5 ps netlist, 9.4 ps model, and of
+       ``s_axi_awvalid`` 0.1 ps netlist, 7.0 ps model, each +6.9 ps against 5 ps
+       or 3%. The other 1,018 port figures agree.
+   * - ``model``
+     - ``rcc_top``
+     - func, FF
+     - pass
+     - largest difference +2.2 ps (``s_axi_wvalid`` setup, 1.1 ps netlist, 3.3 ps
+       model)
+   * - ``two_copies``
+     - ``rcc_top``
+     - func, SS and FF
+     - pass
+     - setup 65.1 ps (SS) and 310.6 ps (FF) at ``cpl_ready``, hold 43.2 ps (SS) and
+       11.9 ps (FF) at ``s_axi_rdata[9]``, the same on both copies, no shared net
+
+The Liberty model of the top therefore differs from the netlist's setup at two
+AXI4-Lite valid inputs at SS by more than the tolerance, so ``make accept`` fails on
+this package. The model errs on the safe side: it asks for more setup than the block
+needs, and its hold arcs on the same inputs agree within 0.4 ps. The three valid
+inputs are the AXI4-Lite inputs that reach several capture registers (11 for
+``s_axi_arvalid``), and for them the model's setup table lies about 8 ps above the
+netlist at every data slew. Writing the model again under the netlist's own
+constraints gives the same table, so the offset comes from the model writer of the
+layout tool, and its cause there is not found. The item is open in signoff/pending. In both ``model`` runs of the top, 21 AXI4-Lite bits
+(``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, 15 bits of ``s_axi_wdata``,
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]``) are timed neither in the netlist nor in the
+model. The manifest gives the commit as ``dd9ba68`` marked dirty, because the sign-off
+writes its figures into ``runs/signoff.csv`` of the checkout. Nothing else had
+changed, and the package script now leaves that file out of its check. ``make accept-bad``
+failed each of its five broken copies, as it must.
 
 What was run and what was not
 -----------------------------
 
-The ``make signoff`` run of ``d25b7f1`` rebuilt both levels from RTL to GDS and their
+The ``make signoff`` run of ``dd9ba68`` rebuilt both levels from RTL to GDS and their
 views, ran the sign-off command on the partition and then the top, and then the
 project's own checks:
 
@@ -616,17 +704,17 @@ project's own checks:
    * - sign-off, ``rcc_plane``
      - SIGNOFF PASS, 26 checks. Setup +54.2 ps at SS, hold +10.0 ps at FF.
    * - sign-off, ``rcc_top``
-     - SIGNOFF PASS, 28 checks. Setup +27.9 ps at SS on a path from a state RAM's
-       read data (estimate), hold +10.1 ps at FF.
+     - SIGNOFF PASS, 28 checks. Setup +29.5 ps at SS on a path from a crossbar skid's
+       read pointer into a bank input register, hold +10.1 ps at FF.
    * - ``make targets-rcc_plane``
      - passed
    * - ``make targets-rcc_top``
-     - fails on the scheduled offsets. At FF, 39 of the 40 SRAM clock pins lie at
-       -25.7 to -40.4 ps for their planned -60 ps, and at SS four loop registers of
-       bank 3 lie at -20.8 to -20.9 ps for 0 ps, against a tolerance of 20 ps.
-       The other items pass.
+     - fails on the scheduled offsets at FF, where 38 of the 40 SRAM clock pins lie
+       at -22.0 to -39.3 ps for their planned -60 ps, against a tolerance of 20 ps.
+       At SS every scheduled sink lies within 17.7 ps of its plan, and the other
+       items pass.
    * - ``make flat-timing``
-     - passed, with setup +18.6 ps at SS and hold +10.1 ps at FF in functional mode
+     - passed, with setup +13.9 ps at SS and hold +10.3 ps at FF in functional mode
    * - ``make scan-shift``
      - passed, 72 chains in 601 shift cycles
    * - ``make reset-x``
@@ -637,9 +725,11 @@ project's own checks:
 The offset miss stays open in ``signoff/pending``, so the block is not signed off as a
 whole. It does not reach the pins.
 
+The hand-off package and its acceptance were run after the sign-off run, and the
+acceptance fails on the top's timing model at SS (see Acceptance of the package).
 These were not part of the run, or were not judged:
 
-- the hand-off package and its acceptance, and the mutant proofs
+- the mutant proofs
 - a mirrored or rotated placement of the block
 - dynamic IR drop and current density, and the chip's drop to the M9 straps
 - LVS with devices, since the kit has no LVS deck (the sign-off traces the GDS metal

@@ -218,6 +218,15 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - 135 edges
      - 0
      - 11,037.5
+   * - route-t15, setup repair at the top to the flat plane budgets, 30 ps more AXI hold margin
+     - rcc_top
+     - GDS; whole sign-off and hand-off
+     - +13.2
+     - 0
+     - +10.4
+     - 107 edges
+     - 0
+     - 11,063.6
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them. first_pass.rst covers the route runs, and closure.rst the runs

@@ -18,16 +18,16 @@ rcc_plane,wire_length_um,70147.4
 rcc_top,bench_cycles,9795
 rcc_top,bench_head_latency_cycles,15
 rcc_top,bench_posted_per_cycle,1
-rcc_top,cell_area_um2,11094.1
+rcc_top,cell_area_um2,11063.6
 rcc_top,core_area_um2,46774.5
 rcc_top,die_area_um2,47549.9
 rcc_top,excepted_endpoints,20
 rcc_top,exceptions,12
-rcc_top,hold_slack_ns,0.010033
+rcc_top,hold_slack_ns,0.01008
 rcc_top,max_delays_ns,2.39111
 rcc_top,period_ns,1.11111
-rcc_top,power_mw,146.295
-rcc_top,setup_slack_ns,0.023107
+rcc_top,power_mw,146.176
+rcc_top,setup_slack_ns,0.029516
 rcc_top,synth_cells,47985
 rcc_top,timed_endpoints,58676
-rcc_top,wire_length_um,659260
+rcc_top,wire_length_um,623003

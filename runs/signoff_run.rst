@@ -4,7 +4,78 @@ Whole sign-off from a clean checkout
 ``make signoff`` runs as one command on a clean checkout with an empty build folder and
 an empty HOME. It rebuilds both levels from the RTL to GDS and their views, runs the
 sign-off command on the partition and then on the top, and then the project's own
-checks. Each run below took about 54 minutes on 15 cores.
+checks. The runs of d25b7f1 and d451a88 took about 54 minutes each on 15 cores.
+
+Run of dd9ba68 (release 1.0)
+----------------------------
+
+The layout is route-t15 (runs/closure.rst, flat budgets in setup repair). After the
+sign-off, the same script collected the package with ``make handoff
+RUN_NAME=signoff-dd9ba68`` and ran ``make accept`` and ``make accept-bad`` on it.
+``make signoff`` took 90 minutes on 15 cores, which other work shared, and the package
+and both acceptance runs another 13.
+
+.. code-block:: text
+
+   SIGNOFF PASS rcc_plane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=10777 die_area_um2=4090.8 cell_area_um2=2284.7 power_mw=1.5825 setup_slack_ns=0.054248 hold_slack_ns=0.009985
+   PASS  mutants      all: 29 of 30 caught; control: 20 of 20 caught
+   PASS  coverage     lines 100 %, 180 of 180; branches 100 %, 45 of 45
+
+   SIGNOFF PASS rcc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=47985 die_area_um2=47550 cell_area_um2=11064 power_mw=146.18 setup_slack_ns=0.029516 hold_slack_ns=0.01008
+   PASS  slack        36 of 36 items passed
+           setup/func/SS 0.029516 ns, u_xbar.g_plane[1].read_pointer_q[0]$_SDFF_PP0_/QN to u_bank0.u_input.write_seq_q[5]$_SDFF_PP0_/D
+   PASS  ir           drop/VDD: 1.4529 % (at most 2); drop/VSS: 1.533 % (at most 2)
+   PASS  mutants      all: 30 of 30 caught; control: 19 of 20 caught (2 others proved equivalent)
+   PASS  coverage     lines 99.904 %, 1040 of 1041; branches 99.701 %, 334 of 335
+
+Own checks:
+
+.. code-block:: text
+
+   targets-rcc_plane: verdict: every item passed
+   targets-rcc_top:   PASS offsets/routed/SS: 672 sinks within 17.7 ps of plan (limit 20)
+                      FAIL offsets/routed/FF: u_bank0.u_post.g_ring[0].u_ring_ram.u_macro/rclk at -39.1 ps for -60, ... and 33 more
+                      every other item passes (skew 48.4 ps at SS, insertion 382.2 ps, balance -9.6 / -17.4 ps,
+                      hold buffers 7.00%, SLVT 5.29%, utilization 51.2%)
+   flat-timing:       verdict: every item passed (func SS setup +13.9 ps, plane_clk0 +114.9 ps; func FF hold +10.3 ps)
+   scan-shift:        PASS scan flush: 72 chains, longest 449 flops, 601 shift cycles
+   reset-x:           PASS reset rcc_top: control outputs known from 0 core cycles (AXI4-Lite 16) and 0 plane cycles after the release
+   latency:           latency 12 cycles, limit 16
+
+Hand-off and acceptance:
+
+.. code-block:: text
+
+   build/handoff: 22 files, run signoff-dd9ba68, commit dd9ba6898d60fb8cf2992391601b76cee3d23d53-dirty
+   accept:      22 passed, 1 failed
+   FAIL model/rcc_top/SS: 2 outside 5 ps or 3%: s_axi_arvalid setup: netlist 2.5 ps, model 9.4 ps;
+                s_axi_awvalid setup: netlist 0.1 ps, model 7.0 ps
+   PASS two_copies: ... AXI4-Lite against each copy's cfg_clk_out, budgets met at SS and FF
+   accept-bad:  5 passed, 0 failed
+
+Both levels are signed off by the sign-off command. Every own check passes but the
+scheduled offsets at FF, where 38 of the 40 SRAM clock pins lie at -22.0 to -39.3 ps
+for -60. The four loop registers of bank 3 that missed at SS in the run of d25b7f1 are
+now within 17.7 ps. The ``-dirty`` mark comes from runs/signoff.csv, which the sign-off
+command rewrites during the run. Nothing else in the checkout had changed, and
+handoff/package.py now leaves that file out of its check.
+
+We ran the model miss down on a copy of the package. The three AXI4-Lite valid inputs
+are the only ports off by more than 0.4 ps at SS (``s_axi_wvalid`` by 4.5 ps, inside
+the tolerance), and their hold arcs agree. Timed in the netlist with the constraints of
+the acceptance, ``s_axi_arvalid`` asks 1.4, 3.4, 5.4, 16.6 and 43.7 ps of setup for a
+rising input at 0, 5, 10, 40 and 160 ps of slew, where the model's table gives 9.4,
+11.4, 13.4, 24.5 and 51.6 ps, 8.0 ps more at every point. Its 11 capture registers all
+run on ``cfg_clk``. The other AXI4-Lite inputs, which reach one register each on the
+same clock, agree within 0.4 ps, so the clock's insertion is not the cause. Writing the
+model again under the acceptance's own netlist constraints gives the same table. The
+offset therefore comes from inside the model writer of the layout tool, and we have not
+found its cause. The model asks for more setup than the block needs, so it errs on the
+safe side. The item stays open in signoff/pending.
+
+Not run in this run: ``make mutant-proofs`` and ``make mutant-four-state``.
 
 Run of d25b7f1
 --------------
