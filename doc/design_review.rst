@@ -269,5 +269,5 @@ is given as it was found, in an earlier run.
    * - L14
      - The window run's check of copies behind the head fails on 16 of 29 seeds with the design unchanged (seed 3, the listed one, passes), for example ``48 copies counted as 42 ring drops, 0 duplicates and 48 refused``. Either the design counts a refused copy only as a refusal, or the check expects a count that the interface does not state.
      - moderate
-     - Open. Not yet decided whether the design or the check is wrong. The listed seed stays as it is, and the other seeds are not in the sign-off's runs.
-     - ``+test=window`` with seeds 2, 4, 7 to 12, 15, 16, 22, 23 and 26 to 29 (fail)
+     - The check was right and the design counts as the interface note states. The bench read the three counters while the stalled records were still draining into the banks, one every 3 cycles a bank, and on different cycles. It now reads them until every copy is counted, and once more after the last update pass, before the unchanged check (closure runs record, section Copies behind the head).
+     - ``+test=window`` on seeds 1 to 29 (all pass with the fixed bench; 16 failed before)

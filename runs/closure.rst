@@ -271,7 +271,67 @@ the RTL shows (not proved), and #21 changes only when arrival updates are sent.
 While adding these, the window run's existing check of copies behind the head was seen
 to fail on 16 of 29 seeds with the design unchanged (``48 copies counted as 42 ring
 drops, 0 duplicates and 48 refused``). The listed seed passes. Whether the design or
-the check is wrong is not decided; it stays open (design review L14, signoff/pending).
+the check is wrong was decided later (section Copies behind the head): the bench read
+the counters too early.
+
+Copies behind the head
+----------------------
+
+The window run sends 48 copies of sequences that are made ready and not yet read,
+behind each plane while ``cpl_ready`` is low, and checks that every copy counts once in
+ring drops or duplicates and that the refusals follow the interface note (section
+Ordering and collisions). On 16 of 29 seeds it read, for example, 42 ring drops and 48
+refusals for 48 copies. A trace of seed 2 with a monitor on each bank showed the design
+counting all 48 copies as ring drops and refusals, as the note asks. The bench read the
+three counters too early and on different cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 3251 to 3284
+     - bank 3 drops its 12 copies, one every 3 cycles
+   * - 3266
+     - ``STAT_RING_DROP`` read, 42 more
+   * - 3287
+     - bank 3 adds its 12 refusals in one update pass
+   * - 3288
+     - ``STAT_REFUSED`` read, 48 more
+
+The wait after the stream resumed (100 cycles) ended while the stalled records were
+still draining into the banks, at one every 3 cycles a bank. Which seeds failed
+depended only on the plane clock phases that each seed sets.
+
+Fix (bench only): after the stream drains, the run reads the counters until every copy
+is counted in ring drops or duplicates, for at most 2,000 cycles, waits 60 cycles for
+the last update pass, and reads them once more before the unchanged check. A design
+that counts fewer copies still fails at the deadline, and one that counts more fails
+the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``+test=window``, seeds 1 to 29
+     - 16 fail
+     - 29 pass
+   * - The 12 runs of the top's bench
+     - 12 pass
+     - 12 pass
+   * - Sign-off ``bench``, ``coverage``, ``mutants`` (``--only``), ``rcc_top``
+     - 19 runs pass; 99.9% and 99.7%; 30 of 30, 19 of 20
+     - the same
+   * - Sign-off ``bench``, ``coverage``, ``mutants`` (``--only``), ``rcc_plane``
+     - 16 runs pass; 100%, 100%; 29 of 30, 20 of 20
+     - the same
+
+Every round of the fixed run reads either 48 ring drops, no duplicates and 48
+refusals, or 14, 34 and 14 (copies that met the read of their slot). Both fit the
+note. The RTL is unchanged, so the layout, the sign-off run of dd9ba68 and its package
+stand.
 
 Hand-off acceptance
 -------------------

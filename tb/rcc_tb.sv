@@ -1343,6 +1343,7 @@ module rcc_tb;
     // A bank may stop taking records meanwhile, so the copies are counted after cpl_ready returns.
     read_refusals(drop_after, duplicate_after, refused_after);
     for (int plane = 0; plane < 4; plane++) begin
+      longint deadline;
       cpl_ready_mode = 3;
       for (int bank = 0; bank < 4; bank++) begin
         int i;
@@ -1368,6 +1369,17 @@ module rcc_tb;
       cpl_ready_mode = 0;
       wait_sent();
       wait_cycles(100);
+
+      // Counts after the stream drains
+      // The copies reach the banks one every few cycles, so the last ones can land between the reads of the
+      // three counters. The counts are read until every copy is in, and again after the last pass.
+      deadline = cycle + 2000;
+      read_refusals(drop_after, duplicate_after, refused_after);
+      while (drop_after - drop_before + duplicate_after - duplicate_before < 48 && cycle < deadline) begin
+        wait_cycles(16);
+        read_refusals(drop_after, duplicate_after, refused_after);
+      end
+      wait_cycles(60);
       read_refusals(drop_after, duplicate_after, refused_after);
       check_copies($sformatf("copies behind the head, plane %0d", plane), 48, drop_after - drop_before,
                    duplicate_after - duplicate_before, refused_after - refused_before);
