@@ -69,13 +69,19 @@ the acceptance, ``s_axi_arvalid`` asks 1.4, 3.4, 5.4, 16.6 and 43.7 ps of setup 
 rising input at 0, 5, 10, 40 and 160 ps of slew, where the model's table gives 9.4,
 11.4, 13.4, 24.5 and 51.6 ps, 8.0 ps more at every point. Its 11 capture registers all
 run on ``cfg_clk``. The other AXI4-Lite inputs, which reach one register each on the
-same clock, agree within 0.4 ps, so the clock's insertion is not the cause. Writing the
-model again under the acceptance's own netlist constraints gives the same table. The
-offset therefore comes from inside the model writer of the layout tool, and we have not
-found its cause. The model asks for more setup than the block needs, so it errs on the
+same clock, agree within 0.4 ps, so the clock's insertion is not the cause. The layout
+tool's own timer, given the same netlist and constraints, gives 1.8 ps (rising) and
+2.8 ps (falling) on ``s_axi_arvalid``, within 0.4 ps of the acceptance's timer.
+Writing the model again under the acceptance's netlist constraints, without derates or
+without parasitics, gives the same excess of 7 to 8 ps. The offset therefore comes from
+inside the layout tool's model writer. A small test case with the same gates, scan
+flops and a divided clock did not show it, and we have not found its cause. The model asks for more setup than the block needs, so it errs on the
 safe side. The item stays open in signoff/pending.
 
-Not run in this run: ``make mutant-proofs`` and ``make mutant-four-state``.
+After the run, ``signoff run --release`` on the same build gave SIGNOFF PASS at both
+levels (``rcc_plane`` 27 checks, mutants 26 of 30 by the design's own bench; ``rcc_top``
+29 checks), and ``make mutant-proofs`` and ``make mutant-four-state``, run on their own,
+passed. Not run in this run: those two targets, which ``make signoff`` does not call.
 
 Run of d25b7f1
 --------------

@@ -16,41 +16,53 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-The RTL is frozen as it stands since commit `3bb5be8`. The figures below come from one
-`make signoff` run from a clean checkout of commit `d25b7f1` with an empty build folder,
-recorded in runs/signoff_run.rst.
+**Release 1.0** is the design at commit `dd9ba68`. The figures below come from one
+`make signoff` run of that commit, from a clean checkout with an empty build folder
+and an empty HOME, and from the hand-off package of the same run. The run is recorded in
+runs/signoff_run.rst, and doc/release-1.0.rst lists what the release holds.
 
 - **SIGNOFF PASS** at both levels: `rcc_plane` (26 checks) and `rcc_top` (28 checks).
 - The project's own checks pass: the partition's targets, flat timing across the levels
   in both modes at SS and FF, scan shift through all 72 chains (longest 449 flops), the
-  four-state reset and the latency (12 cycles). The top's targets fail on the scheduled
-  offsets alone.
-- Open: 39 of the 40 SRAM clock pins lie more than 20 ps off their planned -60 ps at FF,
-  and four loop registers of bank 3 lie 0.8 ps beyond the window at SS. This stays in
-  signoff/pending with its cause, after three attempts (runs/closure.rst).
-- signoff/pending also holds one `tool:` row: at the top the sign-off command times the
-  plane ports against the clock's edge, since every plane-clock register lies inside a
-  partition view. Its setup check there is optimistic by the partition's insertion, so
-  `make flat-timing` stands in for it (and passes).
-- The hand-off package and its acceptance (`make handoff`, `make accept`) are being
-  completed (see below). Release 1.0 is not marked.
+  four-state reset and the latency (12 cycles). The top's targets fail on one item, the
+  scheduled offsets at FF.
+- `make accept` passes 22 of its 23 checks on the package. The timing model of `rcc_top`
+  at SS asks 6.9 ps more setup than the netlist on `s_axi_arvalid` and `s_axi_awvalid`,
+  beyond the 5 ps tolerance. The model errs on the safe side, and the cause lies in the
+  model writer (runs/signoff_run.rst).
+- Open, in signoff/pending with figure and cause:
+  - 38 of the 40 SRAM clock pins lie 21 to 38 ps late of their planned -60 ps at FF
+    (every scheduled sink is within 17.7 ps at SS). Three attempts did not close it
+    (runs/closure.rst).
+  - The model mismatch above.
+  - One `tool:` row: at the top the sign-off command times the plane ports against the
+    clock's edge, since every plane-clock register lies inside a partition view. Its
+    setup check there is optimistic by the partition's insertion, so `make flat-timing`
+    stands in for it (and passes). Tried again on this run with sign-off 1.6d.
+- `signoff run --release` on the same build also gives SIGNOFF PASS at both levels
+  (27 and 29 checks, with the release bars and the recorded figures). `make
+  mutant-proofs` and `make mutant-four-state` are not part of `make signoff`. Both
+  passed when run on their own after it.
+- After the run, the bench's window run was corrected to read its counters once the
+  stalled stream drains (runs/closure.rst). The RTL is unchanged, and the sign-off's
+  bench, coverage and mutant groups give the same figures with it at both levels.
 
 ## Targets and results
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
 | Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 47,985 synthesized, own | sign-off `size` |
-| Setup, both modes, SS and FF | met | +54.2 ps | +27.9 ps | sign-off `slack` |
-| Hold, both modes, SS and FF | met | +10.0 ps | +10.1 ps | sign-off `slack` |
-| Flat timing across the levels | met | | setup +18.6 ps (SS), hold +10.1 ps (FF) | `make flat-timing` |
-| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 46.3 ps (core_clk, SS) | `make targets-*` |
-| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 380.6 ps core, 354.0 ps cfg_clk, 219.4 ps plane | `make targets-*` |
-| core_clk and cfg_clk sinks balanced | within 20 ps | | -1.7 ps (SS), -13.1 ps (FF) | `make targets-rcc_top` |
-| Scheduled offsets, routed against plan | within 20 ps | none scheduled | 4 loop registers at -20.8 ps for 0 at SS; 39 SRAM pins off at FF, -25.7 to -39.5 ps for -60 (open) | `make targets-rcc_top` |
-| Hold-buffer share of cell area | 8% / 10% | 2.35% | 6.92% | `make targets-*` |
-| SLVT share of cells | at most 28% | 0.51% | 4.93% | `make targets-*` |
-| Utilization | 60% / 52% | 58.4% | 51.1% | `make targets-*` |
-| Static IR drop | 1% / 2% (3% in all) | 0.13% | 1.45% VDD, 1.53% VSS | sign-off `ir` |
+| Setup, both modes, SS, TT and FF | met | +54.2 ps | +29.5 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | met | +10.0 ps | +10.1 ps | sign-off `slack` |
+| Flat timing across the levels | met | | setup +13.9 ps (SS), hold +10.3 ps (FF) | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 48.4 ps (core_clk, SS) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 382.2 ps core, 342.4 ps cfg_clk, 223.3 ps plane | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | -9.6 ps (SS), -17.4 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | all 672 sinks within 17.7 ps at SS; 38 SRAM pins off at FF, -22.0 to -39.3 ps for -60 (open) | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.35% | 7.00% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.51% | 5.29% | `make targets-*` |
+| Utilization | 60% / 52% | 58.4% | 51.2% | `make targets-*` |
+| Static IR drop | 1% / 2% (3% in all) | 0.10% VDD, 0.13% VSS | 1.45% VDD, 1.53% VSS | sign-off `ir` |
 | Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
 | Scan chains | at most 500 flops | 10 chains, 408 at most | 72 chains, 449 at most | `make scan-shift` |
@@ -60,6 +72,7 @@ recorded in runs/signoff_run.rst.
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.9%, 99.7% | sign-off `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
 | Outline | fixed at RTL freeze | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | sign-off `goals` |
+| Hand-off acceptance | every check | | 22 of 23 (model at SS, above) | `make accept` |
 
 ## Using the repository
 
@@ -76,7 +89,7 @@ recorded in runs/signoff_run.rst.
 | `make latency`, `make throughput` | the latency and FIFO-depth checks on the RTL |
 | `make mutant-proofs`, `make mutant-four-state` | the proof that the post-arbiter survivor is invisible at every port, and the four-state partition runs that catch the FIFO read-clear survivor |
 | `make doc-skew-schedule` | writes doc/skew_schedule.tsv from the last `make targets-rcc_top` |
-| `make handoff RUN_NAME=...`, `make accept`, `make accept-bad` | the hand-off package from a whole sign-off run, its acceptance from the package alone, and acceptance on broken copies (first version, acceptance does not pass yet) |
+| `make handoff RUN_NAME=...`, `make accept`, `make accept-bad` | the hand-off package from a whole sign-off run, its acceptance from the package alone, and acceptance on broken copies |
 | `make model` | the Murphi models of the protocol and the bank pipeline (needs the Debian package rumur) |
 
 The sign-off tool is `signoff` (installed), configured in signoff/ for each level. The
@@ -87,23 +100,17 @@ never committed.
 ## Hand-off
 
 `make handoff RUN_NAME=...` collects the views of one whole sign-off run into
-build/handoff/ with a manifest, and `make accept` checks that package alone, as chip
-integration would. On a development package (not the run above) the port lists of LEF,
-Liberty, netlist and GDS agree, every pin is on its planned edge and layer, and
-functional timing at SS matches sign-off within 2 ps. These still fail, so the
-package has not been accepted:
-
-- Shift mode: a plain timer session drops the scan flops' data checks under the held
-  scan enable, which sign-off times, so the shift figures differ.
-- The top at FF: the hand-off SDC names the reference register chosen at SS, and
-  sign-off picks one for each corner (8.6 ps apart).
-- The Liberty models differ from the netlist at the partition's outputs by about 11 to
-  15 ps in clock to output.
-- The two-copy harness misses hold, because the top's Liberty has no arc for
-  `cfg_clk_out`, which the AXI4-Lite budgets count from.
+build/handoff/ with a manifest of every file's size, checksum, level, run and commit.
+`make accept` then checks that package alone, as chip integration would: the manifest,
+the constraints of each mode, the port lists of LEF, Liberty, netlist and GDS, the pin
+plan, timing of each level against its sign-off, each timing model against its netlist,
+and two copies of the top side by side. `make accept-bad` runs acceptance on five broken
+copies of the package and passes only when each is caught. doc/integration.rst gives the
+results of the release package.
 
 ## Documents
 
+- doc/release-1.0.rst: what release 1.0 holds, what it meets and what stays open.
 - doc/plan.rst: the specification, with the floorplan, clocking, skew schedule and budgets.
 - doc/interface.rst: ports, registers, formats and handshakes, as the bench checks them.
 - doc/integration.rst: what chip integration needs: views, outline, pins, clocks, budgets.
