@@ -142,7 +142,7 @@ $$($(2)_DIR)/cts.sum: FORCE $$($(2)_DIR)/7_place.odb $$($(2)_FLOW) flow/steps/cl
 $$($(2)_DIR)/8_cts.odb: $$($(2)_DIR)/cts.sum
 	$$(call pnr,$(2),flow/steps/clock_tree.tcl,7_place,8_cts)
 
-$$($(2)_DIR)/grt.sum: FORCE $$($(2)_DIR)/8_cts.odb $$($(2)_FLOW) flow/steps/global_route.tcl $(3)
+$$($(2)_DIR)/grt.sum: FORCE $$($(2)_DIR)/8_cts.odb $$($(2)_FLOW) flow/steps/global_route.tcl flow/$(1)/clock.tcl $(3)
 	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION) $(THREADS))
 $$($(2)_DIR)/9_grt.odb: $$($(2)_DIR)/grt.sum
 	$$(call pnr,$(2),flow/steps/global_route.tcl,8_cts,9_grt)
@@ -366,6 +366,7 @@ clean:
 include tests/tests.mk
 include tests/netlist.mk
 include tests/targets.mk
+
 include tests/mutants/mutants.mk
 include handoff.mk
 include ci.mk
