@@ -21,7 +21,47 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Scan shift: the clock mux passes core_clk and every chain shifts.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# SCAN ENABLE
+# The tree below scan_en is walked through its buffers and inverters, into any hierarchy of the netlist.
+set enable_nets [list [get_nets scan_en] 1]
+set enable_loads(0) {}
+set enable_loads(1) {}
+set enable_seen {}
+while {[llength $enable_nets]} {
+    set enable_nets [lassign $enable_nets net value]
+    if {[get_full_name $net] in $enable_seen} {
+        continue
+    }
+    lappend enable_seen [get_full_name $net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_hierarchical]} {
+            lappend enable_nets [get_nets [get_full_name $pin]] $value
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set next [expr {[string match INV* $master] ? !$value : $value}]
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend enable_nets [get_nets -of_objects $output] $next
+            }
+        } elseif {![string match ICG* $master] || [get_property $pin lib_pin_name] ne "SE"} {
+            lappend enable_loads($value) $pin
+        }
+    }
+}
+
+# Before the scan flops are swapped in, the clock gates may be the only loads.
+if {[llength $enable_loads(1)]} {
+    # Scan enable is held on its loads but the clock gates' test pins. Held at 1 there, a gate passes no
+    # rising edge with the kit's Liberty and leaves its registers untimed.
+    set_case_analysis 1 $enable_loads(1)
+}
+if {[llength $enable_loads(0)]} {
+    # Inverted scan enable, held the same way
+    set_case_analysis 0 $enable_loads(0)
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -67,7 +107,8 @@ foreach plane {0 1 2 3} {
 set core_outside [at_mean_arrival core_clk]
 set scan_in [lmap chain $chains(core_clk) { string cat "scan_in\[" $chain "\]" }]
 set scan_out [lmap chain $chains(core_clk) { string cat "scan_out\[" $chain "\]" }]
-set core_inputs [get_ports "cpl_ready evt_ready $scan_in"]
+# Scan enable takes a core-clock budget, because the clock gates' test pins that it reaches are left free.
+set core_inputs [get_ports "cpl_ready evt_ready scan_en $scan_in"]
 set core_outputs [get_ports "cpl_valid cpl_data* evt_valid evt_queue* evt_cause $scan_out"]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

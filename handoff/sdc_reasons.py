@@ -40,9 +40,15 @@ proc __of_objects {kind arguments} {
     set at [lsearch -exact $arguments -of_objects]
     if {$at < 0} { return [__objects $kind $arguments] }
     set result {}
-    foreach token [lindex $arguments $at+1] { lappend result $kind:[regsub {^[a-z_]+:} $token {}]/* }
+    foreach token [lindex $arguments $at+1] {
+        # The pins on a net can have any name.
+        if {[string match net:* $token]} { lappend result $kind:*; continue }
+        lappend result $kind:[regsub {^[a-z_]+:} $token {}]/*
+    }
     return $result
 }
+proc get_full_name {object} { regsub {^[a-z_]+:} $object {} }
+proc get_property {args} { return 0 }
 proc get_ports {args} { __objects port $args }
 proc get_pins {args} { __of_objects pin $args }
 proc get_cells {args} { __objects cell $args }

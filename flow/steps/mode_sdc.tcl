@@ -17,47 +17,16 @@ set_propagated_clock [all_clocks]
 
 # HELD TEST ENABLES
 # With the kit's Liberty, a clock gate whose test pin is held at 1 passes no rising edge, and the registers
-# behind it go untimed. A port held at 1 that reaches such a pin is held on its other loads instead, and the
-# gates' test pins are left free. They have no input delay, so of the gates only the enable checks are timed.
-proc held_loads {port} {
-  set loads {}
-  foreach net [held_tree_nets [list $port]] {
-    foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"] {
-      set master [get_property [get_cells -of_objects $pin] ref_name]
-      if {[regexp {^(BUF|INV)} $master]} {
-        continue
-      }
-      set gate [expr {[string match ICG* $master] && [get_property $pin lib_pin_name] eq "SE"}]
-      lappend loads [list [get_full_name $pin] $gate [sta::pin_sim_logic_value $pin]]
-    }
+# behind it go untimed. The constraints hold scan enable on its other loads only, so a gate's test pin held
+# at 1 means that they are wrong.
+set held_gates {}
+foreach pin [get_pins -hierarchical */SE] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] && [sta::pin_sim_logic_value $pin] eq "1"} {
+    lappend held_gates [get_full_name $pin]
   }
-  return $loads
 }
-
-set moved {}
-foreach port [all_inputs] {
-  set name [get_full_name $port]
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq "" || [sta::pin_sim_logic_value $pin] ne "1"} {
-    continue
-  }
-  set loads [held_loads $name]
-  set gates [lsearch -all -inline -index 1 $loads 1]
-  if {![llength $gates]} {
-    continue
-  }
-  set held [lsearch -all -inline -index 1 $loads 0]
-  foreach value {0 1} {
-    set pins [lmap load [lsearch -all -inline -index 2 $held $value] {lindex $load 0}]
-    if {[llength $pins]} {
-      lappend moved [list $name $value $pins]
-    }
-  }
-  if {[llength [lsearch -all -index 2 $held X]]} {
-    error "$name is held at 1, but some of its loads are not constant"
-  }
-  unset_case_analysis $port
-  puts "held test enable: $name held on [llength $held] loads instead, [llength $gates] clock gates left free"
+if {[llength $held_gates]} {
+  error "[llength $held_gates] clock gates have their test pin held at 1 by [flow_setting FLOW_SDC], among them [lrange $held_gates 0 2]"
 }
 
 # WRITTEN FILE
@@ -73,13 +42,15 @@ if {[regexp -line {^set_driving_cell .*-library } $text line]} {
   error "a driving cell still names its library: $line"
 }
 
-# The moved case analysis goes at the end, one command a port and value with its reason above.
-foreach entry $moved {
-  lassign $entry name value pins
-  append text "\n# $name is held on each of its loads but the clock gates' test pins. Held at 1 there, a gate passes\n"
-  append text "# no rising edge with the kit's Liberty and leaves its registers untimed.\n"
+# The timer writes a command for each held pin, and they are gathered into one command for each value.
+set held {}
+foreach {line value pin} [regexp -all -line -inline {^set_case_analysis (\S+) \[get_pins \{(\S+)\}\]$} $text] {
+  dict lappend held $value $pin
+}
+regsub -all -line {^set_case_analysis \S+ \[get_pins \{\S+\}\]\n} $text {} text
+dict for {value pins} $held {
   append text "set_case_analysis $value \[get_pins \{ \\\n"
-  foreach pin [lsort -dictionary $pins] {
+  foreach pin $pins {
     append text "  $pin \\\n"
   }
   append text "\}\]\n"

@@ -1,0 +1,107 @@
+# Release 1.0 shift constraints, which hold scan_en at its port and so stop the clock gates: a bad input of flat timing
+# CLOCKS
+create_clock -name core_clk -period 5000 [get_ports core_clk]
+foreach plane {0 1 2 3} {
+    create_clock -name plane_clk$plane -period 5000 [get_ports plane_clk$plane]
+}
+
+# A flat netlist may join the levels of the hierarchy with a dot.
+set level /
+if {![llength [get_cells -quiet u_cfg_clock/u_mux/u_mux]]} { set level . }
+set cfg_root [get_pins u_cfg_clock${level}u_mux${level}u_mux/Y]
+
+# In shift the clock mux passes core_clk, so cfg_clk is an undivided copy on the mux output.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 $cfg_root
+
+# The forwarded copy at its port is the reference of the AXI4-Lite budgets.
+create_generated_clock -name cfg_clk_out -source $cfg_root -master_clock cfg_clk -divide_by 1 [get_ports cfg_clk_out]
+
+set_clock_uncertainty -setup 150 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift: the clock mux passes core_clk and every chain shifts.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The register-file macros have a typical view only, so their delays carry 10%.
+set macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $macros
+set_timing_derate -late -cell_delay 1.10 $macros
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 8 [all_outputs]
+
+# SCAN CHAINS BY CLOCK
+# Chains 10K to 10K+4 shift on plane clock K, chains 40 and 41 on cfg_clk and the rest on core_clk.
+foreach plane {0 1 2 3} {
+    for {set chain 0} {$chain < 5} {incr chain} {
+        lappend chains(plane_clk$plane) [expr {10 * $plane + $chain}]
+        lappend chains(core_clk) [expr {10 * $plane + 5 + $chain}]
+    }
+}
+set chains(cfg_clk) {40 41}
+for {set chain 42} {$chain < 72} {incr chain} { lappend chains(core_clk) $chain }
+
+# WEST EDGE AND PLANE CHAINS, PLANE CLOCKS
+source /opt/signoff/sdc.tcl
+foreach plane {0 1 2 3} {
+    set outside [at_mean_arrival plane_clk$plane]
+    set scan_in [lmap chain $chains(plane_clk$plane) { string cat "scan_in\[" $chain "\]" }]
+    set scan_out [lmap chain $chains(plane_clk$plane) { string cat "scan_out\[" $chain "\]" }]
+    set inputs [get_ports "plane_valid$plane plane_data$plane* $scan_in"]
+    set outputs [get_ports "plane_credit$plane plane_link_up$plane $scan_out"]
+    set_input_delay {*}$outside -max 2000 $inputs
+    set_input_delay {*}$outside -min 0 $inputs
+    set_output_delay {*}$outside -max 2000 $outputs
+    set_output_delay {*}$outside -min 0 $outputs
+}
+
+# EAST EDGE AND CORE CHAINS, CORE CLOCK
+set core_outside [at_mean_arrival core_clk]
+set scan_in [lmap chain $chains(core_clk) { string cat "scan_in\[" $chain "\]" }]
+set scan_out [lmap chain $chains(core_clk) { string cat "scan_out\[" $chain "\]" }]
+set core_inputs [get_ports "cpl_ready evt_ready $scan_in"]
+set core_outputs [get_ports "cpl_valid cpl_data* evt_valid evt_queue* evt_cause $scan_out"]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# CONFIGURATION CHAINS, CFG_CLK
+set cfg_outside [at_mean_arrival cfg_clk]
+set cfg_inputs [get_ports {scan_in[40] scan_in[41]}]
+set cfg_outputs [get_ports {scan_out[40] scan_out[41]}]
+set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# NORTH EDGE, FORWARDED CONFIGURATION CLOCK
+set axi_outside [at_mean_arrival cfg_clk_out]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$axi_outside -max 2000 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 2000 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs
+
+# RESETS
+# As in functional mode, each asynchronous reset pin reaches only its synchronizers. It is bounded
+# to one functional cycle of the clock that it resets, and its hold check is cut. The zero input
+# delay only gives the bound a start point.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_max_delay 1111.111 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+foreach plane {0 1 2 3} {
+    set_input_delay -clock plane_clk$plane 0 [get_ports plane_rst_n$plane]
+    set_max_delay 1280 -ignore_clock_latency -from [get_ports plane_rst_n$plane]
+    set_false_path -hold -from [get_ports plane_rst_n$plane]
+}
