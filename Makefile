@@ -366,7 +366,7 @@ clean:
 include tests/tests.mk
 include tests/netlist.mk
 include tests/targets.mk
-
+include tests/analysis.mk
 include tests/mutants/mutants.mk
 include handoff.mk
 include ci.mk
