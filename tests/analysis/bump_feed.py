@@ -52,14 +52,17 @@ def main():
                 if arguments.pad == 0:
                     # A point bump lands on the nearest strap of its net only.
                     strap = min(straps[net], key=lambda strap: abs(strap[0] - x))
-                    points[net].append((strap[0], y))
+                    points[net].append((strap[0], min(strap[2], max(strap[1], y))))
                     continue
                 half = arguments.pad / 2
                 steps = int(round(arguments.pad / arguments.step))
-                for strap in straps[net]:
-                    if abs(strap[0] - x) <= half:
-                        points[net] += [(strap[0], min(height, max(0.0, y - half + index * arguments.pad / steps)))
-                                        for index in range(steps + 1)]
+                # A pad feeds each strap under it only where the strap runs.
+                for strap_x in sorted({strap[0] for strap in straps[net] if abs(strap[0] - x) <= half}):
+                    for index in range(steps + 1):
+                        value = y - half + index * arguments.pad / steps
+                        if any(strap[0] == strap_x and strap[1] <= value <= strap[2] for strap in straps[net]):
+                            if (strap_x, value) not in points[net]:
+                                points[net].append((strap_x, value))
 
     steps = int(round(arguments.pad / arguments.step)) if arguments.pad else 1
     pad = "a point on the nearest M9 strap of its net" if arguments.pad == 0 else \
