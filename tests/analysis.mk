@@ -18,7 +18,8 @@ ir-bumps:
 	  folder=$${run%%:*}; variant=$${run#*:}; \
 	  $(SIGNOFF) run tests/analysis/$$variant.toml --only ir -j 4 --out $(ANALYSIS_OUT)/$$folder \
 	    > $(ANALYSIS_OUT)/$$folder.log 2>&1 || failed="$$failed $$folder"; \
-	  grep -E '^ +(fail|pass) drop/' $(ANALYSIS_OUT)/$$folder.log | sed "s/^ */$$folder: /"; \
+	  python3 tests/analysis/drop_items.py $(ANALYSIS_OUT)/$$folder/report.json $$folder \
+	    || failed="$$failed $$folder"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "over the limit or not run:$$failed"; exit 1; fi
 
