@@ -368,6 +368,24 @@ proc held_tree_nets {ports} {
   return $nets
 }
 
+# In shift, scan_en reaches the clock gates' test pins, which the shift constraints time within the port's
+# budget. A level that sets held_net_max_delay has the tree repaired to reach every gate within that time;
+# the slew repair alone strings its buffers one after another across the die.
+set held_net_max_delay ""
+
+proc repair_held_delay {} {
+  if {$::held_net_max_delay eq ""} {
+    return
+  }
+  set gates [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
+  if {![llength $gates]} {
+    return
+  }
+  set_max_delay $::held_net_max_delay -from [get_ports scan_en] -to $gates
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning
+  unset_path_exceptions -from [get_ports scan_en] -to $gates
+}
+
 proc repair_held_nets {} {
   set ports {scan_en test_mode}
   set held [get_ports $ports]
@@ -375,6 +393,7 @@ proc repair_held_nets {} {
   unset_case_analysis $held
   buffer_ports -inputs
   repair_design -slew_margin 10
+  repair_held_delay
   set_dont_touch [get_nets [held_tree_nets $ports]]
   set_case_analysis 0 $held
   puts "held nets: [llength [held_tree_nets $ports]] nets below scan_en and test_mode kept as repaired"
