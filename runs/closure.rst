@@ -160,7 +160,8 @@ timing missed setup in func mode at SS on 11 plane input paths of planes 0 and 3
 Fix (route-t14): before each legalization, every single-input buffer on a chain
 between a plane port and its partition pin joins the west strip, placed straight
 across from that pin. The hold buffers stay, because the sign-off's hierarchical
-timing needs them. The flow log of the tree stage reads ``west strip: 2176 of 2624
+timing needs them; they also meet hold for a launch at the pin's edge, the early end
+of the plane port window that the integration notes give from release 1.1 on. The flow log of the tree stage reads ``west strip: 2176 of 2624
 cells between plane ports and partition pins moved into the strip``, and global
 route adds 79 more.
 

@@ -227,7 +227,52 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - 107 edges
      - 0
      - 11,063.6
+   * - route-t16, trial: each bank's SRAM clock pins on a branch of their own, aimed at -77 ps
+     - rcc_top
+     - global route
+     - +3.6
+     - 0
+     - +8.6
+     - not read
+     - not run
+     - not read
+   * - route-t17, trial: branches in their fences, one or two delay cells sized for SS
+     - rcc_top
+     - global route
+     - +11.7
+     - 0
+     - +10.0
+     - not read
+     - not run
+     - not read
+   * - route-t18, trial: three RVT delay cells a branch, sized for both corners after the tree, at global route and in the ECO
+     - rcc_top
+     - GDS; own targets
+     - +15.7
+     - 0
+     - +11.9
+     - not read
+     - 0
+     - 11,249.8
+   * - route-t19, the trim's miss judged as the own check reads it
+     - rcc_top
+     - GDS; own targets
+     - +7.6
+     - 0
+     - +10.7
+     - 185 entries
+     - 0
+     - 11,331.5
+   * - route-t20, the scan enable tree repaired to reach every clock gate within 1,800 ps (release 1.1)
+     - rcc_top
+     - GDS; whole sign-off and hand-off
+     - +30.5
+     - 0
+     - +10.9
+     - 183 entries
+     - 0
+     - 11,155.5
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
-came between them. first_pass.rst covers the route runs, and closure.rst the runs
-from route-t10 on.
+came between them. first_pass.rst covers the route runs, closure.rst the runs
+from route-t10 to route-t15, and offsets.rst those from route-t16 on.
