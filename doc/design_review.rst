@@ -8,11 +8,13 @@ S1 to S5 from a second one, V1 to V11 from the reading of the changes made since
 ring write a cycle per bank, acceptance masks, duplicate counting, the ticket hold, the
 configuration clock restart, the scan chain counts and the partition port budgets), L1
 to L9 from the reading of the routed floorplan, clock trees, skew schedule and power
-grid, and L10 to L14 from the closure runs and the hand-off.
+grid, L10 to L14 from the closure runs and the hand-off, and M1 to M6 from the reading of
+release 1.0 as chip integration would read it, against its run records.
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
 checks and the groups of the sign-off. Results quoted for a fix or its coverage are
-from the make signoff run of dd9ba68 unless the row names another run. A failing case
+from the make signoff run of dd9ba68 unless the row names another run; rows M1 to M6
+quote the make signoff run of 931f2d0 (release 1.1). A failing case
 is given as it was found, in an earlier run.
 
 .. list-table::
@@ -259,7 +261,7 @@ is given as it was found, in an earlier run.
    * - L12
      - The hierarchical timing of the top has no plane-clock register of its own, so the sign-off counts the top's plane budgets from the clock's edge, while flat timing counts them from the partition registers' mean arrival, which in the clean run of d451a88 lay about 210 ps later at SS. The top therefore needs about seven hold buffers on each plane input bit (2,284 in all) that flat timing does not need. In that run these buffers were legalized 30 to 60 um away, outside the exclusive west strip, and flat timing missed setup by 81.0 ps.
      - major
-     - Before each legalization the flow moves every buffer between a plane port and its partition pin into the west strip, straight across from the pin (``settle_west_chains`` in flow/rcc_top/setup.tcl; closure runs record, section Flat timing at the plane inputs). The hold buffers stay, because the hierarchical sign-off needs them. With the top's other hold buffers they take 7.00% of its standard-cell area, against a limit of 10% (``make targets-rcc_top``, hold_buffers/share).
+     - Before each legalization the flow moves every buffer between a plane port and its partition pin into the west strip, straight across from the pin (``settle_west_chains`` in flow/rcc_top/setup.tcl; closure runs record, section Flat timing at the plane inputs). The hold buffers stay: besides the hierarchical sign-off, they make the plane inputs meet hold for a launch at the pin's edge, the early end of the window that the integration notes give the chip (Port budgets, Plane port window). With the top's other hold buffers they take 7.00% of its standard-cell area, against a limit of 10% (``make targets-rcc_top``, hold_buffers/share).
      - ``make flat-timing`` (every item passes: func setup at SS +13.9 ps in all and +114.9 ps on ``plane_clk0``, the worst plane clock, and hold +10.3 ps at FF); sign-off ``slack`` (setup +29.5 ps, hold +10.1 ps at the top)
    * - L13
      - Timed from the top's Liberty in the two-copy harness of the acceptance, the AXI4-Lite inputs missed hold by 6.8 ps at FF (development package of the d451a88 run). The registers that capture them run on ``cfg_clk``, whose path the forwarded ``cfg_clk_out`` shares up to the clock mux, and the block's own netlist timing credits that shared path (25.5 ps at FF), which a timing model cannot carry.
@@ -271,3 +273,33 @@ is given as it was found, in an earlier run.
      - moderate
      - The check was right and the design counts as the interface note states. The bench read the three counters while the stalled records were still draining into the banks, one every 3 cycles a bank, and on different cycles. It now reads them until every copy is counted, and once more after the last update pass, before the unchanged check (closure runs record, section Copies behind the head).
      - ``+test=window`` on seeds 1 to 29 (all pass with the fixed bench; 16 failed before)
+   * - M1
+     - 38 of the 40 SRAM clock pins lay at -22.0 to -39.3 ps for -60 at FF, and only one of the three attempts that the pending row named had aimed at FF. At SS the 40 pins spread over 23.8 ps, each on a buffer of its own at five to seven levels, with last segments of 2.4 to 21.3 um, while both corners fit only slow offsets of about -80 to -73 ps.
+     - serious
+     - Each bank's ten SRAM clock pins hang on a branch of their own (a root and a leaf for each RAM, in the bank's fence), behind a chain of three delay cells sized after the tree, at global routing and on the routed wires so that the worse corner lands nearest the plan (scheduled offsets record, route-t16 to route-t19).
+     - ``make targets-rcc_top`` (offsets/routed/SS and FF): all 672 scheduled sinks within 19.3 ps of plan at SS and 17.9 ps at FF; the 40 SRAM pins at -79.3 to -73.3 ps (SS) and -48.7 to -42.1 ps (FF)
+   * - M2
+     - The shift constraints held ``scan_en`` at 1 on the port, so every clock gate passed no rising edge, and the sign-off's flat stand-in left the gated registers untimed in shift (3,338 endpoints in each partition and 8,802 at the top in a plain timer session). Only the hand-off SDC was corrected, so it was not the set that was signed off.
+     - serious
+     - Both levels' shift files hold ``scan_en`` on its loads but the gates' test pins, which take the core clock's shift budget; ``mode_sdc`` writes the same set back and stops if a gate's test pin is ever held. Flat timing fails on an unclocked register pin, an unconstrained endpoint or a port without a delay. The scan enable tree, then timed, is repaired to reach every gate within 1,800 ps.
+     - ``make flat-timing`` (constrained, in both modes and corners); ``make targets-bad-rcc_top`` (the release 1.0 shift file: 22,060 unconstrained endpoints); sign-off ``slack`` in shift
+   * - M3
+     - The documents called the top's hold buffers on the plane inputs something that only the hierarchical sign-off needs, and gave the chip one reference for the plane ports, while the layout meets hold from the pin's edge and setup from the registers' mean.
+     - moderate
+     - The integration notes state the window of launch and capture times for each plane port group at SS and FF (Port budgets, Plane port window), and the interface notes the chip's plane register window; the pending row says what the sign-off does and documents and what stands in.
+     - ``make plane-window``: the chip's plane register from 18.4 ps before to 162.7 ps after the pin's edge at FF
+   * - M4
+     - The SRAMs have a typical view only, timed with a 10% derate, while the kit's cells slow by about 1.5 from TT to SS.
+     - serious
+     - Analysis with the SRAM delays scaled by the cells' own ratios (1.497 at SS, 0.717 at FF). The state RAM read fails setup there by up to 50.2 ps; listed as a risk with its fix, a register on the state RAM's read data (integration analyses record).
+     - ``make sram-corners``
+   * - M5
+     - The sign-off feeds every M9 strap along its length, while a chip feeds M9 at bumps.
+     - serious
+     - Analysis with feed points on the plan's 50 um bump grid. The top's drop then exceeds its 2% share (VSS 5.65% with each bump a point, 3.20% with 25 um pads); listed as a risk, and the integration notes keep the feed along every M9 strap (integration analyses record).
+     - ``make ir-bumps``
+   * - M6
+     - The top's timing model asks about 7 ps more setup than the netlist on the AXI4-Lite valid inputs, the only inputs that reach several capture registers.
+     - moderate
+     - The hypothesis that the model writer pairs the latest data with the earliest clock over the registers was tested and rejected: on ``s_axi_arvalid`` the latest data against the earliest clock asks -38.6 ps, as does the worst register, against the model's -30.6 ps. The miss stays listed (accept-model-axi), its cause inside the layout tool's model writer not found.
+     - ``make model-margins``

@@ -6,7 +6,7 @@ one hardened block that holds four ``rcc_plane`` partitions and 20 SRAM macros, 
 chip integration takes its views as they are. Ports, formats and handshakes are in the
 interface note, and the floorplan, clocking and grid in the plan.
 
-Every figure below comes from the ``make signoff`` run of commit ``dd9ba68``, from a
+Every figure below comes from the ``make signoff`` run of commit ``931f2d0``, from a
 clean checkout with an empty build folder, unless its row names another source.
 
 Outline and orientation
@@ -38,27 +38,27 @@ Outline and orientation
      - sign-off ``placement``
    * - Standard cells, without taps and fill
      - 12,465
-     - 77,430
+     - 78,024
      -
      - ``make targets-*``
    * - Standard-cell area
      - 2,284.7 um2
-     - 11,063.6 um2
+     - 11,155.5 um2
      -
      - ``make targets-*``
    * - Utilization
      - 58.4%
-     - 51.2%
+     - 51.5%
      - 60% and 52%
      - ``make targets-*``
    * - Hold-buffer share of standard-cell area
      - 2.35% (732 buffers)
-     - 7.00% (9,418 buffers)
+     - 7.97% (10,665 buffers)
      - 8% and 10%
      - ``make targets-*``
    * - SLVT share of cells
      - 0.51% (64 cells)
-     - 5.29% (4,093 cells)
+     - 4.37% (3,406 cells)
      - 28%
      - ``make targets-*``
 
@@ -173,7 +173,12 @@ The static IR-drop limit of 3% on each rail is shared out as 1% inside a partiti
 and 2% at the top, because the two drops add. The sign-off reads the drop at the
 power of the workload (see Power), at TT, with each supply pin of the level fed as
 an ideal source along its length. The chip must therefore feed each M9 strap along
-its length, and the chip's drop down to the straps adds to the block's.
+its length, and the chip's drop down to the straps adds to the block's. Fed instead
+from the plan's 50 um bump grid per rail (``VSS`` offset by 25 um), the top alone reads
+5.14% (``VDD``) and 5.65% (``VSS``) with each bump a point on its nearest strap, and
+1.86% and 3.20% with 25 um pads, worst at the state RAMs (``make ir-bumps``,
+the integration analyses record); that feed is a risk listed in signoff/pending, not a supported
+one.
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +195,13 @@ its length, and the chip's drop down to the straps adds to the block's.
      - a logic cell and a plane clock buffer
    * - ``rcc_top``
      - 2%
-     - 1.453% (10.2 mV)
-     - 1.533% (10.7 mV)
+     - 1.457% (10.2 mV)
+     - 1.537% (10.8 mV)
      - the state RAMs of banks 2 and 1
    * - Both, added
      - 3%
-     - 1.553%
-     - 1.658%
+     - 1.557%
+     - 1.663%
      -
 
 The sum is an upper bound, since the worst places of the two levels differ. These
@@ -254,22 +259,22 @@ sinks:
      - Latest, SS
      - Skew, SS
    * - ``core_clk``
-     - 324.5 ps
-     - 187.9 ps
-     - 382.2 ps
-     - 48.4 ps
+     - 341.9 ps
+     - 204.0 ps
+     - 392.6 ps
+     - 38.5 ps
    * - ``cfg_clk`` (from the ``core_clk`` pin)
-     - 314.9 ps
-     - 170.5 ps
-     - 342.4 ps
-     - 3.1 ps
+     - 354.6 ps
+     - 196.2 ps
+     - 385.6 ps
+     - 4.2 ps
    * - ``plane_clk0`` to ``plane_clk3``
-     - 187.0 to 200.7 ps
-     - 107.3 to 114.9 ps
-     - 223.3 ps
+     - 187.9 to 200.6 ps
+     - 108.1 to 114.9 ps
+     - 223.2 ps
      - 8.6 ps
 
-The mean ``cfg_clk`` sink lies 9.6 ps (SS) and 17.4 ps (FF) ahead of the mean
+The mean ``cfg_clk`` sink lies 12.7 ps behind (SS) and 7.8 ps ahead of (FF) the mean
 ``core_clk`` sink, within the 20 ps that the paths between them need.
 
 The clock pins of the 20 SRAMs are scheduled 60 ps ahead of the balanced tree, as the
@@ -294,14 +299,14 @@ after it ends. The sign-off's timing reports give its edge at the pin after the
      - Without derates
      - Early and late, with the 5% derates
    * - SS
-     - 342.3 ps
-     - 314.9 ps, 369.7 ps
+     - 382.3 ps
+     - 352.3 ps, 412.3 ps
    * - TT
-     - 241.9 ps
+     - 272.8 ps
      -
    * - FF
-     - 186.5 ps
-     - 172.5 ps, 200.5 ps
+     - 211.9 ps
+     - 196.4 ps, 227.4 ps
 
 The AXI4-Lite budgets count from the edge at the ``cfg_clk_out`` pin itself, so the
 chip's master launches and captures on ``cfg_clk_out`` as it arrives there. The model
@@ -370,8 +375,10 @@ its latest arrival at the pin, and an output's is the time after the pin that th
 chip needs before its capturing edge. Both count from the mean clock arrival at the
 block's registers of the port's clock (see Insertion), except the AXI4-Lite budgets,
 which count from the ``cfg_clk_out`` pin. The minimum delays are 0 against the same
-reference, so the block repairs its hold inside. The chip therefore times the ports
-from a clock edge that is late by the insertion, not from the edge at the pin.
+reference, so the block repairs its hold inside, and the chip times these ports from a
+clock edge that is late by the insertion, not from the edge at the pin. The plane ports
+are met from both references, hold from the edge at the pin as well: see Plane port
+window below.
 
 .. list-table::
    :header-rows: 1
@@ -425,12 +432,96 @@ from a clock edge that is late by the insertion, not from the edge at the pin.
 The constraints drive each input with ``BUFx4_ASAP7_75t_R``. The chip's driver
 should be no weaker, and its load on an output no larger than the figure in the table.
 
+Plane port window
+^^^^^^^^^^^^^^^^^
+
+At the top, the sign-off times the plane ports from the edge at the ``plane_clkK``
+pin, as its timing notes do for a level whose registers lie inside hardened blocks,
+and it does not judge whether the two levels' budgets match. The budgets above count
+from the partition registers' mean arrival, 187.9 to 200.6 ps after that edge at SS
+and 108.1 to 114.9 ps at FF. The layout meets both: hold for a launch at the pin's
+edge, which the top's hold buffers on the plane inputs provide, and setup for a launch
+at the registers' mean. The chip therefore has a window, not one reference.
+
+``make plane-window`` measures it on the flat layout of the top and its four
+partitions with their extraction, in functional mode. An input is met for any arrival
+at the pin from its hold limit, timed with a minimum delay of 0 from the edge at the
+pin, to its setup limit under the budgets above; an output changes within the range
+given after each edge. The last column takes the budget as the chip's share of the
+path and no hold time on the chip's side, and gives where the clock edge of the chip's
+register that launches the input or captures the output may lie. Figures are in ps
+after the edge at the ``plane_clkK`` pin, the tightest of the four planes, with the
+block's clock uncertainty, from the make signoff run of 931f2d0 (release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Corner
+     - At the pin
+     - Chip's register clock
+   * - ``plane_validK``, ``plane_dataK``
+     - 450 ps in
+     - SS
+     - arrival from -85.7 to 966.8
+     - launch from -85.7 to 516.8
+   * -
+     -
+     - FF
+     - arrival from -18.4 to 1,140.4
+     - launch from -18.4 to 690.4
+   * - ``plane_creditK``, ``plane_link_upK``
+     - 450 ps out
+     - SS
+     - changes from 314.9 to 385.0
+     - capture from -406.6 to 306.9
+   * -
+     -
+     - FF
+     - changes from 170.7 to 207.6
+     - capture from -584.0 to 162.7
+   * - ``scan_in[10K]`` to ``scan_in[10K+4]``
+     - 512 ps in
+     - SS
+     - arrival from -99.0 to 898.0
+     - launch from -99.0 to 386.0
+   * -
+     -
+     - FF
+     - arrival from -28.4 to 1,075.5
+     - launch from -28.4 to 563.5
+   * - ``scan_out[10K]`` to ``scan_out[10K+4]``
+     - 512 ps out
+     - SS
+     - changes from 422.0 to 647.7
+     - capture from -81.9 to 414.0
+   * -
+     -
+     - FF
+     - changes from 216.3 to 354.9
+     - capture from -374.7 to 208.3
+
+The chip's plane K register that launches ``plane_validK`` and ``plane_dataK`` and
+captures ``plane_creditK`` and ``plane_link_upK`` must therefore be clocked between
+18.4 ps before and 162.7 ps after the edge at the ``plane_clkK`` pin at FF, and between
+85.7 ps before and 306.9 ps after it at SS. Both limits come from FF: the early one from
+hold at the inputs, the late one from hold at the outputs. The chip's plane clock
+balance has to hold its plane registers' clock in that window against our pin, over
+its own skew and variation; a chip that clocks them at the edge of our pin keeps
+18.4 ps and 162.7 ps in hand. The early limit rests on the top's hold buffers on the
+plane inputs: without them it would move after the pin's edge. The scan ports are
+given for functional mode with the 40% budgets; shift mode was not measured.
+
 Scan
 ----
 
 Scan is full, with synchronous resets. Functional mode holds ``scan_en`` and
 ``test_mode`` at 0. In shift mode both are 1, and each chain shifts on the rising edge
-of its clock pin at 200 MHz. ``scan_in[N]`` and ``scan_out[N]`` are the two ends of
+of its clock pin at 200 MHz. The shift constraints hold ``scan_en`` at 1 on its loads
+but the clock gates' test pins, which stay free, so that the registers behind the gates
+are timed; ``scan_en`` then takes the core clock's shift budget, like the core chains'
+``scan_in`` pins, and the hand-off SDC of shift mode holds the same pins. ``scan_in[N]`` and ``scan_out[N]`` are the two ends of
 chain N, and the clock gates take ``scan_en`` on their test enable. The
 ``cfg_clk`` divider register is not scanned.
 
@@ -484,10 +575,10 @@ is left out.
      - ``rcc_top``, one copy
    * - Standard cells
      - 1.583 mW
-     - 14.3 mW
+     - 14.1 mW
    * - of which the clock trees
      - 0.493 mW
-     - 4.72 mW
+     - 4.47 mW
    * - Four partitions, at the partition's figure
      -
      - 6.33 mW
@@ -496,13 +587,13 @@ is left out.
      - 125.5 mW
    * - Total
      - 1.583 mW
-     - 146.2 mW (estimate)
+     - 145.9 mW (estimate)
 
 The SRAM figure is the sum of what their typical-only Liberty gives at the workload's
 activity (79.6 mW for the sixteen 128x64 and 19.9 mW for the four 32x46, from the
 sign-off's instance table) and the requirement's assumption of 1.5 mW for each 128x64
 and 0.5 mW for each 32x46 (26.0 mW). It is therefore an estimate, and so is the total.
-The two copies draw twice the top's figure, 292.4 mW.
+The two copies draw twice the top's figure, 291.8 mW.
 
 Views and acceptance
 --------------------
@@ -603,7 +694,7 @@ of which must fail.
 Acceptance of the package
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-After the ``make signoff`` run of ``dd9ba68``, ``make handoff RUN_NAME=signoff-dd9ba68``
+After the ``make signoff`` run of ``931f2d0``, ``make handoff RUN_NAME=signoff-931f2d0``
 collected its package, with the routed skew schedule of that run's
 ``make targets-rcc_top``, and ``make accept`` and ``make accept-bad`` ran on it. The
 acceptance gave 22 passes and one failure:
@@ -620,7 +711,7 @@ acceptance gave 22 passes and one failure:
      - both
      -
      - pass
-     - 22 files from run ``signoff-dd9ba68``, every view, corner and mode present
+     - 22 files from run ``signoff-931f2d0``, every view, corner and mode present
    * - ``sdc``
      - both
      - func, shift
@@ -645,8 +736,8 @@ acceptance gave 22 passes and one failure:
      - ``rcc_top``
      - func and shift, SS and FF
      - pass
-     - within 0.01 ps of the sign-off, except setup at func FF, 306.28 ps against
-       307.40 ps (-1.12 ps)
+     - within 0.01 ps of the sign-off, except setup at func FF, 317.78 ps against
+       318.98 ps (-1.20 ps)
    * - ``model``
      - ``rcc_plane``
      - func, SS and FF
@@ -657,42 +748,44 @@ acceptance gave 22 passes and one failure:
      - ``rcc_top``
      - func, SS
      - **fail**
-     - setup of ``s_axi_arvalid`` 2.5 ps netlist, 9.4 ps model, and of
-       ``s_axi_awvalid`` 0.1 ps netlist, 7.0 ps model, each +6.9 ps against 5 ps
-       or 3%. The other 1,018 port figures agree.
+     - setup of ``s_axi_arvalid`` -37.9 ps netlist, -30.6 ps model, and of
+       ``s_axi_awvalid`` -40.2 ps netlist, -33.1 ps model, +7.3 ps and +7.1 ps
+       against 5 ps or 3%. The other 1,018 port figures agree.
    * - ``model``
      - ``rcc_top``
      - func, FF
      - pass
-     - largest difference +2.2 ps (``s_axi_wvalid`` setup, 1.1 ps netlist, 3.3 ps
-       model)
+     - largest difference +2.2 ps (``s_axi_awvalid`` setup, -44.6 ps netlist,
+       -42.4 ps model)
    * - ``two_copies``
      - ``rcc_top``
      - func, SS and FF
      - pass
-     - setup 65.1 ps (SS) and 310.6 ps (FF) at ``cpl_ready``, hold 43.2 ps (SS) and
-       11.9 ps (FF) at ``s_axi_rdata[9]``, the same on both copies, no shared net
+     - setup 94.2 ps (SS) and 322.0 ps (FF) at ``cpl_ready``, hold 37.7 ps (SS) and
+       9.0 ps (FF) at ``s_axi_rdata[9]``, the same on both copies, no shared net
 
 The Liberty model of the top therefore differs from the netlist's setup at two
 AXI4-Lite valid inputs at SS by more than the tolerance, so ``make accept`` fails on
 this package. The model errs on the safe side: it asks for more setup than the block
-needs, and its hold arcs on the same inputs agree within 0.4 ps. The three valid
-inputs are the AXI4-Lite inputs that reach several capture registers (11 for
-``s_axi_arvalid``), and for them the model's setup table lies about 8 ps above the
-netlist at every data slew. Writing the model again under the netlist's own
-constraints gives the same table, so the offset comes from the model writer of the
-layout tool, and its cause there is not found. The item is open in signoff/pending. In both ``model`` runs of the top, 21 AXI4-Lite bits
+needs, and passes at FF. The three valid inputs are the AXI4-Lite inputs that reach
+several capture registers (11 for ``s_axi_arvalid``). On the release 1.0 package their
+hold arcs agreed within 0.4 ps and the setup table lay about 8 ps above the netlist at
+every data slew, and writing the model again under the netlist's own constraints gave
+the same table. ``make model-margins`` on this package rules out a writer that pairs
+the latest data with the earliest clock of the registers (the integration analyses record), so the
+offset comes from inside the layout tool's model writer, and its cause there is not
+found. The item is open in signoff/pending. In both ``model`` runs of the top, 21 AXI4-Lite bits
 (``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, 15 bits of ``s_axi_wdata``,
 ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``) are timed neither in the netlist nor in the
-model. The manifest gives the commit as ``dd9ba68`` marked dirty, because the sign-off
-writes its figures into ``runs/signoff.csv`` of the checkout. Nothing else had
-changed, and the package script now leaves that file out of its check. ``make accept-bad``
+model. The manifest names commit ``931f2d0`` unchanged, since the package script
+leaves ``runs/signoff.csv``, which the sign-off writes into the checkout, out of its
+check. ``make accept-bad``
 failed each of its five broken copies, as it must.
 
 What was run and what was not
 -----------------------------
 
-The ``make signoff`` run of ``dd9ba68`` rebuilt both levels from RTL to GDS and their
+The ``make signoff`` run of ``931f2d0`` rebuilt both levels from RTL to GDS and their
 views, ran the sign-off command on the partition and then the top, and then the
 project's own checks:
 
@@ -704,17 +797,16 @@ project's own checks:
    * - sign-off, ``rcc_plane``
      - SIGNOFF PASS, 26 checks. Setup +54.2 ps at SS, hold +10.0 ps at FF.
    * - sign-off, ``rcc_top``
-     - SIGNOFF PASS, 28 checks. Setup +29.5 ps at SS on a path from a crossbar skid's
-       read pointer into a bank input register, hold +10.1 ps at FF.
+     - SIGNOFF PASS, 28 checks. Setup +39.2 ps at SS on a path from a bank update-loop
+       register into the bank's refused count, hold +9.0 ps at FF.
    * - ``make targets-rcc_plane``
      - passed
    * - ``make targets-rcc_top``
-     - fails on the scheduled offsets at FF, where 38 of the 40 SRAM clock pins lie
-       at -22.0 to -39.3 ps for their planned -60 ps, against a tolerance of 20 ps.
-       At SS every scheduled sink lies within 17.7 ps of its plan, and the other
-       items pass.
+     - passed. Every scheduled sink lies within 19.3 ps of its plan at SS and within
+       17.9 ps at FF, against a tolerance of 20 ps, with the 40 SRAM clock pins at
+       -79.3 to -73.3 ps (SS) and -48.7 to -42.1 ps (FF) for their planned -60 ps.
    * - ``make flat-timing``
-     - passed, with setup +13.9 ps at SS and hold +10.3 ps at FF in functional mode
+     - passed, with setup +31.2 ps at SS and hold +10.9 ps at FF in functional mode
    * - ``make scan-shift``
      - passed, 72 chains in 601 shift cycles
    * - ``make reset-x``
@@ -722,8 +814,7 @@ project's own checks:
    * - ``make latency``
      - 12 cycles, against 16
 
-The offset miss stays open in ``signoff/pending``, so the block is not signed off as a
-whole. It does not reach the pins.
+Every check of the run passed.
 
 The hand-off package and its acceptance were run after the sign-off run, and the
 acceptance fails on the top's timing model at SS (see Acceptance of the package).

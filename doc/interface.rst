@@ -203,6 +203,12 @@ after the rise or later. ``FIFO_DEPTH`` is 24 in this build (legal range 12 to 2
 Every record is taken in the plane cycle in which ``plane_validK`` is high. The port
 sustains one record every plane cycle.
 
+Plane K launches ``plane_validK`` and ``plane_dataK`` and captures ``plane_creditK`` and
+``plane_link_upK`` on its own ``plane_clkK`` register. That register's clock edge must
+lie in the window that the integration notes give (Port budgets, Plane port window):
+from 18.4 ps before to 162.7 ps after the edge at the ``plane_clkK`` pin at FF, and from
+85.7 ps before to 306.9 ps after it at SS.
+
 Completion port
 ---------------
 

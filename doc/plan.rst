@@ -88,7 +88,7 @@ Uncontended latency, from a record at the plane FIFO's read port:
      - output skid at the east pins
 
 That is 12 of the 16 cycles allowed. ``make latency`` measures it for one queue of
-every bank through every plane, and read 12 cycles in the make signoff run of dd9ba68.
+every bank through every plane, and read 12 cycles in the make signoff run of 931f2d0.
 The four spare cycles are the retiming reserve for the ring read path, the state loop
 and the partition buses.
 
@@ -394,7 +394,7 @@ are then read again, so the port budgets count from the mean arrival at the regi
 and setup and hold are repaired at the slow and fast corners together.
 
 - In a partition, ``core_clk`` enters on the east edge and ``plane_clk`` on the west
-  edge. In the make signoff run of dd9ba68 the trees reach the registers after 159.0 ps
+  edge. In the make signoff run of 931f2d0 the trees reach the registers after 159.0 ps
   (``core_clk``) and 155.6 ps (``plane_clk``) on average at SS. The Liberty views
   carry that insertion as the clock tree path of each clock pin.
 - At the top, ``core_clk`` enters on the east edge at mid-height. The tree builder reads
@@ -403,8 +403,8 @@ and setup and hold are repaired at the slow and fast corners together.
 - The divider register of ``cfg_clk`` is clocked 225 ps ahead of the balanced tree.
   That is about the divider's clock to output, the test mux and the ``cfg_clk`` tree, so
   the mean ``cfg_clk`` sink lands within 20 ps of the mean ``core_clk`` sink at SS and
-  FF, as the single-cycle paths between them need. In the make signoff run of dd9ba68
-  it landed 9.6 ps early at SS and 17.4 ps early at FF.
+  FF, as the single-cycle paths between them need. In the make signoff run of 931f2d0
+  it landed 12.7 ps late at SS and 7.8 ps early at FF.
 - Each plane clock drives only its partition's pin at the top, through one buffer in
   the west strip, straight across from the port.
 
@@ -440,10 +440,9 @@ their setup slack. Every scheduled sink must land within 20 ps of its plan at SS
 FF. Every scheduled sink with its planned and routed offset, at SS and FF, stands in
 doc/skew_schedule.tsv, which ``make doc-skew-schedule`` writes from the last
 ``make targets-rcc_top``. The offsets are built from fewer tree buffers on the early
-branches, so they shrink with the cell delays. In the make signoff run of dd9ba68 the
-SRAM pins lie at -69.2 to -45.4 ps at SS but at -42.6 to -22.0 ps at FF, where 38 of the
-40 miss the tolerance. The loop registers lie within it at both corners. The miss at FF
-stays open (see the run records).
+branches, so they shrink with the cell delays. In the make signoff run of 931f2d0 the
+SRAM pins lie at -79.3 to -73.3 ps at SS and at -48.7 to -42.1 ps at FF, all within the
+tolerance. The loop registers lie within it at both corners.
 
 Modes and scan
 --------------
@@ -489,7 +488,7 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
    * - Partition outline
      - 59.184 x 69.120 um
      - routed cells at 60% of the core, the height on the 2.16 um grid (58.4% in the
-       make signoff run of dd9ba68)
+       make signoff run of 931f2d0)
    * - Top scan cell area
      - 8,359.0 um2
      - 47,985 cells and 13,586 scan flops, synthesized
@@ -502,7 +501,7 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
    * - Die
      - 128.736 x 369.360 um
      - routed cells and macros at 52% of the die less the four partitions, at 1:2.87
-       (51.2% in the make signoff run of dd9ba68)
+       (51.5% in the make signoff run of 931f2d0)
 
 - Utilization counts standard cells without taps and fill, over the core in a
   partition, and with the SRAMs over the die less the partitions at the top. It may lie
@@ -550,20 +549,18 @@ Timing plan
 - The ring read path is SRAM clock to output (240 ps derated), a register, SEC-DED
   correction, a register, the arbiter buffer and the output skid, each in its own
   cycle.
-- After routing the worst top path runs from a crossbar skid's read pointer into a
-  bank input register, and the next ones are in the banks. In the make signoff run of
-  dd9ba68, by the flow's own extraction, the first has 13.2 ps of slack at SS over 15
-  levels. The bank paths follow with 24.0 to 29.6 ps: the loop's duplicate count and
-  the state RAM read into the loop head and the job FIFO, at 18 and 19 levels. The
-  loop's counts can take a pipeline stage if a later run needs it (latency 12 of 16
-  cycles).
+- After routing the worst top paths are the bank loop's counts. In the make signoff run
+  of 931f2d0, by the flow's own extraction, the refused count has 30.5 ps of slack at SS
+  over 25 levels and the duplicate count 34.8 ps over 21 levels, from the loop's stored
+  word. The loop's counts can take a pipeline stage if a later run needs it (latency 12
+  of 16 cycles).
 - The state loop is the SRAM data, the bypass mux, the acceptance and head windows,
   the OR, the rotating find-first-zero and the clear, about 700 ps at SS. The SRAM
   clock's 60 ps early offset is its margin. The loop registers stay on the balanced
   tree.
 - Synthesis uses RVT first, with LVT and SLVT allowed, and the repair adds LVT and SLVT
   where it needs speed. SLVT may be at most 28% of the cells at either level. In the
-  make signoff run of dd9ba68 it is 5.29% at the top and 0.51% in the partition.
+  make signoff run of 931f2d0 it is 4.37% at the top and 0.51% in the partition.
 
 Partition port budgets
 ----------------------
@@ -626,11 +623,14 @@ In functional mode the scan ports keep the 40% of the period that shift gives th
 
 The top's hierarchical timing has no plane-clock register of its own, so at the top the
 plane budgets count from the clock's edge, while flat timing counts them from the
-partition registers' mean arrival, 187 to 201 ps later at SS in the make signoff run of
-dd9ba68. The top's hold repair therefore adds about seven buffers to each plane input
-bit, which the hierarchical sign-off needs and flat timing does not. Hold buffers may
+partition registers' mean arrival, 188 to 201 ps later at SS in the make signoff run of
+931f2d0. The top's hold repair therefore adds about seven buffers to each plane input
+bit. Flat timing, which counts from the registers' mean, does not need them for hold,
+but they make the plane inputs meet hold for a launch at the pin's edge as well, so the
+chip may launch anywhere in the window that the integration notes give (Port budgets,
+Plane port window) instead of at one reference. Hold buffers may
 take at most 10% of the top's standard-cell area and 8% of a partition's. In the same
-run they take 7.00% at the top (9,418 buffers) and 2.35% in the partition.
+run they take 7.97% at the top (10,665 buffers) and 2.35% in the partition.
 
 Memories
 --------

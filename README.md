@@ -16,53 +16,57 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-**Release 1.0** is the design at commit `dd9ba68`. The figures below come from one
+**Release 1.1** is the design at commit `931f2d0`. The figures below come from one
 `make signoff` run of that commit, from a clean checkout with an empty build folder
 and an empty HOME, and from the hand-off package of the same run. The run is recorded in
-runs/signoff_run.rst, and doc/release-1.0.rst lists what the release holds.
+runs/release_1_1.rst, and doc/release-1.1.rst says what changed since release 1.0 and
+what stays open.
 
 - **SIGNOFF PASS** at both levels: `rcc_plane` (26 checks) and `rcc_top` (28 checks).
-- The project's own checks pass: the partition's targets, flat timing across the levels
-  in both modes at SS and FF, scan shift through all 72 chains (longest 449 flops), the
-  four-state reset and the latency (12 cycles). The top's targets fail on one item, the
-  scheduled offsets at FF.
-- `make accept` passes 22 of its 23 checks on the package. The timing model of `rcc_top`
-  at SS asks 6.9 ps more setup than the netlist on `s_axi_arvalid` and `s_axi_awvalid`,
-  beyond the 5 ps tolerance. The model errs on the safe side, and the cause lies in the
-  model writer (runs/signoff_run.rst).
+- Every project check of `make signoff` passes: both levels' targets, with every one
+  of the 672 scheduled sinks within plan at SS and at FF; flat timing across the levels
+  in both modes at SS and FF, with no unclocked or unconstrained endpoint; scan shift
+  through all 72 chains; the four-state reset; and the latency (12 cycles).
+- `make accept` passes 22 of its 23 checks on the package; every timing check of both
+  levels agrees with the sign-off within 2 ps. The timing model of `rcc_top` at SS asks
+  7.3 ps more setup than the netlist on `s_axi_arvalid` and 7.1 ps on `s_axi_awvalid`,
+  beyond the 5 ps tolerance. The model errs on the safe side; the cause lies inside the
+  layout tool's model writer and is still not found (runs/analyses.rst).
 - Open, in signoff/pending with figure and cause:
-  - 38 of the 40 SRAM clock pins lie 21 to 38 ps late of their planned -60 ps at FF
-    (every scheduled sink is within 17.7 ps at SS). Three attempts did not close it
-    (runs/closure.rst).
   - The model mismatch above.
-  - One `tool:` row: at the top the sign-off command times the plane ports against the
-    clock's edge, since every plane-clock register lies inside a partition view. Its
-    setup check there is optimistic by the partition's insertion, so `make flat-timing`
-    stands in for it (and passes). Tried again on this run with sign-off 1.6d.
-- `signoff run --release` on the same build also gives SIGNOFF PASS at both levels
-  (27 and 29 checks, with the release bars and the recorded figures). `make
-  mutant-proofs` and `make mutant-four-state` are not part of `make signoff`. Both
-  passed when run on their own after it.
-- After the run, the bench's window run was corrected to read its counters once the
-  stalled stream drains (runs/closure.rst). The RTL is unchanged, and the sign-off's
-  bench, coverage and mutant groups give the same figures with it at both levels.
+  - One `tool:` row: at the top the sign-off command times the plane ports from the
+    pin's edge, as its notes document, and cannot express a budget counted from
+    registers inside a hardened block. `make flat-timing` and `make plane-window`
+    stand in (doc/integration.rst, Plane port window). Tried again on this run with
+    sign-off 1.6d.
+  - Two risks from the integration analyses (runs/analyses.rst): with the SRAM delays
+    scaled by the kit cells' own corner ratios the state RAM read fails setup at SS by
+    up to 50.2 ps (fix: a register on its read data, not made); and fed from a 50 um
+    bump grid instead of along every M9 strap, the top's drop exceeds 2% (VSS 5.65% as
+    points, 3.20% as pads).
+- Not run on release 1.1: `signoff run --release`, `make mutant-proofs` and `make
+  mutant-four-state` (all three passed on release 1.0, whose RTL and bench are the same).
+
+**Release 1.0** stays buildable from its commit `dd9ba68` (`git checkout dd9ba68`, then
+`make signoff`); doc/release-1.0.rst and runs/signoff_run.rst record it.
 
 ## Targets and results
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
 | Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 47,985 synthesized, own | sign-off `size` |
-| Setup, both modes, SS, TT and FF | met | +54.2 ps | +29.5 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | met | +10.0 ps | +10.1 ps | sign-off `slack` |
-| Flat timing across the levels | met | | setup +13.9 ps (SS), hold +10.3 ps (FF) | `make flat-timing` |
-| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 48.4 ps (core_clk, SS) | `make targets-*` |
-| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 382.2 ps core, 342.4 ps cfg_clk, 223.3 ps plane | `make targets-*` |
-| core_clk and cfg_clk sinks balanced | within 20 ps | | -9.6 ps (SS), -17.4 ps (FF) | `make targets-rcc_top` |
-| Scheduled offsets, routed against plan | within 20 ps | none scheduled | all 672 sinks within 17.7 ps at SS; 38 SRAM pins off at FF, -22.0 to -39.3 ps for -60 (open) | `make targets-rcc_top` |
-| Hold-buffer share of cell area | 8% / 10% | 2.35% | 7.00% | `make targets-*` |
-| SLVT share of cells | at most 28% | 0.51% | 5.29% | `make targets-*` |
-| Utilization | 60% / 52% | 58.4% | 51.2% | `make targets-*` |
-| Static IR drop | 1% / 2% (3% in all) | 0.10% VDD, 0.13% VSS | 1.45% VDD, 1.53% VSS | sign-off `ir` |
+| Setup, both modes, SS, TT and FF | met | +54.2 ps | +39.2 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | met | +10.0 ps | +9.0 ps | sign-off `slack` |
+| Flat timing across the levels | met, every endpoint constrained | | setup +31.2 ps (SS), hold +10.9 ps (FF); shift setup +305.8 ps (SS) | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 38.5 ps (core_clk, SS) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 392.6 ps core, 385.6 ps cfg_clk, 223.2 ps plane | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | +12.7 ps (SS), -7.8 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | all 672 sinks within 19.3 ps at SS and 17.9 ps at FF; SRAM pins -79.3 to -73.3 ps (SS), -48.7 to -42.1 ps (FF) for -60 | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.35% | 7.97% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.51% | 4.37% | `make targets-*` |
+| Utilization | 60% / 52% | 58.4% | 51.5% | `make targets-*` |
+| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.10% VDD, 0.13% VSS | 1.46% VDD, 1.54% VSS | sign-off `ir` |
+| Static IR drop, 50 um bumps (analysis) | 2% at the top | | 5.14% VDD, 5.65% VSS as points; 1.86%, 3.20% as 25 um pads (open, risk) | `make ir-bumps` |
 | Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
 | Scan chains | at most 500 flops | 10 chains, 408 at most | 72 chains, 449 at most | `make scan-shift` |
@@ -87,6 +91,8 @@ runs/signoff_run.rst, and doc/release-1.0.rst lists what the release holds.
 | `make scan-shift`, `make reset-x` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make targets-bad`, `make scan-shift-bad`, `make reset-x-bad` | the project's own checks run on broken inputs, passing only when each check fails |
 | `make latency`, `make throughput` | the latency and FIFO-depth checks on the RTL |
+| `make plane-window`, `make model-margins` | the plane ports' window of launch and capture times on the flat layout, and the top timing model's AXI4-Lite margins against the netlist |
+| `make sram-corners`, `make ir-bumps` | integration analyses: the SRAM paths with corner-scaled SRAM delays, and the top's IR drop fed from a 50 um bump grid |
 | `make mutant-proofs`, `make mutant-four-state` | the proof that the post-arbiter survivor is invisible at every port, and the four-state partition runs that catch the FIFO read-clear survivor |
 | `make doc-skew-schedule` | writes doc/skew_schedule.tsv from the last `make targets-rcc_top` |
 | `make handoff RUN_NAME=...`, `make accept`, `make accept-bad` | the hand-off package from a whole sign-off run, its acceptance from the package alone, and acceptance on broken copies |
@@ -110,6 +116,7 @@ results of the release package.
 
 ## Documents
 
+- doc/release-1.1.rst: what changed since release 1.0, what release 1.1 is signed off at, and what stays open.
 - doc/release-1.0.rst: what release 1.0 holds, what it meets and what stays open.
 - doc/plan.rst: the specification, with the floorplan, clocking, skew schedule and budgets.
 - doc/interface.rst: ports, registers, formats and handshakes, as the bench checks them.
