@@ -508,6 +508,10 @@ While ``evt_ready`` is held low, each bank makes at most 256 completions ready p
 oldest event it cannot hand on, and then stops taking records. The plane streams, and
 then the completion port, stop with it until ``evt_ready`` rises.
 
+Records of one queue may arrive on any planes and in any cycles, also in consecutive
+cycles and while the walker visits that queue. Each stored record is posted once, in
+sequence order, however close together the records of the queue arrive.
+
 A record that arrives at the head of an idle queue is posted at most 16 cycles after
 it leaves the plane FIFO. From ``plane_validK`` to ``cpl_valid`` this adds the plane
 side (two ``plane_clkK`` cycles) and the crossing (at most four cycles).

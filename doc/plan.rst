@@ -78,19 +78,19 @@ Uncontended latency, from a record at the plane FIFO's read port:
      - boundary skid at the top
    * - 1
      - bank input register
-   * - 6
-     - ring write picked and stored, queue select and state RAM read, update loop and
-       post job, ring read, read data registered, SEC-DED correction into the bank's
-       output register
+   * - 7
+     - ring write picked and stored, queue select and state RAM read, state read data
+       registered, update loop and post job, ring read, ring read data registered,
+       SEC-DED correction into the bank's output register
    * - 1
      - arbiter buffer
    * - 1
      - output skid at the east pins
 
-That is 12 of the 16 cycles allowed. ``make latency`` measures it for one queue of
-every bank through every plane, and read 12 cycles in the make signoff run of 931f2d0.
-The four spare cycles are the retiming reserve for the ring read path, the state loop
-and the partition buses.
+That is 13 of the 16 cycles allowed. ``make latency`` measures it for one queue of
+every bank through every plane. The state read register took one of the four spare
+cycles of release 1.1, and three stay as the retiming reserve for the ring read path,
+the state loop and the partition buses.
 
 Partition boundary
 ------------------
@@ -255,9 +255,21 @@ ring writes of its open group that were stored.
 - Queue select. Each cycle the bank picks one queue, round robin over the input
   registers whose update is pending and whose ring write is done, and takes the
   updates of every such register of that queue. An update whose ring write is still
-  waiting is left for a later pass. The state RAM is read.
-- Update loop, one cycle. The read word is bypassed from the last two write-backs, with
-  the bypass select computed in the select cycle. Each plane's bitmap is ANDed with its
+  waiting is left for a later pass. The state RAM read is issued, and in the next
+  cycle its word is registered in the state read register beside the macro. The read
+  cannot start earlier, because no earlier stage knows the queue: the round robin and
+  the rooms decide it in the select cycle, and a walker visit is taken only in a cycle
+  without an update. Each pass, update or visit, therefore spends a cycle in this read
+  stage.
+- Bypass. Up to three passes of one queue can be in flight ahead of a selection, and
+  each writes its word back. The select cycle compares the queue with the pass in the
+  read stage, the pass in the loop and the write-back, and registers a one-hot choice,
+  nearest first. In the loop cycle the word is the write-back word of the pass one
+  cycle ahead, the last word written (two ahead), the word written a cycle before that
+  (three ahead, whose write met this pass's read at the macro), or the read register.
+  The same queue is therefore taken in consecutive cycles, two or three cycles apart,
+  and with walker visits among its passes.
+- Update loop, one cycle. Each plane's bitmap is ANDed with its
   acceptance mask and with the head window (sequence minus the bypassed head below 16).
   The kept bits are ORed in, the first clear slot from the head is found, the run of
   set slots is cleared, the head advances past it, and a nonempty run becomes a post
@@ -272,6 +284,8 @@ ring writes of its open group that were stored.
 - Post job ``{queue, first sequence, count, lost}``. A job FIFO of four feeds the post
   engine, which holds the job it reads in its own register. An update is selected only
   while the job and event FIFOs, counting everything in flight, keep one entry free.
+  Two passes can be in flight ahead of a job and three ahead of an event, so the job
+  FIFO holds four and the event FIFO eight.
   The bank assigns tickets at job creation.
 - Post engine. One ring read a cycle, with the sequence counted up from the job's
   first. Each read moves the tail past it. A lost completion is read too, and posted
@@ -301,7 +315,7 @@ ring writes of its open group that were stored.
 - Ticket hold. While an event waits in the bank for an event credit, the bank puts at
   most 256 completions into jobs past that event's ticket: selection, and any walker
   visit that would post a lost or forced completion, stops once the oldest held event
-  is 208 behind the ticket count, which leaves room for three passes of 16 in flight.
+  is 192 behind the ticket count, which leaves room for four passes of 16 in flight.
   This keeps the arbiter's modular compare from wrapping for an event still in the
   bank. Events already in the arbiter's buffer are covered there: each entry latches
   that its ticket has been reached in the first cycle it is, so a later wrap of the
@@ -312,11 +326,47 @@ ring writes of its open group that were stored.
   in reset until all four banks are done, so no plane link comes up before the state
   is clear.
 
-The state RAM sees a read and a write of one address in one cycle whenever a queue is
-updated on consecutive cycles. The RAM returns X for that read, and the bypass
-replaces it. The ring RAMs never see that collision: a slot is read only after its
+The state RAM sees a read and a write of one address on one edge whenever two passes
+of a queue are selected three cycles apart. The RAM returns X for that read, the read
+register holds it, and the bypass replaces it. The ring RAMs never see that collision: a slot is read only after its
 bits have left the window of the tail check, and a write that meets the read of the
 same sequence is dropped.
+
+Bank pipeline model
+-------------------
+
+``make model`` checks the bank pipeline cycle by cycle in Murphi
+(model/rcc_bank_pipeline.m), with two planes, two queues, two slots and eight
+sequences: select, read, loop and write-back, the three-word bypass nearest first, the
+read register, the job room rule and walker visits among the passes. A read that meets
+a write of its address on one edge gives a poisoned word, which must never reach the
+loop, and every loop word is compared with the state that the passes before it left.
+The proof reaches every combination of passes of one queue at distances 1, 2 and 3, and
+a visit's word bypassed at each distance.
+
+- A visit may take any cycle in place of an update, which stands for the last cycle of
+  its window, but never while a visit of the same queue is in flight, since the walker
+  visits a queue once a tick.
+- The write-back stage computes nothing in the model. A visit changes the word in the
+  loop, standing for the count and timer of the write-back, so every visit writes a new
+  word.
+- Left out: the event FIFO and its room rule, the ticket hold, the counts, the stall
+  rule (in the message model) and the initialization writes, which end at least four
+  cycles before the first selection.
+- The run that checks deadlock gives the second queue visits only, and a second run,
+  with one message on that queue, checks safety only, to keep each run under five
+  minutes.
+- Each rule turned off fails: a bypass of two words (a visit three cycles ahead of an
+  update of its queue reaches the loop as X), of one word (a visit two cycles ahead
+  leaves a stale timer), the bypass farthest first (record 6 posted twice), and the
+  acceptance mask and the drop on read as before.
+- With the longer pipeline, a forced post selected one or two cycles after the update
+  that carries the head record finds the head already moved, and posts the next
+  message as lost. That is the rule for a forced post of a queue that has recovered
+  meanwhile, now over a window one cycle longer.
+- The job room rule never binds at the model's sizes, so its need rests on the count:
+  an update selected at job level plus passes in flight of at most two still finds an
+  entry when its job is pushed two cycles later.
 
 Post and event arbiters
 -----------------------
@@ -400,49 +450,82 @@ and setup and hold are repaired at the slow and fast corners together.
 - At the top, ``core_clk`` enters on the east edge at mid-height. The tree builder reads
   the partitions' clock tree paths, so each partition's ``core_clk`` pin is reached early
   by the partition's own insertion and its registers land with the top's.
-- The divider register of ``cfg_clk`` is clocked 225 ps ahead of the balanced tree.
-  That is about the divider's clock to output, the test mux and the ``cfg_clk`` tree, so
-  the mean ``cfg_clk`` sink lands within 20 ps of the mean ``core_clk`` sink at SS and
-  FF, as the single-cycle paths between them need. In the make signoff run of 931f2d0
-  it landed 12.7 ps late at SS and 7.8 ps early at FF.
+- The divider register of ``cfg_clk`` is clocked 213 ps ahead of the balanced tree at
+  SS. That is about the divider's clock to output, the test mux and the ``cfg_clk``
+  tree, so the mean ``cfg_clk`` sink lands within 20 ps of the mean ``core_clk`` sink at
+  SS and FF, as the single-cycle paths between them need.
 - Each plane clock drives only its partition's pin at the top, through one buffer in
   the west strip, straight across from the port.
 
 The scheduled sinks are the clock pins of the 20 SRAMs and the bank update-loop
-registers. Their planned offsets stand in flow/rcc_top/skew_schedule.tsv, which the
-clock tree step builds as pin latencies and the target check reads back after routing.
+registers. Their planned offsets stand in flow/rcc_top/skew_schedule.tsv, with one
+figure for SS and one for FF. The clock tree step sets the SS figure on each pin as its
+latency and the tree builds it, and the target check reads both back after routing.
+No stage changes the tree for the offsets afterwards.
+
+With the state read registered beside each macro, no SRAM path needs an offset:
+
+- The state read ends in the read register next to the macro, with about 700 ps of
+  slack at SS under the derates, and the ring read ends in the SEC-DED input register,
+  which kept 380 ps in the scaled view of release 1.1.
+- The SRAM inputs need 78.6 ps of hold under the derates. On the balanced tree the hold
+  repair pads them, and the hold buffers stay at about 8% of the top's cell area against
+  10% (run route-t21). An early SRAM clock would save some of those buffers, but would
+  take its figure from the setup of the write ports, whose write data comes straight from
+  the write-back stage.
+
+Every scheduled sink is therefore planned on the balanced tree, at 0 ps at both corners,
+and must land within 20 ps of it. The loop registers stay on the schedule, since the
+loop's one-cycle path starts and ends at them.
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
      - Count
-     - Planned offset
+     - Planned at SS
+     - Planned at FF
      - Reason
    * - ``rclk`` and ``wclk`` of the 16 ring RAMs and 4 state RAMs
      - 40
-     - -60 ps
-     - more time for the ring read into SEC-DED and the state read into the loop,
-       and hold margin at the SRAM inputs, which need 50 ps
+     - 0 ps
+     - 0 ps
+     - no path needs an offset
    * - bank update-loop registers (``u_bank*.u_update.loop_*``)
      - 632
      - 0 ps
-     - their outputs start the refused and duplicate counts, the top's worst
-       paths at placement, so a late offset would cost more than it gains
+     - 0 ps
+     - start and end of the one-cycle state loop and of the counts
    * - ``u_cfg_clock.divider_q``, the ``cfg_clk`` source
      - 1
-     - -225 ps
+     - -213 ps
+     - -112 ps
      - launches only ``cfg_clk``, so it is no data sink of the skew and offset limits
 
-The SRAM offset and a loop register's offset add up on the read side's hold check, and
-their sum stays at 60 ps, under the 150 ps bound. The write ports pay the 60 ps from
-their setup slack. Every scheduled sink must land within 20 ps of its plan at SS and at
-FF. Every scheduled sink with its planned and routed offset, at SS and FF, stands in
-doc/skew_schedule.tsv, which ``make doc-skew-schedule`` writes from the last
-``make targets-rcc_top``. The offsets are built from fewer tree buffers on the early
-branches, so they shrink with the cell delays. In the make signoff run of 931f2d0 the
-SRAM pins lie at -79.3 to -73.3 ps at SS and at -48.7 to -42.1 ps at FF, all within the
-tolerance. The loop registers lie within it at both corners.
+The divider's offset stands in for the divider's clock to output, the test mux and the
+``cfg_clk`` tree, which are cell delays, so it shrinks with them. Its FF figure follows
+from the tree cells' own ratio from SS to FF, 0.755 / 1.432 = 0.527, taken from the kit
+cells before any layout (the integration analyses of release 1.1). The check holds the
+mean ``cfg_clk`` sink within 20 ps of the mean ``core_clk`` sink at both corners. The
+``cfg_clk`` sinks land about 15 ps earlier against the ``core_clk`` sinks at FF than at
+SS, so the SS figure is set to put both corners equally far inside that bound: at
+-225 ps they landed +0.6 and -9.4 ps from the core sinks at SS and -15.4 and -24.7 ps at
+FF (route-t21 and route-t24).
+
+Each bank's ten SRAM clock pins hang on a branch of their own, a root amid the bank's
+RAMs and one leaf beside each RAM, which the tree aims at like any other sink. Each
+bank's 158 loop registers are grouped by height, 16 a group, and each group gets a leaf
+at its centre before the tree. Left to the tree, the loop registers of one bank spread
+over 15 to 17 ps and three landed 20.5 ps early (route-t21); a root above the loop
+leaves, as on the SRAM branches, held each bank within 4 ps but moved the bank means
+16 ps apart and disturbed the rest of the tree (route-t23). Release 1.1 put a chain of
+three delay cells in front of each SRAM branch root and sized it again at global
+routing and in the ECO, to hold a -60 ps offset at both corners. With no offset planned,
+the chain and its trims are gone.
+
+Every scheduled sink with its plan, its routed offset and its margin to the 20 ps
+tolerance, at SS and FF, stands in doc/skew_schedule.tsv, which
+``make doc-skew-schedule`` writes from the last ``make targets-rcc_top``.
 
 Modes and scan
 --------------
@@ -659,11 +742,44 @@ Memories
 
 Both macros have one read port (``rclk``) and one write port (``wclk``), and every pin
 is on M4 at the left edge. Clock to output is 218 ps, and setup and hold are 50 ps on
-every input. Their Liberty is typical only, so the constraints derate them by 10%, and
-every figure that rests on them is an estimate. The project's own simulation models
-(``model/sram/``) return X for a read of the word written on the same edge, and keep
-the read data while the read enable is low. The state RAM meets that case on
-back-to-back updates of one queue, and the bypass replaces the read data.
+every input. Their Liberty is typical only, and every figure that rests on them is an
+estimate. The project's own simulation models (``model/sram/``) return X for a read of
+the word written on the same edge, and keep the read data while the read enable is
+low. The state RAM meets that case on passes of one queue three cycles apart, and the
+bypass replaces the read data.
+
+The constraints time the macros as the kit's own cells would scale. From TT, the
+registers' clock to output grows 1.497 times at SS and shrinks to 0.717 at FF, the
+widest ratio at SS and the narrowest at FF of the cell classes on the SRAM paths. With
+the 5% on-chip variation on top, one set of derates covers both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Derate
+     - Figure
+     - Clock to output
+     - Setup or hold
+   * - late delay
+     - 1.497 x 1.05 = 1.572
+     - 343 ps
+     -
+   * - early delay
+     - 0.717 x 0.95 = 0.681
+     - 148 ps
+     -
+   * - late check (setup)
+     - 1.572
+     -
+     - 78.6 ps
+   * - early check (hold)
+     - 1.572
+     -
+     - 78.6 ps
+
+The late figures are those of SS and the early delay that of FF, so no corner is
+timed more kindly than the cells scale. A hold check that grows with the macro at SS
+is kept at FF too, since one set serves both.
 
 Power
 -----

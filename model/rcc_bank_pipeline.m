@@ -6,14 +6,15 @@ const
   SEQS : 8;
   START : 6;                -- first sequence, so the run wraps
   MESSAGES : 2;             -- queue 0
-  MESSAGES_SECOND : 1;      -- queue 1
+  MESSAGES_SECOND : 0;      -- queue 1, visits alone unless the wide run sets 1
   DUPLICATES : 1;
-  JOB_DEPTH : 1;
+  JOB_DEPTH : 4;            -- buffer behind the post engine's own register
   ARB_DEPTH : 1;
 
 -- RULE SWITCHES
 const
-  BYPASS_DEPTH : 2;
+  BYPASS_DEPTH : 3;
+  NEAREST_FIRST : true;
   MASK_UPDATE : true;
   DROP_ON_READ : true;
 
@@ -41,6 +42,7 @@ type
   queue_t : 0..QUEUES-1;
   seq_t : 0..SEQS-1;
   slot_t : 0..SLOTS-1;
+  bypass_t : enum { FROM_READ, FROM_WRITE_BACK, FROM_LAST_WRITE, FROM_PRIOR_WRITE };
 
   word_t : record
     head : seq_t;
@@ -60,6 +62,16 @@ type
   entry_t : record
     seq : seq_t;
     copy : 0..1;
+  end;
+
+  pass_t : record
+    valid : boolean;
+    queue : queue_t;
+    visit : boolean;
+    force : boolean;
+    has : array [plane_t] of boolean;
+    item : array [plane_t] of item_t;
+    bypass : bypass_t;
   end;
 
   job_t : record
@@ -98,24 +110,24 @@ var
   ring_turn : array [slot_t] of plane_t;
   select_turn : plane_t;
 
-  -- select stage, state RAM read in flight
-  sel_valid : boolean;
-  sel_queue : queue_t;
-  sel_walker : boolean;
-  sel_force : boolean;
-  sel_has : array [plane_t] of boolean;
-  sel_item : array [plane_t] of item_t;
-  ram_data : word_t;
-  ram_x : boolean;
+  -- read stage, state RAM read in flight
+  issue : pass_t;
+  read_data : word_t;
+  read_data_x : boolean;
 
-  -- state RAM and write-backs
+  -- loop stage and the state read register
+  sel : pass_t;
+  read_word : word_t;
+  read_word_x : boolean;
+
+  -- write-back stage, state RAM and write registers
+  loop_valid : boolean;
+  loop_queue : queue_t;
+  loop_visit : boolean;
+  loop_word : word_t;
   state_ram : array [queue_t] of word_t;
-  wb1_valid : boolean;
-  wb1_queue : queue_t;
-  wb1 : word_t;
-  wb2_valid : boolean;
-  wb2_queue : queue_t;
-  wb2 : word_t;
+  last_write : word_t;
+  prior_write : word_t;
   shadow : array [queue_t] of word_t;
 
   -- tails, live bits, ring
@@ -124,8 +136,8 @@ var
   ring : array [queue_t] of array [slot_t] of entry_t;
 
   -- post path
-  jobs : array [0..JOB_DEPTH-1] of job_t;
-  job_count : 0..JOB_DEPTH;
+  jobs : array [0..JOB_DEPTH] of job_t;  -- entry 0 is the job being read
+  job_count : 0..JOB_DEPTH+1;
   job_done : 0..SLOTS;
   read_valid : boolean;
   read_out : completion_t;
@@ -191,8 +203,10 @@ end;
 function choices_fit(a0 : 0..CHOICES; a1 : 0..CHOICES) : boolean;
 begin
   for q : queue_t do
+    -- A forced post can take a number past the window, which must not stop an idle cycle.
     if sent[q] + takes(0, a0, q) + takes(1, a1, q) > budget(q)
-       | distance(issued[q], east[q]) + takes(0, a0, q) + takes(1, a1, q) > SLOTS then
+       | (takes(0, a0, q) + takes(1, a1, q) > 0
+          & distance(issued[q], east[q]) + takes(0, a0, q) + takes(1, a1, q) > SLOTS) then
       return false;
     end;
   end;
@@ -223,6 +237,29 @@ begin
     return p = 0 & !dropped_valid & sent[0] < budget(0) & distance(issued[0], east[0]) < SLOTS;
   end;
   return dup_allowed(choice);
+end;
+
+-- Jobs buffered and yet to come from the passes in the read and loop stages.
+function reserved_jobs() : 0..JOB_DEPTH+3;
+var level : 0..JOB_DEPTH;
+begin
+  if job_count = 0 then level := 0; else level := job_count - 1; end;
+  return level + (issue.valid ? 1 : 0) + (sel.valid ? 1 : 0);
+end;
+
+-- Room for a visit. The walker visits a queue once a tick, so never while its last visit
+-- is still in the read, loop or write-back stage.
+function visit_fits(walk : 0..3) : boolean;
+var q : queue_t;
+begin
+  if walk = NO_VISIT then
+    return true;
+  end;
+  if walk = FORCE_Q0 then q := 0; else q := walk - 1; end;
+  return reserved_jobs() <= JOB_DEPTH - 1
+         & !(issue.valid & issue.visit & issue.queue = q)
+         & !(sel.valid & sel.visit & sel.queue = q)
+         & !(loop_valid & loop_visit & loop_queue = q);
 end;
 
 procedure clear_item(var it : item_t);
@@ -282,21 +319,22 @@ begin
   end;
   select_turn := 0;
 
-  sel_valid := false;
-  undefine sel_queue;
-  undefine sel_walker;
-  undefine sel_force;
-  undefine sel_has;
-  undefine sel_item;
-  undefine ram_data;
-  ram_x := false;
+  undefine issue;
+  issue.valid := false;
+  undefine read_data;
+  read_data_x := false;
 
-  wb1_valid := false;
-  undefine wb1_queue;
-  undefine wb1;
-  wb2_valid := false;
-  undefine wb2_queue;
-  undefine wb2;
+  undefine sel;
+  sel.valid := false;
+  undefine read_word;
+  read_word_x := false;
+
+  loop_valid := false;
+  undefine loop_queue;
+  undefine loop_visit;
+  undefine loop_word;
+  undefine last_write;
+  undefine prior_write;
 
   undefine jobs;
   job_count := 0;
@@ -314,7 +352,7 @@ end;
 ruleset a0 : 0..CHOICES; a1 : 0..CHOICES; walk : 0..3; ready : boolean do
 rule "core clock"
   choice_allowed(0, a0) & choice_allowed(1, a1) & choices_fit(a0, a1)
-  & (walk = NO_VISIT | job_count + (sel_valid ? 1 : 0) < JOB_DEPTH)
+  & visit_fits(walk)
   & (walk != FORCE_Q0 | (!forced & dropped_valid & shadow[0].head = dropped))
 ==>
 var choice : array [plane_t] of 0..CHOICES;
@@ -333,9 +371,24 @@ var n : 0..SLOTS;
 var s : seq_t;
 var keep : boolean;
 var lost_post : boolean;
-var loop_valid : boolean;
-var loop_queue : queue_t;
-var loop_word : word_t;
+var reserved : 0..JOB_DEPTH+3;
+var at_read : boolean;
+var at_read_queue : queue_t;
+var at_loop : boolean;
+var at_loop_queue : queue_t;
+var at_read_visit : boolean;
+var at_loop_visit : boolean;
+var state_write_visit : boolean;
+var formed_valid : boolean;
+var formed_queue : queue_t;
+var formed_visit : boolean;
+var formed_word : word_t;
+var state_write : boolean;
+var state_write_queue : queue_t;
+var state_write_word : word_t;
+var near_read : boolean;
+var near_loop : boolean;
+var near_write : boolean;
 var pick : plane_t;
 var found : boolean;
 var it : item_t;
@@ -354,6 +407,25 @@ begin
   for q2 : queue_t do
     old_tail[q2] := tail[q2];
     old_live[q2] := live[q2];
+  end;
+
+  -- PASSES IN FLIGHT AT THE START OF THE CYCLE
+  reserved := reserved_jobs();
+  at_read := issue.valid;
+  at_loop := sel.valid;
+  if at_read then
+    at_read_queue := issue.queue;
+    at_read_visit := issue.visit;
+  else
+    undefine at_read_queue;
+    undefine at_read_visit;
+  end;
+  if at_loop then
+    at_loop_queue := sel.queue;
+    at_loop_visit := sel.visit;
+  else
+    undefine at_loop_queue;
+    undefine at_loop_visit;
   end;
 
   -- COMPLETION PORT
@@ -413,37 +485,40 @@ begin
     undefine ring[read_queue][slot_of(read_seq)];
     job_done := job_done + 1;
     if job_done = jobs[0].count then
-      for i := 0 to JOB_DEPTH-1 do
-        if i + 1 < JOB_DEPTH then
+      for i := 0 to JOB_DEPTH do
+        if i < JOB_DEPTH then
           jobs[i] := jobs[i+1];
         end;
       end;
-      undefine jobs[JOB_DEPTH-1];
+      undefine jobs[JOB_DEPTH];
       job_count := job_count - 1;
       job_done := 0;
     end;
   end;
 
   -- UPDATE LOOP
-  loop_valid := false;
-  undefine loop_queue;
-  undefine loop_word;
-  if sel_valid then
-    q := sel_queue;
-    if wb1_valid & wb1_queue = q then
-      word := wb1;
-    elsif BYPASS_DEPTH >= 2 & wb2_valid & wb2_queue = q then
-      word := wb2;
+  formed_valid := false;
+  undefine formed_queue;
+  undefine formed_visit;
+  undefine formed_word;
+  if sel.valid then
+    q := sel.queue;
+    if sel.bypass = FROM_WRITE_BACK then
+      word := loop_word;
+    elsif sel.bypass = FROM_LAST_WRITE then
+      word := last_write;
+    elsif sel.bypass = FROM_PRIOR_WRITE then
+      word := prior_write;
     else
-      assert !ram_x "state RAM X reached the update loop";
-      word := ram_data;
+      assert !read_word_x "state RAM X reached the update loop";
+      word := read_word;
     end;
     assert word = shadow[q] "bypassed state word differs from a sequential read";
 
     lost_post := false;
-    if sel_walker then
+    if sel.visit then
       word.timer := 1 - word.timer;
-      if sel_force then
+      if sel.force then
         -- a forced post that finds the head already passed takes the next number
         lost_post := true;
         word.bits[slot_of(word.head)] := true;
@@ -465,10 +540,10 @@ begin
       end;
     else
       for p : plane_t do
-        if sel_has[p] then
+        if sel.has[p] then
           for i : slot_t do
-            if sel_item[p].bits[i] then
-              s := next_seq(sel_item[p].base, i);
+            if sel.item[p].bits[i] then
+              s := next_seq(sel.item[p].base, i);
               keep := distance(s, word.head) < SLOTS & distance(s, old_tail[q]) < SLOTS
                       & old_live[q][slot_of(s)];
               if keep | !MASK_UPDATE then
@@ -483,7 +558,7 @@ begin
     s := word.head;
     take_run(word, n);
     if n > 0 then
-      if job_count = JOB_DEPTH then
+      if job_count = JOB_DEPTH + 1 then
         error "post job into a full job FIFO";
       end;
       jobs[job_count].queue := q;
@@ -493,45 +568,58 @@ begin
       job_count := job_count + 1;
     end;
     shadow[q] := word;
-    loop_valid := true;
-    loop_queue := q;
-    loop_word := word;
+    formed_valid := true;
+    formed_queue := q;
+    formed_visit := sel.visit;
+    formed_word := word;
   end;
 
-  -- STATE RAM WRITE PORT AND WRITE-BACK REGISTERS
-  -- The read below samples on the same edge as this write.
-  wb2_valid := wb1_valid;
-  if wb1_valid then
-    wb2_queue := wb1_queue;
-    wb2 := wb1;
+  -- WRITE-BACK STAGE AND WRITE REGISTERS
+  -- The RAM write itself is applied after the read below, which samples on the same edge.
+  state_write := loop_valid;
+  if state_write then
+    state_write_queue := loop_queue;
+    state_write_visit := loop_visit;
+    state_write_word := loop_word;
   else
-    undefine wb2_queue;
-    undefine wb2;
+    undefine state_write_queue;
+    undefine state_write_visit;
+    undefine state_write_word;
   end;
-  wb1_valid := loop_valid;
-  if loop_valid then
-    wb1_queue := loop_queue;
-    wb1 := loop_word;
+  prior_write := last_write;
+  last_write := state_write_word;
+
+  loop_valid := formed_valid;
+  if formed_valid then
+    loop_queue := formed_queue;
+    loop_visit := formed_visit;
+    loop_word := formed_word;
   else
-    undefine wb1_queue;
-    undefine wb1;
+    undefine loop_queue;
+    undefine loop_visit;
+    undefine loop_word;
   end;
 
-  -- QUEUE SELECT AND STATE RAM READ
+  -- READ REGISTER AND LOOP STAGE REGISTERS
+  sel := issue;
+  read_word := read_data;
+  read_word_x := read_data_x;
+
+  -- QUEUE SELECT
   found := false;
   undefine pick;
   if walk != NO_VISIT then
-    -- walker slot, the select waits this cycle
-    sel_valid := true;
-    sel_walker := true;
-    sel_force := walk = FORCE_Q0;
-    if sel_force then
+    -- the window's last cycle, updates wait
+    issue.valid := true;
+    issue.visit := true;
+    issue.force := walk = FORCE_Q0;
+    if issue.force then
       forced := true;
     end;
-    if walk = FORCE_Q0 then sel_queue := 0; else sel_queue := walk - 1; end;
-    undefine sel_has;
-    undefine sel_item;
-  elsif job_count < JOB_DEPTH then
+    if walk = FORCE_Q0 then issue.queue := 0; else issue.queue := walk - 1; end;
+    undefine issue.has;
+    undefine issue.item;
+  elsif reserved <= JOB_DEPTH - 2 then
     for k := 0 to PLANES-1 do
       if !found then
         pick := (select_turn + k) % PLANES;
@@ -544,47 +632,98 @@ begin
 
   if walk = NO_VISIT then
     if found then
-      sel_valid := true;
-      sel_walker := false;
-      sel_force := false;
-      sel_queue := input[pick].queue;
+      issue.valid := true;
+      issue.visit := false;
+      issue.force := false;
+      issue.queue := input[pick].queue;
       select_turn := (pick + 1) % PLANES;
       for p : plane_t do
-        if input_full[p] & input_stored[p] & input[p].upd & input[p].queue = sel_queue then
-          sel_has[p] := true;
-          sel_item[p] := input[p];
+        if input_full[p] & input_stored[p] & input[p].upd & input[p].queue = issue.queue then
+          issue.has[p] := true;
+          issue.item[p] := input[p];
           input_full[p] := false;
           input_stored[p] := false;
           undefine input[p];
         else
-          sel_has[p] := false;
-          undefine sel_item[p];
+          issue.has[p] := false;
+          undefine issue.item[p];
         end;
       end;
     else
-      sel_valid := false;
-      undefine sel_queue;
-      undefine sel_walker;
-      undefine sel_force;
-      undefine sel_has;
-      undefine sel_item;
+      undefine issue;
+      issue.valid := false;
     end;
   end;
 
-  if sel_valid then
-    if wb2_valid & wb2_queue = sel_queue then
-      ram_x := true;
-      undefine ram_data;
+  -- BYPASS CHOICE AND STATE RAM READ
+  if issue.valid then
+    q := issue.queue;
+    near_read := at_read & at_read_queue = q;
+    near_loop := at_loop & at_loop_queue = q;
+    near_write := state_write & state_write_queue = q;
+
+    cover "same queue at distance 1 alone" near_read & !near_loop & !near_write;
+    cover "same queue at distance 2 alone" !near_read & near_loop & !near_write;
+    cover "same queue at distance 3 alone" !near_read & !near_loop & near_write;
+    cover "same queue at distances 1 and 2" near_read & near_loop & !near_write;
+    cover "same queue at distances 1 and 3" near_read & !near_loop & near_write;
+    cover "same queue at distances 2 and 3" !near_read & near_loop & near_write;
+    cover "same queue at distances 1, 2 and 3" near_read & near_loop & near_write;
+    cover "update of a queue at distances 1, 2 and 3" !issue.visit & near_read & near_loop & near_write;
+    cover "visit word bypassed at distance 1" near_read & at_read_visit;
+    cover "visit word bypassed at distance 2" !near_read & near_loop & at_loop_visit;
+    cover "visit word bypassed at distance 3" !near_read & !near_loop & near_write & state_write_visit;
+
+    near_loop := near_loop & BYPASS_DEPTH >= 2;
+    near_write := near_write & BYPASS_DEPTH >= 3;
+    if NEAREST_FIRST then
+      if near_read then
+        issue.bypass := FROM_WRITE_BACK;
+      elsif near_loop then
+        issue.bypass := FROM_LAST_WRITE;
+      elsif near_write then
+        issue.bypass := FROM_PRIOR_WRITE;
+      else
+        issue.bypass := FROM_READ;
+      end;
     else
-      ram_x := false;
-      ram_data := state_ram[sel_queue];
+      if near_write then
+        issue.bypass := FROM_PRIOR_WRITE;
+      elsif near_loop then
+        issue.bypass := FROM_LAST_WRITE;
+      elsif near_read then
+        issue.bypass := FROM_WRITE_BACK;
+      else
+        issue.bypass := FROM_READ;
+      end;
+    end;
+
+    -- A word that the bypass replaces is left undefined, which keeps the state count down.
+    if issue.bypass != FROM_READ then
+      undefine read_data;
+      read_data_x := false;
+    elsif state_write & state_write_queue = q then
+      undefine read_data;
+      read_data_x := true;
+    else
+      read_data := state_ram[q];
+      read_data_x := false;
     end;
   else
-    ram_x := false;
-    undefine ram_data;
+    undefine issue.bypass;
+    undefine read_data;
+    read_data_x := false;
   end;
-  if wb2_valid then
-    state_ram[wb2_queue] := wb2;
+  if state_write then
+    state_ram[state_write_queue] := state_write_word;
+  end;
+
+  -- The write registers are undefined while no pass will take them.
+  if !(sel.valid & sel.bypass = FROM_LAST_WRITE) & !(issue.valid & issue.bypass = FROM_PRIOR_WRITE) then
+    undefine last_write;
+  end;
+  if !(sel.valid & sel.bypass = FROM_PRIOR_WRITE) then
+    undefine prior_write;
   end;
 
   -- RING WRITE ARBITRATION AND TAIL CHECK
@@ -716,4 +855,4 @@ invariant "queue pointers in order"
 liveness "every message is posted"
   (forall q : queue_t do east[q] = issued[q] & sent[q] = budget(q) end)
   & (forall p : plane_t do !input_full[p] & !group_open[p] end)
-  & !sel_valid & job_count = 0 & !read_valid & arb_count = 0;
+  & !issue.valid & !sel.valid & job_count = 0 & !read_valid & arb_count = 0;
