@@ -54,7 +54,7 @@ module rcc_bank
 );
 
   localparam int JOB_INDEX_W = 2;
-  localparam int EVENT_INDEX_W = 2;
+  localparam int EVENT_INDEX_W = 3;
   localparam int HIGH_W = SEQ_W - SLOT_W;
   localparam int JOB_W = LOCAL_QUEUE_W + SEQ_W + SLOT_W + 1;
   localparam int EVENT_W = LOCAL_QUEUE_W + TICKET_W + 1;

@@ -1,4 +1,4 @@
-// Bank queue select, state memory and the one-cycle update loop with its write-back stage.
+// Bank queue select, state memory with its read register, and the one-cycle update loop with its write-back stage.
 module rcc_bank_update
   import rcc_pkg::*;
 #(
@@ -57,7 +57,7 @@ module rcc_bank_update
   localparam int EVENT_DEPTH = 2 ** EVENT_INDEX_W;
   localparam logic [COUNT_W-1:0] COUNT_MAX = '1;
   localparam logic [TIMER_W-1:0] TIMER_MAX = '1;
-  localparam logic [TICKET_W-1:0] HOLD_DISTANCE = TICKET_W'(208);
+  localparam logic [TICKET_W-1:0] HOLD_DISTANCE = TICKET_W'(192);
 
   // INITIALIZATION
   logic                                 init_active_q;
@@ -71,17 +71,22 @@ module rcc_bank_update
   logic                                 write_enable;
   logic [LOCAL_QUEUE_W-1:0]             write_addr;
   logic [STATE_W-1:0]                   write_data;
+  logic [STATE_W-1:0]                   read_word_q;        // beside the macro
   logic [STATE_W-1:0]                   last_write_q;
+  logic [STATE_W-1:0]                   prior_write_q;
 
   // QUEUE SELECT
   logic [1:0]                           lead_pointer_q;
   logic [1:0]                           lead_index;
   logic [LOCAL_QUEUE_W-1:0]             lead_queue;
   logic [PLANES-1:0]                    same_queue;
+  logic [PLANES-1:0]                    issue_match;
   logic [PLANES-1:0]                    loop_match;
   logic [PLANES-1:0]                    write_match;
-  logic                                 bypass_loop_next;
-  logic                                 bypass_write_next;
+  logic                                 near_issue;
+  logic                                 near_loop;
+  logic                                 near_write;
+  logic [2:0]                           bypass_next;
   logic [JOB_INDEX_W+1:0]               job_reserved;
   logic [EVENT_INDEX_W+1:0]             event_reserved;
   logic                                 update_room;
@@ -91,12 +96,23 @@ module rcc_bank_update
   logic                                 ticket_hold_q;
   logic [TICKET_W-1:0]                  held_distance;
 
-  // SELECT STAGE REGISTERS
+  // READ STAGE REGISTERS
+  logic                                 issue_valid_q;
+  logic                                 issue_visit_q;
+  logic [LOCAL_QUEUE_W-1:0]             issue_queue_q;
+  logic [2:0]                           issue_bypass_q;
+  logic                                 issue_lost_q;
+  logic                                 issue_force_q;
+  logic [PLANES-1:0][SLOTS-1:0]         issue_slots_q;
+  logic [PLANES-1:0][SLOT_W:0]          issue_arrivals_q;
+  logic [PLANES-1:0][SLOT_W-1:0]        issue_base_low_q;
+  logic [PLANES-1:0][HIGH_W-1:0]        issue_base_high_q;
+
+  // LOOP STAGE REGISTERS
   logic                                 sel_valid_q;
   logic                                 sel_visit_q;
   logic [LOCAL_QUEUE_W-1:0]             sel_queue_q;
-  logic                                 sel_bypass_loop_q;
-  logic                                 sel_bypass_q;
+  logic [2:0]                           sel_bypass_q;       // write-back, last write, prior write
   logic                                 sel_lost_q;
   logic                                 sel_force_q;
   logic [PLANES-1:0][SLOTS-1:0]         sel_slots_q;
@@ -107,7 +123,6 @@ module rcc_bank_update
   logic [PLANES-1:0][HIGH_W-1:0]        sel_base_high_dec_q;
 
   // UPDATE LOOP
-  logic [STATE_W-1:0]                   bypass_word;
   logic [STATE_W-1:0]                   state_word;
   logic [SEQ_W-1:0]                     head;
   logic [SLOTS-1:0]                     bitmap;
@@ -194,9 +209,10 @@ module rcc_bank_update
   // ROOM FOR JOBS AND EVENTS
   // Every selection in flight may still make one job and one event. Updates leave one entry of
   // each buffer free, so that the walker's visit in the last cycle of its window always fits.
-  assign job_reserved = (JOB_INDEX_W+2)'(job_level) + (JOB_INDEX_W+2)'(sel_valid_q);
-  assign event_reserved = (EVENT_INDEX_W+2)'(event_level) + (EVENT_INDEX_W+2)'(sel_valid_q)
-                        + (EVENT_INDEX_W+2)'(loop_valid_q);
+  assign job_reserved = (JOB_INDEX_W+2)'(job_level) + (JOB_INDEX_W+2)'(issue_valid_q)
+                      + (JOB_INDEX_W+2)'(sel_valid_q);
+  assign event_reserved = (EVENT_INDEX_W+2)'(event_level) + (EVENT_INDEX_W+2)'(issue_valid_q)
+                        + (EVENT_INDEX_W+2)'(sel_valid_q) + (EVENT_INDEX_W+2)'(loop_valid_q);
   assign update_room = (job_reserved <= (JOB_INDEX_W+2)'(JOB_DEPTH - 2))
                      & (event_reserved <= (EVENT_INDEX_W+2)'(EVENT_DEPTH - 2));
   assign visit_room = (job_reserved <= (JOB_INDEX_W+2)'(JOB_DEPTH - 1))
@@ -238,8 +254,8 @@ module rcc_bank_update
 
   // TICKET HOLD
   // The event arbiter compares tickets modulo 1024, so an unsent event must never fall far behind
-  // the completions made after it. Selections that can post stop once 208 completions have passed
-  // the oldest unsent event; with up to three passes of 16 in flight, no more than 256 pass it.
+  // the completions made after it. Selections that can post stop once 192 completions have passed
+  // the oldest unsent event; with up to four passes of 16 in flight, no more than 256 pass it.
   assign held_distance = ticket_next - held_ticket;
 
   always_ff @(posedge clk) begin
@@ -251,29 +267,69 @@ module rcc_bank_update
   end
 
   // BYPASS CHOICE
-  // The bypass choice is made here, a cycle ahead, so that the loop sees only a 2:1 mux. The loop
-  // stage's queue is written back next cycle, and the write-back stage's queue on this edge. Each
-  // candidate queue is compared before the select picks one, to keep the compare off the select.
+  // A selection's word is taken from the nearest pass of the same queue still in flight. The pass
+  // in the read stage will be in write-back during this selection's loop cycle, the pass in the loop
+  // stage will just have written, and the pass in write-back writes on the read's own edge, where the
+  // memory returns an undefined word. The choice is made here, two cycles ahead, so that the loop
+  // sees registered selects only. Each candidate queue is compared before the select picks one, to
+  // keep the compare off the select.
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
+      issue_match[plane] = upd_queue[plane] == issue_queue_q;
       loop_match[plane] = upd_queue[plane] == sel_queue_q;
       write_match[plane] = upd_queue[plane] == write_addr;
     end
   end
 
-  assign bypass_loop_next = sel_valid_q
-                          & (select_update ? loop_match[lead_index] : (visit_queue == sel_queue_q));
-  assign bypass_write_next = write_enable
-                           & (select_update ? write_match[lead_index] : (visit_queue == write_addr));
+  assign near_issue = issue_valid_q
+                    & (select_update ? issue_match[lead_index] : (visit_queue == issue_queue_q));
+  assign near_loop = sel_valid_q
+                   & (select_update ? loop_match[lead_index] : (visit_queue == sel_queue_q));
+  assign near_write = write_enable
+                    & (select_update ? write_match[lead_index] : (visit_queue == write_addr));
+  assign bypass_next = {near_write & ~near_loop & ~near_issue, near_loop & ~near_issue, near_issue};
 
-  // SELECT STAGE REGISTERS
+  // READ STAGE REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid_q <= 1'b0;
+      issue_visit_q <= 1'b0;
+      issue_queue_q <= '0;
+      issue_bypass_q <= '0;
+      issue_lost_q <= 1'b0;
+      issue_force_q <= 1'b0;
+      issue_slots_q <= '0;
+      issue_arrivals_q <= '0;
+      issue_base_low_q <= '0;
+      issue_base_high_q <= '0;
+    end else begin
+      issue_valid_q <= read_enable;
+      issue_visit_q <= select_visit;
+      issue_queue_q <= read_addr;
+      issue_bypass_q <= read_enable ? bypass_next : '0;
+      issue_lost_q <= select_visit & visit_lost;
+      issue_force_q <= select_visit & visit_force;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        issue_slots_q[plane] <= upd_take[plane] ? upd_slots[plane] : '0;
+        issue_arrivals_q[plane] <= upd_take[plane] ? upd_arrivals[plane] : '0;
+      end
+      issue_base_low_q <= upd_base_low;
+      issue_base_high_q <= upd_base_high;
+    end
+  end
+
+  // STATE READ REGISTER
+  always_ff @(posedge clk) begin
+    read_word_q <= read_data;
+  end
+
+  // LOOP STAGE REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sel_valid_q <= 1'b0;
       sel_visit_q <= 1'b0;
       sel_queue_q <= '0;
-      sel_bypass_loop_q <= 1'b0;
-      sel_bypass_q <= 1'b0;
+      sel_bypass_q <= '0;
       sel_lost_q <= 1'b0;
       sel_force_q <= 1'b0;
       sel_slots_q <= '0;
@@ -283,31 +339,33 @@ module rcc_bank_update
       sel_base_high_inc_q <= '0;
       sel_base_high_dec_q <= '0;
     end else begin
-      sel_valid_q <= read_enable;
-      sel_visit_q <= select_visit;
-      sel_queue_q <= read_addr;
-      sel_bypass_loop_q <= bypass_loop_next;
-      sel_bypass_q <= bypass_loop_next | bypass_write_next;
-      sel_lost_q <= select_visit & visit_lost;
-      sel_force_q <= select_visit & visit_force;
+      sel_valid_q <= issue_valid_q;
+      sel_visit_q <= issue_visit_q;
+      sel_queue_q <= issue_queue_q;
+      sel_bypass_q <= issue_bypass_q;
+      sel_lost_q <= issue_lost_q;
+      sel_force_q <= issue_force_q;
+      sel_slots_q <= issue_slots_q;
+      sel_arrivals_q <= issue_arrivals_q;
+      sel_base_low_q <= issue_base_low_q;
       for (int plane = 0; plane < PLANES; plane++) begin
-        sel_slots_q[plane] <= upd_take[plane] ? upd_slots[plane] : '0;
-        sel_arrivals_q[plane] <= upd_take[plane] ? upd_arrivals[plane] : '0;
-      end
-      sel_base_low_q <= upd_base_low;
-      for (int plane = 0; plane < PLANES; plane++) begin
-        sel_base_high_q[plane] <= upd_base_high[plane];
-        sel_base_high_inc_q[plane] <= upd_base_high[plane] + 1'b1;
-        sel_base_high_dec_q[plane] <= upd_base_high[plane] - 1'b1;
+        sel_base_high_q[plane] <= issue_base_high_q[plane];
+        sel_base_high_inc_q[plane] <= issue_base_high_q[plane] + 1'b1;
+        sel_base_high_dec_q[plane] <= issue_base_high_q[plane] - 1'b1;
       end
     end
   end
 
   // STATE BYPASS
-  // The memory returns an undefined word when the write-back stage wrote the same queue on the
-  // read's edge, and it has not yet seen the loop's own result, so both are taken from flops.
-  assign bypass_word = sel_bypass_loop_q ? writeback_word : last_write_q;
-  assign state_word = sel_bypass_q ? bypass_word : read_data;
+  always_comb begin
+    case (sel_bypass_q)
+      3'b001:  state_word = writeback_word;
+      3'b010:  state_word = last_write_q;
+      3'b100:  state_word = prior_write_q;
+      default: state_word = read_word_q;
+    endcase
+  end
+
   assign head = state_word[SEQ_W-1:0];
   assign bitmap = state_word[SEQ_W+SLOTS-1:SEQ_W];
 
@@ -490,8 +548,10 @@ module rcc_bank_update
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_write_q <= '0;
+      prior_write_q <= '0;
     end else begin
       last_write_q <= write_data;
+      prior_write_q <= last_write_q;
     end
   end
 

@@ -41,6 +41,7 @@ module rcc_bank_walker
   logic                                 visit_open;
   logic [TICK_W-1:0]                    stall_count_q;
   logic                                 stall_recent;
+  logic                                 issue_stalled_q;
   logic                                 visit_stalled_q;
   logic [LOCAL_QUEUES-1:0][HOL_W-1:0]   lost_count_q;
   logic [HOL_W:0]                       lost_step;
@@ -66,9 +67,11 @@ module rcc_bank_walker
   end
 
   // STALL RULE
+  // The stall seen at the select is carried to the visit's result, two cycles later.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stall_count_q <= '0;
+      issue_stalled_q <= 1'b0;
       visit_stalled_q <= 1'b0;
     end else begin
       if (stall) begin
@@ -76,7 +79,8 @@ module rcc_bank_walker
       end else if (stall_count_q != '0) begin
         stall_count_q <= stall_count_q - 1'b1;
       end
-      visit_stalled_q <= stall_recent;
+      issue_stalled_q <= stall_recent;
+      visit_stalled_q <= issue_stalled_q;
     end
   end
 
