@@ -33,10 +33,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The register-file macros have a typical view only, so their delays carry 10%.
+# The register-file macros have a typical view only. Their delays and checks take the kit cells' own
+# ratios from TT to SS (1.497) and to FF (0.717), each with the 5% on top. One set serves both corners:
+# late delays and both checks as at SS, early delays as at FF.
 set macros [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_32x46}]
-set_timing_derate -early -cell_delay 0.90 $macros
-set_timing_derate -late -cell_delay 1.10 $macros
+set_timing_derate -late -cell_delay 1.572 $macros
+set_timing_derate -early -cell_delay 0.681 $macros
+set_timing_derate -late -cell_check 1.572 $macros
+set_timing_derate -early -cell_check 1.572 $macros
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
