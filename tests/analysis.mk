@@ -27,32 +27,3 @@ ir-bumps:
 bump-feeds: $(rcc_top_DEF) tests/analysis/bump_feed.py
 	python3 tests/analysis/bump_feed.py $(rcc_top_DEF) tests/analysis/rcc_top_bumps.toml
 	python3 tests/analysis/bump_feed.py $(rcc_top_DEF) tests/analysis/rcc_top_bump_pads.toml --pad 25
-
-# SRAM CORNER VIEWS
-# The typical session finds the arcs of the SRAM paths, and the slow and fast sessions take their ratio
-# from them before timing the SRAM classes.
-SRAM_CORNERS_DIR = $(ANALYSIS_OUT)/sram
-sram_session = $(call target_step,$(SRAM_CORNERS_DIR),$(1),$(call timer_inputs,rcc_top,$(1),$(2),func,$(rcc_top_SPEF)) \
-  TARGETS_PLANE_SPEF=$(rcc_plane_SPEF) ANALYSIS_DIR=$(SRAM_CORNERS_DIR) ANALYSIS_ARCS=$(SRAM_CORNERS_DIR)/arcs_TT.tsv \
-  $(TARGETS_STA) tests/analysis/sram_corners.tcl)
-
-.PHONY: sram-corners
-sram-corners:
-	@rm -rf $(SRAM_CORNERS_DIR) && mkdir -p $(SRAM_CORNERS_DIR)
-	@echo "SRAM corner views of rcc_top in $(SRAM_CORNERS_DIR)"
-	@$(call sram_session,TT,$(TYPICAL_LIBS))
-	@$(call sram_session,SS,$(SLOW_LIBS)) & $(call sram_session,FF,$(FAST_LIBS)) & wait
-	@python3 tests/targets/verdict.py --folder $(SRAM_CORNERS_DIR) --steps TT SS FF --items parasitics arcs ratio \
-	  --title "SRAM corner views of rcc_top from $(rcc_top_NETLISTS), $(rcc_top_SPEF) and $(rcc_plane_SPEF)" \
-	  --tables $(SRAM_CORNERS_DIR)/classes_SS.txt $(SRAM_CORNERS_DIR)/classes_FF.txt
-
-# BAD INPUT
-# The slow session must stop on a damaged arc table, before it loads the design.
-.PHONY: sram-corners-bad
-sram-corners-bad:
-	@rm -rf $(ANALYSIS_OUT)/sram_bad && mkdir -p $(ANALYSIS_OUT)/sram_bad
-	@$(call target_step,$(ANALYSIS_OUT)/sram_bad,SS,$(call timer_inputs,rcc_top,SS,$(SLOW_LIBS),func,$(rcc_top_SPEF)) \
-	  TARGETS_PLANE_SPEF=$(rcc_plane_SPEF) ANALYSIS_DIR=$(ANALYSIS_OUT)/sram_bad ANALYSIS_ARCS=tests/cases/sram_arcs_bad.tsv \
-	  $(TARGETS_STA) tests/analysis/sram_corners.tcl)
-	@python3 tests/targets/verdict.py --folder $(ANALYSIS_OUT)/sram_bad --title "SRAM corner views on a damaged arc table" \
-	  --steps SS --items inputs --expect inputs

@@ -5,28 +5,29 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # SKEW SCHEDULE
 # The scheduled sinks get their planned offsets as pin latencies, which the tree builds as skew.
 # The divider register is clocked early by about its own clock to output, the test mux and the
-# configuration tree, so that the cfg_clk sinks meet the core_clk sinks. At 240 ps the cfg_clk sinks
-# landed 45 ps before the mean core_clk sink (route-t6). With the bank registers in their fences the core
-# tree is shorter, and at 215 ps the cfg_clk sinks landed 22 ps late at the slow corner and 3 ps early at the
-# fast one (route-t12), so the offset is 225 ps, which puts the two corners about equally far from it.
+# configuration tree, so that the cfg_clk sinks meet the core_clk sinks. Those are cell delays, so the offset
+# shrinks with them to about 0.53 of its slow figure at FF. The cfg_clk sinks land about 15 ps earlier against
+# the core_clk sinks at FF than at SS: at 225 ps they landed +0.6 and -9.4 ps from them at SS and -15.4 and
+# -24.7 ps at FF (route-t21, route-t24), so 213 ps puts both corners about equally far inside the balance.
 set skew_schedule flow/rcc_top/skew_schedule.tsv
 set divider_register u_cfg_clock.divider_q*
-set divider_offset -225
+set divider_offset -213
 
 proc read_skew_schedule {file} {
   set rows {}
   set handle [open $file]
   gets $handle header
-  if {$header ne "sinks\tclock\toffset_ps"} {
-    error "$file does not start with the header sinks, clock, offset_ps"
+  if {$header ne "sinks\tclock\tSS_ps\tFF_ps"} {
+    error "$file does not start with the header sinks, clock, SS_ps, FF_ps"
   }
   while {[gets $handle line] >= 0} {
     if {[string trim $line] eq ""} {
       continue
     }
-    lassign [split $line \t] sinks clock offset
-    if {![string is double -strict $offset]} {
-      error "$file: no offset in '$line'"
+    # The tree is built at the slow corner. The fast figure follows from the cells and is only checked.
+    lassign [split $line \t] sinks clock offset fast
+    if {![string is double -strict $offset] || ![string is double -strict $fast]} {
+      error "$file: no offsets in '$line'"
     }
     lappend rows $sinks $clock $offset
   }
@@ -41,12 +42,6 @@ proc read_skew_schedule {file} {
 # its own at five to seven levels, and the 40 pins spread over 24 ps at SS (release 1.0).
 set ram_branch_cell BUFx12f_ASAP7_75t_L
 set ram_leaf_gap 0.6
-
-# An offset built from tree buffers shrinks with the cell delays, to 0.52 to 0.62 of its slow value at FF.
-# The SRAM rows of the schedule are therefore built at a slow offset from which the fast one lands as far
-# inside the plan's 20 ps as the slow one: -60 * 2 / (1 + 0.55). The trim below moves it to where both
-# corners land.
-set ram_build_offset -77
 
 proc ram_clock_pins {inst} {
   set pins {}
@@ -100,6 +95,56 @@ proc build_ram_branches {} {
   puts "sram clock branches: [llength $made] buffers in [dict size $banks] banks"
 }
 
+# LOOP REGISTER LEAVES
+# Each bank's loop registers are grouped by height, up to 16 a group, and each group gets a leaf buffer of
+# its own at its centre before the tree, which the tree then aims at like any sink. Left to the tree, the
+# registers of one bank spread over 15 to 17 ps, so that some landed 20.5 ps from the mean (route-t21). A
+# root above the leaves, as on the SRAM branches, moved the bank means apart by 16 ps (route-t23).
+set loop_group_size 16
+
+proc build_loop_leaves {} {
+  set banks [dict create]
+  foreach inst [[block] getInsts] {
+    if {[regexp {^(u_bank[0-9]+)\.u_update\.loop_} [$inst getName] -> bank]} {
+      dict lappend banks $bank $inst
+    }
+  }
+  if {[dict size $banks] == 0} {
+    error "no bank loop registers for the loop clock leaves"
+  }
+  set made {}
+  foreach bank [lsort [dict keys $banks]] {
+    set registers [lsort -command compare_height [dict get $banks $bank]]
+    for {set first 0} {$first < [llength $registers]} {incr first $::loop_group_size} {
+      set group [lrange $registers $first [expr {$first + $::loop_group_size - 1}]]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach inst $group {
+        lassign [$inst getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins "[$inst getName]/CLK"
+      }
+      set x [microns [expr {$sum_x / [llength $group]}]]
+      set y [microns [expr {$sum_y / [llength $group]}]]
+      set leaf [insert_buffer -buffer_cell $::ram_branch_cell -load_pins [get_pins $pins] -location [list $x $y] \
+        -buffer_name ${bank}_loop_clk_leaf -net_name ${bank}_loop_clk_leaf]
+      join_bank_fence $bank $leaf
+      lappend made [get_full_name $leaf]
+    }
+  }
+  set_dont_touch [get_cells $made]
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $made] -filter "direction == output"]]
+  puts "loop clock leaves: [llength $made] buffers in [dict size $banks] banks"
+}
+
+proc compare_height {first second} {
+  set a [lindex [$first getLocation] 1]
+  set b [lindex [$second getLocation] 1]
+  return [expr {$a < $b ? -1 : ($a > $b ? 1 : [string compare [$first getName] [$second getName]])}]
+}
+
 # The branch stands inside the bank's fence, which would otherwise push it out across a RAM column.
 proc join_bank_fence {bank inst} {
   set region [[block] findRegion ${bank}_core]
@@ -109,149 +154,10 @@ proc join_bank_fence {bank inst} {
   $region addInst [[block] findInst [get_full_name $inst]]
 }
 
-# BRANCH TRIM
-# The tree lands a branch root within about 15 ps of its aim, global routing moves it by as much again, and
-# detailed routing once more. Each branch is therefore built early by a margin, behind a chain of delay
-# cells in front of its root, whose sizes are picked after the tree, at global routing and on the routed
-# wires. The session holds both corners: the late arrival is the slow corner's with the 5% late derate, the
-# early one the fast corner's with the 5% early derate. Sizes are picked so that the worse of the two
-# corners lands nearest the plan. RVT cells slow down more from FF to SS than the LVT tree, so a chain of
-# them keeps more of the offset at FF.
-set ram_trim_margin 70
-set ram_trim_length 3
-set ram_trim_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
-  BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set ram_plan_offset -60
-# The own check counts an offset from the midpoint of the early and late arrival at one corner, which this
-# session cannot read. On route-t18 the check read the banks 4.0 to 5.5 ps later at SS than the session's
-# slow offsets and 0.8 to 1.5 ps earlier at FF than its fast ones; the miss is judged as the check reads it.
-set ram_check_bias {4.7 -1.1}
-set late_derate 1.05
-set early_derate 0.95
-
-proc balanced_core_pins {} {
-  set scheduled [dict create]
-  foreach {sinks clock offset} [read_skew_schedule $::skew_schedule] {
-    foreach pin [get_pins $sinks] {
-      dict set scheduled [get_full_name $pin] 1
-    }
-  }
-  set pins {}
-  foreach pin [all_registers -clock core_clk -clock_pins -edge_triggered] {
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {![string match ICG* $ref] && ![dict exists $scheduled [get_full_name $pin]]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# Mean arrival of pins at the slow and the fast corner, without the derates
-proc mean_arrivals {pins} {
-  set late 0.0
-  set early 0.0
-  foreach pin $pins {
-    set late [expr {$late + [get_property $pin arrival_max_rise]}]
-    set early [expr {$early + [get_property $pin arrival_min_rise]}]
-  }
-  set count [llength $pins]
-  return [list [expr {$late / $count / $::late_derate}] [expr {$early / $count / $::early_derate}]]
-}
-
-proc bank_offsets {bank reference} {
-  lassign [mean_arrivals [get_pins "${bank}.*u_macro/rclk ${bank}.*u_macro/wclk"]] slow fast
-  return [list [expr {$slow - [lindex $reference 0]}] [expr {$fast - [lindex $reference 1]}]]
-}
-
-proc trim_miss {offsets} {
-  lassign $offsets slow fast
-  lassign $::ram_check_bias slow_bias fast_bias
-  return [expr {max(abs($slow + $slow_bias - $::ram_plan_offset), abs($fast + $fast_bias - $::ram_plan_offset))}]
-}
-
-proc ram_banks {} {
-  return [lsort -unique [lmap root [get_cells *_ram_clk_root*] {regsub {_ram_clk_root.*} [get_full_name $root] {}}]]
-}
-
-proc build_ram_trims {} {
-  foreach bank [ram_banks] {
-    set load [get_full_name [lindex [get_cells ${bank}_ram_clk_root*] 0]]
-    lassign [[[block] findInst $load] getLocation] x y
-    set made {}
-    for {set cell 0} {$cell < $::ram_trim_length} {incr cell} {
-      unset_dont_touch [get_cells $load]
-      set trim [insert_buffer -buffer_cell [lindex $::ram_trim_cells 0] -load_pins [get_pins $load/A] \
-        -location [list [microns $x] [microns $y]] -buffer_name ${bank}_ram_clk_trim -net_name ${bank}_ram_clk_trim]
-      join_bank_fence $bank $trim
-      set_dont_touch [get_cells $load]
-      set load [get_full_name $trim]
-      lappend made $load
-    }
-    set_dont_touch [get_cells $made]
-    set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $made] -filter "direction == output"]]
-  }
-}
-
-# With no estimate given, the wires stay as extracted.
-proc estimate_wires {estimate} {
-  if {$estimate ne ""} {
-    estimate_parasitics $estimate
-  }
-}
-
-# Each cell of a chain in turn takes the size that serves best, twice over.
-proc trim_ram_branches {estimate} {
-  estimate_wires $estimate
-  set reference [mean_arrivals [balanced_core_pins]]
-  foreach bank [ram_banks] {
-    set before [bank_offsets $bank $reference]
-    set trims [get_cells ${bank}_ram_clk_trim*]
-    if {[llength $trims] != $::ram_trim_length} {
-      error "$bank has [llength $trims] trim cells, not $::ram_trim_length"
-    }
-    set best [trim_miss $before]
-    set offsets $before
-    for {set round 0} {$round < 2} {incr round} {
-      foreach trim $trims {
-        set kept [get_property $trim ref_name]
-        unset_dont_touch $trim
-        foreach master $::ram_trim_cells {
-          if {$master eq [get_property $trim ref_name]} {
-            continue
-          }
-          replace_cell $trim $master
-          estimate_wires $estimate
-          set tried [bank_offsets $bank $reference]
-          if {[trim_miss $tried] < $best} {
-            set best [trim_miss $tried]
-            set offsets $tried
-            set kept $master
-          }
-        }
-        replace_cell $trim $kept
-        set_dont_touch $trim
-      }
-    }
-    estimate_wires $estimate
-    puts [format "sram clock trim: %s from %+.1f (slow) and %+.1f ps (fast) to %+.1f and %+.1f ps for %+.0f, with %s" $bank \
-      {*}$before {*}[bank_offsets $bank $reference] $::ram_plan_offset [join [lmap trim $trims {get_property $trim ref_name}] " + "]]
-  }
-}
-
-proc trim_clock_tree {estimate} {
-  trim_ram_branches $estimate
-}
-
-proc ram_row {sinks} {
-  return [string match *u_macro/*clk $sinks]
-}
-
 proc prepare_clock_tree {} {
   build_ram_branches
+  build_loop_leaves
   foreach {sinks clock offset} [read_skew_schedule $::skew_schedule] {
-    if {[ram_row $sinks]} {
-      set offset [expr {$::ram_build_offset - $::ram_trim_margin}]
-    }
     set pins [get_pins $sinks]
     if {[llength $pins] == 0} {
       error "the scheduled sinks $sinks match no pin"
@@ -281,12 +187,9 @@ proc finish_clock_tree {} {
       puts "plane clocks: [$inst getName] moved across from $name"
     }
   }
-  # The tree builds no latency behind the branches, which the timer would otherwise keep as ideal.
+  # Every scheduled sink stands behind a branch, where the tree builds no latency, and the timer would
+  # otherwise keep the pins' latencies as ideal.
   foreach {sinks clock offset} [read_skew_schedule $::skew_schedule] {
-    if {[ram_row $sinks]} {
-      unset_clock_latency -clock $clock [get_pins $sinks]
-    }
+    unset_clock_latency -clock $clock [get_pins $sinks]
   }
-  build_ram_trims
-  trim_ram_branches -placement
 }

@@ -13,7 +13,6 @@ report_stage_timing 11_eco_before
 # ROUTED REPAIR
 # The last setup and hold misses on the extracted wires are repaired in place.
 begin_routed_repair
-trim_clock_tree ""
 repair_timing -setup
 repair_hold
 end_routed_repair

@@ -19,10 +19,6 @@ report_stage_timing 9_grt_first
 # The repair moves and adds cells, and the incremental route follows them.
 global_route -start_incremental
 repair_held_nets
-# A level may trim its clock tree on the routed wires, ahead of the repair.
-if {[llength [info procs trim_clock_tree]]} {
-  trim_clock_tree -global_routing
-}
 repair_design
 repair_timing -setup
 repair_hold

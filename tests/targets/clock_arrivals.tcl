@@ -65,22 +65,22 @@ foreach ram $rams {
   }
 }
 
-# SRAM TO LOOP PATHS
-set loops [get_cells -hierarchical -quiet u_bank*.u_update.loop_*]
-if {[llength $loops] > 0} {
-  foreach ram $rams {
-    set read_clock [get_pins [get_full_name $ram]/rclk]
-    set captures {}
-    foreach path [find_timing_paths -path_delay max -from $read_clock -to $loops -group_path_count 100000 -endpoint_path_count 1] {
-      set endpoint [get_property $path endpoint]
-      set register [get_cells -of_objects $endpoint]
-      foreach clock_pin [get_pins -of_objects $register -filter "is_register_clock == 1"] {
-        lappend captures [get_full_name $clock_pin]
-      }
+# SRAM READ PATHS
+foreach ram $rams {
+  set read_clock [get_pins [get_full_name $ram]/rclk]
+  set captures {}
+  foreach path [find_timing_paths -path_delay max -from $read_clock -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
     }
-    foreach capture [lsort -unique $captures] {
-      puts $file [join [list path [get_full_name $read_clock] $capture] \t]
+    set register [get_cells -of_objects $endpoint]
+    foreach clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock == 1"] {
+      lappend captures [get_full_name $clock_pin]
     }
+  }
+  foreach capture [lsort -unique $captures] {
+    puts $file [join [list path [get_full_name $read_clock] $capture] \t]
   }
 }
 puts $file "end"

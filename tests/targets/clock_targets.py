@@ -16,7 +16,7 @@ BALANCE_PS = 20.0
 BALANCED = ("core_clk", "cfg_clk")
 PLAN_CORNER = "SS"
 LOOP_REGISTERS = "u_bank*.u_update.loop_*"
-SCHEDULE_HEADER = ["sinks", "clock", "offset_ps"]
+SCHEDULE_HEADER = ["sinks", "clock", "SS_ps", "FF_ps"]
 
 failures = 0
 
@@ -90,13 +90,13 @@ def read_schedule(path):
         return rows, [f"{path} does not begin with the header {' '.join(SCHEDULE_HEADER)} (tab-separated)"]
     for number, line in enumerate(lines[1:], 2):
         fields = line.split("\t")
-        if len(fields) != 3 or not fields[0] or not fields[1]:
-            problems.append(f"{path}:{number} does not hold three fields")
+        if len(fields) != 4 or not fields[0] or not fields[1]:
+            problems.append(f"{path}:{number} does not hold four fields")
             continue
         try:
-            offset = float(fields[2])
+            offset = {"SS": float(fields[2]), "FF": float(fields[3])}
         except ValueError:
-            problems.append(f"{path}:{number} has the offset '{fields[2]}'")
+            problems.append(f"{path}:{number} has the offsets '{fields[2]}' and '{fields[3]}'")
             continue
         rows.append({"line": number, "sinks": fields[0], "clock": fields[1], "offset": offset})
     if not rows and not problems:
@@ -214,7 +214,7 @@ def main():
                    f"{BALANCED[1]} sinks {gap:+.1f} ps from the {BALANCED[0]} sinks on average (limit {BALANCE_PS:.0f})")
 
     # SCHEDULED OFFSETS
-    # Offsets count from the mean arrival of the clock's unscheduled sinks. The plan is held at the slow corner.
+    # Offsets count from the mean arrival of the clock's unscheduled sinks. The plan gives each corner its own figure.
     if not scheduled and not rows:
         result("offsets", True, f"{arguments.level} holds no SRAM clock pin and no bank loop register, and no schedule is given")
         finish()
@@ -239,7 +239,8 @@ def main():
     result("offsets/coverage", not findings, some(findings) if findings else
            f"{len(rows)} rows cover {len(scheduled)} scheduled sinks, each once")
 
-    findings = [f"line {row['line']} plans {row['offset']:+.0f} ps" for row in rows if abs(row["offset"]) > OFFSET_PS]
+    findings = [f"line {row['line']} plans {row['offset'][corner]:+.0f} ps at {corner}" for row in rows for corner in corners
+                if corner not in row["offset"] or abs(row["offset"][corner]) > OFFSET_PS]
     result("offsets/plan", not findings, some(findings) if findings else
            f"every planned offset within {OFFSET_PS:.0f} ps")
 
@@ -253,10 +254,10 @@ def main():
         findings = []
         worst = 0.0
         for pin, row in planned.items():
-            miss = measured[corner, pin] - row["offset"]
+            miss = measured[corner, pin] - row["offset"][corner]
             worst = max(worst, abs(miss))
             if abs(miss) > PLAN_TOLERANCE_PS:
-                findings.append(f"{pin} at {measured[corner, pin]:+.1f} ps for {row['offset']:+.0f}")
+                findings.append(f"{pin} at {measured[corner, pin]:+.1f} ps for {row['offset'][corner]:+.0f}")
         if len(planned) < len(scheduled):
             findings.append(f"{len(scheduled) - len(planned)} scheduled sinks have no plan")
         result(f"offsets/routed/{corner}", not findings, some(findings) if findings else
@@ -266,35 +267,48 @@ def main():
         result(f"offsets/range/{corner}", not findings, some(findings) if findings else
                f"every scheduled sink within {OFFSET_PS:.0f} ps of its clock's mean")
 
-    # An SRAM launched early into a loop register captured late loses both offsets from the cycle.
+    # An SRAM launched early into a register captured late loses both offsets from the cycle. A capturing
+    # register outside the schedule is planned on the balanced tree.
+    def offset_of(corner, pin, basis):
+        if basis == "planned":
+            return planned[pin]["offset"][corner] if pin in planned else 0.0
+        if pin in scheduled:
+            return measured[corner, pin]
+        sink = corners[corner]["sinks"][pin]
+        return sink["mid"] - means[corner, sink["clocks"][0]]
+
     findings = []
     widest = None
     pairs = corners[PLAN_CORNER]["paths"]
     for launch, capture in pairs:
-        if launch not in planned or capture not in planned:
-            findings.append(f"{launch} to {capture} has a sink outside the schedule")
+        if launch not in planned or capture not in reference:
+            findings.append(f"{launch} to {capture} has a sink outside the schedule or the arrivals")
             continue
-        for basis, launch_offset, capture_offset in (
-                ("planned", planned[launch]["offset"], planned[capture]["offset"]),
-                ("routed", measured[PLAN_CORNER, launch], measured[PLAN_CORNER, capture])):
-            spread = capture_offset - launch_offset
-            if widest is None or spread > widest[0]:
-                widest = (spread, basis, launch, capture)
-            if spread > OFFSET_PS:
-                findings.append(f"{basis} {spread:.1f} ps from {launch} to {capture}")
+        for corner in corners:
+            for basis in ("planned", "routed"):
+                spread = offset_of(corner, capture, basis) - offset_of(corner, launch, basis)
+                if widest is None or spread > widest[0]:
+                    widest = (spread, f"{basis} at {corner}", launch, capture)
+                if spread > OFFSET_PS:
+                    findings.append(f"{basis} {spread:.1f} ps at {corner} from {launch} to {capture}")
     if not pairs:
-        findings.append("no path from an SRAM to a loop register was found")
+        findings.append("no path from an SRAM read port to a register was found")
     result("offsets/paths", not findings, some(findings) if findings else
-           f"{len(pairs)} SRAM to loop register pairs, widest {widest[0]:.1f} ps ({widest[1]}, {widest[2]} to {widest[3]}), "
+           f"{len(pairs)} SRAM to register pairs, widest {widest[0]:.1f} ps ({widest[1]}, {widest[2]} to {widest[3]}), "
            f"limit {OFFSET_PS:.0f}")
 
     if arguments.table:
         with open(arguments.table, "w") as table:
-            print("sink\tclock\tplanned_ps\t" + "\t".join(f"{corner}_ps" for corner in corners), file=table)
+            # The margin is what the routed offset leaves of the 20 ps allowed around its plan.
+            print("sink\tclock\t" + "\t".join(f"planned_{corner}_ps" for corner in corners) + "\t" +
+                  "\t".join(f"{corner}_ps" for corner in corners) + "\t" +
+                  "\t".join(f"{corner}_margin_ps" for corner in corners), file=table)
             for pin in scheduled:
-                plan = f"{planned[pin]['offset']:.0f}" if pin in planned else "none"
-                print("\t".join([pin, reference[pin]["clocks"][0], plan] +
-                                [f"{measured[corner, pin]:.1f}" for corner in corners]), file=table)
+                plans = [f"{planned[pin]['offset'][corner]:.1f}" if pin in planned else "none" for corner in corners]
+                margins = [f"{PLAN_TOLERANCE_PS - abs(measured[corner, pin] - planned[pin]['offset'][corner]):.1f}"
+                           if pin in planned else "none" for corner in corners]
+                print("\t".join([pin, reference[pin]["clocks"][0]] + plans +
+                                 [f"{measured[corner, pin]:.1f}" for corner in corners] + margins), file=table)
     finish()
 
 
