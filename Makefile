@@ -368,5 +368,6 @@ include tests/netlist.mk
 include tests/targets.mk
 include tests/analysis.mk
 include tests/mutants/mutants.mk
+include tests/mutants/update.mk
 include handoff.mk
 include ci.mk

@@ -20,6 +20,14 @@ lef = "build/rcc_plane/views/rcc_plane.lef"
 gds = "build/rcc_plane/gds/rcc_plane.gds"
 lib = { slow = "build/rcc_plane/views/rcc_plane_SS.lib", fast = "build/rcc_plane/views/rcc_plane_FF.lib", typical = "build/rcc_plane/views/rcc_plane_TT.lib" }
 
+# BANK UPDATE PIPELINE BENCH
+# Passes of one queue at distances 1, 2 and 3, with and without walker visits among them, the job and
+# event rooms under back-pressure, and the walker's stall rule to the cycle.
+[[extra_bench]]
+top = "rcc_update_tb"
+files = ["model/rcc_ref_model.sv", "tests/update/rcc_update_tb.sv"]
+plusargs = ["+test=distance +seed=3", "+test=distance +seed=5", "+test=rooms +seed=7", "+test=rooms +seed=12", "+test=stall +seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rcc_top.func.sdc"]
