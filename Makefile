@@ -21,7 +21,8 @@ corner_libs  = $(foreach vt,$(FLAVOURS),$(BUILD)/lib/asap7sc7p5t_AO_$(vt)_$(1)_n
 SLOW_LIBS   := $(call corner_libs,SS)
 FAST_LIBS   := $(call corner_libs,FF)
 TYPICAL_LIBS := $(call corner_libs,TT)
-SRAM_LIBS  := $(KIT_LIB)/fakeregfile_128x64.lib $(KIT_LIB)/fakeregfile_32x46.lib
+SRAM_NAMES := fakeregfile_128x64 fakeregfile_32x46
+SRAM_LIBS  := $(foreach name,$(SRAM_NAMES),$(BUILD)/lib/$(name).lib)
 CELL_LEFS  := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                 $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 SRAM_LEFS  := $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_32x46.lef
@@ -32,6 +33,12 @@ DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL
 $(BUILD)/lib/%.lib: $(KIT_LIB)/%.lib.gz
 	@mkdir -p $(@D)
 	gunzip -c $< > $@
+
+# The kit's register files carry a placeholder energy on their clock pins, which the sign-off would count
+# on top of the specification's figure for each macro. Their views here leave it out and keep the rest.
+$(SRAM_LIBS): $(BUILD)/lib/%.lib: $(KIT_LIB)/%.lib flow/lib/sram_power_view.py
+	@mkdir -p $(@D)
+	python3 flow/lib/sram_power_view.py $< $@
 
 # RTL
 RTL_DIR    := rtl
@@ -330,7 +337,7 @@ endef
 # one at a time, and the project's own checks. Each step runs even when an earlier one failed, and the
 # target fails at the end if any did. The command records each run's figures in runs/signoff.csv.
 SIGNOFF_RUN_JOBS := 8
-OWN_CHECKS := targets-rcc_plane targets-rcc_top flat-timing scan-shift reset-x latency
+OWN_CHECKS := targets-rcc_plane targets-rcc_top flat-timing scan-shift reset-x latency sram-views
 
 signoff: plane-gds top-gds $(plane_HANDOFF) $(filter-out %.lib %.lef,$(top_HANDOFF))
 	@mkdir -p $(BUILD)/signoff

@@ -9,10 +9,12 @@ gds = "build/rcc_top/gds/rcc_top.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/sram/fakeregfile_128x64.sv"]
+lib = { typical = "build/lib/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["model/sram/fakeregfile_32x46.sv"]
+lib = { typical = "build/lib/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "rcc_plane"

@@ -5,10 +5,11 @@ ANALYSIS_OUT ?= $(BUILD)/analysis
 .PHONY: ir-bumps bump-feeds
 
 # IR DROP FROM BUMPS
-# The top's drop with the grid fed from a 50 um bump grid, once with each bump as a point on one M9 strap
-# and once as a 25 um pad on the straps under it. The sign-off's configuration names build/ itself, so
-# the runs refuse another build folder.
-BUMP_RUNS := ir_top:rcc_top_bumps ir_top_pads:rcc_top_bump_pads
+# The top's drop with the grid fed from the plan's 50 um bump grid, each bump a 25 um pad on the M9 straps
+# under it. Fed as one point on one strap, the same bumps read 2.3% (release 2.0 records), which no pad
+# of that size gives. The sign-off's configuration names build/ itself, so the run refuses another build
+# folder.
+BUMP_RUNS := ir_top_pads:rcc_top_bump_pads
 
 ir-bumps:
 	@test "$$(realpath $(BUILD))" = "$$(realpath build)" || { echo "ir-bumps reads build/, and BUILD is $(BUILD)"; exit 1; }
@@ -25,5 +26,4 @@ ir-bumps:
 
 # The feed points follow the routed M9 straps, so they are written again when the grid moves.
 bump-feeds: $(rcc_top_DEF) tests/analysis/bump_feed.py
-	python3 tests/analysis/bump_feed.py $(rcc_top_DEF) tests/analysis/rcc_top_bumps.toml
 	python3 tests/analysis/bump_feed.py $(rcc_top_DEF) tests/analysis/rcc_top_bump_pads.toml --pad 25

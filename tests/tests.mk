@@ -21,3 +21,19 @@ $(BUILD)/latency/files.f: design.json FORCE
 
 throughput:
 	SIM_RUN="$(SIM_RUN)" SIM_CELLS="$(SIM_CELLS)" DEPTHS="12 16 20 24" WORK=$(BUILD)/throughput tests/throughput_depths.sh
+
+# SRAM POWER VIEWS
+# Each view must keep every timing arc of the kit's file. The bad run alters one table entry of a copy and
+# passes only when the comparison fails on it.
+SRAM_VIEWS_BAD := $(BUILD)/sram_views_bad
+
+.PHONY: sram-views sram-views-bad
+
+sram-views: $(SRAM_LIBS) tests/sram_views/same_arcs.py
+	python3 tests/sram_views/same_arcs.py $(foreach name,$(SRAM_NAMES),$(KIT_LIB)/$(name).lib $(BUILD)/lib/$(name).lib)
+
+sram-views-bad: $(SRAM_LIBS) tests/sram_views/same_arcs.py tests/cases/sram_view_edit.py
+	@mkdir -p $(SRAM_VIEWS_BAD)
+	python3 tests/cases/sram_view_edit.py $(BUILD)/lib/fakeregfile_32x46.lib $(SRAM_VIEWS_BAD)/fakeregfile_32x46.lib
+	@$(call expect_failure,$(SRAM_VIEWS_BAD)/same_arcs.log,rdata_out from rclk (rising_edge) differs,\
+	  python3 tests/sram_views/same_arcs.py $(KIT_LIB)/fakeregfile_32x46.lib $(SRAM_VIEWS_BAD)/fakeregfile_32x46.lib)
