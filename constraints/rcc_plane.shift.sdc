@@ -5,49 +5,10 @@ set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: the test clock select is on and every chain shifts.
+# Scan shift: the test clock select is on and every chain shifts. Scan enable is not held. It is a timed input,
+# so its tree is timed to every scan flop and clock gate, and the functional paths are timed at the shift period
+# as well, as a capture at shift speed takes them.
 set_case_analysis 1 [get_ports test_mode]
-
-# SCAN ENABLE
-# The tree below scan_en is walked through its buffers and inverters, into any hierarchy of the netlist.
-set enable_nets [list [get_nets scan_en] 1]
-set enable_loads(0) {}
-set enable_loads(1) {}
-set enable_seen {}
-while {[llength $enable_nets]} {
-    set enable_nets [lassign $enable_nets net value]
-    if {[get_full_name $net] in $enable_seen} {
-        continue
-    }
-    lappend enable_seen [get_full_name $net]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_property $pin is_hierarchical]} {
-            lappend enable_nets [get_nets [get_full_name $pin]] $value
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {[regexp {^(BUF|INV)} $master]} {
-            set next [expr {[string match INV* $master] ? !$value : $value}]
-            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                lappend enable_nets [get_nets -of_objects $output] $next
-            }
-        } elseif {![string match ICG* $master] || [get_property $pin lib_pin_name] ne "SE"} {
-            lappend enable_loads($value) $pin
-        }
-    }
-}
-
-# Before the scan flops are swapped in, the clock gates may be the only loads.
-if {[llength $enable_loads(1)]} {
-    # Scan enable is held on its loads but the clock gates' test pins. Held at 1 there, a gate passes no
-    # rising edge with the kit's Liberty and leaves its registers untimed.
-    set_case_analysis 1 $enable_loads(1)
-}
-if {[llength $enable_loads(0)]} {
-    # Inverted scan enable, held the same way
-    set_case_analysis 0 $enable_loads(0)
-}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -71,7 +32,8 @@ set_output_delay {*}$plane_outside -min 0 $plane_outputs
 
 # EAST EDGE AND CORE CHAINS, CORE CLOCK
 set core_outside [at_mean_arrival core_clk]
-# Scan enable takes a core-clock budget, because the clock gates' test pins that it reaches are left free.
+# Scan enable takes the core clock's budget. The plane-clock flops and gates take it at the next plane clock
+# edge, since shift runs the two clocks in phase.
 set core_inputs [get_ports {core_rst_n ring_ready scan_en scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_outputs [get_ports {ring_valid ring_queue* ring_seq* ring_code* upd_* stat_* scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
 set_input_delay {*}$core_outside -max 2000 $core_inputs

@@ -119,3 +119,28 @@ foreach plane {0 1 2 3} {
     set_max_delay 1280 -ignore_clock_latency -from [get_ports plane_rst_n$plane]
     set_false_path -hold -from [get_ports plane_rst_n$plane]
 }
+
+# PARTITION CROSSINGS
+# Where the partitions are read as netlists, as in flat timing, each copy's FIFO crossings between its plane
+# clock and core_clk take the bounds of the partition's own constraints. With the partitions as timing views
+# there are no cells below them, the views carry the crossings, and nothing is set here.
+if {[llength [get_cells -quiet u_plane*/*]]} {
+    set core_first_stages [get_pins {u_plane*/*u_write_sync*stage1_q*/D u_plane*/*u_plane_reset_sync*stage1_q*/D u_plane*/*u_link_sync*stage1_q*/D}]
+    set storage [get_cells u_plane*/*u_fifo*g_entry*entry_q*]
+    set plane_first_stages [get_pins {u_plane*/*u_read_sync*stage1_q*/D u_plane*/*u_core_halt_sync*stage1_q*/D}]
+
+    # Gray write pointer, plane reset and link state into their synchronizers in the core clock, bounded to
+    # one core cycle, as the partition's own constraints bound them.
+    set_max_delay 1111.111 -ignore_clock_latency -from [get_clocks plane_clk*] -to $core_first_stages
+    set_false_path -hold -from [get_clocks plane_clk*] -to $core_first_stages
+
+    # FIFO storage is read through a mux whose select follows the synchronized write pointer, so an entry
+    # has been stable for two core cycles before it is taken.
+    set_max_delay 1111.111 -ignore_clock_latency -from $storage -to [get_clocks core_clk]
+    set_false_path -hold -from $storage -to [get_clocks core_clk]
+
+    # Gray read pointer and the core halt into their synchronizers in the plane clock, bounded like the
+    # write side.
+    set_max_delay 1111.111 -ignore_clock_latency -from [get_clocks core_clk] -to $plane_first_stages
+    set_false_path -hold -from [get_clocks core_clk] -to $plane_first_stages
+}

@@ -9,7 +9,8 @@ set level /
 if {![llength [get_cells -quiet u_cfg_clock/u_mux/u_mux]]} { set level . }
 set cfg_root [get_pins u_cfg_clock${level}u_mux${level}u_mux/Y]
 
-# In shift the clock mux passes core_clk, so cfg_clk is an undivided copy on the mux output.
+# In shift the clock mux passes core_clk, so cfg_clk is an undivided copy on the mux output. Paths between the
+# two are timed within one shift cycle, as functional mode times them within one core cycle.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 $cfg_root
 
 # The forwarded copy at its port is the reference of the AXI4-Lite budgets.
@@ -19,49 +20,10 @@ set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: the clock mux passes core_clk and every chain shifts.
+# Scan shift: the clock mux passes core_clk and every chain shifts. Scan enable is not held. It is a timed input,
+# so its tree is timed to every scan flop and clock gate, and the functional paths are timed at the shift period
+# as well, as a capture at shift speed takes them.
 set_case_analysis 1 [get_ports test_mode]
-
-# SCAN ENABLE
-# The tree below scan_en is walked through its buffers and inverters, into any hierarchy of the netlist.
-set enable_nets [list [get_nets scan_en] 1]
-set enable_loads(0) {}
-set enable_loads(1) {}
-set enable_seen {}
-while {[llength $enable_nets]} {
-    set enable_nets [lassign $enable_nets net value]
-    if {[get_full_name $net] in $enable_seen} {
-        continue
-    }
-    lappend enable_seen [get_full_name $net]
-    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-        if {[get_property $pin is_hierarchical]} {
-            lappend enable_nets [get_nets [get_full_name $pin]] $value
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {[regexp {^(BUF|INV)} $master]} {
-            set next [expr {[string match INV* $master] ? !$value : $value}]
-            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                lappend enable_nets [get_nets -of_objects $output] $next
-            }
-        } elseif {![string match ICG* $master] || [get_property $pin lib_pin_name] ne "SE"} {
-            lappend enable_loads($value) $pin
-        }
-    }
-}
-
-# Before the scan flops are swapped in, the clock gates may be the only loads.
-if {[llength $enable_loads(1)]} {
-    # Scan enable is held on its loads but the clock gates' test pins. Held at 1 there, a gate passes no
-    # rising edge with the kit's Liberty and leaves its registers untimed.
-    set_case_analysis 1 $enable_loads(1)
-}
-if {[llength $enable_loads(0)]} {
-    # Inverted scan enable, held the same way
-    set_case_analysis 0 $enable_loads(0)
-}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -111,7 +73,8 @@ foreach plane {0 1 2 3} {
 set core_outside [at_mean_arrival core_clk]
 set scan_in [lmap chain $chains(core_clk) { string cat "scan_in\[" $chain "\]" }]
 set scan_out [lmap chain $chains(core_clk) { string cat "scan_out\[" $chain "\]" }]
-# Scan enable takes a core-clock budget, because the clock gates' test pins that it reaches are left free.
+# Scan enable takes the core clock's budget. The plane-clock flops and gates in the partitions and the cfg_clk
+# ones take it at their next edge, since shift runs every clock in phase.
 set core_inputs [get_ports "cpl_ready evt_ready scan_en $scan_in"]
 set core_outputs [get_ports "cpl_valid cpl_data* evt_valid evt_queue* evt_cause $scan_out"]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
@@ -148,4 +111,29 @@ foreach plane {0 1 2 3} {
     set_input_delay -clock plane_clk$plane 0 [get_ports plane_rst_n$plane]
     set_max_delay 1280 -ignore_clock_latency -from [get_ports plane_rst_n$plane]
     set_false_path -hold -from [get_ports plane_rst_n$plane]
+}
+
+# PARTITION CROSSINGS
+# Where the partitions are read as netlists, as in flat timing, each copy's FIFO crossings between its plane
+# clock and core_clk take the bounds of the partition's own constraints. With the partitions as timing views
+# there are no cells below them, the views carry the crossings, and nothing is set here.
+if {[llength [get_cells -quiet u_plane*/*]]} {
+    set core_first_stages [get_pins {u_plane*/*u_write_sync*stage1_q*/D u_plane*/*u_plane_reset_sync*stage1_q*/D u_plane*/*u_link_sync*stage1_q*/D}]
+    set storage [get_cells u_plane*/*u_fifo*g_entry*entry_q*]
+    set plane_first_stages [get_pins {u_plane*/*u_read_sync*stage1_q*/D u_plane*/*u_core_halt_sync*stage1_q*/D}]
+
+    # Gray write pointer, plane reset and link state into their synchronizers in the core clock, bounded to
+    # one functional core cycle, as the partition's own shift constraints bound them.
+    set_max_delay 1111.111 -ignore_clock_latency -from [get_clocks plane_clk*] -to $core_first_stages
+    set_false_path -hold -from [get_clocks plane_clk*] -to $core_first_stages
+
+    # FIFO storage is read through a mux whose select follows the synchronized write pointer, so an entry
+    # has been stable for two core cycles before it is taken.
+    set_max_delay 1111.111 -ignore_clock_latency -from $storage -to [get_clocks core_clk]
+    set_false_path -hold -from $storage -to [get_clocks core_clk]
+
+    # Gray read pointer and the core halt into their synchronizers in the plane clock, bounded like the
+    # write side.
+    set_max_delay 1111.111 -ignore_clock_latency -from [get_clocks core_clk] -to $plane_first_stages
+    set_false_path -hold -from [get_clocks core_clk] -to $plane_first_stages
 }

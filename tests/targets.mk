@@ -64,10 +64,11 @@ define flat_timing
 	@$(foreach scene,func_SS func_FF shift_SS shift_FF,$(call target_step,$(2),$(scene),$(call timer_inputs,$(1),$(word 2,$(subst _, ,$(scene))),$(if $(findstring SS,$(scene)),$(SLOW_LIBS),$(FAST_LIBS)),$(word 1,$(subst _, ,$(scene))),$(3)) \
 	  $(if $(and $(6),$(findstring shift,$(scene))),TARGETS_SDC=$(6)) \
 	  TARGETS_PLANE_SPEF=$(4) TARGETS_MODE=$(word 1,$(subst _, ,$(scene))) TARGETS_TABLE=$(2)/$(scene)_clocks.txt \
-	  TARGETS_HOPS=$(2)/$(scene)_hops.txt $(TARGETS_STA) tests/targets/flat_timing.tcl) & ) wait
+	  TARGETS_HOPS=$(2)/$(scene)_hops.txt TARGETS_ENABLE=$(2)/$(scene)_enable.txt $(TARGETS_STA) tests/targets/flat_timing.tcl) & ) wait
 	@python3 tests/targets/verdict.py --folder $(2) --title "flat timing of $(1) from $($(1)_NETLISTS), $(3)$(if $(filter rcc_top,$(1)), and $(4))$(if $(6), with $(6) in shift)" \
-	  --steps func_SS func_FF shift_SS shift_FF --items parasitics constrained setup hold \
-	  --tables $(foreach scene,func_SS func_FF shift_SS shift_FF,$(2)/$(scene)_clocks.txt) $(if $(5),--expect $(5))
+	  --steps func_SS func_FF shift_SS shift_FF --items parasitics constrained setup hold scan_en_flops scan_en_gates \
+	  --tables $(foreach scene,func_SS func_FF shift_SS shift_FF,$(2)/$(scene)_clocks.txt) $(2)/shift_SS_enable.txt $(2)/shift_FF_enable.txt \
+	  $(if $(5),--expect $(5))
 endef
 
 flat-timing:
@@ -105,15 +106,29 @@ targets-bad-rcc_plane: $(TARGETS_BAD)/late_clock.spef $(TARGETS_BAD)/open_nets.s
 	$(call flat_timing,rcc_plane,$(TARGETS_BAD)/flat_late_clock,$(TARGETS_BAD)/late_clock.spef,,setup/func/SS hold/func/SS)
 	$(call flat_timing,rcc_plane,$(TARGETS_BAD)/flat_open_nets,$(TARGETS_BAD)/open_nets.spef,,parasitics/func/SS parasitics/shift/FF)
 
-# The release 1.0 shift constraints, which hold scan_en at its port.
+# SCAN ENABLE
+# The release 1.0 shift constraints, which hold scan_en at its port; constraints that hold it on the scan flops'
+# enable pins alone, as release 1.1 did; and scan_en arriving 4,500 ps after the mean core_clk arrival, which no load
+# meets.
 HELD_SCAN_EN_SDC := tests/cases/rcc_top.shift_held_scan_en.sdc
+HELD_SCAN_FLOPS_SDC := tests/cases/rcc_top.shift_held_scan_flops.sdc
+LATE_SCAN_EN_SDC := tests/cases/rcc_top.shift_late_scan_en.sdc
 
-targets-bad-rcc_top: $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/late_cfg.spef
+.PHONY: flat-timing-bad
+flat-timing-bad:
+	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_held_scan_en,$(rcc_top_SPEF),$(rcc_plane_SPEF), \
+	  constrained/shift/SS constrained/shift/FF scan_en_flops/shift/SS scan_en_flops/shift/FF scan_en_gates/shift/SS \
+	  scan_en_gates/shift/FF,$(HELD_SCAN_EN_SDC))
+	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_held_scan_flops,$(rcc_top_SPEF),$(rcc_plane_SPEF), \
+	  scan_en_flops/shift/SS scan_en_flops/shift/FF,$(HELD_SCAN_FLOPS_SDC))
+	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_late_scan_en,$(rcc_top_SPEF),$(rcc_plane_SPEF), \
+	  scan_en_flops/shift/SS scan_en_flops/shift/FF scan_en_gates/shift/SS scan_en_gates/shift/FF,$(LATE_SCAN_EN_SDC))
+
+targets-bad-rcc_top: $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/late_cfg.spef flat-timing-bad
 	$(call level_targets,rcc_top,$(TARGETS_BAD)/wrong_schedule,$(rcc_top_DEF),$(rcc_top_SPEF),$(rcc_top_LOGS),tests/cases/skew_schedule_bad.tsv, \
 	  offsets/coverage offsets/plan offsets/routed/SS offsets/paths)
 	$(call level_targets,rcc_top,$(TARGETS_BAD)/late_cfg,$(rcc_top_DEF),$(TARGETS_BAD)/late_cfg.spef,$(rcc_top_LOGS),$(SKEW_SCHEDULE),balance/SS)
 	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_open_nets_top,$(rcc_top_SPEF),$(TARGETS_BAD)/open_nets.spef,parasitics/func/SS parasitics/shift/FF)
-	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_held_scan_en,$(rcc_top_SPEF),$(rcc_plane_SPEF),constrained/shift/SS constrained/shift/FF,$(HELD_SCAN_EN_SDC))
 
 targets-bad: targets-bad-rcc_plane targets-bad-rcc_top
 

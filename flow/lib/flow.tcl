@@ -368,22 +368,62 @@ proc held_tree_nets {ports} {
   return $nets
 }
 
-# In shift, scan_en reaches the clock gates' test pins, which the shift constraints time within the port's
-# budget. A level that sets held_net_max_delay has the tree repaired to reach every gate within that time;
-# the slew repair alone strings its buffers one after another across the die.
-set held_net_max_delay ""
+# SCAN ENABLE
+# Shift times scan_en to every scan flop and clock gate within the port's budget, while the flow times the functional
+# mode, in which it is held. A level that sets scan_enable_max_delay has the tree repaired to reach each of its loads
+# within that time of the port, clock latency aside, and a partition's scan_en pin within scan_enable_partition_delay
+# less, which the partition's own tree takes. The slew repair alone strings the buffers one after another.
+set scan_enable_max_delay ""
+set scan_enable_partition_delay 0
 
-proc repair_held_delay {} {
-  if {$::held_net_max_delay eq ""} {
+# The loads of the tree below scan_en, past its buffers and inverters: the cells' pins, and those of partitions.
+proc scan_enable_loads {} {
+  set cells {}
+  set partitions {}
+  foreach pin [get_pins -of_objects [get_nets [held_tree_nets scan_en]] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+      continue
+    }
+    if {[get_property $cell is_macro]} {
+      lappend partitions $pin
+    } else {
+      lappend cells $pin
+    }
+  }
+  return [list $cells $partitions]
+}
+
+proc repair_scan_enable {} {
+  if {$::scan_enable_max_delay eq ""} {
     return
   }
-  set gates [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == SE"]
-  if {![llength $gates]} {
-    return
+  lassign [scan_enable_loads] cells partitions
+  set port [get_ports scan_en]
+  set bounds [list $cells $::scan_enable_max_delay $partitions [expr {$::scan_enable_max_delay - $::scan_enable_partition_delay}]]
+  foreach {loads bound} $bounds {
+    if {[llength $loads]} {
+      set_max_delay -ignore_clock_latency $bound -from $port -to $loads
+    }
   }
-  set_max_delay $::held_net_max_delay -from [get_ports scan_en] -to $gates
   repair_timing -setup -skip_pin_swap -skip_gate_cloning
-  unset_path_exceptions -from [get_ports scan_en] -to $gates
+  foreach {loads bound} $bounds kind {cells partitions} {
+    if {![llength $loads]} {
+      continue
+    }
+    set latest 0.0
+    set last ""
+    foreach pin $loads {
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set last [get_full_name $pin]
+      }
+    }
+    puts [format "scan enable: %d loads on %s within %.0f ps of the port, the latest at %.1f ps (%s)" \
+      [llength $loads] $kind $bound $latest $last]
+    unset_path_exceptions -from $port -to $loads
+  }
 }
 
 proc repair_held_nets {} {
@@ -393,7 +433,7 @@ proc repair_held_nets {} {
   unset_case_analysis $held
   buffer_ports -inputs
   repair_design -slew_margin 10
-  repair_held_delay
+  repair_scan_enable
   set_dont_touch [get_nets [held_tree_nets $ports]]
   set_case_analysis 0 $held
   puts "held nets: [llength [held_tree_nets $ports]] nets below scan_en and test_mode kept as repaired"

@@ -39,6 +39,10 @@ set scan_walk_edge right
 # REPAIR
 set hold_margin 10
 
+# SHIFT ENABLE
+# The tree from the scan_en pin to every load takes 600 ps of the shift cycle, and the top's tree the rest.
+set scan_enable_max_delay 600
+
 # ROUTING
 set route_adjustment 0.25
 

@@ -206,10 +206,13 @@ proc flat_budgets {} {
 set hold_margin 10
 
 # SHIFT ENABLE
-# In shift, scan_en arrives 2,000 ps after the mean core_clk arrival and the gates' test pins capture it at
-# the next edge, 5,000 ps on; 1,800 ps for its tree leaves room for the gates' early clocks, their setup
-# and the uncertainty. The slew repair alone took 2.6 ns to the farthest gate.
-set held_net_max_delay 1800
+# In shift, scan_en arrives 2,000 ps after the mean core_clk arrival, and its loads take it at the next edge, 5,000 ps
+# on, less 150 ps of uncertainty and their setup. In flat timing the plane-clock flops in the partitions bind: their
+# clock arrives about 200 ps before the mean core_clk arrival, which leaves the whole tree about 2,580 ps at SS. The
+# top's own loads get 1,800 ps, and the partitions' pins 600 ps less, which the partition's own tree takes. Repaired
+# for slew alone, the tree took 2,856 ps to the farthest partition flop, through 27 buffers at the top and 11 inside.
+set scan_enable_max_delay 1800
+set scan_enable_partition_delay 600
 # The AXI4-Lite inputs are captured on cfg_clk, whose path the forwarded cfg_clk_out shares up to the clock
 # mux. The netlist credits that shared path (25.5 ps at FF), while a chip that times the block from its
 # timing model cannot, and read 6.8 ps of hold miss at FF. Repair keeps 30 ps more in hand on those paths.

@@ -16,17 +16,21 @@ read_constraints [flow_setting FLOW_SDC]
 set_propagated_clock [all_clocks]
 
 # HELD TEST ENABLES
-# With the kit's Liberty, a clock gate whose test pin is held at 1 passes no rising edge, and the registers
-# behind it go untimed. The constraints hold scan enable on its other loads only, so a gate's test pin held
-# at 1 means that they are wrong.
-set held_gates {}
+# With the kit's Liberty, a clock gate whose test pin is held at 1 passes no rising edge, and the registers behind it
+# go untimed. Where the constraints leave scan_en free, as shift does, it is timed to every scan flop and clock gate,
+# so an enable pin held there means that they are wrong.
+set port_loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]
+set scan_en_free [expr {[sta::pin_sim_logic_value [lindex $port_loads 0]] ni {0 1}}]
+set held_pins {}
 foreach pin [get_pins -hierarchical */SE] {
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]] && [sta::pin_sim_logic_value $pin] eq "1"} {
-    lappend held_gates [get_full_name $pin]
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set value [sta::pin_sim_logic_value $pin]
+  if {($scan_en_free && $value in {0 1}) || ([string match ICG* $master] && $value eq "1")} {
+    lappend held_pins [get_full_name $pin]
   }
 }
-if {[llength $held_gates]} {
-  error "[llength $held_gates] clock gates have their test pin held at 1 by [flow_setting FLOW_SDC], among them [lrange $held_gates 0 2]"
+if {[llength $held_pins]} {
+  error "[llength $held_pins] scan enable pins are held by [flow_setting FLOW_SDC], among them [lrange $held_pins 0 2]"
 }
 
 # WRITTEN FILE
@@ -42,19 +46,6 @@ if {[regexp -line {^set_driving_cell .*-library } $text line]} {
   error "a driving cell still names its library: $line"
 }
 
-# The timer writes a command for each held pin, and they are gathered into one command for each value.
-set held {}
-foreach {line value pin} [regexp -all -line -inline {^set_case_analysis (\S+) \[get_pins \{(\S+)\}\]$} $text] {
-  dict lappend held $value $pin
-}
-regsub -all -line {^set_case_analysis \S+ \[get_pins \{\S+\}\]\n} $text {} text
-dict for {value pins} $held {
-  append text "set_case_analysis $value \[get_pins \{ \\\n"
-  foreach pin $pins {
-    append text "  $pin \\\n"
-  }
-  append text "\}\]\n"
-}
 set file [open $out w]
 puts -nonewline $file $text
 close $file

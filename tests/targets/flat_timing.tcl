@@ -4,26 +4,6 @@ set mode [setting TARGETS_MODE]
 set scene "$mode/$target_corner"
 set table_file [setting TARGETS_TABLE]
 
-# PARTITION CROSSINGS
-# The partition's own SDC bounds its FIFO crossings, and the top's SDC leaves them to it. The flat run repeats
-# those bounds for every copy, since the timer would otherwise take each crossing for a synchronous path.
-if {$target_level eq "rcc_top"} {
-  set plane_clocks [get_clocks plane_clk*]
-  set core_clock [get_clocks core_clk]
-  set core_first_stages [get_pins -hierarchical {*u_write_sync*stage1_q*/D *u_plane_reset_sync*stage1_q*/D *u_link_sync*stage1_q*/D}]
-  set storage [get_cells -hierarchical *u_fifo*g_entry*entry_q*]
-  set plane_first_stages [get_pins -hierarchical {*u_read_sync*stage1_q*/D *u_core_halt_sync*stage1_q*/D}]
-  foreach name {plane_clocks core_first_stages storage plane_first_stages} {
-    if {[llength [set $name]] == 0} {
-      stop inputs "the partition crossings find no $name"
-    }
-  }
-  foreach {from to} [list $plane_clocks $core_first_stages $storage $core_clock $core_clock $plane_first_stages] {
-    set_max_delay 1111.111 -ignore_clock_latency -from $from -to $to
-    set_false_path -hold -from $from -to $to
-  }
-}
-
 # PARASITICS
 lassign [unannotated_nets] count examples
 result parasitics/$scene [expr {$count == 0}] [expr {$count == 0 ? "every loaded net annotated" : \
@@ -145,6 +125,98 @@ foreach delay {max min} check {setup hold} {
   set worst_slack($delay) $worst
   result $check/$scene [expr {$worst >= 0 && $count == 0}] \
     [format "WNS %.1f ps at %s, TNS %.1f ps over %d endpoints" $worst $endpoint $total $count]
+}
+
+# SCAN ENABLE
+# In shift, scan_en is timed to the enable pin of every scan flop and the test pin of every clock gate. For each kind
+# the table gives the latest arrival, from the core_clk edge and from the port, and the least setup and hold slack.
+# A kind fails where it has no pin, where a pin is not reached from the port, or where a slack is negative.
+proc enable_ends {delay port pins} {
+  set ends {}
+  foreach path [find_timing_paths -from $port -to $pins -path_delay $delay -endpoint_path_count 1 \
+      -group_path_count 1000000 -unique_paths_to_endpoint] {
+    dict set ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $ends
+}
+
+proc least {ends} {
+  set worst ""
+  set at -
+  dict for {pin slack} $ends {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+      set at $pin
+    }
+  }
+  return [list $worst $at]
+}
+
+if {$mode eq "shift"} {
+  set port [get_ports scan_en]
+  set pins(flops) {}
+  set pins(gates) {}
+  foreach pin [get_pins -hierarchical */SE] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $master]} {
+      lappend pins(gates) $pin
+    } elseif {[string match SDF* $master]} {
+      lappend pins(flops) $pin
+    }
+  }
+  # The port's arrival is read at once, since a later path search frees the points of this path.
+  set first [lindex [find_timing_paths -from $port -path_delay max] 0]
+  set port_arrival ""
+  if {$first ne ""} {
+    set port_arrival [get_property [lindex [get_property $first points] 0] arrival]
+  }
+  set enable [list "$target_level, scan_en in shift at $target_corner (ps; arrival from the core_clk edge, tree from the port)" \
+    [format "%-6s %6s %7s %9s %7s %9s %9s  %s" loads pins reached arrival tree setup hold "latest at"]]
+  foreach kind {flops gates} name {"scan flop enable" "clock gate test"} {
+    set count [llength $pins($kind)]
+    if {$count == 0} {
+      lappend enable [format "%-6s %6d %7d %9s %7s %9s %9s  %s" $kind 0 0 - - - - -]
+      result scan_en_$kind/$scene 0 "no $name pin in the netlist"
+      continue
+    }
+    set setup_ends [enable_ends max $port $pins($kind)]
+    set hold_ends [enable_ends min $port $pins($kind)]
+    set latest ""
+    set unreached {}
+    foreach pin $pins($kind) {
+      set full [get_full_name $pin]
+      if {![dict exists $setup_ends $full] || ![dict exists $hold_ends $full]} {
+        lappend unreached $full
+        continue
+      }
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+        set last $full
+      }
+    }
+    set reached [expr {$count - [llength $unreached]}]
+    if {$latest eq "" || $port_arrival eq ""} {
+      lappend enable [format "%-6s %6d %7d %9s %7s %9s %9s  %s" $kind $count 0 none - - - -]
+      result scan_en_$kind/$scene 0 "scan_en reaches none of the $count $name pins"
+      continue
+    }
+    set tree [expr {$latest - $port_arrival}]
+    lassign [least $setup_ends] setup setup_at
+    lassign [least $hold_ends] hold hold_at
+    lappend enable [format "%-6s %6d %7d %9.1f %7.1f %9.1f %9.1f  %s" $kind $count $reached $latest $tree $setup $hold $last]
+    set text [format "latest arrival %.1f ps, %.1f ps from the port, at %s (setup slack %.1f ps); least setup slack %.1f ps at %s, hold %.1f ps at %s" \
+      $latest $tree $last [dict get $setup_ends $last] $setup $setup_at $hold $hold_at]
+    if {[llength $unreached]} {
+      result scan_en_$kind/$scene 0 "[llength $unreached] of the $count $name pins are not timed from scan_en, among them [lrange $unreached 0 1]; $text"
+    } else {
+      result scan_en_$kind/$scene [expr {$setup >= 0 && $hold >= 0}] "all $count $name pins timed; $text"
+    }
+  }
+  set file [open [setting TARGETS_ENABLE] w]
+  puts $file [join $enable \n]
+  close $file
+  puts [join $enable \n]
 }
 
 # PARTITION SCAN HOPS
