@@ -284,8 +284,11 @@ ring writes of its open group that were stored.
 - Post job ``{queue, first sequence, count, lost}``. A job FIFO of four feeds the post
   engine, which holds the job it reads in its own register. An update is selected only
   while the job and event FIFOs, counting everything in flight, keep one entry free.
-  Two passes can be in flight ahead of a job and three ahead of an event, so the job
-  FIFO holds four and the event FIFO eight.
+  A visit, in any cycle, is taken only while one entry of each is left for it. Since
+  an update leaves that entry, the visit in the last cycle of its window always finds
+  it, unless the FIFOs are full because their outputs are held. Two passes can be in
+  flight ahead of a job and three ahead of an event, so the job FIFO holds four and the
+  event FIFO eight.
   The bank assigns tickets at job creation.
 - Post engine. One ring read a cycle, with the sequence counted up from the job's
   first. Each read moves the tail past it. A lost completion is read too, and posted
@@ -461,13 +464,13 @@ The scheduled sinks are the clock pins of the 20 SRAMs and the bank update-loop
 registers. Their planned offsets stand in flow/rcc_top/skew_schedule.tsv, with one
 figure for SS and one for FF. The clock tree step sets the SS figure on each pin as its
 latency and the tree builds it, and the target check reads both back after routing.
-No stage changes the tree for the offsets afterwards.
 
 With the state read registered beside each macro, no SRAM path needs an offset:
 
 - The state read ends in the read register next to the macro, with about 700 ps of
   slack at SS under the derates, and the ring read ends in the SEC-DED input register,
-  which kept 380 ps in the scaled view of release 1.1.
+  which kept 380 ps in the scaled view of release 1.1 with a clock 60 ps earlier, so
+  about 320 ps now.
 - The SRAM inputs need 78.6 ps of hold under the derates. On the balanced tree the hold
   repair pads them, and the hold buffers stay at about 8% of the top's cell area against
   10% (run route-t21). An early SRAM clock would save some of those buffers, but would
@@ -513,15 +516,21 @@ SS, so the SS figure is set to put both corners equally far inside that bound: a
 FF (route-t21 and route-t24).
 
 Each bank's ten SRAM clock pins hang on a branch of their own, a root amid the bank's
-RAMs and one leaf beside each RAM, which the tree aims at like any other sink. Each
-bank's 158 loop registers are grouped by height, 16 a group, and each group gets a leaf
-at its centre before the tree. Left to the tree, the loop registers of one bank spread
-over 15 to 17 ps and three landed 20.5 ps early (route-t21); a root above the loop
-leaves, as on the SRAM branches, held each bank within 4 ps but moved the bank means
-16 ps apart and disturbed the rest of the tree (route-t23). Release 1.1 put a chain of
-three delay cells in front of each SRAM branch root and sized it again at global
-routing and in the ECO, to hold a -60 ps offset at both corners. With no offset planned,
-the chain and its trims are gone.
+RAMs and one leaf beside each RAM, which the tree aims at like any other sink. The loop
+registers are sinks of the tree itself. Release 1.1 put a chain of three delay cells in
+front of each branch root and sized it again at global routing and in the ECO, to hold
+a -60 ps offset at both corners. With no offset planned, the chain and its trims are
+gone, and no stage changes the tree for the schedule after the tree step.
+
+The tree lands the groups of scheduled sinks only to within about 20 ps of the mean
+on the routed wires, and the groups move by 10 to 30 ps between runs whose inputs
+differ little. In route-t21, with this structure, the SRAM pins lay within 9 ps of the
+mean at SS and three loop registers of bank 0 at -20.5 ps. Leaves of 16 loop registers
+built before the tree (route-t23 to route-t26), with or without a root above them and
+sized after the tree, at global routing and in the ECO, held the loop registers closer
+but put whole banks of SRAM pins 20 to 31 ps late; the SRAM pins as plain sinks of the
+tree spread up to 49 ps (route-t27). The margin of the schedule therefore rests on the
+tree builder's own balance, and the runs records give each attempt.
 
 Every scheduled sink with its plan, its routed offset and its margin to the 20 ps
 tolerance, at SS and FF, stands in doc/skew_schedule.tsv, which
@@ -617,8 +626,8 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
 - Signals route on M2 to M5 in the partitions and on M2 to M7 at the top, with M6 and
   M7 over the partitions. M8 and M9 carry only the supply mesh.
 - Rows are left out of the channels and a 2.16 um strip at each RAM's pin edge, so
-  that no logic lands there. The SRAM clocks run 60 ps early, so
-  the 50 ps hold at their inputs is met without buffers in those strips.
+  that no logic lands there. The SRAM inputs need 78.6 ps of hold under the derates,
+  and the hold buffers that meet it stand in the bank logic beside those strips.
 - The east RAM column sits on the west column's pin phase in the 0.144 um period of the
   M3 and M5 tracks, so its pins lie between tracks and are reached along M4.
 
@@ -629,18 +638,19 @@ Timing plan
   with the budgets of the previous section.
 - The vertical bus from a partition to the farthest bank is about 260 um. The skid at
   the top's side of the boundary and the bank input register bound it at both ends.
-- The ring read path is SRAM clock to output (240 ps derated), a register, SEC-DED
+- The ring read path is SRAM clock to output (343 ps derated), a register, SEC-DED
   correction, a register, the arbiter buffer and the output skid, each in its own
   cycle.
 - After routing the worst top paths are the bank loop's counts. In the make signoff run
   of 931f2d0, by the flow's own extraction, the refused count has 30.5 ps of slack at SS
   over 25 levels and the duplicate count 34.8 ps over 21 levels, from the loop's stored
-  word. The loop's counts can take a pipeline stage if a later run needs it (latency 12
+  word. The loop's counts can take a pipeline stage if a later run needs it (latency 13
   of 16 cycles).
-- The state loop is the SRAM data, the bypass mux, the acceptance and head windows,
-  the OR, the rotating find-first-zero and the clear, about 700 ps at SS. The SRAM
-  clock's 60 ps early offset is its margin. The loop registers stay on the balanced
-  tree.
+- The state loop starts at flops: the state read register, the two written words and
+  the loop registers. It runs through the bypass mux, the acceptance and head windows,
+  the OR, the rotating find-first-zero and the clear, about 700 ps at SS. The state
+  RAM's read (343 ps under the derates) ends in the read register beside the macro.
+  The loop registers stay on the balanced tree.
 - Synthesis uses RVT first, with LVT and SLVT allowed, and the repair adds LVT and SLVT
   where it needs speed. SLVT may be at most 28% of the cells at either level. In the
   make signoff run of 931f2d0 it is 4.37% at the top and 0.51% in the partition.

@@ -95,56 +95,6 @@ proc build_ram_branches {} {
   puts "sram clock branches: [llength $made] buffers in [dict size $banks] banks"
 }
 
-# LOOP REGISTER LEAVES
-# Each bank's loop registers are grouped by height, up to 16 a group, and each group gets a leaf buffer of
-# its own at its centre before the tree, which the tree then aims at like any sink. Left to the tree, the
-# registers of one bank spread over 15 to 17 ps, so that some landed 20.5 ps from the mean (route-t21). A
-# root above the leaves, as on the SRAM branches, moved the bank means apart by 16 ps (route-t23).
-set loop_group_size 16
-
-proc build_loop_leaves {} {
-  set banks [dict create]
-  foreach inst [[block] getInsts] {
-    if {[regexp {^(u_bank[0-9]+)\.u_update\.loop_} [$inst getName] -> bank]} {
-      dict lappend banks $bank $inst
-    }
-  }
-  if {[dict size $banks] == 0} {
-    error "no bank loop registers for the loop clock leaves"
-  }
-  set made {}
-  foreach bank [lsort [dict keys $banks]] {
-    set registers [lsort -command compare_height [dict get $banks $bank]]
-    for {set first 0} {$first < [llength $registers]} {incr first $::loop_group_size} {
-      set group [lrange $registers $first [expr {$first + $::loop_group_size - 1}]]
-      set pins {}
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach inst $group {
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        lappend pins "[$inst getName]/CLK"
-      }
-      set x [microns [expr {$sum_x / [llength $group]}]]
-      set y [microns [expr {$sum_y / [llength $group]}]]
-      set leaf [insert_buffer -buffer_cell $::ram_branch_cell -load_pins [get_pins $pins] -location [list $x $y] \
-        -buffer_name ${bank}_loop_clk_leaf -net_name ${bank}_loop_clk_leaf]
-      join_bank_fence $bank $leaf
-      lappend made [get_full_name $leaf]
-    }
-  }
-  set_dont_touch [get_cells $made]
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $made] -filter "direction == output"]]
-  puts "loop clock leaves: [llength $made] buffers in [dict size $banks] banks"
-}
-
-proc compare_height {first second} {
-  set a [lindex [$first getLocation] 1]
-  set b [lindex [$second getLocation] 1]
-  return [expr {$a < $b ? -1 : ($a > $b ? 1 : [string compare [$first getName] [$second getName]])}]
-}
-
 # The branch stands inside the bank's fence, which would otherwise push it out across a RAM column.
 proc join_bank_fence {bank inst} {
   set region [[block] findRegion ${bank}_core]
@@ -154,9 +104,12 @@ proc join_bank_fence {bank inst} {
   $region addInst [[block] findInst [get_full_name $inst]]
 }
 
+proc ram_row {sinks} {
+  return [string match *u_macro/*clk $sinks]
+}
+
 proc prepare_clock_tree {} {
   build_ram_branches
-  build_loop_leaves
   foreach {sinks clock offset} [read_skew_schedule $::skew_schedule] {
     set pins [get_pins $sinks]
     if {[llength $pins] == 0} {
@@ -187,9 +140,10 @@ proc finish_clock_tree {} {
       puts "plane clocks: [$inst getName] moved across from $name"
     }
   }
-  # Every scheduled sink stands behind a branch, where the tree builds no latency, and the timer would
-  # otherwise keep the pins' latencies as ideal.
+  # The tree builds no latency behind the branches, which the timer would otherwise keep as ideal.
   foreach {sinks clock offset} [read_skew_schedule $::skew_schedule] {
-    unset_clock_latency -clock $clock [get_pins $sinks]
+    if {[ram_row $sinks]} {
+      unset_clock_latency -clock $clock [get_pins $sinks]
+    }
   }
 }
