@@ -1,5 +1,50 @@
 `timescale 1ns/1ps
 
+// SELECT STAGE PROBE
+// The probe is bound into every bank's update unit and copies its select stage into the package, for
+// coverage only. A flattened netlist, such as the sign-off's mutant builds, has no such unit and gets no
+// probe; the bench then judges the ports alone and says so.
+package rcc_update_probe_pkg;
+  bit       present [4];
+  bit       read_enable [4];
+  bit       select_visit [4];
+  bit [4:0] read_addr [4];
+endpackage
+
+module rcc_update_probe (
+  input logic       read_enable,
+  input logic       select_visit,
+  input logic [4:0] read_addr
+);
+  int bank;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    bank = -1;
+    for (int at = 0; at + 6 < path.len(); at++)
+      if (path.substr(at, at + 5) == "u_bank")
+        bank = path.getc(at + 6) - "0";
+    if (bank < 0 || bank > 3)
+      $fatal(1, "probe at %s names no bank", path);
+    rcc_update_probe_pkg::present[bank] = 1'b1;
+  end
+
+  always @* begin
+    if (bank >= 0 && bank <= 3) begin
+      rcc_update_probe_pkg::read_enable[bank] = read_enable;
+      rcc_update_probe_pkg::select_visit[bank] = select_visit;
+      rcc_update_probe_pkg::read_addr[bank] = read_addr;
+    end
+  end
+endmodule
+
+bind rcc_bank_update rcc_update_probe u_select_probe (
+  .read_enable  (read_enable),
+  .select_visit (select_visit),
+  .read_addr    (read_addr)
+);
+
 module rcc_update_tb;
 
   import rcc_ref_model_pkg::*;
@@ -589,18 +634,6 @@ module rcc_update_tb;
   // A pass is classed by the nearest earlier pass of its queue in its bank (distance 1 to 3), by
   // whether a walker visit is among the passes of that queue in those four cycles, and by whether
   // a pass of the queue three cycles earlier writes the state word on the edge of this read.
-  wire [3:0] select_read;
-  wire [3:0] select_visit;
-  wire [4:0] select_queue [4];
-
-  assign select_read = {dut.u_bank3.u_update.read_enable, dut.u_bank2.u_update.read_enable,
-                        dut.u_bank1.u_update.read_enable, dut.u_bank0.u_update.read_enable};
-  assign select_visit = {dut.u_bank3.u_update.select_visit, dut.u_bank2.u_update.select_visit,
-                         dut.u_bank1.u_update.select_visit, dut.u_bank0.u_update.select_visit};
-  assign select_queue[0] = dut.u_bank0.u_update.read_addr;
-  assign select_queue[1] = dut.u_bank1.u_update.read_addr;
-  assign select_queue[2] = dut.u_bank2.u_update.read_addr;
-  assign select_queue[3] = dut.u_bank3.u_update.read_addr;
 
   bit history_valid [4][3];
   bit history_visit [4][3];
@@ -616,9 +649,9 @@ module rcc_update_tb;
       bit collision;
       bit [4:0] queue;
       int nearest;
-      valid = judge && select_read[bank] === 1'b1;
-      visit = select_visit[bank] === 1'b1;
-      queue = select_queue[bank];
+      valid = judge && rcc_update_probe_pkg::read_enable[bank] === 1'b1;
+      visit = rcc_update_probe_pkg::select_visit[bank] === 1'b1;
+      queue = rcc_update_probe_pkg::read_addr[bank];
       if (valid) begin
         passes_seen++;
         nearest = 0;
@@ -646,7 +679,17 @@ module rcc_update_tb;
 
   task automatic report_cells();
     int missing;
+    int probes;
     missing = 0;
+    probes = 0;
+    for (int bank = 0; bank < 4; bank++)
+      probes += rcc_update_probe_pkg::present[bank];
+    if (probes == 0) begin
+      $display("select stage not in this netlist: the distance cells are not judged, the ports are");
+      return;
+    end
+    if (probes != 4)
+      fail($sformatf("%0d of 4 banks probed", probes));
     $display("select-stage passes %0d, %0d with no pass of their queue in the three cycles before", passes_seen,
              passes_alone);
     $display("  distance  visit  collision      passes");
