@@ -526,10 +526,10 @@ The tree lands the groups of scheduled sinks only to within about 20 ps of the m
 on the routed wires, and the groups move by 10 to 30 ps between runs whose inputs
 differ little. In route-t21, with this structure, the SRAM pins lay within 9 ps of the
 mean at SS and three loop registers of bank 0 at -20.5 ps. Leaves of 16 loop registers
-built before the tree (route-t23 to route-t26), with or without a root above them and
+built before the tree (route-t23 to route-t27), with or without a root above them and
 sized after the tree, at global routing and in the ECO, held the loop registers closer
 but put whole banks of SRAM pins 20 to 31 ps late; the SRAM pins as plain sinks of the
-tree spread up to 49 ps (route-t27). The margin of the schedule therefore rests on the
+tree spread up to 49 ps (route-t28). The margin of the schedule therefore rests on the
 tree builder's own balance, and the runs records give each attempt.
 
 Every scheduled sink with its plan, its routed offset and its margin to the 20 ps
