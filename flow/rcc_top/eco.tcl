@@ -11,9 +11,12 @@ extract_wires [file rootname [flow_setting FLOW_OUT]]_before.spef
 report_stage_timing 11_eco_before
 
 # ROUTED REPAIR
-# The last setup and hold misses on the extracted wires are repaired in place.
+# The last setup, slew and hold misses on the extracted wires are repaired in place. The setup repair may
+# remap logic late: one such net (an OR2 into an XOR2 across 32 fF) reached 413 ps of slew at SS against
+# 320 ps in the make signoff run of 11e48ab, so the slew repair follows it, ahead of the hold repair.
 begin_routed_repair
 repair_timing -setup
+repair_design
 repair_hold
 end_routed_repair
 
