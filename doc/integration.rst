@@ -239,7 +239,9 @@ Clocks
 The block needs no clock from the chip beyond these pins. It signs off with a setup
 uncertainty of 33.3 ps on ``core_clk``, 66.7 ps on ``cfg_clk`` and 38.4 ps on the
 plane clocks (150 ps in shift), a hold uncertainty of 8 ps, and 5% early and late
-derates (10% on the SRAMs). Jitter and skew that the chip adds at the clock pins
+derates. The SRAMs, whose Liberty is typical only, take the kit cells' own corner
+ratios instead: 1.572 on late delays, 0.681 on early delays and 1.572 on setup and hold
+(the plan's memories section). Jitter and skew that the chip adds at the clock pins
 must fit in these.
 
 Insertion
@@ -518,10 +520,12 @@ Scan
 
 Scan is full, with synchronous resets. Functional mode holds ``scan_en`` and
 ``test_mode`` at 0. In shift mode both are 1, and each chain shifts on the rising edge
-of its clock pin at 200 MHz. The shift constraints hold ``scan_en`` at 1 on its loads
-but the clock gates' test pins, which stay free, so that the registers behind the gates
-are timed; ``scan_en`` then takes the core clock's shift budget, like the core chains'
-``scan_in`` pins, and the hand-off SDC of shift mode holds the same pins. ``scan_in[N]`` and ``scan_out[N]`` are the two ends of
+of its clock pin at 200 MHz. The shift constraints leave ``scan_en`` free: it takes the
+core clock's shift budget, like the core chains' ``scan_in`` pins, and is timed to every
+scan flop's enable pin and every clock gate's test pin. The chip must bring a change of
+``scan_en`` to the pin within 2,000 ps of the mean ``core_clk`` arrival. The functional
+paths are timed in shift as well, at the shift period. The hand-off SDC of shift mode
+is the same set. ``scan_in[N]`` and ``scan_out[N]`` are the two ends of
 chain N, and the clock gates take ``scan_en`` on their test enable. The
 ``cfg_clk`` divider register is not scanned.
 

@@ -229,3 +229,14 @@ is about 8 ps above both on a rising input and 4 ps on a falling one. The writer
 therefore not pairing the latest data with the earliest clock, and the hypothesis is
 rejected; the cause of the excess is still not found (signoff/pending,
 accept-model-axi). ``make model-margins-bad`` fails on a missing SPEF.
+
+After release 1.1
+-----------------
+
+Release 2.0 answers the first two analyses in the design itself (the release 2.0
+record). The state read is registered, and the functional constraints time the SRAMs
+with derates no kinder than the scaled view above (1.572 late, 0.681 early, 1.572 on
+setup and hold), so the sign-off holds every SRAM path to it and ``make sram-corners``
+is retired. The SRAMs' power counts the specification's figure once, which takes the
+bump-fed drop of the top under its 2% with 25 um pads; ``make ir-bumps`` now judges
+that feed alone.

@@ -272,7 +272,80 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - 183 entries
      - 0
      - 11,155.5
+   * - route-t21, state read registered, SRAM derates 1.572 / 0.681, schedule without SRAM offsets
+     - rcc_top
+     - GDS; targets, sign-off slack
+     - +26.9
+     - 0
+     - +10.8
+     - not kept
+     - 0
+     - 12,000.3
+   * - route-t22, tree skew bound 30 ps
+     - rcc_top
+     - GDS; targets
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - 0
+     - 12,164.7
+   * - route-t23, loop registers on a root and leaves per bank
+     - rcc_top
+     - GDS; targets
+     - +10.2
+     - 0
+     - +10.0
+     - not kept
+     - 0
+     - 12,069.1
+   * - route-t24, loop registers on leaves of 16, no root
+     - rcc_top
+     - GDS; targets, sign-off slack
+     - +3.2
+     - 0
+     - +10.2
+     - 240 entries
+     - 0
+     - 12,279.6
+   * - route-t25, divider at -213 ps, scan enable timed in shift, SRAM power views
+     - rcc_top
+     - GDS; targets, sign-off slack
+     - +16.4
+     - 0
+     - +9.8
+     - not kept
+     - 0
+     - 12,055.4
+   * - route-t26, leaves and branch roots sized after the tree, at global routing and in the ECO
+     - rcc_top
+     - GDS; targets
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - 0
+     - not kept
+   * - route-t27, SRAM leaves without a root
+     - rcc_top
+     - GDS; targets
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - 0
+     - 12,036.9
+   * - route-t28, SRAM pins as plain sinks of the tree
+     - rcc_top
+     - GDS; targets
+     - -0.3
+     - -0.3
+     - +9.7
+     - not kept
+     - 0
+     - 12,128.8
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them. first_pass.rst covers the route runs, closure.rst the runs
-from route-t10 to route-t15, and offsets.rst those from route-t16 on.
+from route-t10 to route-t15, and offsets.rst those from route-t16 to route-t20, and
+release_2_0.rst those from route-t21 on.

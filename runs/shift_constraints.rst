@@ -229,3 +229,7 @@ least hold slack at FF for each partition and direction, from the run of 931f2d0
 
 Over all 80 hops the least setup slack at SS is 2,288.0 ps and the least hold slack
 74.8 ps at SS and 22.3 ps at FF.
+
+Release 2.0 goes further: the shift constraints no longer hold ``scan_en`` on any load,
+so its transition is timed to every scan flop and clock gate, and the tree is repaired
+to every load (the release 2.0 record).

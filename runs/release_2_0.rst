@@ -1,0 +1,243 @@
+Release 2.0: registered state read, SRAM derates, schedule, SRAM power and scan enable
+=====================================================================================
+
+Release 2.0 registers the state RAM's read data in each bank, times the SRAMs with
+derates from the kit cells' corner ratios, plans every scheduled clock sink on the
+balanced tree, counts the SRAMs' power once, and times scan enable to every load in
+shift. This record covers the runs that decided the layout (route-t21 to route-t28)
+and the clean-checkout release run of @REL@.
+
+RTL and bench
+-------------
+
+The RTL change is acce66c (RTL freeze of release 2.0), after the plan and the bank
+pipeline model (8d46b56). The locked bench passes unchanged on it: 19 of 19 runs in the
+sign-off's ``bench`` check, posted 1.000 completions a cycle, ``head_latency_cycles`` 16
+against its bound of 23. ``make latency`` reads 13 cycles (limit 16), one more than
+release 1.1.
+
+``make model`` proves the new pipeline model (155,540 states with deadlock checking in
+105 s, and 1,449,088 states for safety alone in 200 s), and each of its switches fails:
+a bypass of two words (a visit three cycles ahead of an update of its queue reaches the
+loop as X), of one word (a stale timer), farthest first (record 6 posted twice), the
+acceptance mask and the drop on read.
+
+The bench of the update pipeline (tests/update/rcc_update_tb.sv) reaches every cell
+in every run. Hits of the sign-off's runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - d1
+     - d1, collision
+     - d1, visit
+     - d1, visit, collision
+     - d2
+     - d2, collision
+     - d2, visit
+     - d2, visit, collision
+     - d3
+     - d3, visit
+   * - distance 3
+     - 405
+     - 133
+     - 54
+     - 29
+     - 316
+     - 113
+     - 46
+     - 18
+     - 418
+     - 69
+   * - distance 5
+     - 464
+     - 128
+     - 87
+     - 30
+     - 353
+     - 110
+     - 66
+     - 25
+     - 516
+     - 112
+   * - rooms 7
+     - 341
+     - 95
+     - 54
+     - 18
+     - 257
+     - 71
+     - 40
+     - 16
+     - 317
+     - 61
+   * - rooms 12
+     - 275
+     - 53
+     - 33
+     - 13
+     - 212
+     - 54
+     - 29
+     - 11
+     - 306
+     - 67
+   * - stall 1
+     - 514
+     - 186
+     - 52
+     - 21
+     - 387
+     - 133
+     - 30
+     - 14
+     - 494
+     - 61
+
+``make mutant-update`` catches all eight mutants of the new logic. The locked bench
+alone catches five: it misses the job and event rooms without the read stage and the
+walker's stall carried one cycle, which the rooms and stall runs catch. With every
+bench, coverage of ``rcc_bank_update`` is 100% of lines and branches. A weakness: the
+cell counts depend on the seeds and the period, and each room mutant is caught by the
+two rooms runs only, the stall mutant by the stall run only.
+
+Layout runs
+-----------
+
+Each run below is the whole flow of both levels from synthesis on the RTL of acce66c,
+with ``make targets-rcc_top``. Offsets are group means and extremes, in ps from the
+mean of the unscheduled ``core_clk`` sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clock structure
+     - Result
+   * - route-t21
+     - SRAM branches (root and leaves) without chains, every sink planned at 0,
+       divider at -225 ps
+     - SRAM pins within 9 ps; three loop registers of bank 0 at -20.5 ps at SS;
+       FF within 15.5 ps; balance +0.6 and -15.4 ps; hold buffers 8.04%
+   * - route-t22
+     - as route-t21, tree skew bound 30 ps instead of 40
+     - skew 52.7 ps at SS (44.5 before), loop registers of bank 0 at +20.1 ps;
+       hold buffers 9.05%. Bound set back to 40
+   * - route-t23
+     - loop registers on a root and leaves of 16 in each bank
+     - each bank's loop registers within 4 ps, but bank means 16 ps apart; SRAM
+       pins of bank 2 at +20.6 ps; balance -31.9 and -39.9 ps
+   * - route-t24
+     - loop leaves without a root
+     - every sink within 15.8 ps (SS) and 17.5 ps (FF); balance at FF -24.7 ps;
+       sign-off slack setup +13.6 ps, hold +9.8 ps
+   * - route-t25
+     - as route-t24 with the divider at -213 ps, the scan enable constraints and
+       the SRAM power views
+     - balance +13.9 and -5.2 ps; loop registers of bank 0 at -20.3 ps (SS), SRAM
+       pins of bank 1 at +29.6 ps (SS) and +20.6 ps (FF); sign-off slack passes
+   * - route-t26
+     - as route-t25, every leaf and branch root sized after the tree, at global
+       routing and in the ECO
+     - loop registers within 10 ps, but the SRAM branches of banks 1 and 2 at +30.8
+       and +21.9 ps, already at the largest size
+   * - route-t27
+     - SRAM leaves without a root, sized likewise
+     - SRAM banks +8 to +19 ps on average, up to +23.6 ps; balance +45.7 ps at SS
+   * - route-t28
+     - SRAM pins as plain sinks of the tree, loop leaves sized
+     - SRAM pins up to +48.7 ps, one loop leaf at +32.0 ps; flow setup -0.3 ps
+
+A run between route-t25 and route-t26 that sized the leaves after the tree only was
+stopped at global routing: at placement the worst group was 13.6 ps from plan before
+and 13.3 ps after sizing.
+
+The tree builder lands groups of scheduled sinks only within about 20 ps of the mean
+once routed, and the groups move by 10 to 30 ps between runs whose inputs differ
+little. Sizing the tree's own leaves moves a group by a few picoseconds, too little
+for a branch 30 ps late. The release keeps route-t21's structure, the simplest, whose
+only miss was 0.5 ps on three loop registers. The schedule's margin is listed below
+with the release run.
+
+Run of 11e48ab
+--------------
+
+``make signoff`` of 11e48ab ran on a clean clone with an empty build folder and an empty
+HOME, on 15 cores, which a second run shared from its sign-off on. An
+earlier start on 703920b was stopped before its sign-off: the update bench's references
+into the banks did not build in the sign-off's mutant builds, which flatten the design,
+and 11e48ab watches the select stage through a bound probe instead.
+
+.. code-block:: text
+
+   SIGNOFF PASS rcc_plane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=10777 die_area_um2=4090.8 cell_area_um2=2300 power_mw=1.6033 setup_slack_ns=0.088078 hold_slack_ns=0.007043
+   PASS  ir           drop/VDD: 0.093286 % (at most 1); drop/VSS: 0.10886 % (at most 1)
+   PASS  mutants      all: 86.7% by the design's own bench alone; control: 100.0%
+
+   SIGNOFF FAIL rcc_top (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=50730 die_area_um2=47550 cell_area_um2=12115 power_mw=51.492 setup_slack_ns=0.02018 hold_slack_ns=0.010583
+   FAIL  electrical   fail slew/func/SS: 1 pins over; worst remap94370/B 0.4131 ns (at most 0.32)
+   PASS  ir           drop/VDD: 1.5924 % (at most 2), 11.1 mV at u_bank1_ram_clk_leaf73194; drop/VSS: 1.5777 % (at most 2)
+   PASS  mutants      all: 100.0% by the design's own bench alone; control: 95.0%
+   PASS  coverage     lines 99.9%, branches 99.7% by the design's own bench alone
+
+The one failure is the slew of a single net in every mode and corner: an OR2 driving
+the B pin of an XOR2 (``remap94370``, remapped by the setup repair) across 32 fF of
+wire, 413 ps at SS against the 320 ps limit. The ECO ran no slew repair after its setup
+repair. f7798df adds one, between the setup and the hold repair, and is run again
+below. Every other check of the top passed, among them slack at every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``rcc_plane``, func
+     - +88.1 ps
+     - +441.6 ps
+     - +37.5 ps
+     - +11.7 ps
+   * - ``rcc_plane``, shift
+     - +319.1 ps
+     - +716.3 ps
+     - +24.2 ps
+     - +7.0 ps
+   * - ``rcc_top``, func
+     - +20.2 ps
+     - +332.0 ps
+     - +25.3 ps
+     - +10.6 ps
+   * - ``rcc_top``, shift
+     - +1,031.8 ps
+     - +1,070.7 ps
+     - +28.2 ps
+     - +10.6 ps
+
+The partition's least hold, +7.0 ps at FF in shift, is ``scan_en`` into a window
+register's enable pin, now that the enable is timed.
+
+Own checks of the same run:
+
+.. code-block:: text
+
+   targets-rcc_plane: verdict: every item passed
+   targets-rcc_top:   PASS offsets/routed/SS: 672 sinks within 17.4 ps of plan (limit 20)
+                      PASS offsets/routed/FF: 672 sinks within 18.6 ps of plan (limit 20)
+                      PASS balance/SS: cfg_clk sinks +14.5 ps from the core_clk sinks on average (limit 20)
+                      PASS balance/FF: cfg_clk sinks -6.4 ps from the core_clk sinks on average (limit 20)
+                      PASS hold_buffers/share: 8.20% of 12115.0 um2 of standard cells (12158 buffers, 993.2 um2), limit 10%
+                      PASS slvt_share: 4.73% of 84936 cells (4015 SLVT, 10412 LVT, 70509 RVT), limit 28%
+                      PASS utilization: 54.6% (17017.9 of 31186.7 um2 ...), for 52% (50 to 57% allowed)
+                      verdict: every item passed
+   flat-timing:       PASS setup/func/SS: WNS 11.1 ps; PASS hold/func/FF: WNS 10.5 ps
+                      PASS setup/shift/SS: WNS 309.2 ps; PASS hold/shift/FF: WNS 10.5 ps
+                      PASS scan_en_flops/shift/SS: all 29525 scan flop enable pins timed; latest 1249.2 ps from the port (setup slack 1500.6 ps)
+                      PASS scan_en_gates/shift/SS: all 246 clock gate test pins timed; latest 1121.5 ps from the port (setup slack 1504.8 ps)
+                      PASS scan_en_flops/shift/FF: latest 620.6 ps from the port; PASS scan_en_gates/shift/FF: latest 579.7 ps from the port
+                      verdict: every item passed
+   scan-shift:        PASS scan flush: 72 chains, longest 492 flops, 644 shift cycles

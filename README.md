@@ -89,11 +89,12 @@ what stays open.
 | `make targets-rcc_plane`, `make targets-rcc_top` | clock skew, insertion and scheduled offsets, core and cfg_clk balance, hold-buffer share, SLVT share and utilization of the routed levels |
 | `make flat-timing` | setup and hold across the hierarchy, both modes, SS and FF |
 | `make scan-shift`, `make reset-x` | scan shift through every chain, and the four-state reset, on the routed netlists |
-| `make targets-bad`, `make scan-shift-bad`, `make reset-x-bad` | the project's own checks run on broken inputs, passing only when each check fails |
+| `make targets-bad`, `make flat-timing-bad`, `make scan-shift-bad`, `make reset-x-bad` | the project's own checks run on broken inputs, passing only when each check fails |
 | `make latency`, `make throughput` | the latency and FIFO-depth checks on the RTL |
 | `make plane-window`, `make model-margins` | the plane ports' window of launch and capture times on the flat layout, and the top timing model's AXI4-Lite margins against the netlist |
-| `make sram-corners`, `make ir-bumps` | integration analyses: the SRAM paths with corner-scaled SRAM delays, and the top's IR drop fed from a 50 um bump grid |
-| `make mutant-proofs`, `make mutant-four-state` | the proof that the post-arbiter survivor is invisible at every port, and the four-state partition runs that catch the FIFO read-clear survivor |
+| `make ir-bumps` | integration analysis: the top's IR drop fed from the plan's 50 um bump grid, each bump a 25 um pad |
+| `make sram-views`, `make sram-views-bad` | the SRAM power views' timing arcs against the kit's, and the same check failing on an altered view |
+| `make mutant-proofs`, `make mutant-four-state`, `make mutant-update` | the proof that the post-arbiter survivor is invisible at every port, the four-state partition runs that catch the FIFO read-clear survivor, and eight mutants of the bank update pipeline, each caught by the benches |
 | `make doc-skew-schedule` | writes doc/skew_schedule.tsv from the last `make targets-rcc_top` |
 | `make handoff RUN_NAME=...`, `make accept`, `make accept-bad` | the hand-off package from a whole sign-off run, its acceptance from the package alone, and acceptance on broken copies |
 | `make model` | the Murphi models of the protocol and the bank pipeline (needs the Debian package rumur) |
@@ -116,6 +117,7 @@ results of the release package.
 
 ## Documents
 
+- doc/release-2.0.rst: what changed since release 1.1, what release 2.0 is signed off at, and what stays open.
 - doc/release-1.1.rst: what changed since release 1.0, what release 1.1 is signed off at, and what stays open.
 - doc/release-1.0.rst: what release 1.0 holds, what it meets and what stays open.
 - doc/plan.rst: the specification, with the floorplan, clocking, skew schedule and budgets.
