@@ -8,13 +8,17 @@ S1 to S5 from a second one, V1 to V11 from the reading of the changes made since
 ring write a cycle per bank, acceptance masks, duplicate counting, the ticket hold, the
 configuration clock restart, the scan chain counts and the partition port budgets), L1
 to L9 from the reading of the routed floorplan, clock trees, skew schedule and power
-grid, L10 to L14 from the closure runs and the hand-off, and M1 to M6 from the reading of
-release 1.0 as chip integration would read it, against its run records.
+grid, L10 to L14 from the closure runs and the hand-off, M1 to M6 from the reading of
+release 1.0 as chip integration would read it, against its run records, N1 to N5 from
+the reading of release 1.1 the same way, and N6 to N10 from the review of the plan's
+changes for release 2.0 (the registered state read, the SRAM derates and the skew
+schedule).
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
 checks and the groups of the sign-off. Results quoted for a fix or its coverage are
 from the make signoff run of dd9ba68 unless the row names another run; rows M1 to M6
-quote the make signoff run of 931f2d0 (release 1.1). A failing case
+quote the make signoff run of 931f2d0 (release 1.1), and rows N1 to N10 the make signoff
+run of 11e48ab (and f7798df where a row says so) (release 2.0). A failing case
 is given as it was found, in an earlier run.
 
 .. list-table::
@@ -303,3 +307,53 @@ is given as it was found, in an earlier run.
      - moderate
      - The hypothesis that the model writer pairs the latest data with the earliest clock over the registers was tested and rejected: on ``s_axi_arvalid`` the latest data against the earliest clock asks -38.6 ps, as does the worst register, against the model's -30.6 ps. The miss stays listed (accept-model-axi), its cause inside the layout tool's model writer not found.
      - ``make model-margins``
+   * - N1
+     - The state RAM read into the one-cycle update loop met setup only on the placeholder view. With the SRAM delays scaled by the kit cells' own ratio from TT to SS (1.497, with 5%, 343 ps clock to output), it failed by 50.2 ps into the loop head, 38.4 ps into the post registers and 35.5 ps into the job FIFO, and the read port kept too little slack for clock skew to recover it.
+     - serious
+     - The read data is registered beside each state RAM and read by the loop a cycle later. The bypass takes the write-back word, the last and the prior written word, nearest first, so one queue is still taken in consecutive cycles and two or three cycles apart; the job and event rooms count the read stage, the event FIFO holds eight and the ticket hold stops at 192. Latency is 13 of 16 cycles.
+     - ``make model`` (proof, and a bypass of two or one words or farthest first each fails); ``rcc_update_tb`` (all ten distance cells reached in every run); ``make mutant-update`` (8 of 8 caught); sign-off ``slack`` with the derates of N2: setup +20.2 ps at SS and hold +10.6 ps at FF at the top in the make signoff run of 11e48ab, every SRAM path met
+   * - N2
+     - The sign-off timed the register files, which have a typical view only, with a flat 10%, while the kit's cells slow by 1.497 from TT to SS and speed up to 0.717 at FF, so a side analysis was needed to see the SRAM paths at the corners.
+     - serious
+     - Both modes' constraints time the macros with late delays of 1.572, early delays of 0.681 and setup and hold checks of 1.572 (the plan's memories section), one set for both corners. ``make sram-corners`` is retired, since the sign-off now holds every SRAM path to a view no kinder than its scaled one.
+     - sign-off ``slack`` at SS and FF in both modes: 36 of 36 slack items pass at the top in the run of 11e48ab (setup +20.2 ps at SS, +332.0 ps at FF; hold +25.3 ps at SS, +10.6 ps at FF)
+   * - N3
+     - The SRAM clock pins were planned 60 ps early for the state read, built behind a chain of delay cells trimmed at global routing and in the ECO toward the own check's reading (a bias of 4.7 and -1.1 ps), and kept 0.7 ps of margin at SS and 2.1 ps at FF; the SS pins moved 5 ps between two runs that differed only in the scan enable tree.
+     - moderate
+     - With the read registered no path needs an SRAM offset, and every scheduled sink is planned at 0 ps at SS and FF. The chains, their trims and the bias are gone. The SRAM pins are sinks of the tree itself, and the loop registers hang on leaves of 16 that take their size from the plan after the tree, at global routing and in the ECO. The schedule gives an SS and an FF figure for each row and for the divider.
+     - ``make targets-rcc_top`` (offsets/routed/SS and FF, and each sink's margin in doc/skew_schedule.tsv): all 672 sinks within 17.4 ps of plan at SS and 18.6 ps at FF in the run of 11e48ab (2.6 and 1.4 ps of margin); route-t21 to route-t28 record the attempts
+   * - N4
+     - The sign-off added the specification's 1.5 and 0.5 mW to each SRAM on top of the kit view's own clock-pin energy (1.345 pJ an edge on both clock pins, about 5 mW an instance), so the top's 145.9 mW, its drop and the bump-fed drop counted the state RAMs about 11 times.
+     - serious
+     - A build-time power view of each macro without the clock-pin energy, made by flow/lib/sram_power_view.py from the kit file, serves the flow and the sign-off; its 26 timing arcs equal the kit's. Power and both drops are restated. Fed from the plan's 50 um bumps as 25 um pads, the top meets its 2%, so the integration notes no longer ask the chip to feed every M9 strap along its length.
+     - ``make sram-views`` and ``make sram-views-bad``; sign-off ``power`` and ``ir``; ``make ir-bumps``: 26 arcs equal; top power 51.5 mW with the four partitions (145.9 mW in release 1.1); sign-off drop 1.59% and 1.58% in the run of 11e48ab
+   * - N5
+     - In shift, scan enable was held at 1 on every scan flop's enable pin, and at 0 in the functional mode, so its transition at the flops was timed in neither mode. The repair within 1,800 ps bounded only the clock gates' test pins, and no record gave the delay it reached. Flat timing also added crossing bounds of its own that sign-off and the hand-off did not read.
+     - serious
+     - The shift constraints of both levels leave scan enable free, as a timed input with the core clock's shift budget, so it is timed to every scan flop and clock gate. The flow repairs its tree to reach the top's loads within 1,800 ps and the partition pins within 1,200 ps, and the partition's loads within 600 ps. The partition crossing bounds stand in the top's constraints, issued where the partitions are netlists.
+     - ``make flat-timing`` (scan_en_flops and scan_en_gates at SS and FF); ``make flat-timing-bad`` (enable held at the port, held at the flops, or arriving late: each fails); sign-off ``slack`` in shift at both levels: in the run of 11e48ab the enable reaches the farthest flat flop 1,249.2 ps from the port at SS (setup slack +1,500.6 ps) and the farthest gate 1,121.5 ps; the partition's least hold is +7.0 ps at FF
+   * - N6
+     - The divider register of ``cfg_clk`` is clocked 213 ps ahead of the balanced tree. Read as a scheduled sink it exceeds the 150 ps bound, and read as an unscheduled one it adds 213 ps of ``core_clk`` skew, since it also captures ``core_clk`` data (its restart hold).
+     - moderate
+     - No change. The register is the source of ``cfg_clk``, so its clock pin is part of that tree and no data sink of the skew and offset limits, as in releases 1.0 and 1.1; the target check leaves it out by structure. The data it captures is timed by the sign-off like any path, with its early clock.
+     - sign-off ``slack`` (setup and hold into ``u_cfg_clock.divider_q``); ``make targets-rcc_top`` (balance/SS and FF)
+   * - N7
+     - The divider's FF figure follows from the tree cells' ratio (0.527), but the measured ``cfg_clk`` sinks land about 15 ps earlier against the ``core_clk`` sinks at FF than at SS, because the core tree's wire delay does not scale with the cells; moving the SS figure by 12 ps moves the FF figure by only 6.3.
+     - moderate
+     - The plan states both figures and says that the ratio does not predict the balance. The check holds the mean ``cfg_clk`` sink within 20 ps of the mean ``core_clk`` sink at SS and at FF on the routed layout, which is what the single-cycle paths need.
+     - ``make targets-rcc_top`` (balance/SS and balance/FF): +14.5 ps at SS and -6.4 ps at FF in the run of 11e48ab
+   * - N8
+     - Under load an update would take every job entry that frees, so a visit in the last cycle of its window, and with it a pending ``FORCE_POST``, would find no room in any tick.
+     - moderate
+     - Not a fault of the plan. An update is selected only while the job count with the passes in flight is at most two, so afterwards it is at most three, the depth less one, and it cannot grow without a further selection; a visit needs at most three and always finds its entry. The same holds for events at six and seven of eight. Only FIFOs whose outputs are held can fill, and then a visit is skipped, as the plan says.
+     - ``rcc_update_tb`` ``+test=rooms`` (a forced post at every window of a bank under full load, with ``cpl_ready`` and ``evt_ready`` toggling); ``make mutant-update`` (room rules without the read stage are caught)
+   * - N9
+     - The plan kept text of release 1.1: SRAM clocks 60 ps early with their input hold met without buffers, the SRAM clock to output of 240 ps, a state loop that starts at the SRAM data, and latency 12 of 16.
+     - minor
+     - Restated from the new schedule and derates: hold at the SRAM inputs (78.6 ps) is repaired beside the pin strips, the clock to output is 343 ps late, the loop starts at flops, and the latency is 13.
+     - reading of the plan
+   * - N10
+     - The plan gave no room rule for a visit taken in an idle cycle.
+     - minor
+     - The plan states that a visit, in any cycle, is taken only while one entry of each FIFO is left for it.
+     - ``rcc_update_tb`` ``+test=rooms``; ``make model`` (job room)
