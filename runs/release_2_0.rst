@@ -241,3 +241,6 @@ Own checks of the same run:
                       PASS scan_en_flops/shift/FF: latest 620.6 ps from the port; PASS scan_en_gates/shift/FF: latest 579.7 ps from the port
                       verdict: every item passed
    scan-shift:        PASS scan flush: 72 chains, longest 492 flops, 644 shift cycles
+   reset-x:           PASS reset rcc_top: control outputs known from 0 core cycles (AXI4-Lite 16) and 0 plane cycles after the release
+   latency:           latency 13 cycles, limit 16
+   sram-views:        PASS 26 timing arcs equal the kit's
