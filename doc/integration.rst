@@ -6,8 +6,12 @@ one hardened block that holds four ``rcc_plane`` partitions and 20 SRAM macros, 
 chip integration takes its views as they are. Ports, formats and handshakes are in the
 interface note, and the floorplan, clocking and grid in the plan.
 
-Every figure below comes from the ``make signoff`` run of commit ``931f2d0``, from a
-clean checkout with an empty build folder, unless its row names another source.
+The figures below come from clean-checkout runs with an empty build folder: clock
+insertion, schedule, power and IR drop from the ``make signoff`` run of ``f7798df``
+(release 2.0), the package and its acceptance from that of ``11e48ab``, whose
+partition is the same layout and whose top differs by one slew repair, and the port
+budgets, the plane port window and the pin figures from the run of ``931f2d0``
+(release 1.1), which release 2.0 does not change. Each section or row names its run.
 
 Outline and orientation
 -----------------------
@@ -172,13 +176,14 @@ are the partition's supply pins.
 The static IR-drop limit of 3% on each rail is shared out as 1% inside a partition
 and 2% at the top, because the two drops add. The sign-off reads the drop at the
 power of the workload (see Power), at TT, with each supply pin of the level fed as
-an ideal source along its length. The chip must therefore feed each M9 strap along
-its length, and the chip's drop down to the straps adds to the block's. Fed instead
-from the plan's 50 um bump grid per rail (``VSS`` offset by 25 um), the top alone reads
-5.14% (``VDD``) and 5.65% (``VSS``) with each bump a point on its nearest strap, and
-1.86% and 3.20% with 25 um pads, worst at the state RAMs (``make ir-bumps``,
-the integration analyses record); that feed is a risk listed in signoff/pending, not a supported
-one.
+an ideal source along its length. Fed instead from the plan's 50 um bump grid per rail
+(``VSS`` offset by 25 um), each bump a 25 um pad on the M9 straps under it, the top reads
+1.69% (``VDD``) and 1.90% (``VSS``), within its 2%, worst at the SRAM clock leaves of
+banks 1 and 2 (``make ir-bumps`` on the build of the make signoff run of 11e48ab). The
+chip may therefore feed the block from bumps on that grid, with pads of that size or
+larger; it need not feed each M9 strap along its length. The chip's drop down to the
+bumps adds to the block's. Fed as single points on one strap each, the same bumps read
+about 2.3% (release 2.0 record), so a pad smaller than the strap pitch would not do.
 
 .. list-table::
    :header-rows: 1
@@ -261,28 +266,29 @@ sinks:
      - Latest, SS
      - Skew, SS
    * - ``core_clk``
-     - 341.9 ps
-     - 204.0 ps
-     - 392.6 ps
-     - 38.5 ps
+     - 314.8 ps
+     - 185.3 ps
+     - 365.0 ps
+     - 39.5 ps
    * - ``cfg_clk`` (from the ``core_clk`` pin)
-     - 354.6 ps
-     - 196.2 ps
-     - 385.6 ps
-     - 4.2 ps
+     - 329.3 ps
+     - 178.8 ps
+     - 357.4 ps
+     - 3.2 ps
    * - ``plane_clk0`` to ``plane_clk3``
-     - 187.9 to 200.6 ps
-     - 108.1 to 114.9 ps
-     - 223.2 ps
-     - 8.6 ps
+     - 187.8 to 201.1 ps
+     - 108.0 to 115.4 ps
+     - 225.1 ps
+     - 10.1 ps
 
-The mean ``cfg_clk`` sink lies 12.7 ps behind (SS) and 7.8 ps ahead of (FF) the mean
+The mean ``cfg_clk`` sink lies 14.5 ps behind (SS) and 6.4 ps ahead of (FF) the mean
 ``core_clk`` sink, within the 20 ps that the paths between them need.
 
-The clock pins of the 20 SRAMs are scheduled 60 ps ahead of the balanced tree, as the
-plan's skew schedule gives, and the bank update-loop registers are aimed at 0 ps.
+The clock pins of the 20 SRAMs and the bank update-loop registers are scheduled on the
+balanced tree, at 0 ps at SS and FF, as the plan's skew schedule gives.
 ``make doc-skew-schedule`` writes each scheduled sink with its planned and routed
-offset at SS and FF into ``doc/skew_schedule.tsv``. None of this reaches the pins.
+offset and its margin at SS and FF into ``doc/skew_schedule.tsv``. None of this reaches
+the pins.
 
 Forwarded configuration clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -698,7 +704,7 @@ of which must fail.
 Acceptance of the package
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-After the ``make signoff`` run of ``931f2d0``, ``make handoff RUN_NAME=signoff-931f2d0``
+After the ``make signoff`` run of ``11e48ab``, ``make handoff RUN_NAME=signoff-11e48ab``
 collected its package, with the routed skew schedule of that run's
 ``make targets-rcc_top``, and ``make accept`` and ``make accept-bad`` ran on it. The
 acceptance gave 22 passes and one failure:
@@ -715,7 +721,7 @@ acceptance gave 22 passes and one failure:
      - both
      -
      - pass
-     - 22 files from run ``signoff-931f2d0``, every view, corner and mode present
+     - 22 files from run ``signoff-11e48ab``, every view, corner and mode present
    * - ``sdc``
      - both
      - func, shift
@@ -735,56 +741,48 @@ acceptance gave 22 passes and one failure:
      - ``rcc_plane``
      - func and shift, SS and FF
      - pass
-     - within 0.01 ps of the sign-off
+     - within 0.3 ps of the sign-off
    * - ``timing``
      - ``rcc_top``
      - func and shift, SS and FF
      - pass
-     - within 0.01 ps of the sign-off, except setup at func FF, 317.78 ps against
-       318.98 ps (-1.20 ps)
+     - within 0.01 ps of the sign-off, except setup at func FF, 330.23 ps against
+       332.00 ps (-1.77 ps)
    * - ``model``
      - ``rcc_plane``
      - func, SS and FF
      - pass
-     - largest difference +7.2 ps at SS (``ring_code[13]`` clock to output, 361.3 ps
-       netlist, 368.6 ps model) and +2.8 ps at FF
+     - largest difference +9.2 ps at SS (``stat_received`` clock to output, 370.6 ps
+       netlist, 379.8 ps model) and +3.5 ps at FF
    * - ``model``
      - ``rcc_top``
      - func, SS
      - **fail**
-     - setup of ``s_axi_arvalid`` -37.9 ps netlist, -30.6 ps model, and of
-       ``s_axi_awvalid`` -40.2 ps netlist, -33.1 ps model, +7.3 ps and +7.1 ps
-       against 5 ps or 3%. The other 1,018 port figures agree.
+     - 4 of 1,020 port figures outside 5 ps or 3%, all on AXI4-Lite valid inputs:
+       setup of ``s_axi_arvalid`` -12.4 ps netlist, -5.5 ps model, of
+       ``s_axi_awvalid`` -2.4 and 5.6 ps, of ``s_axi_wvalid`` 22.4 and 29.0 ps, and
+       hold of ``s_axi_awvalid`` 213.3 and 221.5 ps
    * - ``model``
      - ``rcc_top``
      - func, FF
      - pass
-     - largest difference +2.2 ps (``s_axi_awvalid`` setup, -44.6 ps netlist,
-       -42.4 ps model)
+     - largest difference +3.6 ps (``s_axi_awvalid`` hold)
    * - ``two_copies``
      - ``rcc_top``
      - func, SS and FF
      - pass
-     - setup 94.2 ps (SS) and 322.0 ps (FF) at ``cpl_ready``, hold 37.7 ps (SS) and
-       9.0 ps (FF) at ``s_axi_rdata[9]``, the same on both copies, no shared net
+     - budgets met at SS and FF on both copies, no shared signal net
 
-The Liberty model of the top therefore differs from the netlist's setup at two
-AXI4-Lite valid inputs at SS by more than the tolerance, so ``make accept`` fails on
-this package. The model errs on the safe side: it asks for more setup than the block
-needs, and passes at FF. The three valid inputs are the AXI4-Lite inputs that reach
-several capture registers (11 for ``s_axi_arvalid``). On the release 1.0 package their
-hold arcs agreed within 0.4 ps and the setup table lay about 8 ps above the netlist at
-every data slew, and writing the model again under the netlist's own constraints gave
-the same table. ``make model-margins`` on this package rules out a writer that pairs
-the latest data with the earliest clock of the registers (the integration analyses record), so the
-offset comes from inside the layout tool's model writer, and its cause there is not
-found. The item is open in signoff/pending. In both ``model`` runs of the top, 21 AXI4-Lite bits
-(``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, 15 bits of ``s_axi_wdata``,
-``s_axi_bresp[0]`` and ``s_axi_rresp[0]``) are timed neither in the netlist nor in the
-model. The manifest names commit ``931f2d0`` unchanged, since the package script
-leaves ``runs/signoff.csv``, which the sign-off writes into the checkout, out of its
-check. ``make accept-bad``
-failed each of its five broken copies, as it must.
+The Liberty model of the top therefore differs from the netlist at the AXI4-Lite valid
+inputs at SS by more than the tolerance, as it did in releases 1.0 and 1.1, so
+``make accept`` fails on this package. The model errs on the safe side: it asks for
+more setup and more hold than the block needs, and passes at FF. These are the
+AXI4-Lite inputs that reach several capture registers. ``make model-margins`` on the
+release 1.1 package ruled out a writer that pairs the latest data with the earliest
+clock of the registers (the integration analyses record), and the views are written
+one corner a session from constraints without driving cells, so the cause inside the
+layout tool's model writer is still not found. The item is open in signoff/pending.
+``make accept-bad`` failed each of its five broken copies, as it must.
 
 What was run and what was not
 -----------------------------
