@@ -195,18 +195,18 @@ about 2.3% (release 2.0 record), so a pad smaller than the strap pitch would not
      - Worst place
    * - ``rcc_plane``
      - 1%
-     - 0.100% (0.70 mV)
-     - 0.125% (0.88 mV)
-     - a logic cell and a plane clock buffer
+     - 0.093% (0.65 mV)
+     - 0.109% (0.76 mV)
+     - the ``core_clk`` tree's root and a leaf
    * - ``rcc_top``
      - 2%
-     - 1.457% (10.2 mV)
-     - 1.537% (10.8 mV)
-     - the state RAMs of banks 2 and 1
+     - 1.592% (11.1 mV)
+     - 1.578% (11.0 mV)
+     - the SRAM clock leaves of banks 1 and 2
    * - Both, added
      - 3%
-     - 1.557%
-     - 1.663%
+     - 1.685%
+     - 1.687%
      -
 
 The sum is an upper bound, since the worst places of the two levels differ. These
@@ -573,9 +573,9 @@ Power
 
 The sign-off reads the power of each level on the routed netlist and its extraction,
 at TT, in functional mode, with the activity of the bench's workload run
-(``+test=workload``, seed 1, 10,883.9 ns with ``core_clk`` at 1.1111 ns and the plane
-clocks at 1.28 ns). The activity comes from a run without cell delays, so glitch power
-is left out.
+(``+test=workload``, seed 1, with ``core_clk`` at 1.1111 ns and the plane clocks at
+1.28 ns), in the make signoff run of ``f7798df``. The activity comes from a run without
+cell delays, so glitch power is left out.
 
 .. list-table::
    :header-rows: 1
@@ -584,26 +584,24 @@ is left out.
      - ``rcc_plane``
      - ``rcc_top``, one copy
    * - Standard cells
-     - 1.583 mW
-     - 14.1 mW
-   * - of which the clock trees
-     - 0.493 mW
-     - 4.47 mW
+     - 1.603 mW
+     - 16.4 mW
    * - Four partitions, at the partition's figure
      -
-     - 6.33 mW
+     - 6.41 mW
    * - 20 SRAMs (estimate)
      -
-     - 125.5 mW
+     - 28.7 mW
    * - Total
-     - 1.583 mW
-     - 145.9 mW (estimate)
+     - 1.603 mW
+     - 51.5 mW (estimate)
 
-The SRAM figure is the sum of what their typical-only Liberty gives at the workload's
-activity (79.6 mW for the sixteen 128x64 and 19.9 mW for the four 32x46, from the
-sign-off's instance table) and the requirement's assumption of 1.5 mW for each 128x64
-and 0.5 mW for each 32x46 (26.0 mW). It is therefore an estimate, and so is the total.
-The two copies draw twice the top's figure, 291.8 mW.
+The SRAM figure is the requirement's assumption of 1.5 mW for each 128x64 and 0.5 mW
+for each 32x46 (26.0 mW) and what their power views add at the workload's activity
+(2.7 mW, nearly all of it the kit view's leakage of 0.129 mW an instance). The views
+leave out the kit's placeholder energy on the clock pins, which release 1.1 counted on
+top of the requirement's figure (125.5 mW for the SRAMs then). The two copies draw
+twice the top's figure, 103.0 mW.
 
 Views and acceptance
 --------------------
@@ -787,7 +785,7 @@ layout tool's model writer is still not found. The item is open in signoff/pendi
 What was run and what was not
 -----------------------------
 
-The ``make signoff`` run of ``931f2d0`` rebuilt both levels from RTL to GDS and their
+The ``make signoff`` run of ``f7798df`` rebuilt both levels from RTL to GDS and their
 views, ran the sign-off command on the partition and then the top, and then the
 project's own checks:
 
@@ -797,38 +795,35 @@ project's own checks:
    * - Check
      - Result
    * - sign-off, ``rcc_plane``
-     - SIGNOFF PASS, 26 checks. Setup +54.2 ps at SS, hold +10.0 ps at FF.
+     - SIGNOFF PASS, 26 checks. Setup +88.1 ps at SS, hold +7.0 ps at FF (scan enable in
+       shift).
    * - sign-off, ``rcc_top``
-     - SIGNOFF PASS, 28 checks. Setup +39.2 ps at SS on a path from a bank update-loop
-       register into the bank's refused count, hold +9.0 ps at FF.
-   * - ``make targets-rcc_plane``
-     - passed
-   * - ``make targets-rcc_top``
-     - passed. Every scheduled sink lies within 19.3 ps of its plan at SS and within
-       17.9 ps at FF, against a tolerance of 20 ps, with the 40 SRAM clock pins at
-       -79.3 to -73.3 ps (SS) and -48.7 to -42.1 ps (FF) for their planned -60 ps.
+     - SIGNOFF FAIL on ``slack``: setup -11.9 ps at SS on two ring RAM write-data pins;
+       hold +10.6 ps at FF; the other 27 checks pass
+   * - ``make targets-rcc_plane``, ``make targets-rcc_top``
+     - passed. Every scheduled sink lies within 17.3 ps of its plan at SS and within
+       18.6 ps at FF, against a tolerance of 20 ps.
    * - ``make flat-timing``
-     - passed, with setup +31.2 ps at SS and hold +10.9 ps at FF in functional mode
+     - failed setup at SS by 34.8 ps on the same write-data pins; hold +10.6 ps at FF,
+       shift setup +309.2 ps, scan enable at every flop and gate, passed
    * - ``make scan-shift``
-     - passed, 72 chains in 601 shift cycles
+     - passed, 72 chains in 644 shift cycles
    * - ``make reset-x``
      - passed
    * - ``make latency``
-     - 12 cycles, against 16
+     - 13 cycles, against 16
 
-Every check of the run passed.
+The run of ``11e48ab`` before it failed only the top's ``electrical`` check, on one
+net, and passed every project check. Its package passed 22 of the 23 acceptance checks
+(see Acceptance of the package). These were not run, or not judged:
 
-The hand-off package and its acceptance were run after the sign-off run, and the
-acceptance fails on the top's timing model at SS (see Acceptance of the package).
-These were not part of the run, or were not judged:
-
-- the mutant proofs
+- the release bars of the top and the package of ``f7798df`` itself
 - a mirrored or rotated placement of the block
-- dynamic IR drop and current density, and the chip's drop to the M9 straps
+- dynamic IR drop and current density, and the chip's drop to the bumps
 - LVS with devices, since the kit has no LVS deck (the sign-off traces the GDS metal
   to the cells' pins, with the SRAMs as their LEF pins), and antenna, since the kit
   has no rules
 - a capture mode and fault coverage
 
 Figures on any path through an SRAM, the SRAM power and both IR drops rest on the
-SRAMs' typical-only Liberty, derated by 10% at SS and FF, so they are estimates.
+SRAMs' typical-only Liberty, with the derates above, so they are estimates.

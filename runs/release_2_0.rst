@@ -5,7 +5,7 @@ Release 2.0 registers the state RAM's read data in each bank, times the SRAMs wi
 derates from the kit cells' corner ratios, plans every scheduled clock sink on the
 balanced tree, counts the SRAMs' power once, and times scan enable to every load in
 shift. This record covers the runs that decided the layout (route-t21 to route-t28)
-and the clean-checkout release run of @REL@.
+and the clean-checkout runs of 11e48ab and f7798df.
 
 RTL and bench
 -------------
@@ -244,3 +244,87 @@ Own checks of the same run:
    reset-x:           PASS reset rcc_top: control outputs known from 0 core cycles (AXI4-Lite 16) and 0 plane cycles after the release
    latency:           latency 13 cycles, limit 16
    sram-views:        PASS 26 timing arcs equal the kit's
+
+Run of f7798df (release 2.0)
+----------------------------
+
+``make signoff`` of f7798df ran on a clean clone with an empty build folder and an empty
+HOME. Its layout is that of 11e48ab up to the ECO, which now repairs slew after setup.
+
+.. code-block:: text
+
+   SIGNOFF PASS rcc_plane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=10777 die_area_um2=4090.8 cell_area_um2=2300 power_mw=1.6033 setup_slack_ns=0.088078 hold_slack_ns=0.007043
+
+   SIGNOFF FAIL rcc_top (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=50730 die_area_um2=47550 cell_area_um2=12120 power_mw=51.498 setup_slack_ns=-0.011888 hold_slack_ns=0.010583
+   FAIL  slack        fail setup/func/SS: -0.011888 ns (at least 0), u_bank3.u_input.select_q[3]$_SDFF_PP0_/QN to
+                      u_bank3.u_post.g_ring[0].u_ring_ram.u_macro/wdata_in[9]; 2 of 31697 endpoints miss, by 0.02371 ns in all
+   PASS  electrical   13 of 13 items passed
+   PASS  ir           drop/VDD: 1.5923 % (at most 2), 11.1 mV at u_bank1_ram_clk_leaf73194; drop/VSS: 1.5777 % (at most 2)
+   PASS  mutants      all: 100.0% by the design's own bench alone; control: 95.0%
+   PASS  coverage     lines 99.9%, branches 99.7% by the design's own bench alone
+
+The slew repair fixed the net of 11e48ab, and its buffers took the margin of two paths
+into the write data of one ring RAM (the top's worst setup path had +20.2 ps in 11e48ab),
+which now miss the derated 78.6 ps setup check by
+11.9 ps at SS. Every other slack item passes, hold at FF by +10.6 ps. The fix is a
+second setup repair after the slew repair; it was not made in this session, since a
+whole run takes about 100 minutes, and the item is listed in signoff/pending.
+
+Own checks of the same run:
+
+.. code-block:: text
+
+   targets-rcc_plane: verdict: every item passed
+   targets-rcc_top:   PASS offsets/routed/SS: 672 sinks within 17.3 ps of plan (limit 20)
+                      PASS offsets/routed/FF: 672 sinks within 18.6 ps of plan (limit 20)
+                      PASS balance/SS: +14.5 ps; PASS balance/FF: -6.4 ps (limit 20)
+                      PASS hold_buffers/share: 8.19% of 12120.3 um2 of standard cells (12158 buffers, 993.2 um2), limit 10%
+                      PASS slvt_share: 4.72% of 85025 cells, limit 28%
+                      PASS utilization: 54.6%, for 52% (50 to 57% allowed)
+                      verdict: every item passed
+   flat-timing:       FAIL setup/func/SS: WNS -34.8 ps at u_bank3.u_post.g_ring[0].u_ring_ram.u_macro/wdata_in[9], TNS -82.5 ps over 4 endpoints
+                      PASS hold/func/FF: WNS 10.6 ps; PASS setup/shift/SS: WNS 309.2 ps; PASS hold/shift/FF: WNS 10.6 ps
+                      PASS scan_en_flops/shift/SS: all 29525 scan flop enable pins timed; latest 1248.4 ps from the port (setup slack 1502.4 ps)
+                      PASS scan_en_gates/shift/SS: all 246 clock gate test pins timed; latest 1120.7 ps from the port (setup slack 1506.7 ps)
+   scan-shift:        PASS scan flush: 72 chains, longest 492 flops, 644 shift cycles
+   reset-x:           PASS reset rcc_top: control outputs known from 0 core cycles (AXI4-Lite 16) and 0 plane cycles after the release
+   latency:           latency 13 cycles, limit 16
+   sram-views:        PASS 26 timing arcs equal the kit's
+
+Flat timing, on the flow's extraction and the partitions' netlists, reads the worst of
+these write-data paths 22.9 ps worse than the sign-off does, and fails on four
+endpoints there.
+
+The schedule's margin is 2.7 ps at SS and 1.4 ps at FF at its thinnest sink, no better
+than release 1.1's 0.7 and 2.1 ps. Every sink with its plan, routed offset and margin at
+both corners stands in doc/skew_schedule.tsv, written from this run.
+
+Runs on the build of 11e48ab
+----------------------------
+
+The runs below read the same RTL, benches and partition as f7798df, and the top's
+layout before its last ECO step.
+
+.. code-block:: text
+
+   signoff run signoff/rcc_plane.toml --release   SIGNOFF PASS rcc_plane: 27 passed
+   make mutant-proofs                             MUTANT PROOF PASS (equivalent and different, as expected)
+   make mutant-four-state                         FOUR-STATE PASS (4 runs)
+   make mutant-update                             MUTANT-UPDATE PASS (8 of 8 caught)
+   make ir-bumps                                  ir_top_pads: drop/VDD 1.6879 %, drop/VSS 1.903 % (at most 2)
+   make sram-views                                PASS 26 timing arcs equal the kit's
+   make throughput                                PASS throughput from 1.0000 to 1.0000 over depths
+   make handoff RUN_NAME=signoff-11e48ab          22 files, manifest not dirty
+   make accept                                    22 of 23; FAIL model/rcc_top/SS (4 AXI4-Lite valid figures)
+   make accept-bad                                5 of 5 broken packages caught
+
+``signoff run --release`` of ``rcc_top`` was started and stopped, since that top fails
+``electrical``; it was not run on f7798df either. Not run for release 2.0: the release
+bars of the top, and the package and acceptance of f7798df itself.
+
+Release 1.1 against release 2.0
+-------------------------------
+
+The doc/release-2.0.rst table compares the two, with the top's figures of f7798df.

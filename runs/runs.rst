@@ -344,6 +344,24 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - not kept
      - 0
      - 12,128.8
+   * - route-t29, make signoff of 11e48ab from a clean checkout (route-t21's clock structure)
+     - rcc_top
+     - GDS; whole sign-off (electrical fails on one net) and hand-off
+     - +20.2 (sign-off)
+     - 0
+     - +10.6
+     - not kept
+     - 0
+     - 12,115
+   * - route-t30, make signoff of f7798df, slew repair in the ECO
+     - rcc_top
+     - GDS; whole sign-off (slack fails on two endpoints)
+     - -11.9 (sign-off)
+     - -23.7
+     - +10.6
+     - not kept
+     - 0
+     - 12,120
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them. first_pass.rst covers the route runs, closure.rst the runs

@@ -16,67 +16,73 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-**Release 1.1** is the design at commit `931f2d0`. The figures below come from one
-`make signoff` run of that commit, from a clean checkout with an empty build folder
-and an empty HOME, and from the hand-off package of the same run. The run is recorded in
-runs/release_1_1.rst, and doc/release-1.1.rst says what changed since release 1.0 and
-what stays open.
+**Release 1.1** (commit `931f2d0`) is the signed-off release. **Release 2.0** is not
+signed off yet. Its candidate, commit `f7798df`, registers the state RAM's read data in
+each bank, times the SRAMs with derates from the kit cells' own corner ratios, plans
+every scheduled clock sink on the balanced tree, counts the SRAMs' power once, and times
+scan enable to every load in shift. The figures below come from the `make signoff` runs
+of `f7798df` and of `11e48ab` before it, each from a clean checkout with an empty build
+folder and an empty HOME (runs/release_2_0.rst); doc/release-2.0.rst says what changed
+since release 1.1 and what stays open.
 
-- **SIGNOFF PASS** at both levels: `rcc_plane` (26 checks) and `rcc_top` (28 checks).
-- Every project check of `make signoff` passes: both levels' targets, with every one
-  of the 672 scheduled sinks within plan at SS and at FF; flat timing across the levels
-  in both modes at SS and FF, with no unclocked or unconstrained endpoint; scan shift
-  through all 72 chains; the four-state reset; and the latency (12 cycles).
-- `make accept` passes 22 of its 23 checks on the package; every timing check of both
-  levels agrees with the sign-off within 2 ps. The timing model of `rcc_top` at SS asks
-  7.3 ps more setup than the netlist on `s_axi_arvalid` and 7.1 ps on `s_axi_awvalid`,
-  beyond the 5 ps tolerance. The model errs on the safe side; the cause lies inside the
-  layout tool's model writer and is still not found (runs/analyses.rst).
-- Open, in signoff/pending with figure and cause:
-  - The model mismatch above.
-  - One `tool:` row: at the top the sign-off command times the plane ports from the
-    pin's edge, as its notes document, and cannot express a budget counted from
-    registers inside a hardened block. `make flat-timing` and `make plane-window`
-    stand in (doc/integration.rst, Plane port window). Tried again on this run with
-    sign-off 1.6d.
-  - Two risks from the integration analyses (runs/analyses.rst): with the SRAM delays
-    scaled by the kit cells' own corner ratios the state RAM read fails setup at SS by
-    up to 50.2 ps (fix: a register on its read data, not made); and fed from a 50 um
-    bump grid instead of along every M9 strap, the top's drop exceeds 2% (VSS 5.65% as
-    points, 3.20% as pads).
-- Not run on release 1.1: `signoff run --release`, `make mutant-proofs` and `make
-  mutant-four-state` (all three passed on release 1.0, whose RTL and bench are the same).
+- `rcc_plane`: **SIGNOFF PASS** (26 checks) in both runs, and at the release bars
+  (`signoff run --release`, 27 checks) on the run of `11e48ab`.
+- `rcc_top`: SIGNOFF FAIL in both runs, on one check each. The run of `11e48ab` failed
+  `electrical` on the slew of one net (413 ps against 320 ps) and passed every slack
+  item (setup +20.2 ps at SS, hold +10.6 ps at FF). `f7798df` repairs slew in the ECO,
+  passes `electrical`, and fails `slack` by 11.9 ps at SS on two ring RAM write-data
+  pins, where the slew repair's buffers took the margin (signoff/pending,
+  top-sram-write-setup). A second setup repair after the slew repair is the next step.
+- The project checks of `make signoff` on `f7798df`: both levels' targets pass, with
+  all 672 scheduled sinks within 17.3 ps of plan at SS and 18.6 ps at FF; scan shift
+  through all 72 chains, the four-state reset, the latency (13 cycles) and the SRAM
+  views pass; flat timing fails setup at SS by 34.8 ps on the same SRAM write-data pins
+  as the sign-off, and passes every other item, scan enable included. On `11e48ab`
+  every project check passed, flat setup at SS by +11.1 ps.
+- On the package of `11e48ab`, `make accept` passes 22 of 23 checks; the top's timing
+  model at SS again differs from the netlist on the AXI4-Lite valid inputs
+  (accept-model-axi). `make accept-bad`, `make mutant-proofs`, `make mutant-four-state`,
+  `make mutant-update` (8 of 8 caught) and `make ir-bumps` (1.69% and 1.90% with 25 um
+  pads on the plan's 50 um bumps) pass there.
+- Not run: `signoff run --release` of `rcc_top`, and the package and its acceptance of
+  `f7798df` itself.
 
-**Release 1.0** stays buildable from its commit `dd9ba68` (`git checkout dd9ba68`, then
-`make signoff`); doc/release-1.0.rst and runs/signoff_run.rst record it.
+**Release 1.1** is commit `931f2d0` and **release 1.0** is commit `dd9ba68`. Each
+stays buildable from its commit: `git checkout 931f2d0` (or `dd9ba68`), then
+`make signoff` with an empty build folder. doc/release-1.1.rst with
+runs/release_1_1.rst, and doc/release-1.0.rst with runs/signoff_run.rst, record them.
 
 ## Targets and results
 
+Figures from the `make signoff` run of `f7798df` unless a cell names `11e48ab`.
+
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
-| Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 47,985 synthesized, own | sign-off `size` |
-| Setup, both modes, SS, TT and FF | met | +54.2 ps | +39.2 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | met | +10.0 ps | +9.0 ps | sign-off `slack` |
-| Flat timing across the levels | met, every endpoint constrained | | setup +31.2 ps (SS), hold +10.9 ps (FF); shift setup +305.8 ps (SS) | `make flat-timing` |
-| Skew at unscheduled sinks | at most 100 ps | 8.9 ps | 38.5 ps (core_clk, SS) | `make targets-*` |
-| Insertion from the top pin | 600 ps (cfg_clk 420) | 178.9 ps | 392.6 ps core, 385.6 ps cfg_clk, 223.2 ps plane | `make targets-*` |
-| core_clk and cfg_clk sinks balanced | within 20 ps | | +12.7 ps (SS), -7.8 ps (FF) | `make targets-rcc_top` |
-| Scheduled offsets, routed against plan | within 20 ps | none scheduled | all 672 sinks within 19.3 ps at SS and 17.9 ps at FF; SRAM pins -79.3 to -73.3 ps (SS), -48.7 to -42.1 ps (FF) for -60 | `make targets-rcc_top` |
-| Hold-buffer share of cell area | 8% / 10% | 2.35% | 7.97% | `make targets-*` |
-| SLVT share of cells | at most 28% | 0.51% | 4.37% | `make targets-*` |
-| Utilization | 60% / 52% | 58.4% | 51.5% | `make targets-*` |
-| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.10% VDD, 0.13% VSS | 1.46% VDD, 1.54% VSS | sign-off `ir` |
-| Static IR drop, 50 um bumps (analysis) | 2% at the top | | 5.14% VDD, 5.65% VSS as points; 1.86%, 3.20% as 25 um pads (open, risk) | `make ir-bumps` |
-| Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
+| Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 50,730 synthesized, own | sign-off `size` |
+| Setup, both modes, SS, TT and FF | met | +88.1 ps | **-11.9 ps** at SS on 2 endpoints (+20.2 ps in `11e48ab`) | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | met | +7.0 ps | +10.6 ps | sign-off `slack` |
+| Flat timing across the levels | met, every endpoint constrained | | **setup -34.8 ps (SS)** at the same SRAM pins (+11.1 ps in `11e48ab`); hold +10.6 ps (FF); shift setup +309.2 ps (SS) | `make flat-timing` |
+| Scan enable, port to farthest load, SS | within the shift cycle | | 1,248.4 ps to the farthest flop, 1,120.7 ps to the farthest gate, setup slack +1,502.4 ps | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 10.5 ps | 39.5 ps (core_clk, SS) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 182.2 ps | 365.0 ps core, 357.4 ps cfg_clk, 225.1 ps plane | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | +14.5 ps (SS), -6.4 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | all 672 sinks planned at 0 ps, within 17.3 ps at SS and 18.6 ps at FF (margin 2.7 and 1.4 ps) | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.21% | 8.19% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.54% | 4.72% | `make targets-*` |
+| Utilization | 60% / 52% | 58.8% | 54.6% | `make targets-*` |
+| Power, workload | | 1.60 mW | 51.5 mW with the partitions | sign-off `power` |
+| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.09% VDD, 0.11% VSS | 1.59% VDD, 1.58% VSS | sign-off `ir` |
+| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.69% VDD, 1.90% VSS (`11e48ab`) | `make ir-bumps` |
+| Slew, capacitance, fanout | within limits | met | met (one net over in `11e48ab`) | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
-| Scan chains | at most 500 flops | 10 chains, 408 at most | 72 chains, 449 at most | `make scan-shift` |
-| Control outputs known after reset | yes | from the release | from the release, AXI4-Lite from cycle 16 | `make reset-x` |
+| Scan chains | at most 500 flops | 10 chains | 72 chains, 492 at most (`11e48ab`) | `make scan-shift` |
+| Control outputs known after reset | yes | from the release | from the release, AXI4-Lite from cycle 16 (`11e48ab`) | `make reset-x` |
 | Posted completions a cycle | at least 0.995 | | 1.000 | bench `+test=workload` |
-| Latency, FIFO read port to east pins | at most 16 cycles | | 12 cycles | `make latency` |
+| Latency, FIFO read port to east pins | at most 16 cycles | | 13 cycles | `make latency` |
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.9%, 99.7% | sign-off `coverage` |
-| Mutants caught (all, control) | 85%, 70% | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Mutants caught (all, control), by the design's own bench | 85%, 70% | 86.7%, 100% | 100%, 95% | sign-off `mutants` |
 | Outline | fixed at RTL freeze | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | sign-off `goals` |
-| Hand-off acceptance | every check | | 22 of 23 (model at SS, above) | `make accept` |
+| Hand-off acceptance | every check | | 22 of 23 (model at SS, `11e48ab`) | `make accept` |
 
 ## Using the repository
 
