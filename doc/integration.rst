@@ -780,7 +780,10 @@ release 1.1 package ruled out a writer that pairs the latest data with the earli
 clock of the registers (the integration analyses record), and the views are written
 one corner a session from constraints without driving cells, so the cause inside the
 layout tool's model writer is still not found. The item is open in signoff/pending.
-``make accept-bad`` failed each of its five broken copies, as it must.
+``make accept-bad`` failed each of its five broken copies, as it must. The package of
+``f7798df`` gave the same result: 22 of 23 checks, the model's figures within 0.1 ps of
+those above, and the top's timing equal to its sign-off's (setup -11.89 ps at func SS,
+the open miss of that run).
 
 What was run and what was not
 -----------------------------

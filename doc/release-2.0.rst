@@ -59,10 +59,13 @@ buffering moved two paths into a ring RAM's write data to -11.9 ps at SS against
    f7798df  SIGNOFF FAIL rcc_top (not signed off): 27 passed; failed: slack
             fail setup/func/SS: -0.011888 ns, u_bank3.u_input.select_q[3] to u_bank3.u_post.g_ring[0].u_ring_ram.u_macro/wdata_in[9]; 2 of 31697 endpoints miss
 
-The hand-off package and its acceptance, the release bars of the partition, the mutant
-targets and the bump-fed drop come from the run of ``11e48ab``. The partition is the
-same layout in both runs, and the mutant targets read only the RTL and the benches,
-which are the same. The top's figures in the table below are those of ``f7798df``.
+After ``make signoff`` of ``f7798df``, its package collected 22 files under a
+manifest that names that commit, ``make accept`` passed 22 of 23 checks (the top's timing model at SS, as in
+releases 1.0 and 1.1), ``make accept-bad`` caught all 5 broken packages, and
+``make mutant-proofs``, ``make mutant-four-state`` and ``make mutant-update`` passed.
+The release bars of the partition and the bump-fed drop come from the run of
+``11e48ab``, whose partition is the same layout. The top's figures in the table below
+are those of ``f7798df``.
 
 .. list-table:: Release 1.1 against release 2.0
    :header-rows: 1
@@ -132,8 +135,8 @@ What stays open
   write-data pins (signoff/pending, top-sram-write-setup). A second setup repair after
   the ECO's slew repair is the fix, not yet made or run. Until the top signs off, the
   SRAM derates are not signed off either (sram-corner-views).
-- The release bars of the top (``signoff run --release``) and the package and its
-  acceptance of f7798df itself were not run.
+- The release bars of the top (``signoff run --release``) were not run; they would fail
+  on the same slack.
 - The top's timing model at SS still asks more setup and hold than the netlist on the
   AXI4-Lite valid inputs (accept-model-axi); its cause is not found.
 - The sign-off cannot express the plane ports' budgets counted from registers inside

@@ -316,13 +316,26 @@ layout before its last ECO step.
    make ir-bumps                                  ir_top_pads: drop/VDD 1.6879 %, drop/VSS 1.903 % (at most 2)
    make sram-views                                PASS 26 timing arcs equal the kit's
    make throughput                                PASS throughput from 1.0000 to 1.0000 over depths
-   make handoff RUN_NAME=signoff-11e48ab          22 files, manifest not dirty
+   make handoff RUN_NAME=signoff-11e48ab          22 files, manifest names commit 11e48ab
    make accept                                    22 of 23; FAIL model/rcc_top/SS (4 AXI4-Lite valid figures)
    make accept-bad                                5 of 5 broken packages caught
 
 ``signoff run --release`` of ``rcc_top`` was started and stopped, since that top fails
-``electrical``; it was not run on f7798df either. Not run for release 2.0: the release
-bars of the top, and the package and acceptance of f7798df itself.
+``electrical``, and was stopped on f7798df too, whose top fails ``slack``.
+
+On the build of f7798df, after its ``make signoff``:
+
+.. code-block:: text
+
+   make handoff RUN_NAME=signoff-f7798df          22 files, manifest names commit f7798df
+   make accept                                    22 of 23; FAIL model/rcc_top/SS: s_axi_arvalid setup: netlist -12.6 ps, model -5.6 ps;
+                                                  s_axi_awvalid hold: netlist 213.4 ps, model 221.6 ps; s_axi_awvalid setup: -2.5, 5.5 ps;
+                                                  s_axi_wvalid setup: 22.3, 28.9 ps
+                                                  PASS timing/rcc_top/func/SS: setup -11.89 ps against sign-off -11.89 ps
+   make accept-bad                                5 passed, 0 failed
+   make mutant-proofs                             MUTANT PROOF PASS (equivalent and different, as expected)
+   make mutant-four-state                         FOUR-STATE PASS
+   make mutant-update                             MUTANT-UPDATE PASS (8 of 8 caught)
 
 Release 1.1 against release 2.0
 -------------------------------

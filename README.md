@@ -39,13 +39,13 @@ since release 1.1 and what stays open.
   views pass; flat timing fails setup at SS by 34.8 ps on the same SRAM write-data pins
   as the sign-off, and passes every other item, scan enable included. On `11e48ab`
   every project check passed, flat setup at SS by +11.1 ps.
-- On the package of `11e48ab`, `make accept` passes 22 of 23 checks; the top's timing
-  model at SS again differs from the netlist on the AXI4-Lite valid inputs
-  (accept-model-axi). `make accept-bad`, `make mutant-proofs`, `make mutant-four-state`,
-  `make mutant-update` (8 of 8 caught) and `make ir-bumps` (1.69% and 1.90% with 25 um
-  pads on the plan's 50 um bumps) pass there.
-- Not run: `signoff run --release` of `rcc_top`, and the package and its acceptance of
-  `f7798df` itself.
+- On the package of `f7798df` (and of `11e48ab`), `make accept` passes 22 of 23 checks;
+  the top's timing model at SS again differs from the netlist on the AXI4-Lite valid
+  inputs (accept-model-axi). `make accept-bad` (5 of 5), `make mutant-proofs`,
+  `make mutant-four-state` and `make mutant-update` (8 of 8 caught) pass on `f7798df`;
+  `make ir-bumps` gives 1.69% and 1.90% with 25 um pads on the plan's 50 um bumps on the
+  build of `11e48ab`.
+- Not run: `signoff run --release` of `rcc_top`, which would fail on the same slack.
 
 **Release 1.1** is commit `931f2d0` and **release 1.0** is commit `dd9ba68`. Each
 stays buildable from its commit: `git checkout 931f2d0` (or `dd9ba68`), then
@@ -82,7 +82,7 @@ Figures from the `make signoff` run of `f7798df` unless a cell names `11e48ab`.
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.9%, 99.7% | sign-off `coverage` |
 | Mutants caught (all, control), by the design's own bench | 85%, 70% | 86.7%, 100% | 100%, 95% | sign-off `mutants` |
 | Outline | fixed at RTL freeze | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | sign-off `goals` |
-| Hand-off acceptance | every check | | 22 of 23 (model at SS, `11e48ab`) | `make accept` |
+| Hand-off acceptance | every check | | 22 of 23 (model at SS) | `make accept` |
 
 ## Using the repository
 
