@@ -179,7 +179,8 @@ power of the workload (see Power), at TT, with each supply pin of the level fed 
 an ideal source along its length. Fed instead from the plan's 50 um bump grid per rail
 (``VSS`` offset by 25 um), each bump a 25 um pad on the M9 straps under it, the top reads
 1.69% (``VDD``) and 1.90% (``VSS``), within its 2%, worst at the SRAM clock leaves of
-banks 1 and 2 (``make ir-bumps`` on the build of the make signoff run of 11e48ab). The
+banks 1 and 2 (``make ir-bumps`` on the build of the make signoff runs of ``11e48ab``
+and ``f7798df``, which agree). The
 chip may therefore feed the block from bumps on that grid, with pads of that size or
 larger; it need not feed each M9 strap along its length. The chip's drop down to the
 bumps adds to the block's. Fed as single points on one strap each, the same bumps read

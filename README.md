@@ -42,9 +42,8 @@ since release 1.1 and what stays open.
 - On the package of `f7798df` (and of `11e48ab`), `make accept` passes 22 of 23 checks;
   the top's timing model at SS again differs from the netlist on the AXI4-Lite valid
   inputs (accept-model-axi). `make accept-bad` (5 of 5), `make mutant-proofs`,
-  `make mutant-four-state` and `make mutant-update` (8 of 8 caught) pass on `f7798df`;
-  `make ir-bumps` gives 1.69% and 1.90% with 25 um pads on the plan's 50 um bumps on the
-  build of `11e48ab`.
+  `make mutant-four-state` and `make mutant-update` (8 of 8 caught) pass on `f7798df`,
+  and `make ir-bumps` gives 1.69% and 1.90% with 25 um pads on the plan's 50 um bumps.
 - Not run: `signoff run --release` of `rcc_top`, which would fail on the same slack.
 
 **Release 1.1** is commit `931f2d0` and **release 1.0** is commit `dd9ba68`. Each
@@ -72,7 +71,7 @@ Figures from the `make signoff` run of `f7798df` unless a cell names `11e48ab`.
 | Utilization | 60% / 52% | 58.8% | 54.6% | `make targets-*` |
 | Power, workload | | 1.60 mW | 51.5 mW with the partitions | sign-off `power` |
 | Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.09% VDD, 0.11% VSS | 1.59% VDD, 1.58% VSS | sign-off `ir` |
-| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.69% VDD, 1.90% VSS (`11e48ab`) | `make ir-bumps` |
+| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.69% VDD, 1.90% VSS | `make ir-bumps` |
 | Slew, capacitance, fanout | within limits | met | met (one net over in `11e48ab`) | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
 | Scan chains | at most 500 flops | 10 chains | 72 chains, 492 at most (`11e48ab`) | `make scan-shift` |
