@@ -337,6 +337,7 @@ On the build of f7798df, after its ``make signoff``:
    make mutant-four-state                         FOUR-STATE PASS
    make mutant-update                             MUTANT-UPDATE PASS (8 of 8 caught)
    make ir-bumps                                  ir_top_pads: drop/VDD 1.6879 %, drop/VSS 1.903 % (at most 2)
+   signoff run signoff/rcc_plane.toml --release   SIGNOFF PASS rcc_plane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
 Release 1.1 against release 2.0
 -------------------------------

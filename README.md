@@ -26,7 +26,7 @@ folder and an empty HOME (runs/release_2_0.rst); doc/release-2.0.rst says what c
 since release 1.1 and what stays open.
 
 - `rcc_plane`: **SIGNOFF PASS** (26 checks) in both runs, and at the release bars
-  (`signoff run --release`, 27 checks) on the run of `11e48ab`.
+  (`signoff run --release`, 27 checks) on `f7798df`.
 - `rcc_top`: SIGNOFF FAIL in both runs, on one check each. The run of `11e48ab` failed
   `electrical` on the slew of one net (413 ps against 320 ps) and passed every slack
   item (setup +20.2 ps at SS, hold +10.6 ps at FF). `f7798df` repairs slew in the ECO,
