@@ -12,15 +12,16 @@ grid, L10 to L14 from the closure runs and the hand-off, M1 to M6 from the readi
 release 1.0 as chip integration would read it, against its run records, N1 to N5 from
 the reading of release 1.1 the same way, N6 to N10 from the review of the plan's
 changes for release 2.0 (the registered state read, the SRAM derates and the skew
-schedule), and W1 to W4 from the reading of the release 2.0 candidate f7798df against
-its run records.
+schedule), W1 to W4 from the reading of the release 2.0 candidate f7798df against
+its run records, and X1 to X5 from the reading of the release 2.0 landing against its
+records.
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
 checks and the groups of the sign-off. Results quoted for a fix or its coverage are
 from the make signoff run of dd9ba68 unless the row names another run; rows M1 to M6
 quote the make signoff run of 931f2d0 (release 1.1), and rows N1 to N10 the make signoff
-run of 11e48ab (and f7798df where a row says so) (release 2.0), and rows W1 to W4 the runs
-that they name. A failing case
+run of 11e48ab (and f7798df where a row says so) (release 2.0), and rows W1 to W4 and X1
+to X5 the runs that they name. A failing case
 is given as it was found, in an earlier run.
 
 .. list-table::
@@ -379,3 +380,8 @@ is given as it was found, in an earlier run.
      - minor
      - The power view drops every internal-power and leakage group and sets each macro's leakage to 0, so the specification's figure alone stands. Its 26 timing arcs and every other attribute equal the kit's.
      - ``make sram-views`` and ``make sram-views-bad`` (four damaged views fail); the run of 91b7dfd: 49.63 mW for the top with its partitions (51.50 mW in f7798df), the sign-off's drop 1.43% and 1.32%, ``make ir-bumps`` 1.48% and 1.61%
+   * - X1
+     - The README and the release note called release 2.0 the signed-off release, while its own ``make signoff`` run failed ``make targets-rcc_top`` (143 loop registers of bank 2 at +33.7 ps at SS and +28.9 ps at FF, against 20 ps), and that miss was not in signoff/pending, which held two other rows with run histories in them. ``make accept`` passed 22 of 23.
+     - serious
+     - The README, the release note and the integration notes say that release 2.0 passes the sign-off at both levels but is not signed off, since the design counts as signed off only when the whole ``make signoff`` run passes, and that its package fails one acceptance check. The schedule miss stands in signoff/pending as ``top-scheduled-offsets`` with its figure and cause; each row is one or two sentences, and the rows' histories moved to the release 2.0 run record (Pending rows at release 2.0).
+     - reading of the README, doc/release-2.0.rst, the integration notes and signoff/pending against the release 2.0 run record; ``signoff lock``

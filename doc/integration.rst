@@ -850,8 +850,10 @@ project's own checks:
        power or leakage.
 
 The run's one failure is ``make targets-rcc_top``, so ``make signoff`` ended with an
-error although both levels signed off. Its package passed 22 of the 23 acceptance
-checks (see Acceptance of the package). These were not run, or not judged:
+error although both levels passed the sign-off command. The design counts as signed off
+only when that whole run passes, so release 2.0 passes the sign-off at both levels but is
+not signed off. Its hand-off package fails one acceptance check: it passed 22 of the 23
+(see Acceptance of the package). These were not run, or not judged:
 
 - the release bars of both levels, which the sign-off's release runs after
   ``make signoff`` judge and which these notes do not quote

@@ -3,7 +3,12 @@ Archway-RCC release 2.0
 
 Release 2.0 is the receive completion coalescer as built from commit ``91b7dfd``: one
 ``rcc_top`` with four ``rcc_plane`` partitions and 20 SRAM macros, on ASAP7, for
-900 MHz at the slow corner (SS, 0.63 V, 100 C). Both levels are signed off. Every figure
+900 MHz at the slow corner (SS, 0.63 V, 100 C). Both levels pass the sign-off command,
+at the release bars too, but release 2.0 is not signed off: its ``make signoff`` run
+fails on the project's own target for the scheduled clock offsets (``make
+targets-rcc_top``: 143 update-loop registers of bank 2 at +33.7 ps from plan at SS and
++28.9 ps at FF, against 20 ps), and the design counts as signed off only when that whole
+run passes. Its hand-off package passes 22 of the 23 acceptance checks. Every figure
 here comes from one ``make signoff`` run of that commit, from a clean checkout with an
 empty build folder and an empty HOME, from the hand-off package that ``make handoff``
 collected from the same run, and from the runs and analyses made on its build (the

@@ -840,3 +840,39 @@ Power with the SRAM views that carry no internal power or leakage is 49.63 mW fo
 top with its partitions (51.50 mW in f7798df, whose views kept 128.9 uW of leakage and
 the pins' energy in each macro) and 1.60 mW for each partition; the sign-off's drop is
 1.43% on VDD and 1.32% on VSS, and fed from the plan's 50 um bumps as 25 um pads (``make ir-bumps``) 1.48% and 1.61%.
+
+Pending rows at release 2.0
+---------------------------
+
+The rows of signoff/pending as they stood after the release 2.0 run, with their history. The list
+now keeps one or two sentences a row, and these records stand here.
+
+``plane-budgets-top``
+tool: at the top every plane-clock register lies inside a partition's timing view, so
+the sign-off's budget helper (at_mean_arrival) finds no register to take the mean
+arrival from, and the effective constraints give the plane inputs and the plane chains'
+scan_in their budgets from the clock's edge at the pin with no reference pin, while the
+core_clk inputs carry one; a budget counted from registers inside a hardened block is
+what the sign-off cannot express. What it does is as its level notes document: it times
+the top's plane ports from the pin's edge and does not judge flat timing or whether the
+two levels' budgets match. The layout meets both references: hold from the pin's edge
+(the top's plane-input hold buffers) and setup from the partition registers' mean; make
+flat-timing stands in for the check across the levels (func setup at SS +33.7 ps in the
+make signoff run of 91b7dfd) and make plane-window gives the chip's window (its plane
+register from 21.6 ps before to 154.4 ps after the pin's edge at FF in the same run,
+integration notes, Plane port window); tried again on route-t40 and on the make signoff
+run of 91b7dfd with sign-off 1.6d, whose effective constraints still give plane_valid0
+and plane_data0 450 ps from the pin's edge with no reference pin
+
+``accept-model-axi``
+make accept fails model/rcc_top/SS on the package of the make signoff run of 91b7dfd
+(release 2.0), as on those of releases 1.0 and 1.1 and of the 2.0 candidates: 2 of 1,020
+port figures lie outside 5 ps or 3%, both on AXI4-Lite valid inputs, which reach several
+capture registers: s_axi_awvalid hold (netlist 246.5 ps, model 255.1 ps) and
+s_axi_wvalid setup (netlist -13.9 ps, model -8.2 ps); FF passes (largest difference 3.6
+ps) and every timing check of both levels agrees with the sign-off within 0.01 ps; make
+model-margins on the same run again rules out a writer that pairs the latest data with
+the earliest clock of the registers, and the model was written one corner a session from
+constraints without driving cells, as the sign-off's notes ask; the cause inside the
+layout tool's model writer is not found; the model asks more setup and more hold than
+the netlist, so it errs on the safe side

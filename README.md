@@ -16,7 +16,11 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-**Release 2.0** (commit `91b7dfd`) is the signed-off release. It registers the state
+**Release 2.0** (commit `91b7dfd`) passes the sign-off at both levels but is not signed
+off: by the specification's rule a design is signed off only when its whole `make
+signoff` run passes, and that run of `91b7dfd` fails on the project's own target for the
+scheduled clock offsets (`make targets-rcc_top`, below). Its hand-off package also fails
+one acceptance check (`make accept`, 22 of 23). Release 2.0 registers the state
 RAM's read data and the ring RAM's write data beside the macros, times the SRAMs with
 derates from the kit cells' own corner ratios, plans every scheduled clock sink on the
 balanced tree from all four SRAM port classes, counts the SRAMs' power once, times scan
@@ -123,7 +127,7 @@ results of the release package.
 
 ## Documents
 
-- doc/release-2.0.rst: what changed since release 1.1, what release 2.0 is signed off at, and what stays open.
+- doc/release-2.0.rst: what changed since release 1.1, what release 2.0 passes and fails, and what stays open.
 - doc/release-1.1.rst: what changed since release 1.0, what release 1.1 is signed off at, and what stays open.
 - doc/release-1.0.rst: what release 1.0 holds, what it meets and what stays open.
 - doc/plan.rst: the specification, with the floorplan, clocking, skew schedule and budgets.
