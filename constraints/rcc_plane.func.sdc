@@ -5,6 +5,11 @@ set_clock_uncertainty -setup 33.333 [get_clocks core_clk]
 set_clock_uncertainty -setup 38.4 [get_clocks plane_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK SLEW
+# The specification's 60 ps at register clock pins, held on every pin of every clock tree at every corner, so
+# that the tree is built to it at SS.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Functional mode holds scan shift and the test clock select off.
 set_case_analysis 0 [get_ports test_mode]

@@ -4,6 +4,11 @@ create_clock -name plane_clk -period 5000 [get_ports plane_clk]
 set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK SLEW
+# The specification's 60 ps at register clock pins, held on every pin of every clock tree at every corner, so
+# that the tree is built to it at SS.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
 # Scan shift: the test clock select is on and every chain shifts. Scan enable is not held. It is a timed input,
 # so its tree is timed to every scan flop and clock gate, and the functional paths are timed at the shift period

@@ -6,13 +6,12 @@ foreach plane {0 1 2 3} {
 
 # A flat netlist may join the levels of the hierarchy with a dot.
 set level /
-if {![llength [get_cells -quiet u_cfg_clock/u_mux/u_mux]]} { set level . }
-set cfg_root [get_pins u_cfg_clock${level}u_mux${level}u_mux/Y]
-set divider_clock [get_pins -of_objects [get_cells u_cfg_clock${level}divider_q*] -filter "is_register_clock == 1"]
+if {![llength [get_cells -quiet u_cfg_clock/u_gate/u_icg]]} { set level . }
+set cfg_root [get_pins u_cfg_clock${level}u_gate${level}u_icg/GCLK]
 
-# The divided clock is defined on the mux output after the divider register, because
-# the clock tree builder fails on a clock generated on a register output.
-create_generated_clock -name cfg_clk -source $divider_clock -master_clock core_clk -divide_by 2 $cfg_root
+# The clock gate passes every second core_clk pulse, so cfg_clk rises with core_clk and is high for the
+# first half of every second core cycle. It is defined on the gate's output, where its tree starts.
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk -edges {1 2 5} $cfg_root
 
 # The forwarded copy at its port is the reference of the AXI4-Lite budgets.
 create_generated_clock -name cfg_clk_out -source $cfg_root -master_clock cfg_clk -divide_by 1 [get_ports cfg_clk_out]
@@ -22,8 +21,13 @@ set_clock_uncertainty -setup 66.667 [get_clocks {cfg_clk cfg_clk_out}]
 set_clock_uncertainty -setup 38.4 [get_clocks plane_clk*]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK SLEW
+# The specification's 60 ps at register clock pins, held on every pin of every clock tree at every corner, so
+# that the tree is built to it at SS.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
-# Functional mode holds scan shift off, and the clock mux selects the divided clock.
+# Functional mode holds scan shift off, and the clock gate follows its enable register.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

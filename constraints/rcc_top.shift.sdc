@@ -6,11 +6,11 @@ foreach plane {0 1 2 3} {
 
 # A flat netlist may join the levels of the hierarchy with a dot.
 set level /
-if {![llength [get_cells -quiet u_cfg_clock/u_mux/u_mux]]} { set level . }
-set cfg_root [get_pins u_cfg_clock${level}u_mux${level}u_mux/Y]
+if {![llength [get_cells -quiet u_cfg_clock/u_gate/u_icg]]} { set level . }
+set cfg_root [get_pins u_cfg_clock${level}u_gate${level}u_icg/GCLK]
 
-# In shift the clock mux passes core_clk, so cfg_clk is an undivided copy on the mux output. Paths between the
-# two are timed within one shift cycle, as functional mode times them within one core cycle.
+# In shift test_mode holds the clock gate open, so cfg_clk is an undivided copy of core_clk on the gate's output.
+# Paths between the two are timed within one shift cycle, as functional mode times them within one core cycle.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 $cfg_root
 
 # The forwarded copy at its port is the reference of the AXI4-Lite budgets.
@@ -19,10 +19,15 @@ create_generated_clock -name cfg_clk_out -source $cfg_root -master_clock cfg_clk
 set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# CLOCK SLEW
+# The specification's 60 ps at register clock pins, held on every pin of every clock tree at every corner, so
+# that the tree is built to it at SS.
+set_max_transition -clock_path 60 [all_clocks]
+
 # MODE
-# Scan shift: the clock mux passes core_clk and every chain shifts. Scan enable is not held. It is a timed input,
-# so its tree is timed to every scan flop and clock gate, and the functional paths are timed at the shift period
-# as well, as a capture at shift speed takes them.
+# Scan shift: test mode holds the configuration clock gate open and every chain shifts. Scan enable is not held.
+# It is a timed input, so its tree is timed to every scan flop and clock gate, and the functional paths are timed
+# at the shift period as well, as a capture at shift speed takes them.
 set_case_analysis 1 [get_ports test_mode]
 
 # DERATES

@@ -5,7 +5,6 @@
     "rtl/rcc_sync.sv",
     "rtl/rcc_reset_sync.sv",
     "rtl/rcc_clock_gate.sv",
-    "rtl/rcc_clock_mux.sv",
     "rtl/rcc_secded_encode.sv",
     "rtl/rcc_secded_decode.sv",
     "rtl/rcc_plane_rx.sv",
@@ -54,6 +53,7 @@
       "rtl/rcc_xbar.sv",
       "rtl/rcc_post_arbiter.sv",
       "rtl/rcc_event_arbiter.sv",
+      "rtl/rcc_axi_slice.sv",
       "rtl/rcc_axi_slave.sv",
       "rtl/rcc_regfile.sv",
       "rtl/rcc_cfg_clock.sv",

@@ -237,11 +237,12 @@ Clocks
    * - ``cfg_clk_out``
      - north edge, output
      - 2.2222 ns (450 MHz)
-     - ``core_clk`` divided by two inside the block and forwarded
+     - every second ``core_clk`` pulse through a clock gate inside the block, forwarded,
+       and high for the first half of every second core cycle (25% duty)
    * - shift mode, every clock
      - the same pins
      - 5.0 ns (200 MHz)
-     - ``test_mode`` = 1, and ``cfg_clk`` is ``core_clk`` through the test mux
+     - ``test_mode`` = 1, which holds the gate open, so ``cfg_clk`` is ``core_clk``
 
 The block needs no clock from the chip beyond these pins. It signs off with a setup
 uncertainty of 33.3 ps on ``core_clk``, 66.7 ps on ``cfg_clk`` and 38.4 ps on the
@@ -302,12 +303,15 @@ registers as routed and passes, and the same check reads the worst SRAM port pat
 Forwarded configuration clock
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``cfg_clk_out`` is ``cfg_clk`` taken from the clock mux through the ``cfg_clk`` tree to
-its pin. It rises on every second rising edge of ``core_clk``, late by the block's
-insertion. Which ``core_clk`` edge it follows is set at each core reset, because the
-divider is held at 0 from eight cycles after the reset is seen until eight cycles
-after it ends. The sign-off's timing reports of the make signoff run of ``91b7dfd``
-give its edge at the pin after the ``core_clk`` edge at the pin:
+``cfg_clk_out`` is ``cfg_clk`` taken from the configuration clock gate through the
+``cfg_clk`` tree to its pin. It rises on every second rising edge of ``core_clk`` and
+falls on the falling edge that follows, both late by the block's insertion, so it is high
+for the first half of every second core cycle (25% duty). Which ``core_clk`` edge it
+follows is set at each core reset, because the gate's enable is held at 0 from eight
+cycles after the reset is seen until eight cycles after it ends. In test mode the gate is
+held open and ``cfg_clk_out`` is ``core_clk``. The sign-off's timing reports of the make
+signoff run of ``91b7dfd``, made with the divider and test mux that the gate has since
+replaced, give its edge at the pin after the ``core_clk`` edge at the pin:
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +335,8 @@ writer leaves out the arc of an output that carries only a generated clock, so t
 flow adds a rising-edge arc from ``core_clk`` to ``cfg_clk_out`` to each corner's
 Liberty, measured on the routed layout at that corner (a comment in the Liberty says
 so). A chip timer that reads the Liberty view defines ``cfg_clk_out`` as a clock
-generated from ``core_clk``, divided by two, at the block's pin.
+generated from ``core_clk`` with its edges 1, 2 and 5 (``-edges {1 2 5}``), at the block's
+pin.
 
 Resets
 ------
@@ -555,8 +560,9 @@ scan flop's enable pin and every clock gate's test pin. The chip must bring a ch
 ``scan_en`` to the pin within 2,000 ps of the mean ``core_clk`` arrival. The functional
 paths are timed in shift as well, at the shift period. The hand-off SDC of shift mode
 is the same set. ``scan_in[N]`` and ``scan_out[N]`` are the two ends of
-chain N, and the clock gates take ``scan_en`` on their test enable. The
-``cfg_clk`` divider register is not scanned.
+chain N, and the clock gates take ``scan_en`` on their test enable, except the ``cfg_clk``
+gate, which takes ``test_mode``. Its enable register and reset hold chain are not
+scanned.
 
 .. list-table::
    :header-rows: 1

@@ -98,8 +98,8 @@ Ports
      - out
      - 1
      - 
-     - Forwarded 450 MHz configuration clock. Every AXI4-Lite signal is launched and
-       captured on its rising edge.
+     - Forwarded 450 MHz configuration clock (see Configuration clock). Every AXI4-Lite
+       signal is launched and captured on its rising edge.
    * - ``s_axi_*``
      - 
      - 
@@ -220,6 +220,27 @@ port sustains one completion a cycle.
 ``evt_valid`` and ``evt_ready`` follow the same rules, with ``evt_queue`` and
 ``evt_cause`` held while ``evt_valid`` is high.
 
+Configuration clock
+-------------------
+
+The AXI4-Lite slave and the registers run on ``cfg_clk``, which is ``core_clk`` with every
+second pulse removed, and ``cfg_clk_out`` is its forwarded copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``cfg_clk`` and ``cfg_clk_out``
+   * - Functional, ``test_mode`` = 0
+     - Rise with every second rising edge of ``core_clk`` and fall with the next falling
+       edge, so they are high for the first half of every second core cycle. The period
+       is 2.2222 ns (450 MHz) and the duty cycle 25%.
+   * - Test, ``test_mode`` = 1
+     - ``core_clk``
+
+Which ``core_clk`` edges the configuration clock follows is set at each core reset (see
+Resets).
+
 Posting rules
 -------------
 
@@ -328,11 +349,36 @@ queue. Two rules recover it.
 Register access
 ---------------
 
-The slave takes one write and one read at a time. A write needs both the address and
-the data phase, in either order or together. Reads and writes are independent. Every
-register is 32 bits wide, at a word-aligned address. ``s_axi_wstrb`` enables bytes of
-a read-write register. An unmapped address, or a write to a read-only register, gives
-SLVERR (2'b10) with no effect, and an unmapped read returns zero data.
+Each of the five AXI4-Lite channels passes through a register slice at the pins, so every
+input is captured by a register and every output comes from one. The handshakes are the
+standard ones: a valid stays high, with its payload unchanged, until the cycle with ready
+high, and ready may be low for any time. A slice has room for two transfers and takes one
+in every ``cfg_clk_out`` cycle while it has room, so transfers can follow back to back.
+Each channel takes one ``cfg_clk_out`` cycle more than a slave without slices, so an access
+takes two more in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - From the ``cfg_clk_out`` edge that takes
+     - To the edge on which rises
+     - Cycles
+   * - Write
+     - the later of the address and data phases
+     - ``s_axi_bvalid``
+     - 3
+   * - Read
+     - the address phase
+     - ``s_axi_rvalid``
+     - 3
+
+The slave carries out one write and one read at a time, and the slices hold further
+requests until there is room. A write needs both the address and the data phase, in
+either order or together. Reads and writes are independent, and each completes in the
+order taken. Every register is 32 bits wide, at a word-aligned address. ``s_axi_wstrb``
+enables bytes of a read-write register. An unmapped address, or a write to a read-only
+register, gives SLVERR (2'b10) with no effect, and an unmapped read returns zero data.
 
 .. list-table::
    :header-rows: 1

@@ -102,7 +102,7 @@ module rcc_top
   );
 
   // CONFIGURATION RESET
-  // The core reset is stretched past the restart of the divider, so the cfg synchronizer, which
+  // The core reset is stretched past the restart of cfg_clk, so the cfg synchronizer, which
   // saw the reset before cfg_clk stopped, keeps the cfg logic in reset for its first edges.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
@@ -128,7 +128,7 @@ module rcc_top
 
   assign cfg_rst_n = cfg_rst_n_sync;
 
-  // The cfg synchronizer reads X after power-up until the divider has run, so the core-side copies
+  // The cfg synchronizer reads X after power-up until cfg_clk has run, so the core-side copies
   // of the configuration also wait for the stretched reset, which is known from the first cycles.
   assign cfg_copy_rst_n = cfg_rst_n & stretch_q[STRETCH_CYCLES-1];
 

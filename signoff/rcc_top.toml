@@ -30,6 +30,14 @@ top = "rcc_update_tb"
 files = ["model/rcc_ref_model.sv", "tests/update/rcc_update_tb.sv"]
 plusargs = ["+test=distance +seed=3", "+test=distance +seed=5", "+test=rooms +seed=7", "+test=rooms +seed=12", "+test=stall +seed=1", "+test=inject +seed=1"]
 
+# AXI4-LITE BENCH
+# Requests open on every channel at once, with gaps and back-pressure, so that every register slice
+# fills its skid entry and passes transfers on consecutive edges; and a core reset amid traffic.
+[[extra_bench]]
+top = "rcc_axi_tb"
+files = ["tests/axi/rcc_axi_tb.sv"]
+plusargs = ["+test=stream +seed=1", "+test=stream +seed=2", "+test=reset +seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rcc_top.func.sdc"]

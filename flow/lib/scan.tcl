@@ -50,7 +50,9 @@ proc swap_scan_flops {enable_port exclude} {
 
 # CLOCK ROOTS
 # A flop's root is the port or cell that starts its clock, traced back through clock gates, buffers and inverters.
+# A clock gate that a level names in scan_root_gates starts a clock of its own and is a root.
 proc clock_root {inst} {
+  set root_gates [expr {[info exists ::scan_root_gates] ? $::scan_root_gates : {}}]
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
     set driver ""
@@ -70,7 +72,9 @@ proc clock_root {inst} {
     }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] && [$cell getName] in $root_gates} {
+      return [$cell getName]
+    } elseif {[string match ICG* $master]} {
       set net [[$cell findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set net [[$cell findITerm A] getNet]

@@ -80,67 +80,99 @@ proc place_column_registers {} {
   puts "column registers: $moved moved beside their ring RAM columns"
 }
 
-# CLOCK DIVIDER
-# The path from the divider register through the test mux to the cfg_clk tree is clock, and no tree step sees
-# its length. Left to placement and repair, the mux moved towards its sinks after the divider was placed, and
-# the register stood 70 um from it behind three slew buffers in route-t33, where the cfg_clk sinks landed 106 ps
-# late at SS (14.5 ps with 30 um in route-t30). The mux stands at the centre of the clock pins that it drives,
-# the register and the cells behind its output beside it, and all three stay there once legalized.
-proc place_clock_divider {} {
+# AXI4-LITE SLICES
+# Every AXI4-Lite input reaches only the registers of its channel's slice, and every output comes from one.
+# Those registers stand at the north edge beside their ports, at the mean place of the ports that they meet,
+# and keep the place that legalizing gives them.
+set axi_slice_registers {u_axi_slave.u_slice_*}
+
+proc axi_slice_neighbours {net direction depth} {
+  set found {}
+  if {$depth == 0 || $net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {($direction eq "forward" && ![$iterm isInputSignal]) || ($direction eq "back" && ![$iterm isOutputSignal])} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_register $inst]} {
+      if {[string match $::axi_slice_registers [$inst getName]]} {
+        lappend found $inst
+      }
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {($direction eq "forward" && [$term isOutputSignal]) || ($direction eq "back" && [$term isInputSignal])} {
+        lappend found {*}[axi_slice_neighbours [$term getNet] $direction [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+
+proc driven_by_tie {net depth} {
+  if {$depth == 0 || $net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [driven_by_tie [[$inst findITerm A] getNet] [expr {$depth - 1}]]
+    }
+  }
+  return 0
+}
+
+proc place_axi_slices {} {
   set block [block]
-  set mux [$block findInst u_cfg_clock.u_mux.u_mux]
-  set divider ""
-  foreach inst [$block getInsts] {
-    if {[string match u_cfg_clock.divider_q* [$inst getName]]} {
-      set divider $inst
+  set die [$block getDieArea]
+  set y [expr {[$die yMax] - [dbu 2.0]}]
+  set places [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match s_axi_* [$bterm getName]]} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
+    # The low address bits have no loads, and a response bit that is always 0 comes from a tie cell.
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    if {[driven_by_tie $net 3]} {
+      continue
+    }
+    set registers [axi_slice_neighbours $net $direction 3]
+    if {[llength $registers] == 0} {
+      error "the AXI4-Lite port [$bterm getName] reaches no slice register"
+    }
+    foreach inst [lsort -unique $registers] {
+      dict lappend places [$inst getName] $x
     }
   }
-  if {$mux eq "NULL" || $divider eq ""} {
-    error "the clock divider or its mux was not found"
+  foreach name [dict keys $places] {
+    set xs [dict get $places $name]
+    set x [expr {round([tcl::mathfunc::double [expr [join $xs +]]] / [llength $xs])}]
+    [$block findInst $name] setLocation $x $y
+    lappend ::level_locked_cells $name
   }
-
-  set sinks {}
-  foreach iterm [$mux getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend sinks [$load getInst]
-        }
-      }
-    }
-  }
-  if {[llength $sinks] == 0} {
-    error "the clock mux [$mux getName] drives no pin"
-  }
-  set x 0.0
-  set y 0.0
-  foreach inst $sinks {
-    lassign [$inst getLocation] sink_x sink_y
-    set x [expr {$x + $sink_x / double([llength $sinks])}]
-    set y [expr {$y + $sink_y / double([llength $sinks])}]
-  }
-
-  set cells [list $mux $divider]
-  foreach iterm [$divider getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $mux} {
-          lappend cells [$load getInst]
-        }
-      }
-    }
-  }
-  foreach inst $cells {
-    set x [expr {$x - [[$inst getMaster] getWidth]}]
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    lappend ::level_locked_cells [$inst getName]
-  }
-  puts "clock divider: [llength $cells] cells moved to the centre of [llength $sinks] cfg_clk sinks"
+  puts "axi slices: [dict size $places] registers moved beside their ports"
 }
 
 proc place_level_cells {} {
   place_column_registers
-  place_clock_divider
+  place_axi_slices
 }
 
 # The fences are exclusive, so a buffer that repair or the tree puts inside one would be legalized out of it,
@@ -261,9 +293,11 @@ proc settle_west_chains {} {
 }
 
 # SCAN
-# The configuration clock divider is not scanned, so the core reset alone sets its phase.
+# The configuration clock's enable and hold chain are not scanned, so the core reset alone sets its phase. Its
+# gate starts cfg_clk, whose flops shift on chain 40.
 set scan_enable scan_en
 set scan_exclude {u_cfg_clock.*}
+set scan_root_gates {u_cfg_clock.u_gate.u_icg}
 set scan_chains {
   u_cfg_clock.* {40}
   core_clk {41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67 68 69 70 71}

@@ -710,8 +710,8 @@ def chip_job(package, folder, netlist, corner, arguments):
         prefix = f"h{index}_"
         for clock, period in periods.items():
             lines.append(f"create_clock -name {prefix}{clock} -period {period} [get_ports {prefix}{clock}]")
-        # The forwarded clock follows the model's arc from core_clk.
-        lines.append(f"create_generated_clock -name {prefix}cfg_clk_out -source [get_ports {prefix}core_clk] -divide_by 2 "
+        # The forwarded clock follows the model's arc from core_clk, high in the first half of every second core cycle.
+        lines.append(f"create_generated_clock -name {prefix}cfg_clk_out -source [get_ports {prefix}core_clk] -edges {{1 2 5}} "
                      f"[get_pins {instance}/cfg_clk_out]")
         lines.append(f"set_propagated_clock [get_clocks {prefix}*]")
         for side, value, clock in uncertainties:

@@ -33,19 +33,25 @@ proc output_figure {port side} {
 }
 
 # A forwarded clock at its port, in the netlist: early and late arrival from the root clock's edge, over
-# both edges. Its fall comes from the root edge at half its period. Empty where no clock stands on the port.
+# both edges. Its fall comes from the root edge where the clock's waveform puts it, a quarter period for
+# cfg_clk_out. Empty where no clock stands on the port.
+proc fall_offset {clock} {
+  with_output_to_variable text [list report_clock_properties $clock]
+  if {![regexp -line "^[get_name $clock]\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $text -> rise fall]} { return "" }
+  return [expr {$fall - $rise}]
+}
 proc forwarded_figures {port} {
   foreach clock [all_clocks] {
     if {$port ni [lmap source [get_property $clock sources] {get_full_name $source}]} continue
     set name [get_name $clock]
     with_output_to_variable text [list report_arrival -digits 3 [get_ports $port]]
+    set fall [fall_offset $clock]
     if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> rise_early rise_late]
-        || ![regexp "\\($name v\\) r \\S+ f (\\S+):(\\S+)" $text -> fall_early fall_late]} {
+        || ![regexp "\\($name v\\) r \\S+ f (\\S+):(\\S+)" $text -> fall_early fall_late] || $fall eq ""} {
       return ""
     }
-    set half [expr {[get_property $clock period] / 2.0}]
-    set early [expr {min($rise_early, $fall_early - $half)}]
-    set late [expr {max($rise_late, $fall_late - $half)}]
+    set early [expr {min($rise_early, $fall_early - $fall)}]
+    set late [expr {max($rise_late, $fall_late - $fall)}]
     return [list [format %.3f $early] [format %.3f $late]]
   }
   return ""

@@ -7,10 +7,10 @@ foreach plane {0 1 2 3} {
 
 # A flat netlist may join the levels of the hierarchy with a dot.
 set level /
-if {![llength [get_cells -quiet u_cfg_clock/u_mux/u_mux]]} { set level . }
-set cfg_root [get_pins u_cfg_clock${level}u_mux${level}u_mux/Y]
+if {![llength [get_cells -quiet u_cfg_clock/u_gate/u_icg]]} { set level . }
+set cfg_root [get_pins u_cfg_clock${level}u_gate${level}u_icg/GCLK]
 
-# In shift the clock mux passes core_clk, so cfg_clk is an undivided copy on the mux output.
+# In shift test_mode holds the clock gate open, so cfg_clk is an undivided copy of core_clk on the gate's output.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -master_clock core_clk -divide_by 1 $cfg_root
 
 # The forwarded copy at its port is the reference of the AXI4-Lite budgets.
@@ -20,7 +20,7 @@ set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: the clock mux passes core_clk and every chain shifts.
+# Scan shift: test mode holds the configuration clock gate open and every chain shifts.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

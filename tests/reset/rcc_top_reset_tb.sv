@@ -138,7 +138,8 @@ module rcc_top_reset_tb;
   // PROMISED VALUES
   // A core reset closes the ports, drops the links and stops cfg_clk_out. The AXI4-Lite outputs are
   // checked only from the second reset on, because the first one finds no earlier cfg_clk edges.
-  // A plane reset drops its link and returns no credit. Between resets cfg_clk_out toggles every core cycle.
+  // A plane reset drops its link and returns no credit. Between resets cfg_clk_out is high in the first half of
+  // every second core cycle, so it is sampled a quarter cycle after each edge of core_clk.
   logic core_quiet = 1'b0;
   logic axi_quiet = 1'b0;
   logic cfg_running = 1'b0;
@@ -154,17 +155,29 @@ module rcc_top_reset_tb;
   endtask
 
   always @(negedge core_clk) begin
-    if (core_quiet && {cpl_valid, evt_valid, cfg_clk_out} !== 3'b000) begin
-      fail_value($sformatf("cpl_valid %b, evt_valid %b, cfg_clk_out %b during a core reset", cpl_valid, evt_valid, cfg_clk_out));
+    if (core_quiet && {cpl_valid, evt_valid} !== 2'b00) begin
+      fail_value($sformatf("cpl_valid %b, evt_valid %b during a core reset", cpl_valid, evt_valid));
     end
     if (axi_quiet && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000) begin
       fail_value($sformatf("AXI4-Lite ready or valid %b during a core reset",
                            {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}));
     end
-    if (cfg_running && (cfg_clk_out === cfg_previous || $isunknown(cfg_clk_out))) begin
-      fail_value($sformatf("cfg_clk_out is %b after %b, not toggling", cfg_clk_out, cfg_previous));
+  end
+
+  always @(posedge core_clk) begin
+    #(CORE_PERIOD_NS / 4.0);
+    if (core_quiet && cfg_clk_out !== 1'b0) begin
+      fail_value($sformatf("cfg_clk_out %b during a core reset", cfg_clk_out));
     end
-    cfg_previous <= cfg_clk_out;
+    if (cfg_running && (cfg_clk_out === cfg_previous || $isunknown(cfg_clk_out))) begin
+      fail_value($sformatf("cfg_clk_out is %b after %b in the high half of core_clk, not every second cycle", cfg_clk_out,
+                           cfg_previous));
+    end
+    cfg_previous = cfg_clk_out;
+    #(CORE_PERIOD_NS / 2.0);
+    if (cfg_running && cfg_clk_out !== 1'b0) begin
+      fail_value($sformatf("cfg_clk_out is %b in the low half of core_clk", cfg_clk_out));
+    end
   end
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane_check

@@ -30,7 +30,8 @@ foreach clock [all_clocks] {
   }
 }
 
-# A register that generates a clock, such as the configuration clock divider, belongs to the tree.
+# A register that generates a clock belongs to the tree. The configuration clock comes from a clock gate, so at
+# the top no register is one.
 set generators [dict create]
 foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} {
