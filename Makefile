@@ -374,6 +374,7 @@ clean:
 include tests/tests.mk
 include tests/netlist.mk
 include tests/targets.mk
+include tests/clock_report.mk
 include tests/analysis.mk
 include tests/mutants/mutants.mk
 include tests/mutants/update.mk

@@ -5,6 +5,7 @@ TARGETS_STA      := sta -no_init -no_splash -threads 1 -exit
 TARGETS_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 SKEW_SCHEDULE    ?= flow/rcc_top/skew_schedule.tsv
 TARGETS_OUT      ?= $(BUILD)
+TARGETS_SDC_DIR  ?= constraints
 
 rcc_plane_DEF      ?= $(BUILD)/rcc_plane/route/rcc_plane.def
 rcc_plane_NETLIST  ?= $(BUILD)/rcc_plane/route/rcc_plane.v
@@ -28,12 +29,32 @@ rcc_top_LAYOUT_LEFS   = $(CELL_LEFS) $(SRAM_LEFS) $(PLANE_LEF)
 # $(1) folder, $(2) step, $(3) command; each step leaves its log, and its status and seconds in steps.txt
 target_step = { start=$$(date +%s); $(3) > $(1)/$(2).log 2>&1; echo "$(2) $$? $$(( $$(date +%s) - start ))" >> $(1)/steps.txt; }
 
-# $(1) level, $(2) corner, $(3) Liberty, $(4) mode, $(5) SPEF of the level (the partition's goes in TARGETS_PLANE_SPEF)
+# $(1) level, $(2) corner, $(3) Liberty, $(4) mode, $(5) SPEF of the level (the partition's goes in TARGETS_PLANE_SPEF),
+# $(6) folder of the constraints if not TARGETS_SDC_DIR
 timer_inputs = TARGETS_LEVEL=$(1) TARGETS_CORNER=$(2) TARGETS_LIBS="$(3) $(SRAM_LIBS)" TARGETS_NETLISTS="$($(1)_NETLISTS)" \
-  TARGETS_SPEF=$(5) TARGETS_SDC=constraints/$(1).$(4).sdc
+  TARGETS_SPEF=$(5) TARGETS_SDC=$(or $(6),$(TARGETS_SDC_DIR))/$(1).$(4).sdc
+
+# CLOCK SLEW
+# Every pin of each clock network at every corner and mode, against the clock-path limit of the mode's constraints.
+# The sessions run one mode at a time, three corners side by side.
+CLOCK_SLEW_CORNERS := SS TT FF
+CLOCK_SLEW_MODES   := func shift
+corner_libraries = $(if $(filter SS,$(1)),$(SLOW_LIBS),$(if $(filter FF,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+# $(1) level, $(2) folder, $(3) SPEF, $(4) folder of the constraints
+define clock_slew_steps
+	@$(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),$(call target_step,$(2),slews_$(corner)_$(mode), \
+	  $(call timer_inputs,$(1),$(corner),$(call corner_libraries,$(corner)),$(mode),$(3),$(4)) TARGETS_PLANE_SPEF=$(rcc_plane_SPEF) \
+	  TARGETS_MODE=$(mode) TARGETS_OUT=$(2)/slews_$(corner)_$(mode).tsv $(TARGETS_STA) tests/targets/clock_slew.tcl) & ) wait;)
+	@$(call target_step,$(2),clock_slew,python3 tests/targets/clock_slew.py --level $(1) \
+	  $(foreach mode,$(CLOCK_SLEW_MODES),--sdc $(mode) $(or $(4),$(TARGETS_SDC_DIR))/$(1).$(mode).sdc) \
+	  $(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),--slews $(corner) $(mode) $(2)/slews_$(corner)_$(mode).tsv)) \
+	  --table $(2)/clock_slew.tsv --over $(2)/clock_slew_over.tsv)
+endef
 
 # LEVEL TARGETS
-# $(1) level, $(2) folder, $(3) DEF, $(4) SPEF, $(5) flow logs, $(6) skew schedule (top only), $(7) expected failures
+# $(1) level, $(2) folder, $(3) DEF, $(4) SPEF, $(5) flow logs, $(6) skew schedule (top only), $(7) expected failures,
+# $(8) folder of the constraints for the clock slew if not TARGETS_SDC_DIR, or none to leave that check out
 define level_targets
 	@rm -rf $(2) && mkdir -p $(2)
 	@echo "$(1) targets in $(2)"
@@ -44,14 +65,18 @@ define level_targets
 	 $(call target_step,$(2),cells,TARGETS_LEVEL=$(1) TARGETS_DEF=$(3) TARGETS_LEFS="$($(1)_LAYOUT_LEFS)" \
 	  TARGETS_LOGS="$(5)" $(TARGETS_OPENROAD) tests/targets/cell_shares.tcl) & \
 	 wait
+	$(if $(filter none,$(8)),,$(call clock_slew_steps,$(1),$(2),$(4),$(8)))
 	@$(call target_step,$(2),clocks,python3 tests/targets/clock_targets.py --level $(1) \
 	  --arrivals SS $(2)/arrivals_SS.tsv --arrivals FF $(2)/arrivals_FF.tsv \
 	  $(if $(6),--schedule $(6) --table $(2)/skew_schedule.tsv --ports $(2)/sram_ports.tsv))
 	@python3 tests/targets/verdict.py --folder $(2) --title "$(1) targets from $(3) and $(4)" \
 	  --steps arrivals_SS arrivals_FF clocks cells \
+	  $(if $(filter none,$(8)),,$(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),slews_$(corner)_$(mode))) clock_slew) \
 	  --items inputs parasitics $(if $(6),sram_ports) sinks skew insertion $(if $(6),balance) offsets hold_buffers/naming \
-	  hold_buffers/share slvt_share utilization \
-	  $(if $(6),--tables $(2)/skew_schedule.tsv $(2)/sram_ports.tsv) $(if $(7),--expect $(7))
+	  hold_buffers/share slvt_share utilization $(if $(filter none,$(8)),,clock_slew) \
+	  --tables $(if $(6),$(2)/skew_schedule.tsv $(2)/sram_ports.tsv) \
+	  $(if $(filter none,$(8)),,$(2)/clock_slew.tsv $(2)/clock_slew_over.tsv) \
+	  $(if $(7),--expect $(7))
 endef
 
 targets-rcc_plane:
@@ -97,7 +122,7 @@ $(TARGETS_BAD)/late_clock.spef: $(rcc_plane_SPEF) tests/cases/spef_edit.py tests
 # The configuration clock's root net made far slower, so that its sinks lag the core clock's.
 $(TARGETS_BAD)/late_cfg.spef: $(rcc_top_SPEF) tests/cases/spef_edit.py tests/targets.mk
 	@mkdir -p $(@D)
-	python3 tests/cases/spef_edit.py $< $@ --scale 'u_cfg_clock.u_mux.u_mux/Y' 200
+	python3 tests/cases/spef_edit.py $< $@ --scale 'u_cfg_clock.u_gate.u_icg/GCLK' 200
 
 $(TARGETS_BAD)/open_nets.spef: $(rcc_plane_SPEF) tests/cases/spef_edit.py tests/targets.mk
 	@mkdir -p $(@D)
@@ -107,13 +132,43 @@ $(TARGETS_BAD)/crowded.def $(TARGETS_BAD)/crowded.log &: $(rcc_plane_DEF) tests/
 	@mkdir -p $(@D)
 	python3 tests/cases/crowd_layout.py $< $(TARGETS_BAD)/crowded.def --log $(TARGETS_BAD)/crowded.log --hold-buffers 1500 --slvt-every 3
 
-targets-bad-rcc_plane: $(TARGETS_BAD)/late_clock.spef $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/crowded.def
+# One clock leaf net of each level made 30 times heavier, which puts its registers' clock pins far over the
+# clock-path slew limit at every corner.
+$(TARGETS_BAD)/heavy_clock.spef: $(rcc_plane_SPEF) tests/cases/spef_edit.py tests/targets.mk
+	@mkdir -p $(@D)
+	python3 tests/cases/spef_edit.py $< $@ --scale 'u_window.g_entry[6].queue_q[4]$$_SDFF_PP0_/CLK' 30
+
+$(TARGETS_BAD)/heavy_clock_top.spef: $(rcc_top_SPEF) tests/cases/spef_edit.py tests/targets.mk
+	@mkdir -p $(@D)
+	python3 tests/cases/spef_edit.py $< $@ --scale 'u_bank2.u_update.loop_arrivals_q[0]$$_SDFF_PP0_/CLK' 30
+
+# Each level's constraints with a clock-path slew limit of 60 ps in place of their own, and with none.
+SLEW_LIMIT_SDC := $(TARGETS_BAD)/sdc_slew_limit
+NO_SLEW_LIMIT_SDC := $(TARGETS_BAD)/sdc_no_slew_limit
+CLOCK_LIMIT_LINE := set_max_transition.*-clock_path
+
+$(SLEW_LIMIT_SDC)/%.sdc: $(TARGETS_SDC_DIR)/%.sdc tests/targets.mk
+	@mkdir -p $(@D)
+	{ grep -v -e '$(CLOCK_LIMIT_LINE)' $<; echo 'set_max_transition -clock_path 60 [all_clocks]'; } > $@
+
+$(NO_SLEW_LIMIT_SDC)/%.sdc: $(TARGETS_SDC_DIR)/%.sdc tests/targets.mk
+	@mkdir -p $(@D)
+	grep -v -e '$(CLOCK_LIMIT_LINE)' $< > $@
+
+level_sdcs = $(foreach mode,$(CLOCK_SLEW_MODES),$(1)/$(2).$(mode).sdc)
+
+targets-bad-rcc_plane: $(TARGETS_BAD)/late_clock.spef $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/crowded.def $(TARGETS_BAD)/heavy_clock.spef \
+  $(call level_sdcs,$(SLEW_LIMIT_SDC),rcc_plane) $(call level_sdcs,$(NO_SLEW_LIMIT_SDC),rcc_plane)
 	$(call level_targets,rcc_plane,$(TARGETS_BAD)/late_clock,$(rcc_plane_DEF),$(TARGETS_BAD)/late_clock.spef,$(rcc_plane_LOGS),, \
-	  skew/plane_clk/SS insertion/core_clk/SS)
+	  skew/plane_clk/SS insertion/core_clk/SS,none)
 	$(call level_targets,rcc_plane,$(TARGETS_BAD)/crowded,$(TARGETS_BAD)/crowded.def,$(TARGETS_BAD)/open_nets.spef,$(rcc_plane_LOGS) $(TARGETS_BAD)/crowded.log,, \
-	  parasitics/SS parasitics/FF hold_buffers/share slvt_share utilization)
+	  parasitics/SS parasitics/FF hold_buffers/share slvt_share utilization,none)
 	$(call level_targets,rcc_plane,$(TARGETS_BAD)/no_hold_repair,$(rcc_plane_DEF),$(TARGETS_BAD)/missing.spef,tests/cases/flow_without_hold_repair.log,, \
-	  inputs hold_buffers/naming)
+	  inputs hold_buffers/naming,none)
+	$(call level_targets,rcc_plane,$(TARGETS_BAD)/heavy_clock,$(rcc_plane_DEF),$(TARGETS_BAD)/heavy_clock.spef,$(rcc_plane_LOGS),, \
+	  $(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),clock_slew/$(corner)/$(mode))),$(SLEW_LIMIT_SDC))
+	$(call level_targets,rcc_plane,$(TARGETS_BAD)/no_slew_limit,$(rcc_plane_DEF),$(rcc_plane_SPEF),$(rcc_plane_LOGS),, \
+	  clock_slew/limit/func clock_slew/limit/shift,$(NO_SLEW_LIMIT_SDC))
 	$(call flat_timing,rcc_plane,$(TARGETS_BAD)/flat_late_clock,$(TARGETS_BAD)/late_clock.spef,,setup/func/SS hold/func/SS)
 	$(call flat_timing,rcc_plane,$(TARGETS_BAD)/flat_open_nets,$(TARGETS_BAD)/open_nets.spef,,parasitics/func/SS parasitics/shift/FF)
 
@@ -159,10 +214,13 @@ flat-timing-bad:
 	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_late_scan_en,$(rcc_top_SPEF),$(rcc_plane_SPEF), \
 	  scan_en_flops/shift/SS scan_en_flops/shift/FF scan_en_gates/shift/SS scan_en_gates/shift/FF,$(LATE_SCAN_EN_SDC))
 
-targets-bad-rcc_top: $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/late_cfg.spef flat-timing-bad
+targets-bad-rcc_top: $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/late_cfg.spef $(TARGETS_BAD)/heavy_clock_top.spef \
+  $(call level_sdcs,$(SLEW_LIMIT_SDC),rcc_top) flat-timing-bad
 	$(call level_targets,rcc_top,$(TARGETS_BAD)/wrong_schedule,$(rcc_top_DEF),$(rcc_top_SPEF),$(rcc_top_LOGS),tests/cases/skew_schedule_bad.tsv, \
-	  offsets/coverage offsets/plan offsets/routed/SS offsets/paths)
-	$(call level_targets,rcc_top,$(TARGETS_BAD)/late_cfg,$(rcc_top_DEF),$(TARGETS_BAD)/late_cfg.spef,$(rcc_top_LOGS),$(SKEW_SCHEDULE),balance/SS)
+	  offsets/coverage offsets/plan offsets/routed/SS offsets/paths,none)
+	$(call level_targets,rcc_top,$(TARGETS_BAD)/late_cfg,$(rcc_top_DEF),$(TARGETS_BAD)/late_cfg.spef,$(rcc_top_LOGS),$(SKEW_SCHEDULE),balance/SS,none)
+	$(call level_targets,rcc_top,$(TARGETS_BAD)/heavy_clock_top,$(rcc_top_DEF),$(TARGETS_BAD)/heavy_clock_top.spef,$(rcc_top_LOGS),$(SKEW_SCHEDULE), \
+	  $(foreach mode,$(CLOCK_SLEW_MODES),$(foreach corner,$(CLOCK_SLEW_CORNERS),clock_slew/$(corner)/$(mode))),$(SLEW_LIMIT_SDC))
 	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_open_nets_top,$(rcc_top_SPEF),$(TARGETS_BAD)/open_nets.spef,parasitics/func/SS parasitics/shift/FF)
 
 # The arrivals of the last targets-rcc_top run, without the ring write rows at FF and with no figure for the state

@@ -33,6 +33,7 @@ check_supplies
 estimate_parasitics -placement
 report_stage_timing 8_cts
 report_clock_tree 8_cts
+report_clock_groups 8_cts
 tee -quiet -file $flow_reports/cts_cells.txt report_cell_summary
 tee -quiet -append -file $flow_reports/cts_cells.txt report_utilization
 save_stage

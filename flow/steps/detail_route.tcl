@@ -24,6 +24,7 @@ check_supplies
 extract_wires [file rootname [flow_setting FLOW_OUT]].spef
 report_stage_timing 10_route
 report_clock_tree 10_route
+report_clock_groups 10_route
 tee -quiet -file $flow_reports/route_cells.txt report_cell_summary
 tee -quiet -append -file $flow_reports/route_cells.txt report_utilization
 save_stage

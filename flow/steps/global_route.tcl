@@ -41,6 +41,7 @@ check_constrained
 estimate_parasitics -global_routing
 report_stage_timing 9_grt
 report_clock_tree 9_grt
+report_clock_groups 9_grt
 tee -quiet -file $flow_reports/grt_cells.txt report_cell_summary
 tee -quiet -append -file $flow_reports/grt_cells.txt report_utilization
 save_stage
