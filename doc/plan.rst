@@ -50,20 +50,20 @@ Units and pipeline
      - ``rcc_event_arbiter``
      - top
      - ``core_clk``
-   * - AXI4-Lite slave and register file
-     - ``rcc_axi_slave``, ``rcc_regfile``
+   * - AXI4-Lite register slices, slave and register file
+     - ``rcc_axi_slice``, ``rcc_axi_slave``, ``rcc_regfile``
      - top
      - ``cfg_clk``
-   * - Configuration clock divider, test mux, forwarded clock
+   * - Configuration clock gate, forwarded clock
      - ``rcc_cfg_clock``
      - top
      - ``core_clk``
 
 Wrappers hold every cell that is not plain logic: ``rcc_ring_ram`` and
-``rcc_state_ram`` (the SRAM macros), ``rcc_clock_gate`` (ICG), ``rcc_clock_mux``,
-``rcc_sync`` and ``rcc_reset_sync``. ``rcc_secded_encode`` and ``rcc_secded_decode``
-hold the (64,56) code, whose columns are the 56 eight-bit values of weight three, with
-the check bits as unit columns.
+``rcc_state_ram`` (the SRAM macros), ``rcc_clock_gate`` (ICG), ``rcc_sync`` and
+``rcc_reset_sync``. ``rcc_secded_encode`` and ``rcc_secded_decode`` hold the (64,56)
+code, whose columns are the 56 eight-bit values of weight three, with the check bits as
+unit columns.
 
 Uncontended latency, from a record at the plane FIFO's read port:
 
@@ -409,7 +409,7 @@ Clocks and resets
      - top, partition core sides, all SRAMs
    * - ``cfg_clk``
      - 2.2222 ns
-     - divide-by-two register on ``core_clk``, then the test clock mux
+     - clock gate on ``core_clk`` passing every second pulse
      - AXI slave, register file, ``cfg_clk_out``
    * - ``plane_clk0`` to ``plane_clk3``
      - 1.28 ns
@@ -420,24 +420,25 @@ Clocks and resets
      - the same pins with ``test_mode`` = 1
      - every scan flop
 
-- ``cfg_clk`` is generated on the mux output after the divider register. In shift
-  mode the mux passes ``core_clk``. The divider is not scanned. It is held at 0 from
-  eight cycles after the core reset is seen until eight cycles after it ends, so the
-  core reset sets its phase.
+- ``cfg_clk`` is generated on the output of the clock gate, whose enable register
+  toggles every core cycle, so ``cfg_clk`` is high for the first half of every second
+  core cycle. In shift mode ``test_mode`` holds the gate open. The enable register is
+  not scanned. It is held at 0 from eight cycles after the core reset is seen until
+  eight cycles after it ends, so the core reset sets the phase.
 - The configuration domain's reset is the core reset stretched by 16 core cycles and
   synchronized on ``cfg_clk``. The core-side copies of the configuration and the command
   receivers are held in reset by both this reset and the stretched core reset, since
-  the synchronizer reads X after power-up until the divider has run. The synchronizer sees the reset on the edges before the
-  divider stops, and still holds it when the divider restarts. The AXI4-Lite outputs
-  therefore come from ``cfg_clk`` registers alone, with no core-clock path to the
-  north pins.
+  the synchronizer reads X after power-up until ``cfg_clk`` has run. The synchronizer
+  sees the reset on the edges before ``cfg_clk`` stops, and still holds it when
+  ``cfg_clk`` restarts. The AXI4-Lite outputs therefore come from ``cfg_clk`` registers
+  alone, the register slices at the pins, with no core-clock path to the north pins.
 - Every domain has its own two-flop reset synchronizer, and every flop resets
   synchronously. A partition's FIFO sides enter and leave reset together: each side
   stops at its own reset or at the other side's reset synchronized into its clock, and
   clears its pointer only once it sees the other side in reset.
 - The minimum reset lengths of the interface note cover the synchronizers (three
   cycles of the clock), the round trip of the link reset handshake (about ten plane
-  cycles), and the divider restart.
+  cycles), and the ``cfg_clk`` restart.
 
 Clock trees and skew schedule
 -----------------------------
@@ -456,12 +457,54 @@ and setup and hold are repaired at the slow and fast corners together.
 - At the top, ``core_clk`` enters on the east edge at mid-height. The tree builder reads
   the partitions' clock tree paths, so each partition's ``core_clk`` pin is reached early
   by the partition's own insertion and its registers land with the top's.
-- The divider register of ``cfg_clk`` is clocked 205 ps ahead of the balanced tree at
-  SS. That is about the divider's clock to output, the test mux and the ``cfg_clk``
-  tree, so the mean ``cfg_clk`` sink lands within 20 ps of the mean ``core_clk`` sink at
-  SS and FF, as the single-cycle paths between them need.
+- ``cfg_clk`` is a gated branch of ``core_clk``: its clock gate passes every second
+  pulse, and the tree builder balances the branch behind it against the rest of the tree
+  as it does every gated branch, with no offset of its own. The mean ``cfg_clk`` sink must
+  land within 20 ps of the mean ``core_clk`` sink at SS and FF, as the single-cycle paths
+  between them need.
+- Every clock path is held to 60 ps of slew at every corner (``set_max_transition
+  -clock_path`` in both modes of both levels): the specification's 60 ps at register
+  clock pins at TT, held at SS too, so that the tree is built to it at SS, on every pin of
+  the tree and not only at the registers. The tree builder aims its leaves below that
+  limit and keeps every net of the tree under 50 um, since a longer net's routed wire
+  departs from the estimate on which the tree was balanced. No repair after the tree
+  buffers or resizes a clock net; a clock pin over the limit is a fault of the tree.
 - Each plane clock drives only its partition's pin at the top, through one buffer in
   the west strip, straight across from the port.
+
+Core clock trunk
+^^^^^^^^^^^^^^^^
+
+Nothing in a tree built afresh over all of the top's sinks makes the way from the root to
+one bank equal to the way to another, and in release 2.0 a bank's sinks moved 20 ps with
+the routed wire of one long upper net (the release 2.1 runs record). ``core_clk``
+therefore reaches the banks through a trunk drawn from the floorplan. The four bank
+fences are alike (22.6 by 67.2 um) and stand in one column at a pitch of 88.56 um, their
+centres at x = 102.6 um and y = 315.55, 226.99, 138.43 and 49.87 um; the port stands on
+the east edge at y = 202.75 um.
+
+- The trunk is an H-tree along the column, of BUFx12f cells: a root 3 um from the port,
+  a split at the mid-height of the four fence centres (y = 182.71 um), a repeater half
+  way to each quarter height, a buffer at each quarter height (y = 271.27 and 94.15 um)
+  and a tap at the centre of each fence. From the split, every tap lies 132.8 um away
+  through three segments of 44.28 um and four stages, so the four ways are equal by
+  construction; the root's 46 um to the split is shared. The cells are placed by the
+  flow from the queried fences on the nearest free row site and fixed; the nets run on
+  the clock layers (M4 to M7) at twice the spacing, since the kit's width tables allow
+  no width between the least and five times it.
+- Each tap drives its bank's fenced sinks: the update loop, the post engine, their
+  clock gate and the SRAM branch root. The banks' unfenced units are spread over the
+  die and stay with the partitions, the crossbar, the arbiters and the configuration
+  clock on the root's own tree, which the tree builder balances against the trunk's
+  insertion in the same run, with the same settings for every bank.
+- The trunk costs five stages of about 25 ps at SS, 125 ps from the root's input to a
+  tap's output on the routed wires (route-t45), and puts the loop registers about 290 ps
+  after the port, against 600 ps for ``core_clk`` and 420 ps for ``cfg_clk``.
+- The four banks' group means (loop registers and SRAM pins) are to spread by no more
+  than 8 ps at SS and FF after the tree and on the routed layout. Should the taps'
+  groups spread by more after the tree, the earlier taps get the delay that closes the
+  gap before them on the trunk, as fixed cells of the trunk, by that figure; no other
+  stage changes the trunk.
 
 The scheduled sinks are the clock pins of the 20 SRAMs and the bank update-loop
 registers. Their planned offsets stand in flow/rcc_top/skew_schedule.tsv, with one
@@ -538,58 +581,18 @@ loop's one-cycle path starts and ends at them.
      - 0 ps
      - 0 ps
      - start and end of the one-cycle state loop and of the counts
-   * - ``u_cfg_clock.divider_q``, the ``cfg_clk`` source
-     - 1
-     - -205 ps
-     - -108 ps
-     - launches only ``cfg_clk``, so it is no data sink of the skew and offset limits
-
-The divider's offset stands in for the divider's clock to output, the test mux and the
-``cfg_clk`` tree, which are cell delays, so it shrinks with them. Its FF figure follows
-from the tree cells' own ratio from SS to FF, 0.755 / 1.432 = 0.527, taken from the kit
-cells before any layout (the integration analyses of release 1.1). The check holds the
-mean ``cfg_clk`` sink within 20 ps of the mean ``core_clk`` sink at both corners, and
-that ratio alone does not predict where they land: the tree builds about 87% of the
-offset asked, and the part of the ``core_clk`` tree between the divider and its sinks,
-which has wire in it, falls only to 0.60 of its SS delay at FF, where the ``cfg_clk``
-path falls to 0.50. Each picosecond that the divider gains therefore moves the balance
-about 1 ps at SS and 0.6 ps at FF, and the ``cfg_clk`` sinks land 26 to 30 ps earlier
-against the ``core_clk`` sinks at FF than at SS, against a window of 40 ps.
-
-The path from the divider through the test mux is clock, and no tree step sees its
-length, so the layout fixes it. The mux stands at the centre of the ``cfg_clk`` sinks,
-and the divider register and the inverter behind it stand beside the mux, locked once
-legalized. Left to placement and repair, the mux moved towards its sinks after the
-register was placed, the two stood 70 um apart behind three slew buffers, and the
-``cfg_clk`` sinks landed 106 ps late at SS (route-t33). With the cells together, the
-register's clock pin reaches the mean ``cfg_clk`` sink in about 192 ps at SS. At
--190 ps the sinks landed +26.4 ps from the ``core_clk`` sinks at SS and -3.3 ps at FF
-(route-t37a); at -205 ps they landed +15.0 and -11.1 ps (route-t38).
 
 Each bank's ten SRAM clock pins hang on a branch of their own, a root amid the bank's
-RAMs and one leaf beside each RAM, which the tree aims at like any other sink. The loop
-registers are sinks of the tree itself. Release 1.1 put a chain of three delay cells in
-front of each branch root and sized it again at global routing and in the ECO, to hold
-a -60 ps offset at both corners. With no offset planned, the chain and its trims are
-gone, and no stage changes the tree for the schedule after the tree step. The setup
-repairs after the tree leave out their last step, which also retimes clock buffers and
-moved 88 loop registers of bank 2 by 60 ps in route-t33.
-The ECO changes the tree in one case only: clock pins that read over 65 ps of slew at
-SS on the routed wires (about 53 ps at TT, against the sign-off's 60 ps there) get a copy
-of their leaf's driver beside them, fed from the driver's own input, so that they keep
-about the arrival of the leaf's other sinks. The ECO's gate fails on any clock pin over
-70 ps at SS. In route-t40 five column registers of bank 2 and one clock gate of bank 3
-took such a copy.
+RAMs and one BUFx24 leaf beside each RAM, which drives the RAM's two clock pins (50 fF)
+within the slew limit; the tree aims at the root like any other sink. The loop registers
+are sinks of the tree itself. No stage changes the tree for the schedule after the tree
+step: the setup repairs after the tree leave out their last step, which also retimes
+clock buffers, the slew repairs leave clock nets alone, and the ECO adds no clock cell.
 
-The tree lands the groups of scheduled sinks only to within about 20 ps of the mean
-on the routed wires, and the groups move by 10 to 30 ps between runs whose inputs
-differ little. In route-t21, with this structure, the SRAM pins lay within 9 ps of the
-mean at SS and three loop registers of bank 0 at -20.5 ps. Leaves of 16 loop registers
-built before the tree (route-t23 to route-t27), with or without a root above them and
-sized after the tree, at global routing and in the ECO, held the loop registers closer
-but put whole banks of SRAM pins 20 to 31 ps late; the SRAM pins as plain sinks of the
-tree spread up to 49 ps (route-t28). The margin of the schedule therefore rests on the
-tree builder's own balance, and the runs records give each attempt.
+The groups of scheduled sinks land within 2.4 ps of the mean after the tree step of
+release 2.0 and move afterwards with the routed wire of long upper nets of the tree (the
+release 2.1 runs record, Clock arrivals by stage of release 2.0). The runs records give
+each structure tried and its figures.
 
 Every scheduled sink with its plan, its routed offset and its margin to the 20 ps
 tolerance, at SS and FF, stands in doc/skew_schedule.tsv, which

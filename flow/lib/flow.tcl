@@ -342,12 +342,9 @@ proc begin_routed_repair {} {
 }
 
 # CLOCK PIN SLEW
-# The sign-off holds the slew at every register's clock pin to 60 ps at the typical corner, which the flow does not
-# load. At SS the same pins read about 1.23 times their typical slew (84.7 ps at SS for 69.0 ps at TT at five column
-# registers of bank 2 in the make signoff run of ab1134b, on a leaf whose wire to them ran 15 um across the fence
-# edge), so the ECO repairs clock pins over 65 ps at SS and its gate fails on any over 70 ps.
-set clock_pin_slew_repair 65.0
-set clock_pin_slew_limit 70.0
+# The constraints hold every clock path to 60 ps at every corner, and the tree is built to it at SS. The ECO's
+# gate fails on any register clock pin over that bound.
+set clock_pin_slew_limit 60.0
 
 proc clock_pins_over {limit} {
   set over {}
@@ -364,40 +361,6 @@ proc clock_pins_over {limit} {
     }
   }
   return $over
-}
-
-# The pins over the bound on one clock net get a copy of the net's driver at their centre, fed from the driver's own
-# input, so that they keep about the arrival of the net's other sinks over a short wire. In route-t39 a buffer behind
-# the net's far end made them 20 ps later and the core_clk skew 101.6 ps at SS.
-proc repair_clock_pin_slew {} {
-  set groups [dict create]
-  foreach name [clock_pins_over $::clock_pin_slew_repair] {
-    dict lappend groups [get_full_name [get_nets -of_objects [get_pins $name]]] $name
-  }
-  set index 0
-  dict for {net names} $groups {
-    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-    set inputs [expr {[llength $driver] == 1 ? [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] : {}}]
-    if {[llength $inputs] != 1} {
-      error "clock pin slew: the driver of $net is not a buffer, and [llength $names] of its pins are over $::clock_pin_slew_repair ps"
-    }
-    set master [get_property [get_cells -of_objects $driver] ref_name]
-    set feed [get_full_name [get_nets -of_objects $inputs]]
-    set x 0.0
-    set y 0.0
-    foreach name $names {
-      lassign [[[block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]] getLocation] sink_x sink_y
-      set x [expr {$x + $sink_x / double([llength $names])}]
-      set y [expr {$y + $sink_y / double([llength $names])}]
-    }
-    set copy [insert_buffer -buffer_cell $master -load_pins [get_pins $names] -location [list [microns $x] [microns $y]] \
-      -buffer_name clock_slew_$index -net_name clock_slew_$index]
-    set copy_input [get_pins -of_objects $copy -filter "direction == input"]
-    disconnect_pin $net $copy_input
-    connect_pin $feed $copy_input
-    puts "clock pin slew: [llength $names] pins of $net on a copy of its driver ($master) fed from $feed"
-    incr index
-  }
 }
 
 # SLEW REPAIR
@@ -435,17 +398,26 @@ proc stronger_cell {cell} {
 proc repair_electrical_violators {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   set loads {}
+  set clock_nets {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> name]} {
       continue
     }
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
       if {[get_property $pin direction] eq "output"} {
+        # The clock tree stays as built; a clock pin over its limit is the tree's to meet.
+        if {[llength [get_property $pin clocks]] > 0} {
+          dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1
+          continue
+        }
         dict lappend loads [get_full_name [get_cells -of_objects $pin]] $name
       }
     }
   }
-  if {[dict size $loads] == 0 && [electrical_violators] > 0} {
+  if {[dict size $clock_nets] > 0} {
+    puts "slew repair: [dict size $clock_nets] clock nets over their limit left to the tree: [join [lrange [dict keys $clock_nets] 0 9] {, }]"
+  }
+  if {[dict size $loads] == 0 && [dict size $clock_nets] == 0 && [electrical_violators] > 0} {
     error "the timer counts electrical violators, but none was read from its report"
   }
   dict for {inst pins} $loads {

@@ -12,7 +12,6 @@ report_stage_timing 11_eco_before
 # The last setup, slew and hold misses on the extracted wires are repaired in place, setup to 10 ps as at the
 # top.
 begin_routed_repair
-repair_clock_pin_slew
 repair_setup_and_slew 6 10
 repair_hold
 end_routed_repair
@@ -20,6 +19,7 @@ end_routed_repair
 # RESULTS
 extract_wires [file rootname [flow_setting FLOW_OUT]].spef
 report_stage_timing 11_eco
+report_clock_groups 11_eco
 check_routed_timing eco_gate.txt
 tee -quiet -file $flow_reports/eco_cells.txt report_cell_summary
 save_stage
