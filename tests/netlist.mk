@@ -39,10 +39,13 @@ scan_trace = python3 -B tests/scan/scan_chains.py --top $(1) $(addprefix --netli
 # through all chains at once and must leave each one after exactly its traced length.
 SCAN_BENCH = tests/scan/rcc_scan_flush.sv
 
+# The configuration clock's gate starts cfg_clk, as the stitch takes it.
+top_scan_options = --root-gate u_cfg_clock.u_gate.u_icg
+
 # $(1) level, $(2) short name
 define scan_shift
 	@mkdir -p $(NETLIST_WORK)/scan/$(1)
-	$(call scan_trace,$(1),$($(2)_netlists),$($(2)_reports),$(NETLIST_WORK)/scan/$(1)) | tee $(NETLIST_WORK)/scan/$(1)/trace.log
+	$(call scan_trace,$(1),$($(2)_netlists),$($(2)_reports),$(NETLIST_WORK)/scan/$(1),$($(2)_scan_options)) | tee $(NETLIST_WORK)/scan/$(1)/trace.log
 	$(call netlist_sim,$(SCAN_BENCH) tests/scan/$(1)_scan_tb.sv,$(1)_scan_tb,$($(2)_netlists),+chains=$(NETLIST_WORK)/scan/$(1)/chains.hex) \
 	  > $(NETLIST_WORK)/scan/$(1)/flush.log 2>&1 || { tail -30 $(NETLIST_WORK)/scan/$(1)/flush.log; exit 1; }
 	grep '^PASS scan flush' $(NETLIST_WORK)/scan/$(1)/flush.log

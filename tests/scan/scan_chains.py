@@ -18,16 +18,18 @@ class Chain:
 
 
 class Tracer:
-    def __init__(self, design, top):
+    def __init__(self, design, top, root_gates=()):
         self.design = design
         self.top = design.module(top)
         self.cache = {}
+        self.root_gates = list(root_gates)  # clock gates that start a clock of their own
 
     def scan_flop(self, master):
         return master not in self.design.modules and master.startswith("SDF")
 
     # CLOCK ROOTS
     # The port or cell that starts a flop's clock, traced back through clock gates, buffers and inverters.
+    # A gate named as a root gate starts its own clock and is the root.
     def clock_root(self, module, net):
         drivers, _ = self.design.connectivity(module)
         seen = set()
@@ -40,6 +42,9 @@ class Tracer:
             if source[0] == "port":
                 return source[1]
             instance = module.instances[source[0]]
+            if instance.master.startswith("ICG") and \
+                    any(fnmatch.fnmatchcase(instance.name.replace("\\", ""), gate) for gate in self.root_gates):
+                return instance.name.replace("\\", "")
             if instance.master.startswith("ICG"):
                 net = module.net(instance.pins["CLK"][0])
             elif BUFFER.match(instance.master) or INVERTER.match(instance.master):
@@ -168,6 +173,7 @@ def main():
     parser.add_argument("--netlist", action="append", required=True)
     parser.add_argument("--report", action="append", default=[], help="MODULE=REPORT, one for each level")
     parser.add_argument("--limit", type=int, default=500)
+    parser.add_argument("--root-gate", action="append", default=[], help="clock gate that starts a clock of its own")
     parser.add_argument("--first-stage", default="*stage1_q*")
     parser.add_argument("--table", required=True, help="chain table for the bench")
     parser.add_argument("--listing", required=True, help="every chain with its flops")
@@ -176,7 +182,7 @@ def main():
     failures = []
     try:
         design = Design(args.netlist)
-        tracer = Tracer(design, args.top)
+        tracer = Tracer(design, args.top, args.root_gate)
         top = tracer.top
         indexes = sorted(int(bit[len("scan_in["):-1]) for bit in top.port_bits("input") if bit.startswith("scan_in["))
         outputs = sorted(int(bit[len("scan_out["):-1]) for bit in top.port_bits("output") if bit.startswith("scan_out["))
