@@ -21,10 +21,23 @@ set_propagated_clock [all_clocks]
 # so an enable pin held there means that they are wrong.
 set port_loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]
 set scan_en_free [expr {[sta::pin_sim_logic_value [lindex $port_loads 0]] ni {0 1}}]
+# A gate that starts a clock of its own, as cfg_clk's does, has that clock defined on its output, so the registers
+# behind it are timed by that clock; test_mode holds such a gate open in shift.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set held_pins {}
 foreach pin [get_pins -hierarchical */SE] {
-  set master [get_property [get_cells -of_objects $pin] ref_name]
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
   set value [sta::pin_sim_logic_value $pin]
+  if {[string match ICG* $master] && "[get_full_name $cell]/GCLK" in $clock_sources && \
+      [sta::pin_sim_logic_value [get_pins -of_objects $cell -filter "direction == output"]] ni {0 1}} {
+    continue
+  }
   if {($scan_en_free && $value in {0 1}) || ([string match ICG* $master] && $value eq "1")} {
     lappend held_pins [get_full_name $pin]
   }
