@@ -385,3 +385,23 @@ is given as it was found, in an earlier run.
      - serious
      - The README, the release note and the integration notes say that release 2.0 passes the sign-off at both levels but is not signed off, since the design counts as signed off only when the whole ``make signoff`` run passes, and that its package fails one acceptance check. The schedule miss stands in signoff/pending as ``top-scheduled-offsets`` with its figure and cause; each row is one or two sentences, and the rows' histories moved to the release 2.0 run record (Pending rows at release 2.0).
      - reading of the README, doc/release-2.0.rst, the integration notes and signoff/pending against the release 2.0 run record; ``signoff lock``
+   * - X2
+     - The scheduled groups moved 10 to 30 ps between runs, in another bank each time, and ``core_clk`` skew at unscheduled sinks rose from 39.5 ps to 95.0 ps (101.6 ps in route-t39) with the tree builder bounded to 40 ps. Nothing made the way from the root to one bank equal to the way to another, and no stage report showed where the movement entered.
+     - serious
+     - The flow reports each bank's group means and the skew ends after the tree, global and detailed routing and the ECO at SS and FF (``make clock-report`` reads a build's saved stages). Read on release 2.0: every group lay within 2.4 ps of the mean after the tree, and the movement entered with the routed wire of long upper nets (162.6 um under the bank 2 loops, 261.7 um behind a gate of bank 2's input). ``core_clk`` now reaches the banks through a trunk of fixed cells drawn from the floorplan, the same stages and wire to every bank's tap, and the tree's nets stay under 50 um. The plan sets 8 ps for the spread of the bank group means and the rule for balancing the taps.
+     - the release 2.1 runs record (Clock arrivals by stage of release 2.0); route-t45a and route-t45b, two routed runs with differing inputs (bank loop groups within 4.0 and 4.8 ps of each other at SS); the clean-checkout run of 8cea631 (every target passes, the 672 scheduled sinks within 18.9 ps at SS and 16.1 ps at FF, skew 53.0 ps). Open: in route-t46, after a small netlist change, bank 2's loop registers landed +21.4 ps and its SRAM pins +37.8 ps, so the structure does not yet hold on every routed run.
+   * - X3
+     - The ``cfg_clk`` balance rested on a divider register clocked 205 ps early, fitted to two runs and built about 87%, and the plan said the divider launched only ``cfg_clk`` although ``divider_q`` captured ``run_q[7]``.
+     - serious
+     - ``cfg_clk`` is ``core_clk`` through the clock-gate wrapper, enabled on alternate cycles by ``enable_q`` with the old reset hold, held open by ``test_mode``; the constraints define it with ``-edges {1 2 5}`` on the gate's output, and the tree balances the branch as any gated branch, with no offset. The interface and integration notes give the 25% waveform.
+     - the synthesized top proved equal to the RTL; the locked bench, coverage and mutants (30 of 30); the run of 8cea631: balance -7.1 ps at SS and -3.8 ps at FF, the sign-off's equivalence passes. Open: flat timing and the acceptance fail in shift, since the gate's test pin is held by ``test_mode`` there (shift-cfg-gate).
+   * - X4
+     - Clock-pin slew was patched after routing by copies of leaf drivers (84.7 ps at SS behind 22 fF in the run of ab1134b), which changed the tree after the stage on which the schedule is judged, and the constraints set no clock-path limit. Release 2.0 had 77 clock-tree pins over 60 ps at SS (124.9 ps worst), none of them register pins, which the flow did not look at.
+     - serious
+     - ``set_max_transition -clock_path 60`` in both modes of both levels; the tree is built to it (leaf aim from the limit, nets under 50 um, BUFx24 SRAM leaves, the root behind each clock gate beside the gate); the slew repair leaves clock nets alone and the ECO copies no clock driver; ``tests/targets/clock_slew.tcl`` reads every clock-tree pin at SS, TT and FF in both modes, and ``make targets-*`` fail on a pin over.
+     - ``make targets-bad-rcc_plane`` (a heavy clock net and constraints without the limit fail at every session) and the top's heavy-clock case; the run of 8cea631: every clock-tree pin within 55.2, 43.8 and 38.5 ps at SS, TT and FF, and the sign-off's ``electrical`` passes with the limit in the constraints
+   * - X5
+     - The top's timing model at SS differed from the netlist on two AXI4-Lite valid inputs that reach several capture registers, in every release, and the pending row named no cause.
+     - minor
+     - Each AXI4-Lite channel passes a register slice with a skid at the north edge, so each input bit reaches only its slice's registers, placed beside the ports; each channel takes one cycle more, noted in the interface notes first.
+     - the locked bench unchanged and passing; ``make accept`` on the package of 8cea631: the valid inputs now agree within the tolerance at SS and FF. Open: the model's ``cfg_clk_out`` arc lies 519 to 556 ps from the netlist's, and ``s_axi_rready`` hold 5.8 ps (accept-model-axi).

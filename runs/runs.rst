@@ -497,8 +497,81 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - not kept
      - 0
      - 12,303
+   * - route-t41, trunk on release 2.0's netlist, clock-path limit
+     - rcc_top
+     - detailed route (failed)
+     - -34.9 (global route)
+     - -43.6
+     - -7.9
+     - 396 edges
+     - 1,455
+     - not kept
+   * - route-t42, release 2.0's tree, clock-path limit, nets under 50 um
+     - rcc_top
+     - detailed route (failed)
+     - -127.0 (global route)
+     - -8,569.6
+     - -3.5
+     - 128 edges
+     - 16
+     - not kept
+   * - route-t43, trunk, same settings
+     - rcc_top
+     - ECO (stopped)
+     - -79.9 (routed)
+     - -4,555.2
+     - -1.2
+     - 103 edges
+     - 0
+     - not kept
+   * - route-t44, release 2.0's tree on 529730c's RTL, clock nets left to the tree
+     - rcc_top
+     - ECO (stopped)
+     - -4.0
+     - -
+     - +9.9
+     - not kept
+     - 0
+     - not kept
+   * - route-t45a, trunk on 529730c's RTL
+     - rcc_top
+     - ECO (stopped)
+     - +13.4
+     - 0
+     - +10.4
+     - not kept
+     - 0
+     - not kept
+   * - route-t45b, flow of c739c71
+     - rcc_top
+     - GDS; targets; sign-off slack and electrical
+     - +16.6
+     - 0
+     - +9.8
+     - not kept
+     - 0
+     - 12,366.6
+   * - make signoff of 8cea631, clean checkout
+     - rcc_top
+     - GDS; whole sign-off (pass); targets (pass); flat timing (shift hold fails)
+     - +30.0 (sign-off)
+     - 0
+     - +9.9
+     - not kept
+     - 0
+     - 12,367
+   * - route-t46, cfg_clk gate's test pin from test_mode and scan_en
+     - rcc_top
+     - ECO (stopped)
+     - +16.2
+     - 0
+     - +9.9
+     - not kept
+     - 0
+     - not kept
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them. first_pass.rst covers the route runs, closure.rst the runs
-from route-t10 to route-t15, and offsets.rst those from route-t16 to route-t20, and
-release_2_0.rst those from route-t21 on.
+from route-t10 to route-t15, offsets.rst those from route-t16 to route-t20,
+release_2_0.rst those from route-t21 to route-t40, and release_2_1.rst those from
+route-t41 on.

@@ -16,6 +16,24 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
+**Main after release 2.0** carries the work towards release 2.1, which is not yet
+released: `core_clk` reaches the four banks through a trunk of fixed cells with the
+same stages and wire to every bank, every clock path is held to 60 ps at every corner
+and the tree is built to it, `cfg_clk` is a gated branch of `core_clk` with no fitted
+offset, and each AXI4-Lite channel passes a register slice at the pins. The `make
+signoff` run of `8cea631` from a clean checkout (the release 2.1 run record) gives
+**SIGNOFF PASS** at both levels (26 and 28 checks) and passes every target of both levels,
+among them the 672 scheduled sinks within 18.9 ps of plan at SS and 16.1 ps at FF, skew
+53.0 ps at SS, and every clock-tree pin within 55.2 ps at SS. It fails flat timing in
+shift: `test_mode` holds the `cfg_clk` gate's test pin at 1 there, and the timer of flat
+timing and of the acceptance then passes no edge through the gate and reads hold misses
+of up to 172 ps (shift-cfg-gate in signoff/pending). Its package fails 4 acceptance
+checks: those two readings and the top's timing model on the `cfg_clk_out` arc and one
+AXI4-Lite hold (accept-model-axi). So `8cea631` is not signed off. A gate taking its test
+pin from `scan_en` moved bank 2's tree out of its limits in route-t46 and is not in.
+The figures below are still those of release 2.0; the run record gives `8cea631`'s
+against them. The pictures and doc/skew_schedule.tsv come from the run of `8cea631`.
+
 **Release 2.0** (commit `91b7dfd`) passes the sign-off at both levels but is not signed
 off: by the specification's rule a design is signed off only when its whole `make
 signoff` run passes, and that run of `91b7dfd` fails on the project's own target for the
@@ -49,8 +67,9 @@ release 1.1 and what stays open.
   and `make targets-bad-ports` pass, and `make ir-bumps` gives 1.48% and
   1.61% with 25 um pads on the plan's 50 um bumps.
 
-**Release 1.1** is commit `931f2d0` and **release 1.0** is commit `dd9ba68`. Each
-stays buildable from its commit: `git checkout 931f2d0` (or `dd9ba68`), then
+Release 2.0 is commit `91b7dfd`, **release 1.1** is commit `931f2d0` and **release 1.0** is
+commit `dd9ba68`. Each stays buildable from its commit: `git checkout 91b7dfd` (or
+`931f2d0`, `dd9ba68`), then
 `make signoff` with an empty build folder. doc/release-1.1.rst and doc/release-1.0.rst
 with their run records record them.
 
@@ -95,7 +114,8 @@ Figures from the `make signoff` run of `91b7dfd`.
 | `make gds` | both levels from RTL to GDS, with pictures |
 | `make views` | the hand-off views of both levels in build/views/: GDS, LEF, Liberty per corner, netlist, SPEF, and each mode's constraints |
 | `make signoff` | everything from a clean checkout to GDS and views, the sign-off command on the partition and then the top, and the project's own checks; fails if any of them fails |
-| `make targets-rcc_plane`, `make targets-rcc_top` | clock skew, insertion and scheduled offsets, core and cfg_clk balance, hold-buffer share, SLVT share and utilization of the routed levels |
+| `make targets-rcc_plane`, `make targets-rcc_top` | clock skew, insertion and scheduled offsets, core and cfg_clk balance, hold-buffer share, SLVT share and utilization of the routed levels, and the slew at every pin of every clock tree at SS, TT and FF in both modes against the constraints' clock-path limit |
+| `make clock-report`, `make clock-report-bad` | each level's clock groups (each bank's loop-register, SRAM-pin and other-sink means, the partitions' pins, the cfg_clk balance, the skew at unscheduled sinks) read from the saved stages after the tree, global and detailed routing and the ECO, at SS and FF; and the same report stopping on three faults |
 | `make flat-timing` | setup and hold across the hierarchy, both modes, SS and FF, on the sign-off's extraction of each level |
 | `make scan-shift`, `make reset-x` | scan shift through every chain, and the four-state reset, on the routed netlists |
 | `make targets-bad`, `make flat-timing-bad`, `make scan-shift-bad`, `make reset-x-bad` | the project's own checks run on broken inputs, passing only when each check fails |
