@@ -237,13 +237,26 @@ Of the hand-off package (22 files), ``make accept`` failed 4 of its checks:
 The two shift failures are the same reading as flat timing's. The AXI4-Lite valid
 inputs, which failed the model check in every release up to 2.0, now agree within the
 tolerance at both corners. The model's ``cfg_clk_out`` arc lies 555.7 ps (max) and 519.4
-to 524.9 ps (min) from the netlist's, about the 555.6 ps high time of the new clock; the
-cause inside the model writer is not read yet. ``s_axi_rready`` hold differs by 5.8 ps
+to 524.9 ps (min) from the netlist's, about the 555.6 ps high time of the new clock. The package's SS
+view gives ``cfg_clk_out`` a combinational arc from ``core_clk``, which cannot say that
+the gate passes only every second pulse; that this pairs the arc with the other edge is
+read from the view, not yet shown. ``s_axi_rready`` hold differs by 5.8 ps
 against a tolerance of 5.5 ps. Every other acceptance check passed, among them the
 timing of both levels in functional mode against the sign-off within 1.6 ps and the
 partition's models at both corners. ``make accept-bad`` (5 of 5), ``make
 model-margins``, ``make plane-window``, ``make eco-gate-bad`` and ``make clock-report``
 passed.
+
+The run's further checks on its build: ``signoff run --release`` passed at both levels
+(``SIGNOFF PASS rcc_plane: 27 passed``; ``SIGNOFF PASS rcc_top: 29 passed``); ``make
+ir-bumps`` gave 1.58% on VDD and 1.62% on VSS with 25 um pads on the 50 um bumps;
+``make clock-report`` read the four stages (every bank's groups as route-t45b, no pin
+with a latency of its own after the tree); ``make mutant-proofs``, ``make
+mutant-four-state``, ``make mutant-update``, ``make mutant-write``, ``make sram-views``
+and ``make throughput`` passed. ``make clock-report-bad`` failed: its first case still
+set a latency on the old divider register, which the gate replaced, so it stopped the
+report on two pins for three; with the case on the gate's clock pin (a later commit) it
+passed on the same build, 3 of 3.
 
 Top figures of the run against release 2.0 (sign-off at SS and FF unless named):
 
@@ -298,9 +311,9 @@ Top figures of the run against release 2.0 (sign-off at SS and FF unless named):
    * - IR drop at sign-off, top VDD; partition
      - 1.43%; 0.11%
      - 1.49%; 0.20%
-   * - Latency; throughput
+   * - Latency; throughput at depths 12 to 24
      - 13 cycles; 1.000
-     - 13 cycles; not run in this run
+     - 13 cycles; 1.000
    * - Mutants, top, all / control (sign-off)
      - 100% / 100%
      - 100% / 95% (the post-arbiter survivor that make mutant-proofs proves invisible)

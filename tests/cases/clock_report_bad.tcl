@@ -21,9 +21,9 @@ proc expect_stop {case pattern body} {
 }
 
 # IDEAL LATENCIES
-# A loop register, an SRAM clock pin and the divider keep a latency of their own, as before the tree is built.
+# A loop register, an SRAM clock pin and the cfg_clk gate keep a latency of their own, as before the tree is built.
 set held [get_pins {u_bank2.u_update.loop_arrivals_q[0]$_SDFF_PP0_/CLK u_bank0.u_post.g_ring[0].u_ring_ram.u_macro/rclk}]
-lappend held {*}[get_pins -of_objects [get_cells u_cfg_clock.divider_q*] -filter "is_register_clock == 1"]
+lappend held {*}[get_pins u_cfg_clock.u_gate.u_icg/CLK]
 set_clock_latency -clock core_clk 0 $held
 expect_stop ideal_latency "*3 scheduled sinks, clock gates or dividers are timed with an ideal latency*" {
   report_clock_groups bad_latency
