@@ -256,7 +256,10 @@ mutant-four-state``, ``make mutant-update``, ``make mutant-write``, ``make sram-
 and ``make throughput`` passed. ``make clock-report-bad`` failed: its first case still
 set a latency on the old divider register, which the gate replaced, so it stopped the
 report on two pins for three; with the case on the gate's clock pin (a later commit) it
-passed on the same build, 3 of 3.
+passed on the same build, 3 of 3. ``make targets-bad`` was still running when this
+record was written: its first 11 cases (the partition's, with the heavy clock net and
+the constraints without the limit, and the top's flat-timing cases) each saw their
+expected failure; the top's heavy-clock and late-cfg cases were not yet judged.
 
 Top figures of the run against release 2.0 (sign-off at SS and FF unless named):
 
