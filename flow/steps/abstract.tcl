@@ -43,11 +43,26 @@ proc clock_input_behind {pin} {
   error "no clock input drives the forwarded clock at $pin"
 }
 
-# Early and late arrival of each edge at the port, in ps from the source edge. The forwarded clocks
-# rise at 0 and fall at half their period, as their own source edges do.
+# The rise and fall times of a clock's own waveform. A gated clock such as cfg_clk falls a
+# core_clk half period after its rise, not at half its own period.
+proc clock_waveform {clock} {
+  set name [get_name $clock]
+  with_output_to_variable text [list report_clock_properties $name]
+  foreach line [split $text \n] {
+    if {[llength $line] >= 4 && [lindex $line 0] eq $name} {
+      lassign $line -> period rise fall
+      if {[string is double -strict $rise] && [string is double -strict $fall]} {
+        return [list $rise $fall]
+      }
+    }
+  }
+  error "no waveform of $name in the clock report"
+}
+
+# Early and late arrival of each edge at the port, in ps from the ideal time of that edge.
 proc forwarded_arrivals {port clock} {
   with_output_to_variable text [list report_arrival -digits 4 $port]
-  set waveform [list 0.0 [expr {[get_property $clock period] / 2.0}]]
+  set waveform [clock_waveform $clock]
   set found {}
   set name [get_name $clock]
   foreach edge {rise fall} pattern [list "\\($name \\^\\) r (\\S+):(\\S+)" "\\($name v\\) r \\S+ f (\\S+):(\\S+)"] offset $waveform {
