@@ -285,7 +285,7 @@ Ordering and collisions
    * - A record whose sequence has already been posted (stale)
      - Dropped. Counted in ``STAT_RING_DROP`` and in ``STAT_REFUSED``.
    * - A record whose sequence is 16 or more ahead of the oldest sequence not yet
-       posted (out of window)
+       read for posting (out of window)
      - Dropped. Counted in ``STAT_RING_DROP`` and in ``STAT_REFUSED``. A record that
        arrives again later within the range is taken normally.
    * - A record with bad parity
@@ -376,8 +376,9 @@ takes two more in all:
 The slave carries out one write and one read at a time, and the slices hold further
 requests until there is room. A write needs both the address and the data phase, in
 either order or together. Reads and writes are independent, and each completes in the
-order taken. Every register is 32 bits wide, at a word-aligned address. ``s_axi_wstrb``
-enables bytes of a read-write register. An unmapped address, or a write to a read-only
+order taken. Every register is 32 bits wide, at a word-aligned address. Address bits
+[1:0] are ignored. Bits outside a register's fields read as 0, and writes to them are
+ignored. ``s_axi_wstrb`` enables bytes of a read-write register. An unmapped address, or a write to a read-only
 register, gives SLVERR (2'b10) with no effect, and an unmapped read returns zero data.
 
 .. list-table::
@@ -419,8 +420,10 @@ register, gives SLVERR (2'b10) with no effect, and an unmapped read returns zero
      - RW
      - 0
      - [6:0] queue. Writing bit 31 as 1 starts a forced post. Bit 31 reads 1 until it is
-       done, within two ticks. A write with bit 31 set while it reads 1 gives SLVERR. A
-       start written through byte 3 alone acts on the queue already held.
+       done, within two ticks. A write with bit 31 set while it reads 1 gives SLVERR and
+       has no effect. A start written through byte 3 alone acts on the queue already
+       held. While its bank is stopped by waiting events, a forced post may wait until
+       ``evt_ready`` rises.
    * - 0x018
      - ``ECC_INJECT``
      - RW
@@ -428,7 +431,8 @@ register, gives SLVERR (2'b10) with no effect, and an unmapped read returns zero
      - [5:0] first bit, [6] flip it, [13:8] second bit, [14] flip it, [17:16] bank.
        Writing bit 31 as 1 arms it. The next ring entry that the bank stores gets the
        chosen codeword bits flipped, and bit 31 reads 0 again. Bits 0 to 55 of a
-       codeword are the summary and 56 to 63 its check bits.
+       codeword are the summary and 56 to 63 its check bits. Naming one bit in both
+       fields flips it once. A write while bit 31 reads 1 has an undefined outcome.
    * - 0x100
      - ``STAT_POSTED``
      - RO
@@ -466,17 +470,17 @@ register, gives SLVERR (2'b10) with no effect, and an unmapped read returns zero
      - ``STAT_ECC_CORRECTED``
      - RO
      - 0
-     - Posted completions with one corrected bit.
+     - Completions read for posting with one corrected bit.
    * - 0x11C
      - ``STAT_ECC_UNCORRECTABLE``
      - RO
      - 0
-     - Posted completions with an uncorrectable summary.
+     - Completions read for posting with an uncorrectable summary.
    * - 0x120
      - ``STAT_LOST``
      - RO
      - 0
-     - Completions posted as lost, by timeout or forced post.
+     - Completions read for posting as lost, by timeout or forced post.
    * - 0x140 + 4K
      - ``STAT_RECEIVED_K``
      - RO
@@ -484,9 +488,11 @@ register, gives SLVERR (2'b10) with no effect, and an unmapped read returns zero
      - Records that the core side has taken out of plane K's FIFO, with good or bad
        parity. Records discarded by a plane reset are not counted.
 
-Counters wrap at 2^32 and clear on core reset. A counter is read as it stood at most
-four cycles before the read's address phase. Configuration writes act within eight
-cycles of the write response.
+Counters wrap at 2^32 and clear on core reset. A counter is read as it stood at a
+``core_clk`` edge from four cycles before the read's address phase to the edge on which
+``s_axi_rvalid`` rises. ``STAT_ECC_CORRECTED``, ``STAT_ECC_UNCORRECTABLE`` and
+``STAT_LOST`` count when the completion is read for posting, not at the hand-over.
+Configuration writes act within eight cycles of the write response.
 
 An ECC single-bit flip gives a posted completion with the original summary, error 0,
 and ``STAT_ECC_CORRECTED`` plus one. Two flips give error 1 with the summary as stored
@@ -532,8 +538,9 @@ synchronized first, and the AXI4-Lite outputs change only on ``cfg_clk_out`` edg
 
 During a reset of plane K alone:
 
-- ``plane_link_upK`` falls within three ``plane_clkK`` cycles of the pin, no credit
-  returns, and records are ignored.
+- ``plane_link_upK`` falls within three ``plane_clkK`` cycles of the pin, and no credit
+  returns after it has fallen. A record sampled within three ``plane_clkK`` cycles of
+  the fall may still be posted; later records are ignored.
 - Records already in plane K's FIFO are discarded. Records that had left the FIFO are
   posted normally. Completions from the other planes continue unaffected.
 - After the reset, ``plane_link_upK`` rises once both sides of the link are out of
@@ -550,8 +557,10 @@ With every plane sending one record every three of its cycles to queues spread o
 the banks, and ``cpl_ready`` held high, the block posts at least 0.995 completions a
 cycle in steady state, at any ``FIFO_DEPTH`` from 12 to 24.
 
-While ``evt_ready`` is held low, each bank makes at most 256 completions ready past the
-oldest event it cannot hand on, and then stops taking records. The plane streams, and
+While ``evt_ready`` is held low, a bank passes up to two events to the event arbiter
+behind the one on the event port and goes on. Once it holds a further event that it
+cannot pass on, it makes at most 256 completions ready past that event and then stops
+taking records. The plane streams, and
 then the completion port, stop with it until ``evt_ready`` rises.
 
 Records of one queue may arrive on any planes and in any cycles, also in consecutive
