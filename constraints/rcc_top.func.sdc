@@ -82,6 +82,14 @@ set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 1200 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
+# The configuration reset register runs on core_clk but changes only on a core edge on which cfg_clk
+# rises, or while cfg_clk is stopped, so a change reaches the AXI4-Lite outputs a whole cfg_clk cycle
+# before the next cfg_clk_out edge. Setup is counted from one core edge earlier and hold stays on the
+# launch edge. The AXI4-Lite bench asserts the condition at every core edge.
+set cfg_reset [get_cells cfg_rst_n_q*]
+set_multicycle_path -setup -start 2 -from $cfg_reset -to $axi_outputs
+set_multicycle_path -hold -start 1 -from $cfg_reset -to $axi_outputs
+
 # SCAN PORTS
 # Chains 10K to 10K+4 shift on plane clock K, chain 40 on cfg_clk and the rest on
 # core_clk. In functional mode their ports keep the share of the period that shift gives

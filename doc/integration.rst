@@ -364,9 +364,8 @@ At power-up we expect this sequence:
 1. Start ``core_clk`` and the four plane clocks with ``core_rst_n`` and every
    ``plane_rst_nK`` low.
 2. Hold ``core_rst_n`` low for at least 16 ``core_clk`` cycles and each plane reset for
-   at least 16 cycles of its clock. The AXI4-Lite outputs are unknown until
-   ``cfg_clk_out`` first runs after the release, since the first reset after power-up
-   finds no earlier ``cfg_clk`` edges.
+   at least 16 cycles of its clock. From 12 cycles after the fall no port accepts a
+   transfer, the AXI4-Lite port included.
 3. Release the resets in any order. ``cfg_clk_out`` restarts within 12 cycles of the
    core release. The block clears the state of all queues, and only then may any
    ``plane_link_upK`` rise, once both sides of that link are out of reset. The link
@@ -374,7 +373,7 @@ At power-up we expect this sequence:
 4. An AXI4-Lite access may be presented from the first cycle after the core release.
    It is taken once the ready signals rise, within 64 cycles.
 
-During a later core reset, from 12 cycles after the fall of ``core_rst_n``, no port
+During every core reset, from 12 cycles after the fall of ``core_rst_n``, no port
 accepts a transfer, every ``plane_link_upK`` falls, and ``cfg_clk_out`` stops low. A
 reset of plane K alone drops ``plane_link_upK`` within three ``plane_clkK`` cycles
 and leaves the other planes running. The interface note, section Resets, gives the

@@ -519,17 +519,19 @@ has an undefined outcome.
      - 16 ``plane_clkK`` cycles
      - The plane side of link K and the records in its plane FIFO.
 
-During a core reset, from 12 cycles after the fall of ``core_rst_n`` (the pin is
-synchronized first, and the AXI4-Lite outputs change only on ``cfg_clk_out`` edges):
+During every core reset, the first after power-up included, from 12 cycles after the
+fall of ``core_rst_n`` (the pin is synchronized first, and the AXI4-Lite outputs change
+only on ``cfg_clk_out`` edges or while it is stopped):
 
 - No port accepts a transfer: ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` are low, ``cpl_valid``, ``evt_valid``, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low, and every ``plane_link_upK`` falls.
+  ``s_axi_rvalid`` are low, ``s_axi_bresp`` and ``s_axi_rresp`` are 00, and every
+  ``plane_link_upK`` falls.
 - ``cfg_clk_out`` stops low within 12 cycles of the fall of ``core_rst_n`` and
   restarts within 12 cycles of its rise. The configuration logic is reset on the edges
   before the stop and on those after the restart, so no AXI4-Lite transfer can happen
-  in between. The first core reset after power-up finds no earlier edges, so the AXI4-Lite
-  outputs are unknown until ``cfg_clk_out`` has restarted.
+  in between. After power-up ``cfg_clk_out`` need not run before the restart, and the
+  configuration logic is then reset on the edges after the restart alone.
 - All outstanding completions, events and register accesses are discarded.
 - After the reset the block clears every queue's state before any
   ``plane_link_upK`` rises. The NIC restarts every queue at sequence 0.

@@ -425,13 +425,15 @@ Clocks and resets
   core cycle. In shift mode ``test_mode`` holds the gate open. The enable register is
   not scanned. It is held at 0 from eight cycles after the core reset is seen until
   eight cycles after it ends, so the core reset sets the phase.
-- The configuration domain's reset is the core reset stretched by 16 core cycles and
-  synchronized on ``cfg_clk``. The core-side copies of the configuration and the command
-  receivers are held in reset by both this reset and the stretched core reset, since
-  the synchronizer reads X after power-up until ``cfg_clk`` has run. The synchronizer
-  sees the reset on the edges before ``cfg_clk`` stops, and still holds it when
-  ``cfg_clk`` restarts. The AXI4-Lite outputs therefore come from ``cfg_clk`` registers
-  alone, the register slices at the pins, with no core-clock path to the north pins.
+- The configuration domain's reset is the core reset stretched by 16 core cycles, held
+  in a ``core_clk`` register (``cfg_rst_n_q``) that loads only on the core edges on which
+  ``cfg_clk`` rises, or while ``cfg_clk`` is stopped. After power-up ``cfg_clk`` may not run
+  before the restart, and this register still reads reset from the first cycles of every
+  core reset. It resets the configuration logic, its core-side copies and the command
+  receivers, and it gates every AXI4-Lite ready, valid and response code at the pins. It
+  never changes in the core cycle before a ``cfg_clk`` edge, so its path to the north pins
+  has a whole ``cfg_clk`` cycle (a multicycle path of the constraints, asserted in the
+  AXI4-Lite bench). Every other AXI4-Lite output comes from the register slices.
 - Every domain has its own two-flop reset synchronizer, and every flop resets
   synchronously. A partition's FIFO sides enter and leave reset together: each side
   stops at its own reset or at the other side's reset synchronized into its clock, and

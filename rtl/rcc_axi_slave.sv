@@ -1,7 +1,7 @@
 // AXI4-Lite slave on cfg_clk: register slices at the pins, then one write and one read at a time to the register file.
 module rcc_axi_slave (
   input  logic        cfg_clk,
-  input  logic        rst_n,
+  input  logic        rst_n,               // from a core_clk register that loads with cfg_clk edges
 
   // AXI4-LITE
   // Registers are decoded by word, so address bits 1:0 are ignored.
@@ -136,16 +136,17 @@ module rcc_axi_slave (
 
   // PINS
   // A response is OKAY (2'b00) or SLVERR (2'b10), so only its upper bit is stored.
-  // The clock stops during a core reset with the slices holding their state, so every ready and
-  // valid is also gated by the reset to keep it low while the reset is seen.
+  // The clock stops during a core reset with the slices holding their state, and after power-up it
+  // may not run at all before the reset ends. Every ready, valid and response code is therefore also
+  // gated by the reset, which keeps running on core_clk, so they are low while the reset is seen.
   assign s_axi_awready = rst_n & aw_in_ready;
   assign s_axi_wready = rst_n & w_in_ready;
   assign s_axi_bvalid = rst_n & b_out_valid;
-  assign s_axi_bresp = {b_out_error, 1'b0};
+  assign s_axi_bresp = {rst_n & b_out_error, 1'b0};
   assign s_axi_arready = rst_n & ar_in_ready;
   assign s_axi_rvalid = rst_n & r_out_valid;
   assign s_axi_rdata = r_out_data;
-  assign s_axi_rresp = {r_out_error, 1'b0};
+  assign s_axi_rresp = {rst_n & r_out_error, 1'b0};
 
   // ======================================================================
   // SLAVE

@@ -4,7 +4,8 @@ module rcc_cfg_clock (
   input  logic rst_n,
   input  logic test_mode,
   output logic cfg_clk,
-  output logic cfg_clk_out
+  output logic cfg_clk_out,
+  output logic cfg_step             // the next core_clk edge is a cfg_clk edge, or cfg_clk is stopped
 );
 
   localparam int HOLD_CYCLES = 8;
@@ -14,9 +15,8 @@ module rcc_cfg_clock (
 
   // CLOCK HOLD
   // The gate stops eight core cycles after the reset is seen and restarts eight cycles after it
-  // ends. The configuration logic thus gets reset edges before its clock stops, and its reset
-  // synchronizer still reads reset when the clock restarts. The chain takes its value from the
-  // reset itself, so it needs no reset of its own.
+  // ends. The chain takes its value from the reset itself, so it needs no reset of its own. At
+  // power-up it may already read stopped, and cfg_clk then does not run before the restart.
   always_ff @(posedge core_clk) begin
     run_q <= {run_q[HOLD_CYCLES-2:0], rst_n};
   end
@@ -30,6 +30,11 @@ module rcc_cfg_clock (
       enable_q <= ~enable_q;
     end
   end
+
+  // CONFIGURATION STEPS
+  // A core_clk register that loads only on these edges changes at least two core cycles before the next
+  // cfg_clk edge, as a cfg_clk register does, and it still loads while the gate is held shut.
+  assign cfg_step = enable_q | ~run_q[HOLD_CYCLES-1];
 
   // CLOCK GATE
   // Test mode opens the gate, so cfg_clk is core_clk in shift.

@@ -3,8 +3,7 @@ module rcc_regfile
   import rcc_pkg::*;
 (
   input  logic                           cfg_clk,
-  input  logic                           cfg_rst_n,
-  input  logic                           copy_rst_n,        // core-side copies of the configuration
+  input  logic                           cfg_rst_n,         // a core_clk register, also resets the core-side copies
   input  logic                           core_clk,
   input  logic                           core_rst_n,
 
@@ -259,7 +258,7 @@ module rcc_regfile
 
   // CONFIGURATION COPIES
   // These sample flops of the configuration domain, whose clock stops during a core reset,
-  // so they are held in reset until the configuration domain has left it.
+  // so they are held in the configuration reset until that domain has left it.
   logic [COUNT_W-1:0]       threshold_core_q;
   logic [TIMER_W-1:0]       timer_core_q;
   logic [HOL_W-1:0]         hol_limit_core_q;
@@ -289,7 +288,7 @@ module rcc_regfile
   end
 
   always_ff @(posedge core_clk) begin
-    if (!copy_rst_n) begin
+    if (!cfg_rst_n) begin
       threshold_core_q <= COUNT_W'(16);
       timer_core_q <= TIMER_W'(4);
       hol_limit_core_q <= HOL_W'(8);

@@ -89,9 +89,8 @@ module rcc_top
   logic                      core_rst_n_sync;
   logic [STRETCH_CYCLES-1:0] stretch_q;
   logic                      cfg_clk;
-  logic                      cfg_rst_n_sync;
-  logic                      cfg_rst_n;
-  logic                      cfg_copy_rst_n;
+  logic                      cfg_step;
+  logic                      cfg_rst_n_q;
   logic                      plane_core_rst_n_q;
   logic [BANKS-1:0]          init_done;
 
@@ -101,9 +100,7 @@ module rcc_top
     .rst_n_sync  (core_rst_n_sync)
   );
 
-  // CONFIGURATION RESET
-  // The core reset is stretched past the restart of cfg_clk, so the cfg synchronizer, which
-  // saw the reset before cfg_clk stopped, keeps the cfg logic in reset for its first edges.
+  // STRETCHED CORE RESET
   always_ff @(posedge core_clk) begin
     if (!core_rst_n_sync) begin
       stretch_q <= '0;
@@ -117,20 +114,20 @@ module rcc_top
     .rst_n       (core_rst_n_sync),
     .test_mode   (test_mode),
     .cfg_clk     (cfg_clk),
-    .cfg_clk_out (cfg_clk_out)
+    .cfg_clk_out (cfg_clk_out),
+    .cfg_step    (cfg_step)
   );
 
-  rcc_reset_sync u_cfg_reset_sync (
-    .clk         (cfg_clk),
-    .rst_n_async (stretch_q[STRETCH_CYCLES-1]),
-    .rst_n_sync  (cfg_rst_n_sync)
-  );
-
-  assign cfg_rst_n = cfg_rst_n_sync;
-
-  // The cfg synchronizer reads X after power-up until cfg_clk has run, so the core-side copies
-  // of the configuration also wait for the stretched reset, which is known from the first cycles.
-  assign cfg_copy_rst_n = cfg_rst_n & stretch_q[STRETCH_CYCLES-1];
+  // CONFIGURATION RESET
+  // The configuration logic, its core-side copies and the AXI4-Lite pins take the stretched reset from
+  // this core_clk register. It reads reset from the first cycles of every core reset, also when cfg_clk
+  // has not run since power-up, and until after the first cfg_clk edges that follow the restart. It
+  // loads only with cfg_clk edges or while cfg_clk is stopped, so the pins change only on those edges.
+  always_ff @(posedge core_clk) begin
+    if (cfg_step) begin
+      cfg_rst_n_q <= stretch_q[STRETCH_CYCLES-1];
+    end
+  end
 
   // PARTITION RESET
   // The partitions stay in reset until every bank has cleared its state RAM, so no plane
@@ -561,7 +558,7 @@ module rcc_top
 
   rcc_axi_slave u_axi_slave (
     .cfg_clk       (cfg_clk),
-    .rst_n         (cfg_rst_n),
+    .rst_n         (cfg_rst_n_q),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -591,8 +588,7 @@ module rcc_top
 
   rcc_regfile u_regfile (
     .cfg_clk                (cfg_clk),
-    .cfg_rst_n              (cfg_rst_n),
-    .copy_rst_n             (cfg_copy_rst_n),
+    .cfg_rst_n              (cfg_rst_n_q),
     .core_clk               (core_clk),
     .core_rst_n             (core_rst_n_sync),
     .write_valid            (write_valid),

@@ -32,11 +32,12 @@ plusargs = ["+test=distance +seed=3", "+test=distance +seed=5", "+test=rooms +se
 
 # AXI4-LITE BENCH
 # Requests open on every channel at once, with gaps and back-pressure, so that every register slice
-# fills its skid entry and passes transfers on consecutive edges; and a core reset amid traffic.
+# fills its skid entry and passes transfers on consecutive edges; a core reset amid traffic; and the
+# first access after power-up from legal power-up states.
 [[extra_bench]]
 top = "rcc_axi_tb"
 files = ["tests/axi/rcc_axi_tb.sv"]
-plusargs = ["+test=stream +seed=1", "+test=stream +seed=2", "+test=reset +seed=3"]
+plusargs = ["+test=stream +seed=1", "+test=stream +seed=2", "+test=reset +seed=3", "+test=powerup +start=stopped +seed=1", "+test=powerup +start=busy +seed=2", "+test=powerup +start=running +seed=3"]
 
 [[mode]]
 name = "func"

@@ -1,17 +1,19 @@
 `timescale 1ns/1ps
 
-// AXI4-Lite port at full rate: requests open on every channel at once, gaps, back-pressure and a core reset.
+// AXI4-Lite port at full rate: requests open on every channel at once, gaps, back-pressure, a core reset and power-up.
 module rcc_axi_tb;
 
   localparam int RESET_CYCLES = 20;
   localparam int QUIET_CYCLES = 12;            // core reset fall to closed AXI4-Lite ports
   localparam int READY_LIMIT_CYCLES = 64;      // core reset rise to the first ready
+  localparam int ANSWER_WATCH_CYCLES = 300;
   localparam int IDLE_LIMIT_EDGES = 2000;
   localparam real PLANE_HALF_NS = 0.64;
 
   // REGISTER MAP
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_STATUS = 12'h004;
+  localparam bit [11:0] ADDR_MOD_THRESHOLD = 12'h008;
   localparam bit [11:0] ADDR_STAT_FIRST = 12'h100;
   localparam bit [11:0] ADDR_RECEIVED_FIRST = 12'h140;
   localparam bit [31:0] BLOCK_ID = 32'h5243_4301;
@@ -58,6 +60,8 @@ module rcc_axi_tb;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
   wire [71:0] scan_out;
+
+  bind rcc_reset_sync rcc_axi_tb_sync_start u_start ();
 
   rcc_top dut (
     .core_clk       (core_clk),
@@ -184,6 +188,21 @@ module rcc_axi_tb;
     #(core_period_ns / 2.0);
     if (cfg_clk_out === 1'b1)
       fail("cfg_clk_out is high in the low half of core_clk");
+  end
+
+  // CONFIGURATION RESET TO THE PINS
+  // The constraints give the path from the configuration reset register to the AXI4-Lite outputs a
+  // whole cfg_clk cycle, which holds only if the register never changes in the core cycle before a
+  // cfg_clk_out edge.
+  logic cfg_reset_before;
+  bit cfg_reset_moved = 1'b0;
+
+  always @(posedge core_clk) begin
+    #(core_period_ns / 4.0);
+    if (cfg_clk_out === 1'b1 && cfg_reset_moved)
+      fail("the configuration reset changed one core cycle before a cfg_clk_out edge");
+    cfg_reset_moved = dut.cfg_rst_n_q !== cfg_reset_before;
+    cfg_reset_before = dut.cfg_rst_n_q;
   end
 
   // REGISTER MODEL
@@ -329,7 +348,7 @@ module rcc_axi_tb;
       end
       s_axi_bready <= next_ready(b_mode);
       s_axi_rready <= next_ready(r_mode);
-    end else begin
+    end else if (test_name != "powerup") begin
       s_axi_awvalid <= 1'b0;
       s_axi_wvalid <= 1'b0;
       s_axi_arvalid <= 1'b0;
@@ -488,6 +507,200 @@ module rcc_axi_tb;
     end
   endtask
 
+  // POWER-UP
+  // A legal power-up state is deposited before the first clock edge. The core reset synchronizer reads
+  // reset, and a reset synchronizer on cfg_clk, where the design has one, reads released (see
+  // rcc_axi_tb_sync_start). In "stopped" the clock gate's enable chain reads stopped, so cfg_clk does not
+  // run during the reset, and every slice is empty. "busy" is the same with every slice and the slave
+  // holding a transfer or a response. In "running" cfg_clk runs at the start of the reset.
+  string start_state = "stopped";
+  bit start_busy = 1'b0;
+  bit start_running = 1'b0;
+  int power_errors = 0;
+
+  function automatic void power_fail(string message);
+    power_errors++;
+    if (power_errors <= 10)
+      $error("%s (cycle %0d)", message, cycle);
+  endfunction
+
+  task automatic power_up_state();
+    start_busy = start_state == "busy";
+    start_running = start_state == "running";
+    if (!start_busy && !start_running && start_state != "stopped")
+      fail($sformatf("unknown start %s", start_state));
+    force dut.u_core_reset_sync.stage1_q = start_running;
+    force dut.u_core_reset_sync.stage2_q = start_running;
+    force dut.u_cfg_clock.run_q = {8{start_running}};
+    force dut.u_cfg_clock.enable_q = start_running;
+    force dut.u_axi_slave.u_slice_aw.ready_q = !start_busy;
+    force dut.u_axi_slave.u_slice_aw.valid_q = start_busy;
+    force dut.u_axi_slave.u_slice_w.ready_q = !start_busy;
+    force dut.u_axi_slave.u_slice_w.valid_q = start_busy;
+    force dut.u_axi_slave.u_slice_ar.ready_q = !start_busy;
+    force dut.u_axi_slave.u_slice_ar.valid_q = start_busy;
+    force dut.u_axi_slave.u_slice_b.ready_q = !start_busy;
+    force dut.u_axi_slave.u_slice_b.valid_q = start_busy;
+    force dut.u_axi_slave.u_slice_r.ready_q = !start_busy;
+    force dut.u_axi_slave.u_slice_r.valid_q = start_busy;
+    force dut.u_axi_slave.aw_held_q = start_busy;
+    force dut.u_axi_slave.w_held_q = start_busy;
+    force dut.u_axi_slave.b_valid_q = start_busy;
+    force dut.u_axi_slave.ar_held_q = start_busy;
+    force dut.u_axi_slave.r_valid_q = start_busy;
+    #(0.1);
+    release dut.u_core_reset_sync.stage1_q;
+    release dut.u_core_reset_sync.stage2_q;
+    release dut.u_cfg_clock.run_q;
+    release dut.u_cfg_clock.enable_q;
+    release dut.u_axi_slave.u_slice_aw.ready_q;
+    release dut.u_axi_slave.u_slice_aw.valid_q;
+    release dut.u_axi_slave.u_slice_w.ready_q;
+    release dut.u_axi_slave.u_slice_w.valid_q;
+    release dut.u_axi_slave.u_slice_ar.ready_q;
+    release dut.u_axi_slave.u_slice_ar.valid_q;
+    release dut.u_axi_slave.u_slice_b.ready_q;
+    release dut.u_axi_slave.u_slice_b.valid_q;
+    release dut.u_axi_slave.u_slice_r.ready_q;
+    release dut.u_axi_slave.u_slice_r.valid_q;
+    release dut.u_axi_slave.aw_held_q;
+    release dut.u_axi_slave.w_held_q;
+    release dut.u_axi_slave.b_valid_q;
+    release dut.u_axi_slave.ar_held_q;
+    release dut.u_axi_slave.r_valid_q;
+  endtask
+
+  // The first access is presented in the first core cycle after the release, a write of 0x33 to
+  // MOD_THRESHOLD and a read of ID, each held until its handshake, with both response readies high
+  // from power-up. Each must be taken within the ready limit and answered once, and the write must
+  // take effect.
+  longint released_cycle = -1;
+  longint aw_taken = -1;
+  longint w_taken = -1;
+  longint ar_taken = -1;
+  int reads_taken = 0;
+  int b_answers = 0;
+  int r_answers = 0;
+  bit [31:0] r_wanted = BLOCK_ID;
+
+  always @(posedge cfg_clk_out) begin
+    if (test_name == "powerup") begin
+      if (released_cycle >= 0
+          && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        power_fail("an AXI4-Lite ready or valid is unknown after the release");
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        if (aw_taken < 0)
+          aw_taken = cycle - released_cycle;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        if (w_taken < 0)
+          w_taken = cycle - released_cycle;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        if (ar_taken < 0)
+          ar_taken = cycle - released_cycle;
+        reads_taken++;
+        s_axi_arvalid <= 1'b0;
+      end
+      if (s_axi_bready && s_axi_bvalid === 1'b1) begin
+        b_answers++;
+        if (aw_taken < 0 || w_taken < 0)
+          power_fail("BVALID before the write was taken");
+        else if (b_answers > 1)
+          power_fail("a second write response");
+        else if (s_axi_bresp !== 2'b00)
+          power_fail($sformatf("write response %b", s_axi_bresp));
+      end
+      if (s_axi_rready && s_axi_rvalid === 1'b1) begin
+        r_answers++;
+        if (r_answers > reads_taken)
+          power_fail("RVALID with no read open");
+        else if ({s_axi_rresp, s_axi_rdata} !== {2'b00, r_wanted})
+          power_fail($sformatf("read gave %b 0x%08h, expected 00 0x%08h", s_axi_rresp, s_axi_rdata, r_wanted));
+      end
+    end
+  end
+
+  task automatic test_power_up();
+    int reset_cycles;
+    int waited;
+    int answered;
+    reset_cycles = 16 + int'(seed % 5);
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    fork
+      begin
+        repeat (17) @(posedge plane_clk[0]);
+        plane_rst_n[0] = 1'b1;
+      end
+      begin
+        repeat (17) @(posedge plane_clk[1]);
+        plane_rst_n[1] = 1'b1;
+      end
+      begin
+        repeat (17) @(posedge plane_clk[2]);
+        plane_rst_n[2] = 1'b1;
+      end
+      begin
+        repeat (17) @(posedge plane_clk[3]);
+        plane_rst_n[3] = 1'b1;
+      end
+    join_none
+
+    // Ports closed from the twelfth cycle of the reset
+    for (int i = 0; i < reset_cycles; i++) begin
+      @(posedge core_clk);
+      if (i >= QUIET_CYCLES && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
+        power_fail($sformatf("AXI4-Lite ready or valid %b in cycle %0d of the power-up reset",
+                             {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}, i));
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    released_cycle = cycle;
+
+    // First access
+    @(posedge core_clk);
+    #(0.1);
+    s_axi_awaddr = ADDR_MOD_THRESHOLD;
+    s_axi_wdata = 32'h33;
+    s_axi_wstrb = 4'hF;
+    s_axi_araddr = ADDR_ID;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_arvalid = 1'b1;
+    repeat (ANSWER_WATCH_CYCLES) @(posedge core_clk);
+
+    if (aw_taken < 0 || w_taken < 0 || ar_taken < 0)
+      power_fail($sformatf("not taken %0d cycles after the release: address %b, data %b, read %b", ANSWER_WATCH_CYCLES,
+                           aw_taken < 0, w_taken < 0, ar_taken < 0));
+    else if (aw_taken > READY_LIMIT_CYCLES || w_taken > READY_LIMIT_CYCLES || ar_taken > READY_LIMIT_CYCLES)
+      power_fail($sformatf("taken %0d, %0d and %0d cycles after the release", aw_taken, w_taken, ar_taken));
+    if (b_answers != 1 || r_answers != 1)
+      power_fail($sformatf("%0d write and %0d read responses to one write and one read", b_answers, r_answers));
+
+    // The write in effect
+    @(posedge cfg_clk_out);
+    r_answers = reads_taken;
+    answered = r_answers;
+    r_wanted <= 32'h33;
+    s_axi_araddr <= ADDR_MOD_THRESHOLD;
+    s_axi_arvalid <= 1'b1;
+    waited = 0;
+    while (r_answers <= answered && waited < ANSWER_WATCH_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (r_answers <= answered)
+      power_fail("no response to the read of MOD_THRESHOLD");
+
+    $display("power-up from %s, reset %0d cycles: write taken %0d and %0d, read %0d cycles after the release",
+             start_state, reset_cycles, aw_taken, w_taken, ar_taken);
+    if (power_errors > 0)
+      fail($sformatf("%0d errors in the power-up test", power_errors));
+  endtask
+
   task automatic core_reset();
     int waited;
     @(posedge core_clk);
@@ -534,6 +747,12 @@ module rcc_axi_tb;
       register_value[index] = WRITABLE_RESET[index];
     $display("test %s seed %0d core period %0.6f ns", test_name, seed, core_period_ns);
 
+    if (test_name == "powerup") begin
+      void'($value$plusargs("start=%s", start_state));
+      fork
+        power_up_state();
+      join_none
+    end
     fork
       run_core_clock();
     join_none
@@ -543,6 +762,12 @@ module rcc_axi_tb;
         fail("watchdog after 100 us");
       end
     join_none
+
+    if (test_name == "powerup") begin
+      test_power_up();
+      $display("BENCH PASS");
+      $finish;
+    end
 
     // Both resets from power-up, then every link up
     repeat (RESET_CYCLES) @(posedge core_clk);
@@ -575,6 +800,26 @@ module rcc_axi_tb;
              longest_run[1], longest_run[2], longest_run[3], longest_run[4], cycle);
     $display("BENCH PASS");
     $finish;
+  end
+
+endmodule
+
+// Start of a reset synchronizer in the power-up test: one clocked by cfg_clk reads released.
+module rcc_axi_tb_sync_start;
+
+  initial begin
+    string start;
+    if ($test$plusargs("test=powerup") && $sformatf("%m") == "rcc_axi_tb.dut.u_cfg_reset_sync.u_start") begin
+      start = "stopped";
+      void'($value$plusargs("start=%s", start));
+      if (start != "running") begin
+        force rcc_reset_sync.stage1_q = 1'b1;
+        force rcc_reset_sync.stage2_q = 1'b1;
+        #(0.1);
+        release rcc_reset_sync.stage1_q;
+        release rcc_reset_sync.stage2_q;
+      end
+    end
   end
 
 endmodule

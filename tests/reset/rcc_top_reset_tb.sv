@@ -12,8 +12,6 @@ module rcc_top_reset_tb;
 
   localparam int CORE_KNOWN_AFTER = 0;         // first release to known control outputs, core cycles
   localparam int PLANE_KNOWN_AFTER = 0;        // the same in plane cycles
-  // The AXI4-Lite outputs wait for cfg_clk_out to restart, and then for two of its edges to reset them.
-  localparam int AXI_KNOWN_AFTER = CFG_RESTART_CYCLES + 4;
 
   // PINS
   logic core_clk = 1'b0;
@@ -110,7 +108,6 @@ module rcc_top_reset_tb;
   // CONTROL OUTPUTS
   logic core_released = 1'b0;
   logic core_enforce = 1'b0;
-  logic axi_enforce = 1'b0;
   logic [PLANES-1:0] plane_released = '0;
   logic [PLANES-1:0] plane_enforce = '0;
   int watch_errors [10 + 2 * PLANES];
@@ -121,12 +118,12 @@ module rcc_top_reset_tb;
   rcc_known_watch #(.LABEL("evt_cause"))              u_cause   (core_clk, evt_cause, core_released, core_enforce, watch_errors[3]);
   rcc_known_watch #(.LABEL("cfg_clk_out"))            u_cfg     (core_clk, cfg_clk_out, core_released, core_enforce, watch_errors[4]);
   rcc_known_watch #(.LABEL("s_axi_awready, wready"), .WIDTH(2))
-    u_write_ready (core_clk, {s_axi_awready, s_axi_wready}, core_released, axi_enforce, watch_errors[5]);
-  rcc_known_watch #(.LABEL("s_axi_bvalid"))           u_bvalid  (core_clk, s_axi_bvalid, core_released, axi_enforce, watch_errors[6]);
-  rcc_known_watch #(.LABEL("s_axi_bresp"), .WIDTH(2)) u_bresp   (core_clk, s_axi_bresp, core_released, axi_enforce, watch_errors[7]);
+    u_write_ready (core_clk, {s_axi_awready, s_axi_wready}, core_released, core_enforce, watch_errors[5]);
+  rcc_known_watch #(.LABEL("s_axi_bvalid"))           u_bvalid  (core_clk, s_axi_bvalid, core_released, core_enforce, watch_errors[6]);
+  rcc_known_watch #(.LABEL("s_axi_bresp"), .WIDTH(2)) u_bresp   (core_clk, s_axi_bresp, core_released, core_enforce, watch_errors[7]);
   rcc_known_watch #(.LABEL("s_axi_arready, rvalid"), .WIDTH(2))
-    u_read_control (core_clk, {s_axi_arready, s_axi_rvalid}, core_released, axi_enforce, watch_errors[8]);
-  rcc_known_watch #(.LABEL("s_axi_rresp"), .WIDTH(2)) u_rresp   (core_clk, s_axi_rresp, core_released, axi_enforce, watch_errors[9]);
+    u_read_control (core_clk, {s_axi_arready, s_axi_rvalid}, core_released, core_enforce, watch_errors[8]);
+  rcc_known_watch #(.LABEL("s_axi_rresp"), .WIDTH(2)) u_rresp   (core_clk, s_axi_rresp, core_released, core_enforce, watch_errors[9]);
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane_watch
     rcc_known_watch #(.LABEL($sformatf("plane_credit%0d", plane))) u_credit (
@@ -136,12 +133,10 @@ module rcc_top_reset_tb;
   end
 
   // PROMISED VALUES
-  // A core reset closes the ports, drops the links and stops cfg_clk_out. The AXI4-Lite outputs are
-  // checked only from the second reset on, because the first one finds no earlier cfg_clk edges.
+  // A core reset closes the ports, the AXI4-Lite ports included, drops the links and stops cfg_clk_out.
   // A plane reset drops its link and returns no credit. Between resets cfg_clk_out is high in the first half of
   // every second core cycle, so it is sampled a quarter cycle after each edge of core_clk.
   logic core_quiet = 1'b0;
-  logic axi_quiet = 1'b0;
   logic cfg_running = 1'b0;
   logic [PLANES-1:0] plane_quiet = '0;
   logic cfg_previous;
@@ -158,7 +153,7 @@ module rcc_top_reset_tb;
     if (core_quiet && {cpl_valid, evt_valid} !== 2'b00) begin
       fail_value($sformatf("cpl_valid %b, evt_valid %b during a core reset", cpl_valid, evt_valid));
     end
-    if (axi_quiet && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000) begin
+    if (core_quiet && {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000) begin
       fail_value($sformatf("AXI4-Lite ready or valid %b during a core reset",
                            {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}));
     end
@@ -200,10 +195,8 @@ module rcc_top_reset_tb;
     end
     repeat (CORE_QUIET_CYCLES) @(negedge core_clk);
     core_quiet = 1'b1;
-    axi_quiet = !first;
     repeat (RESET_CYCLES - CORE_QUIET_CYCLES) @(negedge core_clk);
     core_quiet = 1'b0;
-    axi_quiet = 1'b0;
     core_rst_n = 1'b1;
     core_released = 1'b1;
     fork
@@ -250,16 +243,8 @@ module rcc_top_reset_tb;
     fork
       begin
         core_reset(1'b1);
-        fork
-          begin
-            repeat (CORE_KNOWN_AFTER) @(negedge core_clk);
-            core_enforce = 1'b1;
-          end
-          begin
-            repeat (AXI_KNOWN_AFTER) @(negedge core_clk);
-            axi_enforce = 1'b1;
-          end
-        join
+        repeat (CORE_KNOWN_AFTER) @(negedge core_clk);
+        core_enforce = 1'b1;
       end
       all_planes_reset(1'b1);
     join
@@ -281,8 +266,8 @@ module rcc_top_reset_tb;
         total += watch_errors[index];
       end
       if (total == 0) begin
-        $display("PASS reset rcc_top: control outputs known from %0d core cycles (AXI4-Lite %0d) and %0d plane cycles after the release",
-                 CORE_KNOWN_AFTER, AXI_KNOWN_AFTER, PLANE_KNOWN_AFTER);
+        $display("PASS reset rcc_top: control outputs known from %0d core cycles and %0d plane cycles after the release",
+                 CORE_KNOWN_AFTER, PLANE_KNOWN_AFTER);
       end else begin
         $error("FAIL reset rcc_top: %0d unknown or wrong control values", total);
       end
