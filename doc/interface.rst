@@ -328,7 +328,8 @@ queue. Two rules recover it.
 
 - Timeout: at each visit, a queue whose head has not arrived while a later sequence of
   its 16-slot window has arrived adds one to its lost-completion count. Any other
-  visit clears the count. When the count is at or above ``HOL_LIMIT``, the head sequence
+  visit clears the count. The count starts again whenever the head advances, by a run,
+  a lost post or a forced post. When the count is at or above ``HOL_LIMIT``, the head sequence
   is posted with the error flag and a zero summary, the head advances, and any run that
   follows it is posted normally. ``STAT_LOST`` counts one. A limit of 0 disables it,
   while the count keeps counting up to 15, so a limit raised later acts at the next visit.

@@ -305,7 +305,11 @@ ring writes of its open group that were stored.
   idle state-RAM cycle or on the window's forced last cycle. It advances timers
   (saturating at 127, firing at or above the limit), raises timer events, applies the
   lost-completion rule (the count saturates at 15 and fires at or above the limit) and
-  carries out forced posts. A lost or forced post adds to the count like any run. A
+  carries out forced posts. A lost or forced post adds to the count like any run. Every
+  pass that moves a head, a run, a lost or a forced post, clears that queue's
+  lost-completion count. A visit already selected one or two cycles behind such a pass
+  drops its lost decision in flight, except at a limit of one, where the restarted
+  count still reaches the limit. A
   visit raises at most one event, the count event first. A visit that finds no room
   in its window's last cycle is skipped for that tick.
 - Stall rule. A counter is reloaded to 511 on each ``stall``. A visit while it is

@@ -573,6 +573,7 @@ begin
 
   n := run_length();
   if n > 0 then
+    hol := 0;
     clear_run(n);
     make_job(next_seq(head, SEQS - n), n, false);
   end;

@@ -85,12 +85,13 @@ module rcc_bank
   logic                                 visit_last;
   logic [LOCAL_QUEUE_W-1:0]             visit_queue;
   logic                                 visit_lost;
+  logic                                 visit_lost_first;
   logic                                 visit_force;
   logic                                 visit_taken;
   logic                                 visit_done;
   logic [LOCAL_QUEUE_W-1:0]             visit_done_queue;
   logic                                 visit_waiting;
-  logic                                 visit_posted;
+  logic                                 head_advanced;
   logic                                 visit_forced;
 
   // JOBS AND EVENTS
@@ -158,12 +159,13 @@ module rcc_bank
     .visit_last           (visit_last),
     .visit_queue          (visit_queue),
     .visit_lost           (visit_lost),
+    .visit_lost_first     (visit_lost_first),
     .visit_force          (visit_force),
     .visit_taken          (visit_taken),
     .visit_done           (visit_done),
     .visit_done_queue     (visit_done_queue),
     .visit_waiting        (visit_waiting),
-    .visit_posted         (visit_posted),
+    .head_advanced        (head_advanced),
     .visit_forced         (visit_forced),
     .job_level            (job_level),
     .job_push             (job_push),
@@ -193,12 +195,13 @@ module rcc_bank
     .visit_last       (visit_last),
     .visit_queue      (visit_queue),
     .visit_lost       (visit_lost),
+    .visit_lost_first (visit_lost_first),
     .visit_force      (visit_force),
     .visit_taken      (visit_taken),
     .visit_done       (visit_done),
     .visit_done_queue (visit_done_queue),
     .visit_waiting    (visit_waiting),
-    .visit_posted     (visit_posted),
+    .head_advanced    (head_advanced),
     .visit_forced     (visit_forced)
   );
 

@@ -26,13 +26,14 @@ module rcc_bank_update
   input  logic                                        visit_last,
   input  logic [LOCAL_QUEUE_W-1:0]                    visit_queue,
   input  logic                                        visit_lost,
+  input  logic                                        visit_lost_first,
   input  logic                                        visit_force,
   output logic                                        visit_taken,
   output logic                                        visit_done,
   output logic [LOCAL_QUEUE_W-1:0]                    visit_done_queue,
   output logic                                        visit_waiting,
-  output logic                                        visit_posted,
   output logic                                        visit_forced,
+  output logic                                        head_advanced,
 
   // JOBS AND EVENTS
   input  logic [JOB_INDEX_W:0]                        job_level,
@@ -95,6 +96,8 @@ module rcc_bank_update
   logic                                 select_visit;
   logic                                 ticket_hold_q;
   logic [TICKET_W-1:0]                  held_distance;
+  logic                                 moved_at_select;
+  logic                                 moved_at_issue;
 
   // READ STAGE REGISTERS
   logic                                 issue_valid_q;
@@ -102,6 +105,7 @@ module rcc_bank_update
   logic [LOCAL_QUEUE_W-1:0]             issue_queue_q;
   logic [2:0]                           issue_bypass_q;
   logic                                 issue_lost_q;
+  logic                                 issue_lost_first_q;
   logic                                 issue_force_q;
   logic [PLANES-1:0][SLOTS-1:0]         issue_slots_q;
   logic [PLANES-1:0][SLOT_W:0]          issue_arrivals_q;
@@ -297,6 +301,7 @@ module rcc_bank_update
       issue_queue_q <= '0;
       issue_bypass_q <= '0;
       issue_lost_q <= 1'b0;
+      issue_lost_first_q <= 1'b0;
       issue_force_q <= 1'b0;
       issue_slots_q <= '0;
       issue_arrivals_q <= '0;
@@ -307,7 +312,8 @@ module rcc_bank_update
       issue_visit_q <= select_visit;
       issue_queue_q <= read_addr;
       issue_bypass_q <= read_enable ? bypass_next : '0;
-      issue_lost_q <= select_visit & visit_lost;
+      issue_lost_q <= select_visit & visit_lost & (~moved_at_select | visit_lost_first);
+      issue_lost_first_q <= visit_lost_first;
       issue_force_q <= select_visit & visit_force;
       for (int plane = 0; plane < PLANES; plane++) begin
         issue_slots_q[plane] <= upd_take[plane] ? upd_slots[plane] : '0;
@@ -343,7 +349,7 @@ module rcc_bank_update
       sel_visit_q <= issue_visit_q;
       sel_queue_q <= issue_queue_q;
       sel_bypass_q <= issue_bypass_q;
-      sel_lost_q <= issue_lost_q;
+      sel_lost_q <= issue_lost_q & (~moved_at_issue | issue_lost_first_q);
       sel_force_q <= issue_force_q;
       sel_slots_q <= issue_slots_q;
       sel_arrivals_q <= issue_arrivals_q;
@@ -444,8 +450,15 @@ module rcc_bank_update
   assign visit_done = sel_valid_q & sel_visit_q;
   assign visit_done_queue = sel_queue_q;
   assign visit_waiting = waiting;
-  assign visit_posted = lost_post;
   assign visit_forced = sel_force_q;
+  assign head_advanced = job_push;
+
+  // LOST DECISION AFTER A HEAD MOVE
+  // The walker judges a visit by its count at the select, but a pass of the same queue that is one
+  // or two stages ahead can still move the head and so start the count again. Such a visit keeps its
+  // lost decision only when a limit of one would take it from a count of zero.
+  assign moved_at_select = job_push & (sel_queue_q == visit_queue);
+  assign moved_at_issue = job_push & (sel_queue_q == issue_queue_q);
 
   // LOOP REGISTERS
   always_ff @(posedge clk) begin

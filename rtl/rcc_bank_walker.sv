@@ -19,6 +19,7 @@ module rcc_bank_walker
   output logic                          visit_last,
   output logic [LOCAL_QUEUE_W-1:0]      visit_queue,
   output logic                          visit_lost,
+  output logic                          visit_lost_first,
   output logic                          visit_force,
   input  logic                          visit_taken,
 
@@ -26,8 +27,10 @@ module rcc_bank_walker
   input  logic                          visit_done,
   input  logic [LOCAL_QUEUE_W-1:0]      visit_done_queue,
   input  logic                          visit_waiting,
-  input  logic                          visit_posted,
-  input  logic                          visit_forced
+  input  logic                          visit_forced,
+
+  // HEAD MOVES
+  input  logic                          head_advanced
 );
 
   localparam int TICK_W = 9;
@@ -92,14 +95,17 @@ module rcc_bank_walker
   assign visit_last = visit_open & window_last;
   assign visit_queue = tick_q[TICK_W-1:WINDOW_W];
   assign visit_lost = (cfg_hol_limit != '0) & ~stall_recent & (lost_step >= (HOL_W+1)'(cfg_hol_limit));
+  assign visit_lost_first = (cfg_hol_limit == HOL_W'(1)) & ~stall_recent;
   assign visit_force = force_pending_q & (force_queue_q == visit_queue);
 
   // LOST-COMPLETION COUNTS
-  // A visit clears the count when the queue is not waiting, when it posted the head as lost, or
-  // when a stall was seen in the last tick, since back-pressure alone must never declare a loss.
+  // Every pass that moves a queue's head, whether by a run, a lost post or a forced post, starts the
+  // count again. A visit also clears it when the queue is not waiting, or when a stall was seen in
+  // the last tick, since back-pressure alone must never declare a loss. visit_done_queue names the
+  // queue of any pass in the update loop, so it also names the queue whose head moved.
   rcc_clock_gate u_lost_gate (
     .clk       (clk),
-    .enable    (visit_done | ~rst_n),
+    .enable    (visit_done | head_advanced | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (lost_clk)
   );
@@ -109,7 +115,7 @@ module rcc_bank_walker
   always_ff @(posedge lost_clk) begin
     if (!rst_n) begin
       lost_count_q <= '0;
-    end else if (visit_stalled_q || !visit_waiting || visit_posted) begin
+    end else if (head_advanced || visit_stalled_q || !visit_waiting) begin
       lost_count_q[visit_done_queue] <= '0;
     end else if (done_count != LOST_MAX) begin
       lost_count_q[visit_done_queue] <= done_count + 1'b1;

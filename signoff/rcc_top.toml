@@ -39,6 +39,14 @@ top = "rcc_axi_tb"
 files = ["tests/axi/rcc_axi_tb.sv"]
 plusargs = ["+test=stream +seed=1", "+test=stream +seed=2", "+test=reset +seed=3", "+test=powerup +start=stopped +seed=1", "+test=powerup +start=busy +seed=2", "+test=powerup +start=running +seed=3"]
 
+# LOST-COMPLETION BENCH
+# Heads that arrive late but within the limit, at offsets around the visit that sweep the pipeline's
+# bypasses, and a head that never arrives.
+[[extra_bench]]
+top = "rcc_lost_tb"
+files = ["tests/ports/rcc_lost_tb.sv"]
+plusargs = ["+test=late +seed=1", "+test=missing +seed=2", "+test=near +seed=3", "+test=near +seed=4 +hol=1", "+test=late +seed=5 +hol=8"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rcc_top.func.sdc"]
