@@ -77,9 +77,9 @@ Uncontended latency, from a record at the plane FIFO's read port:
    * - 1
      - boundary skid at the top
    * - 1
-     - bank input register
-   * - 7
-     - ring write picked and stored, queue select and state RAM read, state read data
+     - bank input entry
+   * - 6
+     - ring write picked and stored with the queue select and state RAM read, state read data
        registered, update loop and post job, ring read, ring read data registered,
        SEC-DED correction into the bank's output register
    * - 1
@@ -87,7 +87,7 @@ Uncontended latency, from a record at the plane FIFO's read port:
    * - 1
      - output skid at the east pins
 
-That is 13 of the 16 cycles allowed. ``make latency`` measures it for one queue of
+That is 12 of the 16 cycles allowed. ``make latency`` measures it for one queue of
 every bank through every plane. The state read register took one of the four spare
 cycles of release 1.1, and three stay as the retiming reserve for the ring read path,
 the state loop and the partition buses.
@@ -171,12 +171,16 @@ merge.
 Crossbar and bank input
 -----------------------
 
-The crossbar steers each plane's skid head to bank ``queue[1:0]``. Each bank has one
-input register per plane, registered at both ends of the vertical bus. The crossbar
-holds one credit for each plane and bank pair, spends it on a transfer, and gets it
-back from the bank's ``in_free`` pulse when that input register has emptied. A plane
-whose skid head waits for a credit stalls its stream, and that stall counts for the
-lost-completion stall rule. The bank inputs are driven from the skid head through the
+The crossbar steers each plane's skid head to bank ``queue[1:0]``. Each bank has two
+input entries per plane (``INPUT_DEPTH``), registered at both ends of the vertical bus.
+The crossbar holds two credits for each plane and bank pair, spends one on a transfer,
+and gets it back on the bank's registered ``in_free`` pulse. A credit returned as an
+item arrives is usable two cycles later, so two credits keep a plane at one item a
+cycle. The bank returns a credit a cycle before its entry empties when the next head is
+sure to leave: its ring write is done or selected, and the plane's held-update register
+is free. Any other item returns its credit as it leaves. A plane's head waits for a
+credit only while both its entries hold items that the bank cannot promise to free, and
+only such a wait stalls its stream and counts for the lost-completion stall rule. The bank inputs are driven from the skid head through the
 steering mux with no register between, and the credit flop captures ``in_free``
 directly. ``stall`` is the registered OR of every plane whose head waits for a credit
 and of ``cpl_valid`` with ``cpl_ready`` low.
@@ -195,11 +199,11 @@ Each of the four banks owns 32 queues. Bank ports, all in ``core_clk``:
    * - ``in_valid[p]``, ``in_queue[p]``, ``in_seq[p]``, ``in_code[p]``,
        ``in_upd_valid[p]``, ``in_upd_base[p]``, ``in_upd_bitmap[p]``
      - in
-     - One item from plane p into the bank's input register p, which the crossbar's
-       credit guarantees is free. ``in_queue`` is the local queue, queue[6:2].
+     - One item from plane p into the bank's input entries for plane p, where the
+       crossbar's credit guarantees room. ``in_queue`` is the local queue, queue[6:2].
    * - ``in_free[p]``
      - out
-     - Registered pulse: input register p has emptied.
+     - Registered pulse: one credit of plane p returned, at most one a cycle.
    * - ``cpl_valid``, ``cpl_queue``, ``cpl_seq``, ``cpl_summary``, ``cpl_error``
      - out
      - Registered. One completion to the post arbiter in this cycle.
@@ -241,8 +245,9 @@ a 4-bit lost-completion count. Each plane input has a 16-bit acceptance mask of 
 ring writes of its open group that were stored.
 
 - Ring write. A bank posts at most one completion a cycle, so it also stores at most
-  one ring write a cycle. The write is picked a cycle ahead, round robin over the input
-  registers that hold one, and its queue, sequence, tail and codeword are registered.
+  one ring write a cycle. The write is picked a cycle ahead, round robin over the planes
+  whose head entry holds one, planes with a credit on its way back first, and its queue,
+  sequence, tail and codeword are registered.
   The codeword is registered twice, once beside each column of two ring RAMs, so the
   write data pins see one XOR behind registers and no select logic. The ring
   RAM is picked by slot[1:0] and addressed by ``{local queue, slot[3:2]}``. A write is
@@ -255,10 +260,11 @@ ring writes of its open group that were stored.
   base to base+15, and the update rides on the group's last item. The merge window
   guarantees this. The first write after an update opens a new mask, and a stored
   write sets its slot's bit.
-- Queue select. Each cycle the bank picks one queue, round robin over the input
-  registers whose update is pending and whose ring write is done, and takes the
-  updates of every such register of that queue. An update whose ring write is still
-  waiting is left for a later pass. The state RAM read is issued, and in the next
+- Queue select. Each cycle the bank picks one queue, round robin over the planes whose
+  head entry holds an update whose ring write is done or stored in this cycle, and takes
+  the updates of every such plane of that queue. The acceptance mask is applied at the
+  ring write. An update that the select does not take moves to the plane's held-update
+  register, which goes first in later cycles, so that its entry can empty. The state RAM read is issued, and in the next
   cycle its word is registered in the state read register beside the macro. The read
   cannot start earlier, because no earlier stage knows the queue: the round robin and
   the rooms decide it in the select cycle, and a walker visit is taken only in a cycle
@@ -381,7 +387,9 @@ a visit's word bypassed at each distance.
 Post and event arbiters
 -----------------------
 
-Each bank has an ``ARB_DEPTH`` buffer at the arbiter. The arbiter takes one
+Each bank has an ``ARB_DEPTH`` = 6 buffer at the arbiter. A credit comes back six
+cycles after the ring read that spent it (read, read register, output register, buffer,
+grant, credit pulse), so six keep one bank posting a completion every cycle. The arbiter takes one
 completion a cycle, round robin over the banks, into a two-entry output skid at the
 east pins, so that ``cpl_ready`` reaches only that skid. It counts every handshake
 per bank. The event arbiter holds each bank's events in order and offers a bank's
@@ -714,7 +722,7 @@ Timing plan
 - After routing the worst top paths are the bank loop's counts. In the make signoff run
   of 931f2d0, by the flow's own extraction, the refused count has 30.5 ps of slack at SS
   over 25 levels and the duplicate count 34.8 ps over 21 levels, from the loop's stored
-  word. The loop's counts can take a pipeline stage if a later run needs it (latency 13
+  word. The loop's counts can take a pipeline stage if a later run needs it (latency 12
   of 16 cycles).
 - The state loop starts at flops: the state read register, the two written words and
   the loop registers. It runs through the bypass mux, the acceptance and head windows,

@@ -1,4 +1,4 @@
-// Bank input registers with one ring write a cycle, the tail check and the acceptance masks.
+// Bank input queues with one ring write a cycle, the tail check, the acceptance masks and the held updates.
 module rcc_bank_input
   import rcc_pkg::*;
 (
@@ -50,27 +50,25 @@ module rcc_bank_input
   localparam int HIGH_W = SEQ_W - SLOT_W;
   localparam int GROUPS = 4;
   localparam int GROUP_QUEUES = LOCAL_QUEUES / GROUPS;
+  localparam int ENTRY_W = $clog2(INPUT_DEPTH);
 
-  // INPUT REGISTERS
-  logic [PLANES-1:0]                    ring_pending_q;
-  logic [PLANES-1:0]                    upd_pending_q;
-  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] queue_q;
-  logic [PLANES-1:0][SEQ_W-1:0]         seq_q;
-  logic [PLANES-1:0][CODE_W-1:0]        code_q;
-  logic [PLANES-1:0][SLOTS-1:0]         arrivals_q;         // update bitmap turned to slots
-  logic [PLANES-1:0][SLOT_W:0]          arrival_count_q;
-  logic [PLANES-1:0][SLOT_W-1:0]        base_low_q;
-  logic [PLANES-1:0][HIGH_W-1:0]        base_high_q;
-  logic [PLANES-1:0]                    payload_clk;
-
-  logic [PLANES-1:0][SLOTS-1:0]         arrivals_d;
-  logic [PLANES-1:0][SLOT_W:0]          arrival_count_d;
+  // RING WRITE CANDIDATES
+  logic [PLANES-1:0]                    ring_left;          // a ring write still to select after this cycle
+  logic [PLANES-1:0]                    candidate_valid;
+  logic [PLANES-1:0]                    candidate_arriving;
+  logic [PLANES-1:0][ENTRY_W-1:0]       candidate_entry;
+  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] candidate_queue;
+  logic [PLANES-1:0][SEQ_W-1:0]         candidate_seq;
+  logic [PLANES-1:0][CODE_W-1:0]        stored_code;        // code word of the oldest entry still to write
+  logic [PLANES-1:0][SLOTS-1:0]         write_mask;         // acceptance mask with this cycle's write
 
   // WRITE SELECT
-  logic [PLANES-1:0]                    ring_pending_next;
+  logic [PLANES-1:0]                    streaming;
+  logic [PLANES-1:0]                    contenders;
   logic [PLANES-1:0]                    select_d;
   logic [1:0]                           select_index_d;
   logic [PLANES-1:0]                    select_q;           // one-hot, only for a pending write
+  logic [PLANES-1:0][ENTRY_W-1:0]       select_entry_q;
   logic [1:0]                           pointer_q;
   logic [LOCAL_QUEUE_W-1:0]             next_queue;
   logic [SEQ_W-1:0]                     next_seq;
@@ -86,7 +84,7 @@ module rcc_bank_input
   logic                                 in_tail_window;
   logic                                 read_collision;
   logic                                 write_stored;
-  logic [PLANES-1:0]                    free_now;
+  logic [SLOTS-1:0]                     write_slot;
 
   // TAILS
   logic [LOCAL_QUEUES-1:0][SEQ_W-1:0]   tail_q;
@@ -96,92 +94,322 @@ module rcc_bank_input
   logic [GROUPS-1:0]                    group_clk;
   logic [GROUPS-1:0]                    group_enable;
 
-  // ACCEPTANCE MASKS
-  logic [PLANES-1:0]                    group_start_q;
-  logic [PLANES-1:0][SLOTS-1:0]         accept_q;
-  logic [SLOTS-1:0]                     write_slot;
-
   // INJECTION
   logic                                 inject_armed_q;
   logic [CODE_W-1:0]                    inject_word_q;      // the armed mask, else zero
   logic                                 inject_spent;
 
-  // ARRIVALS TO SLOTS
-  // Bit i of an update marks sequence base+i, which sits in slot (base+i) mod 16.
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      arrival_count_d[plane] = '0;
+  // PLANE QUEUES
+  // Each plane has INPUT_DEPTH entries, one per crossbar credit, kept in arrival order. An entry
+  // leaves once its ring write is done and its update has been taken or moved to the plane's held
+  // update register. The acceptance mask is applied at the ring write, so a held update no longer
+  // depends on later writes.
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
+
+    // ENTRIES
+    logic [INPUT_DEPTH-1:0]                    valid_q;
+    logic [INPUT_DEPTH-1:0]                    ring_pending_q;
+    logic [INPUT_DEPTH-1:0]                    upd_pending_q;
+    logic [INPUT_DEPTH-1:0]                    released_q;
+    logic [ENTRY_W-1:0]                        oldest_q;
+    logic [ENTRY_W-1:0]                        arrival_entry;
+    logic [ENTRY_W:0]                          count_q;
+    logic [INPUT_DEPTH-1:0][LOCAL_QUEUE_W-1:0] queue_q;
+    logic [INPUT_DEPTH-1:0][SEQ_W-1:0]         seq_q;
+    logic [INPUT_DEPTH-1:0][CODE_W-1:0]        code_q;
+    logic [INPUT_DEPTH-1:0][SLOTS-1:0]         arrivals_q;      // update bitmap turned to slots
+    logic [INPUT_DEPTH-1:0][SLOT_W:0]          arrival_count_q;
+    logic [INPUT_DEPTH-1:0][SLOT_W-1:0]        base_low_q;
+    logic [INPUT_DEPTH-1:0][HIGH_W-1:0]        base_high_q;
+    logic [INPUT_DEPTH-1:0]                    group_start_q;
+    logic                                      last_had_update_q;
+    logic [SLOTS-1:0]                          arrivals_d;
+    logic [SLOT_W:0]                           arrival_count_d;
+
+    // HEAD
+    logic                                      head_writing;
+    logic                                      head_ready;
+    logic [SLOTS-1:0]                          head_slots;
+    logic                                      offer_held;
+    logic                                      offer_head;
+    logic                                      take_held;
+    logic                                      take_head;
+    logic                                      move_head;
+    logic                                      leave;
+    logic                                      arrive;
+    logic [ENTRY_W-1:0]                        next_head;
+    logic                                      next_arriving;
+    logic                                      next_present;
+    logic                                      next_ring_done;
+    logic                                      next_written;
+    logic                                      next_update;
+    logic                                      next_released;
+    logic                                      release_now;
+    logic                                      release_early;
+    logic [1:0]                                release_owed_q;
+    logic [2:0]                                release_need;
+    logic                                      free_q;
+    logic [SLOTS-1:0]                          accept_q;
+
+    // HELD UPDATE
+    logic                                      held_valid_q;
+    logic [LOCAL_QUEUE_W-1:0]                  held_queue_q;
+    logic [SLOTS-1:0]                          held_slots_q;
+    logic [SLOT_W:0]                           held_count_q;
+    logic [SLOT_W-1:0]                         held_base_low_q;
+    logic [HIGH_W-1:0]                         held_base_high_q;
+    logic                                      held_free_next;
+    logic                                      held_clk;
+
+    // ARRIVALS TO SLOTS
+    // Bit i of an update marks sequence base+i, which sits in slot (base+i) mod 16.
+    always_comb begin
+      arrival_count_d = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        arrivals_d[plane][slot] = in_upd_bitmap[plane][SLOT_W'(slot) - in_upd_base[plane][SLOT_W-1:0]];
-        arrival_count_d[plane] = arrival_count_d[plane] + (SLOT_W+1)'(in_upd_bitmap[plane][slot]);
+        arrivals_d[slot] = in_upd_bitmap[plane][SLOT_W'(slot) - in_upd_base[plane][SLOT_W-1:0]];
+        arrival_count_d = arrival_count_d + (SLOT_W+1)'(in_upd_bitmap[plane][slot]);
       end
     end
-  end
 
-  // PAYLOAD REGISTERS
-  for (genvar plane = 0; plane < PLANES; plane++) begin : g_payload
-    rcc_clock_gate u_payload_gate (
+    assign arrive = in_valid[plane];
+    assign arrival_entry = oldest_q + ENTRY_W'(count_q);
+
+    // ENTRY REGISTERS
+    // The payload loads on arrival. The slots load again at the entry's ring write, with the
+    // acceptance mask applied.
+    for (genvar entry = 0; entry < INPUT_DEPTH; entry++) begin : g_entry
+      logic                     payload_clk;
+      logic                     slots_clk;
+      logic                     load;
+      logic                     written;
+      logic [LOCAL_QUEUE_W-1:0] queue_r;
+      logic [SEQ_W-1:0]         seq_r;
+      logic [CODE_W-1:0]        code_r;
+      logic [SLOTS-1:0]         arrivals_r;
+      logic [SLOT_W:0]          arrival_count_r;
+      logic [SLOT_W-1:0]        base_low_r;
+      logic [HIGH_W-1:0]        base_high_r;
+      logic                     group_start_r;
+
+      assign load = arrive & (arrival_entry == ENTRY_W'(entry));
+      assign written = select_q[plane] & (select_entry_q[plane] == ENTRY_W'(entry));
+
+      rcc_clock_gate u_payload_gate (
+        .clk       (clk),
+        .enable    (load | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (payload_clk)
+      );
+
+      rcc_clock_gate u_slots_gate (
+        .clk       (clk),
+        .enable    (load | written | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (slots_clk)
+      );
+
+      always_ff @(posedge payload_clk) begin
+        if (!rst_n) begin
+          queue_r <= '0;
+          seq_r <= '0;
+          code_r <= '0;
+          arrival_count_r <= '0;
+          base_low_r <= '0;
+          base_high_r <= '0;
+          group_start_r <= 1'b1;
+        end else begin
+          queue_r <= in_queue[plane];
+          seq_r <= in_seq[plane];
+          code_r <= in_code[plane];
+          arrival_count_r <= in_upd_valid[plane] ? arrival_count_d : '0;
+          base_low_r <= in_upd_base[plane][SLOT_W-1:0];
+          base_high_r <= in_upd_base[plane][SEQ_W-1:SLOT_W];
+          group_start_r <= last_had_update_q;
+        end
+      end
+
+      always_ff @(posedge slots_clk) begin
+        if (!rst_n) begin
+          arrivals_r <= '0;
+        end else if (load) begin
+          arrivals_r <= in_upd_valid[plane] ? arrivals_d : '0;
+        end else begin
+          arrivals_r <= arrivals_r & write_mask[plane];
+        end
+      end
+
+      assign queue_q[entry] = queue_r;
+      assign seq_q[entry] = seq_r;
+      assign code_q[entry] = code_r;
+      assign arrivals_q[entry] = arrivals_r;
+      assign arrival_count_q[entry] = arrival_count_r;
+      assign base_low_q[entry] = base_low_r;
+      assign base_high_q[entry] = base_high_r;
+      assign group_start_q[entry] = group_start_r;
+    end
+
+    // RING WRITE CANDIDATE
+    // The oldest entry whose ring write is still to select, else the arriving item.
+    always_comb begin
+      logic [INPUT_DEPTH-1:0] left;
+      for (int entry = 0; entry < INPUT_DEPTH; entry++) begin
+        left[entry] = valid_q[entry] & ring_pending_q[entry]
+                    & ~(select_q[plane] & (select_entry_q[plane] == ENTRY_W'(entry)));
+      end
+      candidate_entry[plane] = arrival_entry;
+      for (int age = INPUT_DEPTH - 1; age >= 0; age--) begin
+        if (left[oldest_q + ENTRY_W'(age)]) begin
+          candidate_entry[plane] = oldest_q + ENTRY_W'(age);
+        end
+      end
+      ring_left[plane] = |left;
+    end
+
+    assign candidate_arriving[plane] = ~ring_left[plane] & arrive;
+    assign candidate_valid[plane] = ring_left[plane] | arrive;
+    assign candidate_queue[plane] = candidate_arriving[plane] ? in_queue[plane] : queue_q[candidate_entry[plane]];
+    assign candidate_seq[plane] = candidate_arriving[plane] ? in_seq[plane] : seq_q[candidate_entry[plane]];
+    assign stored_code[plane] = code_q[candidate_entry[plane]];
+
+    // ACCEPTANCE MASK
+    // Between two updates from one plane, every ring write of that plane belongs to the next
+    // update's group. The first write after an update opens a new mask.
+    assign write_mask[plane] = (group_start_q[select_entry_q[plane]] ? '0 : accept_q) | write_slot;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        accept_q <= '0;
+      end else if (select_q[plane]) begin
+        accept_q <= write_mask[plane];
+      end
+    end
+
+    // HEAD AND UPDATE OFFER
+    // The held update goes first. The head's own update is offered from its ring write on, so an
+    // uncontended update is taken in the cycle of its write. One that is not taken moves to the
+    // held register when it is free or being taken, which lets the head leave.
+    assign head_writing = select_q[plane] & (select_entry_q[plane] == oldest_q);
+    assign head_ready = valid_q[oldest_q] & (~ring_pending_q[oldest_q] | head_writing);
+    assign head_slots = head_writing ? arrivals_q[oldest_q] & write_mask[plane] : arrivals_q[oldest_q];
+
+    assign offer_held = held_valid_q;
+    assign offer_head = ~held_valid_q & head_ready & upd_pending_q[oldest_q];
+    assign take_held = offer_held & upd_take[plane];
+    assign take_head = offer_head & upd_take[plane];
+    assign move_head = head_ready & upd_pending_q[oldest_q] & ~take_head & (~held_valid_q | take_held);
+    assign leave = head_ready & (~upd_pending_q[oldest_q] | take_head | move_head);
+    assign held_free_next = (~held_valid_q | take_held) & ~move_head;
+
+    assign upd_ready[plane] = offer_held | offer_head;
+    assign upd_queue[plane] = offer_held ? held_queue_q : queue_q[oldest_q];
+    assign upd_slots[plane] = offer_held ? held_slots_q : head_slots;
+    assign upd_arrivals[plane] = offer_held ? held_count_q : arrival_count_q[oldest_q];
+    assign upd_base_low[plane] = offer_held ? held_base_low_q : base_low_q[oldest_q];
+    assign upd_base_high[plane] = offer_held ? held_base_high_q : base_high_q[oldest_q];
+
+    // HELD UPDATE
+    rcc_clock_gate u_held_gate (
       .clk       (clk),
-      .enable    (in_valid[plane] | ~rst_n),
+      .enable    (move_head | ~rst_n),
       .scan_en   (scan_en),
-      .gated_clk (payload_clk[plane])
+      .gated_clk (held_clk)
     );
 
-    logic [LOCAL_QUEUE_W-1:0] queue_r;
-    logic [SEQ_W-1:0]         seq_r;
-    logic [CODE_W-1:0]        code_r;
-    logic [SLOTS-1:0]         arrivals_r;
-    logic [SLOT_W:0]          arrival_count_r;
-    logic [SLOT_W-1:0]        base_low_r;
-    logic [HIGH_W-1:0]        base_high_r;
-    logic                     last_had_update_r;
-    logic                     group_start_r;
-
-    always_ff @(posedge payload_clk[plane]) begin
+    always_ff @(posedge held_clk) begin
       if (!rst_n) begin
-        queue_r <= '0;
-        seq_r <= '0;
-        code_r <= '0;
-        arrivals_r <= '0;
-        arrival_count_r <= '0;
-        base_low_r <= '0;
-        base_high_r <= '0;
-        last_had_update_r <= 1'b1;
-        group_start_r <= 1'b1;
+        held_queue_q <= '0;
+        held_slots_q <= '0;
+        held_count_q <= '0;
+        held_base_low_q <= '0;
+        held_base_high_q <= '0;
       end else begin
-        queue_r <= in_queue[plane];
-        seq_r <= in_seq[plane];
-        code_r <= in_code[plane];
-        arrivals_r <= in_upd_valid[plane] ? arrivals_d[plane] : '0;
-        arrival_count_r <= in_upd_valid[plane] ? arrival_count_d[plane] : '0;
-        base_low_r <= in_upd_base[plane][SLOT_W-1:0];
-        base_high_r <= in_upd_base[plane][SEQ_W-1:SLOT_W];
-        last_had_update_r <= in_upd_valid[plane];
-        group_start_r <= last_had_update_r;
+        held_queue_q <= queue_q[oldest_q];
+        held_slots_q <= head_slots;
+        held_count_q <= arrival_count_q[oldest_q];
+        held_base_low_q <= base_low_q[oldest_q];
+        held_base_high_q <= base_high_q[oldest_q];
       end
     end
 
-    assign queue_q[plane] = queue_r;
-    assign seq_q[plane] = seq_r;
-    assign code_q[plane] = code_r;
-    assign arrivals_q[plane] = arrivals_r;
-    assign arrival_count_q[plane] = arrival_count_r;
-    assign base_low_q[plane] = base_low_r;
-    assign base_high_q[plane] = base_high_r;
-    assign group_start_q[plane] = group_start_r;
+    // CREDITS
+    // The item at the head in the next cycle returns its credit a cycle early when it is sure to
+    // leave then: its ring write done or selected, and the held register free for its update.
+    // The crossbar lands another item two cycles later at the earliest. At most one credit leaves
+    // a cycle, so one that meets another waits in the owed count.
+    assign next_head = oldest_q + ENTRY_W'(leave);
+    assign next_arriving = count_q == (ENTRY_W+1)'(leave);
+    assign next_present = ~next_arriving | arrive;
+    assign next_ring_done = ~next_arriving & (~ring_pending_q[next_head]
+                          | (select_q[plane] & (select_entry_q[plane] == next_head)));
+    assign next_written = select_d[plane] & (candidate_entry[plane] == next_head);
+    assign next_update = next_arriving ? in_upd_valid[plane] : upd_pending_q[next_head];
+    assign next_released = ~next_arriving & released_q[next_head];
+
+    assign release_now = leave & ~released_q[oldest_q];
+    assign release_early = next_present & ~next_released & (next_ring_done | next_written)
+                         & (~next_update | held_free_next);
+    assign release_need = 3'(release_owed_q) + 3'(release_now) + 3'(release_early);
+
+    // ENTRY STATE
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= '0;
+        ring_pending_q <= '0;
+        upd_pending_q <= '0;
+        released_q <= '0;
+        oldest_q <= '0;
+        count_q <= '0;
+        last_had_update_q <= 1'b1;
+        held_valid_q <= 1'b0;
+        release_owed_q <= '0;
+        free_q <= 1'b0;
+      end else begin
+        if (select_q[plane]) begin
+          ring_pending_q[select_entry_q[plane]] <= 1'b0;
+        end
+        if (take_head || move_head) begin
+          upd_pending_q[oldest_q] <= 1'b0;
+        end
+        if (leave) begin
+          valid_q[oldest_q] <= 1'b0;
+        end
+        if (arrive) begin
+          valid_q[arrival_entry] <= 1'b1;
+          ring_pending_q[arrival_entry] <= 1'b1;
+          upd_pending_q[arrival_entry] <= in_upd_valid[plane];
+          released_q[arrival_entry] <= 1'b0;
+          last_had_update_q <= in_upd_valid[plane];
+        end
+        if (release_early) begin
+          released_q[next_head] <= 1'b1;
+        end
+        held_valid_q <= ~held_free_next;
+        oldest_q <= oldest_q + ENTRY_W'(leave);
+        count_q <= count_q + (ENTRY_W+1)'(arrive) - (ENTRY_W+1)'(leave);
+        free_q <= release_need != '0;
+        release_owed_q <= 2'(release_need - 3'(release_need != '0));
+      end
+    end
+
+    assign in_free[plane] = free_q;
+
   end
 
   // WRITE SELECT
-  // The next cycle's write is picked a cycle ahead, round robin over the registers that will
+  // The next cycle's write is picked a cycle ahead, round robin over the planes that will
   // still hold a ring write, and its queue, sequence and tail are registered, so that the tail
   // check starts from flops. A selected write always finishes in its cycle, stored or dropped.
-  assign ring_pending_next = in_valid | (ring_pending_q & ~select_q);
+  // Planes with a credit on its way back go first. Such a plane is streaming and has its spare
+  // credit in flight, so a write it loses would hold its next record at the top, while an
+  // occasional plane still holds its spare credit at the crossbar.
+  assign streaming = candidate_valid & in_free;
+  assign contenders = (|streaming) ? streaming : candidate_valid;
 
   always_comb begin
     select_d = '0;
     select_index_d = '0;
     for (int offset = PLANES - 1; offset >= 0; offset--) begin
-      if (ring_pending_next[2'(pointer_q + 2'(offset))]) begin
+      if (contenders[2'(pointer_q + 2'(offset))]) begin
         select_d = '0;
         select_d[2'(pointer_q + 2'(offset))] = 1'b1;
         select_index_d = 2'(pointer_q + 2'(offset));
@@ -194,8 +422,8 @@ module rcc_bank_input
     next_seq = '0;
     for (int plane = 0; plane < PLANES; plane++) begin
       if (select_d[plane]) begin
-        next_queue = in_valid[plane] ? in_queue[plane] : queue_q[plane];
-        next_seq = in_valid[plane] ? in_seq[plane] : seq_q[plane];
+        next_queue = candidate_queue[plane];
+        next_seq = candidate_seq[plane];
       end
     end
   end
@@ -204,7 +432,7 @@ module rcc_bank_input
   always_comb begin
     next_code = '0;
     for (int plane = 0; plane < PLANES; plane++) begin
-      next_code = next_code | (select_d[plane] ? (in_valid[plane] ? in_code[plane] : code_q[plane]) : '0);
+      next_code = next_code | (select_d[plane] ? (candidate_arriving[plane] ? in_code[plane] : stored_code[plane]) : '0);
     end
   end
 
@@ -224,13 +452,17 @@ module rcc_bank_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= '0;
+      select_entry_q <= '0;
       pointer_q <= '0;
       write_queue_q <= '0;
       write_seq_q <= '0;
       write_tail_q <= '0;
     end else begin
       select_q <= select_d;
-      if (|ring_pending_next) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        select_entry_q[plane] <= candidate_entry[plane];
+      end
+      if (|candidate_valid) begin
         pointer_q <= select_index_d + 1'b1;
       end
       write_queue_q <= next_queue;
@@ -251,6 +483,11 @@ module rcc_bank_input
   // returns the stored copy rather than an undefined word.
   assign read_collision = read_valid & (read_queue == write_queue_q) & (read_seq == write_seq_q);
   assign write_stored = write_pending & in_tail_window & ~read_collision;
+
+  always_comb begin
+    write_slot = '0;
+    write_slot[write_seq_q[SLOT_W-1:0]] = write_stored;
+  end
 
   // INJECTION
   // An armed mask is spent only on a write that is stored. The mask register is cleared with it, so that the
@@ -287,54 +524,6 @@ module rcc_bank_input
   // cycle that select_q is loaded.
   assign ring_write_code = next_code;
   assign ring_write_inject = inject_word_q;
-
-  // REGISTER STATE
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      free_now[plane] = (ring_pending_q[plane] | upd_pending_q[plane])
-                      & (~ring_pending_q[plane] | select_q[plane])
-                      & (~upd_pending_q[plane] | upd_take[plane]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ring_pending_q <= '0;
-      upd_pending_q <= '0;
-      in_free <= '0;
-    end else begin
-      ring_pending_q <= ring_pending_next;
-      for (int plane = 0; plane < PLANES; plane++) begin
-        if (in_valid[plane]) begin
-          upd_pending_q[plane] <= in_upd_valid[plane];
-        end else if (upd_take[plane]) begin
-          upd_pending_q[plane] <= 1'b0;
-        end
-      end
-      in_free <= free_now;
-    end
-  end
-
-  // ACCEPTANCE MASKS
-  // Each plane records which ring writes of its current group were stored, by slot. The first
-  // write after an update opens a new group. An update bit whose write was dropped stays clear,
-  // however far the head has moved since.
-  always_comb begin
-    write_slot = '0;
-    write_slot[write_seq_q[SLOT_W-1:0]] = write_stored;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accept_q <= '0;
-    end else begin
-      for (int plane = 0; plane < PLANES; plane++) begin
-        if (select_q[plane]) begin
-          accept_q[plane] <= (group_start_q[plane] ? '0 : accept_q[plane]) | write_slot;
-        end
-      end
-    end
-  end
 
   // TAILS
   always_ff @(posedge clk) begin
@@ -379,18 +568,6 @@ module rcc_bank_input
       end
 
       assign tail_q[QUEUE] = tail_r;
-    end
-  end
-
-  // UPDATES TO THE QUEUE SELECT
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      upd_ready[plane] = upd_pending_q[plane] & ~ring_pending_q[plane];
-      upd_queue[plane] = queue_q[plane];
-      upd_slots[plane] = arrivals_q[plane] & accept_q[plane];
-      upd_arrivals[plane] = arrival_count_q[plane];
-      upd_base_low[plane] = base_low_q[plane];
-      upd_base_high[plane] = base_high_q[plane];
     end
   end
 

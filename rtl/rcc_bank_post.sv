@@ -40,7 +40,7 @@ module rcc_bank_post
 );
 
   localparam int JOB_W = LOCAL_QUEUE_W + SEQ_W + SLOT_W + 1;
-  localparam int CREDIT_W = 3;
+  localparam int CREDIT_W = $clog2(ARB_DEPTH + 1);
 
   // JOB BUFFER
   logic                          job_direct;

@@ -57,6 +57,11 @@ module rcc_post_arbiter
   logic [BANKS-1:0]          credit_q;
   logic                      stall_q;
 
+  // The depth need not be a power of two, so the pointers wrap at the last entry.
+  function automatic logic [POINTER_W-1:0] wrapped(logic [POINTER_W-1:0] pointer);
+    return (pointer == POINTER_W'(ARB_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   // BANK BUFFERS
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
@@ -99,8 +104,12 @@ module rcc_post_arbiter
         read_pointer_q <= '0;
         count_q <= '0;
       end else begin
-        write_pointer_q <= write_pointer_q + POINTER_W'(bank_valid[bank]);
-        read_pointer_q <= read_pointer_q + POINTER_W'(grant[bank]);
+        if (bank_valid[bank]) begin
+          write_pointer_q <= wrapped(write_pointer_q);
+        end
+        if (grant[bank]) begin
+          read_pointer_q <= wrapped(read_pointer_q);
+        end
         count_q <= count_q + OCCUPANCY_W'(bank_valid[bank]) - OCCUPANCY_W'(grant[bank]);
       end
     end

@@ -36,6 +36,7 @@ module rcc_xbar
   localparam int SKID_DEPTH = 4;
   localparam int POINTER_W = 2;
   localparam int OCCUPANCY_W = 3;
+  localparam int CREDIT_W = $clog2(INPUT_DEPTH + 1);
 
   typedef struct packed {
     logic [QUEUE_W-1:0] queue_index;
@@ -59,7 +60,7 @@ module rcc_xbar
     logic [OCCUPANCY_W-1:0]      count_q;
     logic [OCCUPANCY_W-1:0]      count_next;
     logic                    ready_q;
-    logic [BANKS-1:0]        credit_q;
+    logic [BANKS-1:0]        credit_ready;
     item_t                   head;
     logic                    head_valid;
     logic [1:0]              head_bank;
@@ -98,8 +99,8 @@ module rcc_xbar
     assign head = stored[read_pointer_q];
     assign head_valid = (count_q != '0);
     assign head_bank = head.queue_index[1:0];
-    assign transfer = head_valid & credit_q[head_bank];
-    assign blocked[plane] = head_valid & ~credit_q[head_bank];
+    assign transfer = head_valid & credit_ready[head_bank];
+    assign blocked[plane] = head_valid & ~credit_ready[head_bank];
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_steer
       assign bank_valid[bank][plane] = transfer & (head_bank == 2'(bank));
@@ -132,15 +133,19 @@ module rcc_xbar
     assign ring_ready[plane] = ready_q;
 
     // CREDITS
-    // One credit per bank input register, returned by the bank once the register empties.
+    // One credit per bank input entry, returned by the bank's registered in_free pulse.
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit
+      logic [CREDIT_W-1:0] credit_q;
+
       always_ff @(posedge core_clk) begin
         if (!rst_n) begin
-          credit_q[bank] <= 1'b1;
+          credit_q <= CREDIT_W'(INPUT_DEPTH);
         end else begin
-          credit_q[bank] <= (credit_q[bank] & ~bank_valid[bank][plane]) | bank_free[bank][plane];
+          credit_q <= credit_q - CREDIT_W'(bank_valid[bank][plane]) + CREDIT_W'(bank_free[bank][plane]);
         end
       end
+
+      assign credit_ready[bank] = credit_q != '0;
     end
 
   end
