@@ -16,4 +16,4 @@ ci-function:
 	$(SIGNOFF) run signoff/rcc_plane.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_rcc_plane
 	$(SIGNOFF) run signoff/rcc_top.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_rcc_top
 
-ci-layout: plane-gpl plane-equivalence plane-early top-early floorplan-check sram-views sram-views-bad
+ci-layout: plane-gpl plane-equivalence plane-early top-early floorplan-check sram-views sram-views-bad axi-start

@@ -22,6 +22,31 @@ $(BUILD)/latency/files.f: design.json FORCE
 throughput:
 	SIM_RUN="$(SIM_RUN)" SIM_CELLS="$(SIM_CELLS)" DEPTHS="12 16 20 24" WORK=$(BUILD)/throughput tests/throughput_depths.sh
 
+# AXI4-LITE START STATES
+# The AXI4-Lite bench on the RTL with legal power-up states deposited, and the rule that the
+# configuration reset register never changes in the core cycle before a cfg_clk_out edge checked at
+# every core edge. The sign-off runs the same bench from the simulator's own random start.
+AXI_START_RUNS := test=powerup,start=stopped,seed=1 test=powerup,start=busy,seed=2 \
+                  test=powerup,start=running,seed=3 test=stream,seed=1 test=reset,seed=3
+
+.PHONY: axi-start
+
+axi-start: $(BUILD)/latency/files.f
+	@mkdir -p $(BUILD)/axi_start
+	@failed=""; \
+	for run in $(AXI_START_RUNS); do \
+	  log=$(BUILD)/axi_start/$$run.log; \
+	  if $(SIM_RUN) -f $< tests/axi/rcc_axi_tb.sv tests/axi/rcc_axi_start.sv --top rcc_axi_tb --seed 1 \
+	       $$(echo $$run | tr ',' '\n' | sed 's/^/+/') > $$log 2>&1 \
+	     && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: FAIL"; tail -3 $$log; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "axi-start failed:$$failed"; exit 1; fi; \
+	echo "axi-start passed"
+
 # SRAM POWER VIEWS
 # Each view must keep every timing arc and every other attribute of the kit's file, and carry no internal power
 # or leakage. The bad run damages copies of one view in four ways and passes only when the check fails on each.

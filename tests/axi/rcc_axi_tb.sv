@@ -61,8 +61,6 @@ module rcc_axi_tb;
   wire [1:0] s_axi_rresp;
   wire [71:0] scan_out;
 
-  bind rcc_reset_sync rcc_axi_tb_sync_start u_start ();
-
   rcc_top dut (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
@@ -188,21 +186,6 @@ module rcc_axi_tb;
     #(core_period_ns / 2.0);
     if (cfg_clk_out === 1'b1)
       fail("cfg_clk_out is high in the low half of core_clk");
-  end
-
-  // CONFIGURATION RESET TO THE PINS
-  // The constraints give the path from the configuration reset register to the AXI4-Lite outputs a
-  // whole cfg_clk cycle, which holds only if the register never changes in the core cycle before a
-  // cfg_clk_out edge.
-  logic cfg_reset_before;
-  bit cfg_reset_moved = 1'b0;
-
-  always @(posedge core_clk) begin
-    #(core_period_ns / 4.0);
-    if (cfg_clk_out === 1'b1 && cfg_reset_moved)
-      fail("the configuration reset changed one core cycle before a cfg_clk_out edge");
-    cfg_reset_moved = dut.cfg_rst_n_q !== cfg_reset_before;
-    cfg_reset_before = dut.cfg_rst_n_q;
   end
 
   // REGISTER MODEL
@@ -508,14 +491,9 @@ module rcc_axi_tb;
   endtask
 
   // POWER-UP
-  // A legal power-up state is deposited before the first clock edge. The core reset synchronizer reads
-  // reset, and a reset synchronizer on cfg_clk, where the design has one, reads released (see
-  // rcc_axi_tb_sync_start). In "stopped" the clock gate's enable chain reads stopped, so cfg_clk does not
-  // run during the reset, and every slice is empty. "busy" is the same with every slice and the slave
-  // holding a transfer or a response. In "running" cfg_clk runs at the start of the reset.
-  string start_state = "stopped";
-  bit start_busy = 1'b0;
-  bit start_running = 1'b0;
+  // The start state is left to the simulator, or deposited by tests/axi/rcc_axi_start.sv where it is
+  // compiled in.
+  string start_state = "random";
   int power_errors = 0;
 
   function automatic void power_fail(string message);
@@ -523,52 +501,6 @@ module rcc_axi_tb;
     if (power_errors <= 10)
       $error("%s (cycle %0d)", message, cycle);
   endfunction
-
-  task automatic power_up_state();
-    start_busy = start_state == "busy";
-    start_running = start_state == "running";
-    if (!start_busy && !start_running && start_state != "stopped")
-      fail($sformatf("unknown start %s", start_state));
-    force dut.u_core_reset_sync.stage1_q = start_running;
-    force dut.u_core_reset_sync.stage2_q = start_running;
-    force dut.u_cfg_clock.run_q = {8{start_running}};
-    force dut.u_cfg_clock.enable_q = start_running;
-    force dut.u_axi_slave.u_slice_aw.ready_q = !start_busy;
-    force dut.u_axi_slave.u_slice_aw.valid_q = start_busy;
-    force dut.u_axi_slave.u_slice_w.ready_q = !start_busy;
-    force dut.u_axi_slave.u_slice_w.valid_q = start_busy;
-    force dut.u_axi_slave.u_slice_ar.ready_q = !start_busy;
-    force dut.u_axi_slave.u_slice_ar.valid_q = start_busy;
-    force dut.u_axi_slave.u_slice_b.ready_q = !start_busy;
-    force dut.u_axi_slave.u_slice_b.valid_q = start_busy;
-    force dut.u_axi_slave.u_slice_r.ready_q = !start_busy;
-    force dut.u_axi_slave.u_slice_r.valid_q = start_busy;
-    force dut.u_axi_slave.aw_held_q = start_busy;
-    force dut.u_axi_slave.w_held_q = start_busy;
-    force dut.u_axi_slave.b_valid_q = start_busy;
-    force dut.u_axi_slave.ar_held_q = start_busy;
-    force dut.u_axi_slave.r_valid_q = start_busy;
-    #(0.1);
-    release dut.u_core_reset_sync.stage1_q;
-    release dut.u_core_reset_sync.stage2_q;
-    release dut.u_cfg_clock.run_q;
-    release dut.u_cfg_clock.enable_q;
-    release dut.u_axi_slave.u_slice_aw.ready_q;
-    release dut.u_axi_slave.u_slice_aw.valid_q;
-    release dut.u_axi_slave.u_slice_w.ready_q;
-    release dut.u_axi_slave.u_slice_w.valid_q;
-    release dut.u_axi_slave.u_slice_ar.ready_q;
-    release dut.u_axi_slave.u_slice_ar.valid_q;
-    release dut.u_axi_slave.u_slice_b.ready_q;
-    release dut.u_axi_slave.u_slice_b.valid_q;
-    release dut.u_axi_slave.u_slice_r.ready_q;
-    release dut.u_axi_slave.u_slice_r.valid_q;
-    release dut.u_axi_slave.aw_held_q;
-    release dut.u_axi_slave.w_held_q;
-    release dut.u_axi_slave.b_valid_q;
-    release dut.u_axi_slave.ar_held_q;
-    release dut.u_axi_slave.r_valid_q;
-  endtask
 
   // The first access is presented in the first core cycle after the release, a write of 0x33 to
   // MOD_THRESHOLD and a read of ID, each held until its handshake, with both response readies high
@@ -747,12 +679,8 @@ module rcc_axi_tb;
       register_value[index] = WRITABLE_RESET[index];
     $display("test %s seed %0d core period %0.6f ns", test_name, seed, core_period_ns);
 
-    if (test_name == "powerup") begin
+    if (test_name == "powerup")
       void'($value$plusargs("start=%s", start_state));
-      fork
-        power_up_state();
-      join_none
-    end
     fork
       run_core_clock();
     join_none
@@ -800,26 +728,6 @@ module rcc_axi_tb;
              longest_run[1], longest_run[2], longest_run[3], longest_run[4], cycle);
     $display("BENCH PASS");
     $finish;
-  end
-
-endmodule
-
-// Start of a reset synchronizer in the power-up test: one clocked by cfg_clk reads released.
-module rcc_axi_tb_sync_start;
-
-  initial begin
-    string start;
-    if ($test$plusargs("test=powerup") && $sformatf("%m") == "rcc_axi_tb.dut.u_cfg_reset_sync.u_start") begin
-      start = "stopped";
-      void'($value$plusargs("start=%s", start));
-      if (start != "running") begin
-        force rcc_reset_sync.stage1_q = 1'b1;
-        force rcc_reset_sync.stage2_q = 1'b1;
-        #(0.1);
-        release rcc_reset_sync.stage1_q;
-        release rcc_reset_sync.stage2_q;
-      end
-    end
   end
 
 endmodule
