@@ -101,7 +101,7 @@ foreach plane {0 1 2 3} {
     }
 }
 set chains(cfg_clk) {40}
-for {set chain 41} {$chain < 72} {incr chain} { lappend chains(core_clk) $chain }
+for {set chain 41} {$chain < 80} {incr chain} { lappend chains(core_clk) $chain }
 
 # The periods are written out, because a generated clock has no period yet while the file is read.
 array set periods {core_clk 1111.111 cfg_clk 2222.222 plane_clk0 1280 plane_clk1 1280 plane_clk2 1280 plane_clk3 1280}

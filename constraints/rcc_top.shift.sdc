@@ -58,7 +58,7 @@ foreach plane {0 1 2 3} {
     }
 }
 set chains(cfg_clk) {40}
-for {set chain 41} {$chain < 72} {incr chain} { lappend chains(core_clk) $chain }
+for {set chain 41} {$chain < 80} {incr chain} { lappend chains(core_clk) $chain }
 
 # WEST EDGE AND PLANE CHAINS, PLANE CLOCKS
 source /opt/signoff/sdc.tcl

@@ -117,9 +117,9 @@ Ports
      - Test mode. 0 in functional mode. Selects ``core_clk`` as the configuration clock.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 72
+     - 80
      - shift
-     - Scan chains. Chains 10K to 10K+9 belong to plane partition K, chains 40 to 71 to
+     - Scan chains. Chains 10K to 10K+9 belong to plane partition K, chains 40 to 79 to
        the top. Chain 40 shifts on the configuration clock.
 
 The AXI4-Lite ports are ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,

@@ -620,9 +620,11 @@ Modes and scan
 - Full scan with synchronous resets. Chains hold at most 500 flops, stay in one clock
   domain, and never end on a synchronizer's first stage.
 - A partition has ten chains: 0 to 4 on ``plane_clk`` and 5 to 9 on ``core_clk``. The
-  top has 32 of its own: 40 on ``cfg_clk`` and 41 to 71 on ``core_clk``. The
-  configuration domain holds about 125 flops, so one chain serves it, and the registered
-  ring write codewords (512 flops) would put 30 ``core_clk`` chains over 500 flops.
+  top has 40 of its own: 40 on ``cfg_clk`` and 41 to 79 on ``core_clk``. The
+  configuration domain holds about 125 flops, so one chain serves it. The second input
+  entries and the deeper arbiter buffers bring the top's ``core_clk`` flops to about
+  18,800, which 31 chains would hold only at about 605 flops each, so 39 chains take
+  them at about 481.
 - Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
   and each partition has a gate on every FIFO entry and on every window entry.
 

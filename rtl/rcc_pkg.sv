@@ -41,7 +41,7 @@ package rcc_pkg;
 
   // SCAN
   localparam int PLANE_SCAN_CHAINS = 10;
-  localparam int TOP_OWN_SCAN_CHAINS = 32;
+  localparam int TOP_OWN_SCAN_CHAINS = 40;              // chain 40 on cfg_clk, 39 of at most 500 core_clk flops
   localparam int TOP_SCAN_CHAINS = PLANES * PLANE_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
   // SEC-DED (64,56) COLUMNS

@@ -59,7 +59,7 @@ module rcc_axi_tb;
   logic s_axi_rready = 1'b0;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
-  wire [71:0] scan_out;
+  wire [79:0] scan_out;
 
   rcc_top dut (
     .core_clk       (core_clk),
@@ -115,7 +115,7 @@ module rcc_axi_tb;
     .s_axi_rresp    (s_axi_rresp),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
-    .scan_in        (72'h0),
+    .scan_in        (80'h0),
     .scan_out       (scan_out)
   );
 
@@ -613,12 +613,14 @@ module rcc_axi_tb;
       power_fail($sformatf("%0d write and %0d read responses to one write and one read", b_answers, r_answers));
 
     // The write in effect
+    // The read is raised just after an edge, so that no simulator can take it on that edge.
     @(posedge cfg_clk_out);
+    #(0.1);
     r_answers = reads_taken;
     answered = r_answers;
-    r_wanted <= 32'h33;
-    s_axi_araddr <= ADDR_MOD_THRESHOLD;
-    s_axi_arvalid <= 1'b1;
+    r_wanted = 32'h33;
+    s_axi_araddr = ADDR_MOD_THRESHOLD;
+    s_axi_arvalid = 1'b1;
     waited = 0;
     while (r_answers <= answered && waited < ANSWER_WATCH_CYCLES) begin
       @(posedge core_clk);

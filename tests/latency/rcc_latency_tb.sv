@@ -19,7 +19,7 @@ module rcc_latency_tb;
   wire  [6:0]  evt_queue;
   wire         evt_cause;
   wire         cfg_clk_out;
-  wire  [71:0] scan_out;
+  wire  [79:0] scan_out;
   wire         awready;
   wire         wready;
   wire         bvalid;

@@ -23,7 +23,7 @@ module rcc_rate_tb;
   wire  [6:0]  evt_queue;
   wire         evt_cause;
   wire         cfg_clk_out;
-  wire  [71:0] scan_out;
+  wire  [79:0] scan_out;
 
   logic        awvalid = 1'b0;
   wire         awready;
@@ -498,7 +498,8 @@ module rcc_rate_tb;
       "lost_stream":  test_lost_stream(2);
       default:        $fatal(1, "unknown test %s", test_name);
     endcase
-    $display("BENCH PASS %s", test_name);
+    $display("test %s passed", test_name);
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -34,7 +34,7 @@ module rcc_top_reset_tb;
   wire s_axi_rvalid;
   wire [31:0] s_axi_rdata;
   wire [1:0] s_axi_rresp;
-  wire [71:0] scan_out;
+  wire [79:0] scan_out;
 
   always #(CORE_PERIOD_NS / 2) core_clk = ~core_clk;
 

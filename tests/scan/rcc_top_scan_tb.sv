@@ -2,7 +2,7 @@
 module rcc_top_scan_tb;
 
   localparam real SHIFT_PERIOD_NS = 5.0;
-  localparam int CHAINS = 72;
+  localparam int CHAINS = 80;
 
   logic clk = 1'b0;
   wire [CHAINS-1:0] scan_in;

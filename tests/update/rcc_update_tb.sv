@@ -137,8 +137,8 @@ module rcc_update_tb;
 
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [71:0] scan_in = 72'h0;
-  wire [71:0] scan_out;
+  logic [79:0] scan_in = 80'h0;
+  wire [79:0] scan_out;
 
   rcc_top dut (
     .core_clk       (core_clk),
