@@ -300,7 +300,7 @@ set scan_exclude {u_cfg_clock.*}
 set scan_root_gates {u_cfg_clock.u_gate.u_icg}
 set scan_chains {
   u_cfg_clock.* {40}
-  core_clk {41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67 68 69 70 71}
+  core_clk {41 42 43 44 45 46 47 48 49 50 51 52 53 54 55 56 57 58 59 60 61 62 63 64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79}
 }
 set scan_chain_limit 500
 set scan_port_edge bottom
