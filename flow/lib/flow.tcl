@@ -405,7 +405,7 @@ proc repair_electrical_violators {} {
     }
     foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
       if {[get_property $pin direction] eq "output"} {
-        # The clock tree stays as built; a clock pin over its limit is the tree's to meet.
+        # The clock tree keeps its structure; its nets are sized below.
         if {[llength [get_property $pin clocks]] > 0} {
           dict set clock_nets [get_full_name [get_nets -of_objects $pin]] 1
           continue
@@ -414,8 +414,23 @@ proc repair_electrical_violators {} {
       }
     }
   }
-  if {[dict size $clock_nets] > 0} {
-    puts "slew repair: [dict size $clock_nets] clock nets over their limit left to the tree: [join [lrange [dict keys $clock_nets] 0 9] {, }]"
+  # A clock net that its routed wire takes over the limit gets a stronger driver in place, so that the tree
+  # keeps its cells, stages and places. One with no stronger cell, such as a clock gate, is left to the tree.
+  set left {}
+  foreach net [dict keys $clock_nets] {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set inst [get_full_name $driver]
+    set cell [get_property $driver ref_name]
+    set stronger [stronger_cell $cell]
+    if {$stronger ne "" && ![[[block] findInst $inst] isDoNotTouch]} {
+      replace_cell $inst $stronger
+      puts "clock slew repair: $inst on $net from $cell to $stronger"
+    } else {
+      lappend left $net
+    }
+  }
+  if {[llength $left] > 0} {
+    puts "slew repair: [llength $left] clock nets over their limit left to the tree: [join [lrange $left 0 9] {, }]"
   }
   if {[dict size $loads] == 0 && [dict size $clock_nets] == 0 && [electrical_violators] > 0} {
     error "the timer counts electrical violators, but none was read from its report"
