@@ -1187,6 +1187,102 @@ module rcc_update_tb;
       end
   endtask
 
+  // COPIES BEHIND THE HEAD
+  // A run of sixteen is made ready while the completion output is held stalled, and a second copy
+  // of its last sequence then reaches the bank, still ahead of the read of its slot. The copy
+  // shares its slot with the sequence sixteen on, which is held back, so the copy must neither
+  // post that sequence nor let the run after it pass the gap. Each bank takes one such copy
+  // through every plane.
+  localparam int COPY_WAIT_CYCLES = 120;
+
+  task automatic wait_head(int queue, bit [15:0] target, string what);
+    longint start;
+    start = cycle;
+    while (model.head[queue] != target) begin
+      wait_cycles(4);
+      if (cycle - start > POST_LIMIT_CYCLES)
+        fail($sformatf("%s: queue %0d head %0d after %0d cycles, expected %0d", what, queue, model.head[queue],
+                       POST_LIMIT_CYCLES, target));
+    end
+  endtask
+
+  // The copy counts either as a duplicate or as a ring drop and a refusal, since the cycle of the
+  // slot's read is not seen at the pins. The model takes the first, so it follows the block here.
+  task automatic copy_counted(string where);
+    logic [31:0] duplicate;
+    logic [31:0] ring_drop;
+    logic [31:0] refused;
+    reg_read(ADDR_STAT_DUPLICATE, duplicate);
+    reg_read(ADDR_STAT_RING_DROP, ring_drop);
+    reg_read(ADDR_STAT_REFUSED, refused);
+    if (duplicate == model.duplicate[31:0] && ring_drop == model.ring_drop[31:0] && refused == model.refused[31:0])
+      return;
+    if (duplicate + 1 == model.duplicate[31:0] && ring_drop == model.ring_drop[31:0] + 1
+        && refused == model.refused[31:0] + 1) begin
+      model.duplicate--;
+      model.ring_drop++;
+      model.refused++;
+      return;
+    end
+    fail($sformatf("%s: duplicate %0d, ring drop %0d, refused %0d, expected %0d, %0d, %0d or the copy as a ring drop",
+                   where, duplicate, ring_drop, refused, model.duplicate, model.ring_drop, model.refused));
+  endtask
+
+  task automatic copy_round(int queue, int copy_plane);
+    bit [15:0] first;
+    bit [15:0] sequence_number;
+    string where;
+
+    // Run of sixteen made ready behind a stalled output
+    cpl_mode = READY_LOW;
+    wait_cycles(4);
+    first = model.take_sequence(queue);
+    for (int i = 1; i < WINDOW; i++)
+      send_next(random_range(0, 3), queue);
+    wait_sent();
+    wait_cycles(COPY_WAIT_CYCLES);
+    send(random_range(0, 3), queue, first);
+    wait_sent();
+    wait_cycles(COPY_WAIT_CYCLES);
+
+    // Second copy of the run's last sequence
+    sequence_number = first + 16'(WINDOW - 1);
+    where = $sformatf("queue %0d copy of sequence %0d through plane %0d", queue, sequence_number, copy_plane);
+    send(copy_plane, queue, sequence_number);
+    wait_sent();
+    wait_cycles(COPY_WAIT_CYCLES);
+    cpl_mode = READY_HIGH;
+    wait_head(queue, first + 16'(WINDOW), where);
+
+    // Next run with its last sequence held back
+    for (int i = 0; i < WINDOW - 1; i++)
+      send_next(random_range(0, 3), queue);
+    wait_sent();
+    wait_head(queue, first + 16'(2 * WINDOW - 1), where);
+    wait_cycles(2 * COPY_WAIT_CYCLES);
+    if (model.head[queue] != first + 16'(2 * WINDOW - 1))
+      fail($sformatf("%s: head %0d with sequence %0d held back", where, model.head[queue], first + 16'(2 * WINDOW - 1)));
+    send_next(random_range(0, 3), queue);
+    wait_sent();
+    wait_head(queue, first + 16'(2 * WINDOW), where);
+    copy_counted(where);
+  endtask
+
+  task automatic test_window();
+    int first_bank;
+    int first_plane;
+    int queue;
+    configure(random_range(2, 16), 2, 0);
+    first_bank = random_range(0, 3);
+    for (int b = 0; b < 4; b++) begin
+      queue = 4 * random_range(0, 31) + (first_bank + b) % 4;
+      first_plane = random_range(0, 3);
+      for (int p = 0; p < 4; p++)
+        copy_round(queue, (first_plane + p) % 4);
+    end
+    finish_test();
+  endtask
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -1269,12 +1365,13 @@ module rcc_update_tb;
       "rooms": test_rooms();
       "stall": test_stall();
       "inject": test_inject();
+      "window": test_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (test_name == "inject")
       report_injections();
-    else
+    else if (test_name != "window")
       report_cells();
     $display("completions %0d events %0d lost %0d forced posts %0d cycles %0d", model.posted, model.events, model.lost,
              forced_posts, cycle);
