@@ -1,4 +1,4 @@
-// Bank input queues with one ring write a cycle, the tail check, the acceptance masks and the held updates.
+// Bank input entries, one per plane and a shared spare, with one ring write a cycle, the tail check and the acceptance masks.
 module rcc_bank_input
   import rcc_pkg::*;
 (
@@ -14,7 +14,9 @@ module rcc_bank_input
   input  logic [PLANES-1:0]                           in_upd_valid,
   input  logic [PLANES-1:0][SEQ_W-1:0]                in_upd_base,
   input  logic [PLANES-1:0][SLOTS-1:0]                in_upd_bitmap,
+  input  logic [PLANES-1:0]                           in_spare,           // the item spent the spare credit
   output logic [PLANES-1:0]                           in_free,
+  output logic                                        spare_free,
 
   // RING READ OF THIS CYCLE
   input  logic                                        read_valid,
@@ -50,16 +52,14 @@ module rcc_bank_input
   localparam int HIGH_W = SEQ_W - SLOT_W;
   localparam int GROUPS = 4;
   localparam int GROUP_QUEUES = LOCAL_QUEUES / GROUPS;
-  localparam int ENTRY_W = $clog2(INPUT_DEPTH);
 
   // RING WRITE CANDIDATES
-  logic [PLANES-1:0]                    ring_left;          // a ring write still to select after this cycle
+  logic [PLANES-1:0]                    ring_left;          // the entry's ring write is still to select after this cycle
   logic [PLANES-1:0]                    candidate_valid;
   logic [PLANES-1:0]                    candidate_arriving;
-  logic [PLANES-1:0][ENTRY_W-1:0]       candidate_entry;
   logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] candidate_queue;
   logic [PLANES-1:0][SEQ_W-1:0]         candidate_seq;
-  logic [PLANES-1:0][CODE_W-1:0]        stored_code;        // code word of the oldest entry still to write
+  logic [PLANES-1:0][CODE_W-1:0]        stored_code;        // code word of the plane's entry
   logic [PLANES-1:0][SLOTS-1:0]         write_mask;         // acceptance mask with this cycle's write
 
   // WRITE SELECT
@@ -68,11 +68,66 @@ module rcc_bank_input
   logic [PLANES-1:0]                    select_d;
   logic [1:0]                           select_index_d;
   logic [PLANES-1:0]                    select_q;           // one-hot, only for a pending write
-  logic [PLANES-1:0][ENTRY_W-1:0]       select_entry_q;
+  logic [PLANES-1:0]                    select_spare_d;
+  logic [PLANES-1:0]                    select_spare_q;     // the selected item waits in the spare
   logic [1:0]                           pointer_q;
   logic [LOCAL_QUEUE_W-1:0]             next_queue;
   logic [SEQ_W-1:0]                     next_seq;
   logic [SEQ_W-1:0]                     next_tail;
+
+  // PLANE ARRIVALS
+  logic [PLANES-1:0][SLOTS-1:0]         arrivals_d;         // update bitmap turned to slots
+  logic [PLANES-1:0][SLOT_W:0]          arrival_count_d;
+  logic [PLANES-1:0]                    last_had_update_q;
+  logic [PLANES-1:0][2:0]               recent_q;           // arrivals of the last three cycles
+  logic [PLANES-1:0]                    entry_holds_spare;  // the entry's item spent the spare credit
+  logic [PLANES-1:0]                    to_spare;
+  logic [PLANES-1:0]                    from_spare;
+  logic [PLANES-1:0]                    release_spare;
+
+  // HELD UPDATE
+  logic                                 held_valid_q;
+  logic [1:0]                           held_plane_q;
+  logic [LOCAL_QUEUE_W-1:0]             held_queue_q;
+  logic [SLOTS-1:0]                     held_slots_q;
+  logic [SLOT_W:0]                      held_count_q;
+  logic [SLOT_W-1:0]                    held_base_low_q;
+  logic [HIGH_W-1:0]                    held_base_high_q;
+  logic [PLANES-1:0]                    held_mine;
+  logic [PLANES-1:0]                    held_wanted;        // the next head leaves for sure only with the held register
+  logic [PLANES-1:0]                    hold_grant_d;
+  logic [PLANES-1:0]                    hold_grant_q;       // one-hot, the plane that may move its update there
+  logic [PLANES-1:0]                    move_head;
+  logic                                 held_take;
+  logic                                 held_free_next;
+  logic                                 held_clk;
+  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] head_queue;
+  logic [PLANES-1:0][SLOTS-1:0]         head_slots;
+  logic [PLANES-1:0][SLOT_W:0]          head_count;
+  logic [PLANES-1:0][SLOT_W-1:0]        head_base_low;
+  logic [PLANES-1:0][HIGH_W-1:0]        head_base_high;
+
+  // SPARE ENTRY
+  logic                                 spare_valid_q;
+  logic [1:0]                           spare_plane_q;
+  logic                                 spare_ring_pending_q;
+  logic                                 spare_upd_pending_q;
+  logic                                 spare_holds_spare_q;
+  logic [LOCAL_QUEUE_W-1:0]             spare_queue_q;
+  logic [SEQ_W-1:0]                     spare_seq_q;
+  logic [CODE_W-1:0]                    spare_code_q;
+  logic [SLOTS-1:0]                     spare_arrivals_q;
+  logic [SLOT_W:0]                      spare_arrival_count_q;
+  logic [SLOT_W-1:0]                    spare_base_low_q;
+  logic [HIGH_W-1:0]                    spare_base_high_q;
+  logic                                 spare_group_start_q;
+  logic [PLANES-1:0]                    spare_mine;
+  logic [PLANES-1:0]                    spare_source;       // one-hot, the plane that may land in the spare
+  logic [PLANES-1:0]                    spare_written;
+  logic [1:0]                           spare_arrival_plane;
+  logic                                 spare_load;
+  logic                                 spare_payload_clk;
+  logic                                 spare_slots_clk;
 
   // SELECTED WRITE
   logic                                 write_pending;
@@ -99,182 +154,156 @@ module rcc_bank_input
   logic [CODE_W-1:0]                    inject_word_q;      // the armed mask, else zero
   logic                                 inject_spent;
 
-  // PLANE QUEUES
-  // Each plane has INPUT_DEPTH entries, one per crossbar credit, kept in arrival order. An entry
-  // leaves once its ring write is done and its update has been taken or moved to the plane's held
-  // update register. The acceptance mask is applied at the ring write, so a held update no longer
-  // depends on later writes.
+  // ARRIVALS TO SLOTS
+  // Bit i of an update marks sequence base+i, which sits in slot (base+i) mod 16.
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      arrival_count_d[plane] = '0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        arrivals_d[plane][slot] = in_upd_bitmap[plane][SLOT_W'(slot) - in_upd_base[plane][SLOT_W-1:0]];
+        arrival_count_d[plane] = arrival_count_d[plane] + (SLOT_W+1)'(in_upd_bitmap[plane][slot]);
+      end
+    end
+  end
+
+  // PLANE ENTRIES
+  // Each plane owns one entry, and the spare holds at most one younger item of one plane. Ring
+  // writes and updates come from the entry or the arriving item only. When the entry empties, the
+  // plane's spare item moves into it in the same cycle. An item returns the credit it spent, the
+  // plane's own or the spare, when it leaves the entry.
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
 
-    // ENTRIES
-    logic [INPUT_DEPTH-1:0]                    valid_q;
-    logic [INPUT_DEPTH-1:0]                    ring_pending_q;
-    logic [INPUT_DEPTH-1:0]                    upd_pending_q;
-    logic [INPUT_DEPTH-1:0]                    released_q;
-    logic [ENTRY_W-1:0]                        oldest_q;
-    logic [ENTRY_W-1:0]                        arrival_entry;
-    logic [ENTRY_W:0]                          count_q;
-    logic [INPUT_DEPTH-1:0][LOCAL_QUEUE_W-1:0] queue_q;
-    logic [INPUT_DEPTH-1:0][SEQ_W-1:0]         seq_q;
-    logic [INPUT_DEPTH-1:0][CODE_W-1:0]        code_q;
-    logic [INPUT_DEPTH-1:0][SLOTS-1:0]         arrivals_q;      // update bitmap turned to slots
-    logic [INPUT_DEPTH-1:0][SLOT_W:0]          arrival_count_q;
-    logic [INPUT_DEPTH-1:0][SLOT_W-1:0]        base_low_q;
-    logic [INPUT_DEPTH-1:0][HIGH_W-1:0]        base_high_q;
-    logic [INPUT_DEPTH-1:0]                    group_start_q;
-    logic                                      last_had_update_q;
-    logic [SLOTS-1:0]                          arrivals_d;
-    logic [SLOT_W:0]                           arrival_count_d;
+    // ENTRY
+    logic                     valid_q;
+    logic                     ring_pending_q;
+    logic                     upd_pending_q;
+    logic                     holds_spare_q;    // the item spent the spare credit
+    logic                     released_q;       // its credit has gone back already
+    logic [LOCAL_QUEUE_W-1:0] queue_q;
+    logic [SEQ_W-1:0]         seq_q;
+    logic [CODE_W-1:0]        code_q;
+    logic [SLOTS-1:0]         arrivals_q;
+    logic [SLOT_W:0]          arrival_count_q;
+    logic [SLOT_W-1:0]        base_low_q;
+    logic [HIGH_W-1:0]        base_high_q;
+    logic                     group_start_q;
+    logic                     payload_clk;
+    logic                     slots_clk;
 
     // HEAD
-    logic                                      head_writing;
-    logic                                      head_ready;
-    logic [SLOTS-1:0]                          head_slots;
-    logic                                      offer_held;
-    logic                                      offer_head;
-    logic                                      take_held;
-    logic                                      take_head;
-    logic                                      move_head;
-    logic                                      leave;
-    logic                                      arrive;
-    logic [ENTRY_W-1:0]                        next_head;
-    logic                                      next_arriving;
-    logic                                      next_present;
-    logic                                      next_ring_done;
-    logic                                      next_written;
-    logic                                      next_update;
-    logic                                      next_released;
-    logic                                      release_now;
-    logic                                      release_early;
-    logic [1:0]                                release_owed_q;
-    logic [2:0]                                release_need;
-    logic                                      free_q;
-    logic [SLOTS-1:0]                          accept_q;
+    logic                     arrive;
+    logic                     written;
+    logic                     head_ready;
+    logic                     offer_held;
+    logic                     offer_head;
+    logic                     take_head;
+    logic                     leave;
+    logic                     stays;
+    logic                     to_entry;
+    logic                     load;
 
-    // HELD UPDATE
-    logic                                      held_valid_q;
-    logic [LOCAL_QUEUE_W-1:0]                  held_queue_q;
-    logic [SLOTS-1:0]                          held_slots_q;
-    logic [SLOT_W:0]                           held_count_q;
-    logic [SLOT_W-1:0]                         held_base_low_q;
-    logic [HIGH_W-1:0]                         held_base_high_q;
-    logic                                      held_free_next;
-    logic                                      held_clk;
+    // NEXT ITEM IN THE ENTRY
+    logic                     next_present;
+    logic                     next_ring_done;
+    logic                     next_written;
+    logic                     next_update;
+    logic                     next_holds_spare;
+    logic                     release_now;
+    logic                     release_early;
+    logic                     release_own;
+    logic                     free_q;
+    logic [SLOTS-1:0]         accept_q;
 
-    // ARRIVALS TO SLOTS
-    // Bit i of an update marks sequence base+i, which sits in slot (base+i) mod 16.
-    always_comb begin
-      arrival_count_d = '0;
-      for (int slot = 0; slot < SLOTS; slot++) begin
-        arrivals_d[slot] = in_upd_bitmap[plane][SLOT_W'(slot) - in_upd_base[plane][SLOT_W-1:0]];
-        arrival_count_d = arrival_count_d + (SLOT_W+1)'(in_upd_bitmap[plane][slot]);
+    assign arrive = in_valid[plane];
+    assign written = select_q[plane] & ~select_spare_q[plane];
+
+    // The held update goes first. The head's own update is offered from its ring write on, with the
+    // acceptance mask of that write. One that is not taken moves to the held register when the
+    // plane was granted it, which lets the entry empty.
+    assign head_ready = valid_q & (~ring_pending_q | written);
+    assign head_slots[plane] = written ? arrivals_q & write_mask[plane] : arrivals_q;
+    assign offer_held = held_mine[plane];
+    assign offer_head = ~held_mine[plane] & head_ready & upd_pending_q;
+    assign take_head = offer_head & upd_take[plane];
+    assign move_head[plane] = hold_grant_q[plane] & offer_head & ~upd_take[plane];
+    assign leave = head_ready & (~upd_pending_q | take_head | move_head[plane]);
+    assign stays = valid_q & ~leave;
+
+    // An arrival can never meet a spare item of its own plane, so the entry loads either.
+    assign to_entry = arrive & ~stays;
+    assign to_spare[plane] = arrive & stays;
+    assign from_spare[plane] = spare_mine[plane] & leave;
+    assign load = to_entry | from_spare[plane];
+
+    rcc_clock_gate u_payload_gate (
+      .clk       (clk),
+      .enable    (load | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (payload_clk)
+    );
+
+    rcc_clock_gate u_slots_gate (
+      .clk       (clk),
+      .enable    (load | written | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (slots_clk)
+    );
+
+    always_ff @(posedge payload_clk) begin
+      if (!rst_n) begin
+        queue_q <= '0;
+        seq_q <= '0;
+        code_q <= '0;
+        arrival_count_q <= '0;
+        base_low_q <= '0;
+        base_high_q <= '0;
+        group_start_q <= 1'b1;
+      end else if (spare_mine[plane]) begin
+        queue_q <= spare_queue_q;
+        seq_q <= spare_seq_q;
+        code_q <= spare_code_q;
+        arrival_count_q <= spare_arrival_count_q;
+        base_low_q <= spare_base_low_q;
+        base_high_q <= spare_base_high_q;
+        group_start_q <= spare_group_start_q;
+      end else begin
+        queue_q <= in_queue[plane];
+        seq_q <= in_seq[plane];
+        code_q <= in_code[plane];
+        arrival_count_q <= in_upd_valid[plane] ? arrival_count_d[plane] : '0;
+        base_low_q <= in_upd_base[plane][SLOT_W-1:0];
+        base_high_q <= in_upd_base[plane][SEQ_W-1:SLOT_W];
+        group_start_q <= last_had_update_q[plane];
       end
     end
 
-    assign arrive = in_valid[plane];
-    assign arrival_entry = oldest_q + ENTRY_W'(count_q);
-
-    // ENTRY REGISTERS
-    // The payload loads on arrival. The slots load again at the entry's ring write, with the
-    // acceptance mask applied.
-    for (genvar entry = 0; entry < INPUT_DEPTH; entry++) begin : g_entry
-      logic                     payload_clk;
-      logic                     slots_clk;
-      logic                     load;
-      logic                     written;
-      logic [LOCAL_QUEUE_W-1:0] queue_r;
-      logic [SEQ_W-1:0]         seq_r;
-      logic [CODE_W-1:0]        code_r;
-      logic [SLOTS-1:0]         arrivals_r;
-      logic [SLOT_W:0]          arrival_count_r;
-      logic [SLOT_W-1:0]        base_low_r;
-      logic [HIGH_W-1:0]        base_high_r;
-      logic                     group_start_r;
-
-      assign load = arrive & (arrival_entry == ENTRY_W'(entry));
-      assign written = select_q[plane] & (select_entry_q[plane] == ENTRY_W'(entry));
-
-      rcc_clock_gate u_payload_gate (
-        .clk       (clk),
-        .enable    (load | ~rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (payload_clk)
-      );
-
-      rcc_clock_gate u_slots_gate (
-        .clk       (clk),
-        .enable    (load | written | ~rst_n),
-        .scan_en   (scan_en),
-        .gated_clk (slots_clk)
-      );
-
-      always_ff @(posedge payload_clk) begin
-        if (!rst_n) begin
-          queue_r <= '0;
-          seq_r <= '0;
-          code_r <= '0;
-          arrival_count_r <= '0;
-          base_low_r <= '0;
-          base_high_r <= '0;
-          group_start_r <= 1'b1;
-        end else begin
-          queue_r <= in_queue[plane];
-          seq_r <= in_seq[plane];
-          code_r <= in_code[plane];
-          arrival_count_r <= in_upd_valid[plane] ? arrival_count_d : '0;
-          base_low_r <= in_upd_base[plane][SLOT_W-1:0];
-          base_high_r <= in_upd_base[plane][SEQ_W-1:SLOT_W];
-          group_start_r <= last_had_update_q;
-        end
+    always_ff @(posedge slots_clk) begin
+      if (!rst_n) begin
+        arrivals_q <= '0;
+      end else if (load && spare_mine[plane]) begin
+        arrivals_q <= spare_written[plane] ? spare_arrivals_q & write_mask[plane] : spare_arrivals_q;
+      end else if (load) begin
+        arrivals_q <= in_upd_valid[plane] ? arrivals_d[plane] : '0;
+      end else begin
+        arrivals_q <= arrivals_q & write_mask[plane];
       end
-
-      always_ff @(posedge slots_clk) begin
-        if (!rst_n) begin
-          arrivals_r <= '0;
-        end else if (load) begin
-          arrivals_r <= in_upd_valid[plane] ? arrivals_d : '0;
-        end else begin
-          arrivals_r <= arrivals_r & write_mask[plane];
-        end
-      end
-
-      assign queue_q[entry] = queue_r;
-      assign seq_q[entry] = seq_r;
-      assign code_q[entry] = code_r;
-      assign arrivals_q[entry] = arrivals_r;
-      assign arrival_count_q[entry] = arrival_count_r;
-      assign base_low_q[entry] = base_low_r;
-      assign base_high_q[entry] = base_high_r;
-      assign group_start_q[entry] = group_start_r;
     end
 
     // RING WRITE CANDIDATE
-    // The oldest entry whose ring write is still to select, else the arriving item.
-    always_comb begin
-      logic [INPUT_DEPTH-1:0] left;
-      for (int entry = 0; entry < INPUT_DEPTH; entry++) begin
-        left[entry] = valid_q[entry] & ring_pending_q[entry]
-                    & ~(select_q[plane] & (select_entry_q[plane] == ENTRY_W'(entry)));
-      end
-      candidate_entry[plane] = arrival_entry;
-      for (int age = INPUT_DEPTH - 1; age >= 0; age--) begin
-        if (left[oldest_q + ENTRY_W'(age)]) begin
-          candidate_entry[plane] = oldest_q + ENTRY_W'(age);
-        end
-      end
-      ring_left[plane] = |left;
-    end
-
+    // The entry while its ring write is still to select, else the arriving item.
+    assign ring_left[plane] = valid_q & ring_pending_q & ~written;
     assign candidate_arriving[plane] = ~ring_left[plane] & arrive;
     assign candidate_valid[plane] = ring_left[plane] | arrive;
-    assign candidate_queue[plane] = candidate_arriving[plane] ? in_queue[plane] : queue_q[candidate_entry[plane]];
-    assign candidate_seq[plane] = candidate_arriving[plane] ? in_seq[plane] : seq_q[candidate_entry[plane]];
-    assign stored_code[plane] = code_q[candidate_entry[plane]];
+    assign candidate_queue[plane] = candidate_arriving[plane] ? in_queue[plane] : queue_q;
+    assign candidate_seq[plane] = candidate_arriving[plane] ? in_seq[plane] : seq_q;
+    assign stored_code[plane] = code_q;
+    assign select_spare_d[plane] = candidate_arriving[plane] & to_spare[plane];
 
     // ACCEPTANCE MASK
     // Between two updates from one plane, every ring write of that plane belongs to the next
     // update's group. The first write after an update opens a new mask.
-    assign write_mask[plane] = (group_start_q[select_entry_q[plane]] ? '0 : accept_q) | write_slot;
+    assign write_mask[plane] = ((select_spare_q[plane] ? spare_group_start_q : group_start_q) ? '0 : accept_q)
+                             | write_slot;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -284,110 +313,69 @@ module rcc_bank_input
       end
     end
 
-    // HEAD AND UPDATE OFFER
-    // The held update goes first. The head's own update is offered from its ring write on, so an
-    // uncontended update is taken in the cycle of its write. One that is not taken moves to the
-    // held register when it is free or being taken, which lets the head leave.
-    assign head_writing = select_q[plane] & (select_entry_q[plane] == oldest_q);
-    assign head_ready = valid_q[oldest_q] & (~ring_pending_q[oldest_q] | head_writing);
-    assign head_slots = head_writing ? arrivals_q[oldest_q] & write_mask[plane] : arrivals_q[oldest_q];
-
-    assign offer_held = held_valid_q;
-    assign offer_head = ~held_valid_q & head_ready & upd_pending_q[oldest_q];
-    assign take_held = offer_held & upd_take[plane];
-    assign take_head = offer_head & upd_take[plane];
-    assign move_head = head_ready & upd_pending_q[oldest_q] & ~take_head & (~held_valid_q | take_held);
-    assign leave = head_ready & (~upd_pending_q[oldest_q] | take_head | move_head);
-    assign held_free_next = (~held_valid_q | take_held) & ~move_head;
-
+    // UPDATE OFFER
+    assign head_queue[plane] = queue_q;
+    assign head_count[plane] = arrival_count_q;
+    assign head_base_low[plane] = base_low_q;
+    assign head_base_high[plane] = base_high_q;
     assign upd_ready[plane] = offer_held | offer_head;
-    assign upd_queue[plane] = offer_held ? held_queue_q : queue_q[oldest_q];
-    assign upd_slots[plane] = offer_held ? held_slots_q : head_slots;
-    assign upd_arrivals[plane] = offer_held ? held_count_q : arrival_count_q[oldest_q];
-    assign upd_base_low[plane] = offer_held ? held_base_low_q : base_low_q[oldest_q];
-    assign upd_base_high[plane] = offer_held ? held_base_high_q : base_high_q[oldest_q];
-
-    // HELD UPDATE
-    rcc_clock_gate u_held_gate (
-      .clk       (clk),
-      .enable    (move_head | ~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (held_clk)
-    );
-
-    always_ff @(posedge held_clk) begin
-      if (!rst_n) begin
-        held_queue_q <= '0;
-        held_slots_q <= '0;
-        held_count_q <= '0;
-        held_base_low_q <= '0;
-        held_base_high_q <= '0;
-      end else begin
-        held_queue_q <= queue_q[oldest_q];
-        held_slots_q <= head_slots;
-        held_count_q <= arrival_count_q[oldest_q];
-        held_base_low_q <= base_low_q[oldest_q];
-        held_base_high_q <= base_high_q[oldest_q];
-      end
-    end
+    assign upd_queue[plane] = offer_held ? held_queue_q : queue_q;
+    assign upd_slots[plane] = offer_held ? held_slots_q : head_slots[plane];
+    assign upd_arrivals[plane] = offer_held ? held_count_q : arrival_count_q;
+    assign upd_base_low[plane] = offer_held ? held_base_low_q : base_low_q;
+    assign upd_base_high[plane] = offer_held ? held_base_high_q : base_high_q;
 
     // CREDITS
-    // The item at the head in the next cycle returns its credit a cycle early when it is sure to
-    // leave then: its ring write done or selected, and the held register free for its update.
-    // The crossbar lands another item two cycles later at the earliest. At most one credit leaves
-    // a cycle, so one that meets another waits in the owed count.
-    assign next_head = oldest_q + ENTRY_W'(leave);
-    assign next_arriving = count_q == (ENTRY_W+1)'(leave);
-    assign next_present = ~next_arriving | arrive;
-    assign next_ring_done = ~next_arriving & (~ring_pending_q[next_head]
-                          | (select_q[plane] & (select_entry_q[plane] == next_head)));
-    assign next_written = select_d[plane] & (candidate_entry[plane] == next_head);
-    assign next_update = next_arriving ? in_upd_valid[plane] : upd_pending_q[next_head];
-    assign next_released = ~next_arriving & released_q[next_head];
+    // The item in the entry in the next cycle returns its credit a cycle early when it is sure to
+    // leave then: its ring write done or selected, and no update or the held register granted for
+    // it. The crossbar lands another item two cycles later at the earliest. The plane holds at
+    // most its own credit and the spare, so each kind leaves at most once a cycle.
+    assign next_present = stays | from_spare[plane] | to_entry;
+    assign next_ring_done = stays ? ~ring_pending_q | written
+                          : from_spare[plane] & (~spare_ring_pending_q | spare_written[plane]);
+    assign next_written = select_d[plane] & (stays ? ring_left[plane] : ~from_spare[plane] & candidate_arriving[plane]);
+    assign next_update = stays ? upd_pending_q : from_spare[plane] ? spare_upd_pending_q : in_upd_valid[plane];
+    assign next_holds_spare = stays ? holds_spare_q : from_spare[plane] ? spare_holds_spare_q : in_spare[plane];
 
-    assign release_now = leave & ~released_q[oldest_q];
-    assign release_early = next_present & ~next_released & (next_ring_done | next_written)
-                         & (~next_update | held_free_next);
-    assign release_need = 3'(release_owed_q) + 3'(release_now) + 3'(release_early);
+    assign release_now = leave & ~released_q;
+    assign held_wanted[plane] = next_present & ~(stays & released_q) & (next_ring_done | next_written) & next_update;
+    assign release_early = next_present & ~(stays & released_q) & (next_ring_done | next_written)
+                         & (~next_update | hold_grant_d[plane]);
+    assign release_own = (release_now & ~holds_spare_q) | (release_early & ~next_holds_spare);
+    assign release_spare[plane] = (release_now & holds_spare_q) | (release_early & next_holds_spare);
+    assign entry_holds_spare[plane] = valid_q & holds_spare_q;
 
     // ENTRY STATE
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid_q <= '0;
-        ring_pending_q <= '0;
-        upd_pending_q <= '0;
-        released_q <= '0;
-        oldest_q <= '0;
-        count_q <= '0;
-        last_had_update_q <= 1'b1;
-        held_valid_q <= 1'b0;
-        release_owed_q <= '0;
+        valid_q <= 1'b0;
+        ring_pending_q <= 1'b0;
+        upd_pending_q <= 1'b0;
+        holds_spare_q <= 1'b0;
+        released_q <= 1'b0;
+        last_had_update_q[plane] <= 1'b1;
         free_q <= 1'b0;
+        recent_q[plane] <= '0;
       end else begin
-        if (select_q[plane]) begin
-          ring_pending_q[select_entry_q[plane]] <= 1'b0;
-        end
-        if (take_head || move_head) begin
-          upd_pending_q[oldest_q] <= 1'b0;
-        end
-        if (leave) begin
-          valid_q[oldest_q] <= 1'b0;
+        if (load) begin
+          valid_q <= 1'b1;
+          ring_pending_q <= spare_mine[plane] ? spare_ring_pending_q & ~spare_written[plane] : 1'b1;
+          upd_pending_q <= spare_mine[plane] ? spare_upd_pending_q : in_upd_valid[plane];
+          holds_spare_q <= spare_mine[plane] ? spare_holds_spare_q : in_spare[plane];
+        end else begin
+          if (leave) begin
+            valid_q <= 1'b0;
+          end
+          if (written) begin
+            ring_pending_q <= 1'b0;
+          end
         end
         if (arrive) begin
-          valid_q[arrival_entry] <= 1'b1;
-          ring_pending_q[arrival_entry] <= 1'b1;
-          upd_pending_q[arrival_entry] <= in_upd_valid[plane];
-          released_q[arrival_entry] <= 1'b0;
-          last_had_update_q <= in_upd_valid[plane];
+          last_had_update_q[plane] <= in_upd_valid[plane];
         end
-        if (release_early) begin
-          released_q[next_head] <= 1'b1;
-        end
-        held_valid_q <= ~held_free_next;
-        oldest_q <= oldest_q + ENTRY_W'(leave);
-        count_q <= count_q + (ENTRY_W+1)'(arrive) - (ENTRY_W+1)'(leave);
-        free_q <= release_need != '0;
-        release_owed_q <= 2'(release_need - 3'(release_need != '0));
+        released_q <= release_early | (released_q & ~leave);
+        free_q <= release_own;
+        recent_q[plane] <= {recent_q[plane][1:0], arrive};
       end
     end
 
@@ -395,14 +383,205 @@ module rcc_bank_input
 
   end
 
+  // HELD UPDATE
+  // One register per bank. It is granted a cycle ahead to one plane whose next head would then be
+  // sure to leave, the plane of the next ring write first, and only when it will be free.
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      held_mine[plane] = held_valid_q & (held_plane_q == 2'(plane));
+    end
+  end
+
+  assign held_take = |(held_mine & upd_take);
+  assign held_free_next = (~held_valid_q | held_take) & ~(|move_head);
+
+  always_comb begin
+    hold_grant_d = '0;
+    if (held_free_next) begin
+      if (|(held_wanted & select_d)) begin
+        hold_grant_d = held_wanted & select_d;
+      end else begin
+        for (int plane = PLANES - 1; plane >= 0; plane--) begin
+          if (held_wanted[plane]) begin
+            hold_grant_d = '0;
+            hold_grant_d[plane] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  rcc_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    ((|move_head) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (!rst_n) begin
+      held_queue_q <= '0;
+      held_slots_q <= '0;
+      held_count_q <= '0;
+      held_base_low_q <= '0;
+      held_base_high_q <= '0;
+    end else begin
+      held_queue_q <= '0;
+      held_slots_q <= '0;
+      held_count_q <= '0;
+      held_base_low_q <= '0;
+      held_base_high_q <= '0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (hold_grant_q[plane]) begin
+          held_queue_q <= head_queue[plane];
+          held_slots_q <= head_slots[plane];
+          held_count_q <= head_count[plane];
+          held_base_low_q <= head_base_low[plane];
+          held_base_high_q <= head_base_high[plane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= 1'b0;
+      held_plane_q <= '0;
+      hold_grant_q <= '0;
+    end else begin
+      held_valid_q <= ~held_free_next;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (move_head[plane]) begin
+          held_plane_q <= 2'(plane);
+        end
+      end
+      hold_grant_q <= hold_grant_d;
+    end
+  end
+
+  // SPARE ENTRY
+  // The spare takes an arrival whose plane's entry is full and stays full. At most one plane can
+  // land there in a cycle: one whose arrival spent the spare credit, or one whose entry holds the
+  // item that did. The payload is muxed by that plane alone, so that the select stays off the
+  // queue select's path, and loaded by the arrival that really lands.
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      spare_mine[plane] = spare_valid_q & (spare_plane_q == 2'(plane));
+      spare_written[plane] = select_q[plane] & select_spare_q[plane];
+      spare_source[plane] = (in_valid[plane] & in_spare[plane]) | entry_holds_spare[plane];
+    end
+  end
+
+  always_comb begin
+    spare_arrival_plane = '0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (to_spare[plane]) begin
+        spare_arrival_plane = 2'(plane);
+      end
+    end
+  end
+
+  assign spare_load = |to_spare;
+
+  rcc_clock_gate u_spare_payload_gate (
+    .clk       (clk),
+    .enable    (spare_load | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (spare_payload_clk)
+  );
+
+  rcc_clock_gate u_spare_slots_gate (
+    .clk       (clk),
+    .enable    (spare_load | (|spare_written) | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (spare_slots_clk)
+  );
+
+  always_ff @(posedge spare_payload_clk) begin
+    if (!rst_n) begin
+      spare_queue_q <= '0;
+      spare_seq_q <= '0;
+      spare_code_q <= '0;
+      spare_arrival_count_q <= '0;
+      spare_base_low_q <= '0;
+      spare_base_high_q <= '0;
+      spare_group_start_q <= 1'b1;
+    end else begin
+      spare_queue_q <= '0;
+      spare_seq_q <= '0;
+      spare_code_q <= '0;
+      spare_arrival_count_q <= '0;
+      spare_base_low_q <= '0;
+      spare_base_high_q <= '0;
+      spare_group_start_q <= 1'b0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (spare_source[plane]) begin
+          spare_queue_q <= in_queue[plane];
+          spare_seq_q <= in_seq[plane];
+          spare_code_q <= in_code[plane];
+          spare_arrival_count_q <= in_upd_valid[plane] ? arrival_count_d[plane] : '0;
+          spare_base_low_q <= in_upd_base[plane][SLOT_W-1:0];
+          spare_base_high_q <= in_upd_base[plane][SEQ_W-1:SLOT_W];
+          spare_group_start_q <= last_had_update_q[plane];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge spare_slots_clk) begin
+    if (!rst_n) begin
+      spare_arrivals_q <= '0;
+    end else if (spare_load) begin
+      spare_arrivals_q <= '0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (spare_source[plane] && in_upd_valid[plane]) begin
+          spare_arrivals_q <= arrivals_d[plane];
+        end
+      end
+    end else begin
+      spare_arrivals_q <= spare_arrivals_q & write_mask[spare_plane_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid_q <= 1'b0;
+      spare_plane_q <= '0;
+      spare_ring_pending_q <= 1'b0;
+      spare_upd_pending_q <= 1'b0;
+      spare_holds_spare_q <= 1'b0;
+      spare_free <= 1'b0;
+    end else begin
+      if (spare_load) begin
+        spare_valid_q <= 1'b1;
+        spare_plane_q <= spare_arrival_plane;
+        spare_ring_pending_q <= 1'b1;
+        spare_upd_pending_q <= in_upd_valid[spare_arrival_plane];
+        spare_holds_spare_q <= in_spare[spare_arrival_plane];
+      end else begin
+        if (|from_spare) begin
+          spare_valid_q <= 1'b0;
+        end
+        if (|spare_written) begin
+          spare_ring_pending_q <= 1'b0;
+        end
+      end
+      spare_free <= |release_spare;
+    end
+  end
+
   // WRITE SELECT
   // The next cycle's write is picked a cycle ahead, round robin over the planes that will
   // still hold a ring write, and its queue, sequence and tail are registered, so that the tail
   // check starts from flops. A selected write always finishes in its cycle, stored or dropped.
-  // Planes with a credit on its way back go first. Such a plane is streaming and has its spare
-  // credit in flight, so a write it loses would hold its next record at the top, while an
-  // occasional plane still holds its spare credit at the crossbar.
-  assign streaming = candidate_valid & in_free;
+  // Planes that sent an item in the last three cycles go first. Such a plane is streaming and
+  // needs both its own entry and the spare, so a write it loses holds its next record at the top,
+  // while a plane with an occasional item still has the spare for the next one.
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      streaming[plane] = candidate_valid[plane] & (|recent_q[plane]);
+    end
+  end
   assign contenders = (|streaming) ? streaming : candidate_valid;
 
   always_comb begin
@@ -452,16 +631,14 @@ module rcc_bank_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= '0;
-      select_entry_q <= '0;
+      select_spare_q <= '0;
       pointer_q <= '0;
       write_queue_q <= '0;
       write_seq_q <= '0;
       write_tail_q <= '0;
     end else begin
       select_q <= select_d;
-      for (int plane = 0; plane < PLANES; plane++) begin
-        select_entry_q[plane] <= candidate_entry[plane];
-      end
+      select_spare_q <= select_d & select_spare_d;
       if (|candidate_valid) begin
         pointer_q <= select_index_d + 1'b1;
       end

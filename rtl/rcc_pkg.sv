@@ -33,10 +33,6 @@ package rcc_pkg;
   // A post credit comes back six cycles after the ring read that spent it (read, read register,
   // output register, arbiter buffer, grant, credit pulse), so six keep one bank posting every cycle.
   localparam int ARB_DEPTH = 6;
-  // Crossbar credits of each plane and bank pair, and the bank's input entries behind them. A credit
-  // returned as an item arrives is back for a transfer two cycles later, so two keep a plane at one
-  // item a cycle. A power of two.
-  localparam int INPUT_DEPTH = 2;
   localparam int EVT_DEPTH = 2;
 
   // SCAN
