@@ -338,7 +338,7 @@ endef
 # one at a time, and the project's own checks. Each step runs even when an earlier one failed, and the
 # target fails at the end if any did. The command records each run's figures in runs/signoff.csv.
 SIGNOFF_RUN_JOBS := 8
-OWN_CHECKS := targets-rcc_plane targets-rcc_top flat-timing scan-shift reset-x latency axi-start sram-views
+OWN_CHECKS := targets-rcc_plane targets-rcc_top flat-timing scan-shift reset-x latency axi-start rate sram-views
 
 signoff: plane-gds top-gds $(plane_HANDOFF) $(filter-out %.lib %.lef,$(top_HANDOFF))
 	@mkdir -p $(BUILD)/signoff

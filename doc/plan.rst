@@ -77,7 +77,7 @@ Uncontended latency, from a record at the plane FIFO's read port:
    * - 1
      - boundary skid at the top
    * - 1
-     - bank input entry
+     - bank input register
    * - 6
      - ring write picked and stored with the queue select and state RAM read, state read data
        registered, update loop and post job, ring read, ring read data registered,
@@ -172,28 +172,22 @@ Crossbar and bank input
 -----------------------
 
 The crossbar steers each plane's skid head to bank ``queue[1:0]``. Each bank has one
-input entry per plane and one spare entry shared by the four planes, all registered at
-both ends of the vertical bus. The crossbar holds one credit for each plane and bank
-pair and one spare credit for each bank. A head moves on its own credit, or else on the
-bank's spare credit when its plane holds it, and ``in_spare`` tells the bank which one
-was spent. A credit returned as an item arrives is usable two cycles later, so a plane
-streaming alone into a bank needs its own entry and the spare. Two planes streaming
-into one bank offer more than its one ring write a cycle, so the spare is not repeated
-per plane, which would cost four times the flops.
-
-The holder of the spare credit is chosen a cycle ahead from each plane's next head, so
-that the steering sees only flops. The holder keeps it while its next head wants it.
-Otherwise it goes round robin to a plane whose next head wants it, and failing that, a
-holder whose own credit will be home hands it to a plane whose own credit will be out.
-
-Every item returns the credit that it spent when it leaves its plane's entry, and a
-cycle early when it is sure to leave then: its ring write is done or selected, and it
-has no update or has the bank's held-update register granted. A head waits only when
-it has neither credit, and only such a wait stalls its stream and counts for the
-lost-completion stall rule. The bank inputs are driven from the skid head through the
-steering mux with no register between, and the credit flops capture ``in_free`` and
-``spare_free`` directly. ``stall`` is the registered OR of every waiting head and of
-``cpl_valid`` with ``cpl_ready`` low.
+input register per plane, registered at both ends of the vertical bus. The crossbar
+holds one credit for each plane and bank pair, spends it on a transfer, and gets it back
+on the bank's registered ``in_free`` pulse. The bank returns it a cycle early when the
+item in the register in the next cycle is sure to leave then: its ring write is done or
+selected, and it carries no update or has been granted the bank's held-update register.
+The credit loop is therefore two cycles, and a plane streaming alone into one bank is
+taken at one record every two cycles. That covers the requirement's rate of one record
+every three plane cycles a plane, but not a plane streaming at its full rate into one
+bank, which would need a second register at the bank for each such stream. Two were
+built and pass every bench (two entries per plane, and one spare per bank), but neither
+laid out on this die (route-t47 and route-t49), so that rate stays a listed miss. A
+plane whose skid head waits for a credit stalls its stream, and that stall counts for
+the lost-completion stall rule. The bank inputs are driven from the skid head through
+the steering mux with no register between, and the credit flop captures ``in_free``
+directly. ``stall`` is the registered OR of every plane whose head waits for a credit
+and of ``cpl_valid`` with ``cpl_ready`` low.
 
 Bank
 ----
@@ -209,17 +203,13 @@ Each of the four banks owns 32 queues. Bank ports, all in ``core_clk``:
    * - ``in_valid[p]``, ``in_queue[p]``, ``in_seq[p]``, ``in_code[p]``,
        ``in_upd_valid[p]``, ``in_upd_base[p]``, ``in_upd_bitmap[p]``
      - in
-     - One item from plane p into its own entry or the spare, where a crossbar credit
-       guarantees room. ``in_queue`` is the local queue, queue[6:2].
-   * - ``in_spare[p]``
-     - in
-     - The item of plane p in this cycle spent the bank's spare credit.
+     - One item from plane p into the bank's input register p, which the crossbar's
+       credit guarantees is free or emptying. ``in_queue`` is the local queue,
+       queue[6:2].
    * - ``in_free[p]``
      - out
-     - Registered pulse: the own credit of plane p is returned.
-   * - ``spare_free``
-     - out
-     - Registered pulse: the spare credit is returned.
+     - Registered pulse: the credit of plane p is returned, a cycle before register p
+       empties when its item is sure to leave.
    * - ``cpl_valid``, ``cpl_queue``, ``cpl_seq``, ``cpl_summary``, ``cpl_error``
      - out
      - Registered. One completion to the post arbiter in this cycle.
@@ -260,15 +250,9 @@ in flops a 16-bit tail, the oldest sequence that the post engine has not yet rea
 a 4-bit lost-completion count. Each plane input has a 16-bit acceptance mask of the
 ring writes of its open group that were stored.
 
-- Input entries. The spare holds at most one item, always younger than the item in its
-  plane's entry. An arrival goes to its plane's entry when that entry is empty or
-  emptying, and to the spare otherwise. When the entry empties, the plane's spare item
-  moves into it in the same cycle, so ring writes and updates come only from the
-  entries and the arriving items. An arrival whose ring write is chosen as it lands in
-  the spare is written from there.
 - Ring write. A bank posts at most one completion a cycle, so it also stores at most
   one ring write a cycle. The write is picked a cycle ahead, round robin over the planes
-  whose entry or arriving item holds one, planes that sent an item in the last three
+  whose register or arriving item holds one, planes that sent an item in the last three
   cycles first, and its queue, sequence, tail and codeword are registered.
   The codeword is registered twice, once beside each column of two ring RAMs, so the
   write data pins see one XOR behind registers and no select logic. The ring
@@ -283,11 +267,11 @@ ring writes of its open group that were stored.
   guarantees this. The first write after an update opens a new mask, and a stored
   write sets its slot's bit.
 - Queue select. Each cycle the bank picks one queue, round robin over the planes whose
-  entry holds an update whose ring write is done or stored in this cycle, and takes the
+  register holds an update whose ring write is done or stored in this cycle, and takes the
   updates of every such plane of that queue. The acceptance mask is applied at the ring
   write. An update that the select does not take moves to the bank's held-update
-  register when its plane was granted the register a cycle earlier, so that its entry
-  can empty, and the held update goes first for its plane in later cycles. The grant
+  register when its plane was granted the register a cycle earlier, so that its input
+  register can empty, and the held update goes first for its plane in later cycles. The grant
   goes to one plane whose next item would then be sure to leave, the plane of the next
   ring write first, and only when the register will be free. The state RAM read is
   issued, and in the next
@@ -647,10 +631,10 @@ Modes and scan
   domain, and never end on a synchronizer's first stage.
 - A partition has ten chains: 0 to 4 on ``plane_clk`` and 5 to 9 on ``core_clk``. The
   top has 40 of its own: 40 on ``cfg_clk`` and 41 to 79 on ``core_clk``. The
-  configuration domain holds about 125 flops, so one chain serves it. The spare input
-  entries and the deeper arbiter buffers bring the top's ``core_clk`` flops to about
-  16,700, which 31 chains would hold only at about 540 flops each, so 39 chains take
-  them at about 430.
+  configuration domain holds about 125 flops, so one chain serves it. The six-deep arbiter
+  buffers and the bank inputs' held-update registers bring the top's ``core_clk`` flops
+  to about 16,200, which 31 chains would hold only at about 520 flops each, so 39
+  chains take them at about 415.
 - Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
   and each partition has a gate on every FIFO entry and on every window entry.
 

@@ -14,9 +14,7 @@ module rcc_bank
   input  logic [PLANES-1:0]                      in_upd_valid,
   input  logic [PLANES-1:0][SEQ_W-1:0]           in_upd_base,
   input  logic [PLANES-1:0][SLOTS-1:0]           in_upd_bitmap,
-  input  logic [PLANES-1:0]                      in_spare,
   output logic [PLANES-1:0]                      in_free,
-  output logic                                   spare_free,
 
   // COMPLETIONS
   output logic                                   cpl_valid,
@@ -117,9 +115,7 @@ module rcc_bank
     .in_upd_valid        (in_upd_valid),
     .in_upd_base         (in_upd_base),
     .in_upd_bitmap       (in_upd_bitmap),
-    .in_spare            (in_spare),
     .in_free             (in_free),
-    .spare_free          (spare_free),
     .read_valid          (read_valid),
     .read_queue          (read_queue),
     .read_seq            (read_seq),

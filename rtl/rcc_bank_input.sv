@@ -1,4 +1,4 @@
-// Bank input entries, one per plane and a shared spare, with one ring write a cycle, the tail check and the acceptance masks.
+// Bank input registers, one per plane, with one ring write a cycle, the tail check and the acceptance masks.
 module rcc_bank_input
   import rcc_pkg::*;
 (
@@ -14,9 +14,7 @@ module rcc_bank_input
   input  logic [PLANES-1:0]                           in_upd_valid,
   input  logic [PLANES-1:0][SEQ_W-1:0]                in_upd_base,
   input  logic [PLANES-1:0][SLOTS-1:0]                in_upd_bitmap,
-  input  logic [PLANES-1:0]                           in_spare,           // the item spent the spare credit
   output logic [PLANES-1:0]                           in_free,
-  output logic                                        spare_free,
 
   // RING READ OF THIS CYCLE
   input  logic                                        read_valid,
@@ -54,22 +52,20 @@ module rcc_bank_input
   localparam int GROUP_QUEUES = LOCAL_QUEUES / GROUPS;
 
   // RING WRITE CANDIDATES
-  logic [PLANES-1:0]                    ring_left;          // the entry's ring write is still to select after this cycle
+  logic [PLANES-1:0]                    ring_left;          // the register's ring write is still to select after this cycle
   logic [PLANES-1:0]                    candidate_valid;
-  logic [PLANES-1:0]                    candidate_arriving;
   logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] candidate_queue;
   logic [PLANES-1:0][SEQ_W-1:0]         candidate_seq;
-  logic [PLANES-1:0][CODE_W-1:0]        stored_code;        // code word of the plane's entry
+  logic [PLANES-1:0][CODE_W-1:0]        stored_code;        // code word of the plane's register
   logic [PLANES-1:0][SLOTS-1:0]         write_mask;         // acceptance mask with this cycle's write
 
   // WRITE SELECT
   logic [PLANES-1:0]                    streaming;
   logic [PLANES-1:0]                    contenders;
+  logic [PLANES-1:0][2:0]               recent_q;           // arrivals of the last three cycles
   logic [PLANES-1:0]                    select_d;
   logic [1:0]                           select_index_d;
   logic [PLANES-1:0]                    select_q;           // one-hot, only for a pending write
-  logic [PLANES-1:0]                    select_spare_d;
-  logic [PLANES-1:0]                    select_spare_q;     // the selected item waits in the spare
   logic [1:0]                           pointer_q;
   logic [LOCAL_QUEUE_W-1:0]             next_queue;
   logic [SEQ_W-1:0]                     next_seq;
@@ -79,11 +75,6 @@ module rcc_bank_input
   logic [PLANES-1:0][SLOTS-1:0]         arrivals_d;         // update bitmap turned to slots
   logic [PLANES-1:0][SLOT_W:0]          arrival_count_d;
   logic [PLANES-1:0]                    last_had_update_q;
-  logic [PLANES-1:0][2:0]               recent_q;           // arrivals of the last three cycles
-  logic [PLANES-1:0]                    entry_holds_spare;  // the entry's item spent the spare credit
-  logic [PLANES-1:0]                    to_spare;
-  logic [PLANES-1:0]                    from_spare;
-  logic [PLANES-1:0]                    release_spare;
 
   // HELD UPDATE
   logic                                 held_valid_q;
@@ -94,7 +85,7 @@ module rcc_bank_input
   logic [SLOT_W-1:0]                    held_base_low_q;
   logic [HIGH_W-1:0]                    held_base_high_q;
   logic [PLANES-1:0]                    held_mine;
-  logic [PLANES-1:0]                    held_wanted;        // the next head leaves for sure only with the held register
+  logic [PLANES-1:0]                    held_wanted;        // the next item leaves for sure only with the held register
   logic [PLANES-1:0]                    hold_grant_d;
   logic [PLANES-1:0]                    hold_grant_q;       // one-hot, the plane that may move its update there
   logic [PLANES-1:0]                    move_head;
@@ -106,28 +97,6 @@ module rcc_bank_input
   logic [PLANES-1:0][SLOT_W:0]          head_count;
   logic [PLANES-1:0][SLOT_W-1:0]        head_base_low;
   logic [PLANES-1:0][HIGH_W-1:0]        head_base_high;
-
-  // SPARE ENTRY
-  logic                                 spare_valid_q;
-  logic [1:0]                           spare_plane_q;
-  logic                                 spare_ring_pending_q;
-  logic                                 spare_upd_pending_q;
-  logic                                 spare_holds_spare_q;
-  logic [LOCAL_QUEUE_W-1:0]             spare_queue_q;
-  logic [SEQ_W-1:0]                     spare_seq_q;
-  logic [CODE_W-1:0]                    spare_code_q;
-  logic [SLOTS-1:0]                     spare_arrivals_q;
-  logic [SLOT_W:0]                      spare_arrival_count_q;
-  logic [SLOT_W-1:0]                    spare_base_low_q;
-  logic [HIGH_W-1:0]                    spare_base_high_q;
-  logic                                 spare_group_start_q;
-  logic [PLANES-1:0]                    spare_mine;
-  logic [PLANES-1:0]                    spare_source;       // one-hot, the plane that may land in the spare
-  logic [PLANES-1:0]                    spare_written;
-  logic [1:0]                           spare_arrival_plane;
-  logic                                 spare_load;
-  logic                                 spare_payload_clk;
-  logic                                 spare_slots_clk;
 
   // SELECTED WRITE
   logic                                 write_pending;
@@ -166,18 +135,15 @@ module rcc_bank_input
     end
   end
 
-  // PLANE ENTRIES
-  // Each plane owns one entry, and the spare holds at most one younger item of one plane. Ring
-  // writes and updates come from the entry or the arriving item only. When the entry empties, the
-  // plane's spare item moves into it in the same cycle. An item returns the credit it spent, the
-  // plane's own or the spare, when it leaves the entry.
+  // PLANE REGISTERS
+  // Each plane owns one register. The crossbar holds one credit for it, so an item lands only
+  // in a cycle in which the register is empty or its item leaves.
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
 
-    // ENTRY
+    // REGISTER
     logic                     valid_q;
     logic                     ring_pending_q;
     logic                     upd_pending_q;
-    logic                     holds_spare_q;    // the item spent the spare credit
     logic                     released_q;       // its credit has gone back already
     logic [LOCAL_QUEUE_W-1:0] queue_q;
     logic [SEQ_W-1:0]         seq_q;
@@ -199,27 +165,23 @@ module rcc_bank_input
     logic                     take_head;
     logic                     leave;
     logic                     stays;
-    logic                     to_entry;
-    logic                     load;
 
-    // NEXT ITEM IN THE ENTRY
+    // NEXT ITEM IN THE REGISTER
     logic                     next_present;
     logic                     next_ring_done;
     logic                     next_written;
     logic                     next_update;
-    logic                     next_holds_spare;
     logic                     release_now;
     logic                     release_early;
-    logic                     release_own;
     logic                     free_q;
     logic [SLOTS-1:0]         accept_q;
 
     assign arrive = in_valid[plane];
-    assign written = select_q[plane] & ~select_spare_q[plane];
+    assign written = select_q[plane];
 
     // The held update goes first. The head's own update is offered from its ring write on, with the
     // acceptance mask of that write. One that is not taken moves to the held register when the
-    // plane was granted it, which lets the entry empty.
+    // plane was granted it, which lets the register empty.
     assign head_ready = valid_q & (~ring_pending_q | written);
     assign head_slots[plane] = written ? arrivals_q & write_mask[plane] : arrivals_q;
     assign offer_held = held_mine[plane];
@@ -229,22 +191,16 @@ module rcc_bank_input
     assign leave = head_ready & (~upd_pending_q | take_head | move_head[plane]);
     assign stays = valid_q & ~leave;
 
-    // An arrival can never meet a spare item of its own plane, so the entry loads either.
-    assign to_entry = arrive & ~stays;
-    assign to_spare[plane] = arrive & stays;
-    assign from_spare[plane] = spare_mine[plane] & leave;
-    assign load = to_entry | from_spare[plane];
-
     rcc_clock_gate u_payload_gate (
       .clk       (clk),
-      .enable    (load | ~rst_n),
+      .enable    (arrive | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (payload_clk)
     );
 
     rcc_clock_gate u_slots_gate (
       .clk       (clk),
-      .enable    (load | written | ~rst_n),
+      .enable    (arrive | written | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (slots_clk)
     );
@@ -258,14 +214,6 @@ module rcc_bank_input
         base_low_q <= '0;
         base_high_q <= '0;
         group_start_q <= 1'b1;
-      end else if (spare_mine[plane]) begin
-        queue_q <= spare_queue_q;
-        seq_q <= spare_seq_q;
-        code_q <= spare_code_q;
-        arrival_count_q <= spare_arrival_count_q;
-        base_low_q <= spare_base_low_q;
-        base_high_q <= spare_base_high_q;
-        group_start_q <= spare_group_start_q;
       end else begin
         queue_q <= in_queue[plane];
         seq_q <= in_seq[plane];
@@ -280,9 +228,7 @@ module rcc_bank_input
     always_ff @(posedge slots_clk) begin
       if (!rst_n) begin
         arrivals_q <= '0;
-      end else if (load && spare_mine[plane]) begin
-        arrivals_q <= spare_written[plane] ? spare_arrivals_q & write_mask[plane] : spare_arrivals_q;
-      end else if (load) begin
+      end else if (arrive) begin
         arrivals_q <= in_upd_valid[plane] ? arrivals_d[plane] : '0;
       end else begin
         arrivals_q <= arrivals_q & write_mask[plane];
@@ -290,20 +236,17 @@ module rcc_bank_input
     end
 
     // RING WRITE CANDIDATE
-    // The entry while its ring write is still to select, else the arriving item.
+    // The register while its ring write is still to select, else the arriving item.
     assign ring_left[plane] = valid_q & ring_pending_q & ~written;
-    assign candidate_arriving[plane] = ~ring_left[plane] & arrive;
     assign candidate_valid[plane] = ring_left[plane] | arrive;
-    assign candidate_queue[plane] = candidate_arriving[plane] ? in_queue[plane] : queue_q;
-    assign candidate_seq[plane] = candidate_arriving[plane] ? in_seq[plane] : seq_q;
+    assign candidate_queue[plane] = arrive ? in_queue[plane] : queue_q;
+    assign candidate_seq[plane] = arrive ? in_seq[plane] : seq_q;
     assign stored_code[plane] = code_q;
-    assign select_spare_d[plane] = candidate_arriving[plane] & to_spare[plane];
 
     // ACCEPTANCE MASK
     // Between two updates from one plane, every ring write of that plane belongs to the next
     // update's group. The first write after an update opens a new mask.
-    assign write_mask[plane] = ((select_spare_q[plane] ? spare_group_start_q : group_start_q) ? '0 : accept_q)
-                             | write_slot;
+    assign write_mask[plane] = (group_start_q ? '0 : accept_q) | write_slot;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -325,43 +268,38 @@ module rcc_bank_input
     assign upd_base_low[plane] = offer_held ? held_base_low_q : base_low_q;
     assign upd_base_high[plane] = offer_held ? held_base_high_q : base_high_q;
 
-    // CREDITS
-    // The item in the entry in the next cycle returns its credit a cycle early when it is sure to
-    // leave then: its ring write done or selected, and no update or the held register granted for
-    // it. The crossbar lands another item two cycles later at the earliest. The plane holds at
-    // most its own credit and the spare, so each kind leaves at most once a cycle.
-    assign next_present = stays | from_spare[plane] | to_entry;
-    assign next_ring_done = stays ? ~ring_pending_q | written
-                          : from_spare[plane] & (~spare_ring_pending_q | spare_written[plane]);
-    assign next_written = select_d[plane] & (stays ? ring_left[plane] : ~from_spare[plane] & candidate_arriving[plane]);
-    assign next_update = stays ? upd_pending_q : from_spare[plane] ? spare_upd_pending_q : in_upd_valid[plane];
-    assign next_holds_spare = stays ? holds_spare_q : from_spare[plane] ? spare_holds_spare_q : in_spare[plane];
+    // CREDIT
+    // The item in the register in the next cycle returns the credit a cycle early when it is sure
+    // to leave then: its ring write done or selected, and no update or the held register granted
+    // for it. The crossbar lands the next item two cycles later at the earliest, after it left.
+    // An item lands only on a returned credit, so an early and a normal return never meet.
+    assign next_present = stays | arrive;
+    assign next_ring_done = stays & (~ring_pending_q | written);
+    assign next_written = select_d[plane] & (stays ? ring_left[plane] : arrive);
+    assign next_update = stays ? upd_pending_q : in_upd_valid[plane];
 
     assign release_now = leave & ~released_q;
     assign held_wanted[plane] = next_present & ~(stays & released_q) & (next_ring_done | next_written) & next_update;
     assign release_early = next_present & ~(stays & released_q) & (next_ring_done | next_written)
                          & (~next_update | hold_grant_d[plane]);
-    assign release_own = (release_now & ~holds_spare_q) | (release_early & ~next_holds_spare);
-    assign release_spare[plane] = (release_now & holds_spare_q) | (release_early & next_holds_spare);
-    assign entry_holds_spare[plane] = valid_q & holds_spare_q;
 
-    // ENTRY STATE
+    // REGISTER STATE
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
         ring_pending_q <= 1'b0;
         upd_pending_q <= 1'b0;
-        holds_spare_q <= 1'b0;
         released_q <= 1'b0;
         last_had_update_q[plane] <= 1'b1;
         free_q <= 1'b0;
         recent_q[plane] <= '0;
       end else begin
-        if (load) begin
+        recent_q[plane] <= {recent_q[plane][1:0], arrive};
+        if (arrive) begin
           valid_q <= 1'b1;
-          ring_pending_q <= spare_mine[plane] ? spare_ring_pending_q & ~spare_written[plane] : 1'b1;
-          upd_pending_q <= spare_mine[plane] ? spare_upd_pending_q : in_upd_valid[plane];
-          holds_spare_q <= spare_mine[plane] ? spare_holds_spare_q : in_spare[plane];
+          ring_pending_q <= 1'b1;
+          upd_pending_q <= in_upd_valid[plane];
+          last_had_update_q[plane] <= in_upd_valid[plane];
         end else begin
           if (leave) begin
             valid_q <= 1'b0;
@@ -370,12 +308,8 @@ module rcc_bank_input
             ring_pending_q <= 1'b0;
           end
         end
-        if (arrive) begin
-          last_had_update_q[plane] <= in_upd_valid[plane];
-        end
         released_q <= release_early | (released_q & ~leave);
-        free_q <= release_own;
-        recent_q[plane] <= {recent_q[plane][1:0], arrive};
+        free_q <= release_now | release_early;
       end
     end
 
@@ -459,124 +393,12 @@ module rcc_bank_input
     end
   end
 
-  // SPARE ENTRY
-  // The spare takes an arrival whose plane's entry is full and stays full. At most one plane can
-  // land there in a cycle: one whose arrival spent the spare credit, or one whose entry holds the
-  // item that did. The payload is muxed by that plane alone, so that the select stays off the
-  // queue select's path, and loaded by the arrival that really lands.
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      spare_mine[plane] = spare_valid_q & (spare_plane_q == 2'(plane));
-      spare_written[plane] = select_q[plane] & select_spare_q[plane];
-      spare_source[plane] = (in_valid[plane] & in_spare[plane]) | entry_holds_spare[plane];
-    end
-  end
-
-  always_comb begin
-    spare_arrival_plane = '0;
-    for (int plane = 0; plane < PLANES; plane++) begin
-      if (to_spare[plane]) begin
-        spare_arrival_plane = 2'(plane);
-      end
-    end
-  end
-
-  assign spare_load = |to_spare;
-
-  rcc_clock_gate u_spare_payload_gate (
-    .clk       (clk),
-    .enable    (spare_load | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (spare_payload_clk)
-  );
-
-  rcc_clock_gate u_spare_slots_gate (
-    .clk       (clk),
-    .enable    (spare_load | (|spare_written) | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (spare_slots_clk)
-  );
-
-  always_ff @(posedge spare_payload_clk) begin
-    if (!rst_n) begin
-      spare_queue_q <= '0;
-      spare_seq_q <= '0;
-      spare_code_q <= '0;
-      spare_arrival_count_q <= '0;
-      spare_base_low_q <= '0;
-      spare_base_high_q <= '0;
-      spare_group_start_q <= 1'b1;
-    end else begin
-      spare_queue_q <= '0;
-      spare_seq_q <= '0;
-      spare_code_q <= '0;
-      spare_arrival_count_q <= '0;
-      spare_base_low_q <= '0;
-      spare_base_high_q <= '0;
-      spare_group_start_q <= 1'b0;
-      for (int plane = 0; plane < PLANES; plane++) begin
-        if (spare_source[plane]) begin
-          spare_queue_q <= in_queue[plane];
-          spare_seq_q <= in_seq[plane];
-          spare_code_q <= in_code[plane];
-          spare_arrival_count_q <= in_upd_valid[plane] ? arrival_count_d[plane] : '0;
-          spare_base_low_q <= in_upd_base[plane][SLOT_W-1:0];
-          spare_base_high_q <= in_upd_base[plane][SEQ_W-1:SLOT_W];
-          spare_group_start_q <= last_had_update_q[plane];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge spare_slots_clk) begin
-    if (!rst_n) begin
-      spare_arrivals_q <= '0;
-    end else if (spare_load) begin
-      spare_arrivals_q <= '0;
-      for (int plane = 0; plane < PLANES; plane++) begin
-        if (spare_source[plane] && in_upd_valid[plane]) begin
-          spare_arrivals_q <= arrivals_d[plane];
-        end
-      end
-    end else begin
-      spare_arrivals_q <= spare_arrivals_q & write_mask[spare_plane_q];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spare_valid_q <= 1'b0;
-      spare_plane_q <= '0;
-      spare_ring_pending_q <= 1'b0;
-      spare_upd_pending_q <= 1'b0;
-      spare_holds_spare_q <= 1'b0;
-      spare_free <= 1'b0;
-    end else begin
-      if (spare_load) begin
-        spare_valid_q <= 1'b1;
-        spare_plane_q <= spare_arrival_plane;
-        spare_ring_pending_q <= 1'b1;
-        spare_upd_pending_q <= in_upd_valid[spare_arrival_plane];
-        spare_holds_spare_q <= in_spare[spare_arrival_plane];
-      end else begin
-        if (|from_spare) begin
-          spare_valid_q <= 1'b0;
-        end
-        if (|spare_written) begin
-          spare_ring_pending_q <= 1'b0;
-        end
-      end
-      spare_free <= |release_spare;
-    end
-  end
-
   // WRITE SELECT
-  // The next cycle's write is picked a cycle ahead, round robin over the planes that will
+  // The next cycle's write is picked a cycle ahead, round robin over the registers that will
   // still hold a ring write, and its queue, sequence and tail are registered, so that the tail
   // check starts from flops. A selected write always finishes in its cycle, stored or dropped.
-  // Planes that sent an item in the last three cycles go first. Such a plane is streaming and
-  // needs both its own entry and the spare, so a write it loses holds its next record at the top,
-  // while a plane with an occasional item still has the spare for the next one.
+  // Planes that sent an item in the last three cycles go first. A write such a plane loses keeps
+  // its credit out a cycle longer and halves its rate, while an occasional item can wait a cycle.
   always_comb begin
     for (int plane = 0; plane < PLANES; plane++) begin
       streaming[plane] = candidate_valid[plane] & (|recent_q[plane]);
@@ -611,7 +433,7 @@ module rcc_bank_input
   always_comb begin
     next_code = '0;
     for (int plane = 0; plane < PLANES; plane++) begin
-      next_code = next_code | (select_d[plane] ? (candidate_arriving[plane] ? in_code[plane] : stored_code[plane]) : '0);
+      next_code = next_code | (select_d[plane] ? (in_valid[plane] ? in_code[plane] : stored_code[plane]) : '0);
     end
   end
 
@@ -631,14 +453,12 @@ module rcc_bank_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= '0;
-      select_spare_q <= '0;
       pointer_q <= '0;
       write_queue_q <= '0;
       write_seq_q <= '0;
       write_tail_q <= '0;
     end else begin
       select_q <= select_d;
-      select_spare_q <= select_d & select_spare_d;
       if (|candidate_valid) begin
         pointer_q <= select_index_d + 1'b1;
       end

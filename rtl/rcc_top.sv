@@ -273,9 +273,7 @@ module rcc_top
   logic [PLANES-1:0]                    bank_in_upd_valid;
   logic [PLANES-1:0][SEQ_W-1:0]         bank_in_upd_base;
   logic [PLANES-1:0][SLOTS-1:0]         bank_in_upd_bitmap;
-  logic [PLANES-1:0]                    bank_in_spare;
   logic [BANKS-1:0][PLANES-1:0]         bank_in_free;
-  logic [BANKS-1:0]                     bank_spare_free;
   logic                                 cpl_stall;
   logic                                 stall;
 
@@ -298,9 +296,7 @@ module rcc_top
     .bank_upd_valid  (bank_in_upd_valid),
     .bank_upd_base   (bank_in_upd_base),
     .bank_upd_bitmap (bank_in_upd_bitmap),
-    .bank_spare      (bank_in_spare),
     .bank_free       (bank_in_free),
-    .bank_spare_free (bank_spare_free),
     .cpl_stall       (cpl_stall),
     .stall           (stall)
   );
@@ -347,9 +343,7 @@ module rcc_top
     .in_upd_valid           (bank_in_upd_valid),
     .in_upd_base            (bank_in_upd_base),
     .in_upd_bitmap          (bank_in_upd_bitmap),
-    .in_spare               (bank_in_spare),
     .in_free                (bank_in_free[0]),
-    .spare_free             (bank_spare_free[0]),
     .cpl_valid              (bank_cpl_valid[0]),
     .cpl_queue              (bank_cpl_queue[0]),
     .cpl_seq                (bank_cpl_seq[0]),
@@ -391,9 +385,7 @@ module rcc_top
     .in_upd_valid           (bank_in_upd_valid),
     .in_upd_base            (bank_in_upd_base),
     .in_upd_bitmap          (bank_in_upd_bitmap),
-    .in_spare               (bank_in_spare),
     .in_free                (bank_in_free[1]),
-    .spare_free             (bank_spare_free[1]),
     .cpl_valid              (bank_cpl_valid[1]),
     .cpl_queue              (bank_cpl_queue[1]),
     .cpl_seq                (bank_cpl_seq[1]),
@@ -435,9 +427,7 @@ module rcc_top
     .in_upd_valid           (bank_in_upd_valid),
     .in_upd_base            (bank_in_upd_base),
     .in_upd_bitmap          (bank_in_upd_bitmap),
-    .in_spare               (bank_in_spare),
     .in_free                (bank_in_free[2]),
-    .spare_free             (bank_spare_free[2]),
     .cpl_valid              (bank_cpl_valid[2]),
     .cpl_queue              (bank_cpl_queue[2]),
     .cpl_seq                (bank_cpl_seq[2]),
@@ -479,9 +469,7 @@ module rcc_top
     .in_upd_valid           (bank_in_upd_valid),
     .in_upd_base            (bank_in_upd_base),
     .in_upd_bitmap          (bank_in_upd_bitmap),
-    .in_spare               (bank_in_spare),
     .in_free                (bank_in_free[3]),
-    .spare_free             (bank_spare_free[3]),
     .cpl_valid              (bank_cpl_valid[3]),
     .cpl_queue              (bank_cpl_queue[3]),
     .cpl_seq                (bank_cpl_seq[3]),

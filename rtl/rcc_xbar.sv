@@ -24,9 +24,7 @@ module rcc_xbar
   output logic [PLANES-1:0]                    bank_upd_valid,
   output logic [PLANES-1:0][SEQ_W-1:0]         bank_upd_base,
   output logic [PLANES-1:0][SLOTS-1:0]         bank_upd_bitmap,
-  output logic [PLANES-1:0]                    bank_spare,         // the transfer spends the bank's spare credit
   input  logic [BANKS-1:0][PLANES-1:0]         bank_free,
-  input  logic [BANKS-1:0]                     bank_spare_free,
 
   // STALL FOR THE LOST-COMPLETION RULE
   input  logic                                 cpl_stall,
@@ -48,12 +46,8 @@ module rcc_xbar
     logic [SLOTS-1:0]   upd_bitmap;
   } item_t;
 
-  logic [PLANES-1:0]            blocked;
-  logic                         stall_q;
-  logic [BANKS-1:0][PLANES-1:0] wanting;         // next cycle's head for the bank without its own credit
-  logic [BANKS-1:0][PLANES-1:0] short;           // own credit for the bank out in the next cycle
-  logic [BANKS-1:0]             spare_q;
-  logic [BANKS-1:0][1:0]        spare_owner_q;
+  logic [PLANES-1:0] blocked;
+  logic              stall_q;
 
   for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
 
@@ -66,14 +60,10 @@ module rcc_xbar
     logic [OCCUPANCY_W-1:0]      count_next;
     logic                    ready_q;
     logic [BANKS-1:0]        credit_q;
-    logic [BANKS-1:0]        credit_ready;
     item_t                   head;
     logic                    head_valid;
     logic [1:0]              head_bank;
     logic                    transfer;
-    logic                    next_valid;
-    logic [1:0]              next_bank;
-    logic [BANKS-1:0]        credit_next;
 
     assign arriving.queue_index = ring_queue[plane];
     assign arriving.seq = ring_seq[plane];
@@ -108,14 +98,12 @@ module rcc_xbar
     assign head = stored[read_pointer_q];
     assign head_valid = (count_q != '0);
     assign head_bank = head.queue_index[1:0];
-    assign transfer = head_valid & credit_ready[head_bank];
-    assign blocked[plane] = head_valid & ~credit_ready[head_bank];
+    assign transfer = head_valid & credit_q[head_bank];
+    assign blocked[plane] = head_valid & ~credit_q[head_bank];
 
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_steer
       assign bank_valid[bank][plane] = transfer & (head_bank == 2'(bank));
     end
-
-    assign bank_spare[plane] = ~credit_q[head_bank];
 
     assign bank_queue[plane] = head.queue_index[QUEUE_W-1:2];
     assign bank_seq[plane] = head.seq;
@@ -144,87 +132,17 @@ module rcc_xbar
     assign ring_ready[plane] = ready_q;
 
     // CREDITS
-    // One credit for the plane's own entry in each bank, returned by the bank's registered
-    // in_free pulse. The bank's spare credit is usable only by the plane that holds it, so
-    // that credit_ready comes from flops alone.
+    // One credit per bank input register, returned by the bank once the register empties.
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit
-      assign credit_next[bank] = (credit_q[bank] & ~bank_valid[bank][plane]) | bank_free[bank][plane];
-
       always_ff @(posedge core_clk) begin
         if (!rst_n) begin
           credit_q[bank] <= 1'b1;
         end else begin
-          credit_q[bank] <= credit_next[bank];
+          credit_q[bank] <= (credit_q[bank] & ~bank_valid[bank][plane]) | bank_free[bank][plane];
         end
       end
-
-      assign credit_ready[bank] = credit_q[bank] | (spare_q[bank] & (spare_owner_q[bank] == 2'(plane)));
-      assign wanting[bank][plane] = next_valid & (next_bank == 2'(bank)) & ~credit_next[bank];
-      assign short[bank][plane] = ~credit_next[bank];
     end
 
-    // NEXT HEAD
-    // The head of the next cycle, which the spare credit is handed to a cycle ahead.
-    always_comb begin
-      if (transfer && (count_q > OCCUPANCY_W'(1))) begin
-        next_valid = 1'b1;
-        next_bank = stored[POINTER_W'(read_pointer_q + 1'b1)].queue_index[1:0];
-      end else if (!transfer && head_valid) begin
-        next_valid = 1'b1;
-        next_bank = head_bank;
-      end else begin
-        next_valid = ring_valid[plane];
-        next_bank = ring_queue[plane][1:0];
-      end
-    end
-
-  end
-
-  // SPARE CREDITS
-  // The spare credit of a bank is usable by its holder alone, chosen a cycle ahead from the next
-  // heads. The holder keeps it while its next head wants it, else it goes round robin to a plane
-  // whose next head does. Failing that, a holder whose own credit will be home hands it to a plane
-  // whose own credit will be out, which is the plane likely to want it next.
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_spare
-    logic              spent;
-    logic [1:0]        wanting_next;
-    logic [1:0]        short_next;
-    logic [1:0]        owner_next;
-
-    assign spent = |(bank_valid[bank] & bank_spare);
-
-
-    always_comb begin
-      wanting_next = spare_owner_q[bank];
-      short_next = spare_owner_q[bank];
-      for (int offset = PLANES - 1; offset >= 1; offset--) begin
-        if (wanting[bank][2'(spare_owner_q[bank] + 2'(offset))]) begin
-          wanting_next = 2'(spare_owner_q[bank] + 2'(offset));
-        end
-        if (short[bank][2'(spare_owner_q[bank] + 2'(offset))]) begin
-          short_next = 2'(spare_owner_q[bank] + 2'(offset));
-        end
-      end
-      if (wanting[bank][spare_owner_q[bank]]) begin
-        owner_next = spare_owner_q[bank];
-      end else if (|wanting[bank]) begin
-        owner_next = wanting_next;
-      end else if (!short[bank][spare_owner_q[bank]]) begin
-        owner_next = short_next;
-      end else begin
-        owner_next = spare_owner_q[bank];
-      end
-    end
-
-    always_ff @(posedge core_clk) begin
-      if (!rst_n) begin
-        spare_q[bank] <= 1'b1;
-        spare_owner_q[bank] <= '0;
-      end else begin
-        spare_q[bank] <= (spare_q[bank] & ~spent) | bank_spare_free[bank];
-        spare_owner_q[bank] <= owner_next;
-      end
-    end
   end
 
   // STALL

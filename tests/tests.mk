@@ -22,6 +22,28 @@ $(BUILD)/latency/files.f: design.json FORCE
 throughput:
 	SIM_RUN="$(SIM_RUN)" SIM_CELLS="$(SIM_CELLS)" DEPTHS="12 16 20 24" WORK=$(BUILD)/throughput tests/throughput_depths.sh
 
+# RATE
+# Every case of the rate bench on the RTL, those that the sign-off runs and those of one plane
+# streaming into one bank, which miss (plane-bank-rate in signoff/pending).
+RATE_RUNS := bank_run bank_run16 plane_run plane_mixed planes_turn bank_fill lost_light lost_sparse lost_stream
+
+.PHONY: rate
+
+rate: $(BUILD)/latency/files.f
+	@mkdir -p $(BUILD)/rate
+	@failed=""; \
+	for run in $(RATE_RUNS); do \
+	  log=$(BUILD)/rate/$$run.log; \
+	  if $(SIM_RUN) -f $< tests/ports/rcc_rate_tb.sv --top rcc_rate_tb --seed 1 +test=$$run +seed=1 > $$log 2>&1 \
+	     && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: FAIL $$(grep -m1 'BENCH FAIL\|Error\|FATAL' $$log)"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rate failed:$$failed"; exit 1; fi; \
+	echo "rate passed"
+
 # AXI4-LITE START STATES
 # The AXI4-Lite bench on the RTL with legal power-up states deposited, and the rule that the
 # configuration reset register never changes in the core cycle before a cfg_clk_out edge checked at
