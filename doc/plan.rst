@@ -368,7 +368,13 @@ read register, the job room rule and walker visits among the passes. A read that
 a write of its address on one edge gives a poisoned word, which must never reach the
 loop, and every loop word is compared with the state that the passes before it left.
 The proof reaches every combination of passes of one queue at distances 1, 2 and 3, and
-a visit's word bypassed at each distance.
+a visit's word bypassed at each distance. The input stage is modelled as built: one
+register and one crossbar credit per plane, the ring write picked a cycle ahead with
+recent senders first, the update offered in its ring-write cycle with the write's
+acceptance mask, the bank's held-update register and its grant, and the credit returned
+a cycle early. An item into an occupied register, an update into an occupied held
+register and a credit returned early for an item that stays are errors, and every credit
+is accounted for at every step.
 
 - A visit may take any cycle in place of an update, which stands for the last cycle of
   its window, but never while a visit of the same queue is in flight, since the walker
@@ -381,11 +387,18 @@ a visit's word bypassed at each distance.
   cycles before the first selection.
 - The run that checks deadlock gives the second queue visits only, and a second run,
   with one message on that queue, checks safety only, to keep each run under five
-  minutes.
-- Each rule turned off fails: a bypass of two words (a visit three cycles ahead of an
-  update of its queue reaches the loop as X), of one word (a visit two cycles ahead
-  leaves a stale timer), the bypass farthest first (record 6 posted twice), and the
-  acceptance mask and the drop on read as before.
+  minutes. The skid is one head a plane, not four entries.
+- In the first run two planes never compete for the ring write with an item that has
+  no update, never leave two updates untaken in one cycle, and a ready head never waits
+  behind its plane's held update, so the held-register grant and the early return for a
+  written item are checked in the second run, which has no lost record (with one it ran
+  312 s).
+- Each rule turned off fails: a bypass of two words or of one word (the state RAM's X
+  reaches the loop), the bypass farthest first (a bypassed word differs from a sequential
+  read), the acceptance mask and the drop on read as before, an early return without
+  the ring write done or selected, or without the held register granted (a credit
+  returned early for an item that stays), and a move into the held register without
+  its grant (two updates into it).
 - With the longer pipeline, a forced post selected one or two cycles after the update
   that carries the head record finds the head already moved, and posts the next
   message as lost. That is the rule for a forced post of a queue that has recovered
