@@ -186,6 +186,11 @@ def covers(source, written, objects):
         return False
     s_options, s_flags, s_positional = parse(s_command, s_words)
     w_options, w_flags, w_positional = parse(w_command, w_words)
+    # A hold multicycle counts from the launch clock by default, so the timer writes it without -start.
+    if s_command == "set_multicycle_path":
+        for flags in (s_flags, w_flags):
+            if "-hold" in flags:
+                flags.discard("-start")
     if s_flags != w_flags:
         return False
     if not same_values(s_positional, w_positional):
