@@ -78,8 +78,8 @@ Uncontended latency, from a record at the plane FIFO's read port:
      - boundary skid at the top
    * - 1
      - bank input register
-   * - 6
-     - ring write picked and stored with the queue select and state RAM read, state read data
+   * - 7
+     - ring write picked and stored, queue select and state RAM read, state read data
        registered, update loop and post job, ring read, ring read data registered,
        SEC-DED correction into the bank's output register
    * - 1
@@ -87,7 +87,7 @@ Uncontended latency, from a record at the plane FIFO's read port:
    * - 1
      - output skid at the east pins
 
-That is 12 of the 16 cycles allowed. ``make latency`` measures it for one queue of
+That is 13 of the 16 cycles allowed. ``make latency`` measures it for one queue of
 every bank through every plane. The state read register took one of the four spare
 cycles of release 1.1, and three stay as the retiming reserve for the ring read path,
 the state loop and the partition buses.
@@ -173,21 +173,23 @@ Crossbar and bank input
 
 The crossbar steers each plane's skid head to bank ``queue[1:0]``. Each bank has one
 input register per plane, registered at both ends of the vertical bus. The crossbar
-holds one credit for each plane and bank pair, spends it on a transfer, and gets it back
-on the bank's registered ``in_free`` pulse. The bank returns it a cycle early when the
-item in the register in the next cycle is sure to leave then: its ring write is done or
-selected, and it carries no update or has been granted the bank's held-update register.
-The credit loop is therefore two cycles, and a plane streaming alone into one bank is
-taken at one record every two cycles. That covers the requirement's rate of one record
-every three plane cycles a plane, but not a plane streaming at its full rate into one
-bank, which would need a second register at the bank for each such stream. Two were
-built and pass every bench (two entries per plane, and one spare per bank), but neither
-laid out on this die (route-t47 and route-t49), so that rate stays a listed miss. A
-plane whose skid head waits for a credit stalls its stream, and that stall counts for
-the lost-completion stall rule. The bank inputs are driven from the skid head through
-the steering mux with no register between, and the credit flop captures ``in_free``
+holds one credit for each plane and bank pair, spends it on a transfer, and gets it
+back from the bank's ``in_free`` pulse when that input register has emptied. A plane
+whose skid head waits for a credit stalls its stream, and that stall counts for the
+lost-completion stall rule. The bank inputs are driven from the skid head through the
+steering mux with no register between, and the credit flop captures ``in_free``
 directly. ``stall`` is the registered OR of every plane whose head waits for a credit
 and of ``cpl_valid`` with ``cpl_ready`` low.
+
+The credit comes back four cycles after the transfer, so one plane's records for one
+bank are taken one in four cycles, and two close records of one plane for one bank
+stall its stream. Three mends were built and pass every bench, but none fits this
+die: two entries per plane (route-t47) and one spare per bank (route-t49) overflow the
+global router beside the ring RAM pin edges, and a two-cycle loop with one register
+(route-t50) lays out but puts the top at 54.1% placed and 58.7% routed utilization
+against 52%. A flop-to-flop loop cannot return a credit in under two cycles, so a plane
+at its full rate needs a second register at the bank, for which the floorplan has no
+room. This stays a listed miss (plane-bank-rate).
 
 Bank
 ----
@@ -204,12 +206,10 @@ Each of the four banks owns 32 queues. Bank ports, all in ``core_clk``:
        ``in_upd_valid[p]``, ``in_upd_base[p]``, ``in_upd_bitmap[p]``
      - in
      - One item from plane p into the bank's input register p, which the crossbar's
-       credit guarantees is free or emptying. ``in_queue`` is the local queue,
-       queue[6:2].
+       credit guarantees is free. ``in_queue`` is the local queue, queue[6:2].
    * - ``in_free[p]``
      - out
-     - Registered pulse: the credit of plane p is returned, a cycle before register p
-       empties when its item is sure to leave.
+     - Registered pulse: input register p has emptied.
    * - ``cpl_valid``, ``cpl_queue``, ``cpl_seq``, ``cpl_summary``, ``cpl_error``
      - out
      - Registered. One completion to the post arbiter in this cycle.
@@ -251,9 +251,8 @@ a 4-bit lost-completion count. Each plane input has a 16-bit acceptance mask of 
 ring writes of its open group that were stored.
 
 - Ring write. A bank posts at most one completion a cycle, so it also stores at most
-  one ring write a cycle. The write is picked a cycle ahead, round robin over the planes
-  whose register or arriving item holds one, planes that sent an item in the last three
-  cycles first, and its queue, sequence, tail and codeword are registered.
+  one ring write a cycle. The write is picked a cycle ahead, round robin over the input
+  registers that hold one, and its queue, sequence, tail and codeword are registered.
   The codeword is registered twice, once beside each column of two ring RAMs, so the
   write data pins see one XOR behind registers and no select logic. The ring
   RAM is picked by slot[1:0] and addressed by ``{local queue, slot[3:2]}``. A write is
@@ -266,15 +265,10 @@ ring writes of its open group that were stored.
   base to base+15, and the update rides on the group's last item. The merge window
   guarantees this. The first write after an update opens a new mask, and a stored
   write sets its slot's bit.
-- Queue select. Each cycle the bank picks one queue, round robin over the planes whose
-  register holds an update whose ring write is done or stored in this cycle, and takes the
-  updates of every such plane of that queue. The acceptance mask is applied at the ring
-  write. An update that the select does not take moves to the bank's held-update
-  register when its plane was granted the register a cycle earlier, so that its input
-  register can empty, and the held update goes first for its plane in later cycles. The grant
-  goes to one plane whose next item would then be sure to leave, the plane of the next
-  ring write first, and only when the register will be free. The state RAM read is
-  issued, and in the next
+- Queue select. Each cycle the bank picks one queue, round robin over the input
+  registers whose update is pending and whose ring write is done, and takes the
+  updates of every such register of that queue. An update whose ring write is still
+  waiting is left for a later pass. The state RAM read is issued, and in the next
   cycle its word is registered in the state read register beside the macro. The read
   cannot start earlier, because no earlier stage knows the queue: the round robin and
   the rooms decide it in the select cycle, and a walker visit is taken only in a cycle
@@ -368,13 +362,7 @@ read register, the job room rule and walker visits among the passes. A read that
 a write of its address on one edge gives a poisoned word, which must never reach the
 loop, and every loop word is compared with the state that the passes before it left.
 The proof reaches every combination of passes of one queue at distances 1, 2 and 3, and
-a visit's word bypassed at each distance. The input stage is modelled as built: one
-register and one crossbar credit per plane, the ring write picked a cycle ahead with
-recent senders first, the update offered in its ring-write cycle with the write's
-acceptance mask, the bank's held-update register and its grant, and the credit returned
-a cycle early. An item into an occupied register, an update into an occupied held
-register and a credit returned early for an item that stays are errors, and every credit
-is accounted for at every step.
+a visit's word bypassed at each distance.
 
 - A visit may take any cycle in place of an update, which stands for the last cycle of
   its window, but never while a visit of the same queue is in flight, since the walker
@@ -387,18 +375,11 @@ is accounted for at every step.
   cycles before the first selection.
 - The run that checks deadlock gives the second queue visits only, and a second run,
   with one message on that queue, checks safety only, to keep each run under five
-  minutes. The skid is one head a plane, not four entries.
-- In the first run two planes never compete for the ring write with an item that has
-  no update, never leave two updates untaken in one cycle, and a ready head never waits
-  behind its plane's held update, so the held-register grant and the early return for a
-  written item are checked in the second run, which has no lost record (with one it ran
-  312 s).
-- Each rule turned off fails: a bypass of two words or of one word (the state RAM's X
-  reaches the loop), the bypass farthest first (a bypassed word differs from a sequential
-  read), the acceptance mask and the drop on read as before, an early return without
-  the ring write done or selected, or without the held register granted (a credit
-  returned early for an item that stays), and a move into the held register without
-  its grant (two updates into it).
+  minutes.
+- Each rule turned off fails: a bypass of two words (a visit three cycles ahead of an
+  update of its queue reaches the loop as X), of one word (a visit two cycles ahead
+  leaves a stale timer), the bypass farthest first (record 6 posted twice), and the
+  acceptance mask and the drop on read as before.
 - With the longer pipeline, a forced post selected one or two cycles after the update
   that carries the head record finds the head already moved, and posts the next
   message as lost. That is the rule for a forced post of a queue that has recovered
@@ -645,9 +626,8 @@ Modes and scan
 - A partition has ten chains: 0 to 4 on ``plane_clk`` and 5 to 9 on ``core_clk``. The
   top has 40 of its own: 40 on ``cfg_clk`` and 41 to 79 on ``core_clk``. The
   configuration domain holds about 125 flops, so one chain serves it. The six-deep arbiter
-  buffers and the bank inputs' held-update registers bring the top's ``core_clk`` flops
-  to about 16,200, which 31 chains would hold only at about 520 flops each, so 39
-  chains take them at about 415.
+  buffers bring the top's ``core_clk`` flops to about 16,200, which 31 chains would hold
+  only at about 520 flops each, so 39 chains take them at about 415.
 - Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
   and each partition has a gate on every FIFO entry and on every window entry.
 
@@ -747,7 +727,7 @@ Timing plan
 - After routing the worst top paths are the bank loop's counts. In the make signoff run
   of 931f2d0, by the flow's own extraction, the refused count has 30.5 ps of slack at SS
   over 25 levels and the duplicate count 34.8 ps over 21 levels, from the loop's stored
-  word. The loop's counts can take a pipeline stage if a later run needs it (latency 12
+  word. The loop's counts can take a pipeline stage if a later run needs it (latency 13
   of 16 cycles).
 - The state loop starts at flops: the state read register, the two written words and
   the loop registers. It runs through the bypass mux, the acceptance and head windows,

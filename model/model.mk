@@ -5,16 +5,11 @@ MODEL_CFLAGS := -O2 -mcx16
 
 # Each switch turns off one rule of the protocol, and its run must fail. A third field sets a
 # constant to that value instead, as the bypass depth cut from three words to two and to one.
-# Two planes meet at the ring write select or with two untaken updates only when queue 1 has a
-# message, so the written-or-selected rule of the early credit and the held grant are cut in the
-# wide run.
 MODEL_MUTANTS := \
   rcc_messages.MASK_UPDATE rcc_messages.DROP_ON_READ rcc_messages.STALL_RULE \
   rcc_messages.FORCED_POST rcc_messages.STICKY_TICKET \
   rcc_bank_pipeline.MASK_UPDATE rcc_bank_pipeline.DROP_ON_READ rcc_bank_pipeline.NEAREST_FIRST \
-  rcc_bank_pipeline.BYPASS_DEPTH.2 rcc_bank_pipeline.BYPASS_DEPTH.1 \
-  rcc_bank_pipeline_wide.EARLY_CREDIT_WRITTEN rcc_bank_pipeline.EARLY_CREDIT_GRANT \
-  rcc_bank_pipeline_wide.HELD_GRANT
+  rcc_bank_pipeline.BYPASS_DEPTH.2 rcc_bank_pipeline.BYPASS_DEPTH.1
 
 .PHONY: model model-mutants
 
@@ -22,16 +17,11 @@ model: $(MODEL_DIR)/rcc_messages.log $(MODEL_DIR)/rcc_bank_pipeline.log \
   $(MODEL_DIR)/rcc_bank_pipeline_wide.log
 
 # The wide run gives queue 1 its message and checks safety alone, because its liveness proof
-# runs far past five minutes. It also loses no record before the bank, which the main run
-# covers, since with a lost record it takes 312 s. Its other plane's queue can keep a held
-# update waiting, so it turns on the cover of a ready head behind it.
+# runs far past five minutes.
 $(MODEL_DIR)/rcc_bank_pipeline_wide.m: model/rcc_bank_pipeline.m
 	mkdir -p $(MODEL_DIR)
-	sed -e 's/^  MESSAGES_SECOND : 0;/  MESSAGES_SECOND : 1;/' -e 's/^  DROPS : 1;/  DROPS : 0;/' \
-	  -e 's/^    -- wide: cover /    cover /' -e '/^liveness /,$$d' $< > $@
+	sed -e 's/^  MESSAGES_SECOND : 0;/  MESSAGES_SECOND : 1;/' -e '/^liveness /,$$d' $< > $@
 	grep -q '^  MESSAGES_SECOND : 1;' $@
-	grep -q '^  DROPS : 0;' $@
-	grep -q '^    cover "update waits behind the held update of its plane"' $@
 	! grep -q '^liveness ' $@
 
 $(MODEL_DIR)/%.c: model/%.m
@@ -61,12 +51,10 @@ mutant_switch = $(word 2,$(mutant_fields))
 mutant_value = $(word 3,$(mutant_fields))
 mutant_edit = $(if $(mutant_value),s/^  $(mutant_switch) : [0-9]*;/  $(mutant_switch) : $(mutant_value);/,s/^  $(mutant_switch) : true;/  $(mutant_switch) : false;/)
 
-mutant_source = $(if $(filter rcc_bank_pipeline_wide,$(mutant_model)),$(MODEL_DIR),model)/$(mutant_model).m
-
-$(MODEL_DIR)/mutant/%.log: $(MODEL_SOURCES) $(MODEL_DIR)/rcc_bank_pipeline_wide.m
+$(MODEL_DIR)/mutant/%.log: $(MODEL_SOURCES)
 	mkdir -p $(MODEL_DIR)/mutant
-	sed -e '$(mutant_edit)' $(mutant_source) > $(MODEL_DIR)/mutant/$*.m
-	! cmp -s $(mutant_source) $(MODEL_DIR)/mutant/$*.m
+	sed -e '$(mutant_edit)' model/$(mutant_model).m > $(MODEL_DIR)/mutant/$*.m
+	! cmp -s model/$(mutant_model).m $(MODEL_DIR)/mutant/$*.m
 	rumur $(MODEL_RUMUR_FLAGS) --output $(MODEL_DIR)/mutant/$*.c $(MODEL_DIR)/mutant/$*.m
 	cc $(MODEL_CFLAGS) -o $(MODEL_DIR)/mutant/$*.verifier $(MODEL_DIR)/mutant/$*.c -lpthread
 	if $(abspath $(MODEL_DIR)/mutant/$*.verifier) > $@.tmp 2>&1; then echo "$* passed but must fail"; exit 1; fi

@@ -8,7 +8,6 @@ const
   MESSAGES : 2;             -- queue 0
   MESSAGES_SECOND : 0;      -- queue 1, visits alone unless the wide run sets 1
   DUPLICATES : 1;
-  DROPS : 1;                -- queue 0 records lost before the bank
   JOB_DEPTH : 4;            -- buffer behind the post engine's own register
   ARB_DEPTH : 1;
 
@@ -18,9 +17,6 @@ const
   NEAREST_FIRST : true;
   MASK_UPDATE : true;
   DROP_ON_READ : true;
-  EARLY_CREDIT_WRITTEN : true;
-  EARLY_CREDIT_GRANT : true;
-  HELD_GRANT : true;
 
 -- INPUT CHOICES PER PLANE
 const
@@ -47,7 +43,6 @@ type
   seq_t : 0..SEQS-1;
   slot_t : 0..SLOTS-1;
   bypass_t : enum { FROM_READ, FROM_WRITE_BACK, FROM_LAST_WRITE, FROM_PRIOR_WRITE };
-  ring_state_t : enum { RING_WAIT, RING_SELECTED, RING_DONE };
 
   word_t : record
     head : seq_t;
@@ -67,13 +62,6 @@ type
   entry_t : record
     seq : seq_t;
     copy : 0..1;
-  end;
-
-  input_t : record
-    item : item_t;
-    ring : ring_state_t;
-    group_start : boolean;
-    released : boolean;       -- credit already returned
   end;
 
   pass_t : record
@@ -115,25 +103,11 @@ var
   group_queue : array [plane_t] of queue_t;
   group_base : array [plane_t] of seq_t;
 
-  -- skid heads at the crossbar
-  head : array [plane_t] of item_t;
-  head_valid : array [plane_t] of boolean;
-
-  -- credits at the crossbar and their registered returns
-  credit : array [plane_t] of boolean;
-  credit_free : array [plane_t] of boolean;
-
-  -- bank input registers and the held update
-  entry : array [plane_t] of input_t;
-  entry_valid : array [plane_t] of boolean;
-  last_update : array [plane_t] of boolean;
-  accept : array [plane_t] of array [slot_t] of boolean;
-  recent : array [plane_t] of 0..7;      -- arrivals of the last three cycles
-  held : item_t;
-  held_valid : boolean;
-  held_plane : plane_t;
-  grant : array [plane_t] of boolean;    -- held register granted for the next cycle
-  write_turn : plane_t;
+  -- input registers
+  input : array [plane_t] of item_t;
+  input_full : array [plane_t] of boolean;
+  input_stored : array [plane_t] of boolean;
+  ring_turn : array [slot_t] of plane_t;
   select_turn : plane_t;
 
   -- read stage, state RAM read in flight
@@ -239,18 +213,13 @@ begin
   return !(is_duplicate(a0) & is_duplicate(a1));
 end;
 
-function moves(p : plane_t) : boolean;
-begin
-  return head_valid[p] & credit[p];
-end;
-
 function choice_allowed(p : plane_t; choice : 0..CHOICES) : boolean;
 var q : queue_t;
 begin
   if choice = IDLE then
     return true;
   end;
-  if choice != DROP_Q0 & head_valid[p] & !moves(p) then
+  if input_full[p] then
     return false;
   end;
   if group_open[p] then
@@ -265,7 +234,7 @@ begin
     return sent[q] < budget(q) & distance(issued[q], east[q]) < SLOTS;
   end;
   if choice = DROP_Q0 then
-    return p = 0 & DROPS > 0 & !dropped_valid & sent[0] < budget(0) & distance(issued[0], east[0]) < SLOTS;
+    return p = 0 & !dropped_valid & sent[0] < budget(0) & distance(issued[0], east[0]) < SLOTS;
   end;
   return dup_allowed(choice);
 end;
@@ -291,17 +260,6 @@ begin
          & !(issue.valid & issue.visit & issue.queue = q)
          & !(sel.valid & sel.visit & sel.queue = q)
          & !(loop_valid & loop_visit & loop_queue = q);
-end;
-
--- An item in the register holds the credit until it returns it.
-function holds_credit(p : plane_t) : 0..1;
-begin
-  if entry_valid[p] then
-    if !entry[p].released then
-      return 1;
-    end;
-  end;
-  return 0;
 end;
 
 procedure clear_item(var it : item_t);
@@ -352,21 +310,13 @@ begin
     group_open[p] := false;
     undefine group_queue[p];
     undefine group_base[p];
-    undefine head[p];
-    head_valid[p] := false;
-    credit[p] := true;
-    credit_free[p] := false;
-    undefine entry[p];
-    entry_valid[p] := false;
-    last_update[p] := true;
-    undefine accept[p];
-    recent[p] := 0;
-    grant[p] := false;
+    undefine input[p];
+    input_full[p] := false;
+    input_stored[p] := false;
   end;
-  undefine held;
-  held_valid := false;
-  undefine held_plane;
-  write_turn := 0;
+  for i : slot_t do
+    ring_turn[i] := 0;
+  end;
   select_turn := 0;
 
   undefine issue;
@@ -412,11 +362,10 @@ var reading : boolean;
 var read_queue : queue_t;
 var read_seq : seq_t;
 var read_next : completion_t;
-var write_found : boolean;
-var write_plane : plane_t;
-var group_start : boolean;
-var slot : slot_t;
-var mask : array [slot_t] of boolean;
+var write_queue : array [slot_t] of queue_t;
+var write_seq : array [slot_t] of seq_t;
+var write_valid : array [slot_t] of boolean;
+var winner : array [slot_t] of plane_t;
 var word : word_t;
 var n : 0..SLOTS;
 var s : seq_t;
@@ -445,32 +394,6 @@ var found : boolean;
 var it : item_t;
 var q : queue_t;
 var duplicate : array [plane_t] of seq_t;
-var offered : array [plane_t] of boolean;
-var offer : array [plane_t] of item_t;
-var taken : array [plane_t] of boolean;
-var held_mine : array [plane_t] of boolean;
-var held_take : boolean;
-var held_free_next : boolean;
-var head_ready : array [plane_t] of boolean;
-var offer_head : array [plane_t] of boolean;
-var move_head : array [plane_t] of boolean;
-var leave : array [plane_t] of boolean;
-var stays : array [plane_t] of boolean;
-var arrive : array [plane_t] of boolean;
-var ring_left : array [plane_t] of boolean;
-var candidate : array [plane_t] of boolean;
-var contender : array [plane_t] of boolean;
-var streaming : boolean;
-var select_next : array [plane_t] of boolean;
-var next_present : boolean;
-var next_ring_done : boolean;
-var next_written : boolean;
-var next_update : array [plane_t] of boolean;
-var sure : array [plane_t] of boolean;
-var held_plane_moved : boolean;
-var held_wanted : array [plane_t] of boolean;
-var release_now : array [plane_t] of boolean;
-var release_early : array [plane_t] of boolean;
 begin
   choice[0] := a0;
   choice[1] := a1;
@@ -621,7 +544,9 @@ begin
           for i : slot_t do
             if sel.item[p].bits[i] then
               s := next_seq(sel.item[p].base, i);
-              if distance(s, word.head) < SLOTS | !MASK_UPDATE then
+              keep := distance(s, word.head) < SLOTS & distance(s, old_tail[q]) < SLOTS
+                      & old_live[q][slot_of(s)];
+              if keep | !MASK_UPDATE then
                 word.bits[slot_of(s)] := true;
               end;
             end;
@@ -680,105 +605,7 @@ begin
   read_word := read_data;
   read_word_x := read_data_x;
 
-  -- RING WRITE AND TAIL CHECK
-  -- The write was picked in the last cycle. Its acceptance mask is applied to its update now,
-  -- so that a held update no longer depends on later writes of its plane.
-  write_found := false;
-  undefine write_plane;
-  for p : plane_t do
-    if entry_valid[p] then
-      if entry[p].ring = RING_SELECTED then
-        assert !write_found "two ring writes in one cycle";
-        write_found := true;
-        write_plane := p;
-      end;
-    end;
-  end;
-
-  if write_found then
-    it := entry[write_plane].item;
-    group_start := entry[write_plane].group_start;
-    slot := slot_of(it.seq);
-    keep := distance(it.seq, old_tail[it.queue]) < SLOTS;
-    if DROP_ON_READ & reading then
-      if read_queue = it.queue & read_seq = it.seq then
-        keep := false;
-      end;
-    end;
-    if keep then
-      -- the slot may already be cleared by this cycle's read
-      if old_live[it.queue][slot] & !isundefined(ring[it.queue][slot].seq) then
-        assert ring[it.queue][slot].seq = it.seq "ring slot overwritten by another sequence";
-      end;
-      if reading then
-        if read_queue = it.queue & slot_of(read_seq) = slot then
-          read_next.garbage := true;
-          undefine read_next.data;
-        end;
-      end;
-      ring[it.queue][slot].seq := it.seq;
-      ring[it.queue][slot].copy := it.copy;
-      live[it.queue][slot] := true;
-    end;
-
-    cover "ring write of a record outside the tail window" distance(it.seq, old_tail[it.queue]) >= SLOTS;
-    cover "ring write dropped on the read of its sequence" !keep & distance(it.seq, old_tail[it.queue]) < SLOTS;
-
-    -- ACCEPTANCE MASK
-    for i : slot_t do
-      mask[i] := (!group_start & accept[write_plane][i])
-                 | (keep & i = slot);
-    end;
-    if it.upd then
-      if MASK_UPDATE then
-        for i : slot_t do
-          if it.bits[i] & !mask[slot_of(next_seq(it.base, i))] then
-            it.bits[i] := false;
-          end;
-        end;
-      end;
-      -- the next write of this plane opens a new mask
-      undefine accept[write_plane];
-    else
-      accept[write_plane] := mask;
-    end;
-    undefine it.seq;
-    undefine it.copy;
-    entry[write_plane].item := it;
-    entry[write_plane].ring := RING_DONE;
-  end;
-
-  if reading then
-    read_valid := true;
-    read_out := read_next;
-  end;
-
   -- QUEUE SELECT
-  -- held update first for its plane
-  for p : plane_t do
-    taken[p] := false;
-    held_mine[p] := false;
-    if held_valid then
-      held_mine[p] := held_plane = p;
-    end;
-    head_ready[p] := false;
-    if entry_valid[p] then
-      head_ready[p] := entry[p].ring = RING_DONE;
-    end;
-    offer_head[p] := false;
-    if head_ready[p] & !held_mine[p] then
-      offer_head[p] := entry[p].item.upd;
-    end;
-    offered[p] := held_mine[p] | offer_head[p];
-    if held_mine[p] then
-      offer[p] := held;
-    elsif offer_head[p] then
-      offer[p] := entry[p].item;
-    else
-      undefine offer[p];
-    end;
-  end;
-
   found := false;
   undefine pick;
   if walk != NO_VISIT then
@@ -796,7 +623,7 @@ begin
     for k := 0 to PLANES-1 do
       if !found then
         pick := (select_turn + k) % PLANES;
-        if offered[pick] then
+        if input_full[pick] & input_stored[pick] & input[pick].upd then
           found := true;
         end;
       end;
@@ -808,13 +635,15 @@ begin
       issue.valid := true;
       issue.visit := false;
       issue.force := false;
-      issue.queue := offer[pick].queue;
+      issue.queue := input[pick].queue;
       select_turn := (pick + 1) % PLANES;
       for p : plane_t do
-        if offered[p] & offer[p].queue = issue.queue then
+        if input_full[p] & input_stored[p] & input[p].upd & input[p].queue = issue.queue then
           issue.has[p] := true;
-          issue.item[p] := offer[p];
-          taken[p] := true;
+          issue.item[p] := input[p];
+          input_full[p] := false;
+          input_stored[p] := false;
+          undefine input[p];
         else
           issue.has[p] := false;
           undefine issue.item[p];
@@ -897,207 +726,65 @@ begin
     undefine prior_write;
   end;
 
-  -- HELD UPDATE AND LEAVING REGISTERS
-  -- An update that the select does not take moves to the held register when its plane was
-  -- granted it a cycle earlier, which lets the register empty.
-  held_take := false;
-  for p : plane_t do
-    if held_mine[p] & taken[p] then
-      held_take := true;
-    end;
-  end;
-  for p : plane_t do
-    move_head[p] := offer_head[p] & !taken[p]
-                    & (grant[p] | (!HELD_GRANT & (!held_valid | held_take)));
-    leave[p] := false;
-    if head_ready[p] then
-      leave[p] := !entry[p].item.upd | (offer_head[p] & taken[p]) | move_head[p];
-    end;
-    stays[p] := entry_valid[p] & !leave[p];
-    release_now[p] := false;
-    if leave[p] then
-      release_now[p] := !entry[p].released;
-    end;
-    if stays[p] then
-      if entry[p].released then
-        error "credit returned early for an item that stays";
-      end;
-    end;
-    cover "update taken in its ring write cycle"
-      offer_head[p] & taken[p] & write_found & write_plane = p;
-    -- Only the wide run can hold an update three cycles, so it alone turns this cover on.
-    -- wide: cover "update waits behind the held update of its plane" head_ready[p] & held_mine[p] & !taken[p];
-    cover "update waits while another plane holds the register"
-      offer_head[p] & !taken[p] & held_valid & !held_mine[p];
-    cover "held update and another plane's update taken in one cycle" offer_head[p] & taken[p] & held_take;
-    cover "update moved to the held register" move_head[p];
-  end;
-
-  held_free_next := !held_valid | held_take;
-  for p : plane_t do
-    if move_head[p] then
-      held_free_next := false;
-    end;
-  end;
-  held_plane_moved := false;
-  for p : plane_t do
-    if move_head[p] then
-      if held_valid & !held_take then
-        error "update into an occupied held register";
-      end;
-      if held_plane_moved then
-        error "two updates into the held register";
-      end;
-      held_plane_moved := true;
-      held := entry[p].item;
-      held_plane := p;
-    end;
-  end;
-  held_valid := !held_free_next;
-  if held_free_next then
-    undefine held;
-    undefine held_plane;
-  end;
-
-  -- TRANSFERS FROM THE CROSSBAR
-  for p : plane_t do
-    arrive[p] := moves(p);
-  end;
-
-  -- RING WRITE SELECT
-  -- streaming planes first
-  streaming := false;
-  for p : plane_t do
-    ring_left[p] := false;
-    if entry_valid[p] then
-      ring_left[p] := entry[p].ring = RING_WAIT;
-    end;
-    candidate[p] := ring_left[p] | arrive[p];
-    if candidate[p] & recent[p] != 0 then
-      streaming := true;
-    end;
-  end;
-  for p : plane_t do
-    contender[p] := candidate[p] & (recent[p] != 0 | !streaming);
-  end;
-  cover "ring write goes to a streaming plane first" candidate[write_turn] & !contender[write_turn];
-
-  found := false;
-  undefine pick;
-  for k := 0 to PLANES-1 do
-    if !found then
-      pick := (write_turn + k) % PLANES;
-      if contender[pick] then
-        found := true;
-      end;
-    end;
-  end;
-  for p : plane_t do
-    select_next[p] := false;
-  end;
-  if found then
-    select_next[pick] := true;
-    write_turn := (pick + 1) % PLANES;
-  end;
-
-  -- EARLY CREDIT RETURN AND HELD REGISTER GRANT
-  -- The item in the register next cycle returns its credit a cycle early when it is sure to
-  -- leave then: its ring write done or selected, and no update or the held register granted.
-  for p : plane_t do
-    if stays[p] then
-      next_present := true;
-      next_ring_done := entry[p].ring = RING_DONE;
-      next_written := select_next[p] & ring_left[p];
-      next_update[p] := entry[p].item.upd;
-    elsif arrive[p] then
-      next_present := true;
-      next_ring_done := false;
-      next_written := select_next[p];
-      next_update[p] := head[p].upd;
-    else
-      next_present := false;
-      next_ring_done := false;
-      next_written := false;
-      next_update[p] := false;
-    end;
-    sure[p] := next_present & (next_ring_done | next_written | !EARLY_CREDIT_WRITTEN);
-    held_wanted[p] := sure[p] & next_update[p];
-    cover "next item wants the held register" held_wanted[p];
-  end;
-
-  -- grant, the next write's plane first
-  found := false;
-  undefine pick;
-  if held_free_next then
-    for p : plane_t do
-      if held_wanted[p] & select_next[p] then
-        found := true;
-        pick := p;
-      end;
-    end;
+  -- RING WRITE ARBITRATION AND TAIL CHECK
+  for i : slot_t do
+    write_valid[i] := false;
+    undefine write_queue[i];
+    undefine write_seq[i];
+    undefine winner[i];
     for k := 0 to PLANES-1 do
-      if !found & held_wanted[k] then
-        found := true;
-        pick := k;
+      if !write_valid[i] then
+        pick := (ring_turn[i] + k) % PLANES;
+        if input_full[pick] & !input_stored[pick] & slot_of(input[pick].seq) = i then
+          write_valid[i] := true;
+          winner[i] := pick;
+        end;
+      end;
+    end;
+    if write_valid[i] then
+      pick := winner[i];
+      ring_turn[i] := (pick + 1) % PLANES;
+      it := input[pick];
+      keep := distance(it.seq, old_tail[it.queue]) < SLOTS;
+      if DROP_ON_READ & reading then
+        if read_queue = it.queue & read_seq = it.seq then
+          keep := false;
+        end;
+      end;
+      if keep then
+        -- the slot may already be cleared by this cycle's read
+        if old_live[it.queue][i] & !isundefined(ring[it.queue][i].seq) then
+          assert ring[it.queue][i].seq = it.seq "ring slot overwritten by another sequence";
+        end;
+        if reading then
+          if read_queue = it.queue & slot_of(read_seq) = i then
+            read_next.garbage := true;
+            undefine read_next.data;
+          end;
+        end;
+        ring[it.queue][i].seq := it.seq;
+        ring[it.queue][i].copy := it.copy;
+        live[it.queue][i] := true;
+      end;
+      if it.upd then
+        input_stored[pick] := true;
+      else
+        input_full[pick] := false;
+        input_stored[pick] := false;
+        undefine input[pick];
       end;
     end;
   end;
-  for p : plane_t do
-    grant[p] := false;
-  end;
-  if found then
-    grant[pick] := true;
-  end;
-  cover "held register refused to a waiting plane" exists p : plane_t do held_wanted[p] & !grant[p] end;
 
-  -- CREDIT RETURNS AT THE CROSSBAR
-  for p : plane_t do
-    release_early[p] := sure[p] & (!next_update[p] | grant[p] | !EARLY_CREDIT_GRANT);
-    cover "credit returned early" release_early[p] & stays[p];
-    cover "credit returned early by an arriving item" release_early[p] & arrive[p];
-    cover "held register keeps a credit back" sure[p] & next_update[p] & !grant[p];
-    credit[p] := (credit[p] & !arrive[p]) | credit_free[p];
-    credit_free[p] := release_now[p] | release_early[p];
+  if reading then
+    read_valid := true;
+    read_out := read_next;
   end;
 
-  -- INPUT REGISTERS
+  -- NEW ITEMS INTO FREE INPUT REGISTERS
   for p : plane_t do
-    if arrive[p] then
-      if stays[p] then
-        error "item into an occupied register";
-      end;
-      entry[p].item := head[p];
-      entry[p].ring := select_next[p] ? RING_SELECTED : RING_WAIT;
-      entry[p].group_start := last_update[p];
-      entry[p].released := release_early[p];
-      entry_valid[p] := true;
-      last_update[p] := head[p].upd;
-    elsif leave[p] then
-      undefine entry[p];
-      entry_valid[p] := false;
-    elsif stays[p] then
-      entry[p].released := release_early[p];
-      if select_next[p] & ring_left[p] then
-        entry[p].ring := RING_SELECTED;
-      end;
-    end;
-    recent[p] := (recent[p] * 2 + (arrive[p] ? 1 : 0)) % 8;
-  end;
-
-  -- NEXT HEADS
-  for p : plane_t do
-    if arrive[p] then
-      undefine head[p];
-      head_valid[p] := false;
-    end;
-    clear_item(it);
-    if choice[p] = DROP_Q0 then
-      dropped := issued[0];
-      dropped_valid := true;
-      issued[0] := next_seq(issued[0], 1);
-      sent[0] := sent[0] + 1;
-    elsif choice[p] != IDLE then
-      assert !head_valid[p] "new record over a waiting head";
+    if choice[p] != IDLE & choice[p] != DROP_Q0 then
+      clear_item(it);
       if group_open[p] then
         q := group_queue[p];
         it.queue := q;
@@ -1141,8 +828,17 @@ begin
         it.bits[0] := true;
         duplicates := duplicates + 1;
       end;
-      head[p] := it;
-      head_valid[p] := true;
+      if input_full[p] then
+        error "item into an occupied bank input register";
+      end;
+      input[p] := it;
+      input_full[p] := true;
+      input_stored[p] := false;
+    elsif choice[p] = DROP_Q0 then
+      dropped := issued[0];
+      dropped_valid := true;
+      issued[0] := next_seq(issued[0], 1);
+      sent[0] := sent[0] + 1;
     end;
   end;
 end;
@@ -1156,13 +852,7 @@ invariant "queue pointers in order"
     & distance(issued[q], east[q]) <= SLOTS + 1
   end;
 
-invariant "every credit accounted for"
-  forall p : plane_t do
-    (credit[p] ? 1 : 0) + (credit_free[p] ? 1 : 0) + holds_credit(p) = 1
-  end;
-
 liveness "every message is posted"
   (forall q : queue_t do east[q] = issued[q] & sent[q] = budget(q) end)
-  & (forall p : plane_t do !head_valid[p] & !entry_valid[p] & !group_open[p] end)
-  & !held_valid
+  & (forall p : plane_t do !input_full[p] & !group_open[p] end)
   & !issue.valid & !sel.valid & job_count = 0 & !read_valid & arb_count = 0;

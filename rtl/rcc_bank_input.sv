@@ -1,4 +1,4 @@
-// Bank input registers, one per plane, with one ring write a cycle, the tail check and the acceptance masks.
+// Bank input registers with one ring write a cycle, the tail check and the acceptance masks.
 module rcc_bank_input
   import rcc_pkg::*;
 (
@@ -51,18 +51,23 @@ module rcc_bank_input
   localparam int GROUPS = 4;
   localparam int GROUP_QUEUES = LOCAL_QUEUES / GROUPS;
 
-  // RING WRITE CANDIDATES
-  logic [PLANES-1:0]                    ring_left;          // the register's ring write is still to select after this cycle
-  logic [PLANES-1:0]                    candidate_valid;
-  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] candidate_queue;
-  logic [PLANES-1:0][SEQ_W-1:0]         candidate_seq;
-  logic [PLANES-1:0][CODE_W-1:0]        stored_code;        // code word of the plane's register
-  logic [PLANES-1:0][SLOTS-1:0]         write_mask;         // acceptance mask with this cycle's write
+  // INPUT REGISTERS
+  logic [PLANES-1:0]                    ring_pending_q;
+  logic [PLANES-1:0]                    upd_pending_q;
+  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] queue_q;
+  logic [PLANES-1:0][SEQ_W-1:0]         seq_q;
+  logic [PLANES-1:0][CODE_W-1:0]        code_q;
+  logic [PLANES-1:0][SLOTS-1:0]         arrivals_q;         // update bitmap turned to slots
+  logic [PLANES-1:0][SLOT_W:0]          arrival_count_q;
+  logic [PLANES-1:0][SLOT_W-1:0]        base_low_q;
+  logic [PLANES-1:0][HIGH_W-1:0]        base_high_q;
+  logic [PLANES-1:0]                    payload_clk;
+
+  logic [PLANES-1:0][SLOTS-1:0]         arrivals_d;
+  logic [PLANES-1:0][SLOT_W:0]          arrival_count_d;
 
   // WRITE SELECT
-  logic [PLANES-1:0]                    streaming;
-  logic [PLANES-1:0]                    contenders;
-  logic [PLANES-1:0][2:0]               recent_q;           // arrivals of the last three cycles
+  logic [PLANES-1:0]                    ring_pending_next;
   logic [PLANES-1:0]                    select_d;
   logic [1:0]                           select_index_d;
   logic [PLANES-1:0]                    select_q;           // one-hot, only for a pending write
@@ -70,33 +75,6 @@ module rcc_bank_input
   logic [LOCAL_QUEUE_W-1:0]             next_queue;
   logic [SEQ_W-1:0]                     next_seq;
   logic [SEQ_W-1:0]                     next_tail;
-
-  // PLANE ARRIVALS
-  logic [PLANES-1:0][SLOTS-1:0]         arrivals_d;         // update bitmap turned to slots
-  logic [PLANES-1:0][SLOT_W:0]          arrival_count_d;
-  logic [PLANES-1:0]                    last_had_update_q;
-
-  // HELD UPDATE
-  logic                                 held_valid_q;
-  logic [1:0]                           held_plane_q;
-  logic [LOCAL_QUEUE_W-1:0]             held_queue_q;
-  logic [SLOTS-1:0]                     held_slots_q;
-  logic [SLOT_W:0]                      held_count_q;
-  logic [SLOT_W-1:0]                    held_base_low_q;
-  logic [HIGH_W-1:0]                    held_base_high_q;
-  logic [PLANES-1:0]                    held_mine;
-  logic [PLANES-1:0]                    held_wanted;        // the next item leaves for sure only with the held register
-  logic [PLANES-1:0]                    hold_grant_d;
-  logic [PLANES-1:0]                    hold_grant_q;       // one-hot, the plane that may move its update there
-  logic [PLANES-1:0]                    move_head;
-  logic                                 held_take;
-  logic                                 held_free_next;
-  logic                                 held_clk;
-  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] head_queue;
-  logic [PLANES-1:0][SLOTS-1:0]         head_slots;
-  logic [PLANES-1:0][SLOT_W:0]          head_count;
-  logic [PLANES-1:0][SLOT_W-1:0]        head_base_low;
-  logic [PLANES-1:0][HIGH_W-1:0]        head_base_high;
 
   // SELECTED WRITE
   logic                                 write_pending;
@@ -108,7 +86,7 @@ module rcc_bank_input
   logic                                 in_tail_window;
   logic                                 read_collision;
   logic                                 write_stored;
-  logic [SLOTS-1:0]                     write_slot;
+  logic [PLANES-1:0]                    free_now;
 
   // TAILS
   logic [LOCAL_QUEUES-1:0][SEQ_W-1:0]   tail_q;
@@ -117,6 +95,11 @@ module rcc_bank_input
   logic [SEQ_W-1:0]                     tail_value_q;
   logic [GROUPS-1:0]                    group_clk;
   logic [GROUPS-1:0]                    group_enable;
+
+  // ACCEPTANCE MASKS
+  logic [PLANES-1:0]                    group_start_q;
+  logic [PLANES-1:0][SLOTS-1:0]         accept_q;
+  logic [SLOTS-1:0]                     write_slot;
 
   // INJECTION
   logic                                 inject_armed_q;
@@ -135,282 +118,70 @@ module rcc_bank_input
     end
   end
 
-  // PLANE REGISTERS
-  // Each plane owns one register. The crossbar holds one credit for it, so an item lands only
-  // in a cycle in which the register is empty or its item leaves.
-  for (genvar plane = 0; plane < PLANES; plane++) begin : g_plane
-
-    // REGISTER
-    logic                     valid_q;
-    logic                     ring_pending_q;
-    logic                     upd_pending_q;
-    logic                     released_q;       // its credit has gone back already
-    logic [LOCAL_QUEUE_W-1:0] queue_q;
-    logic [SEQ_W-1:0]         seq_q;
-    logic [CODE_W-1:0]        code_q;
-    logic [SLOTS-1:0]         arrivals_q;
-    logic [SLOT_W:0]          arrival_count_q;
-    logic [SLOT_W-1:0]        base_low_q;
-    logic [HIGH_W-1:0]        base_high_q;
-    logic                     group_start_q;
-    logic                     payload_clk;
-    logic                     slots_clk;
-
-    // HEAD
-    logic                     arrive;
-    logic                     written;
-    logic                     head_ready;
-    logic                     offer_held;
-    logic                     offer_head;
-    logic                     take_head;
-    logic                     leave;
-    logic                     stays;
-
-    // NEXT ITEM IN THE REGISTER
-    logic                     next_present;
-    logic                     next_ring_done;
-    logic                     next_written;
-    logic                     next_update;
-    logic                     release_now;
-    logic                     release_early;
-    logic                     free_q;
-    logic [SLOTS-1:0]         accept_q;
-
-    assign arrive = in_valid[plane];
-    assign written = select_q[plane];
-
-    // The held update goes first. The head's own update is offered from its ring write on, with the
-    // acceptance mask of that write. One that is not taken moves to the held register when the
-    // plane was granted it, which lets the register empty.
-    assign head_ready = valid_q & (~ring_pending_q | written);
-    assign head_slots[plane] = written ? arrivals_q & write_mask[plane] : arrivals_q;
-    assign offer_held = held_mine[plane];
-    assign offer_head = ~held_mine[plane] & head_ready & upd_pending_q;
-    assign take_head = offer_head & upd_take[plane];
-    assign move_head[plane] = hold_grant_q[plane] & offer_head & ~upd_take[plane];
-    assign leave = head_ready & (~upd_pending_q | take_head | move_head[plane]);
-    assign stays = valid_q & ~leave;
-
+  // PAYLOAD REGISTERS
+  for (genvar plane = 0; plane < PLANES; plane++) begin : g_payload
     rcc_clock_gate u_payload_gate (
       .clk       (clk),
-      .enable    (arrive | ~rst_n),
+      .enable    (in_valid[plane] | ~rst_n),
       .scan_en   (scan_en),
-      .gated_clk (payload_clk)
+      .gated_clk (payload_clk[plane])
     );
 
-    rcc_clock_gate u_slots_gate (
-      .clk       (clk),
-      .enable    (arrive | written | ~rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (slots_clk)
-    );
+    logic [LOCAL_QUEUE_W-1:0] queue_r;
+    logic [SEQ_W-1:0]         seq_r;
+    logic [CODE_W-1:0]        code_r;
+    logic [SLOTS-1:0]         arrivals_r;
+    logic [SLOT_W:0]          arrival_count_r;
+    logic [SLOT_W-1:0]        base_low_r;
+    logic [HIGH_W-1:0]        base_high_r;
+    logic                     last_had_update_r;
+    logic                     group_start_r;
 
-    always_ff @(posedge payload_clk) begin
+    always_ff @(posedge payload_clk[plane]) begin
       if (!rst_n) begin
-        queue_q <= '0;
-        seq_q <= '0;
-        code_q <= '0;
-        arrival_count_q <= '0;
-        base_low_q <= '0;
-        base_high_q <= '0;
-        group_start_q <= 1'b1;
+        queue_r <= '0;
+        seq_r <= '0;
+        code_r <= '0;
+        arrivals_r <= '0;
+        arrival_count_r <= '0;
+        base_low_r <= '0;
+        base_high_r <= '0;
+        last_had_update_r <= 1'b1;
+        group_start_r <= 1'b1;
       end else begin
-        queue_q <= in_queue[plane];
-        seq_q <= in_seq[plane];
-        code_q <= in_code[plane];
-        arrival_count_q <= in_upd_valid[plane] ? arrival_count_d[plane] : '0;
-        base_low_q <= in_upd_base[plane][SLOT_W-1:0];
-        base_high_q <= in_upd_base[plane][SEQ_W-1:SLOT_W];
-        group_start_q <= last_had_update_q[plane];
+        queue_r <= in_queue[plane];
+        seq_r <= in_seq[plane];
+        code_r <= in_code[plane];
+        arrivals_r <= in_upd_valid[plane] ? arrivals_d[plane] : '0;
+        arrival_count_r <= in_upd_valid[plane] ? arrival_count_d[plane] : '0;
+        base_low_r <= in_upd_base[plane][SLOT_W-1:0];
+        base_high_r <= in_upd_base[plane][SEQ_W-1:SLOT_W];
+        last_had_update_r <= in_upd_valid[plane];
+        group_start_r <= last_had_update_r;
       end
     end
 
-    always_ff @(posedge slots_clk) begin
-      if (!rst_n) begin
-        arrivals_q <= '0;
-      end else if (arrive) begin
-        arrivals_q <= in_upd_valid[plane] ? arrivals_d[plane] : '0;
-      end else begin
-        arrivals_q <= arrivals_q & write_mask[plane];
-      end
-    end
-
-    // RING WRITE CANDIDATE
-    // The register while its ring write is still to select, else the arriving item.
-    assign ring_left[plane] = valid_q & ring_pending_q & ~written;
-    assign candidate_valid[plane] = ring_left[plane] | arrive;
-    assign candidate_queue[plane] = arrive ? in_queue[plane] : queue_q;
-    assign candidate_seq[plane] = arrive ? in_seq[plane] : seq_q;
-    assign stored_code[plane] = code_q;
-
-    // ACCEPTANCE MASK
-    // Between two updates from one plane, every ring write of that plane belongs to the next
-    // update's group. The first write after an update opens a new mask.
-    assign write_mask[plane] = (group_start_q ? '0 : accept_q) | write_slot;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        accept_q <= '0;
-      end else if (select_q[plane]) begin
-        accept_q <= write_mask[plane];
-      end
-    end
-
-    // UPDATE OFFER
-    assign head_queue[plane] = queue_q;
-    assign head_count[plane] = arrival_count_q;
-    assign head_base_low[plane] = base_low_q;
-    assign head_base_high[plane] = base_high_q;
-    assign upd_ready[plane] = offer_held | offer_head;
-    assign upd_queue[plane] = offer_held ? held_queue_q : queue_q;
-    assign upd_slots[plane] = offer_held ? held_slots_q : head_slots[plane];
-    assign upd_arrivals[plane] = offer_held ? held_count_q : arrival_count_q;
-    assign upd_base_low[plane] = offer_held ? held_base_low_q : base_low_q;
-    assign upd_base_high[plane] = offer_held ? held_base_high_q : base_high_q;
-
-    // CREDIT
-    // The item in the register in the next cycle returns the credit a cycle early when it is sure
-    // to leave then: its ring write done or selected, and no update or the held register granted
-    // for it. The crossbar lands the next item two cycles later at the earliest, after it left.
-    // An item lands only on a returned credit, so an early and a normal return never meet.
-    assign next_present = stays | arrive;
-    assign next_ring_done = stays & (~ring_pending_q | written);
-    assign next_written = select_d[plane] & (stays ? ring_left[plane] : arrive);
-    assign next_update = stays ? upd_pending_q : in_upd_valid[plane];
-
-    assign release_now = leave & ~released_q;
-    assign held_wanted[plane] = next_present & ~(stays & released_q) & (next_ring_done | next_written) & next_update;
-    assign release_early = next_present & ~(stays & released_q) & (next_ring_done | next_written)
-                         & (~next_update | hold_grant_d[plane]);
-
-    // REGISTER STATE
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid_q <= 1'b0;
-        ring_pending_q <= 1'b0;
-        upd_pending_q <= 1'b0;
-        released_q <= 1'b0;
-        last_had_update_q[plane] <= 1'b1;
-        free_q <= 1'b0;
-        recent_q[plane] <= '0;
-      end else begin
-        recent_q[plane] <= {recent_q[plane][1:0], arrive};
-        if (arrive) begin
-          valid_q <= 1'b1;
-          ring_pending_q <= 1'b1;
-          upd_pending_q <= in_upd_valid[plane];
-          last_had_update_q[plane] <= in_upd_valid[plane];
-        end else begin
-          if (leave) begin
-            valid_q <= 1'b0;
-          end
-          if (written) begin
-            ring_pending_q <= 1'b0;
-          end
-        end
-        released_q <= release_early | (released_q & ~leave);
-        free_q <= release_now | release_early;
-      end
-    end
-
-    assign in_free[plane] = free_q;
-
-  end
-
-  // HELD UPDATE
-  // One register per bank. It is granted a cycle ahead to one plane whose next head would then be
-  // sure to leave, the plane of the next ring write first, and only when it will be free.
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      held_mine[plane] = held_valid_q & (held_plane_q == 2'(plane));
-    end
-  end
-
-  assign held_take = |(held_mine & upd_take);
-  assign held_free_next = (~held_valid_q | held_take) & ~(|move_head);
-
-  always_comb begin
-    hold_grant_d = '0;
-    if (held_free_next) begin
-      if (|(held_wanted & select_d)) begin
-        hold_grant_d = held_wanted & select_d;
-      end else begin
-        for (int plane = PLANES - 1; plane >= 0; plane--) begin
-          if (held_wanted[plane]) begin
-            hold_grant_d = '0;
-            hold_grant_d[plane] = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
-  rcc_clock_gate u_held_gate (
-    .clk       (clk),
-    .enable    ((|move_head) | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    if (!rst_n) begin
-      held_queue_q <= '0;
-      held_slots_q <= '0;
-      held_count_q <= '0;
-      held_base_low_q <= '0;
-      held_base_high_q <= '0;
-    end else begin
-      held_queue_q <= '0;
-      held_slots_q <= '0;
-      held_count_q <= '0;
-      held_base_low_q <= '0;
-      held_base_high_q <= '0;
-      for (int plane = 0; plane < PLANES; plane++) begin
-        if (hold_grant_q[plane]) begin
-          held_queue_q <= head_queue[plane];
-          held_slots_q <= head_slots[plane];
-          held_count_q <= head_count[plane];
-          held_base_low_q <= head_base_low[plane];
-          held_base_high_q <= head_base_high[plane];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid_q <= 1'b0;
-      held_plane_q <= '0;
-      hold_grant_q <= '0;
-    end else begin
-      held_valid_q <= ~held_free_next;
-      for (int plane = 0; plane < PLANES; plane++) begin
-        if (move_head[plane]) begin
-          held_plane_q <= 2'(plane);
-        end
-      end
-      hold_grant_q <= hold_grant_d;
-    end
+    assign queue_q[plane] = queue_r;
+    assign seq_q[plane] = seq_r;
+    assign code_q[plane] = code_r;
+    assign arrivals_q[plane] = arrivals_r;
+    assign arrival_count_q[plane] = arrival_count_r;
+    assign base_low_q[plane] = base_low_r;
+    assign base_high_q[plane] = base_high_r;
+    assign group_start_q[plane] = group_start_r;
   end
 
   // WRITE SELECT
   // The next cycle's write is picked a cycle ahead, round robin over the registers that will
   // still hold a ring write, and its queue, sequence and tail are registered, so that the tail
   // check starts from flops. A selected write always finishes in its cycle, stored or dropped.
-  // Planes that sent an item in the last three cycles go first. A write such a plane loses keeps
-  // its credit out a cycle longer and halves its rate, while an occasional item can wait a cycle.
-  always_comb begin
-    for (int plane = 0; plane < PLANES; plane++) begin
-      streaming[plane] = candidate_valid[plane] & (|recent_q[plane]);
-    end
-  end
-  assign contenders = (|streaming) ? streaming : candidate_valid;
+  assign ring_pending_next = in_valid | (ring_pending_q & ~select_q);
 
   always_comb begin
     select_d = '0;
     select_index_d = '0;
     for (int offset = PLANES - 1; offset >= 0; offset--) begin
-      if (contenders[2'(pointer_q + 2'(offset))]) begin
+      if (ring_pending_next[2'(pointer_q + 2'(offset))]) begin
         select_d = '0;
         select_d[2'(pointer_q + 2'(offset))] = 1'b1;
         select_index_d = 2'(pointer_q + 2'(offset));
@@ -423,8 +194,8 @@ module rcc_bank_input
     next_seq = '0;
     for (int plane = 0; plane < PLANES; plane++) begin
       if (select_d[plane]) begin
-        next_queue = candidate_queue[plane];
-        next_seq = candidate_seq[plane];
+        next_queue = in_valid[plane] ? in_queue[plane] : queue_q[plane];
+        next_seq = in_valid[plane] ? in_seq[plane] : seq_q[plane];
       end
     end
   end
@@ -433,7 +204,7 @@ module rcc_bank_input
   always_comb begin
     next_code = '0;
     for (int plane = 0; plane < PLANES; plane++) begin
-      next_code = next_code | (select_d[plane] ? (in_valid[plane] ? in_code[plane] : stored_code[plane]) : '0);
+      next_code = next_code | (select_d[plane] ? (in_valid[plane] ? in_code[plane] : code_q[plane]) : '0);
     end
   end
 
@@ -459,7 +230,7 @@ module rcc_bank_input
       write_tail_q <= '0;
     end else begin
       select_q <= select_d;
-      if (|candidate_valid) begin
+      if (|ring_pending_next) begin
         pointer_q <= select_index_d + 1'b1;
       end
       write_queue_q <= next_queue;
@@ -480,11 +251,6 @@ module rcc_bank_input
   // returns the stored copy rather than an undefined word.
   assign read_collision = read_valid & (read_queue == write_queue_q) & (read_seq == write_seq_q);
   assign write_stored = write_pending & in_tail_window & ~read_collision;
-
-  always_comb begin
-    write_slot = '0;
-    write_slot[write_seq_q[SLOT_W-1:0]] = write_stored;
-  end
 
   // INJECTION
   // An armed mask is spent only on a write that is stored. The mask register is cleared with it, so that the
@@ -521,6 +287,54 @@ module rcc_bank_input
   // cycle that select_q is loaded.
   assign ring_write_code = next_code;
   assign ring_write_inject = inject_word_q;
+
+  // REGISTER STATE
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      free_now[plane] = (ring_pending_q[plane] | upd_pending_q[plane])
+                      & (~ring_pending_q[plane] | select_q[plane])
+                      & (~upd_pending_q[plane] | upd_take[plane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_pending_q <= '0;
+      upd_pending_q <= '0;
+      in_free <= '0;
+    end else begin
+      ring_pending_q <= ring_pending_next;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (in_valid[plane]) begin
+          upd_pending_q[plane] <= in_upd_valid[plane];
+        end else if (upd_take[plane]) begin
+          upd_pending_q[plane] <= 1'b0;
+        end
+      end
+      in_free <= free_now;
+    end
+  end
+
+  // ACCEPTANCE MASKS
+  // Each plane records which ring writes of its current group were stored, by slot. The first
+  // write after an update opens a new group. An update bit whose write was dropped stays clear,
+  // however far the head has moved since.
+  always_comb begin
+    write_slot = '0;
+    write_slot[write_seq_q[SLOT_W-1:0]] = write_stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q <= '0;
+    end else begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (select_q[plane]) begin
+          accept_q[plane] <= (group_start_q[plane] ? '0 : accept_q[plane]) | write_slot;
+        end
+      end
+    end
+  end
 
   // TAILS
   always_ff @(posedge clk) begin
@@ -565,6 +379,18 @@ module rcc_bank_input
       end
 
       assign tail_q[QUEUE] = tail_r;
+    end
+  end
+
+  // UPDATES TO THE QUEUE SELECT
+  always_comb begin
+    for (int plane = 0; plane < PLANES; plane++) begin
+      upd_ready[plane] = upd_pending_q[plane] & ~ring_pending_q[plane];
+      upd_queue[plane] = queue_q[plane];
+      upd_slots[plane] = arrivals_q[plane] & accept_q[plane];
+      upd_arrivals[plane] = arrival_count_q[plane];
+      upd_base_low[plane] = base_low_q[plane];
+      upd_base_high[plane] = base_high_q[plane];
     end
   end
 

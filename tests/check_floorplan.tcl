@@ -1,7 +1,7 @@
 # TARGETS
 set targets {
   rcc_plane {utilization 0.60 growth 0.09 top_layer M5 supply_layer M5 chains 10}
-  rcc_top   {utilization 0.52 growth 0.35 top_layer M7 supply_layer M9 chains 32}
+  rcc_top   {utilization 0.52 growth 0.35 top_layer M7 supply_layer M9 chains 40}
 }
 set utilization_below 0.03   ;# the outline snaps to the row and track grid
 set utilization_above 0.02   ;# the placed design may not reach the target before the tree and repair

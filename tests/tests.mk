@@ -23,8 +23,8 @@ throughput:
 	SIM_RUN="$(SIM_RUN)" SIM_CELLS="$(SIM_CELLS)" DEPTHS="12 16 20 24" WORK=$(BUILD)/throughput tests/throughput_depths.sh
 
 # RATE
-# Every case of the rate bench on the RTL, those that the sign-off runs and those of one plane
-# streaming into one bank, which miss (plane-bank-rate in signoff/pending).
+# Every case of the rate bench on the RTL, those that the sign-off runs and those of one plane's
+# records for one bank, which miss (plane-bank-rate in signoff/pending).
 RATE_RUNS := bank_run bank_run16 plane_run plane_mixed planes_turn bank_fill lost_light lost_sparse lost_stream
 
 .PHONY: rate
