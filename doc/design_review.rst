@@ -13,15 +13,16 @@ release 1.0 as chip integration would read it, against its run records, N1 to N5
 the reading of release 1.1 the same way, N6 to N10 from the review of the plan's
 changes for release 2.0 (the registered state read, the SRAM derates and the skew
 schedule), W1 to W4 from the reading of the release 2.0 candidate f7798df against
-its run records, and X1 to X5 from the reading of the release 2.0 landing against its
-records.
+its run records, X1 to X5 from the reading of the release 2.0 landing against its
+records, and Y1 to Y6 from cases run at the pins of ``rcc_top`` on the RTL of 945fe8d and
+the layouts that followed.
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
 checks and the groups of the sign-off. Results quoted for a fix or its coverage are
 from the make signoff run of dd9ba68 unless the row names another run; rows M1 to M6
 quote the make signoff run of 931f2d0 (release 1.1), and rows N1 to N10 the make signoff
-run of 11e48ab (and f7798df where a row says so) (release 2.0), and rows W1 to W4 and X1
-to X5 the runs that they name. A failing case
+run of 11e48ab (and f7798df where a row says so) (release 2.0), and rows W1 to W4, X1
+to X5 and Y1 to Y6 the runs that they name. A failing case
 is given as it was found, in an earlier run.
 
 .. list-table::
@@ -404,4 +405,34 @@ is given as it was found, in an earlier run.
      - The top's timing model at SS differed from the netlist on two AXI4-Lite valid inputs that reach several capture registers, in every release, and the pending row named no cause.
      - minor
      - Each AXI4-Lite channel passes a register slice with a skid at the north edge, so each input bit reaches only its slice's registers, placed beside the ports; each channel takes one cycle more, noted in the interface notes first.
-     - the locked bench unchanged and passing; ``make accept`` on the package of 8cea631: the valid inputs now agree within the tolerance at SS and FF. Open: the model's ``cfg_clk_out`` arc lies 519 to 556 ps from the netlist's, and ``s_axi_rready`` hold 5.8 ps (accept-model-axi).
+     - the locked bench unchanged and passing; ``make accept`` on the package of 8cea631: the valid inputs now agree within the tolerance at SS and FF. The ``cfg_clk_out`` fall arc is mended under Y5; the rest stays open (accept-model-axi).
+   * - Y1
+     - A run of one bank left with two idle cycles after every fourth completion (eight completions of queue 21 in 10 cycles, sixteen in 22), because a post credit comes back six cycles after the ring read that spent it and each bank held four.
+     - serious
+     - ``ARB_DEPTH`` is 6, derived from the six-cycle loop (five still leave gaps); the arbiter's pointers wrap at the last entry and the bank's credit counter follows the depth.
+     - ``rcc_rate_tb`` ``+test=bank_run`` and ``+test=bank_run16`` (fail on 945fe8d, pass now; a control fails with a depth of 2); ``make throughput`` (1.0000 at depths 12 to 24)
+   * - Y2
+     - One plane's records for one bank were taken one in four cycles (sixteen records of queue 42 posted 77 cycles after the first sample, against 42), and each wait was a stall that stopped the lost-completion timeout at light load.
+     - serious
+     - Not mended. A flop-to-flop credit loop returns a credit in two cycles at best, so a plane at its full rate needs a second register at the bank. Two entries per plane (route-t47) and one spare per bank (route-t49) passed every bench but overflowed the global router beside the ring RAM pin edges; a two-cycle loop with one register (route-t50) signed off but took the top to 54.1% placed utilization against 52%. The bank input stays as it was, and the miss is listed (plane-bank-rate).
+     - ``make rate`` (``plane_run`` 73 cycles against 42, ``plane_mixed`` 99 against 52, ``lost_light`` and ``lost_stream`` not declared; fails); the port defect runs record
+   * - Y3
+     - The lost-completion count was kept when the head advanced, so a message briefly late at HOL_LIMIT visits in a row was posted as lost (HOL_LIMIT 3, a message 140 cycles late posted as lost, every third tick).
+     - serious
+     - Every pass that moves a head clears its count, and a visit selected one or two cycles behind such a pass drops its lost decision in flight (kept at a limit of one). The interface note states the rule.
+     - ``rcc_lost_tb`` ``+test=late``, ``missing`` and ``near`` (fail on 945fe8d, pass now, and fail again without either in-flight cancellation); the message model
+   * - Y4
+     - After power-up the configuration reset synchronizer on ``cfg_clk`` could keep its power-up value through the first reset, since ``cfg_clk`` need not run before the hold stops it: the AXI4-Lite readies were high in the reset, and the first write and read were taken and never answered.
+     - serious
+     - The configuration reset is ``cfg_rst_n_q``, a ``core_clk`` register that loads only on core edges on which ``cfg_clk`` rises or while it is stopped, and gates every AXI4-Lite ready, valid and response code. Its path to the pins has a multicycle of one ``cfg_clk`` cycle, with its written reason.
+     - ``make axi-start`` (three power-up states and, at every core edge, the assertion behind the multicycle; fails with the register loading every edge or with a pin not gated); ``make reset-x`` (the AXI4-Lite outputs judged in the first reset; fails on the netlist of 945fe8d); sign-off ``exceptions``
+   * - Y5
+     - The top's timing views put the fall of ``cfg_clk_out`` half a core cycle early, since the forwarded-clock arc took the fall at half the clock's period (model -226.3 ps against the netlist's 293.1 ps at SS).
+     - minor
+     - Each forwarded edge is measured from its own time in the clock's waveform, read from the timer's clock report.
+     - ``make accept`` on the package of route-t50: the forwarded arcs' fall lies with the netlist; the top model still fails on the writer's own combinational arc and on the AXI4-Lite outputs' early arcs (accept-model-axi)
+   * - Y6
+     - The added flops put the top's ``core_clk`` scan chains at 605 flops against 500 (two entries) and about 520 (six-deep arbiter alone), and a routed bank 2 gate branch detoured to 92.4 ps of clock slew, where the ECO left clock nets alone and stopped.
+     - minor
+     - The top has 40 chains of its own (80 scan ports). The ECO sizes the driver of a clock net over its limit up one step a pass, in place, and still stops on a clock gate or a fixed trunk cell.
+     - ``make scan-shift`` (80 chains, 408 flops at most); route-t48 (BUFx4 to BUFx24, ECO clean)

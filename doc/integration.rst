@@ -12,6 +12,21 @@ same build: the package and its acceptance, the model margins, the plane port wi
 and the bump-fed IR drop. The port budgets are set by the constraints. The few figures
 that still come from an earlier run name that run where they stand.
 
+Main at ``4073c4d`` differs from that package in these points, from its ``make signoff``
+run (the port defect runs record), and the sections below state them where they apply:
+
+- ``scan_in`` and ``scan_out`` are 80 bits: chains 41 to 79 shift on ``core_clk``.
+- The AXI4-Lite readies, valids and response codes are low from 12 cycles after the fall
+  of ``core_rst_n`` in every core reset, the first after power-up included. They are
+  gated by ``cfg_rst_n_q``, a ``core_clk`` register that changes only on the core edges
+  on which ``cfg_clk`` rises, and the functional constraints give that register's path
+  to the pins a whole ``cfg_clk`` cycle (a multicycle path with its reason).
+- The timing views carry the forwarded ``cfg_clk_out`` arcs measured from each edge's
+  own waveform time. ``make accept`` passes 19 of 23 checks: shift timing at SS and FF
+  and the top's model at SS and FF fail (signoff/pending).
+- The sign-off passes at both levels with setup +29.7 ps at SS and hold +10.1 ps at FF
+  at the top, and 49.76 mW.
+
 Outline and orientation
 -----------------------
 
@@ -580,19 +595,17 @@ scanned.
      - 324 to 326
    * - 40
      - ``cfg_clk``, which is ``core_clk`` in shift
-     - AXI4-Lite slave and register file
-     - 125
-   * - 41 to 71
+     - AXI4-Lite slave, its register slices and the register file
+     - 283
+   * - 41 to 79
      - ``core_clk``
      - the rest of the top
-     - 492 (chain 71: 488)
+     - 408 (chain 79: 381)
 
-The chain lengths are those of the make signoff run of ``91b7dfd``. The 72 chains hold
-30,037 flops, the longest 492 against the limit of 500. The scan trace of
-``make scan-shift`` reads the polarity of each chain from the routed netlists. In the
-run, ``scan_out`` is inverted from ``scan_in`` on chain 40 alone, and true on the
-others. ``make scan-shift`` then shifted a pattern through all 72 chains of the routed
-netlists (644 shift cycles).
+The chain lengths are those of the make signoff run of ``4073c4d`` (568 shift cycles). The 80 chains hold
+30,832 flops, the longest 408 against the limit of 500. The scan trace of
+``make scan-shift`` reads the polarity of each chain from the routed netlists.
+``make scan-shift`` shifts a pattern through all 80 chains of the routed netlists.
 
 Only the functional and shift modes are constrained and signed off. No capture mode
 is timed, and no fault coverage was run.

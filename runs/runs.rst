@@ -569,9 +569,45 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - not kept
      - 0
      - not kept
+   * - route-t47, two input entries per plane (0b070f8)
+     - rcc_top
+     - detailed route (stopped)
+     - -877.3 (global route)
+     - not kept
+     - not kept
+     - 35,436 edges
+     - 2,742 (sixth iteration)
+     - 14,634.2 (tree)
+   * - route-t48, items 1, 3, 4, 5 with the bank input of bd66db3
+     - rcc_top
+     - GDS; sign-off (stopped after 24 groups, all passed)
+     - +22.2
+     - 0
+     - +10.2
+     - 3,429 edges
+     - 0
+     - 12,802.7
+   * - route-t49, one spare entry per bank (5326fd4)
+     - rcc_top
+     - detailed route (stopped)
+     - -261.4 (global route)
+     - not kept
+     - not kept
+     - 35,888 edges
+     - 14,444 (second iteration)
+     - not kept
+   * - route-t50, two-cycle credit loop (d4899c4)
+     - rcc_top
+     - GDS; whole sign-off (pass); targets, flat timing and rate fail
+     - +27.7 (sign-off)
+     - 0
+     - +10.7
+     - 6,120 edges
+     - 0
+     - 13,398.9
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them. first_pass.rst covers the route runs, closure.rst the runs
 from route-t10 to route-t15, offsets.rst those from route-t16 to route-t20,
-release_2_0.rst those from route-t21 to route-t40, and release_2_1.rst those from
-route-t41 on.
+release_2_0.rst those from route-t21 to route-t40, release_2_1.rst those from
+route-t41 to route-t46, and port_defects.rst those from route-t47 on.

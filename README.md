@@ -16,23 +16,24 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-**Main after release 2.0** carries the work towards release 2.1, which is not yet
-released: `core_clk` reaches the four banks through a trunk of fixed cells with the
-same stages and wire to every bank, every clock path is held to 60 ps at every corner
-and the tree is built to it, `cfg_clk` is a gated branch of `core_clk` with no fitted
-offset, and each AXI4-Lite channel passes a register slice at the pins. The `make
-signoff` run of `8cea631` from a clean checkout (the release 2.1 run record) gives
-**SIGNOFF PASS** at both levels (26 and 28 checks) and passes every target of both levels,
-among them the 672 scheduled sinks within 18.9 ps of plan at SS and 16.1 ps at FF, skew
-53.0 ps at SS, and every clock-tree pin within 55.2 ps at SS. It fails flat timing in
-shift: `test_mode` holds the `cfg_clk` gate's test pin at 1 there, and the timer of flat
-timing and of the acceptance then passes no edge through the gate and reads hold misses
-of up to 172 ps (shift-cfg-gate in signoff/pending). Its package fails 4 acceptance
-checks: those two readings and the top's timing model on the `cfg_clk_out` arc and one
-AXI4-Lite hold (accept-model-axi). So `8cea631` is not signed off. A gate taking its test
-pin from `scan_en` moved bank 2's tree out of its limits in route-t46 and is not in.
-The figures below are still those of release 2.0; the run record gives `8cea631`'s
-against them. The pictures and doc/skew_schedule.tsv come from the run of `8cea631`.
+**Main after release 2.0** (commit `4073c4d`) mends four defects seen at the pins: one
+bank's runs are posted back to back (six arbiter credits a bank), the lost-completion
+count starts again whenever a head advances, the AXI4-Lite pins are closed from the
+first cycles of every core reset, the first after power-up included (the configuration
+reset is a `core_clk` register), and the top's timing views take each forwarded edge from
+`cfg_clk_out`'s own waveform. The top has 80 scan chains. One plane's records for one
+bank are still taken one in four cycles (plane-bank-rate in signoff/pending): three
+mends passed every bench but did not fit the die (the port defect runs record).
+
+The `make signoff` run of `4073c4d` gives **SIGNOFF PASS** at both levels (26 and 28
+checks), setup +29.7 ps at SS and hold +10.1 ps at FF at the top, and passes every target
+of both levels, among them the 672 scheduled sinks within 16.6 ps of plan at SS and 15.2
+ps at FF, skew 47.7 ps and every clock-tree pin within 59.7 ps at SS. It fails two of the
+project's own checks: flat timing in shift (hold -172.2 ps at SS, shift-cfg-gate) and
+`make rate` (plane-bank-rate). Its package passes 19 of 23 acceptance checks: shift
+timing at SS and FF (shift-cfg-gate) and the top's model at SS and FF (accept-model-axi)
+fail. So `4073c4d` is not signed off. The figures below are from that run (the layout of
+route-t48, whose flow inputs are the same), and so are the pictures and doc/skew_schedule.tsv.
 
 **Release 2.0** (commit `91b7dfd`) passes the sign-off at both levels but is not signed
 off: by the specification's rule a design is signed off only when its whole `make
@@ -75,36 +76,37 @@ with their run records record them.
 
 ## Targets and results
 
-Figures from the `make signoff` run of `91b7dfd`.
+Figures from the `make signoff` run of `4073c4d` (layout of route-t48), except the bumps'
+IR drop, which is from the run of `91b7dfd` and was not run again.
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
-| Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 51,707 synthesized, own | sign-off `size` |
-| Setup, both modes, SS, TT and FF | met | +61.6 ps | +33.7 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | met | +8.0 ps | +3.7 ps | sign-off `slack` |
-| Flat timing across the levels | met, every endpoint constrained | | setup +33.7 ps (SS), hold +3.7 ps (FF), shift setup +292.4 ps (SS) | `make flat-timing` |
-| Scan enable, port to farthest load, SS | within the shift cycle | | 1,343.2 ps to the farthest flop, 1,443.4 ps to the farthest gate, setup slack +1,142.6 ps at the least | `make flat-timing` |
-| Skew at unscheduled sinks | at most 100 ps | 9.3 ps | 95.0 ps (core_clk, SS) | `make targets-*` |
-| Insertion from the top pin | 600 ps (cfg_clk 420) | 184.6 ps | 438.1 ps core, 378.3 ps cfg_clk, 222.5 ps plane | `make targets-*` |
-| core_clk and cfg_clk sinks balanced | within 20 ps | | +14.3 ps (SS), -11.8 ps (FF) | `make targets-rcc_top` |
-| Scheduled offsets, routed against plan | within 20 ps | none scheduled | **missed**: 143 of 672 sinks outside, the loop registers of bank 2, up to +33.7 ps (SS) and +28.9 ps (FF); the SRAM pins within 14.0 and 9.4 ps | `make targets-rcc_top` |
-| Hold-buffer share of cell area | 8% / 10% | 2.17% | 8.79% | `make targets-*` |
-| SLVT share of cells | at most 28% | 0.32% | 6.39% | `make targets-*` |
-| Utilization | 60% / 52% | 58.8% | 55.2% | `make targets-*` |
-| Power, workload | | 1.60 mW | 49.63 mW with the partitions | sign-off `power` |
-| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.11% VDD, 0.11% VSS | 1.43% VDD, 1.32% VSS | sign-off `ir` |
-| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.48% VDD, 1.61% VSS | `make ir-bumps` |
-| Clock slew at register pins, TT | at most 60 ps | met | 36.9 ps | sign-off `clocks` |
+| Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 53,409 synthesized, own | sign-off `size` |
+| Setup, both modes, SS, TT and FF | met | +76.4 ps | +29.7 ps | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | met | +4.0 ps | +10.1 ps | sign-off `slack` |
+| Flat timing across the levels | met, every endpoint constrained | | func setup +29.7 ps (SS), hold +10.1 ps (FF); **shift hold -172.2 ps (SS), -117.0 ps (FF)**, the `cfg_clk` gate's test pin not timed from `scan_en` | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 6.5 ps | 47.7 ps (core_clk, SS) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 176.7 ps | 370.4 ps core, 344.2 ps cfg_clk | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | +2.7 ps (SS), +0.4 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | 672 sinks within 16.6 ps (SS) and 15.2 ps (FF) | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.09% | 8.81% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.74% | 3.86% | `make targets-*` |
+| Utilization | 60% / 52% | 58.5% | 56.8% | `make targets-*` |
+| Power, workload | | 1.53 mW | 49.76 mW with the partitions | sign-off `power` |
+| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.18% VDD, 0.20% VSS | 1.36% VDD, 1.40% VSS | sign-off `ir` |
+| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.48% VDD, 1.61% VSS (run of `91b7dfd`) | `make ir-bumps` |
+| Clock slew, every clock-tree pin | at most 60 ps | met | 59.7 ps (SS), 53.0 ps (TT), 51.7 ps (FF) | `make targets-*` |
 | Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
-| Scan chains | at most 500 flops | 10 chains | 72 chains, 492 at most | `make scan-shift` |
-| Control outputs known after reset | yes | from the release | from the release, AXI4-Lite from cycle 16 | `make reset-x` |
+| Scan chains | at most 500 flops | 10 chains | 80 chains, 408 at most | `make scan-shift` |
+| Control outputs known after reset | yes | from the release | from the release, AXI4-Lite too | `make reset-x` |
 | Posted completions a cycle | at least 0.995 | | 1.000 | bench `+test=workload` |
+| One plane's records for one bank | at the plane's rate | | **missed**: 16 records in 73 cycles against 42; a lost head at light load not declared | `make rate` |
 | Latency, FIFO read port to east pins | at most 16 cycles | | 13 cycles | `make latency` |
-| Coverage, lines and branches | at least 90% | 100%, 100% | 99.9%, 99.7% | sign-off `coverage` |
-| Mutants caught (all, control), by the design's own bench | 85%, 70% | 96.7%, 100% | 100%, 100% | sign-off `mutants` |
+| Coverage, lines and branches | at least 90% | 100%, 100% | 99.7%, 98.3% (own bench) | sign-off `coverage` |
+| Mutants caught (all, control), by the design's own bench | 85%, 70% | 86.7%, 100% | 86.7%, 95.0% | sign-off `mutants` |
 | Outline | fixed at RTL freeze | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | sign-off `goals` |
-| Hand-off acceptance | every check | | 22 of 23 (model at SS) | `make accept` |
+| Hand-off acceptance | every check | | 19 of 23 (shift timing, top model) | `make accept` |
 
 ## Using the repository
 
@@ -121,6 +123,8 @@ Figures from the `make signoff` run of `91b7dfd`.
 | `make targets-bad`, `make flat-timing-bad`, `make scan-shift-bad`, `make reset-x-bad` | the project's own checks run on broken inputs, passing only when each check fails |
 | `make eco-gate-bad` | the routed timing gate at the end of each level's ECO, on the ECO's own database, with 200 ps more setup uncertainty, 60 ps of hold uncertainty, a 15 ps transition limit or a 20 ps bound on the clock pins' slew: passes only when each of the eight cases stops the gate on its own check |
 | `make latency`, `make throughput` | the latency and FIFO-depth checks on the RTL |
+| `make rate` | every case of the rate bench on the RTL: runs of one bank, one plane's records for one bank, the four planes into one bank, lost heads at light load |
+| `make axi-start` | the AXI4-Lite bench from three legal power-up states, with the timing rule of the configuration reset asserted at every core edge |
 | `make plane-window`, `make model-margins` | the plane ports' window of launch and capture times on the flat layout, and the top timing model's AXI4-Lite margins against the netlist |
 | `make ir-bumps` | integration analysis: the top's IR drop fed from the plan's 50 um bump grid, each bump a 25 um pad |
 | `make sram-views`, `make sram-views-bad` | the SRAM power views against the kit's Liberty (every timing arc and other attribute kept, no internal power or leakage left), and the same check failing on four damaged views |
