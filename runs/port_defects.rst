@@ -157,8 +157,8 @@ current for it (only benches, checks and documents had changed), and rebuilt the
   rate: FAIL plane_run, plane_mixed, lost_light, lost_stream
   sram-views: PASS 26 timing arcs equal the kit's, and 2 views carry no internal power or leakage
 
-The lock group was not applicable in that folder (no locked limits beside it); the
-locked limits are unchanged in the repository. The reset check now judges the AXI4-Lite
+The lock group was not applicable in that folder (no locked limits beside it); run
+alone in the repository's own checkout (``--only lock``) it passes at both levels. The reset check now judges the AXI4-Lite
 outputs in the first reset too: they are known from the release and unknown for ten
 cycles before it, where the cycle-12 closure of the interface note begins.
 
