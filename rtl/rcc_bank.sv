@@ -6,15 +6,16 @@ module rcc_bank
   input  logic                                   rst_n,
   input  logic                                   scan_en,
 
-  // PLANE ITEMS
-  input  logic [PLANES-1:0]                      in_valid,
-  input  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0]   in_queue,
-  input  logic [PLANES-1:0][SEQ_W-1:0]           in_seq,
-  input  logic [PLANES-1:0][CODE_W-1:0]          in_code,
-  input  logic [PLANES-1:0]                      in_upd_valid,
-  input  logic [PLANES-1:0][SEQ_W-1:0]           in_upd_base,
-  input  logic [PLANES-1:0][SLOTS-1:0]           in_upd_bitmap,
-  output logic [PLANES-1:0]                      in_free,
+  // ITEM FROM THE CROSSBAR
+  input  logic                                   in_valid,
+  input  logic [PLANE_W-1:0]                     in_plane,
+  input  logic [LOCAL_QUEUE_W-1:0]               in_queue,
+  input  logic [SEQ_W-1:0]                       in_seq,
+  input  logic [CODE_W-1:0]                      in_code,
+  input  logic                                   in_upd_valid,
+  input  logic [SEQ_W-1:0]                       in_upd_base,
+  input  logic [SLOTS-1:0]                       in_upd_bitmap,
+  output logic [UPDATE_SKIDS-1:0]                in_free,
 
   // COMPLETIONS
   output logic                                   cpl_valid,
@@ -53,7 +54,7 @@ module rcc_bank
   output logic                                   stat_lost
 );
 
-  localparam int JOB_INDEX_W = 2;
+  localparam int JOB_INDEX_W = 3;
   localparam int EVENT_INDEX_W = 3;
   localparam int HIGH_W = SEQ_W - SLOT_W;
   localparam int JOB_W = LOCAL_QUEUE_W + SEQ_W + SLOT_W + 1;
@@ -109,6 +110,7 @@ module rcc_bank
     .rst_n               (rst_n),
     .scan_en             (scan_en),
     .in_valid            (in_valid),
+    .in_plane            (in_plane),
     .in_queue            (in_queue),
     .in_seq              (in_seq),
     .in_code             (in_code),

@@ -25,18 +25,15 @@ module rcc_bank_fifo #(
   // ENTRY CLOCK GATE
   rcc_clock_gate u_entry_gate (
     .clk       (clk),
-    .enable    (push | ~rst_n),
+    .enable    (push),
     .scan_en   (scan_en),
     .gated_clk (entry_clk)
   );
 
   // ENTRIES
+  // No reset, since an entry is read only after it is written.
   always_ff @(posedge entry_clk) begin
-    if (!rst_n) begin
-      entry_q <= '0;
-    end else begin
-      entry_q[write_index_q] <= push_data;
-    end
+    entry_q[write_index_q] <= push_data;
   end
 
   // POINTERS

@@ -14,6 +14,7 @@ package rcc_pkg;
 
   // ARRAY SIZES
   localparam int PLANES = 4;
+  localparam int PLANE_W = 2;
   localparam int BANKS = 4;
   localparam int LOCAL_QUEUES = 32;
   localparam int MERGE_ENTRIES = 16;
@@ -30,9 +31,13 @@ package rcc_pkg;
   localparam int WALK_WINDOW = 16;
 
   // CREDITED LINKS BETWEEN TILES
-  // A post credit comes back six cycles after the ring read that spent it (read, read register,
-  // output register, arbiter buffer, grant, credit pulse), so six keep one bank posting every cycle.
-  localparam int ARB_DEPTH = 6;
+  // A post credit comes back five cycles after the ring read that spent it (read, read register,
+  // output register, arbiter buffer, grant), so five keep one bank posting every cycle.
+  localparam int ARB_DEPTH = 5;
+
+  // A bank's update skid is away from the crossbar for four cycles at least (send, ring write, select,
+  // credit pulse), so four skids let one bank take an update every cycle.
+  localparam int UPDATE_SKIDS = 4;
   localparam int EVT_DEPTH = 2;
 
   // SCAN

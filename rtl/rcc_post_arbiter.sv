@@ -54,7 +54,6 @@ module rcc_post_arbiter
 
   logic                      handshake_q;
   logic [BANK_W-1:0]         handshake_bank_q;
-  logic [BANKS-1:0]          credit_q;
   logic                      stall_q;
 
   // The depth need not be a power of two, so the pointers wrap at the last entry.
@@ -80,7 +79,7 @@ module rcc_post_arbiter
     for (genvar entry = 0; entry < ARB_DEPTH; entry++) begin : g_entry
       rcc_clock_gate u_gate (
         .clk       (core_clk),
-        .enable    ((bank_valid[bank] & (write_pointer_q == POINTER_W'(entry))) | ~rst_n),
+        .enable    (bank_valid[bank] & (write_pointer_q == POINTER_W'(entry))),
         .scan_en   (scan_en),
         .gated_clk (entry_clk[entry])
       );
@@ -88,11 +87,7 @@ module rcc_post_arbiter
       entry_t stored_q;
 
       always_ff @(posedge entry_clk[entry]) begin
-        if (!rst_n) begin
-          stored_q <= '0;
-        end else begin
-          stored_q <= arriving;
-        end
+        stored_q <= arriving;
       end
 
       assign stored[entry] = stored_q;
@@ -206,12 +201,10 @@ module rcc_post_arbiter
       handshake_q <= 1'b0;
       handshake_bank_q <= '0;
       stall_q <= 1'b0;
-      credit_q <= '0;
     end else begin
       handshake_q <= out_valid_q & cpl_ready;
       handshake_bank_q <= out_data_q[RECORD_W-QUEUE_W +: BANK_W];
       stall_q <= out_valid_q & ~cpl_ready;
-      credit_q <= grant;
     end
   end
 
@@ -227,6 +220,7 @@ module rcc_post_arbiter
 
   assign posted = handshake_q;
   assign cpl_stall = stall_q;
-  assign bank_credit = credit_q;
+  // The credit goes back in the cycle of the grant, and the bank's counter registers it.
+  assign bank_credit = grant;
 
 endmodule

@@ -266,14 +266,15 @@ module rcc_top
   // CROSSBAR
   // ======================================================================
 
-  logic [BANKS-1:0][PLANES-1:0]         bank_in_valid;
-  logic [PLANES-1:0][LOCAL_QUEUE_W-1:0] bank_in_queue;
-  logic [PLANES-1:0][SEQ_W-1:0]         bank_in_seq;
-  logic [PLANES-1:0][CODE_W-1:0]        bank_in_code;
-  logic [PLANES-1:0]                    bank_in_upd_valid;
-  logic [PLANES-1:0][SEQ_W-1:0]         bank_in_upd_base;
-  logic [PLANES-1:0][SLOTS-1:0]         bank_in_upd_bitmap;
-  logic [BANKS-1:0][PLANES-1:0]         bank_in_free;
+  logic [BANKS-1:0]                     bank_in_valid;
+  logic [BANKS-1:0][PLANE_W-1:0]        bank_in_plane;
+  logic [BANKS-1:0][LOCAL_QUEUE_W-1:0]  bank_in_queue;
+  logic [BANKS-1:0][SEQ_W-1:0]          bank_in_seq;
+  logic [BANKS-1:0][CODE_W-1:0]         bank_in_code;
+  logic [BANKS-1:0]                     bank_in_upd_valid;
+  logic [BANKS-1:0][SEQ_W-1:0]          bank_in_upd_base;
+  logic [BANKS-1:0][SLOTS-1:0]          bank_in_upd_bitmap;
+  logic [BANKS-1:0][UPDATE_SKIDS-1:0]   bank_in_free;
   logic                                 cpl_stall;
   logic                                 stall;
 
@@ -290,6 +291,7 @@ module rcc_top
     .upd_bitmap      (upd_bitmap),
     .ring_ready      (ring_ready),
     .bank_valid      (bank_in_valid),
+    .bank_plane      (bank_in_plane),
     .bank_queue      (bank_in_queue),
     .bank_seq        (bank_in_seq),
     .bank_code       (bank_in_code),
@@ -337,12 +339,13 @@ module rcc_top
     .rst_n                  (core_rst_n_sync),
     .scan_en                (scan_en),
     .in_valid               (bank_in_valid[0]),
-    .in_queue               (bank_in_queue),
-    .in_seq                 (bank_in_seq),
-    .in_code                (bank_in_code),
-    .in_upd_valid           (bank_in_upd_valid),
-    .in_upd_base            (bank_in_upd_base),
-    .in_upd_bitmap          (bank_in_upd_bitmap),
+    .in_plane               (bank_in_plane[0]),
+    .in_queue               (bank_in_queue[0]),
+    .in_seq                 (bank_in_seq[0]),
+    .in_code                (bank_in_code[0]),
+    .in_upd_valid           (bank_in_upd_valid[0]),
+    .in_upd_base            (bank_in_upd_base[0]),
+    .in_upd_bitmap          (bank_in_upd_bitmap[0]),
     .in_free                (bank_in_free[0]),
     .cpl_valid              (bank_cpl_valid[0]),
     .cpl_queue              (bank_cpl_queue[0]),
@@ -379,12 +382,13 @@ module rcc_top
     .rst_n                  (core_rst_n_sync),
     .scan_en                (scan_en),
     .in_valid               (bank_in_valid[1]),
-    .in_queue               (bank_in_queue),
-    .in_seq                 (bank_in_seq),
-    .in_code                (bank_in_code),
-    .in_upd_valid           (bank_in_upd_valid),
-    .in_upd_base            (bank_in_upd_base),
-    .in_upd_bitmap          (bank_in_upd_bitmap),
+    .in_plane               (bank_in_plane[1]),
+    .in_queue               (bank_in_queue[1]),
+    .in_seq                 (bank_in_seq[1]),
+    .in_code                (bank_in_code[1]),
+    .in_upd_valid           (bank_in_upd_valid[1]),
+    .in_upd_base            (bank_in_upd_base[1]),
+    .in_upd_bitmap          (bank_in_upd_bitmap[1]),
     .in_free                (bank_in_free[1]),
     .cpl_valid              (bank_cpl_valid[1]),
     .cpl_queue              (bank_cpl_queue[1]),
@@ -421,12 +425,13 @@ module rcc_top
     .rst_n                  (core_rst_n_sync),
     .scan_en                (scan_en),
     .in_valid               (bank_in_valid[2]),
-    .in_queue               (bank_in_queue),
-    .in_seq                 (bank_in_seq),
-    .in_code                (bank_in_code),
-    .in_upd_valid           (bank_in_upd_valid),
-    .in_upd_base            (bank_in_upd_base),
-    .in_upd_bitmap          (bank_in_upd_bitmap),
+    .in_plane               (bank_in_plane[2]),
+    .in_queue               (bank_in_queue[2]),
+    .in_seq                 (bank_in_seq[2]),
+    .in_code                (bank_in_code[2]),
+    .in_upd_valid           (bank_in_upd_valid[2]),
+    .in_upd_base            (bank_in_upd_base[2]),
+    .in_upd_bitmap          (bank_in_upd_bitmap[2]),
     .in_free                (bank_in_free[2]),
     .cpl_valid              (bank_cpl_valid[2]),
     .cpl_queue              (bank_cpl_queue[2]),
@@ -463,12 +468,13 @@ module rcc_top
     .rst_n                  (core_rst_n_sync),
     .scan_en                (scan_en),
     .in_valid               (bank_in_valid[3]),
-    .in_queue               (bank_in_queue),
-    .in_seq                 (bank_in_seq),
-    .in_code                (bank_in_code),
-    .in_upd_valid           (bank_in_upd_valid),
-    .in_upd_base            (bank_in_upd_base),
-    .in_upd_bitmap          (bank_in_upd_bitmap),
+    .in_plane               (bank_in_plane[3]),
+    .in_queue               (bank_in_queue[3]),
+    .in_seq                 (bank_in_seq[3]),
+    .in_code                (bank_in_code[3]),
+    .in_upd_valid           (bank_in_upd_valid[3]),
+    .in_upd_base            (bank_in_upd_base[3]),
+    .in_upd_bitmap          (bank_in_upd_bitmap[3]),
     .in_free                (bank_in_free[3]),
     .cpl_valid              (bank_cpl_valid[3]),
     .cpl_queue              (bank_cpl_queue[3]),

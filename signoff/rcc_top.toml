@@ -41,13 +41,13 @@ files = ["tests/axi/rcc_axi_tb.sv"]
 plusargs = ["+test=stream +seed=1", "+test=stream +seed=2", "+test=reset +seed=3", "+test=powerup +start=stopped +seed=1", "+test=powerup +start=busy +seed=2", "+test=powerup +start=running +seed=3"]
 
 # RATE BENCH
-# Runs of one bank posted back to back and the four planes into one bank, with controls that pass either
-# way. The cases of one plane's records for one bank, at its full rate or at light load, miss and run in
-# make rate (plane-bank-rate in signoff/pending).
+# Runs of one bank posted back to back, one plane's records for one bank at the plane's full rate, the
+# four planes into one bank, the four planes' stream into one bank at the requirement's rate, and a lost
+# head declared at light load and beside a streaming plane.
 [[extra_bench]]
 top = "rcc_rate_tb"
 files = ["tests/ports/rcc_rate_tb.sv"]
-plusargs = ["+test=bank_run", "+test=bank_run16", "+test=planes_turn", "+test=bank_fill", "+test=lost_sparse"]
+plusargs = ["+test=bank_run", "+test=bank_run16", "+test=plane_run", "+test=plane_mixed", "+test=planes_turn", "+test=bank_fill", "+test=bank_rate +seed=1", "+test=lost_light", "+test=lost_sparse", "+test=lost_stream"]
 
 # LOST-COMPLETION BENCH
 # Heads that arrive late but within the limit, at offsets around the visit that sweep the pipeline's

@@ -23,9 +23,10 @@ throughput:
 	SIM_RUN="$(SIM_RUN)" SIM_CELLS="$(SIM_CELLS)" DEPTHS="12 16 20 24" WORK=$(BUILD)/throughput tests/throughput_depths.sh
 
 # RATE
-# Every case of the rate bench on the RTL, those that the sign-off runs and those of one plane's
-# records for one bank, which miss (plane-bank-rate in signoff/pending).
-RATE_RUNS := bank_run bank_run16 plane_run plane_mixed planes_turn bank_fill lost_light lost_sparse lost_stream
+# Every case of the rate bench on the RTL, and the four planes' stream into one bank at four seeds.
+# A run named test.seedN passes +seed=N, and any other +seed=1.
+RATE_RUNS := bank_run bank_run16 plane_run plane_mixed planes_turn bank_fill lost_light lost_sparse lost_stream \
+             bank_rate.seed1 bank_rate.seed2 bank_rate.seed3 bank_rate.seed4
 
 .PHONY: rate
 
@@ -33,8 +34,10 @@ rate: $(BUILD)/latency/files.f
 	@mkdir -p $(BUILD)/rate
 	@failed=""; \
 	for run in $(RATE_RUNS); do \
+	  test=$${run%%.seed*}; seed=1; \
+	  case $$run in *.seed*) seed=$${run##*.seed};; esac; \
 	  log=$(BUILD)/rate/$$run.log; \
-	  if $(SIM_RUN) -f $< tests/ports/rcc_rate_tb.sv --top rcc_rate_tb --seed 1 +test=$$run +seed=1 > $$log 2>&1 \
+	  if $(SIM_RUN) -f $< tests/ports/rcc_rate_tb.sv --top rcc_rate_tb --seed 1 +test=$$test +seed=$$seed > $$log 2>&1 \
 	     && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "$$run: pass"; \
 	  else \

@@ -1,6 +1,6 @@
 # RING WRITE DATA MUTANTS
-# Each patch breaks the column registers that hold the code word of the next ring write, or the
-# injection mask that is XORed into it. The runs and the rule for a catch are those of the update
+# Each patch breaks the code word of the next ring write, on its way from the crossbar's input registers to
+# the column registers beside the ring RAMs, or the injection mask that is XORed into it. The runs and the rule for a catch are those of the update
 # pipeline mutants. The distance run checks the posted summaries under load, and the injection run
 # flips one or two bits on every ring RAM of every bank and reads the ECC counts after each record.
 # The top-level bench catches every mutant here except those on column 1, because its ECC test

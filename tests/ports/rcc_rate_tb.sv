@@ -1,10 +1,12 @@
 `timescale 1ns/1ps
 module rcc_rate_tb;
 
-  localparam real CORE_PERIOD = 1.111111;
   localparam int TICK_CYCLES = 512;
   localparam int HEAD_LATENCY = 23;          // head latency of the interface note, in core cycles
   localparam int LOST_LATE_CYCLES = 64;      // crossing, visit window and posting after the last visit
+  localparam int BANK_RATE_WARMUP = 4000;
+  localparam int BANK_RATE_CYCLES = 20000;
+  localparam real BANK_RATE_LIMIT = 0.995;   // completions a cycle
   localparam logic [11:0] ADDR_HOL_LIMIT = 12'h010;
   localparam logic [11:0] ADDR_STAT_LOST = 12'h120;
 
@@ -101,14 +103,22 @@ module rcc_rate_tb;
   );
 
   // CLOCKS
-  // The planes run between 1270 and 1290 ps, each with its own phase.
+  // The core halves are 555 and 556 ps, because a half of 1111 ps rounds to 556 ps at the bench's
+  // 1 ps precision. The planes run between 1270 and 1290 ps, each with its own phase, except in the
+  // cases of the nominal 1280 ps, which the run sets at time 0.
   real plane_period [4] = '{1.270, 1.277, 1.283, 1.290};
+  real plane_phase [4] = '{0.11, 0.34, 0.57, 0.80};
+  bit  clocks_set = 1'b0;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  always begin
+    #0.555 core_clk = 1'b1;
+    #0.556 core_clk = 1'b0;
+  end
 
   for (genvar plane = 0; plane < 4; plane++) begin : g_plane_clock
     initial begin
-      #(0.23 * plane + 0.11);
+      wait (clocks_set);
+      #(plane_phase[plane]);
       forever #(plane_period[plane] / 2) plane_clk[plane] = ~plane_clk[plane];
     end
   end
@@ -143,10 +153,16 @@ module rcc_rate_tb;
   // Each plane sends the records queued for it, each one a given number of plane cycles after the
   // last. The pins change with nonblocking assignments on the plane edge, and the core cycle of the
   // first core edge after the edge that samples a record is kept for it, the start of the note's
-  // head latency.
+  // head latency. A case that overloads a bank sets hold_back, and a plane then waits while it has
+  // no credit or while its next record would be 16 or more ahead of its queue's last posted
+  // sequence, as the interface rule asks of the NIC. Elsewhere a record without a credit fails.
   logic [79:0] pending [4][$];
   int          pending_gap [4][$];
   longint      sample_cycle [bit [22:0]];
+  int          expected_seq [128];
+  bit          hold_back = 1'b0;
+  longint      credit_waits = 0;
+  longint      window_waits = 0;
 
   for (genvar plane = 0; plane < 4; plane++) begin : g_driver
     int wait_count = 0;
@@ -163,6 +179,14 @@ module rcc_rate_tb;
       end
       if (wait_count > 0) begin
         wait_count <= wait_count - 1;
+        plane_valid[plane] <= 1'b0;
+      end else if (hold_back && pending[plane].size() > 0
+                   && credits[plane] - int'(plane_valid[plane]) <= 0) begin
+        credit_waits++;
+        plane_valid[plane] <= 1'b0;
+      end else if (hold_back && pending[plane].size() > 0
+                   && 16'(pending[plane][0][72:57] - expected_seq[pending[plane][0][79:73]]) >= 16) begin
+        window_waits++;
         plane_valid[plane] <= 1'b0;
       end else if (pending[plane].size() > 0) begin
         if (credits[plane] - int'(plane_valid[plane]) <= 0)
@@ -192,7 +216,6 @@ module rcc_rate_tb;
 
   // COMPLETION MONITOR
   // Every handshake is checked against the queue's expected sequence and kept with its cycle.
-  int        expected_seq [128];
   int        lost_queue = -1;
   int        lost_seq = -1;
   longint    lost_cycle = -1;
@@ -314,6 +337,8 @@ module rcc_rate_tb;
   endtask
 
   // CASES
+  int seed = 1;
+
   // A run of one bank: records 1 to count-1 of queue 21 wait for record 0, which releases them all.
   task automatic test_bank_run(input int count);
     for (int index = 1; index < count; index++) begin
@@ -428,10 +453,7 @@ module rcc_rate_tb;
     logic [31:0] stat_lost;
     int          next_seq [128];
     longint      successor;
-    int          seed;
     int          sent;
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     reg_write(ADDR_HOL_LIMIT, 32'd1);
     repeat (16) @(posedge core_clk);
@@ -470,6 +492,52 @@ module rcc_rate_tb;
     $display("PASS lost completion declared at light load, %0d completions", sent + 1);
   endtask
 
+  // Every plane sends one record every three plane cycles to the 32 queues of bank 2, 0.289 records
+  // a core cycle each and 1.16 in all, and the completions posted over BANK_RATE_CYCLES after
+  // BANK_RATE_WARMUP are counted. The monitor checks each of them, and every record sent must be
+  // posted once.
+  task automatic test_bank_rate();
+    int     sent;
+    int     posted;
+    longint start;
+    real    rate;
+    hold_back = 1'b1;
+    sent = 0;
+    start = cycle;
+    while (cycle - start < BANK_RATE_WARMUP + BANK_RATE_CYCLES) begin
+      // Queues in turn, each record to the next plane with room, so a queue's messages use every plane
+      for (int plane = 0; plane < 4; plane++) begin
+        if (pending[plane].size() == 0) begin
+          queue_record(plane, 2 + 4 * (sent % 32), sent / 32, 3);
+          sent++;
+        end
+      end
+      @(posedge core_clk);
+    end
+
+    posted = 0;
+    foreach (posted_cycle[index])
+      if (posted_cycle[index] >= start + BANK_RATE_WARMUP
+          && posted_cycle[index] < start + BANK_RATE_WARMUP + BANK_RATE_CYCLES)
+        posted++;
+    rate = real'(posted) / BANK_RATE_CYCLES;
+    $display("bank 2 from four planes: %0d completions in %0d cycles, %.4f a cycle, limit %.3f",
+             posted, BANK_RATE_CYCLES, rate, BANK_RATE_LIMIT);
+    $display("plane cycles waiting for a credit %0d, for the queue window %0d", credit_waits, window_waits);
+
+    // Drain
+    wait (pending[0].size() == 0 && pending[1].size() == 0 && pending[2].size() == 0 && pending[3].size() == 0);
+    wait_posted(sent, 1000);
+    repeat (100) @(posedge core_clk);
+    if (posted_cycle.size() != sent)
+      $fatal(1, "%0d completions posted for %0d records sent", posted_cycle.size(), sent);
+
+    if (rate < BANK_RATE_LIMIT)
+      $fatal(1, "bank 2 from four planes posted %.4f completions a cycle, under the limit of %.3f",
+             rate, BANK_RATE_LIMIT);
+    $display("PASS four planes into one bank at %.4f completions a cycle, %0d records", rate, sent);
+  endtask
+
   // RUN
   string test_name;
 
@@ -478,6 +546,17 @@ module rcc_rate_tb;
       expected_seq[queue] = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "bank_run";
+    void'($value$plusargs("seed=%d", seed));
+
+    // Nominal clocks, and in the bank rate case a phase for each plane from the seed
+    if (test_name inside {"plane_run", "lost_light", "bank_rate"})
+      plane_period = '{1.280, 1.280, 1.280, 1.280};
+    if (test_name == "bank_rate") begin
+      void'($urandom(seed));
+      for (int plane = 0; plane < 4; plane++)
+        plane_phase[plane] = $urandom_range(0, 1279) / 1000.0;
+    end
+    clocks_set = 1'b1;
 
     repeat (20) @(posedge core_clk);
     core_rst_n = 1'b1;
@@ -496,6 +575,7 @@ module rcc_rate_tb;
       "lost_light":   test_lost_light(3, 8);
       "lost_sparse":  test_lost_light(4, 8);
       "lost_stream":  test_lost_stream(2);
+      "bank_rate":    test_bank_rate();
       default:        $fatal(1, "unknown test %s", test_name);
     endcase
     $display("test %s passed", test_name);

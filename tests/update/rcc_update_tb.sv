@@ -362,6 +362,8 @@ module rcc_update_tb;
   int low_stretch_max = 200;
   int toggle_min = 10;
   int toggle_max = 40;
+  int toggle_high_min = 0;     // high phases take the low phases' range while the maximum is 0
+  int toggle_high_max = 0;
   longint cpl_release_cycle = -1;
   longint lost_cycle [QUEUES];
   int queue_events [QUEUES][2];
@@ -389,7 +391,8 @@ module rcc_update_tb;
           stretch--;
           return current;
         end
-        stretch = random_range(toggle_min, toggle_max);
+        stretch = current || toggle_high_max == 0 ? random_range(toggle_min, toggle_max)
+                                                  : random_range(toggle_high_min, toggle_high_max);
         return ~current;
       end
       default: return 1'b0;
@@ -590,7 +593,7 @@ module rcc_update_tb;
     withheld[queue] = 1'b1;
   endtask
 
-  task automatic force_post(int queue);
+  task automatic force_post(int queue, longint deadline = 0);
     logic [31:0] data;
     logic [1:0] response;
     longint start;
@@ -610,6 +613,8 @@ module rcc_update_tb;
         fail($sformatf("forced post of queue %0d not done within two ticks", queue));
       if (data[31] && cycle - start > 60 * TICK_CYCLES)
         fail($sformatf("forced post of queue %0d not done in 60 ticks", queue));
+      if (data[31] && deadline > 0 && cycle > deadline)
+        fail($sformatf("forced post of queue %0d not done by cycle %0d, the end of its visit window", queue, deadline));
     end while (data[31]);
     if (data[6:0] != queue[6:0])
       fail($sformatf("FORCE_POST reads queue %0d after a start for %0d", data[6:0], queue));
@@ -908,8 +913,10 @@ module rcc_update_tb;
       traffic_percent = event_side ? random_range(10, 15) : 100;
       plane_affinity = 1'b1;
       swap_percent = 0;
-      toggle_min = event_side ? 4 : 2;
-      toggle_max = event_side ? 24 : 12;
+      toggle_min = event_side ? 4 : 16;
+      toggle_max = event_side ? 24 : 48;
+      toggle_high_min = event_side ? 0 : 1;
+      toggle_high_max = event_side ? 0 : 4;
       if (event_side)
         evt_mode = READY_TOGGLE;
       else
@@ -936,6 +943,7 @@ module rcc_update_tb;
       end
       traffic_percent = 0;
       plane_affinity = 1'b0;
+      toggle_high_max = 0;
       cpl_mode = READY_HIGH;
       evt_mode = READY_HIGH;
       wait_sent();
@@ -954,6 +962,35 @@ module rcc_update_tb;
                        queue_events[targets[i]][0] - count_before[targets[i]], forced_on[targets[i]]));
   endtask
 
+  // JOB BUFFER RESERVE
+  // With the output held low, passes of four hot queues fill the job buffer up to the entry that
+  // updates leave free. A forced post requested before its queue's window must find that entry, so
+  // FORCE_POST reads done by the end of the window while the output is still held.
+  task automatic reserve_round(int bank);
+    int target;
+    longint window;
+    configure(0, 0, 0);
+    pick_hot_bank(bank, 4);
+    do
+      target = 4 * random_range(0, 31) + bank;
+    while (target inside {hot_queues} || model.outstanding(target) != 0);
+    withhold(target);
+    traffic_percent = 100;
+    plane_affinity = 1'b1;
+    swap_percent = 0;
+    cpl_mode = READY_LOW;
+    wait_cycles(300);
+    window = next_window(target / 4, cycle + 200);
+    while (cycle < window - 120)
+      wait_cycles(4);
+    force_post(target, window + 64);
+    traffic_percent = 0;
+    plane_affinity = 1'b0;
+    cpl_mode = READY_HIGH;
+    wait_sent();
+    wait_cycles(300);
+  endtask
+
   task automatic test_rooms();
     int bank;
     bank = random_range(0, 3);
@@ -961,6 +998,8 @@ module rcc_update_tb;
     calibrate_windows(4 * random_range(0, 31) + (bank + 1) % 4);
     rooms_round(bank, 1'b0, 1);
     rooms_round((bank + 2) % 4, 1'b1, 2);
+    reserve_round((bank + 1) % 4);
+    reserve_round((bank + 3) % 4);
     configure(random_range(2, 16), 2, 0);
     distance_phases(6);
     finish_test();
