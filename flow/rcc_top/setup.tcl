@@ -153,7 +153,7 @@ proc place_axi_slices {} {
     if {[driven_by_tie $net 3]} {
       continue
     }
-    set registers [axi_slice_neighbours $net $direction 3]
+    set registers [axi_slice_neighbours $net $direction 5]
     if {[llength $registers] == 0} {
       error "the AXI4-Lite port [$bterm getName] reaches no slice register"
     }
@@ -323,7 +323,10 @@ proc flat_budgets {} {
     set_input_delay -max [expr {0.4 * 1280 + $::plane_insertion}] -clock $clock [get_ports $chains]
   }
 }
-set hold_margin 10
+# Hold is repaired to 5 ps of margin. The sign-off's fast-corner hold slack matched the flow's within a
+# picosecond at a 10 ps margin, and the routed ECO repairs hold again on extracted parasitics. At 10 ps the
+# repair took 13,900 buffers, 8.8% of the standard-cell area.
+set hold_margin 5
 
 # SHIFT ENABLE
 # In shift, scan_en arrives 2,000 ps after the mean core_clk arrival, and its loads take it at the next edge, 5,000 ps
