@@ -438,8 +438,8 @@ def characterization_sdc(sdc, target, ports, clocks, with_netlist):
         lines += [command for command in sdc_commands(sdc)
                   if command.startswith("set_timing_derate") and "[get_" not in command]
     for port, direction in ports:
-        # On the netlist side a forwarded clock's port carries its generated clock, whose arrival is read there.
-        if direction == "forwarded" and with_netlist:
+        # A forwarded clock's port is read from its arrivals on both sides, and takes no delay.
+        if direction == "forwarded":
             continue
         kind = "input" if direction == "input" else "output"
         lines.append(f"set_{kind}_delay 0 -clock [get_clocks {{{clocks[port]}}}] [get_ports {{{port}}}]")
@@ -477,7 +477,7 @@ def model_job(package, work, level, corner, netlist, arguments):
     sdc = os.path.join(package, level, f"{level}.func.sdc")
     clocks = port_clocks(sdc)
     netlist_ports, _ = netlist_pins(os.path.join(package, level, f"{level}.v"), level)
-    # A forwarded clock's port is compared as an output of its root clock.
+    # A forwarded clock's port is compared by its arrivals, each counted from the edge that launches it.
     forwarded = forwarded_ports(sdc)
     ports = sorted((name, "forwarded" if name in forwarded else direction) for name, direction in netlist_ports.items()
                    if (any(fnmatch.fnmatchcase(name, p) for p in MODEL_PORTS[level]) or name in forwarded) and name in clocks)

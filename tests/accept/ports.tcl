@@ -32,29 +32,32 @@ proc output_figure {port side} {
   return [ps [[$end path] arrival]]
 }
 
-# A forwarded clock at its port, in the netlist: early and late arrival from the root clock's edge, over
-# both edges. Its fall comes from the root edge where the clock's waveform puts it, a quarter period for
-# cfg_clk_out. Empty where no clock stands on the port.
-proc fall_offset {clock} {
+# A forwarded clock at its port: earliest and latest arrival over every clock edge that reaches it, each
+# counted from that edge's time in its clock's waveform. The netlist's port carries the generated clock,
+# which falls a quarter period after its rise for cfg_clk_out. The model's port has no clock of its own,
+# and its fall arrives from core_clk's fall, half a core period in. Empty where no arrival reaches the port.
+proc edge_times {clock} {
   with_output_to_variable text [list report_clock_properties $clock]
-  if {![regexp -line "^[get_name $clock]\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $text -> rise fall]} { return "" }
-  return [expr {$fall - $rise}]
+  if {![regexp -line "^$clock\\s+\\S+\\s+(\\S+)\\s+(\\S+)" $text -> rise fall]} {
+    error "no waveform of $clock in the clock report"
+  }
+  return [dict create ^ $rise v $fall]
 }
 proc forwarded_figures {port} {
-  foreach clock [all_clocks] {
-    if {$port ni [lmap source [get_property $clock sources] {get_full_name $source}]} continue
-    set name [get_name $clock]
-    with_output_to_variable text [list report_arrival -digits 3 [get_ports $port]]
-    set fall [fall_offset $clock]
-    if {![regexp "\\($name \\^\\) r (\\S+):(\\S+)" $text -> rise_early rise_late]
-        || ![regexp "\\($name v\\) r \\S+ f (\\S+):(\\S+)" $text -> fall_early fall_late] || $fall eq ""} {
-      return ""
+  with_output_to_variable text [list report_arrival -digits 3 [get_ports $port]]
+  set early {}
+  set late {}
+  foreach {-> clock edge arrivals} [regexp -all -inline -line {^\((\S+) ([\^v])\) (r \S+ f \S+)\s*$} $text] {
+    set offset [dict get [edge_times $clock] $edge]
+    foreach {-> first last} [regexp -all -inline {(\S+):(\S+)} $arrivals] {
+      if {[string is double -strict $first] && [string is double -strict $last]} {
+        lappend early [expr {$first - $offset}]
+        lappend late [expr {$last - $offset}]
+      }
     }
-    set early [expr {min($rise_early, $fall_early - $fall)}]
-    set late [expr {max($rise_late, $fall_late - $fall)}]
-    return [list [format %.3f $early] [format %.3f $late]]
   }
-  return ""
+  if {![llength $early]} { return "" }
+  return [list [format %.3f [tcl::mathfunc::min {*}$early]] [format %.3f [tcl::mathfunc::max {*}$late]]]
 }
 
 set result [open $env(ACCEPT_RESULT) w]
@@ -68,10 +71,11 @@ while {[gets $handle line] >= 0} {
     puts $result "$port\tsetup\t$setup"
     puts $result "$port\thold\t$hold"
   } else {
-    set late [output_figure $port max]
-    set early [output_figure $port min]
-    if {$direction eq "forwarded" && $late eq ""} {
+    if {$direction eq "forwarded"} {
       lassign [forwarded_figures $port] early late
+    } else {
+      set late [output_figure $port max]
+      set early [output_figure $port min]
     }
     if {$late eq "" || $early eq ""} { puts $result "$port\toutput\tunconstrained"; continue }
     puts $result "$port\tclock_to_output_max\t$late"
