@@ -140,6 +140,9 @@ module rcc_xbar
     logic [CREDIT_W-1:0] returned;
     logic [PLANES-1:0]   offer;
     logic [PLANES-1:0]   eligible;
+    logic [PLANES-1:0]   waited_q;          // the register held its item through the last cycle
+    logic [PLANES-1:0]   older;
+    logic [PLANES-1:0]   candidates;
     logic [PLANES-1:0]   select;
     logic [PLANE_W-1:0]  select_index;
     logic [PLANES-1:0]   slot_valid_q;
@@ -166,6 +169,14 @@ module rcc_xbar
         end
       end
 
+      always_ff @(posedge core_clk) begin
+        if (!rst_n) begin
+          waited_q[plane] <= 1'b0;
+        end else begin
+          waited_q[plane] <= slot_valid_q[plane] & ~select[plane];
+        end
+      end
+
       rcc_clock_gate u_slot_gate (
         .clk       (core_clk),
         .enable    (take[bank][plane]),
@@ -179,13 +190,17 @@ module rcc_xbar
     end
 
     // RING WRITE SELECT
-    // One item a cycle goes to the bank, round robin over the input registers. An item with an
-    // update also needs one of the bank's update skids.
+    // One item a cycle goes to the bank. Registers whose item has already waited a cycle go first,
+    // then round robin over the planes. An item with an update also needs one of the bank's update
+    // skids.
+    assign older = eligible & waited_q;
+    assign candidates = (|older) ? older : eligible;
+
     always_comb begin
       select = '0;
       select_index = '0;
       for (int offset = PLANES - 1; offset >= 0; offset--) begin
-        if (eligible[PLANE_W'(pointer_q + PLANE_W'(offset))]) begin
+        if (candidates[PLANE_W'(pointer_q + PLANE_W'(offset))]) begin
           select = '0;
           select[PLANE_W'(pointer_q + PLANE_W'(offset))] = 1'b1;
           select_index = PLANE_W'(pointer_q + PLANE_W'(offset));
