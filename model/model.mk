@@ -9,7 +9,7 @@ MODEL_MUTANTS := \
   rcc_messages.MASK_UPDATE rcc_messages.DROP_ON_READ rcc_messages.STALL_RULE \
   rcc_messages.FORCED_POST rcc_messages.STICKY_TICKET \
   rcc_bank_pipeline.MASK_UPDATE rcc_bank_pipeline.DROP_ON_READ rcc_bank_pipeline.NEAREST_FIRST \
-  rcc_bank_pipeline.BYPASS_DEPTH.2 rcc_bank_pipeline.BYPASS_DEPTH.1
+  rcc_bank_pipeline.BYPASS_DEPTH.2 rcc_bank_pipeline.BYPASS_DEPTH.1 rcc_bank_pipeline.SPEND_CREDIT
 
 .PHONY: model model-mutants
 
@@ -17,11 +17,16 @@ model: $(MODEL_DIR)/rcc_messages.log $(MODEL_DIR)/rcc_bank_pipeline.log \
   $(MODEL_DIR)/rcc_bank_pipeline_wide.log
 
 # The wide run gives queue 1 its message and checks safety alone, because its liveness proof
-# runs far past five minutes.
+# runs far past five minutes. It loses no record before the bank, which the main run covers,
+# since with a lost record it takes close to four minutes. Its fourth update can find every
+# skid credit spent, so it turns on the cover of an update that waits for one.
 $(MODEL_DIR)/rcc_bank_pipeline_wide.m: model/rcc_bank_pipeline.m
 	mkdir -p $(MODEL_DIR)
-	sed -e 's/^  MESSAGES_SECOND : 0;/  MESSAGES_SECOND : 1;/' -e '/^liveness /,$$d' $< > $@
+	sed -e 's/^  MESSAGES_SECOND : 0;/  MESSAGES_SECOND : 1;/' -e 's/^  DROPS : 1;/  DROPS : 0;/' \
+	  -e 's/^  -- wide: cover /  cover /' -e '/^liveness /,$$d' $< > $@
 	grep -q '^  MESSAGES_SECOND : 1;' $@
+	grep -q '^  DROPS : 0;' $@
+	grep -q '^  cover "update waits for a skid credit"' $@
 	! grep -q '^liveness ' $@
 
 $(MODEL_DIR)/%.c: model/%.m

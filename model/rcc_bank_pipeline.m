@@ -8,8 +8,10 @@ const
   MESSAGES : 2;             -- queue 0
   MESSAGES_SECOND : 0;      -- queue 1, visits alone unless the wide run sets 1
   DUPLICATES : 1;
+  DROPS : 1;                -- queue 0 records lost before the bank
   JOB_DEPTH : 4;            -- buffer behind the post engine's own register
   ARB_DEPTH : 1;
+  UPDATE_SKIDS : 3;
 
 -- RULE SWITCHES
 const
@@ -17,6 +19,7 @@ const
   NEAREST_FIRST : true;
   MASK_UPDATE : true;
   DROP_ON_READ : true;
+  SPEND_CREDIT : true;
 
 -- INPUT CHOICES PER PLANE
 const
@@ -42,6 +45,7 @@ type
   queue_t : 0..QUEUES-1;
   seq_t : 0..SEQS-1;
   slot_t : 0..SLOTS-1;
+  skid_t : 0..UPDATE_SKIDS-1;
   bypass_t : enum { FROM_READ, FROM_WRITE_BACK, FROM_LAST_WRITE, FROM_PRIOR_WRITE };
 
   word_t : record
@@ -59,6 +63,12 @@ type
     bits : array [slot_t] of boolean;
   end;
 
+  -- An update holds its arrivals by sequence, which is all the loop's window check needs.
+  update_t : record
+    queue : queue_t;
+    arrived : array [seq_t] of boolean;
+  end;
+
   entry_t : record
     seq : seq_t;
     copy : 0..1;
@@ -69,8 +79,7 @@ type
     queue : queue_t;
     visit : boolean;
     force : boolean;
-    has : array [plane_t] of boolean;
-    item : array [plane_t] of item_t;
+    arrived : array [seq_t] of boolean;  -- merged updates of the pass
     bypass : bypass_t;
   end;
 
@@ -103,12 +112,26 @@ var
   group_queue : array [plane_t] of queue_t;
   group_base : array [plane_t] of seq_t;
 
-  -- input registers
+  -- input registers and send select at the crossbar
   input : array [plane_t] of item_t;
   input_full : array [plane_t] of boolean;
-  input_stored : array [plane_t] of boolean;
-  ring_turn : array [slot_t] of plane_t;
-  select_turn : plane_t;
+  input_waited : array [plane_t] of boolean;   -- held its item through the last cycle
+  send_turn : plane_t;
+  credits : 0..UPDATE_SKIDS;
+  returning : 0..UPDATE_SKIDS;          -- skids taken in the last cycle
+
+  -- ring write stage and acceptance masks
+  write_valid : boolean;
+  write_item : item_t;
+  write_plane : plane_t;
+  write_group_start : boolean;
+  last_update : array [plane_t] of boolean;
+  accept : array [plane_t] of array [slot_t] of boolean;
+
+  -- update skids
+  skid : array [skid_t] of update_t;
+  skid_full : array [skid_t] of boolean;
+  lead_turn : skid_t;
 
   -- read stage, state RAM read in flight
   issue : pass_t;
@@ -213,13 +236,46 @@ begin
   return !(is_duplicate(a0) & is_duplicate(a1));
 end;
 
+-- Input register that the crossbar sends to the bank in this cycle, PLANES for none. A register
+-- that has waited a cycle goes first.
+function send_pick() : 0..PLANES;
+var p : plane_t;
+begin
+  for k := 0 to PLANES-1 do
+    p := (send_turn + k) % PLANES;
+    if input_full[p] & input_waited[p] & (!input[p].upd | credits > 0) then
+      return p;
+    end;
+  end;
+  for k := 0 to PLANES-1 do
+    p := (send_turn + k) % PLANES;
+    if input_full[p] & (!input[p].upd | credits > 0) then
+      return p;
+    end;
+  end;
+  return PLANES;
+end;
+
+function skids_full() : 0..UPDATE_SKIDS;
+var n : 0..UPDATE_SKIDS;
+begin
+  n := 0;
+  for k : skid_t do
+    if skid_full[k] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 function choice_allowed(p : plane_t; choice : 0..CHOICES) : boolean;
 var q : queue_t;
 begin
   if choice = IDLE then
     return true;
   end;
-  if input_full[p] then
+  -- the register takes a new item while empty or sending
+  if choice != DROP_Q0 & input_full[p] & send_pick() != p then
     return false;
   end;
   if group_open[p] then
@@ -234,7 +290,7 @@ begin
     return sent[q] < budget(q) & distance(issued[q], east[q]) < SLOTS;
   end;
   if choice = DROP_Q0 then
-    return p = 0 & !dropped_valid & sent[0] < budget(0) & distance(issued[0], east[0]) < SLOTS;
+    return p = 0 & DROPS > 0 & !dropped_valid & sent[0] < budget(0) & distance(issued[0], east[0]) < SLOTS;
   end;
   return dup_allowed(choice);
 end;
@@ -312,12 +368,22 @@ begin
     undefine group_base[p];
     undefine input[p];
     input_full[p] := false;
-    input_stored[p] := false;
+    input_waited[p] := false;
+    last_update[p] := true;
+    undefine accept[p];
   end;
-  for i : slot_t do
-    ring_turn[i] := 0;
+  send_turn := 0;
+  credits := UPDATE_SKIDS;
+  returning := 0;
+  write_valid := false;
+  undefine write_item;
+  undefine write_plane;
+  undefine write_group_start;
+  undefine skid;
+  for k : skid_t do
+    skid_full[k] := false;
   end;
-  select_turn := 0;
+  lead_turn := 0;
 
   undefine issue;
   issue.valid := false;
@@ -362,10 +428,16 @@ var reading : boolean;
 var read_queue : queue_t;
 var read_seq : seq_t;
 var read_next : completion_t;
-var write_queue : array [slot_t] of queue_t;
-var write_seq : array [slot_t] of seq_t;
-var write_valid : array [slot_t] of boolean;
-var winner : array [slot_t] of plane_t;
+var slot : slot_t;
+var mask : array [slot_t] of boolean;
+var lead : skid_t;
+var taken : array [skid_t] of boolean;
+var merged : 0..UPDATE_SKIDS;
+var push : skid_t;
+var pushed : boolean;
+var returned : 0..UPDATE_SKIDS;
+var sending : 0..PLANES;
+var waiting : boolean;
 var word : word_t;
 var n : 0..SLOTS;
 var s : seq_t;
@@ -408,6 +480,8 @@ begin
     old_tail[q2] := tail[q2];
     old_live[q2] := live[q2];
   end;
+  sending := send_pick();
+  returned := returning;
 
   -- PASSES IN FLIGHT AT THE START OF THE CYCLE
   reserved := reserved_jobs();
@@ -539,17 +613,10 @@ begin
         end;
       end;
     else
-      for p : plane_t do
-        if sel.has[p] then
-          for i : slot_t do
-            if sel.item[p].bits[i] then
-              s := next_seq(sel.item[p].base, i);
-              keep := distance(s, word.head) < SLOTS & distance(s, old_tail[q]) < SLOTS
-                      & old_live[q][slot_of(s)];
-              if keep | !MASK_UPDATE then
-                word.bits[slot_of(s)] := true;
-              end;
-            end;
+      for s2 : seq_t do
+        if sel.arrived[s2] then
+          if distance(s2, word.head) < SLOTS | !MASK_UPDATE then
+            word.bits[slot_of(s2)] := true;
           end;
         end;
       end;
@@ -606,8 +673,13 @@ begin
   read_word_x := read_data_x;
 
   -- QUEUE SELECT
+  -- The lead is the next full skid round robin, and every skid of its queue joins the pass.
   found := false;
-  undefine pick;
+  undefine lead;
+  for k : skid_t do
+    taken[k] := false;
+  end;
+  cover "every update skid full" skids_full() = UPDATE_SKIDS;
   if walk != NO_VISIT then
     -- the window's last cycle, updates wait
     issue.valid := true;
@@ -617,13 +689,12 @@ begin
       forced := true;
     end;
     if walk = FORCE_Q0 then issue.queue := 0; else issue.queue := walk - 1; end;
-    undefine issue.has;
-    undefine issue.item;
+    undefine issue.arrived;
   elsif reserved <= JOB_DEPTH - 2 then
-    for k := 0 to PLANES-1 do
+    for k := 0 to UPDATE_SKIDS-1 do
       if !found then
-        pick := (select_turn + k) % PLANES;
-        if input_full[pick] & input_stored[pick] & input[pick].upd then
+        lead := (lead_turn + k) % UPDATE_SKIDS;
+        if skid_full[lead] then
           found := true;
         end;
       end;
@@ -635,20 +706,25 @@ begin
       issue.valid := true;
       issue.visit := false;
       issue.force := false;
-      issue.queue := input[pick].queue;
-      select_turn := (pick + 1) % PLANES;
-      for p : plane_t do
-        if input_full[p] & input_stored[p] & input[p].upd & input[p].queue = issue.queue then
-          issue.has[p] := true;
-          issue.item[p] := input[p];
-          input_full[p] := false;
-          input_stored[p] := false;
-          undefine input[p];
-        else
-          issue.has[p] := false;
-          undefine issue.item[p];
+      issue.queue := skid[lead].queue;
+      lead_turn := (lead + 1) % UPDATE_SKIDS;
+      merged := 0;
+      for s2 : seq_t do
+        issue.arrived[s2] := false;
+      end;
+      for k : skid_t do
+        if skid_full[k] & skid[k].queue = issue.queue then
+          for s2 : seq_t do
+            if skid[k].arrived[s2] then
+              issue.arrived[s2] := true;
+            end;
+          end;
+          taken[k] := true;
+          merged := merged + 1;
         end;
       end;
+      cover "updates of two skids merged in one pass" merged >= 2;
+      cover "pass led by a later skid" lead != 0;
     else
       undefine issue;
       issue.valid := false;
@@ -726,54 +802,85 @@ begin
     undefine prior_write;
   end;
 
-  -- RING WRITE ARBITRATION AND TAIL CHECK
-  for i : slot_t do
-    write_valid[i] := false;
-    undefine write_queue[i];
-    undefine write_seq[i];
-    undefine winner[i];
-    for k := 0 to PLANES-1 do
-      if !write_valid[i] then
-        pick := (ring_turn[i] + k) % PLANES;
-        if input_full[pick] & !input_stored[pick] & slot_of(input[pick].seq) = i then
-          write_valid[i] := true;
-          winner[i] := pick;
-        end;
+  -- RING WRITE AND TAIL CHECK
+  -- Every item that reached the bank in the last cycle is written now, stored or dropped.
+  pushed := false;
+  undefine push;
+  if write_valid then
+    it := write_item;
+    pick := write_plane;
+    slot := slot_of(it.seq);
+    keep := distance(it.seq, old_tail[it.queue]) < SLOTS;
+    if DROP_ON_READ & reading then
+      if read_queue = it.queue & read_seq = it.seq then
+        keep := false;
       end;
     end;
-    if write_valid[i] then
-      pick := winner[i];
-      ring_turn[i] := (pick + 1) % PLANES;
-      it := input[pick];
-      keep := distance(it.seq, old_tail[it.queue]) < SLOTS;
-      if DROP_ON_READ & reading then
-        if read_queue = it.queue & read_seq = it.seq then
-          keep := false;
+    if keep then
+      -- the slot may already be cleared by this cycle's read
+      if old_live[it.queue][slot] & !isundefined(ring[it.queue][slot].seq) then
+        assert ring[it.queue][slot].seq = it.seq "ring slot overwritten by another sequence";
+      end;
+      if reading then
+        if read_queue = it.queue & slot_of(read_seq) = slot then
+          read_next.garbage := true;
+          undefine read_next.data;
         end;
       end;
-      if keep then
-        -- the slot may already be cleared by this cycle's read
-        if old_live[it.queue][i] & !isundefined(ring[it.queue][i].seq) then
-          assert ring[it.queue][i].seq = it.seq "ring slot overwritten by another sequence";
-        end;
-        if reading then
-          if read_queue = it.queue & slot_of(read_seq) = i then
-            read_next.garbage := true;
-            undefine read_next.data;
-          end;
-        end;
-        ring[it.queue][i].seq := it.seq;
-        ring[it.queue][i].copy := it.copy;
-        live[it.queue][i] := true;
-      end;
-      if it.upd then
-        input_stored[pick] := true;
-      else
-        input_full[pick] := false;
-        input_stored[pick] := false;
-        undefine input[pick];
-      end;
+      ring[it.queue][slot].seq := it.seq;
+      ring[it.queue][slot].copy := it.copy;
+      live[it.queue][slot] := true;
     end;
+
+    cover "ring write of a record outside the tail window" distance(it.seq, old_tail[it.queue]) >= SLOTS;
+    cover "ring write dropped on the read of its sequence" !keep & distance(it.seq, old_tail[it.queue]) < SLOTS;
+
+    -- ACCEPTANCE MASK
+    for i : slot_t do
+      mask[i] := (!write_group_start & accept[pick][i]) | (keep & i = slot);
+    end;
+
+    -- UPDATE INTO A FREE SKID
+    -- The lowest free skid at the start of the cycle takes it. A skid taken by this cycle's
+    -- select is free only in the next.
+    if it.upd then
+      for k : skid_t do
+        if !pushed & !skid_full[k] then
+          pushed := true;
+          push := k;
+        end;
+      end;
+      if !pushed then
+        error "update into a full update skid";
+      end;
+      skid[push].queue := it.queue;
+      for s2 : seq_t do
+        skid[push].arrived[s2] := false;
+      end;
+      for i : slot_t do
+        if it.bits[i] & (mask[slot_of(next_seq(it.base, i))] | !MASK_UPDATE) then
+          skid[push].arrived[next_seq(it.base, i)] := true;
+        end;
+      end;
+      -- the next write of this plane opens a new mask
+      undefine accept[pick];
+    else
+      accept[pick] := mask;
+    end;
+  end;
+
+  -- SKIDS TAKEN BY THE SELECT
+  returning := 0;
+  for k : skid_t do
+    if taken[k] then
+      skid_full[k] := false;
+      undefine skid[k];
+      returning := returning + 1;
+    end;
+  end;
+  if pushed then
+    skid_full[push] := true;
+    cover "update pushed while the select takes a skid" returning > 0;
   end;
 
   if reading then
@@ -781,8 +888,47 @@ begin
     read_out := read_next;
   end;
 
+  -- SEND TO THE BANK AND SKID CREDITS
+  -- One register a cycle, round robin. An item with an update goes only with a skid credit.
+  waiting := false;
+  for p : plane_t do
+    if input_full[p] & sending != p then
+      if input[p].upd & credits = 0 then
+        waiting := true;
+      end;
+    end;
+  end;
+  -- Only the wide run has a fourth update, so it alone turns this cover on.
+  -- wide: cover "update waits for a skid credit" waiting;
+  cover "a register that waited goes before a new one" sending != PLANES & input_waited[sending]
+    & exists p : plane_t do p != sending & input_full[p] & !input_waited[p] endexists;
+  for p : plane_t do
+    input_waited[p] := input_full[p] & sending != p;
+  end;
+
+  write_valid := false;
+  undefine write_item;
+  undefine write_plane;
+  undefine write_group_start;
+  if sending != PLANES then
+    pick := sending;
+    write_valid := true;
+    write_item := input[pick];
+    write_plane := pick;
+    write_group_start := last_update[pick];
+    last_update[pick] := input[pick].upd;
+    if input[pick].upd & SPEND_CREDIT then
+      credits := credits - 1;
+    end;
+    send_turn := (pick + 1) % PLANES;
+    input_full[pick] := false;
+    undefine input[pick];
+  end;
+  credits := credits + returned;
+
   -- NEW ITEMS INTO FREE INPUT REGISTERS
   for p : plane_t do
+    cover "register takes a new item as its item leaves" choice[p] != IDLE & choice[p] != DROP_Q0 & sending = p;
     if choice[p] != IDLE & choice[p] != DROP_Q0 then
       clear_item(it);
       if group_open[p] then
@@ -829,11 +975,10 @@ begin
         duplicates := duplicates + 1;
       end;
       if input_full[p] then
-        error "item into an occupied bank input register";
+        error "item into an occupied input register";
       end;
       input[p] := it;
       input_full[p] := true;
-      input_stored[p] := false;
     elsif choice[p] = DROP_Q0 then
       dropped := issued[0];
       dropped_valid := true;
@@ -852,7 +997,11 @@ invariant "queue pointers in order"
     & distance(issued[q], east[q]) <= SLOTS + 1
   end;
 
+invariant "every skid credit accounted for"
+  credits + returning + skids_full() + ((write_valid & write_item.upd) ? 1 : 0) = UPDATE_SKIDS;
+
 liveness "every message is posted"
   (forall q : queue_t do east[q] = issued[q] & sent[q] = budget(q) end)
   & (forall p : plane_t do !input_full[p] & !group_open[p] end)
+  & !write_valid & credits = UPDATE_SKIDS & skids_full() = 0
   & !issue.valid & !sel.valid & job_count = 0 & !read_valid & arb_count = 0;
