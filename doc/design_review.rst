@@ -14,15 +14,16 @@ the reading of release 1.1 the same way, N6 to N10 from the review of the plan's
 changes for release 2.0 (the registered state read, the SRAM derates and the skew
 schedule), W1 to W4 from the reading of the release 2.0 candidate f7798df against
 its run records, X1 to X5 from the reading of the release 2.0 landing against its
-records, and Y1 to Y6 from cases run at the pins of ``rcc_top`` on the RTL of 945fe8d and
-the layouts that followed.
+records, Y1 to Y6 from cases run at the pins of ``rcc_top`` on the RTL of 945fe8d and
+the layouts that followed, and Z1 to Z6 from the review of the crossbar and bank input
+change that mends Y2.
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
 checks and the groups of the sign-off. Results quoted for a fix or its coverage are
 from the make signoff run of dd9ba68 unless the row names another run; rows M1 to M6
 quote the make signoff run of 931f2d0 (release 1.1), and rows N1 to N10 the make signoff
 run of 11e48ab (and f7798df where a row says so) (release 2.0), and rows W1 to W4, X1
-to X5 and Y1 to Y6 the runs that they name. A failing case
+to X5, Y1 to Y6 and Z1 to Z6 the runs that they name. A failing case
 is given as it was found, in an earlier run.
 
 .. list-table::
@@ -409,13 +410,13 @@ is given as it was found, in an earlier run.
    * - Y1
      - A run of one bank left with two idle cycles after every fourth completion (eight completions of queue 21 in 10 cycles, sixteen in 22), because a post credit comes back six cycles after the ring read that spent it and each bank held four.
      - serious
-     - ``ARB_DEPTH`` is 6, derived from the six-cycle loop (five still leave gaps); the arbiter's pointers wrap at the last entry and the bank's credit counter follows the depth.
+     - ``ARB_DEPTH`` is 6, derived from the six-cycle loop (five still leave gaps); the arbiter's pointers wrap at the last entry and the bank's credit counter follows the depth. Since Z5 the credit returns in the grant's cycle, the loop is five cycles and ``ARB_DEPTH`` is 5 (four leave a gap after every fourth completion).
      - ``rcc_rate_tb`` ``+test=bank_run`` and ``+test=bank_run16`` (fail on 945fe8d, pass now; a control fails with a depth of 2); ``make throughput`` (1.0000 at depths 12 to 24)
    * - Y2
      - One plane's records for one bank were taken one in four cycles (sixteen records of queue 42 posted 77 cycles after the first sample, against 42), and each wait was a stall that stopped the lost-completion timeout at light load.
      - serious
-     - Not mended. A flop-to-flop credit loop returns a credit in two cycles at best, so a plane at its full rate needs a second register at the bank. Two entries per plane (route-t47) and one spare per bank (route-t49) passed every bench but overflowed the global router beside the ring RAM pin edges; a two-cycle loop with one register (route-t50) signed off but took the top to 54.1% placed utilization against 52%. The bank input stays as it was, and the miss is listed (plane-bank-rate).
-     - ``make rate`` (``plane_run`` 73 cycles against 42, ``plane_mixed`` 99 against 52, ``lost_light`` and ``lost_stream`` not declared; fails); the port defect runs record
+     - Each bank's input register for each plane stands at the crossbar, which picks one of a bank's four registers a cycle and sends it on the bank's own bus, so no credit loop crosses the die for the ring write. Updates go into four update skids a bank, credited from the crossbar. Three earlier mends with a credit loop did not fit the die (the port defect runs record).
+     - ``rcc_rate_tb`` ``+test=plane_run`` (33 cycles against 42), ``plane_mixed``, ``lost_light`` and ``lost_stream`` (fail on 4073c4d, pass now), in the sign-off's extra bench and ``make rate``
    * - Y3
      - The lost-completion count was kept when the head advanced, so a message briefly late at HOL_LIMIT visits in a row was posted as lost (HOL_LIMIT 3, a message 140 cycles late posted as lost, every third tick).
      - serious
@@ -436,3 +437,33 @@ is given as it was found, in an earlier run.
      - minor
      - The top has 40 chains of its own (80 scan ports). The ECO sizes the driver of a clock net over its limit up one step a pass, in place, and still stops on a clock gate or a fixed trunk cell.
      - ``make scan-shift`` (80 chains, 408 flops at most); route-t48 (BUFx4 to BUFx24, ECO clean)
+   * - Z1
+     - Four planes streaming into the 32 queues of one bank at the requirement's per-plane rate (each plane 0.289 records a cycle, the queues in turn) posted 0.907 completions a cycle, since each plane's records for one bank were taken one in four cycles.
+     - serious
+     - Mended with Y2 at the crossbar; with that alone the bank posted 0.946, because the job buffer's room rule stopped every pass while one job waited behind the engine's own. The job buffer holds eight (seven give 0.9935 at one seed).
+     - ``rcc_rate_tb`` ``+test=bank_rate`` at seeds 1 to 4 (0.906 to 0.909 on 4073c4d, 1.0000 now), in ``make rate`` and the sign-off's extra bench
+   * - Z2
+     - With one input register per bank at the crossbar (a hold register behind the bank's bus), one record from each of four planes into one bank in one cycle left two planes waiting, a stall, and the locked bench's lost test missed its timeout by a tick (queue 60, 578 cycles after a later arrival).
+     - serious
+     - One input register per plane in each bank, as the plan had, now at the crossbar: such a burst fills the four registers and no plane waits.
+     - the locked bench ``+test=lost`` (fails with the hold register, passes now)
+   * - Z3
+     - With eight job entries, the update bench's rooms test no longer filled the job buffer at a visit, and the mutant that counts one pass in flight too few survived.
+     - minor
+     - Two more rounds hold the output low while four hot queues fill the job buffer up to the walker's entry, and require a forced post to be done by the end of its visit window.
+     - ``rcc_update_tb`` ``+test=rooms`` at seeds 7 and 12; ``make mutant-update`` (8 of 8)
+   * - Z4
+     - The input registers, the update skids and the deeper job buffer added 610 um2 of synthesized cells and put the top at 54.1% placed and about 58.3% routed (route-t51), against 54% and 57%.
+     - serious
+     - The data registers read only under a valid bit have no reset (320 um2 back), the post credit returns in the grant's cycle so the arbiter holds five entries a bank, and hold repair keeps 5 ps of margin instead of 10, since the sign-off's hold slack had matched the flow's within a picosecond.
+     - ``make floorplan-check`` (53.4% placed), ``make targets-rcc_top`` (routed utilization and hold-buffer share), route-t52 and the make signoff run records
+   * - Z5
+     - A credit returned from the arbiter's registered pulse made the post credit loop six cycles, and with Z4 it cost a sixth arbiter entry per bank.
+     - minor
+     - The credit is the grant itself, registered by the bank's counter; ``ARB_DEPTH`` is 5.
+     - ``rcc_rate_tb`` ``+test=bank_run16`` (16 completions on 16 cycles; a depth of 4 leaves gaps of 2)
+   * - Z6
+     - The locked bench's reset_plane, beyond its listed seeds 8 and 12, runs past its drain limit at seeds 6 and 10 (1 and 14 on 4073c4d): a plane reset that loses the last record of 24 queues leaves 24 forced posts, which the bench makes one after another, each waiting for its queue's next visit.
+     - minor
+     - None in the design. A forced post acts at the queue's next visit by the interface rule; the bench's drain limit is fixed. Listed as a weakness.
+     - the locked bench ``+test=reset_plane`` at seeds 8 and 12 (pass); seeds 1 to 18 run by hand

@@ -556,9 +556,14 @@ posts a record twice or posts stale FIFO contents.
 Throughput and latency
 ----------------------
 
-With every plane sending one record every three of its cycles to queues spread over
-the banks, and ``cpl_ready`` held high, the block posts at least 0.995 completions a
-cycle in steady state, at any ``FIFO_DEPTH`` from 12 to 24.
+With every plane sending one record every three of its cycles, and ``cpl_ready`` held
+high, the block posts at least 0.995 completions a cycle in steady state, at any
+``FIFO_DEPTH`` from 12 to 24, whether the queues are spread over the banks or all in one
+bank. A plane's records for one bank are taken at the plane's full rate, one every plane
+cycle. A record waits at the top only while the bank's input register for its plane still
+holds an earlier record: when the records of several planes for one bank come faster
+than the bank's one a cycle, or while the bank's update skids or the completion port are
+full.
 
 While ``evt_ready`` is held low, a bank passes up to two events to the event arbiter
 behind the one on the event port and goes on. Once it holds a further event that it

@@ -34,11 +34,11 @@ Units and pipeline
      - ``rcc_merge_window``
      - partition
      - ``core_clk``
-   * - Boundary skids and 4x4 crossbar
+   * - Boundary skids, the banks' input registers and the 4x4 crossbar
      - ``rcc_xbar``
      - top
      - ``core_clk``
-   * - Bank: input registers, tail check, update loop, post engine, moderation
+   * - Bank: ring write stage, tail check, update skids, update loop, post engine, moderation
      - ``rcc_bank``
      - top
      - ``core_clk``
@@ -77,20 +77,22 @@ Uncontended latency, from a record at the plane FIFO's read port:
    * - 1
      - boundary skid at the top
    * - 1
-     - bank input register
+     - the bank's input register for the plane, at the crossbar
+   * - 1
+     - the bank's write stage: queue, sequence, tail and codeword registered
    * - 7
-     - ring write picked and stored, queue select and state RAM read, state read data
-       registered, update loop and post job, ring read, ring read data registered,
-       SEC-DED correction into the bank's output register
+     - ring write stored and update into its skid, queue select and state RAM read, state
+       read data registered, update loop and post job, ring read, ring read data
+       registered, SEC-DED correction into the bank's output register
    * - 1
      - arbiter buffer
    * - 1
      - output skid at the east pins
 
-That is 13 of the 16 cycles allowed. ``make latency`` measures it for one queue of
-every bank through every plane. The state read register took one of the four spare
-cycles of release 1.1, and three stay as the retiming reserve for the ring read path,
-the state loop and the partition buses.
+That is 14 of the 16 cycles allowed. ``make latency`` measures it for one queue of
+every bank through every plane. The state read register and the input registers at the
+crossbar took two of the four spare cycles of release 1.1, and two stay as the retiming
+reserve for the ring read path and the state loop.
 
 Partition boundary
 ------------------
@@ -172,24 +174,33 @@ Crossbar and bank input
 -----------------------
 
 The crossbar steers each plane's skid head to bank ``queue[1:0]``. Each bank has one
-input register per plane, registered at both ends of the vertical bus. The crossbar
-holds one credit for each plane and bank pair, spends it on a transfer, and gets it
-back from the bank's ``in_free`` pulse when that input register has emptied. A plane
-whose skid head waits for a credit stalls its stream, and that stall counts for the
-lost-completion stall rule. The bank inputs are driven from the skid head through the
-steering mux with no register between, and the credit flop captures ``in_free``
-directly. ``stall`` is the registered OR of every plane whose head waits for a credit
-and of ``cpl_valid`` with ``cpl_ready`` low.
+input register per plane, and these 16 registers stand at the crossbar, beside the
+skids, so that the crossbar sees every register's state in its own cycle and no credit
+loop crosses the die. A skid head is taken into the register for its bank while that
+register is empty or leaves in the same cycle, so a plane streaming into one bank is
+taken every cycle. Every item passes through its register.
 
-The credit comes back four cycles after the transfer, so one plane's records for one
-bank are taken one in four cycles, and two close records of one plane for one bank
-stall its stream. Three mends were built and pass every bench, but none fits this
-die: two entries per plane (route-t47) and one spare per bank (route-t49) overflow the
-global router beside the ring RAM pin edges, and a two-cycle loop with one register
-(route-t50) lays out but puts the top at 54.1% placed and 58.7% routed utilization
-against 52%. A flop-to-flop loop cannot return a credit in under two cycles, so a plane
-at its full rate needs a second register at the bank, for which the floorplan has no
-room. This stays a listed miss (plane-bank-rate).
+Each cycle the crossbar sends each bank at most one item on the bank's own bus
+(``in_valid``, ``in_plane`` and the item). Registers whose item has already waited a
+cycle go first, and round robin over the planes decides among equals, so a plane that
+lost once does not lose again to a newly loaded register. The bank writes every item it
+receives in the next cycle, stored or dropped, so the ring write needs no credit. An
+item that carries an update also needs one of the bank's four update skids. The crossbar holds four skid credits for each bank, spends one when it
+sends such an item, and gets them back from the bank's ``in_free`` mask, registered in
+the cycle that the queue select takes the skids. A credit is away for four cycles at
+least (send, write stage, select, credit pulse), so four skids let one plane's updates
+into one bank, one a cycle, pass without a wait.
+
+A head waits in its skid only while the register for its bank holds an item that its
+bank did not take in that cycle: when several planes meet at one bank, which takes one
+item a cycle, or when the bank's update skids are all in use. ``stall`` is the
+registered OR of every plane whose head waits and of ``cpl_valid`` with ``cpl_ready``
+low. A burst of one record from each plane into one bank fills the four registers and
+stalls no plane.
+
+The skid entries, the input registers, the update skids and the job, event and arbiter
+buffer entries have no reset. Each is read only under a valid bit or a count that
+resets, and is written before it is read.
 
 Bank
 ----
@@ -202,21 +213,22 @@ Each of the four banks owns 32 queues. Bank ports, all in ``core_clk``:
    * - Port
      - Dir
      - Meaning
-   * - ``in_valid[p]``, ``in_queue[p]``, ``in_seq[p]``, ``in_code[p]``,
-       ``in_upd_valid[p]``, ``in_upd_base[p]``, ``in_upd_bitmap[p]``
+   * - ``in_valid``, ``in_plane``, ``in_queue``, ``in_seq``, ``in_code``,
+       ``in_upd_valid``, ``in_upd_base``, ``in_upd_bitmap``
      - in
-     - One item from plane p into the bank's input register p, which the crossbar's
-       credit guarantees is free. ``in_queue`` is the local queue, queue[6:2].
-   * - ``in_free[p]``
+     - One item from the crossbar, from the input register of plane ``in_plane``. An
+       item with an update comes only with a skid credit. ``in_queue`` is the local
+       queue, queue[6:2].
+   * - ``in_free[s]``
      - out
-     - Registered pulse: input register p has emptied.
+     - Registered pulse: the queue select took update skid s.
    * - ``cpl_valid``, ``cpl_queue``, ``cpl_seq``, ``cpl_summary``, ``cpl_error``
      - out
      - Registered. One completion to the post arbiter in this cycle.
    * - ``cpl_credit``
      - in
-     - Registered pulse from the arbiter: one entry of its buffer for this bank is
-       free. The bank starts with ``ARB_DEPTH`` credits.
+     - Pulse from the arbiter in the cycle of its grant: one entry of its buffer for
+       this bank is free. The bank starts with ``ARB_DEPTH`` credits.
    * - ``evt_valid``, ``evt_queue``, ``evt_cause``, ``evt_ticket``
      - out
      - Registered. One event to the event arbiter in this cycle.
@@ -247,12 +259,12 @@ A queue's state word is ``{timer[6:0], count[6:0], bitmap[15:0], head[15:0]}``, 
 bits, in the 32x46 state RAM at the local queue's address. The bitmap is indexed by
 slot, slot = sequence mod 16, and covers sequences head to head+15. Each queue also has
 in flops a 16-bit tail, the oldest sequence that the post engine has not yet read, and
-a 4-bit lost-completion count. Each plane input has a 16-bit acceptance mask of the
-ring writes of its open group that were stored.
+a 4-bit lost-completion count. For each plane the bank keeps a 16-bit acceptance mask of
+the ring writes of the plane's open group that were stored.
 
 - Ring write. A bank posts at most one completion a cycle, so it also stores at most
-  one ring write a cycle. The write is picked a cycle ahead, round robin over the input
-  registers that hold one, and its queue, sequence, tail and codeword are registered.
+  one ring write a cycle. The crossbar picks the write, and the bank registers its
+  queue, sequence, plane and tail in the write stage as it arrives.
   The codeword is registered twice, once beside each column of two ring RAMs, so the
   write data pins see one XOR behind registers and no select logic. The ring
   RAM is picked by slot[1:0] and addressed by ``{local queue, slot[3:2]}``. A write is
@@ -265,10 +277,11 @@ ring writes of its open group that were stored.
   base to base+15, and the update rides on the group's last item. The merge window
   guarantees this. The first write after an update opens a new mask, and a stored
   write sets its slot's bit.
-- Queue select. Each cycle the bank picks one queue, round robin over the input
-  registers whose update is pending and whose ring write is done, and takes the
-  updates of every such register of that queue. An update whose ring write is still
-  waiting is left for a later pass. The state RAM read is issued, and in the next
+- Update skids. An update enters a free skid at the end of its ring write's cycle, with
+  its arrival bitmap turned to slots and ANDed with the acceptance mask that includes
+  that write. The skids are not tied to planes.
+- Queue select. Each cycle the bank picks one queue, round robin over the four update
+  skids, and takes every skid of that queue. The state RAM read is issued, and in the next
   cycle its word is registered in the state read register beside the macro. The read
   cannot start earlier, because no earlier stage knows the queue: the round robin and
   the rooms decide it in the select cycle, and a walker visit is taken only in a cycle
@@ -282,26 +295,29 @@ ring writes of its open group that were stored.
   (three ahead, whose write met this pass's read at the macro), or the read register.
   The same queue is therefore taken in consecutive cycles, two or three cycles apart,
   and with walker visits among its passes.
-- Update loop, one cycle. Each plane's bitmap is ANDed with its
-  acceptance mask and with the head window (sequence minus the bypassed head below 16).
+- Update loop, one cycle. Each taken skid's slots are ANDed with the head window
+  (sequence minus the bypassed head below 16).
   The kept bits are ORed in, the first clear slot from the head is found, the run of
   set slots is cleared, the head advances past it, and a nonempty run becomes a post
   job. A write-back stage then updates the count and timer, raises events and writes
   the RAM.
 - Counts. An arrival whose ring write was not stored counts as refused. In each pass,
   the stored arrivals less the bits newly set count as duplicates, whether a bit was
-  set already, set by two planes, or its sequence had already been made ready. A ring
+  set already, set by two skids, or its sequence had already been made ready. A ring
   write that meets the read of its slot also counts as a duplicate when it is dropped,
   and its arrival bit then counts as refused. A ring write refused at the window check
   counts as a ring drop, and its arrival bit as refused.
-- Post job ``{queue, first sequence, count, lost}``. A job FIFO of four feeds the post
+- Post job ``{queue, first sequence, count, lost}``. A job FIFO of eight feeds the post
   engine, which holds the job it reads in its own register. An update is selected only
   while the job and event FIFOs, counting everything in flight, keep one entry free.
   A visit, in any cycle, is taken only while one entry of each is left for it. Since
   an update leaves that entry, the visit in the last cycle of its window always finds
   it, unless the FIFOs are full because their outputs are held. Two passes can be in
-  flight ahead of a job and three ahead of an event, so the job FIFO holds four and the
-  event FIFO eight.
+  flight ahead of a job and three ahead of an event, so the job FIFO needs four entries
+  and the event FIFO five, and the event FIFO holds eight. With four entries the job
+  FIFO stops passes whenever one job waits behind the engine's own, and four planes
+  streaming into one bank post 0.946 completions a cycle; seven give 0.9935 at one seed
+  of ``make rate`` and eight give 1.0000.
   The bank assigns tickets at job creation.
 - Post engine. One ring read a cycle, with the sequence counted up from the job's
   first. Each read moves the tail past it. A lost completion is read too, and posted
@@ -357,13 +373,19 @@ Bank pipeline model
 
 ``make model`` checks the bank pipeline cycle by cycle in Murphi
 (model/rcc_bank_pipeline.m), with two planes, two queues, two slots and eight
-sequences: select, read, loop and write-back, the three-word bypass nearest first, the
-read register, the job room rule and walker visits among the passes. A read that meets
-a write of its address on one edge gives a poisoned word, which must never reach the
-loop, and every loop word is compared with the state that the passes before it left.
-The proof reaches every combination of passes of one queue at distances 1, 2 and 3, and
-a visit's word bypassed at each distance.
+sequences: the input registers at the crossbar with their send select and skid credits,
+the write stage with the acceptance masks, the update skids, then select, read, loop and
+write-back, the three-word bypass nearest first, the read register, the job room rule
+and walker visits among the passes. A read that meets a write of its address on one
+edge gives a poisoned word, which must never reach the loop, and every loop word is
+compared with the state that the passes before it left. An item into an occupied input
+register and an update into a full skid are errors, and every skid credit is accounted
+for at every step. The proof reaches every combination of passes of one queue at
+distances 1, 2 and 3, and a visit's word bypassed at each distance.
 
+- The model has three update skids against four, a job buffer of four against eight and
+  one arbiter entry against five. Two skids make three back-to-back passes of one queue
+  unreachable, since a skid is away from the crossbar for four cycles.
 - A visit may take any cycle in place of an update, which stands for the last cycle of
   its window, but never while a visit of the same queue is in flight, since the walker
   visits a queue once a tick.
@@ -371,29 +393,34 @@ a visit's word bypassed at each distance.
   loop, standing for the count and timer of the write-back, so every visit writes a new
   word.
 - Left out: the event FIFO and its room rule, the ticket hold, the counts, the stall
-  rule (in the message model) and the initialization writes, which end at least four
-  cycles before the first selection.
-- The run that checks deadlock gives the second queue visits only, and a second run,
-  with one message on that queue, checks safety only, to keep each run under five
-  minutes.
+  rule (in the message model), the initialization writes, which end at least four cycles
+  before the first selection, the arbiter's credit timing, and the data registers
+  without reset, since Murphi has no unknown value beyond the state RAM's.
+- The run that checks deadlock gives the second queue visits only. A second run, with
+  one message on that queue and no record lost before the bank, checks safety only, to
+  keep each run under five minutes.
 - Each rule turned off fails: a bypass of two words (a visit three cycles ahead of an
   update of its queue reaches the loop as X), of one word (a visit two cycles ahead
-  leaves a stale timer), the bypass farthest first (record 6 posted twice), and the
-  acceptance mask and the drop on read as before.
+  leaves a stale timer), the bypass farthest first (record 6 posted twice), a skid credit
+  not spent, and the acceptance mask and the drop on read as before. At these sizes the
+  acceptance mask is caught through the head window, since the model never sends a
+  record past its window.
 - With the longer pipeline, a forced post selected one or two cycles after the update
   that carries the head record finds the head already moved, and posts the next
   message as lost. That is the rule for a forced post of a queue that has recovered
   meanwhile, now over a window one cycle longer.
 - The job room rule never binds at the model's sizes, so its need rests on the count:
   an update selected at job level plus passes in flight of at most two still finds an
-  entry when its job is pushed two cycles later.
+  entry when its job is pushed two cycles later. The update bench's rooms test holds
+  the output low until the buffer is full up to the walker's entry.
 
 Post and event arbiters
 -----------------------
 
-Each bank has an ``ARB_DEPTH`` = 6 buffer at the arbiter. A credit comes back six
-cycles after the ring read that spent it (read, read register, output register, buffer,
-grant, credit pulse), so six keep one bank posting a completion every cycle. The arbiter takes one
+Each bank has an ``ARB_DEPTH`` = 5 buffer at the arbiter. The arbiter returns a credit
+in the cycle of its grant, and the bank's counter registers it, so a credit comes back
+five cycles after the ring read that spent it (read, read register, output register,
+buffer, grant) and five keep one bank posting a completion every cycle. The arbiter takes one
 completion a cycle, round robin over the banks, into a two-entry output skid at the
 east pins, so that ``cpl_ready`` reaches only that skid. It counts every handshake
 per bank. The event arbiter holds each bank's events in order and offers a bank's
@@ -450,8 +477,8 @@ Clocks and resets
   never changes in the core cycle before a ``cfg_clk`` edge, so its path to the north pins
   has a whole ``cfg_clk`` cycle (a multicycle path of the constraints, asserted in the
   AXI4-Lite bench). Every other AXI4-Lite output comes from the register slices.
-- Every domain has its own two-flop reset synchronizer, and every flop resets
-  synchronously. A partition's FIFO sides enter and leave reset together: each side
+- Every domain has its own two-flop reset synchronizer, and every flop with a reset
+  resets synchronously. The data registers listed under the crossbar have none. A partition's FIFO sides enter and leave reset together: each side
   stops at its own reset or at the other side's reset synchronized into its clock, and
   clears its pointer only once it sees the other side in reset.
 - The minimum reset lengths of the interface note cover the synchronizers (three
@@ -682,8 +709,9 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
   partition, and with the SRAMs over the die less the partitions at the top. It may lie
   2 points under its target and 5 over.
 - The die is a little wider than 1:3. The lane between the partition column and the
-  west RAM column carries the crossbar skids, the bank inputs and every plane's bus to
-  all four banks, and it overflowed global routing at 8.64 um. At 17.28 um it routes.
+  west RAM column carries the crossbar skids, the banks' input registers and every
+  plane's bus to all four banks, and it overflowed global routing at 8.64 um. At
+  17.28 um it routes.
 - The partitions sit in one column along the west edge, all in R0, plane 0 at the
   north, with 8.64 um channels that hold only routing and repeaters and a 4.32 um strip
   at the die edge for the top's port buffers. The column is centred on the height.
@@ -699,7 +727,7 @@ routed layout (measured on runs route-p3 and route-t6), at the planned utilizati
   mirrored so that its pins face east, and the state RAM at the centre next to the
   update loop, whose cells are fenced between the RAM columns. The fences also hold
   their units' scan flops and the buffers that repair and the tree add inside them.
-- The gaps between the bank rows hold the bank input registers and, at mid-height,
+- The gaps between the bank rows hold each bank's write stage and update skids and, at mid-height,
   the post arbiter, the output skid and the ``core_clk`` root beside the east pins.
   The AXI slave and register file sit in a strip at the north end, and the scan ports
   on the south edge.
@@ -720,7 +748,8 @@ Timing plan
 - Paths across the partition boundary are register to register, one cycle each way,
   with the budgets of the previous section.
 - The vertical bus from a partition to the farthest bank is about 260 um. The skid at
-  the top's side of the boundary and the bank input register bound it at both ends.
+  the top's side of the boundary and the input registers beside it start it, and the
+  bank's write stage ends it.
 - The ring read path is SRAM clock to output (343 ps derated), a register, SEC-DED
   correction, a register, the arbiter buffer and the output skid, each in its own
   cycle.
