@@ -463,7 +463,7 @@ is given as it was found, in an earlier run.
      - The credit is the grant itself, registered by the bank's counter; ``ARB_DEPTH`` is 5.
      - ``rcc_rate_tb`` ``+test=bank_run16`` (16 completions on 16 cycles; a depth of 4 leaves gaps of 2)
    * - Z6
-     - The locked bench's reset_plane, beyond its listed seeds 8 and 12, runs past its drain limit at seeds 6 and 10 (1 and 14 on 4073c4d): a plane reset that loses the last record of 24 queues leaves 24 forced posts, which the bench makes one after another, each waiting for its queue's next visit.
-     - minor
-     - None in the design. A forced post acts at the queue's next visit by the interface rule; the bench's drain limit is fixed. Listed as a weakness.
-     - the locked bench ``+test=reset_plane`` at seeds 8 and 12 (pass); seeds 1 to 18 run by hand
+     - The locked bench's reset_plane ran past its drain limit at its listed seed 8 in the sign-off's simulator (first make signoff run of c120525): a plane reset that loses the last record of 24 queues leaves 24 forced posts, which the bench makes one after another, each waiting for its queue's next visit. Over seeds 1 to 24 in that simulator, 4073c4d fails 5 and c120525 fails 4.
+     - serious
+     - A bank's input register whose item has already waited a cycle goes first, so a plane that lost the bank once does not lose again, and fewer of its records stay in the partition, where a plane reset drops them. Seeds 8 and 12 pass; seed 5 still fails in the sign-off's simulator, and seeds 5, 7 and 21 in the project's own. A forced post acts at its queue's next visit by the interface rule and the bench's limit is fixed, so this is listed as a weakness.
+     - the locked bench ``+test=reset_plane`` at seeds 8 and 12 in both simulators (pass); seeds 1 to 24 run by hand
