@@ -184,9 +184,13 @@ module rcc_xbar
         .gated_clk (slot_clk[plane])
       );
 
+      bank_item_t slot_r;
+
       always_ff @(posedge slot_clk[plane]) begin
-        slot_q[plane] <= head_item[plane];
+        slot_r <= head_item[plane];
       end
+
+      assign slot_q[plane] = slot_r;
     end
 
     // RING WRITE SELECT
