@@ -638,3 +638,27 @@ proc repair_held_nets {} {
   set_case_analysis 0 $held
   puts "held nets: [llength [held_tree_nets $ports]] nets below scan_en and test_mode kept as repaired"
 }
+
+# Shift also holds scan_en at every load, from the mean core_clk arrival where its budget starts, and the loads of
+# a bank's update loop take their clock later than that. The functional mode holds scan_en, so hold repair never
+# sees these paths: a level that sets scan_enable_max_delay repairs them after the functional hold repair. The
+# scan data inputs, which shift times too and which scan_en held at 0 keeps out of the functional mode, are left
+# out.
+proc repair_scan_enable_hold {} {
+  if {$::scan_enable_max_delay eq ""} {
+    return
+  }
+  set ports {scan_en test_mode}
+  set held [get_ports $ports]
+  set port [get_ports scan_en]
+  set scan_data [get_pins -hierarchical */SI]
+  unset_dont_touch [get_nets [held_tree_nets $ports]]
+  unset_case_analysis $held
+  set_false_path -hold -to $scan_data
+  set_input_delay -min 0 {*}[at_mean_arrival core_clk] $port
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_input_delay -min -clock core_clk $port
+  unset_path_exceptions -hold -to $scan_data
+  set_dont_touch [get_nets [held_tree_nets $ports]]
+  set_case_analysis 0 $held
+}

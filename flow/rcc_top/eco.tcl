@@ -17,6 +17,7 @@ report_stage_timing 11_eco_before
 begin_routed_repair
 repair_setup_and_slew 6 15
 repair_hold
+repair_scan_enable_hold
 end_routed_repair
 
 # RESULTS
