@@ -1,5 +1,6 @@
 # BANK UPDATE PIPELINE MUTANTS
-# Each patch breaks one rule of the bank's four-stage update pipeline. The update bench runs in
+# Each patch breaks one rule of the bank's four-stage update pipeline, or of the skid credits that feed it
+# from the crossbar. The update bench runs in
 # the simulator on the RTL, where every run must pass, and on a patched copy of the RTL, where at
 # least one run must fail or hang. A patch that no longer applies, or a copy on which a bench
 # does not start, fails the target. For the
@@ -12,7 +13,7 @@ UPDATE_LOCKED  := update_bypass_distance3_removed update_bypass_priority_swapped
                   update_issue_compare_stage update_read_register_skipped
 UPDATE_PATCHES := update_bypass_distance3_removed update_bypass_priority_swapped update_prior_write_from_data \
                   update_issue_compare_stage update_job_room_read_stage update_event_room_read_stage \
-                  walker_stall_one_cycle update_read_register_skipped
+                  walker_stall_one_cycle update_read_register_skipped xbar_update_flag_lost_bank3
 UPDATE_TIMEOUT := 600
 
 # The recipe is shared with the other mutant targets, which set the same six variables under
