@@ -15,15 +15,15 @@ changes for release 2.0 (the registered state read, the SRAM derates and the ske
 schedule), W1 to W4 from the reading of the release 2.0 candidate f7798df against
 its run records, X1 to X5 from the reading of the release 2.0 landing against its
 records, Y1 to Y6 from cases run at the pins of ``rcc_top`` on the RTL of 945fe8d and
-the layouts that followed, and Z1 to Z6 from the review of the crossbar and bank input
-change that mends Y2.
+the layouts that followed, Z1 to Z6 from the review of the crossbar and bank input
+change that mends Y2, and Z7 from the acceptance of the top's timing model.
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
 checks and the groups of the sign-off. Results quoted for a fix or its coverage are
 from the make signoff run of dd9ba68 unless the row names another run; rows M1 to M6
 quote the make signoff run of 931f2d0 (release 1.1), and rows N1 to N10 the make signoff
 run of 11e48ab (and f7798df where a row says so) (release 2.0), and rows W1 to W4, X1
-to X5, Y1 to Y6 and Z1 to Z6 the runs that they name. A failing case
+to X5, Y1 to Y6 and Z1 to Z7 the runs that they name. A failing case
 is given as it was found, in an earlier run.
 
 .. list-table::
@@ -467,3 +467,8 @@ is given as it was found, in an earlier run.
      - serious
      - A bank's input register whose item has already waited a cycle goes first, so a plane that lost the bank once does not lose again, and fewer of its records stay in the partition, where a plane reset drops them. Seeds 8 and 12 pass; seed 5 still fails in the sign-off's simulator, and seeds 5, 7 and 21 in the project's own. A forced post acts at its queue's next visit by the interface rule and the bench's limit is fixed, so this is listed as a weakness.
      - the locked bench ``+test=reset_plane`` at seeds 8 and 12 in both simulators (pass); seeds 1 to 24 run by hand
+   * - Z7
+     - The top's timing model failed acceptance at SS and FF: ``cfg_clk_out`` read 912.6 ps in the model against 356.9 ps in the netlist, because the acceptance counted the model's port from time 0 and the netlist's from its fall less the waveform offset; and the AXI4-Lite readies, valids and response codes read up to 153.7 ps later in the model's early arc, because on an output that both ``core_clk`` (through ``cfg_rst_n_q``) and ``cfg_clk`` launch, the model writer keeps only the clock input's arcs.
+     - minor
+     - Acceptance reads a forwarded port on both sides from each edge's own waveform time, and the abstract step merges a second model's ``cfg_clk`` launches into the first. The hold at ``s_axi_rready``, which reaches 35 slice registers through four cells in route-t54, still reads 15.3 ps high in the model (accept-model-axi).
+     - ``make accept`` on the package of route-t54 (the outputs within 0.7 ps; 19 of 23 checks pass); two broken packages with the forwarded arcs moved fail

@@ -12,8 +12,9 @@ same build: the package and its acceptance, the model margins, the plane port wi
 and the bump-fed IR drop. The port budgets are set by the constraints. The few figures
 that still come from an earlier run name that run where they stand.
 
-Main at ``4073c4d`` differs from that package in these points, from its ``make signoff``
-run (the port defect runs record), and the sections below state them where they apply:
+Main, with the design and flow of ``489f197``, differs from that package in these points,
+from its ``make signoff`` run (the bank input runs record), and the sections below state
+them where they apply:
 
 - ``scan_in`` and ``scan_out`` are 80 bits: chains 41 to 79 shift on ``core_clk``.
 - The AXI4-Lite readies, valids and response codes are low from 12 cycles after the fall
@@ -21,11 +22,16 @@ run (the port defect runs record), and the sections below state them where they 
   gated by ``cfg_rst_n_q``, a ``core_clk`` register that changes only on the core edges
   on which ``cfg_clk`` rises, and the functional constraints give that register's path
   to the pins a whole ``cfg_clk`` cycle (a multicycle path with its reason).
+- One plane's records for one bank are taken at the plane's full rate, and the latency
+  from a partition's FIFO read port to the east pins is 14 cycles (13 before).
 - The timing views carry the forwarded ``cfg_clk_out`` arcs measured from each edge's
-  own waveform time. ``make accept`` passes 19 of 23 checks: shift timing at SS and FF
-  and the top's model at SS and FF fail (signoff/pending).
-- The sign-off passes at both levels with setup +29.7 ps at SS and hold +10.1 ps at FF
-  at the top, and 49.76 mW.
+  own waveform time, and the AXI4-Lite outputs' ``cfg_clk`` launches. ``make accept``
+  passes 19 of 23 checks: shift timing at SS and FF, and the top's model at SS and FF on
+  the hold of ``s_axi_rready`` (230.2 ps in the model against 214.9 ps in the netlist at
+  SS, which errs on the safe side), fail (signoff/pending).
+- The sign-off passes at both levels with setup +56.5 ps at SS and hold +8.4 ps at FF at
+  the top, and 50.08 mW. The top's routed utilization (57.3%) and 23 of its 672
+  scheduled clock sinks (up to +44.4 ps at SS) miss the project's own targets.
 
 Outline and orientation
 -----------------------
@@ -600,10 +606,10 @@ scanned.
    * - 41 to 79
      - ``core_clk``
      - the rest of the top
-     - 408 (chain 79: 381)
+     - 429 to 430
 
-The chain lengths are those of the make signoff run of ``4073c4d`` (568 shift cycles). The 80 chains hold
-30,832 flops, the longest 408 against the limit of 500. The scan trace of
+The chain lengths are those of the make signoff run of ``489f197`` (590 shift cycles). The 80 chains hold
+31,716 flops, the longest 430 against the limit of 500. The scan trace of
 ``make scan-shift`` reads the polarity of each chain from the routed netlists.
 ``make scan-shift`` shifts a pattern through all 80 chains of the routed netlists.
 

@@ -605,9 +605,46 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - 6,120 edges
      - 0
      - 13,398.9
+   * - route-t51, input registers at the crossbar (3b6d61a before its credit change)
+     - rcc_top
+     - ECO (stopped on one clock net over its slew limit)
+     - +4.9
+     - 0
+     - +10.1
+     - 4,413 edges
+     - 0
+     - 13,072.7 (before the ECO)
+   * - route-t52, five arbiter entries, 5 ps hold margin (c120525)
+     - rcc_top
+     - GDS; targets (pass)
+     - +23.9
+     - 0
+     - +9.8
+     - 1,987 edges
+     - 0
+     - 12,688.1
+   * - route-t53, the make signoff run of 20eebae (oldest-first send)
+     - rcc_top
+     - GDS; whole sign-off (fail: rtl, shift hold); targets fail
+     - +24.7 (sign-off)
+     - 0
+     - -1.2 (shift, FF)
+     - 4,142 edges
+     - 0
+     - 12,889.9
+   * - route-t54, the make signoff run of 489f197
+     - rcc_top
+     - GDS; whole sign-off (pass); targets and flat timing fail
+     - +84.4 (sign-off)
+     - 0
+     - +8.4
+     - 3,052 edges
+     - 0
+     - 12,979.7
 
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them. first_pass.rst covers the route runs, closure.rst the runs
 from route-t10 to route-t15, offsets.rst those from route-t16 to route-t20,
 release_2_0.rst those from route-t21 to route-t40, release_2_1.rst those from
-route-t41 to route-t46, and port_defects.rst those from route-t47 on.
+route-t41 to route-t46, port_defects.rst those from route-t47 to route-t50, and
+bank_input.rst those from route-t51 on.

@@ -16,24 +16,34 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-**Main after release 2.0** (commit `4073c4d`) mends four defects seen at the pins: one
-bank's runs are posted back to back (six arbiter credits a bank), the lost-completion
-count starts again whenever a head advances, the AXI4-Lite pins are closed from the
-first cycles of every core reset, the first after power-up included (the configuration
-reset is a `core_clk` register), and the top's timing views take each forwarded edge from
-`cfg_clk_out`'s own waveform. The top has 80 scan chains. One plane's records for one
-bank are still taken one in four cycles (plane-bank-rate in signoff/pending): three
-mends passed every bench but did not fit the die (the port defect runs record).
+**Main** (the design and flow of commit `489f197`; the commits after it change tests and
+documents) takes one plane's records for one bank at the plane's full rate, and four
+planes streaming into one bank post 1.0000 completions a cycle. Each bank's input
+register for each plane stands at the crossbar, which sends each bank one item a cycle,
+oldest first, so no credit loop crosses the die; each bank keeps four update skids,
+credited from the crossbar, and a job buffer of eight. The post arbiter returns a credit
+in the cycle of its grant and holds five entries a bank. The latency from the FIFO read
+port to the east pins is 14 cycles. The top's timing model carries the AXI4-Lite
+outputs' `cfg_clk` launches, and acceptance reads `cfg_clk_out` from the same origin on
+both sides. The bank input runs record says what was laid out and why.
 
-The `make signoff` run of `4073c4d` gives **SIGNOFF PASS** at both levels (26 and 28
-checks), setup +29.7 ps at SS and hold +10.1 ps at FF at the top, and passes every target
-of both levels, among them the 672 scheduled sinks within 16.6 ps of plan at SS and 15.2
-ps at FF, skew 47.7 ps and every clock-tree pin within 59.7 ps at SS. It fails two of the
-project's own checks: flat timing in shift (hold -172.2 ps at SS, shift-cfg-gate) and
-`make rate` (plane-bank-rate). Its package passes 19 of 23 acceptance checks: shift
-timing at SS and FF (shift-cfg-gate) and the top's model at SS and FF (accept-model-axi)
-fail. So `4073c4d` is not signed off. The figures below are from that run (the layout of
-route-t48, whose flow inputs are the same), and so are the pictures and doc/skew_schedule.tsv.
+The `make signoff` run of `489f197` (route-t54), from a clean checkout with an empty
+build folder and HOME, gives **SIGNOFF PASS** at both levels (26 and 28 checks), setup
++56.5 ps at SS (+84.4 ps between registers) and hold +8.4 ps at FF at the top. Scan
+shift (80 chains), the four-state reset, latency, `make rate`, `make axi-start` and the
+SRAM views pass. It fails three of the project's own checks:
+
+- the top's routed utilization, 57.3% against the 57% allowed (top-utilization);
+- 23 of the 672 scheduled sinks more than 20 ps from plan, bank 1's SRAM pins up to
+  +44.4 ps at SS (top-offsets);
+- flat timing in shift, hold -168.6 ps at SS (shift-cfg-gate).
+
+Both layout misses come from the clock tree, which put bank 1's fenced sinks 23 ps behind
+the other banks'. Route-t52, with nearly the same RTL, met both (56.4%, 14.9 ps). The run's
+package passes 19 of 23 acceptance checks: shift timing at SS and FF (shift-cfg-gate) and
+the top's model at SS and FF, on one input's hold (accept-model-axi), fail. So `489f197` is
+not signed off. The figures below, the pictures and doc/skew_schedule.tsv are from that
+run.
 
 **Release 2.0** (commit `91b7dfd`) passes the sign-off at both levels but is not signed
 off: by the specification's rule a design is signed off only when its whole `make
@@ -76,37 +86,37 @@ with their run records record them.
 
 ## Targets and results
 
-Figures from the `make signoff` run of `4073c4d` (layout of route-t48), except the bumps'
-IR drop, which is from the run of `91b7dfd` and was not run again.
+Figures from the `make signoff` run of `489f197` (route-t54), except the bumps' IR drop,
+which is from the run of `91b7dfd` and was not run again.
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
-| Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 53,409 synthesized, own | sign-off `size` |
-| Setup, both modes, SS, TT and FF | met | +76.4 ps | +29.7 ps | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | met | +4.0 ps | +10.1 ps | sign-off `slack` |
-| Flat timing across the levels | met, every endpoint constrained | | func setup +29.7 ps (SS), hold +10.1 ps (FF); **shift hold -172.2 ps (SS), -117.0 ps (FF)**, the `cfg_clk` gate's test pin not timed from `scan_en` | `make flat-timing` |
-| Skew at unscheduled sinks | at most 100 ps | 6.5 ps | 47.7 ps (core_clk, SS) | `make targets-*` |
-| Insertion from the top pin | 600 ps (cfg_clk 420) | 176.7 ps | 370.4 ps core, 344.2 ps cfg_clk | `make targets-*` |
-| core_clk and cfg_clk sinks balanced | within 20 ps | | +2.7 ps (SS), +0.4 ps (FF) | `make targets-rcc_top` |
-| Scheduled offsets, routed against plan | within 20 ps | none scheduled | 672 sinks within 16.6 ps (SS) and 15.2 ps (FF) | `make targets-rcc_top` |
-| Hold-buffer share of cell area | 8% / 10% | 2.09% | 8.81% | `make targets-*` |
-| SLVT share of cells | at most 28% | 0.74% | 3.86% | `make targets-*` |
-| Utilization | 60% / 52% | 58.5% | 56.8% | `make targets-*` |
-| Power, workload | | 1.53 mW | 49.76 mW with the partitions | sign-off `power` |
-| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.18% VDD, 0.20% VSS | 1.36% VDD, 1.40% VSS | sign-off `ir` |
+| Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 55,027 synthesized, own | sign-off `size` |
+| Setup, both modes, SS, TT and FF | met | +76.4 ps | +56.5 ps (port `scan_out[4]`), +84.4 ps between registers | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | met | +4.0 ps | +8.4 ps | sign-off `slack` |
+| Flat timing across the levels | met, every endpoint constrained | | func setup +76.4 ps (SS), hold +8.4 ps (FF); **shift hold -168.6 ps (SS), -123.4 ps (FF)**, the `cfg_clk` gate's test pin not timed from `scan_en` | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 6.5 ps | 99.7 ps (core_clk, SS) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 176.7 ps | 414.7 ps core, 358.3 ps cfg_clk | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | +4.8 ps (SS), +5.3 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | **23 of 672 sinks beyond, up to +44.4 ps (SS); 20 beyond, up to +33.9 ps (FF)**, bank 1's SRAM pins and loop registers | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.09% | 8.56% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.74% | 6.92% | `make targets-*` |
+| Utilization | 60% / 52% | 58.5% | **57.3%** (57% allowed) | `make targets-*` |
+| Power, workload | | 1.52 mW | 50.08 mW with the partitions | sign-off `power` |
+| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.18% VDD, 0.20% VSS | 1.60% VDD, 1.49% VSS | sign-off `ir` |
 | Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.48% VDD, 1.61% VSS (run of `91b7dfd`) | `make ir-bumps` |
-| Clock slew, every clock-tree pin | at most 60 ps | met | 59.7 ps (SS), 53.0 ps (TT), 51.7 ps (FF) | `make targets-*` |
+| Clock slew, every clock-tree pin | at most 60 ps | met | 56.0 ps (SS), 48.3 ps (TT), 45.3 ps (FF) | `make targets-*` |
 | Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
-| Scan chains | at most 500 flops | 10 chains | 80 chains, 408 at most | `make scan-shift` |
-| Control outputs known after reset | yes | from the release | from the release, AXI4-Lite too | `make reset-x` |
-| Posted completions a cycle | at least 0.995 | | 1.000 | bench `+test=workload` |
-| One plane's records for one bank | at the plane's rate | | **missed**: 16 records in 73 cycles against 42; a lost head at light load not declared | `make rate` |
-| Latency, FIFO read port to east pins | at most 16 cycles | | 13 cycles | `make latency` |
-| Coverage, lines and branches | at least 90% | 100%, 100% | 99.7%, 98.3% (own bench) | sign-off `coverage` |
-| Mutants caught (all, control), by the design's own bench | 85%, 70% | 86.7%, 100% | 86.7%, 95.0% | sign-off `mutants` |
+| Scan chains | at most 500 flops | 10 chains | 80 chains, 430 at most | `make scan-shift` |
+| Control outputs known after reset | yes | yes | yes, AXI4-Lite too | `make reset-x` |
+| Posted completions a cycle | at least 0.995 | | 1.000 spread over the banks; 1.0000 with four planes into one bank | bench `+test=workload`, `make rate` |
+| One plane's records for one bank | at the plane's rate | | 16 records posted 33 cycles after the first sample (42 allowed); a lost head at light load declared 440 cycles after its successor | `make rate` |
+| Latency, FIFO read port to east pins | at most 16 cycles | | 14 cycles | `make latency` |
+| Coverage, lines and branches | at least 90% | 100%, 100% | 99.9%, 99.7% (99.7%, 98.3% by the design's own bench) | sign-off `coverage` |
+| Mutants caught (all, control) | 85%, 70% | 96.7%, 100% (86.7%, 100% by the design's own bench) | 93.3%, 100% (83.3%, 100% by the design's own bench) | sign-off `mutants` |
 | Outline | fixed at RTL freeze | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | sign-off `goals` |
-| Hand-off acceptance | every check | | 19 of 23 (shift timing, top model) | `make accept` |
+| Hand-off acceptance | every check | | 19 of 23 (shift timing, top model on `s_axi_rready` hold) | `make accept` |
 
 ## Using the repository
 
