@@ -241,8 +241,11 @@ at SS and FF fails as before (shift-cfg-gate), and the top's model fails on one 
   FAIL model/rcc_top/FF: 1 outside 5 ps or 3%: s_axi_rready hold: netlist 147.4 ps, model 155.2 ps
 
 In this synthesis ``s_axi_rready`` reaches the 35 registers of the read channel's slice
-through four cells, one more than in 4073c4d's, and the model writer's hold figure lies
-above the worst of those paths (accept-model-axi).
+through four cells, one more than in 4073c4d's. Timed in the netlist, its hold check gets
+54.4 ps of clock reconvergence credit at SS for the clock path that ``cfg_clk_out`` and
+the slice registers share; the model, timed from its ``core_clk`` pin, has no such path.
+Why the other AXI4-Lite inputs stay within the tolerance and this one does not was not
+found (accept-model-axi).
 
 Not run on route-t54: ``make ir-bumps``, ``signoff run --release``, ``make targets-bad``,
 ``make mutant-proofs``, ``make mutant-four-state``, ``make model-margins`` and
