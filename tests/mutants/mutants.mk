@@ -1,6 +1,8 @@
 # MUTANT PROOFS
 # A survivor of the sign-off mutant check that no port can show is proved equal to the RTL
-# after reset, and a visible mutation of the same kind must be found different.
+# after reset, and a visible mutation of the same kind must be found different. The survivor was
+# the reset of an arbiter entry's clock gate; since 3b6d61a the entries have no reset, so the first
+# patch no longer applies and the target runs at 4073c4d.
 MUTANT_WORK := $(BUILD)/mutants
 
 .PHONY: mutant-proofs mutant-four-state

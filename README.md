@@ -138,7 +138,7 @@ which is from the run of `91b7dfd` and was not run again.
 | `make plane-window`, `make model-margins` | the plane ports' window of launch and capture times on the flat layout, and the top timing model's AXI4-Lite margins against the netlist |
 | `make ir-bumps` | integration analysis: the top's IR drop fed from the plan's 50 um bump grid, each bump a 25 um pad |
 | `make sram-views`, `make sram-views-bad` | the SRAM power views against the kit's Liberty (every timing arc and other attribute kept, no internal power or leakage left), and the same check failing on four damaged views |
-| `make mutant-proofs`, `make mutant-four-state`, `make mutant-update`, `make mutant-write` | the proof that the post-arbiter survivor is invisible at every port, the four-state partition runs that catch the FIFO read-clear survivor, eight mutants of the bank update pipeline and six of the registered ring write data, each caught by the benches |
+| `make mutant-proofs`, `make mutant-four-state`, `make mutant-update`, `make mutant-write` | the proof that the post-arbiter survivor is invisible at every port, which runs at commit `4073c4d` (since `3b6d61a` the arbiter's entries have no reset, and its patch no longer applies); the four-state partition runs that catch the FIFO read-clear survivor; nine mutants of the bank update pipeline and its skid credits and six of the ring write data, each caught by the benches |
 | `make doc-skew-schedule` | writes doc/skew_schedule.tsv from the last `make targets-rcc_top` |
 | `make handoff RUN_NAME=...`, `make accept`, `make accept-bad` | the hand-off package from a whole sign-off run, its acceptance from the package alone, and acceptance on broken copies |
 | `make model` | the Murphi models of the protocol and the bank pipeline (needs the Debian package rumur) |
