@@ -86,8 +86,8 @@ with their run records record them.
 
 ## Targets and results
 
-Figures from the `make signoff` run of `489f197` (route-t54), except the bumps' IR drop,
-which is from the run of `91b7dfd` and was not run again.
+Figures from the `make signoff` run of `489f197` (route-t54) and from the checks run on its
+build afterwards (`make ir-bumps`).
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
@@ -104,7 +104,7 @@ which is from the run of `91b7dfd` and was not run again.
 | Utilization | 60% / 52% | 58.5% | **57.3%** (57% allowed) | `make targets-*` |
 | Power, workload | | 1.52 mW | 50.08 mW with the partitions | sign-off `power` |
 | Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.18% VDD, 0.20% VSS | 1.60% VDD, 1.49% VSS | sign-off `ir` |
-| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.48% VDD, 1.61% VSS (run of `91b7dfd`) | `make ir-bumps` |
+| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.73% VDD, 1.81% VSS | `make ir-bumps` |
 | Clock slew, every clock-tree pin | at most 60 ps | met | 56.0 ps (SS), 48.3 ps (TT), 45.3 ps (FF) | `make targets-*` |
 | Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
