@@ -248,8 +248,8 @@ Why the other AXI4-Lite inputs stay within the tolerance and this one does not w
 found (accept-model-axi).
 
 Run afterwards on the build of route-t54: ``make ir-bumps`` (1.73% VDD, 1.81% VSS with
-25 um pads on the plan's 50 um bumps, against 2%), ``make plane-window``, ``make model-
-margins``, ``make mutant-four-state`` and ``make targets-bad`` (every expected failure
-seen) pass. ``make mutant-proofs`` stops, because its first patch changes an arbiter
-entry's reset, which 3b6d61a removed; it runs at 4073c4d. Not run: ``signoff run
+25 um pads on the plan's 50 um bumps, against 2%), ``make plane-window``, ``make
+model-margins``, ``make mutant-four-state`` and ``make targets-bad`` (every expected
+failure seen) pass. ``make mutant-proofs`` stops, because its first patch changes an
+arbiter entry's reset, which 3b6d61a removed; it runs at 4073c4d. Not run: ``signoff run
 --release``.
