@@ -11,10 +11,12 @@ extract_wires [file rootname [flow_setting FLOW_OUT]]_before.spef
 report_stage_timing 11_eco_before
 
 # ROUTED REPAIR
-# The last setup, slew and hold misses on the extracted wires are repaired in place; the clock tree is left as
-# built. Setup is repaired to 15 ps to cover the change of the wires when the repairs are routed again (up to
+# The bank trees are centred again on the extracted wires (BANK TREE CENTRE). The last setup, slew and hold
+# misses on the extracted wires are then repaired in place; the clock tree is otherwise left as built. Setup
+# is repaired to 15 ps to cover the change of the wires when the repairs are routed again (up to
 # 8.4 ps, runs record).
 begin_routed_repair
+centre_bank_trees "routed wires"
 repair_setup_and_slew 6 15
 repair_hold
 repair_scan_enable_hold
