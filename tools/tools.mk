@@ -8,6 +8,8 @@ PNR           := laypnr -threads 8 -no_splash -no_init -exit
 PNR_VERSION   := $(shell laypnr -version 2>/dev/null)
 # Settings that have no OpenROAD command, sourced by the layout steps
 PNR_HOOKS     := tools/pnr_hooks.tcl
+# Settings of the sessions that write the timing views
+PNR_VIEW_HOOKS := tools/view_hooks.tcl
 
 # EQUIVALENCE
 EQ_SCRIPT     := tools/eqcheck.sh
