@@ -242,7 +242,8 @@ $(BUILD)/$(1)/abstract.sdc: $(3)
 	grep -v set_driving_cell $$< > $$@
 
 $(BUILD)/$(1)/abstract.sum: FORCE $(BUILD)/$(1)/12_final.odb $(sort $(foreach corner,SS FF TT,$(call view_spef,$(1),$(corner)))) \
-    $(BUILD)/$(1)/abstract.sdc flow/steps/abstract.tcl $$($(2)_FLOW) $(FAST_LIBS) $(TYPICAL_LIBS) $(if $(4),$(4)_FF.lib $(4)_TT.lib)
+    $(BUILD)/$(1)/abstract.sdc flow/steps/abstract.tcl $(PNR_VIEW_HOOKS) $$($(2)_FLOW) $(FAST_LIBS) $(TYPICAL_LIBS) \
+    $(if $(4),$(4)_FF.lib $(4)_TT.lib)
 	$$(call stamp,$$(filter-out FORCE,$$^),$(PNR_VERSION))
 
 $$($(2)_VIEW_LIBS) $$($(2)_VIEW_LEF) &: $(BUILD)/$(1)/abstract.sum
@@ -256,7 +257,7 @@ endef
 
 # $(1) level, $(2) short name, $(3) corner, $(4) its libraries
 abstract = $(call run_stage,$(2),13_abstract_$(3),$($(2)_ENV) FLOW_LIBS="$(4) $(SRAM_LIBS)" FLOW_FAST_LIBS= \
-  FLOW_SDC=$(BUILD)/$(1)/abstract.sdc FLOW_IN=$(BUILD)/$(1)/12_final.odb FLOW_CORNER=$(3) \
+  FLOW_SDC=$(BUILD)/$(1)/abstract.sdc FLOW_IN=$(BUILD)/$(1)/12_final.odb FLOW_CORNER=$(3) FLOW_VIEW_HOOKS=$(PNR_VIEW_HOOKS) \
   FLOW_SPEF=$(call view_spef,$(1),$(3)) FLOW_OUT=$($(2)_VIEW_DIR)/$(1)_$(3).lib \
   FLOW_LEF=$(if $(filter SS,$(3)),$($(2)_VIEW_LEF)) $(PNR) flow/steps/abstract.tcl)
 

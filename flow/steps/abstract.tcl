@@ -6,6 +6,11 @@ source flow/$flow_level/setup.tcl
 load_clocked_stage
 read_spef [flow_setting FLOW_SPEF]
 
+# The views stand in for the netlist in timers that take each input of a gate on its own, also where two
+# inputs carry one signal. The view settings have the session time the design that way, because the model
+# would otherwise ask more hold than the netlist behind a gate with tied inputs.
+source [flow_setting FLOW_VIEW_HOOKS]
+
 if {[info exists ::env(FLOW_LEF)] && $::env(FLOW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_LEF)
 }
