@@ -25,10 +25,13 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_max_transition -clock_path 60 [all_clocks]
 
 # MODE
-# Scan shift: test mode holds the configuration clock gate open and every chain shifts. Scan enable is not held.
-# It is a timed input, so its tree is timed to every scan flop and clock gate, and the functional paths are timed
-# at the shift period as well, as a capture at shift speed takes them.
-set_case_analysis 1 [get_ports test_mode]
+# Scan shift: test mode holds the configuration clock gate open and every chain shifts. No pin is held by case
+# analysis. Scan enable is a timed input, so its tree is timed to every scan flop and clock gate, and the
+# functional paths are timed at the shift period as well, as a capture at shift speed takes them. test_mode
+# reaches only the configuration clock gate's test pin. Held at 1 there, it would leave the gate no rising edge
+# in a timer that takes the kit's gate by its conditional arcs, which describe only the falling one (OpenSTA),
+# and the cfg_clk registers would lose the clock latency before the gate. The gate is open in shift by the
+# definition of cfg_clk above, and test_mode is timed into its test pin as an input of the core clock.
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -78,9 +81,9 @@ foreach plane {0 1 2 3} {
 set core_outside [at_mean_arrival core_clk]
 set scan_in [lmap chain $chains(core_clk) { string cat "scan_in\[" $chain "\]" }]
 set scan_out [lmap chain $chains(core_clk) { string cat "scan_out\[" $chain "\]" }]
-# Scan enable takes the core clock's budget. The plane-clock flops and gates in the partitions and the cfg_clk
-# ones take it at their next edge, since shift runs every clock in phase.
-set core_inputs [get_ports "cpl_ready evt_ready scan_en $scan_in"]
+# Scan enable and test mode take the core clock's budget. The plane-clock flops and gates in the partitions
+# and the cfg_clk ones take it at their next edge, since shift runs every clock in phase.
+set core_inputs [get_ports "cpl_ready evt_ready scan_en test_mode $scan_in"]
 set core_outputs [get_ports "cpl_valid cpl_data* evt_valid evt_queue* evt_cause $scan_out"]
 set_input_delay {*}$core_outside -max 2000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
