@@ -642,9 +642,65 @@ capacity, DRC the router's markers. Area is standard-cell area.
      - 0
      - 12,979.7
 
+   * - route-t55a, bank trees of the flow's own, fence settling changed
+     - rcc_top
+     - ECO (stopped: one clock net routed 146 um for 49 um, 60.7 ps)
+     - +17.0
+     - 0
+     - +5.2
+     - not read
+     - 0
+     - not read
+   * - route-t55b, the tree's nets under 45 um
+     - rcc_top
+     - global routing (stopped: overflow 31,520 after setup repair)
+     - -16.3 (first route)
+     - -56
+     - not run
+     - 31,520
+     - not run
+     - not read
+   * - route-t55c, the tree's non-default rule on half its levels
+     - rcc_top
+     - GDS; targets fail (utilization 58.1%)
+     - +11.6
+     - 0
+     - +4.4
+     - not read
+     - 0
+     - 13,226.8
+   * - route-t55d, the placement of route-t54, the chain picked after the tree only
+     - rcc_top
+     - GDS; targets fail (offsets -20.2 ps)
+     - +18.8
+     - 0
+     - +10.2
+     - not read
+     - 0
+     - 12,822.6
+   * - route-t55e, the chain picked again in the ECO (b62ac26)
+     - rcc_top
+     - GDS; targets (pass)
+     - +53.9
+     - 0
+     - +6.4
+     - 200 edges
+     - 0
+     - 12,806.2
+   * - route-t56, the make signoff runs of 3f69d2e and 670e0d5 (the layout of route-t55e)
+     - rcc_top
+     - GDS; whole sign-off (pass); flat timing fails on the cfg_clk gate's test pin
+     - +51.1 (sign-off)
+     - 0
+     - +5.3
+     - 200 edges
+     - 0
+     - 12,806.2
+
 Records: trial_netlist.rst covers both trials and the RTL and constraint changes that
 came between them. first_pass.rst covers the route runs, closure.rst the runs
 from route-t10 to route-t15, offsets.rst those from route-t16 to route-t20,
 release_2_0.rst those from route-t21 to route-t40, release_2_1.rst those from
-route-t41 to route-t46, port_defects.rst those from route-t47 to route-t50, and
-bank_input.rst those from route-t51 on.
+route-t41 to route-t46, port_defects.rst those from route-t47 to route-t50,
+bank_input.rst those from route-t51 to route-t54, and bank_trees.rst those from route-t55
+on.

@@ -18,17 +18,17 @@ rcc_plane,wire_length_um,71015.7
 rcc_top,bench_cycles,9828
 rcc_top,bench_head_latency_cycles,17
 rcc_top,bench_posted_per_cycle,1
-rcc_top,cell_area_um2,12979.7
+rcc_top,cell_area_um2,12806.2
 rcc_top,core_area_um2,46774.5
 rcc_top,die_area_um2,47549.9
 rcc_top,excepted_endpoints,34
-rcc_top,exceptions,13
-rcc_top,hold_slack_ns,0.00844
+rcc_top,exceptions,12
+rcc_top,hold_slack_ns,0.005292
 rcc_top,max_delays_ns,2.39111
 rcc_top,multicycles,3
 rcc_top,period_ns,1.11111
-rcc_top,power_mw,50.0823
-rcc_top,setup_slack_ns,0.056459
+rcc_top,power_mw,49.6462
+rcc_top,setup_slack_ns,0.051107
 rcc_top,synth_cells,55027
-rcc_top,timed_endpoints,89804
-rcc_top,wire_length_um,666191
+rcc_top,timed_endpoints,89805
+rcc_top,wire_length_um,662361
