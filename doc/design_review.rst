@@ -16,14 +16,15 @@ schedule), W1 to W4 from the reading of the release 2.0 candidate f7798df agains
 its run records, X1 to X5 from the reading of the release 2.0 landing against its
 records, Y1 to Y6 from cases run at the pins of ``rcc_top`` on the RTL of 945fe8d and
 the layouts that followed, Z1 to Z6 from the review of the crossbar and bank input
-change that mends Y2, and Z7 from the acceptance of the top's timing model.
+change that mends Y2, Z7 from the acceptance of the top's timing model, and Z8 and Z9
+from the layout and the package of that change (route-t54).
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
 checks and the groups of the sign-off. Results quoted for a fix or its coverage are
 from the make signoff run of dd9ba68 unless the row names another run; rows M1 to M6
 quote the make signoff run of 931f2d0 (release 1.1), and rows N1 to N10 the make signoff
 run of 11e48ab (and f7798df where a row says so) (release 2.0), and rows W1 to W4, X1
-to X5, Y1 to Y6 and Z1 to Z7 the runs that they name. A failing case
+to X5, Y1 to Y6 and Z1 to Z9 the runs that they name. A failing case
 is given as it was found, in an earlier run.
 
 .. list-table::
@@ -396,7 +397,7 @@ is given as it was found, in an earlier run.
      - The ``cfg_clk`` balance rested on a divider register clocked 205 ps early, fitted to two runs and built about 87%, and the plan said the divider launched only ``cfg_clk`` although ``divider_q`` captured ``run_q[7]``.
      - serious
      - ``cfg_clk`` is ``core_clk`` through the clock-gate wrapper, enabled on alternate cycles by ``enable_q`` with the old reset hold, held open by ``test_mode``; the constraints define it with ``-edges {1 2 5}`` on the gate's output, and the tree balances the branch as any gated branch, with no offset. The interface and integration notes give the 25% waveform.
-     - the synthesized top proved equal to the RTL; the locked bench, coverage and mutants (30 of 30); the run of 8cea631: balance -7.1 ps at SS and -3.8 ps at FF, the sign-off's equivalence passes. Open: flat timing and the acceptance fail in shift, since the gate's test pin is held by ``test_mode`` there (shift-cfg-gate).
+     - the synthesized top proved equal to the RTL; the locked bench, coverage and mutants (30 of 30); the run of 8cea631: balance -7.1 ps at SS and -3.8 ps at FF, the sign-off's equivalence passes. Since 670e0d5 the shift constraints time ``test_mode`` into the gate's test pin rather than hold it, and shift timing passes in flat timing and in the acceptance (route-t56). Open: the gate's test pin takes ``test_mode``, not ``scan_en`` as the plan's rule for clock gates says, which flat timing fails (shift-cfg-gate).
    * - X4
      - Clock-pin slew was patched after routing by copies of leaf drivers (84.7 ps at SS behind 22 fF in the run of ab1134b), which changed the tree after the stage on which the schedule is judged, and the constraints set no clock-path limit. Release 2.0 had 77 clock-tree pins over 60 ps at SS (124.9 ps worst), none of them register pins, which the flow did not look at.
      - serious
@@ -470,5 +471,15 @@ is given as it was found, in an earlier run.
    * - Z7
      - The top's timing model failed acceptance at SS and FF: ``cfg_clk_out`` read 912.6 ps in the model against 356.9 ps in the netlist, because the acceptance counted the model's port from time 0 and the netlist's from its fall less the waveform offset; and the AXI4-Lite readies, valids and response codes read up to 153.7 ps later in the model's early arc, because on an output that both ``core_clk`` (through ``cfg_rst_n_q``) and ``cfg_clk`` launch, the model writer keeps only the clock input's arcs.
      - minor
-     - Acceptance reads a forwarded port on both sides from each edge's own waveform time, and the abstract step merges a second model's ``cfg_clk`` launches into the first. The hold at ``s_axi_rready``, which reaches 35 slice registers through four cells in route-t54, still reads 15.3 ps high in the model (accept-model-axi).
+     - Acceptance reads a forwarded port on both sides from each edge's own waveform time, and the abstract step merges a second model's ``cfg_clk`` launches into the first. The hold at ``s_axi_rready`` is mended under Z9.
      - ``make accept`` on the package of route-t54 (the outputs within 0.7 ps; 19 of 23 checks pass); two broken packages with the forwarded arcs moved fail
+   * - Z8
+     - The scheduled sinks of one bank came out of the tree 20 to 26 ps behind the others' in route-t53 and route-t54 (bank 1's SRAM pins up to +44.4 ps at SS, against 20), and hold repair padded the paths into that bank (13,708 buffers, 57.3% routed against 57%). The tree builder built each tap's subtree on its own, with a padding chain as deep as the bank's placement asked: six levels below bank 1's tap, three below bank 3's.
+     - serious
+     - The flow builds each bank's tree itself, alike for the four banks: the fenced units' registers, taken by unit name, in four parts of equal count on BUFx12f branches and BUFx8 leaves of at most 24, the bank's clock gate on the trunk stage above the tap with a root and leaves of the same kind, every cell fixed. A chain of up to two buffers in front of the trunk's root centres the scheduled sinks' range at SS on the other top-level registers, picked on the global routes after the tree and again in the ECO on the extracted wires. No latency is set on a clock pin.
+     - ``make targets-rcc_top`` (offsets, utilization, hold-buffer share); route-t56, the make signoff run of 670e0d5 (every target passes: offsets within 17.9 ps at SS and 11.8 ps at FF, 56.8% routed, 7.51% hold buffers)
+   * - Z9
+     - The top's timing model asked 230.2 ps of hold at ``s_axi_rready`` at SS against the netlist's 214.9 ps (155.2 against 147.4 ps at FF). The input reaches the read channel's slice through AO32 cells with A2 and A3 on one net; the session that writes the model took such inputs as switching together (24.6 ps early arc), and the acceptance's timer takes them one by one (39.4 ps through A2).
+     - minor
+     - The sessions that write the views take each input of a gate on its own (the view settings of the tool notes), as the acceptance times the netlist.
+     - ``make accept`` on the package of route-t56 (23 of 23; the top's model within 0.6 ps of its netlist at SS and FF); the model of route-t54 written again with the setting: within 0.7 ps

@@ -12,9 +12,9 @@ same build: the package and its acceptance, the model margins, the plane port wi
 and the bump-fed IR drop. The port budgets are set by the constraints. The few figures
 that still come from an earlier run name that run where they stand.
 
-Main, with the design and flow of ``489f197``, differs from that package in these points,
-from its ``make signoff`` run (the bank input runs record), and the sections below state
-them where they apply:
+Main, with the design and flow of ``670e0d5``, differs from that package in these points,
+from its ``make signoff`` run (route-t56, the bank tree runs record), and the sections
+below state them where they apply:
 
 - ``scan_in`` and ``scan_out`` are 80 bits: chains 41 to 79 shift on ``core_clk``.
 - The AXI4-Lite readies, valids and response codes are low from 12 cycles after the fall
@@ -25,13 +25,16 @@ them where they apply:
 - One plane's records for one bank are taken at the plane's full rate, and the latency
   from a partition's FIFO read port to the east pins is 14 cycles (13 before).
 - The timing views carry the forwarded ``cfg_clk_out`` arcs measured from each edge's
-  own waveform time, and the AXI4-Lite outputs' ``cfg_clk`` launches. ``make accept``
-  passes 19 of 23 checks: shift timing at SS and FF, and the top's model at SS and FF on
-  the hold of ``s_axi_rready`` (230.2 ps in the model against 214.9 ps in the netlist at
-  SS, which errs on the safe side), fail (signoff/pending).
-- The sign-off passes at both levels with setup +56.5 ps at SS and hold +8.4 ps at FF at
-  the top, and 50.08 mW. The top's routed utilization (57.3%) and 23 of its 672
-  scheduled clock sinks (up to +44.4 ps at SS) miss the project's own targets.
+  own waveform time, and the AXI4-Lite outputs' ``cfg_clk`` launches, and are written
+  taking each input of a gate on its own, as the acceptance's timer does.
+  ``make accept`` passes all 23 checks on the package of route-t56; the top's model agrees
+  with its netlist within 0.6 ps at SS and FF.
+- The shift constraints time ``test_mode`` into the ``cfg_clk`` gate's test pin rather
+  than holding it by case analysis (Scan).
+- The sign-off passes at both levels with setup +51.1 ps at SS and hold +5.3 ps at FF at
+  the top, and 49.65 mW. Every target of the top passes; flat timing fails in shift on
+  the ``cfg_clk`` gate's test pin, which ``test_mode`` drives instead of ``scan_en``
+  (signoff/pending).
 
 Outline and orientation
 -----------------------
@@ -582,7 +585,13 @@ paths are timed in shift as well, at the shift period. The hand-off SDC of shift
 is the same set. ``scan_in[N]`` and ``scan_out[N]`` are the two ends of
 chain N, and the clock gates take ``scan_en`` on their test enable, except the ``cfg_clk``
 gate, which takes ``test_mode``. Its enable register and reset hold chain are not
-scanned.
+scanned. The shift constraints do not hold ``test_mode`` by case analysis either: it
+takes the core clock's budget, like ``scan_en``, and is timed into that gate's test pin,
+and ``cfg_clk`` is defined on the gate's output as an undivided copy of ``core_clk``, as
+test mode makes it. Held at 1, ``test_mode`` leaves the gate no rising edge in a timer
+that takes the kit's clock gate by its conditional arcs (OpenSTA), and the ``cfg_clk``
+registers then lose their clock latency before the gate; the chip's shift constraints
+should not hold it there either.
 
 .. list-table::
    :header-rows: 1
@@ -608,7 +617,7 @@ scanned.
      - the rest of the top
      - 429 to 430
 
-The chain lengths are those of the make signoff run of ``489f197`` (590 shift cycles). The 80 chains hold
+The chain lengths are those of the make signoff run of ``670e0d5`` (590 shift cycles). The 80 chains hold
 31,716 flops, the longest 430 against the limit of 500. The scan trace of
 ``make scan-shift`` reads the polarity of each chain from the routed netlists.
 ``make scan-shift`` shifts a pattern through all 80 chains of the routed netlists.

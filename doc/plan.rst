@@ -537,14 +537,32 @@ the east edge at y = 202.75 um.
   flow from the queried fences on the nearest free row site and fixed; the nets run on
   the clock layers (M4 to M7) at twice the spacing, since the kit's width tables allow
   no width between the least and five times it.
-- Each tap drives its bank's fenced sinks: the update loop, the post engine, their
-  clock gate and the SRAM branch root. The banks' unfenced units are spread over the
-  die and stay with the partitions, the crossbar, the arbiters and the configuration
-  clock on the root's own tree, which the tree builder balances against the trunk's
-  insertion in the same run, with the same settings for every bank.
+- Each tap drives its bank's tree and the SRAM branch root. The bank tree is built by
+  the flow, alike for the four banks, from the registers of the bank's fenced units (the
+  update loop and the post engine, taken by unit name): they are split by position into
+  four parts of equal count, each cut across the longer side of its box, and each part
+  into leaves of at most 24 registers the same way. A BUFx12f branch for each part drives
+  its BUFx8 leaves. The bank's clock gate takes its clock from the quarter-height buffer
+  above the tap and stands fixed beside the tap, so that its delay stands in for the
+  tap's; it drives a BUFx12f root and leaves split the same way. Every bank register is
+  thus three cells below the tap, or below the gate's trunk stage, and every bank tree
+  cell is fixed. Left to the tree builder, each tap's sinks got a padding chain of their
+  own, as deep as the bank's placement asked (six levels below one tap and three below
+  another in route-t54).
+- The banks' unfenced units are spread over the die and stay with the partitions, the
+  crossbar, the arbiters and the configuration clock on the root's own tree, which the
+  tree builder balances against the trunk's insertion.
+- The builder aligns the trunk's latest sinks, the SRAM pins, with the mean of its own
+  sinks, which leaves the loop registers early, and its long nets gain more delay on
+  their routed wire than the bank trees' short ones. A chain of up to two buffers in
+  front of the trunk's root (BUFx2 to BUFx12f, fixed) therefore centres the range of the
+  scheduled sinks' arrivals at SS on the mean arrival of ``core_clk``'s other top-level
+  registers. The tree step picks it on the tree's global routes, and the ECO picks it
+  again on the extracted wires before its repairs.
 - The trunk costs five stages of about 25 ps at SS, 125 ps from the root's input to a
-  tap's output on the routed wires (route-t45), and puts the loop registers about 290 ps
-  after the port, against 600 ps for ``core_clk`` and 420 ps for ``cfg_clk``.
+  tap's output on the routed wires (route-t45), and with the bank trees puts the loop
+  registers about 330 ps after the port (route-t56), against 600 ps for ``core_clk`` and
+  420 ps for ``cfg_clk``.
 - The four banks' group means (loop registers and SRAM pins) are to spread by no more
   than 8 ps at SS and FF after the tree and on the routed layout. Should the taps'
   groups spread by more after the tree, the earlier taps get the delay that closes the
@@ -553,8 +571,9 @@ the east edge at y = 202.75 um.
 
 The scheduled sinks are the clock pins of the 20 SRAMs and the bank update-loop
 registers. Their planned offsets stand in flow/rcc_top/skew_schedule.tsv, with one
-figure for SS and one for FF. The clock tree step sets the SS figure on each pin as its
-latency and the tree builds it, and the target check reads both back after routing.
+figure for SS and one for FF. Every figure is 0 ps, which the bank trees build as they
+stand: the clock tree step stops on any other figure and on a scheduled register that
+hangs on no bank tree, and the target check reads both corners back after routing.
 
 The offset of an SRAM clock follows from the four port classes of the SRAMs. An early
 clock takes setup from the inputs of both ports and gives it to the read data, and
@@ -629,15 +648,16 @@ loop's one-cycle path starts and ends at them.
 
 Each bank's ten SRAM clock pins hang on a branch of their own, a root amid the bank's
 RAMs and one BUFx24 leaf beside each RAM, which drives the RAM's two clock pins (50 fF)
-within the slew limit; the tree aims at the root like any other sink. The loop registers
-are sinks of the tree itself. No stage changes the tree for the schedule after the tree
-step: the setup repairs after the tree leave out their last step, which also retimes
-clock buffers, the slew repairs leave clock nets alone, and the ECO adds no clock cell.
+within the slew limit; the root hangs on the bank's tap. The loop registers are sinks of
+the bank tree. After the tree step only the centring chain changes for the schedule: the
+setup repairs after the tree leave out their last step, which also retimes clock
+buffers, the slew repairs leave clock nets alone, and the ECO sizes up the driver of a
+clock net over its limit in place and adds no other clock cell.
 
-The groups of scheduled sinks land within 2.4 ps of the mean after the tree step of
-release 2.0 and move afterwards with the routed wire of long upper nets of the tree (the
-release 2.1 runs record, Clock arrivals by stage of release 2.0). The runs records give
-each structure tried and its figures.
+In route-t56 the four banks' loop groups lay within 2.0 ps of each other at SS, the SRAM
+pins 13 to 15 ps after their bank's loop registers, and every scheduled sink within
+17.9 ps of plan at SS and 11.8 ps at FF. The runs records give each structure tried and
+its figures.
 
 Every scheduled sink with its plan, its routed offset and its margin to the 20 ps
 tolerance, at SS and FF, stands in doc/skew_schedule.tsv, which

@@ -16,34 +16,41 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-**Main** (the design and flow of commit `489f197`; the commits after it change tests and
-documents) takes one plane's records for one bank at the plane's full rate, and four
-planes streaming into one bank post 1.0000 completions a cycle. Each bank's input
-register for each plane stands at the crossbar, which sends each bank one item a cycle,
-oldest first, so no credit loop crosses the die; each bank keeps four update skids,
-credited from the crossbar, and a job buffer of eight. The post arbiter returns a credit
-in the cycle of its grant and holds five entries a bank. The latency from the FIFO read
-port to the east pins is 14 cycles. The top's timing model carries the AXI4-Lite
-outputs' `cfg_clk` launches, and acceptance reads `cfg_clk_out` from the same origin on
-both sides. The bank input runs record says what was laid out and why.
+**Main** (the design and flow of commit `670e0d5`; the commits after it change documents)
+takes one plane's records for one bank at the plane's full rate, and four planes
+streaming into one bank post 1.0000 completions a cycle. Each bank's input register for
+each plane stands at the crossbar, which sends each bank one item a cycle, oldest first,
+so no credit loop crosses the die; each bank keeps four update skids, credited from the
+crossbar, and a job buffer of eight. The post arbiter returns a credit in the cycle of
+its grant and holds five entries a bank. The latency from the FIFO read port to the east
+pins is 14 cycles. Below each bank's clock tap the flow builds the bank's tree itself,
+alike for the four banks, and a chain of buffers in front of the clock trunk centres the
+scheduled sinks on the other registers, picked after the tree and again in the ECO on
+the extracted wires. The timing views are written taking each input of a gate on its
+own, as the acceptance's timer does, and the shift constraints time `test_mode` into the
+`cfg_clk` gate instead of holding it by case analysis. The bank input and bank tree runs
+records say what was laid out and why.
 
-The `make signoff` run of `489f197` (route-t54), from a clean checkout with an empty
-build folder and HOME, gives **SIGNOFF PASS** at both levels (26 and 28 checks), setup
-+56.5 ps at SS (+84.4 ps between registers) and hold +8.4 ps at FF at the top. Scan
-shift (80 chains), the four-state reset, latency, `make rate`, `make axi-start` and the
-SRAM views pass. It fails three of the project's own checks:
+The `make signoff` run of `670e0d5` (route-t56) gives **SIGNOFF PASS** at both levels (26
+and 28 checks), setup +51.1 ps at SS (+64.1 ps between registers) and hold +5.3 ps at FF
+at the top, 49.65 mW. It ran from a clean checkout with an empty HOME, in the build
+folder of the `make signoff` run of `3f69d2e`, which had started empty: the two commits
+differ only in the top's shift constraints, so the layout and views were those of the
+first run, and the sign-off, the views' constraints and every check ran again. Every
+target of the top passes (`make targets-rcc_top`): the 672 scheduled sinks within
+17.9 ps of plan at SS and 11.8 ps at FF, skew 63.7 ps, 56.8% routed utilization and
+7.51% hold buffers. Scan shift (80 chains), the four-state reset, latency, `make rate`,
+`make axi-start` and the SRAM views pass. It fails one of the project's own checks:
 
-- the top's routed utilization, 57.3% against the 57% allowed (top-utilization);
-- 23 of the 672 scheduled sinks more than 20 ps from plan, bank 1's SRAM pins up to
-  +44.4 ps at SS (top-offsets);
-- flat timing in shift, hold -168.6 ps at SS (shift-cfg-gate).
+- flat timing in shift, on one item at SS and FF: the `cfg_clk` gate's test pin is
+  driven by `test_mode`, not by `scan_en` as the plan's rule for clock gates says, so
+  `scan_en` is not timed to it (shift-cfg-gate). Shift setup and hold pass in flat timing
+  (hold +27.6 ps at SS, +5.3 ps at FF).
 
-Both layout misses come from the clock tree, which put bank 1's fenced sinks 23 ps behind
-the other banks'. Route-t52, with nearly the same RTL, met both (56.4%, 14.9 ps). The run's
-package passes 19 of 23 acceptance checks: shift timing at SS and FF (shift-cfg-gate) and
-the top's model at SS and FF, on one input's hold (accept-model-axi), fail. So `489f197` is
-not signed off. The figures below, the pictures and doc/skew_schedule.tsv are from that
-run.
+So `670e0d5` is not signed off. The run's package (`make handoff RUN_NAME=route-t56`)
+passes all 23 acceptance checks (`make accept`): the top's model agrees with its netlist
+within 0.6 ps at SS and FF, and shift timing at both corners matches the sign-off; `make
+accept-bad` catches 5 of 5 broken copies. The figures below, the pictures and doc/skew_schedule.tsv are from that run.
 
 **Release 2.0** (commit `91b7dfd`) passes the sign-off at both levels but is not signed
 off: by the specification's rule a design is signed off only when its whole `make
@@ -86,26 +93,27 @@ with their run records record them.
 
 ## Targets and results
 
-Figures from the `make signoff` run of `489f197` (route-t54) and from the checks run on its
-build afterwards (`make ir-bumps`).
+Figures from the `make signoff` run of `670e0d5` (route-t56) and, where the source names
+it, from the checks run on its build afterwards; the bump-fed IR drop is that of route-t54,
+not run again.
 
 | Target | Limit | rcc_plane | rcc_top | Source |
 |---|---|---|---|---|
 | Cells | ceiling 22,000 / 96,000 (planned 11,000 / 48,000) | 10,777 synthesized | 55,027 synthesized, own | sign-off `size` |
-| Setup, both modes, SS, TT and FF | met | +76.4 ps | +56.5 ps (port `scan_out[4]`), +84.4 ps between registers | sign-off `slack` |
-| Hold, both modes, SS, TT and FF | met | +4.0 ps | +8.4 ps | sign-off `slack` |
-| Flat timing across the levels | met, every endpoint constrained | | func setup +76.4 ps (SS), hold +8.4 ps (FF); **shift hold -168.6 ps (SS), -123.4 ps (FF)**, the `cfg_clk` gate's test pin not timed from `scan_en` | `make flat-timing` |
-| Skew at unscheduled sinks | at most 100 ps | 6.5 ps | 99.7 ps (core_clk, SS) | `make targets-*` |
-| Insertion from the top pin | 600 ps (cfg_clk 420) | 176.7 ps | 414.7 ps core, 358.3 ps cfg_clk | `make targets-*` |
-| core_clk and cfg_clk sinks balanced | within 20 ps | | +4.8 ps (SS), +5.3 ps (FF) | `make targets-rcc_top` |
-| Scheduled offsets, routed against plan | within 20 ps | none scheduled | **23 of 672 sinks beyond, up to +44.4 ps (SS); 20 beyond, up to +33.9 ps (FF)**, bank 1's SRAM pins and loop registers | `make targets-rcc_top` |
-| Hold-buffer share of cell area | 8% / 10% | 2.09% | 8.56% | `make targets-*` |
-| SLVT share of cells | at most 28% | 0.74% | 6.92% | `make targets-*` |
-| Utilization | 60% / 52% | 58.5% | **57.3%** (57% allowed) | `make targets-*` |
-| Power, workload | | 1.52 mW | 50.08 mW with the partitions | sign-off `power` |
-| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.18% VDD, 0.20% VSS | 1.60% VDD, 1.49% VSS | sign-off `ir` |
-| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.73% VDD, 1.81% VSS | `make ir-bumps` |
-| Clock slew, every clock-tree pin | at most 60 ps | met | 56.0 ps (SS), 48.3 ps (TT), 45.3 ps (FF) | `make targets-*` |
+| Setup, both modes, SS, TT and FF | met | +76.4 ps | +51.1 ps (port `scan_out[4]`), +64.1 ps between registers | sign-off `slack` |
+| Hold, both modes, SS, TT and FF | met | +4.0 ps | +5.3 ps | sign-off `slack` |
+| Flat timing across the levels | met, every endpoint constrained | | func setup +64.1 ps (SS), hold +5.3 ps (FF); shift hold +27.6 ps (SS), +5.3 ps (FF); **the `cfg_clk` gate's test pin not timed from `scan_en`** | `make flat-timing` |
+| Skew at unscheduled sinks | at most 100 ps | 6.5 ps | 63.7 ps (core_clk, SS) | `make targets-*` |
+| Insertion from the top pin | 600 ps (cfg_clk 420) | 176.7 ps | 403.8 ps core, 373.0 ps cfg_clk | `make targets-*` |
+| core_clk and cfg_clk sinks balanced | within 20 ps | | +1.9 ps (SS), +0.2 ps (FF) | `make targets-rcc_top` |
+| Scheduled offsets, routed against plan | within 20 ps | none scheduled | 672 sinks within 17.9 ps (SS) and 11.8 ps (FF) | `make targets-rcc_top` |
+| Hold-buffer share of cell area | 8% / 10% | 2.09% | 7.51% | `make targets-*` |
+| SLVT share of cells | at most 28% | 0.74% | 4.85% | `make targets-*` |
+| Utilization | 60% / 52% | 58.5% | 56.8% (57% allowed) | `make targets-*` |
+| Power, workload | | 1.52 mW | 49.65 mW with the partitions | sign-off `power` |
+| Static IR drop, straps fed along their length | 1% / 2% (3% in all) | 0.18% VDD, 0.20% VSS | 1.57% VDD, 1.69% VSS | sign-off `ir` |
+| Static IR drop, 50 um bumps as 25 um pads | 2% at the top | | 1.73% VDD, 1.81% VSS (route-t54) | `make ir-bumps` |
+| Clock slew, every clock-tree pin | at most 60 ps | 50.9 ps (SS) | 57.6 ps (SS), 43.5 ps (TT), 37.1 ps (FF) | `make targets-*` |
 | Slew, capacitance, fanout | within limits | met | met | sign-off `electrical` |
 | Router markers, DRC | none | 0, clean | 0, clean | sign-off `routing`, `drc` |
 | Scan chains | at most 500 flops | 10 chains | 80 chains, 430 at most | `make scan-shift` |
@@ -116,7 +124,7 @@ build afterwards (`make ir-bumps`).
 | Coverage, lines and branches | at least 90% | 100%, 100% | 99.9%, 99.7% (99.7%, 98.3% by the design's own bench) | sign-off `coverage` |
 | Mutants caught (all, control) | 85%, 70% | 96.7%, 100% (86.7%, 100% by the design's own bench) | 93.3%, 100% (83.3%, 100% by the design's own bench) | sign-off `mutants` |
 | Outline | fixed at RTL freeze | 59.184 x 69.120 um | 128.736 x 369.360 um (1:2.87) | sign-off `goals` |
-| Hand-off acceptance | every check | | 19 of 23 (shift timing, top model on `s_axi_rready` hold) | `make accept` |
+| Hand-off acceptance | every check | | 23 of 23 | `make accept` |
 
 ## Using the repository
 
