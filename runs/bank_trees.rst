@@ -44,8 +44,8 @@ Each trial rebuilt the tree and routed again from the placement of route-t54:
 Route-t55: the flow from its own placement
 ------------------------------------------
 
-Runs r1-a to r1-e are one build folder run from a clean build, each rerunning the stages
-whose inputs changed (partitions included, where the tree's options changed):
+Route-t55a to route-t55e ran in one build folder, started empty, each run redoing the
+stages whose inputs had changed (the partition's too, where the tree's options changed):
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +127,8 @@ analysis and +28.3 ps with ``test_mode`` timed as an input of the core clock, an
 groups (parasitics, electrical, slack, corners) passed with those constraints on the same
 build, and so did flat timing but for the gate's test pin. 670e0d5 makes that change.
 
-``make signoff`` of 670e0d5 then ran in the same build folder, from a clean checkout with
-an empty HOME. Only the top's shift constraints differ, so the layout, the views and their
+``make signoff`` of 670e0d5 then ran with an empty HOME in the same checkout, moved on to
+670e0d5, and the same build folder. Only the top's shift constraints differ, so the layout, the views and their
 stamps stood, and the sign-off of both levels, the views' constraints and every check ran
 again:
 

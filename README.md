@@ -33,10 +33,11 @@ records say what was laid out and why.
 
 The `make signoff` run of `670e0d5` (route-t56) gives **SIGNOFF PASS** at both levels (26
 and 28 checks), setup +51.1 ps at SS (+64.1 ps between registers) and hold +5.3 ps at FF
-at the top, 49.65 mW. It ran from a clean checkout with an empty HOME, in the build
-folder of the `make signoff` run of `3f69d2e`, which had started empty: the two commits
-differ only in the top's shift constraints, so the layout and views were those of the
-first run, and the sign-off, the views' constraints and every check ran again. Every
+at the top, 49.65 mW. It ran with an empty HOME in the checkout and build folder of the
+`make signoff` run of `3f69d2e` (a clean checkout with an empty build folder), moved on to
+`670e0d5`: the two commits differ only in the top's shift constraints, so the layout and
+views were those of the first run, and the sign-off, the views' constraints and every
+check ran again. Every
 target of the top passes (`make targets-rcc_top`): the 672 scheduled sinks within
 17.9 ps of plan at SS and 11.8 ps at FF, skew 63.7 ps, 56.8% routed utilization and
 7.51% hold buffers. Scan shift (80 chains), the four-state reset, latency, `make rate`,
