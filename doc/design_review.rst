@@ -16,15 +16,16 @@ schedule), W1 to W4 from the reading of the release 2.0 candidate f7798df agains
 its run records, X1 to X5 from the reading of the release 2.0 landing against its
 records, Y1 to Y6 from cases run at the pins of ``rcc_top`` on the RTL of 945fe8d and
 the layouts that followed, Z1 to Z6 from the review of the crossbar and bank input
-change that mends Y2, Z7 from the acceptance of the top's timing model, and Z8 and Z9
-from the layout and the package of that change (route-t54).
+change that mends Y2, Z7 from the acceptance of the top's timing model, Z8 and Z9
+from the layout and the package of that change (route-t54), and Z10 from a one-line fault
+of the bank update that passed every test of ``make ci`` on 5401acf.
 
 Test names are the bench runs (``+test=NAME``), the make targets of the project's own
 checks and the groups of the sign-off. Results quoted for a fix or its coverage are
 from the make signoff run of dd9ba68 unless the row names another run; rows M1 to M6
 quote the make signoff run of 931f2d0 (release 1.1), and rows N1 to N10 the make signoff
 run of 11e48ab (and f7798df where a row says so) (release 2.0), and rows W1 to W4, X1
-to X5, Y1 to Y6 and Z1 to Z9 the runs that they name. A failing case
+to X5, Y1 to Y6 and Z1 to Z10 the runs that they name. A failing case
 is given as it was found, in an earlier run.
 
 .. list-table::
@@ -483,3 +484,8 @@ is given as it was found, in an earlier run.
      - minor
      - The sessions that write the views take each input of a gate on its own (the view settings of the tool notes), as the acceptance times the netlist.
      - ``make accept`` on the package of route-t56 (23 of 23; the top's model within 0.6 ps of its netlist at SS and FF); the model of route-t54 written again with the setting: within 0.7 ps
+   * - Z10
+     - With the block above an update's base taken as the base's own block at the select stage (``sel_base_high_inc_q`` loaded with ``issue_base_high_q + 1'b0``), every test of ``make ci`` passed. No bench run sent a group led by a stale record: the bank keeps a mate that lies in the head's block, below the leader's slot, only through that compare, and no plane's update had such a mate.
+     - minor
+     - The update bench's stale test holds a stale record from the block below the head's, and every sequence from the head that fits in its group, behind a plug in a stalled stream, from every plane into every bank, with the head's slot and the leader's slot spread over the block and half the leaders across the wrap of the sequence space; all the mates must post. The fault's other effect, a mate sixteen or more past the head taken as in the window, shows at no output: such a ring write lies beyond the tail's window, so the bank's acceptance mask has cleared its bit before the compare. A group with such a mate ahead of a missing head posted nothing early on the fault (a run of a bench copy, not kept).
+     - ``rcc_update_tb`` ``+test=stale`` at seeds 1 to 3 (pass on the RTL, fail on the fault at the first group; seeds 1 and 2 in the sign-off's extra bench); ``make mutant-update`` (10 of 10 caught, this one by the stale run)

@@ -24,12 +24,13 @@ lib = { slow = "build/rcc_plane/views/rcc_plane_SS.lib", fast = "build/rcc_plane
 
 # BANK UPDATE PIPELINE BENCH
 # Passes of one queue at distances 1, 2 and 3, with and without walker visits among them, the job and
-# event rooms under back-pressure, the walker's stall rule to the cycle, and a second copy of a run's last
-# sequence that shares its slot with the next window's last.
+# event rooms under back-pressure, the walker's stall rule to the cycle, a second copy of a run's last
+# sequence that shares its slot with the next window's last, and groups led by a stale record from the
+# block below the head's, whose mates from the head on must post.
 [[extra_bench]]
 top = "rcc_update_tb"
 files = ["model/rcc_ref_model.sv", "tests/update/rcc_update_tb.sv"]
-plusargs = ["+test=distance +seed=3", "+test=distance +seed=5", "+test=rooms +seed=7", "+test=rooms +seed=12", "+test=stall +seed=1", "+test=inject +seed=1", "+test=window +seed=1"]
+plusargs = ["+test=distance +seed=3", "+test=distance +seed=5", "+test=rooms +seed=7", "+test=rooms +seed=12", "+test=stall +seed=1", "+test=inject +seed=1", "+test=window +seed=1", "+test=stale +seed=1", "+test=stale +seed=2"]
 
 # AXI4-LITE BENCH
 # Requests open on every channel at once, with gaps and back-pressure, so that every register slice

@@ -7,13 +7,14 @@
 # mutants in UPDATE_LOCKED, which the top-level bench is known to catch, its runs follow those of
 # the update bench, so that they decide only when every update run passes.
 UPDATE_WORK    := $(BUILD)/mutants/update
-UPDATE_RUNS    := distance,3 distance,5 rooms,7 rooms,12 stall,1
+UPDATE_RUNS    := distance,3 distance,5 rooms,7 rooms,12 stall,1 stale,1
 UPDATE_LOCKED_RUNS := basic,2 window,3
 UPDATE_LOCKED  := update_bypass_distance3_removed update_bypass_priority_swapped update_prior_write_from_data \
                   update_issue_compare_stage update_read_register_skipped
 UPDATE_PATCHES := update_bypass_distance3_removed update_bypass_priority_swapped update_prior_write_from_data \
                   update_issue_compare_stage update_job_room_read_stage update_event_room_read_stage \
-                  walker_stall_one_cycle update_read_register_skipped xbar_update_flag_lost_bank3
+                  walker_stall_one_cycle update_read_register_skipped xbar_update_flag_lost_bank3 \
+                  update_base_high_inc_dropped
 UPDATE_TIMEOUT := 600
 
 # The recipe is shared with the other mutant targets, which set the same six variables under

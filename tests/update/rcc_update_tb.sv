@@ -567,7 +567,8 @@ module rcc_update_tb;
     reg_write(ADDR_HOL_LIMIT, hol);
   endtask
 
-  // Every counter has an exact figure here, since no run sends copies, stale or bad records.
+  // Every counter has an exact figure here: no run sends bad records, a stale record is always a ring
+  // drop, and the window test follows the block on the one count of a copy that the pins cannot fix.
   task automatic check_counters();
     logic [31:0] data;
     longint unsigned expected;
@@ -1322,6 +1323,88 @@ module rcc_update_tb;
     finish_test();
   endtask
 
+  // GROUPS LED BY A STALE RECORD
+  // A plane folds the records of one queue that lie within fifteen of the oldest into one update,
+  // wherever the queue's head stands, and the bank keeps the arrivals from the head up to fifteen past
+  // it. Here the oldest is a stale record, a sequence already posted, in the block of sixteen below the
+  // head's, and its mates are every sequence from the head on that fits in its group: they lie in the
+  // head's block, in slots below the leader's, and must all post, while the leader is a ring drop. The
+  // group waits behind a plug in a stream stalled by the completion output, so that the plane folds it
+  // whole, and is then let go.
+  localparam int PLUG_RECORDS = 44;
+  localparam int STALE_ROUNDS = 16;
+  int stale_plug_queues [7] = '{3, 7, 11, 15, 55, 59, 63};
+
+  task automatic wait_posted(string where);
+    longint start;
+    start = cycle;
+    while (model.total_outstanding() > 0) begin
+      wait_cycles(4);
+      if (cycle - start > POST_LIMIT_CYCLES)
+        fail($sformatf("%s: %0d completions outstanding after %0d cycles", where, model.total_outstanding(),
+                       POST_LIMIT_CYCLES));
+    end
+    wait_cycles(40);
+  endtask
+
+  // Brings a queue, with nothing outstanding, to a head in the slot given and at least at the sequence given.
+  task automatic head_to_slot(int queue, int slot, bit [15:0] least, string where);
+    while (model.issued[queue][3:0] != 4'(slot) || model.issued[queue] < least) begin
+      while (model.outstanding(queue) >= WINDOW)
+        wait_cycles(1);
+      send_next(int'(model.issued[queue][1:0]), queue);
+    end
+    wait_sent();
+    wait_posted(where);
+    if (model.head[queue] != model.issued[queue] || model.head[queue][3:0] != 4'(slot))
+      fail($sformatf("%s: head %0d, issued %0d, slot %0d asked", where, model.head[queue], model.issued[queue], slot));
+  endtask
+
+  // The leader lies depth slots below the last slot of the block below the head's.
+  task automatic stale_round(int plane, int queue, int slot, int depth, bit [15:0] least);
+    bit [15:0] head;
+    bit [15:0] leader;
+    int mates;
+    string where;
+    where = $sformatf("queue %0d, plane %0d, head in slot %0d, stale leader in slot %0d of the block below", queue,
+                      plane, slot, 15 - depth);
+    head_to_slot(queue, slot, least, where);
+    head = model.head[queue];
+    leader = head - 16'(slot) - 16'd1 - 16'(depth);
+    mates = 15 - slot - depth;
+
+    cpl_mode = READY_LOW;
+    for (int i = 0; i < PLUG_RECORDS; i++)
+      send_next(plane, stale_plug_queues[i % 7]);
+    wait_sent();
+    wait_cycles(60);
+    send(plane, queue, leader);
+    for (int j = 0; j < mates; j++)
+      send_next(plane, queue);
+    wait_cycles(200);
+    cpl_mode = READY_HIGH;
+    wait_sent();
+    wait_posted(where);
+    if (model.head[queue] != head + 16'(mates))
+      fail($sformatf("%s: head %0d with leader %0d and mates %0d to %0d, expected %0d", where, model.head[queue],
+                     leader, head, head + 16'(mates - 1), head + 16'(mates)));
+  endtask
+
+  // Queue 16 + 4 * plane + bank takes one group, so that every plane sends one into every bank. The
+  // head's slot and the leader's depth are spread over the block, and half the leaders lie below
+  // sequence 0, across the wrap of the sequence space, and half above sequence 32.
+  task automatic test_stale();
+    int offset;
+    configure(random_range(2, 16), 2, 0);
+    offset = random_range(0, 14);
+    for (int i = 0; i < STALE_ROUNDS; i++) begin
+      int slot;
+      slot = (4 * i + i / 4 + offset) % 15;
+      stale_round(i / 4, 16 + i, slot, (3 * i) % (15 - slot), i % 2 ? 16'd48 : 16'd0);
+    end
+    finish_test();
+  endtask
+
   // MAIN
   initial begin
     int watchdog_us;
@@ -1405,12 +1488,13 @@ module rcc_update_tb;
       "stall": test_stall();
       "inject": test_inject();
       "window": test_window();
+      "stale": test_stale();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (test_name == "inject")
       report_injections();
-    else if (test_name != "window")
+    else if (test_name != "window" && test_name != "stale")
       report_cells();
     $display("completions %0d events %0d lost %0d forced posts %0d cycles %0d", model.posted, model.events, model.lost,
              forced_posts, cycle);

@@ -16,10 +16,10 @@ doc/rcc_plane.png of the routed partition, into build/, from where they are copi
 
 ## Status
 
-**Main** (the design and flow of commit `670e0d5`; the commits after it change documents)
-takes one plane's records for one bank at the plane's full rate, and four planes
-streaming into one bank post 1.0000 completions a cycle. Each bank's input register for
-each plane stands at the crossbar, which sends each bank one item a cycle, oldest first,
+**Main** (the design and flow of commit `670e0d5`; the commits after it change documents,
+the update bench and its mutant target) takes one plane's records for one bank at the
+plane's full rate, and four planes streaming into one bank post 1.0000 completions a
+cycle. Each bank's input register for each plane stands at the crossbar, which sends each bank one item a cycle, oldest first,
 so no credit loop crosses the die; each bank keeps four update skids, credited from the
 crossbar, and a job buffer of eight. The post arbiter returns a credit in the cycle of
 its grant and holds five entries a bank. The latency from the FIFO read port to the east
@@ -147,7 +147,7 @@ not run again.
 | `make plane-window`, `make model-margins` | the plane ports' window of launch and capture times on the flat layout, and the top timing model's AXI4-Lite margins against the netlist |
 | `make ir-bumps` | integration analysis: the top's IR drop fed from the plan's 50 um bump grid, each bump a 25 um pad |
 | `make sram-views`, `make sram-views-bad` | the SRAM power views against the kit's Liberty (every timing arc and other attribute kept, no internal power or leakage left), and the same check failing on four damaged views |
-| `make mutant-proofs`, `make mutant-four-state`, `make mutant-update`, `make mutant-write` | the proof that the post-arbiter survivor is invisible at every port, which runs at commit `4073c4d` (since `3b6d61a` the arbiter's entries have no reset, and its patch no longer applies); the four-state partition runs that catch the FIFO read-clear survivor; nine mutants of the bank update pipeline and its skid credits and six of the ring write data, each caught by the benches |
+| `make mutant-proofs`, `make mutant-four-state`, `make mutant-update`, `make mutant-write` | the proof that the post-arbiter survivor is invisible at every port, which runs at commit `4073c4d` (since `3b6d61a` the arbiter's entries have no reset, and its patch no longer applies); the four-state partition runs that catch the FIFO read-clear survivor; ten mutants of the bank update pipeline and its skid credits and six of the ring write data, each caught by the benches |
 | `make doc-skew-schedule` | writes doc/skew_schedule.tsv from the last `make targets-rcc_top` |
 | `make handoff RUN_NAME=...`, `make accept`, `make accept-bad` | the hand-off package from a whole sign-off run, its acceptance from the package alone, and acceptance on broken copies |
 | `make model` | the Murphi models of the protocol and the bank pipeline (needs the Debian package rumur) |
