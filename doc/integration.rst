@@ -579,19 +579,19 @@ Scan is full, with synchronous resets. Functional mode holds ``scan_en`` and
 ``test_mode`` at 0. In shift mode both are 1, and each chain shifts on the rising edge
 of its clock pin at 200 MHz. The shift constraints leave ``scan_en`` free: it takes the
 core clock's shift budget, like the core chains' ``scan_in`` pins, and is timed to every
-scan flop's enable pin and every clock gate's test pin. The chip must bring a change of
-``scan_en`` to the pin within 2,000 ps of the mean ``core_clk`` arrival. The functional
-paths are timed in shift as well, at the shift period. The hand-off SDC of shift mode
-is the same set. ``scan_in[N]`` and ``scan_out[N]`` are the two ends of
-chain N, and the clock gates take ``scan_en`` on their test enable, except the ``cfg_clk``
-gate, which takes ``test_mode``. Its enable register and reset hold chain are not
-scanned. The shift constraints do not hold ``test_mode`` by case analysis either: it
-takes the core clock's budget, like ``scan_en``, and is timed into that gate's test pin,
-and ``cfg_clk`` is defined on the gate's output as an undivided copy of ``core_clk``, as
-test mode makes it. Held at 1, ``test_mode`` leaves the gate no rising edge in a timer
-that takes the kit's clock gate by its conditional arcs (OpenSTA), and the ``cfg_clk``
-registers then lose their clock latency before the gate; the chip's shift constraints
-should not hold it there either.
+scan flop's enable pin and to every clock gate's test pin but the ``cfg_clk`` gate's.
+The chip must bring a change of ``scan_en`` to the pin within 2,000 ps of the mean
+``core_clk`` arrival. The functional paths are timed in shift as well, at the shift
+period. The hand-off SDC of shift mode is the same set. ``scan_in[N]`` and
+``scan_out[N]`` are the two ends of chain N, and the clock gates take ``scan_en`` on
+their test enable, except the ``cfg_clk`` gate, which takes ``test_mode``. Its enable
+register and reset hold chain are not scanned. The shift constraints do not hold
+``test_mode`` by case analysis either: it takes the core clock's budget, like
+``scan_en``, and is timed into that gate's test pin, and ``cfg_clk`` is defined on the
+gate's output as an undivided copy of ``core_clk``, as test mode makes it. Held at 1,
+``test_mode`` leaves the gate no rising edge in a timer that takes the kit's clock gate
+by its conditional arcs (OpenSTA), and the ``cfg_clk`` registers then lose their clock
+latency before the gate; the chip's shift constraints should not hold it there either.
 
 .. list-table::
    :header-rows: 1

@@ -675,8 +675,9 @@ Modes and scan
   configuration domain holds about 125 flops, so one chain serves it. The six-deep arbiter
   buffers bring the top's ``core_clk`` flops to about 16,200, which 31 chains would hold
   only at about 520 flops each, so 39 chains take them at about 415.
-- Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``. Each bank has gates,
-  and each partition has a gate on every FIFO entry and on every window entry.
+- Clock gates are ``rcc_clock_gate`` with ``SE`` on ``scan_en``, except the ``cfg_clk``
+  gate, whose ``SE`` takes ``test_mode``. Each bank has gates, and each partition has a
+  gate on every FIFO entry and on every window entry.
 
 Floorplan
 ---------

@@ -96,7 +96,7 @@ define flat_timing
 	  TARGETS_PLANE_SPEF=$(subst %,$(word 2,$(subst _, ,$(scene))),$(4)) TARGETS_MODE=$(word 1,$(subst _, ,$(scene))) TARGETS_TABLE=$(2)/$(scene)_clocks.txt \
 	  TARGETS_HOPS=$(2)/$(scene)_hops.txt TARGETS_ENABLE=$(2)/$(scene)_enable.txt $(TARGETS_STA) tests/targets/flat_timing.tcl) & ) wait
 	@python3 tests/targets/verdict.py --folder $(2) --title "flat timing of $(1) from $($(1)_NETLISTS), $(3)$(if $(filter rcc_top,$(1)), and $(4))$(if $(6), with $(6) in shift)" \
-	  --steps func_SS func_FF shift_SS shift_FF --items parasitics constrained setup hold scan_en_flops scan_en_gates \
+	  --steps func_SS func_FF shift_SS shift_FF --items parasitics constrained setup hold scan_en_flops scan_en_gates $(if $(filter rcc_top,$(1)),test_mode_cfg_gate) \
 	  --tables $(foreach scene,func_SS func_FF shift_SS shift_FF,$(2)/$(scene)_clocks.txt) $(2)/shift_SS_enable.txt $(2)/shift_FF_enable.txt \
 	  $(if $(5),--expect $(5))
 endef
@@ -196,23 +196,28 @@ eco-gate-bad: $(BUILD)/rcc_plane/11_eco.odb $(BUILD)/rcc_top/11_eco.odb tests/ec
 	done; done; \
 	if [ $$failed = 0 ]; then echo "ECO GATE BAD PASS (8 of 8 cases stopped the gate)"; else echo "ECO GATE BAD FAIL"; exit 1; fi
 
-# SCAN ENABLE
-# The release 1.0 shift constraints, which hold scan_en at its port; constraints that hold it on the scan flops'
-# enable pins alone, as release 1.1 did; and scan_en arriving 4,500 ps after the mean core_clk arrival, which no load
-# meets.
+# SCAN ENABLE AND TEST MODE
+# The release 1.0 shift constraints, which hold scan_en and test_mode at their ports; constraints that hold scan_en on
+# the scan flops' enable pins alone, as release 1.1 did; scan_en arriving 4,500 ps after the mean core_clk arrival,
+# which no load meets; and the shift constraints with test_mode held at 1 by case analysis instead of timed into the
+# cfg_clk gate's test pin, which leaves that pin untimed and the cfg_clk registers without their latency before the
+# gate, so that paths into core_clk registers miss hold.
 HELD_SCAN_EN_SDC := tests/cases/rcc_top.shift_held_scan_en.sdc
 HELD_SCAN_FLOPS_SDC := tests/cases/rcc_top.shift_held_scan_flops.sdc
 LATE_SCAN_EN_SDC := tests/cases/rcc_top.shift_late_scan_en.sdc
+HELD_TEST_MODE_SDC := tests/cases/rcc_top.shift_held_test_mode.sdc
 
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_held_scan_en,$(rcc_top_SPEF),$(rcc_plane_SPEF), \
 	  constrained/shift/SS constrained/shift/FF scan_en_flops/shift/SS scan_en_flops/shift/FF scan_en_gates/shift/SS \
-	  scan_en_gates/shift/FF,$(HELD_SCAN_EN_SDC))
+	  scan_en_gates/shift/FF test_mode_cfg_gate/shift/SS test_mode_cfg_gate/shift/FF,$(HELD_SCAN_EN_SDC))
 	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_held_scan_flops,$(rcc_top_SPEF),$(rcc_plane_SPEF), \
 	  scan_en_flops/shift/SS scan_en_flops/shift/FF,$(HELD_SCAN_FLOPS_SDC))
 	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_late_scan_en,$(rcc_top_SPEF),$(rcc_plane_SPEF), \
 	  scan_en_flops/shift/SS scan_en_flops/shift/FF scan_en_gates/shift/SS scan_en_gates/shift/FF,$(LATE_SCAN_EN_SDC))
+	$(call flat_timing,rcc_top,$(TARGETS_BAD)/flat_held_test_mode,$(rcc_top_SPEF),$(rcc_plane_SPEF), \
+	  test_mode_cfg_gate/shift/SS test_mode_cfg_gate/shift/FF hold/shift/SS hold/shift/FF,$(HELD_TEST_MODE_SDC))
 
 targets-bad-rcc_top: $(TARGETS_BAD)/open_nets.spef $(TARGETS_BAD)/late_cfg.spef $(TARGETS_BAD)/heavy_clock_top.spef \
   $(call level_sdcs,$(SLEW_LIMIT_SDC),rcc_top) flat-timing-bad

@@ -21,9 +21,8 @@ set_propagated_clock [all_clocks]
 # so an enable pin held there means that they are wrong.
 set port_loads [get_pins -of_objects [get_nets -of_objects [get_ports scan_en]] -filter "direction == input"]
 set scan_en_free [expr {[sta::pin_sim_logic_value [lindex $port_loads 0]] ni {0 1}}]
-# A gate that starts a clock of its own, as cfg_clk's does, has that clock defined on its output; test_mode holds
-# such a gate open in shift. The sign-off times the registers behind it through the open gate, while the timer of
-# flat timing and of the acceptance gives that clock no latency before the gate (signoff/pending, shift-cfg-gate).
+# A gate that starts a clock of its own, as cfg_clk's does, has that clock defined on its output, and its test pin
+# takes test_mode, not scan_en; test_mode holds such a gate open in shift.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {

@@ -127,10 +127,12 @@ foreach delay {max min} check {setup hold} {
     [format "WNS %.1f ps at %s, TNS %.1f ps over %d endpoints" $worst $endpoint $total $count]
 }
 
-# SCAN ENABLE
-# In shift, scan_en is timed to the enable pin of every scan flop and the test pin of every clock gate. For each kind
-# the table gives the latest arrival, from the core_clk edge and from the port, and the least setup and hold slack.
-# A kind fails where it has no pin, where a pin is not reached from the port, or where a slack is negative.
+# SCAN ENABLE AND TEST MODE
+# In shift, scan_en is timed to the enable pin of every scan flop and the test pin of every clock gate but the cfg_clk
+# gate's, and test_mode to the cfg_clk gate's test pin. The cfg_clk gate is the top's clock gate whose output is a
+# source of the cfg_clk clock. For each kind the table gives the latest arrival, from the core_clk edge and from its
+# port, and the least setup and hold slack. A kind fails where it has no pin, where a pin is not reached from its
+# port, or where a slack is negative.
 proc enable_ends {delay port pins} {
   set ends {}
   foreach path [find_timing_paths -from $port -to $pins -path_delay $delay -endpoint_path_count 1 \
@@ -153,30 +155,48 @@ proc least {ends} {
 }
 
 if {$mode eq "shift"} {
-  set port [get_ports scan_en]
+  set cfg_roots {}
+  foreach clock [get_clocks -quiet cfg_clk] {
+    foreach source [get_property $clock sources] {
+      lappend cfg_roots [get_full_name $source]
+    }
+  }
   set pins(flops) {}
   set pins(gates) {}
+  set pins(cfg_gate) {}
   foreach pin [get_pins -hierarchical */SE] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
     if {[string match ICG* $master]} {
-      lappend pins(gates) $pin
+      set output [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]
+      if {$output ne "" && [get_full_name $output] in $cfg_roots} {
+        lappend pins(cfg_gate) $pin
+      } else {
+        lappend pins(gates) $pin
+      }
     } elseif {[string match SDF* $master]} {
       lappend pins(flops) $pin
     }
   }
-  # The port's arrival is read at once, since a later path search frees the points of this path.
-  set first [lindex [find_timing_paths -from $port -path_delay max] 0]
-  set port_arrival ""
-  if {$first ne ""} {
-    set port_arrival [get_property [lindex [get_property $first points] 0] arrival]
+  set enable [list "$target_level, scan_en and test_mode in shift at $target_corner (ps; arrival from the core_clk edge, tree from the port)" \
+    [format "%-8s %-9s %6s %7s %9s %7s %9s %9s  %s" loads port pins reached arrival tree setup hold "latest at"]]
+  # The partition has no cfg_clk and no test_mode: only the top has the cfg_clk gate.
+  set kinds {flops scan_en "scan flop enable" scan_en_flops gates scan_en "clock gate test" scan_en_gates}
+  if {$target_level eq "rcc_top"} {
+    lappend kinds cfg_gate test_mode "cfg_clk gate test" test_mode_cfg_gate
   }
-  set enable [list "$target_level, scan_en in shift at $target_corner (ps; arrival from the core_clk edge, tree from the port)" \
-    [format "%-6s %6s %7s %9s %7s %9s %9s  %s" loads pins reached arrival tree setup hold "latest at"]]
-  foreach kind {flops gates} name {"scan flop enable" "clock gate test"} {
+  foreach {kind port_name name item} $kinds {
+    set port [get_ports $port_name]
+    # The port's arrival is read at once, since a later path search frees the points of this path.
+    set first [lindex [find_timing_paths -from $port -path_delay max] 0]
+    set port_arrival ""
+    if {$first ne ""} {
+      set port_arrival [get_property [lindex [get_property $first points] 0] arrival]
+    }
     set count [llength $pins($kind)]
     if {$count == 0} {
-      lappend enable [format "%-6s %6d %7d %9s %7s %9s %9s  %s" $kind 0 0 - - - - -]
-      result scan_en_$kind/$scene 0 "no $name pin in the netlist"
+      lappend enable [format "%-8s %-9s %6d %7d %9s %7s %9s %9s  %s" $kind $port_name 0 0 - - - - -]
+      result $item/$scene 0 "no $name pin in the netlist"
       continue
     }
     set setup_ends [enable_ends max $port $pins($kind)]
@@ -197,20 +217,20 @@ if {$mode eq "shift"} {
     }
     set reached [expr {$count - [llength $unreached]}]
     if {$latest eq "" || $port_arrival eq ""} {
-      lappend enable [format "%-6s %6d %7d %9s %7s %9s %9s  %s" $kind $count 0 none - - - -]
-      result scan_en_$kind/$scene 0 "scan_en reaches none of the $count $name pins"
+      lappend enable [format "%-8s %-9s %6d %7d %9s %7s %9s %9s  %s" $kind $port_name $count 0 none - - - -]
+      result $item/$scene 0 "$port_name reaches none of the $count $name pins[expr {$count == 1 ? " ([get_full_name [lindex $pins($kind) 0]])" : ""}]"
       continue
     }
     set tree [expr {$latest - $port_arrival}]
     lassign [least $setup_ends] setup setup_at
     lassign [least $hold_ends] hold hold_at
-    lappend enable [format "%-6s %6d %7d %9.1f %7.1f %9.1f %9.1f  %s" $kind $count $reached $latest $tree $setup $hold $last]
+    lappend enable [format "%-8s %-9s %6d %7d %9.1f %7.1f %9.1f %9.1f  %s" $kind $port_name $count $reached $latest $tree $setup $hold $last]
     set text [format "latest arrival %.1f ps, %.1f ps from the port, at %s (setup slack %.1f ps); least setup slack %.1f ps at %s, hold %.1f ps at %s" \
       $latest $tree $last [dict get $setup_ends $last] $setup $setup_at $hold $hold_at]
     if {[llength $unreached]} {
-      result scan_en_$kind/$scene 0 "[llength $unreached] of the $count $name pins are not timed from scan_en, among them [lrange $unreached 0 1]; $text"
+      result $item/$scene 0 "[llength $unreached] of the $count $name pins are not timed from $port_name, among them [lrange $unreached 0 1]; $text"
     } else {
-      result scan_en_$kind/$scene [expr {$setup >= 0 && $hold >= 0}] "all $count $name pins timed; $text"
+      result $item/$scene [expr {$setup >= 0 && $hold >= 0}] "all $count $name pins timed from $port_name; $text"
     }
   }
   set file [open [setting TARGETS_ENABLE] w]
