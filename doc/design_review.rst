@@ -398,7 +398,7 @@ is given as it was found, in an earlier run.
      - The ``cfg_clk`` balance rested on a divider register clocked 205 ps early, fitted to two runs and built about 87%, and the plan said the divider launched only ``cfg_clk`` although ``divider_q`` captured ``run_q[7]``.
      - serious
      - ``cfg_clk`` is ``core_clk`` through the clock-gate wrapper, enabled on alternate cycles by ``enable_q`` with the old reset hold, held open by ``test_mode``; the constraints define it with ``-edges {1 2 5}`` on the gate's output, and the tree balances the branch as any gated branch, with no offset. The interface and integration notes give the 25% waveform.
-     - the synthesized top proved equal to the RTL; the locked bench, coverage and mutants (30 of 30); the run of 8cea631: balance -7.1 ps at SS and -3.8 ps at FF, the sign-off's equivalence passes. Since 670e0d5 the shift constraints time ``test_mode`` into the gate's test pin rather than hold it, and shift timing passes in flat timing and in the acceptance (route-t56). Open: the gate's test pin takes ``test_mode``, not ``scan_en`` as the plan's rule for clock gates says, which flat timing fails (shift-cfg-gate).
+     - the synthesized top proved equal to the RTL; the locked bench, coverage and mutants (30 of 30); the run of 8cea631: balance -7.1 ps at SS and -3.8 ps at FF, the sign-off's equivalence passes. Since 670e0d5 the shift constraints time ``test_mode`` into the gate's test pin rather than hold it, and shift timing passes in flat timing and in the acceptance (route-t56). The gate's test pin takes ``test_mode``, as the plan's rule for clock gates now says, and flat timing times it from that port (``test_mode_cfg_gate``; ``make flat-timing-bad`` fails it on shift constraints that hold ``test_mode`` at 1): the make signoff run of f0d1017 passes it, with hold +517.4 ps at SS and +261.6 ps at FF.
    * - X4
      - Clock-pin slew was patched after routing by copies of leaf drivers (84.7 ps at SS behind 22 fF in the run of ab1134b), which changed the tree after the stage on which the schedule is judged, and the constraints set no clock-path limit. Release 2.0 had 77 clock-tree pins over 60 ps at SS (124.9 ps worst), none of them register pins, which the flow did not look at.
      - serious

@@ -32,9 +32,10 @@ below state them where they apply:
 - The shift constraints time ``test_mode`` into the ``cfg_clk`` gate's test pin rather
   than holding it by case analysis (Scan).
 - The sign-off passes at both levels with setup +51.1 ps at SS and hold +5.3 ps at FF at
-  the top, and 49.65 mW. Every target of the top passes; flat timing fails in shift on
-  the ``cfg_clk`` gate's test pin, which ``test_mode`` drives instead of ``scan_en``
-  (signoff/pending).
+  the top, and 49.65 mW. Every target of the top passes, and so does flat timing: in
+  shift ``scan_en`` is timed to every scan flop and clock gate but the ``cfg_clk`` gate,
+  and ``test_mode`` to that gate's test pin (Scan). The whole ``make signoff`` run of
+  ``f0d1017``, which rebuilt this layout from a clean checkout, passes.
 
 Outline and orientation
 -----------------------

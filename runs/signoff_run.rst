@@ -154,3 +154,67 @@ The cause, the hold buffers legalized outside the west strip, and its fix are in
 runs/closure.rst (flat timing at the plane inputs). The hierarchical sign-off passed
 these paths because its plane budgets at the top count from the clock's edge, where
 flat timing counts them from the partition registers' mean arrival.
+
+Run of f0d1017 (the cfg_clk gate's test pin)
+--------------------------------------------
+
+The make signoff run of 670e0d5 (route-t56, the bank tree runs record) failed one item of
+flat timing, ``scan_en_gates`` in shift at SS and FF, on the ``cfg_clk`` gate's test pin
+``u_cfg_clock.u_gate.u_icg/SE`` alone. The check held every clock gate's test pin to
+``scan_en``, after the plan's rule for clock gates. That gate's test pin takes
+``test_mode``, because the interface makes ``cfg_clk`` equal to ``core_clk`` whenever
+``test_mode`` is 1, in capture as well as in shift; a test pin on ``scan_en`` alone would
+let the gate pass every second pulse in capture. f0d1017 corrects the rule in the plan and
+the integration note and gives flat timing an item of its own, ``test_mode_cfg_gate``: the
+test pin of the clock gate whose output is a source of ``cfg_clk`` must be reached from
+the ``test_mode`` port and meet setup and hold in shift at SS and FF. No RTL, constraint
+or layout step changed.
+
+``make signoff`` ran from a clean clone of f0d1017 with an empty build folder and an empty
+HOME, 8 threads, in 2,840 s on 15 cores with nothing else running:
+
+::
+
+  rcc_plane: SIGNOFF PASS rcc_plane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+  rcc_top: SIGNOFF PASS rcc_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+  targets-rcc_plane: verdict: every item passed
+  targets-rcc_top: verdict: every item passed
+  flat-timing: verdict: every item passed
+  scan-shift: PASS scan flush: 80 chains, longest 430 flops, 590 shift cycles
+  reset-x: KNOWN plane_link_up3 from cycle 0 after the release, unknown for 2 cycles before it
+  latency: latency 14 cycles, limit 16
+  axi-start: axi-start passed
+  rate: rate passed
+  sram-views: PASS 26 timing arcs equal the kit's, and 2 views carry no internal power or leakage
+
+The 17 figures that the sign-off records in runs/signoff.csv are those of the run of
+670e0d5, so the layout is route-t56 again: top setup +51.1 ps at SS, hold +5.3 ps at FF,
+49.65 mW. A clean clone of 99e16ef laid out first, to try the new item, gave the same
+routed DEFs of both levels and the same views' constraints byte for byte. The items of
+flat timing in shift on the sign-off's extraction:
+
+::
+
+  scan_en_flops       SS  31,716 pins, latest 1,253.0 ps from the port, setup +1,436.6 ps
+  scan_en_gates       SS     270 pins, latest 1,181.2 ps from the port, setup +1,383.8 ps, hold +357.1 ps
+  test_mode_cfg_gate  SS       1 pin,  500.1 ps from the port, setup +2,140.3 ps, hold +517.4 ps
+  scan_en_gates       FF     270 pins, setup +2,083.9 ps
+  test_mode_cfg_gate  FF       1 pin,  259.0 ps from the port, setup +2,485.6 ps, hold +261.6 ps
+  hold/shift          SS +27.6 ps, FF +5.3 ps
+
+After the run, on its build: ``make flat-timing-bad`` saw every expected failure in all
+four cases. The fourth, the shift constraints with ``test_mode`` held at 1 by case
+analysis, fails ``test_mode_cfg_gate`` at SS and FF ("test_mode reaches none of the 1
+cfg_clk gate test pins") and hold (-172.8 ps at SS, -123.8 ps at FF, at
+``u_regfile.inject_valid_q[0]``); the release 1.0 case, which holds ``test_mode`` too,
+fails ``test_mode_cfg_gate`` as well. ``make handoff RUN_NAME=signoff-f0d1017`` and
+``make accept`` on its package: 23 passed, 0 failed; the top's model agrees with its
+netlist within 0.6 ps at SS and FF. ``make accept-bad``: 5 passed, 0 failed. ``make
+targets-bad-rcc_plane``, whose two flat-timing cases take the partition, where the
+check has no ``cfg_clk`` gate: every expected failure seen in its 7 cases.
+
+The effective constraints of the top's sign-off still give ``plane_valid0`` its 450 ps
+from ``plane_clk0``'s edge with no reference pin (plane-budgets-top, sign-off 1.6d).
+Not run on this build: ``make ir-bumps``, ``make model-margins``, ``make plane-window``,
+``make eco-gate-bad``, ``make targets-bad-rcc_top`` beyond its flat-timing cases, and the
+mutant targets.
